@@ -1,0 +1,392 @@
+Saintes-ACQ specification
+=========================
+
+Saintes-ACQ (``saintes_acq``) is the swept-wavelength acquisition engine of a
+wafer-prober optical test controller. Each acquisition clock it takes ten
+12-bit ADC samples: eight device photodiodes (channels 0 to 7), the reference
+interferometer (channel 8) and the gas cell (channel 9). It locks a grid of
+uniform optical frequency to the interferometer's zero crossings, resamples
+the eight photodiode channels onto that grid with 4-tap polyphase filters,
+finds the gas cell's absorption lines, and streams the result to the DMA
+engine as 128-bit beats. Software configures it over AHB-Lite.
+
+The block is flat and built in IHP SG13G2. Ports, registers and records are
+in the interface description (:doc:`interface`). This document gives the
+function, the number formats and the timing that the reference model
+(``model/saintes_model.py``) and the testbench follow bit for bit.
+
+Clocks and units
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Functional period
+     - Shift period
+     - Logic
+   * - ``clk_acq``
+     - 8.695 ns (115 MHz, the ADC sample clock)
+     - 40 ns
+     - input stage, crossing detector, tracking loop, line finder, delay
+       lines, coefficient table, lanes, FIFO write ports
+   * - ``clk_fab``
+     - 10.0 ns (100 MHz)
+     - 40 ns
+     - register file, AHB-Lite slave, FIFO read ports, drain, pass-through
+
+The clocks are asynchronous to each other. The design's throughput is one
+grid point per two acquisition clocks, 57.5 M points/s.
+
+Positions are counted in samples. A sample index ``n`` is a 16-bit count of
+valid samples since the acquisition reset, which wraps. An absolute position
+is a Q16.18 number (34 bits): the sample index in bits 33:18 and a fraction
+of a sample in bits 17:0. All position arithmetic is modulo 2^34.
+
+Number formats
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Format
+     - Range
+   * - ADC sample, each channel
+     - two's complement, 12 bits
+     - -2048 to 2047
+   * - ``D``, distance from the next sample to the next grid point
+     - signed Q10.18, 28 bits
+     - -512 to 512 - 2^-18
+   * - ``T``, grid period
+     - unsigned Q8.18, 26 bits
+     - held between 2.0 and 256 - 2^-18
+   * - error ``e`` and correction ``c``
+     - signed, 18 fraction bits
+     - ``c`` is limited to -0.5 to 0.5 - 2^-18
+   * - coefficient, ``TAPS`` of 3 or 4
+     - two's complement Q2.14, 16 bits
+     - 1.0 is 16384
+   * - coefficient, ``TAPS`` of 5
+     - two's complement Q2.10, 12 bits
+     - 1.0 is 1024
+   * - lane output
+     - two's complement, 16 bits
+     - saturated to -32767 to 32767
+
+Channel ``i`` of ``adc_data`` is ``adc_data[12*i+11:12*i]``.
+
+Cycle numbering
+~~~~~~~~~~~~~~~
+
+The timing rules below count acquisition clock cycles from the cycle in which
+a sample is held in the input register, which is cycle 0 of that sample.
+``adc_data``, ``adc_valid`` and ``sweep_start`` are registered together, so a
+``sweep_start`` pulse has a cycle 0 of its own in the same way. The tracking
+loop's recurrence handles the sample of cycle 0 in cycle 2. A crossing
+completed by the sample of cycle 0 acts on the recurrence in cycle 8.
+
+Crossing detector
+-----------------
+
+Channel 8 less the offset ``REF_OFFSET`` gives ``r[n] = x8[n] - REF_OFFSET``
+(13 bits, signed). The sign bit ``s[n]`` is 1 when ``r[n]`` is negative. A
+crossing is completed by sample ``n`` when ``s[n]`` differs from the sign of
+the previous valid sample ``s[n-1]``. No crossing is found on the first valid
+sample after an acquisition reset.
+
+The crossing lies between samples ``n-1`` and ``n`` at
+
+.. code-block:: text
+
+   q = min(63, floor(64 * |r[n-1]| / (|r[n-1]| + |r[n]|)))
+   x = ((n - 1) << 18) + (q << 12)          Q16.18
+
+The divider is pipelined, and the position ``x`` is known in cycle 5 of
+sample ``n``. Both rising and falling crossings are used.
+
+Tracking loop
+-------------
+
+The loop keeps ``D``, ``T``, the grid index ``g`` (32 bits, the index of the
+next grid point in the sweep) and ``N``, the index of the next valid sample
+that the recurrence will handle. In each cycle, ``v`` is 1 if the recurrence
+handles a valid sample in that cycle (sample ``N``).
+
+Recurrence
+~~~~~~~~~~
+
+In every cycle of an anchored sweep the recurrence forms ``Dc``, where ``c``
+is the correction that takes effect in this cycle (0 in most cycles):
+
+.. code-block:: text
+
+   Dc = D + c
+
+   if v and Dc < 1:                 grid event at position P = (N << 18) + Dc
+       D = Dc - 1 + T               g = g + 1
+   elif v:
+       D = Dc - 1
+   else:
+       D = Dc
+
+   N = N + v
+
+A grid event carries its grid index ``g`` (before the increment) and its
+position ``P``. The lanes interpolate it between sample ``m = P[33:18]`` and
+sample ``m+1`` at phase ``P[17:12]``. Because ``c`` is limited to half a
+sample, ``Dc`` stays at -0.5 or above outside the anchor, so ``m`` is never
+more than one sample behind ``N``. ``T`` is at least 2.0 and ``c`` at least
+-0.5, so consecutive grid events are at least 1.5 samples apart. They may
+still leave the recurrence in consecutive cycles, and the event queue spaces
+them out for the lanes.
+
+A correction that takes effect in a cycle without a valid sample is added to
+``D`` all the same, so no correction is lost. ``T`` changes at the end of the
+cycle in which its update takes effect, so that cycle's ``D`` update uses the
+old ``T``.
+
+Sweep start and anchor
+~~~~~~~~~~~~~~~~~~~~~~
+
+A ``sweep_start`` pulse is taken in cycle 2 of its own cycle 0, when
+``ACQ_EN`` is 1. It ends a running sweep (the sweep end record follows the
+sweep's last point), loads ``T = T_INIT`` (held at 2.0 or above; a lower
+value sets the rate-limit flag), clears ``g``, the crossing count, the lock
+count and the pairing list, and makes the sweep wait for its anchor. No
+grid event is issued before the anchor.
+
+The anchor is the first crossing completed by a sample whose cycle 0 is at or
+after the ``sweep_start`` cycle 0. In cycle 8 of that sample the phase is set
+directly, with no correction:
+
+.. code-block:: text
+
+   Dc = x0 + D_INIT - (N << 18)             x0 is the anchor crossing
+
+so grid point 0 lies at ``x0 + D_INIT``. Points that would lie before sample
+``N`` are skipped: while ``Dc`` is negative, in this cycle and the ones that
+follow, the point ``g`` is not issued, ``g`` is incremented,
+``D = Dc + T - v`` and ``N = N + v``. The skipped points are reported as a
+gap (see Gaps). The first point at or after sample ``N`` is issued by the
+ordinary recurrence. The anchor crossing counts as crossing 0.
+
+Pairing and error
+~~~~~~~~~~~~~~~~~
+
+Every ``K``-th grid point is expected on an interferometer crossing: crossing
+``j`` (``j`` = 1, 2, ...) after the anchor is paired with the grid point of
+index ``j*K``. Each issued grid point whose index is a non-zero multiple of
+``K`` is kept in a pairing list of eight entries with its position ``p`` and
+the sum of all corrections applied up to and including its own cycle
+(``Csum_issue``). The list drops its oldest entry when full.
+
+For crossing ``j`` at position ``x``, entries with an index below ``j*K`` are
+discarded. If the next entry has index ``j*K``, the error is
+
+.. code-block:: text
+
+   e = (x + D_INIT) - p - (Csum - Csum_issue)
+
+where ``Csum`` is the sum of all corrections that take effect before the
+crossing's cycle 8. The last term removes the corrections that were issued
+after the grid point was placed, so that a crossing which arrives while a
+correction is in flight does not count it twice. If the entry is missing
+(the point was skipped, dropped from the list, or not issued yet), the
+crossing gives no update and sets the sticky flag ``PAIR_MISS``.
+
+Corrections and period update
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A paired crossing's error takes effect in its cycle 8:
+
+.. code-block:: text
+
+   c = clamp(e >>> KP, -0.5, 0.5 - 2^-18)
+   T = clamp(T + (e >>> KI), 2.0, 256 - 2^-18)
+
+``>>>`` is an arithmetic shift, which rounds toward minus infinity. When the
+unclamped ``T`` is below 2.0 the sticky flag ``RATE_LIMIT`` is set. ``Csum``
+adds the clamped ``c``. The correction latency is 8 cycles against the
+allowed 12 (Budgets in :doc:`physical`).
+
+Lock
+~~~~
+
+After each paired crossing, a 4-bit count is incremented (saturating at 15)
+if ``|e|`` is below ``LOCK_TOL`` sixty-fourths of a sample, and cleared
+otherwise. The loop is locked while the count is at least ``LOCK_COUNT``
+and the sweep is anchored.
+
+Sweep end
+~~~~~~~~~
+
+A sweep ends at the next ``sweep_start``, when ``ACQ_EN`` falls, or after
+``SWEEP_POINTS`` grid indices have been used (issued or skipped), when
+``SWEEP_POINTS`` is not 0. No grid event is issued for an ended sweep.
+
+Event queue and lanes
+---------------------
+
+Grid events enter a queue of four entries. The head is released to the lanes
+when its last tap, sample ``m + TAPS - 2``, has been received and at least
+two cycles have passed since the previous release. An event that finds the
+queue full is dropped and reported as a gap.
+
+Each of the eight lanes computes, for the event's phase ``p = P[17:12]`` and
+base sample ``m``:
+
+.. code-block:: text
+
+   acc = sum over k = 0 .. TAPS-1 of h[p][k] * x[m - 1 + k]
+   y   = clamp((acc + 2^(S-1)) >>> S, -32767, 32767)
+
+with ``S = 10`` for 16-bit coefficients and ``S = 6`` for 12-bit ones.
+Coefficient ``k`` of row ``p`` occupies bits ``W*k + W-1 : W*k`` of the
+64-bit row, with ``W`` the coefficient width. Each lane has ``ceil(TAPS/2)``
+radix-4 Booth multipliers with the sample as the recoded operand, and takes
+two cycles per point. A sample that the delay lines have never received since
+the acquisition reset reads as 0.
+
+Line finder
+-----------
+
+While ``LINE_EN`` is 1 and the sweep is anchored, channel 9 is compared with
+``LINE_LEVEL``. A line is a run of consecutive valid samples below the level.
+Each sample of the run has the weight ``w = LINE_LEVEL - x9`` (positive) and
+the offset ``k`` from the run's first sample. When the run ends (a valid
+sample at or above the level, or the 255th sample of the run), a run of at
+least ``LINE_WIDTH`` samples is a line, with
+
+.. code-block:: text
+
+   centroid = floor(256 * sum(w * k) / sum(w))      Q8.8 samples after the first sample
+
+The grid position of a sample is the grid index ``g`` in the cycle in which
+the recurrence handles it, that is the index of the next grid point to be
+issued. A line record gives the grid position of the run's first sample,
+the centroid and the width. The centroid is computed by a sequential divider
+in 20 cycles. A line that ends while the divider is busy is dropped and
+counted. Lines of a sweep are numbered from 0; lines 0 to 63 are also written
+to the line table (row = line number). Lines are not searched before the
+anchor.
+
+FIFOs and records
+-----------------
+
+Sample FIFO
+~~~~~~~~~~~
+
+The eight sample banks form one FIFO of 1,024 points. A 32-bit word of bank
+``i`` holds lane ``i`` of two consecutive points (the even point in bits
+15:0). The write pointer on ``clk_acq`` and the read pointer on ``clk_fab``
+count points, 11 bits in Gray code, so the drain knows exactly how many points
+are present and never reads an unwritten half word.
+
+Gaps
+~~~~
+
+A point is dropped when the sample FIFO is full, when the event queue is
+full, or when it is skipped at the anchor. Once the FIFO has been full,
+points keep being dropped until it holds 512 points or fewer. Consecutive
+drops form one open gap, kept as the first grid index and a count. When the
+next point is written, the gap record is queued first. A sweep's end closes
+its open gap before the end record.
+
+Axis FIFO and reservations
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The axis bank holds 128 records of four words. A ``sweep_start`` is accepted
+only if three record slots (start, gap, end) are free beyond those already
+reserved. Otherwise the whole sweep is skipped, issues no point or record,
+and increments the skipped-sweep count. An accepted sweep writes its start
+record and reserves a gap slot and an end slot. When the gap slot is used,
+points stay dropped (and join the open gap) until another slot can be
+reserved. A line record needs a free slot beyond all reservations, otherwise
+it is dropped and counted. Sweep and gap records are therefore never lost.
+
+Order
+~~~~~
+
+Each record is stamped, when it is queued, with the count of points written
+to the sample FIFO since the acquisition reset (32 bits, wrapping). The drain
+sends a record when its own count of points sent has reached the stamp
+(compared as a signed 32-bit difference), and a point otherwise. Records keep
+the order in which they were queued. The stream of one sweep is therefore:
+its start record, its points with line and gap records between them at the
+places where they were queued, and its end record, which always follows the
+sweep's last point.
+
+Drain
+~~~~~
+
+The drain reads points and records on ``clk_fab`` and offers them as
+registered beats. A beat is transferred in a cycle in which ``drain_valid``
+and ``drain_ready`` are both 1. Once offered, a beat and its ``drain_kind``
+are held unchanged until it is transferred, also through an acquisition
+reset. ``drain_ready`` feeds only a two-entry skid buffer.
+
+Coefficient and line tables
+---------------------------
+
+The coefficient table holds 64 rows of 64 bits, one per phase. It is written
+and read by software through the coefficient window, 32 bits at a time. A
+lane read wins over a software access in the same cycle, and the software
+access then takes the next free cycle, at most two cycles later. The line
+table holds the first 64 lines of the current sweep, row = line number, and
+is read by software. The line finder's write wins over a software read in the
+same way. The tables keep their contents through either reset: every macro
+input is driven by flip-flops that are cleared synchronously, so a reset never
+changes a macro input between clock edges.
+
+Resets
+------
+
+``rst_acq_n`` and ``rst_fab_n`` are active low. Each is asserted
+asynchronously and released through a two-flop synchronizer in its own
+domain, and each is also synchronized into the other domain. The minimum
+reset pulse is 8 cycles of ``clk_acq`` and 8 cycles of ``clk_fab`` (80 ns at
+the functional periods), which covers a two-flop synchronization in each
+direction and one handshake.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Acquisition domain
+     - Fabric domain
+   * - ``rst_acq_n`` alone
+     - all state cleared: loop, sweep, line finder, delay lines, FIFO write
+       pointers, setting copies; ADC input ignored while asserted
+     - FIFO read pointers cleared and the FIFOs' contents discarded; an
+       offered beat is held until transferred, then ``drain_valid`` stays low
+       until the acquisition domain's release has been seen; settings kept
+       and sent again after release; window accesses and ``STATUS`` reads of
+       acquisition fields end with an ERROR response meanwhile
+   * - ``rst_fab_n`` alone
+     - FIFO write pointers cleared, the running sweep abandoned without an
+       end record, setting copies return to their reset values
+     - registers to reset values, drain and AHB slave idle,
+       ``drain_valid`` low
+   * - both
+     - as above
+     - as above
+
+The pass-through registers have no reset. After the release of its own reset
+a domain accepts a transfer in the first cycle.
+
+Pass-through
+------------
+
+``pt_out`` is ``pt_in`` delayed by exactly two ``clk_fab`` cycles, through two
+register stages, one near the south edge and one near the north edge.
+
+Test mode
+---------
+
+With ``test_mode`` at 1 the reset synchronizers are bypassed (the reset pins
+act directly), the macros' enables are held off, and every clock gate is
+open. Scan replaces every flip-flop and stitches eight chains: chains 0 to 5
+on ``clk_acq`` (``scan_in[5:0]``, ``scan_out[5:0]``, west edge) and chains 6
+and 7 on ``clk_fab`` (east edge). ``scan_en`` selects shift. In the RTL
+``scan_out`` is tied low; scan insertion connects it.

@@ -1,0 +1,92 @@
+package saintes_pkg;
+
+  localparam int LANES = 8;
+  localparam int SAMPLE_BITS = 12;
+  localparam int RESULT_BITS = 16;
+
+  // settings written on clk_fab, copied to clk_acq
+  typedef struct packed {
+    logic        acq_en;
+    logic        line_en;
+    logic [4:0]  kp;
+    logic [4:0]  ki;
+    logic [7:0]  k;
+    logic [5:0]  guard_threshold;
+    logic [27:0] d_init;
+    logic [25:0] t_init;
+    logic [11:0] ref_offset;
+    logic [5:0]  lock_tol;
+    logic [3:0]  lock_count;
+    logic [11:0] line_level;
+    logic [7:0]  line_width;
+    logic [31:0] sweep_points;
+  } settings_t;
+
+  // status kept on clk_acq, copied to clk_fab
+  typedef struct packed {
+    logic        sweep_active;
+    logic        anchored;
+    logic        locked;
+    logic        rate_limit;
+    logic        pair_miss;
+    logic [11:0] sweep_number;
+    logic [25:0] period;
+    logic [15:0] dropped_points;
+    logic [7:0]  dropped_lines;
+    logic [7:0]  skipped_sweeps;
+  } status_t;
+
+  // items of the point stream, kept in grid order from the loop to the FIFO writer
+  typedef enum logic [1:0] {
+    ITEM_POINT = 2'd0,
+    ITEM_DROP  = 2'd1,
+    ITEM_START = 2'd2,
+    ITEM_END   = 2'd3
+  } item_kind_t;
+
+  // point: grid index, Q16.18 position
+  // drop:  first grid index, count in value[31:0]
+  // start: grid 0, T_INIT in value[25:0]
+  // end:   grid indices used, value 0
+  typedef struct packed {
+    item_kind_t  kind;
+    logic [11:0] sweep;
+    logic [31:0] grid;
+    logic [33:0] value;
+  } grid_item_t;
+
+  // line record from the line finder
+  typedef struct packed {
+    logic [11:0] sweep;
+    logic [15:0] number;
+    logic [31:0] grid;
+    logic [15:0] centroid;
+    logic [7:0]  width;
+  } line_record_t;
+
+  // software access to a 64x64 table, one 32-bit half at a time
+  typedef struct packed {
+    logic        write;
+    logic [5:0]  row;
+    logic        high;
+    logic [31:0] data;
+  } table_request_t;
+
+  localparam settings_t SETTINGS_RESET = '{
+    acq_en:          1'b0,
+    line_en:         1'b0,
+    kp:              5'd2,
+    ki:              5'd4,
+    k:               8'd4,
+    guard_threshold: 6'd0,
+    d_init:          28'd0,
+    t_init:          26'h0080000,
+    ref_offset:      12'd0,
+    lock_tol:        6'd8,
+    lock_count:      4'd4,
+    line_level:      12'd0,
+    line_width:      8'd4,
+    sweep_points:    32'd0
+  };
+
+endpackage
