@@ -1,0 +1,21 @@
+SIGNOFF ?= signoff
+PYTHON ?= python3
+CONFIG := signoff/saintes_acq.toml
+
+.PHONY: all cases model-test bench early ci signoff clean
+
+all: place
+
+cases:
+	$(PYTHON) tests/gen_cases.py --out tests/cases
+
+model-test:
+	$(PYTHON) -m pytest -q tests/test_model.py
+
+bench:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff/bench
+
+-include flow/flow.mk
+
+clean:
+	rm -rf build/flow build/signoff

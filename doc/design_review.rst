@@ -1,0 +1,164 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and who reported faults that they could show with
+a failing case. A second set of cases came later from a reading of the plan
+and the requirements. The table keeps every case that held, its fix, and the
+bench run (``+test=NAME`` of the top-level bench) or flow run that covers it.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 30 30 18
+
+   * - Case
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - high
+     - A negative correction at T = 2.0 (event at D = 0.25, c = -0.5) gave a
+       second event one cycle later while the lane was busy. At T = 3.0 a
+       non-event cycle with D = 1.25 and c = -0.5 gave -0.25, which an
+       unsigned D wrapped to 255.75. A correction whose cycle had no valid
+       sample was lost.
+     - ``D`` is signed Q10.18. Corrections are applied in every cycle, valid
+       or not. The plan's limiter with carry was replaced (see S1 below):
+       each correction, limited to half a sample, is applied at once, and the
+       event queue keeps the lanes' two-cycle spacing.
+     - ``corrections`` (steps landing in every cycle of a grid period at
+       T = 2.0 and 3.0), ``valid_gaps``
+   * - R2
+     - medium
+     - With K = 1 and T = 2.0, four crossings arrived before the first
+       correction reached D, each measured the same error, and the grid
+       oscillated.
+     - The error subtracts every correction applied or in flight since the
+       paired grid point was placed (Pairing and error in the specification).
+     - ``k1_step``
+   * - R3
+     - high
+     - Records released by grid index stalled or reordered: the last sweep's
+       end record was never sent, a mid-sweep start overtook old points, the
+       index wrapped, and an odd last point stayed in a half word.
+     - Records are stamped with the count of points written and sent when the
+       drain's count reaches the stamp, with a signed compare. The FIFO
+       pointers count points, so a half word is never pending.
+     - ``sweep_lengths``, ``mid_sweep``, ``nonlinear_lines``
+   * - R4
+     - high
+     - A reset of one domain alone made the Gray pointer jump and left
+       handshake toggles half done.
+     - Each reset is synchronized into the other domain and clears that
+       side's pointers, synchronizers and toggles; settings are sent again;
+       ``drain_valid`` and window accesses wait for the release; minimum
+       length 8 cycles of each clock.
+     - ``resets``
+   * - R5
+     - medium
+     - One reserved slot could not hold the gap records of a sustained
+       overflow at 40% ready.
+     - The open gap is merged in registers, drops continue until the FIFO is
+       half empty, slots are reserved for gap and end records, and line
+       records are dropped first and counted.
+     - ``backpressure``, ``reservations``
+   * - R6
+     - high (change order)
+     - The mode-hop guard as first prepared never released.
+     - Clean crossings are counted against the phase re-anchored at the
+       trip, the guard is armed only after lock, and the release correction
+       passes the same limiter.
+     - change-order bench (not built yet)
+   * - R7
+     - medium
+     - Macro input hold of 0.85 to 1.03 ns (slow) and 0.34 to 0.40 ns (fast)
+       against a flop's clock-to-output had no budget.
+     - Macro clocks tapped early, delay cells counted in the corridor area,
+       hold repaired at both corners.
+     - clock tree run (not reached yet)
+   * - R8
+     - high
+     - The first floorplan sketch did not fit its outline.
+     - Axis bank and tables in the west zone, 300 um corridors, 715 um bank
+       columns; the floorplan script fails when a stack, halo or channel does
+       not fit.
+     - floorplan fit check and its failing run in ``runs/``
+   * - R9
+     - medium
+     - The throughput goal sat on the design's ceiling when counted from the
+       first sample in to the last beat out.
+     - The figure is points delivered over valid input time of the sweep on
+       a linear sweep at T = 2.0 with the DMA engine ready.
+     - ``workload`` (FIGURE line), ``backpressure`` (drops give a lower
+       figure)
+   * - R10
+     - medium, not adopted
+     - The ``cells`` ceiling of 64,000 lets the size check pass 96,000.
+     - No change: the ceiling guards against a runaway netlist; the distance
+       from 32,000 is reported at every synthesis and ``TAPS`` is chosen
+       within 3 to 5.
+     - synthesis cell report in ``runs/``
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 30 30 18
+
+   * - Case
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - S1
+     - high
+     - Near full rate the plan's limiter (D at least 1 after an event) let a
+       negative correction in by 0.01 sample per two cycles, so it took about
+       100 cycles against the allowed 12, and never got in at T = 2.0.
+     - Corrections are applied at once in cycle 8, limited to half a sample.
+       Grid events carry their position and may leave the loop one cycle
+       apart; a four-entry event queue releases them to the lanes two cycles
+       apart.
+     - ``corrections``, ``k1_step``
+   * - S2
+     - medium
+     - An acquisition reset asserted near a clock edge moved the coefficient
+       table's address and enable inside its hold window, and the table was
+       never reloaded.
+     - Every macro input is driven by flip-flops cleared synchronously, so a
+       reset never moves a macro pin between clock edges, and the tables keep
+       their contents.
+     - ``resets`` (sweep after ``rst_acq_n`` without reloading the table)
+   * - S3
+     - medium
+     - After gaps in ``adc_valid``, two grid points could need the same lane
+       one cycle apart.
+     - The event queue releases a point only when its last tap has arrived
+       and two cycles after the previous release.
+     - ``valid_gaps``
+   * - S4
+     - medium
+     - The drain could send the unused half of a sweep's last word as a point.
+     - The FIFO pointers count points, so the drain never reads an unwritten
+       half.
+     - ``sweep_lengths`` (five-point sweep with the drain caught up)
+   * - S5
+     - medium
+     - An acquisition reset alone withdrew a beat already offered to the DMA
+       engine.
+     - An offered beat is held until transferred; only then does
+       ``drain_valid`` stay low.
+     - ``resets``
+   * - S6
+     - medium
+     - Sweep records had no reserved space: with the DMA engine stalled, a
+       sweep's end record and the next start record found no slot.
+     - A sweep is accepted only with three free slots beyond the
+       reservations, else skipped and counted; gap and end slots are
+       reserved.
+     - ``reservations``
