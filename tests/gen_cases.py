@@ -1,0 +1,469 @@
+import argparse
+import sys
+from pathlib import Path
+
+import numpy as np
+
+ROOT = Path(__file__).resolve().parents[1]
+sys.path.insert(0, str(ROOT / "model"))
+
+import saintes_model as model  # noqa: E402
+
+PERIOD_NS = 8.695
+THROUGHPUT_GOAL = 57.5
+RECORD_MARGIN = 32
+LINE_SPACING = 40
+MAX_CYCLES = 45000
+
+
+def q18(value):
+    return int(round(value * model.ONE))
+
+
+def lagrange_table(taps):
+    scale = 1 << (model.coefficient_width(taps) - 2)
+    nodes = range(-1, taps - 1)
+    table = []
+    for phase in range(64):
+        t = phase / 64
+        row = []
+        for k in nodes:
+            weight = 1.0
+            for j in nodes:
+                if j != k:
+                    weight *= (t - j) / (k - j)
+            row.append(int(round(weight * scale)))
+        table.append(row)
+    return table
+
+
+class Timeline:
+    def __init__(self, count, seed):
+        self.count = count
+        self.seed = seed
+        self.rng = np.random.default_rng(seed)
+        self.channels = np.zeros((count, model.CHANNELS), dtype=np.int64)
+        self.gaps = {}
+        self.starts = []
+        self.tail = 0
+
+    def sample_lines(self):
+        lines = np.zeros(self.count, dtype=np.int64)
+        line = 0
+        for i in range(self.count):
+            line += self.gaps.get(i, 0)
+            lines[i] = line
+            line += 1
+        return lines
+
+    def stimulus(self):
+        lines = self.sample_lines()
+        total = int(lines[-1]) + 1 + self.tail
+        valid = np.zeros(total, dtype=np.int8)
+        start = np.zeros(total, dtype=np.int8)
+        # invalid cycles carry junk, which the design must ignore
+        samples = np.random.default_rng(self.seed + 1).integers(-2048, 2048, size=(total, model.CHANNELS))
+        valid[lines] = 1
+        samples[lines] = self.channels
+        for sample, before in self.starts:
+            start[lines[sample] - before] = 1
+        return model.Stimulus(valid, start, samples)
+
+
+def photodiodes(timeline):
+    n = np.arange(timeline.count)
+    rng = timeline.rng
+    channels = timeline.channels
+    channels[:, 0] = np.round(1500 * np.sin(2 * np.pi * n / 37.3))
+    channels[:, 1] = (n * 7) % 4001 - 2000
+    channels[:, 2] = rng.integers(-2048, 2048, size=timeline.count)
+    channels[:, 3] = np.where((n // 3) % 2, 2047, -2048)
+    channels[:, 4] = np.round(900 * np.sin(2 * np.pi * n / 11.7) + 900 * np.sin(2 * np.pi * n / 5.3))
+    channels[:, 5] = np.where(n % 97 < 5, 2047, -2048)
+    channels[:, 6] = np.clip(np.round(1200 * np.sin(2 * np.pi * n / 230) + rng.normal(0, 150, timeline.count)),
+                             -2048, 2047)
+    channels[:, 7] = np.where((n // 400) % 2, -2048, 2047)
+
+
+def interferometer(timeline, periods, k, offset, steps=(), amplitude=1700, dc=0, noise=0, hold=0):
+    rate = 1.0 / (2 * k * np.asarray(periods, dtype=float))
+    phase = np.concatenate(([0.0], np.cumsum(rate[:-1]))) - offset * rate[0]
+    for sample, shift in steps:
+        phase[sample:] -= shift * rate[sample]
+    values = dc + np.round(amplitude * np.sin(2 * np.pi * phase))
+    if noise:
+        values += timeline.rng.integers(-noise, noise + 1, timeline.count)
+    # the laser stops before the stimulus ends, so no crossing waits for a point that never comes
+    if hold:
+        values[-hold:] = values[-hold - 1]
+    timeline.channels[:, 8] = np.clip(values, -2048, 2047)
+    return phase
+
+
+def gas_cell(timeline, dips, baseline=1500, noise=2):
+    n = np.arange(timeline.count)
+    values = baseline + timeline.rng.integers(-noise, noise + 1, timeline.count).astype(float)
+    for center, depth, sigma in dips:
+        values -= depth * np.exp(-0.5 * ((n - center) / sigma) ** 2)
+    timeline.channels[:, 9] = np.clip(np.round(values), -2048, 2047)
+
+
+class Case:
+    def __init__(self, name, settings, timeline, taps, window=False, about=""):
+        self.name = name
+        self.settings = settings
+        self.timeline = timeline
+        self.taps = taps
+        self.window = window
+        self.about = about
+        self.table = lagrange_table(taps)
+
+        # a sweep_start that meets a grid event of the running sweep is moved one cycle earlier
+        for _ in range(4):
+            self.stimulus = timeline.stimulus()
+            self.result = model.Acquisition(settings, self.table, taps).run(self.stimulus)
+            moved = False
+            for index, sweep in enumerate(self.result.sweeps):
+                if sweep.conflict:
+                    sample, before = timeline.starts[index]
+                    timeline.starts[index] = (sample, before + 1)
+                    moved = True
+            if not moved:
+                break
+
+    def check(self, condition, message):
+        if not condition:
+            raise SystemExit(f"{self.name}: {message}")
+
+    def check_common(self):
+        stats = self.result.stats
+        self.check(len(self.stimulus) <= MAX_CYCLES, f"{len(self.stimulus)} cycles")
+        self.check(stats["queue_drop"] == 0, "an event found the queue full")
+        self.check(stats["queue_peak"] <= 2, f"event queue reached {stats['queue_peak']}")
+        self.check(stats["line_divider_drop"] == 0, "a line found the divider busy")
+        self.check(stats["pair_same_cycle"] == 0, "a crossing met its point in the point's own cycle")
+        self.check(stats["start_on_event"] == 0, "a sweep_start met a grid event or skip")
+        self.check(stats["items_behind_waiting"] == 0, "a record waits behind a point that is never released")
+        ends = self.result.line_ends
+        self.check(all(b - a >= LINE_SPACING for a, b in zip(ends, ends[1:])), "lines end too close together")
+        stream = [cycle for cycle, kind in self.result.record_cycles if kind == 0]
+        for cycle, kind in self.result.record_cycles:
+            if kind == 1:
+                near = [c for c in stream if abs(c - cycle) < RECORD_MARGIN]
+                self.check(not near, f"line record at cycle {cycle} is close to a sweep record at {near}")
+
+    def throughput(self):
+        return len(self.result.points) / (self.result.window_samples * PERIOD_NS * 1e-3)
+
+    def write(self, folder):
+        folder = Path(folder) / self.name
+        folder.mkdir(parents=True, exist_ok=True)
+        header = f"generated by tests/gen_cases.py for TAPS {self.taps}, case {self.name}; do not edit"
+        writes = model.register_writes(self.settings, self.table, self.taps)
+        result = self.result
+        meta = [len(self.stimulus), len(writes), len(result.points), len(result.records), result.flags,
+                result.window_samples if self.window else 0]
+        model.write_hex(folder / "meta.hex", header, meta, 8)
+        model.write_hex(folder / "regs.hex", header, [offset << 32 | data for offset, data in writes], 11)
+        model.write_hex(folder / "stim.hex", header, self.stimulus.words(), 31)
+        model.write_hex(folder / "points.hex", header, result.points, 43)
+        model.write_hex(folder / "records.hex", header, result.records, 32)
+
+    def summary(self):
+        result = self.result
+        text = (f"{self.name:16s} {len(self.stimulus):6d} cycles {len(result.points):6d} points "
+                f"{len(result.records):4d} records flags {result.flags:x}")
+        if self.window:
+            text += f" window {result.window_samples} samples, {self.throughput():.3f} M points/s"
+        return f"{text}\n{'':17s}{self.about}"
+
+
+def linear_settings(**changes):
+    settings = model.Settings(acq_en=1, line_en=1, kp=2, ki=4, k=4, d_init=q18(6.0), t_init=q18(2.0),
+                              ref_offset=23, lock_tol=8, lock_count=4, line_level=1000, line_width=4)
+    for key, value in changes.items():
+        setattr(settings, key, value)
+    return settings
+
+
+def linear_timeline(count, seed, lead, dips, settings):
+    timeline = Timeline(count, seed)
+    photodiodes(timeline)
+    interferometer(timeline, np.full(count, 2.0), settings.k, offset=lead + 5.5, dc=settings.ref_offset)
+    gas_cell(timeline, dips)
+    timeline.starts.append((lead, 0))
+    return timeline
+
+
+def case_workload(taps):
+    points = 20000
+    settings = linear_settings(sweep_points=points + 1)
+    dips = [(2000 + 4700 * i, 900 + 150 * i, 3 + i) for i in range(8)]
+    timeline = linear_timeline(2 * points + 60, 101, 16, dips, settings)
+    timeline.tail = 32
+    case = Case("workload", settings, timeline, taps, window=True,
+                about="linear sweep at T = 2.0 for the throughput figure and the power activity")
+    case.check(len(case.result.points) == points, "points")
+    case.check(not case.result.flags & model.FLAG_RATE_LIMIT, "rate limit")
+    case.check(case.throughput() >= THROUGHPUT_GOAL, "throughput below the goal with no point lost")
+    case.check(len(case.result.points) - 2 < THROUGHPUT_GOAL * case.result.window_samples * PERIOD_NS * 1e-3,
+               "two lost points would still meet the goal")
+    return case
+
+
+def case_backpressure(taps):
+    settings = linear_settings(sweep_points=14901)
+    dips = [(1500 + 3900 * i, 1200, 4) for i in range(7)]
+    timeline = linear_timeline(30000, 303, 20, dips, settings)
+    timeline.tail = 32
+    return Case("backpressure", settings, timeline, taps, window=True,
+                about="one long sweep that overflows the sample FIFO when the drain is ready 40% of the time")
+
+
+def case_short(taps):
+    settings = linear_settings(d_init=q18(5.0), ref_offset=-40, sweep_points=1400)
+    timeline = linear_timeline(3000, 1010, 20, [(900, 1400, 5), (2100, 2200, 9)], settings)
+    timeline.tail = 64
+    return Case("short", settings, timeline, taps,
+                about="short linear sweep used as background traffic")
+
+
+def chirp_periods(count):
+    n = np.arange(count)
+    return 2.9 - 0.55 * np.cos(2 * np.pi * n / 20000) + 0.04 * np.sin(2 * np.pi * n / 1700)
+
+
+def case_nonlinear(taps, name, count, seed):
+    settings = model.Settings(acq_en=1, line_en=1, kp=2, ki=4, k=4, d_init=q18(3.0), t_init=q18(2.4),
+                              ref_offset=85, lock_tol=8, lock_count=4, line_level=900, line_width=3,
+                              sweep_points=0)
+    timeline = Timeline(count, seed)
+    photodiodes(timeline)
+    interferometer(timeline, chirp_periods(count), settings.k, offset=30.3, dc=settings.ref_offset, noise=3,
+                   hold=40)
+    rng = np.random.default_rng(seed + 1)
+    restart = count - 600
+    dips = []
+    center = 400.0
+    while center < restart - 400:
+        dips.append((center, float(rng.uniform(800, 3200)), float(rng.uniform(1.5, 25))))
+        center += rng.uniform(500, 1400)
+    dips.append((restart - 110, 1800.0, 4.0))
+    dips.append((restart + 300, 2500.0, 6.0))
+    if count > 30000:
+        dips.append((count / 2, 1400.0, 160.0))
+    gas_cell(timeline, dips)
+    timeline.starts += [(30, 0), (restart, 0)]
+    timeline.tail = 40
+    case = Case(name, settings, timeline, taps,
+                about="chirped sweep with absorption lines, restarted near the end")
+    case.check(case.result.flags & model.FLAG_LOCKED, "the second sweep does not lock")
+    return case
+
+
+def case_sweep_lengths(taps):
+    settings = linear_settings(d_init=q18(5.5), sweep_points=301, line_en=0)
+    count = 4480
+    timeline = Timeline(count, 404)
+    photodiodes(timeline)
+    gas_cell(timeline, [])
+
+    # anchor fractions of 0.3 and 0.7 skip two points and one point
+    starts = [20, 700, 1380, 2060, 2460, 3140, 3800, 3821]
+    fractions = [0.3, 0.7, 0.3, 0.7, None, 0.7, 0.7, None]
+    base = None
+    steps = []
+    for start, fraction in zip(starts, fractions):
+        if fraction is None:
+            continue
+        wanted = start + 4 + fraction
+        if base is None:
+            base = offset = wanted
+            continue
+        shift = (wanted - offset) % 8
+        steps.append((start - 12, shift))
+        offset += shift
+    interferometer(timeline, np.full(count, 2.0), settings.k, offset=base, steps=steps, dc=settings.ref_offset)
+    timeline.starts += [(s, 0) for s in starts]
+    timeline.tail = 1500
+    case = Case("sweep_lengths", settings, timeline, taps,
+                about="sweeps of 301 grid indices with 299 and 300 points, two cut short, one of five points")
+    written = [s.issued for s in case.result.sweeps]
+    case.check({w % 2 for w in written} == {0, 1} and 5 in written, f"points per sweep {written}")
+    return case
+
+
+def case_mid_sweep(taps):
+    settings = linear_settings(sweep_points=0)
+    count = 6000
+    timeline = Timeline(count, 505)
+    photodiodes(timeline)
+    gas_cell(timeline, [(700, 1500, 4), (2300, 2000, 6), (3600, 1700, 5)])
+
+    # crossings at 24.5 + 8 m, so sample 3001 completes one and sample 1505 anchors sweep 1
+    interferometer(timeline, np.full(count, 2.0), settings.k, offset=24.5, dc=settings.ref_offset, hold=40)
+    timeline.starts += [(20, 0), (1500, 0), (1513, 0), (3001, 0), (4500, 0), (4503, 0)]
+    timeline.tail = 40
+    case = Case("mid_sweep", settings, timeline, taps,
+                about="sweep_start in mid-sweep, right after an anchor, on an anchor sample and before an anchor")
+    sweeps = case.result.sweeps
+    lines = timeline.sample_lines()
+    case.check(sweeps[1].anchor_cycle == lines[1505] + 8 and sweeps[2].start_cycle == lines[1513] + 2,
+               "sweep 2 does not start two cycles after the anchor of sweep 1")
+    case.check(sweeps[1].issued == 1, "sweep 1 should issue exactly one point")
+    case.check(sweeps[3].anchor_cycle == lines[3001] + 8, "sweep 3 does not anchor on the sample of its start")
+    case.check(sweeps[4].anchor_cycle < 0 and sweeps[4].used == 0, "sweep 4 should end before its anchor")
+    case.check(case.result.flags == model.FLAG_LOCKED | model.FLAG_ANCHORED, "last sweep not locked")
+    return case
+
+
+def correction_offsets(result):
+    events = {}
+    for event in result.events:
+        events.setdefault(event.sweep, []).append(event.cycle)
+    offsets = []
+    for cycle, sweep, _, _, correction, _, valid in result.corrections:
+        before = [c for c in events.get(sweep, []) if c <= cycle]
+        if before and correction:
+            offsets.append((sweep, cycle - before[-1], correction))
+    return offsets
+
+
+def case_corrections(taps):
+    settings = linear_settings(kp=0, ki=4, d_init=q18(2.0), t_init=q18(2.0), line_en=0, sweep_points=0)
+    split = 6500
+    ramp = 2500
+    count = 17500
+    timeline = Timeline(count, 606)
+    photodiodes(timeline)
+    gas_cell(timeline, [])
+
+    # the second sweep starts at T = 2.0 and slows smoothly to 3.0, which the loop follows
+    progress = np.clip((np.arange(count) - split - 100) / ramp, 0.0, 1.0)
+    periods = np.where(np.arange(count) < split, 2.0, 2.5 - 0.5 * np.cos(np.pi * progress))
+    rng = np.random.default_rng(607)
+
+    # short adc_valid gaps move the crossings' cycles against the grid events, which the sign of the error
+    # alone would tie together
+    for sample in rng.choice(np.arange(300, count - 100), size=count // 16, replace=False):
+        timeline.gaps[int(sample)] = int(rng.integers(1, 3))
+    steps = []
+    for first, last in ((300, split - 200), (split + ramp + 400, count - 200)):
+        sample = first
+        while sample < last:
+            shift = float(rng.uniform(0.2, 0.7)) * (1 if rng.integers(2) else -1)
+            steps.append((sample, shift))
+            sample += int(rng.integers(90, 160))
+    interferometer(timeline, periods, settings.k, offset=25.5, steps=steps, dc=settings.ref_offset, hold=40)
+    timeline.starts += [(20, 0), (split, 0)]
+    timeline.tail = 40
+    case = Case("corrections", settings, timeline, taps,
+                about="phase steps that land large corrections of both signs in every cycle of a grid period")
+    offsets = correction_offsets(case.result)
+    for sweep, period in ((0, 2), (1, 3)):
+        for offset in range(period):
+            for sign in (1, -1):
+                hits = [c for s, o, c in offsets if s == sweep and o == offset and c * sign >= model.ONE // 4]
+                case.check(hits, f"sweep {sweep}: no correction of sign {sign} at offset {offset}")
+    return case
+
+
+def case_k1_step(taps):
+    settings = linear_settings(k=1, kp=2, ki=4, d_init=q18(-1.5), line_en=0, sweep_points=0)
+    count = 3000
+    timeline = Timeline(count, 707)
+    photodiodes(timeline)
+    gas_cell(timeline, [])
+    interferometer(timeline, np.full(count, 2.0), settings.k, offset=22.5, steps=[(1000, 0.6), (2000, -0.6)],
+                   dc=settings.ref_offset, hold=40)
+    timeline.starts.append((20, 0))
+    timeline.tail = 40
+    return Case("k1_step", settings, timeline, taps,
+                about="K = 1 at T = 2.0 with three corrections in flight when a phase step arrives")
+
+
+def case_valid_gaps(taps):
+    settings = linear_settings(kp=0, ki=4, d_init=q18(0.0), line_en=1, sweep_points=0)
+    count = 9000
+    timeline = Timeline(count, 808)
+    photodiodes(timeline)
+    gas_cell(timeline, [(1100, 1600, 5), (4100, 2400, 8), (7300, 1500, 4)])
+    rng = np.random.default_rng(809)
+    for sample in rng.choice(np.arange(40, count), size=count // 12, replace=False):
+        timeline.gaps[int(sample)] = int(rng.choice([1, 1, 1, 2, 3, 5]))
+
+    # long gaps start right after a crossing, so its correction falls in the gap
+    steps = []
+    crossing = 24.5
+    for index, length in enumerate([8, 9, 10, 12, 16, 20, 24, 32, 40, 64, 100, 7, 11, 13, 30, 48]):
+        crossing_sample = int(crossing + 8 * (40 + 30 * index)) + 1
+        steps.append((crossing_sample - 6, -0.6 if index % 3 else 0.6))
+        for sample in range(crossing_sample - 6, crossing_sample + 2):
+            timeline.gaps.pop(sample, None)
+        timeline.gaps[crossing_sample + 1] = length
+    interferometer(timeline, np.full(count, 2.0), settings.k, offset=crossing, steps=steps, dc=settings.ref_offset,
+                   hold=40)
+    timeline.starts.append((20, 0))
+    timeline.tail = 40
+    case = Case("valid_gaps", settings, timeline, taps,
+                about="adc_valid gaps of 1 to 100 cycles with corrections applied in invalid cycles")
+    stats = case.result.stats
+    case.check(stats["corrections_invalid_cycle"] >= 8, "too few corrections in invalid cycles")
+    cycles = [event.cycle for event in case.result.events]
+    case.check(any(b - a == 1 for a, b in zip(cycles, cycles[1:])), "no two grid events in consecutive cycles")
+    return case
+
+
+def case_reservations(taps):
+    settings = linear_settings(sweep_points=200, line_width=3)
+    sweeps = 40
+    length = 440
+    count = sweeps * length + 60
+    timeline = Timeline(count, 909)
+    photodiodes(timeline)
+    dips = []
+    for sweep in range(sweeps):
+        first = 20 + sweep * length
+        timeline.starts.append((first, 0))
+        for line in range(6):
+            dips.append((first + 60 + 50 * line, 1300 + 100 * line, 2 + line % 3))
+    gas_cell(timeline, dips)
+    interferometer(timeline, np.full(count, 2.0), settings.k, offset=24.5, dc=settings.ref_offset)
+    timeline.tail = 40
+    case = Case("reservations", settings, timeline, taps,
+                about="forty short sweeps with six lines each, for a drain held off for a long time")
+    case.check(len(case.result.records) == sweeps * 9, f"{len(case.result.records)} records")
+    return case
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description="Write the test case folders.")
+    parser.add_argument("--taps", type=int, default=4, choices=(3, 4, 5))
+    parser.add_argument("--out", default=str(ROOT / "tests" / "cases"))
+    parser.add_argument("--only", nargs="*")
+    args = parser.parse_args(argv)
+
+    builders = {
+        "workload": lambda: case_workload(args.taps),
+        "nonlinear_lines": lambda: case_nonlinear(args.taps, "nonlinear_lines", 20000, 202),
+        "loop_closure": lambda: case_nonlinear(args.taps, "loop_closure", 40000, 212),
+        "backpressure": lambda: case_backpressure(args.taps),
+        "sweep_lengths": lambda: case_sweep_lengths(args.taps),
+        "mid_sweep": lambda: case_mid_sweep(args.taps),
+        "corrections": lambda: case_corrections(args.taps),
+        "k1_step": lambda: case_k1_step(args.taps),
+        "valid_gaps": lambda: case_valid_gaps(args.taps),
+        "reservations": lambda: case_reservations(args.taps),
+        "short": lambda: case_short(args.taps),
+    }
+    for name, build in builders.items():
+        if args.only and name not in args.only:
+            continue
+        case = build()
+        case.check_common()
+        case.write(args.out)
+        print(case.summary())
+
+
+if __name__ == "__main__":
+    main()
