@@ -607,6 +607,25 @@ def write_debug(result, folder):
             out.write(f"{cycle} {sweep} {j} {e / ONE:.6f} {c / ONE:.6f} {t / ONE:.6f} {v}\n")
 
 
+def compare_case(folder, taps=4, debug=None):
+    folder = Path(folder)
+    settings, table, stimulus = load_case(folder, taps)
+    result = Acquisition(settings, table, taps).run(stimulus)
+    if debug:
+        write_debug(result, Path(debug) / folder.name)
+    failures = []
+    meta = read_hex(folder / "meta.hex")
+    expected = [len(stimulus), len(register_writes(settings, table, taps)), len(result.points),
+                len(result.records), result.flags]
+    if meta[:5] != expected:
+        failures.append(f"meta.hex holds {meta[:5]}, the model gives {expected}")
+    if read_hex(folder / "points.hex") != result.points:
+        failures.append("points.hex differs")
+    if read_hex(folder / "records.hex") != result.records:
+        failures.append("records.hex differs")
+    return result, failures
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(description="Run the reference model on a test case folder.")
     parser.add_argument("case", help="case folder, for example tests/cases/short")
@@ -615,23 +634,12 @@ def main(argv=None):
                         help="folder for the event listings")
     args = parser.parse_args(argv)
 
-    case = Path(args.case)
-    settings, table, stimulus = load_case(case, args.taps)
-    result = Acquisition(settings, table, args.taps).run(stimulus)
-    write_debug(result, Path(args.debug) / case.name)
-
-    failures = []
-    meta = read_hex(case / "meta.hex")
-    if meta[2] != len(result.points) or meta[3] != len(result.records) or meta[4] != result.flags:
-        failures.append(f"meta: points {len(result.points)}, records {len(result.records)}, flags {result.flags:x}")
-    if read_hex(case / "points.hex") != result.points:
-        failures.append("points.hex differs")
-    if read_hex(case / "records.hex") != result.records:
-        failures.append("records.hex differs")
+    name = Path(args.case).name
+    result, failures = compare_case(args.case, args.taps, args.debug)
     for failure in failures:
-        print(f"{case.name}: {failure}")
-    print(f"{case.name}: {len(result.points)} points, {len(result.records)} records, flags {result.flags:x}, "
-          f"{'MATCH' if not failures else 'MISMATCH'}")
+        print(f"{name}: {failure}")
+    print(f"{name}: {len(result.points)} points, {len(result.records)} records, flags {result.flags:x}, "
+          f"{'MISMATCH' if failures else 'MATCH'}")
     return 1 if failures else 0
 
 
