@@ -144,6 +144,14 @@ class Case:
         self.check(stats["pair_same_cycle"] == 0, "a crossing met its point in the point's own cycle")
         self.check(stats["start_on_event"] == 0, "a sweep_start met a grid event or skip")
         self.check(stats["items_behind_waiting"] == 0, "a record waits behind a point that is never released")
+        if self.settings.line_en:
+            valid = self.stimulus.valid
+            gas_cell = self.stimulus.samples[:, 9]
+            for sweep in self.result.sweeps:
+                for cycle in (sweep.start_cycle, sweep.anchor_cycle, sweep.end_cycle):
+                    lines = [line for line in range(cycle - 4, cycle + 1) if 0 <= line < len(valid) and valid[line]]
+                    self.check(cycle < 0 or all(gas_cell[line] >= self.settings.line_level for line in lines),
+                               f"sweep {sweep.number} starts, anchors or ends inside a line")
         ends = self.result.line_ends
         self.check(all(b - a >= LINE_SPACING for a, b in zip(ends, ends[1:])), "lines end too close together")
         stream = [cycle for cycle, kind in self.result.record_cycles if kind == 0]

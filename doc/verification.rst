@@ -1,0 +1,247 @@
+Verification
+============
+
+The block is checked against a bit-exact reference model of the acquisition
+side, written from the specification (:doc:`spec`) and the interface
+(:doc:`interface`) alone. The model produces the expected points, axis
+records and status flags for a set of generated stimuli, and the top-level
+testbench plays the same stimuli into the RTL and compares what the drain
+delivers.
+
+Reference model
+---------------
+
+``model/saintes_model.py`` is plain Python 3.11 with numpy. It steps once per
+``clk_acq`` cycle with the cycle numbering of the specification: a stimulus
+line is held in the input register in its cycle 0, the recurrence handles it
+in cycle 2, and a crossing that it completes acts in cycle 8. It models the
+crossing detector, the tracking loop with anchor, skipped points, pairing by
+grid index, the in-flight correction term, the correction limit and period
+clamp, lock and sweep end, the event queue, the lanes for ``TAPS`` of 3, 4
+and 5, the line finder, and the order and stamps of the axis records. The
+settings are in force from the first stimulus cycle, as the testbench applies
+them before it starts. The sample and axis FIFOs are taken as never full, so
+no point is dropped, no sweep is skipped and no line record is lost. What the
+drain delivers under back-pressure is judged by the testbench from these
+expectations.
+
+``python3 model/saintes_model.py tests/cases/NAME`` runs one case, compares
+it with the case's files and writes the grid events (cycle, sweep, grid
+index, position) and the corrections to ``build/model/NAME/``. ``make
+model-test`` runs ``tests/test_model.py``, which checks the model against
+examples worked by hand from the specification and checks that three
+committed cases still match it.
+
+Readings of the specification
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Where the specification leaves a choice, the model takes the reading below.
+The generator checks that no case depends on the rows marked as avoided, so
+that an implementation with another reading of those rows still passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 55 15
+
+   * - Point
+     - Reading
+     - Cases
+   * - ``sweep_start`` in a cycle in which the running sweep would issue a
+       grid event or skip a point
+     - The start acts first. The old sweep issues nothing in that cycle and
+       the line finder does not take that cycle's sample.
+     - avoided
+   * - Crossing that is not the anchor and does not follow it (its sample is
+       older than the ``sweep_start``, the sweep waits for its anchor, or no
+       sweep is running)
+     - Ignored, with no correction, no change of ``T`` and no ``PAIR_MISS``.
+     - used
+   * - Paired point issued in the crossing's own cycle 8
+     - The pairing list holds only points issued in earlier cycles, so the
+       crossing misses.
+     - avoided
+   * - Status after a sweep ends
+     - ``ANCHORED`` and ``LOCKED`` read 0 until the next anchor.
+       ``RATE_LIMIT`` and ``PAIR_MISS`` stay set until the next
+       ``sweep_start``.
+     - used
+   * - Line run open when its sweep ends
+     - Discarded without a record.
+     - avoided
+   * - First sample seen by the line finder
+     - The sample handled in the cycle after the anchor cycle.
+     - avoided
+   * - Run of 255 samples
+     - The 255th sample belongs to the run and ends it. A following sample
+       below the level starts a new run. Invalid cycles neither extend nor
+       end a run.
+     - used
+   * - Line numbers and the busy divider
+     - A line that ends less than 20 cycles after the previous recorded
+       line's end is dropped and gets no number.
+     - avoided
+   * - Place of a line record in the queue
+     - 20 cycles after its run ends. Every case keeps it at least 32 cycles
+       from any start, gap or end record, so the order does not depend on
+       the latency of either path.
+     - avoided
+   * - Event queue
+     - An event enters at the end of its cycle and can leave in a later
+       one. Every case keeps at most two events waiting, so none is dropped
+       for a full queue.
+     - avoided
+   * - Point still waiting for its last tap when the stimulus ends
+     - Not written, and not listed in ``points.hex``. No record follows it.
+     - used
+   * - Sweep ended before its anchor
+     - It writes its end record with 0 grid indices and 0 points.
+     - used
+   * - Word 2 of a start record
+     - The ``T_INIT`` register value as written, not the clamped ``T``.
+     - used
+   * - Word 2 of an end record
+     - Points written in the sweep. Skipped points count only in word 1.
+     - used
+   * - Error ``e``
+     - The 34-bit position difference less the corrections in flight, at
+       full width before the shifts.
+     - used
+   * - Final flags
+     - Read after the pipelines are empty, 64 cycles after the last
+       stimulus line.
+     - used
+
+Test cases
+----------
+
+``tests/gen_cases.py`` writes every case folder under ``tests/cases/`` from
+fixed seeds (``make cases``, ``--taps`` 3, 4 or 5, 4 by default). Each case
+holds the settings and a 64-phase coefficient table of Lagrange weights for
+the fraction phase/64 over the taps ``x[m-1]`` to ``x[m+TAPS-2]``, rounded
+to Q2.14 (Q2.10 for ``TAPS`` of 5). The generator checks each case for the
+avoided readings above and for its own purpose, and stops if one fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 9 8 8 59
+
+   * - Case
+     - Cycles
+     - Points
+     - Records
+     - Exercises
+   * - ``workload``
+     - 40,092
+     - 20,000
+     - 11
+     - One linear sweep at ``T`` = 2.0 with lines, ending after 20,001 grid
+       indices. It gives the throughput figure and the activity for power.
+   * - ``nonlinear_lines``
+     - 20,040
+     - 6,998
+     - 28
+     - Chirped sweep with ``T`` from 2.3 to 3.5, a noisy interferometer with
+       an offset, absorption lines of many widths and depths, full-scale and
+       saturating photodiode signals, one line just before a restart, and a
+       second sweep that locks.
+   * - ``loop_closure``
+     - 40,040
+     - 14,021
+     - 51
+     - The same over 40,000 samples, with a line longer than 255 samples.
+       Used by the loop closure comparison, not by the testbench.
+   * - ``backpressure``
+     - 30,032
+     - 14,900
+     - 10
+     - One long sweep at ``T`` = 2.0 that overflows the sample FIFO when the
+       drain is ready 40% of the time.
+   * - ``sweep_lengths``
+     - 5,980
+     - 1,997
+     - 24
+     - ``SWEEP_POINTS`` of 301 with one or two points skipped at the anchor,
+       so sweeps write 299 or 300 points, two sweeps cut short, one of five
+       points, and a last sweep followed by 1,500 idle cycles.
+   * - ``mid_sweep``
+     - 6,040
+     - 2,965
+     - 19
+     - ``sweep_start`` in mid-sweep, two cycles after an anchor, on the
+       sample that completes the anchor crossing, and before an anchor.
+   * - ``corrections``
+     - 19,202
+     - 7,096
+     - 5
+     - Phase steps of 0.2 to 0.7 sample of both signs with ``KP`` of 0, so
+       corrections up to the limit land in every cycle of a grid period,
+       at ``T`` = 2.0 and, after a smooth change, at ``T`` = 3.0. Short
+       ``adc_valid`` gaps vary the cycle of each correction.
+   * - ``k1_step``
+     - 3,040
+     - 1,482
+     - 2
+     - ``K`` = 1 at ``T`` = 2.0 with three corrections in flight, and phase
+       steps of +0.6 and -0.6 sample.
+   * - ``valid_gaps``
+     - 11,050
+     - 4,481
+     - 5
+     - ``adc_valid`` gaps of 1 to 100 cycles, corrections that take effect
+       in invalid cycles, and grid events in consecutive cycles after a gap.
+   * - ``reservations``
+     - 17,700
+     - 7,960
+     - 360
+     - Forty sweeps of 200 grid indices with six lines each, for a run in
+       which the drain is held off long enough to skip sweeps.
+   * - ``short``
+     - 3,064
+     - 1,398
+     - 5
+     - Short linear sweep used as traffic by the register and reset runs.
+
+The final flags are 0 where the last sweep has ended, and ``LOCKED`` with
+``ANCHORED`` where it runs on. ``k1_step`` and ``valid_gaps`` also end with
+``RATE_LIMIT``, because at ``T`` = 2.0 any negative error asks for a faster
+sweep, and with ``PAIR_MISS``, because the first crossings pair with points
+skipped at the anchor.
+
+The throughput window of a sweep (line 5 of ``meta.hex``) counts the valid
+samples from sample ``N`` of the anchor cycle to the base sample of the
+sweep's last point, both included. In ``workload`` it is 40,000 samples for
+20,000 points, so the figure is 57.504 M points/s with no point lost and
+falls below 57.5 once two points are lost. Counting from the sample that
+completes the anchor crossing would add the loop's latency of six samples,
+and 20,000 points would give at most 57.497 M points/s.
+
+Case files
+~~~~~~~~~~
+
+Every file is ``$readmemh`` text with one value per line after a first
+comment line.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - File
+     - Contents
+   * - ``meta.hex``
+     - Stimulus cycles, register writes, expected points, expected records,
+       final flags (bit 0 ``LOCKED``, 1 ``RATE_LIMIT``, 2 ``PAIR_MISS``,
+       3 ``ANCHORED``) and the throughput window (0 where not used), 32 bits
+       each.
+   * - ``regs.hex``
+     - Register writes in order, ``{offset[11:0], data[31:0]}``: the loop,
+       line and sweep settings, the 128 coefficient window words and last
+       ``CTRL``.
+   * - ``stim.hex``
+     - One line per ``clk_acq`` cycle, ``{2'b00, sweep_start, adc_valid,
+       adc_data[119:0]}``. Invalid cycles carry random data.
+   * - ``points.hex``
+     - Every point written, in grid order, ``{sweep[11:0], grid[31:0],
+       lane7, ..., lane0}``.
+   * - ``records.hex``
+     - Every axis record in queue order as it appears on ``drain_data``. The
+       stamp of a line record is written as ``FFFFFFFF``.
