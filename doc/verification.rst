@@ -234,8 +234,8 @@ comment line.
        each.
    * - ``regs.hex``
      - Register writes in order, ``{offset[11:0], data[31:0]}``: the loop,
-       line and sweep settings, the 128 coefficient window words and last
-       ``CTRL``.
+       line and sweep settings, the 128 coefficient window words of rows 0
+       to 63 at 0x100 + 8r and 0x104 + 8r, and last ``CTRL``.
    * - ``stim.hex``
      - One line per ``clk_acq`` cycle, ``{2'b00, sweep_start, adc_valid,
        adc_data[119:0]}``. Invalid cycles carry random data.

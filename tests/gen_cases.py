@@ -256,7 +256,7 @@ def case_nonlinear(taps, name, count, seed):
     while center < restart - 400:
         dips.append((center, float(rng.uniform(800, 3200)), float(rng.uniform(1.5, 25))))
         center += rng.uniform(500, 1400)
-    dips.append((restart - 110, 1800.0, 4.0))
+    dips.append((restart - 85, 1800.0, 4.0))
     dips.append((restart + 300, 2500.0, 6.0))
     if count > 30000:
         dips.append((count / 2, 1400.0, 160.0))
