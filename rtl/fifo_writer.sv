@@ -11,6 +11,7 @@ module fifo_writer
   input  logic [LANES*16-1:0]    result_data,
   input  logic                   line_valid,
   input  line_record_t           line_record,
+  input  logic                   line_drop,
   input  logic                   sweep_accept,
   output logic                   sweep_slots_ok,
 
@@ -143,7 +144,7 @@ module fifo_writer
   logic gap_at_end;
   logic line_try;
   logic line_push;
-  logic line_drop;
+  logic line_refused;
   logic line_overrun;
 
   // A gap record needs an empty buffer and a further slot to reserve for the next gap.
@@ -156,7 +157,7 @@ module fifo_writer
 
   assign line_try = line_pending_q && buffer_empty && !result_valid;
   assign line_push = line_try && (spare >= 10'sd1);
-  assign line_drop = line_try && !line_push;
+  assign line_refused = line_try && !line_push;
   assign line_overrun = line_valid && line_pending_q && !line_try;
 
   // records to queue, at most two in one cycle
@@ -344,10 +345,10 @@ module fifo_writer
 
   // drop counts, cleared by the acquisition reset alone
   logic [32:0] points_sum;
-  logic [8:0]  lines_sum;
+  logic [9:0]  lines_sum;
 
   assign points_sum = {17'd0, dropped_points_q} + {1'b0, (point_drop || is_drop) ? drop_amount : 32'd0};
-  assign lines_sum = {1'b0, dropped_lines_q} + {8'd0, line_drop} + {8'd0, line_overrun};
+  assign lines_sum = {2'b00, dropped_lines_q} + {9'd0, line_refused} + {9'd0, line_overrun} + {9'd0, line_drop};
 
   always_ff @(posedge clk or negedge count_rst_n) begin
     if (!count_rst_n) begin
@@ -355,7 +356,7 @@ module fifo_writer
       dropped_lines_q <= '0;
     end else begin
       dropped_points_q <= (points_sum > 33'h0_0000_ffff) ? 16'hffff : points_sum[15:0];
-      dropped_lines_q <= lines_sum[8] ? 8'hff : lines_sum[7:0];
+      dropped_lines_q <= (lines_sum > 10'd255) ? 8'hff : lines_sum[7:0];
     end
   end
 
