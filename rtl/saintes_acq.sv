@@ -247,6 +247,7 @@ module saintes_acq #(
   // line finder and line table
   logic         line_valid;
   line_record_t line_record;
+  logic         line_drop;
   logic         line_table_en;
   logic         line_table_we;
   logic [5:0]   line_table_addr;
@@ -266,6 +267,7 @@ module saintes_acq #(
     .line_search        (line_search),
     .line_valid         (line_valid),
     .line_record        (line_record),
+    .line_drop          (line_drop),
     .line_request_valid (line_request_valid),
     .line_request       (line_request),
     .line_request_done  (line_request_done),
@@ -288,5 +290,213 @@ module saintes_acq #(
     .wmask     (line_table_wmask),
     .rdata     (line_table_rdata)
   );
+
+  // sample and axis FIFOs
+  logic                  sample_write_en;
+  logic [8:0]            sample_write_addr;
+  logic [LANES*16-1:0]   sample_write_data;
+  logic [31:0]           sample_write_mask;
+  logic [10:0]           sample_write_gray;
+  logic                  sample_read_en;
+  logic [8:0]            sample_read_addr;
+  logic [LANES*32-1:0]   sample_read_data;
+  logic [10:0]           sample_read_gray;
+  logic                  axis_write_en;
+  logic [8:0]            axis_write_addr;
+  logic [31:0]           axis_write_data;
+  logic [7:0]            axis_write_gray;
+  logic                  axis_read_en;
+  logic [8:0]            axis_read_addr;
+  logic [31:0]           axis_read_data;
+  logic [7:0]            axis_read_gray;
+  logic [15:0]           writer_dropped_points;
+  logic [7:0]            writer_dropped_lines;
+
+  fifo_writer u_writer (
+    .clk               (clk_acq),
+    .rst_n             (acq_any_rst_n),
+    .count_rst_n       (acq_rst_n),
+    .result_valid      (result_valid),
+    .result_item       (result_item),
+    .result_data       (result_data),
+    .line_valid        (line_valid),
+    .line_record       (line_record),
+    .line_drop         (line_drop),
+    .sweep_accept      (sweep_accept),
+    .sweep_slots_ok    (sweep_slots_ok),
+    .sample_write_en   (sample_write_en),
+    .sample_write_addr (sample_write_addr),
+    .sample_write_data (sample_write_data),
+    .sample_write_mask (sample_write_mask),
+    .sample_write_gray (sample_write_gray),
+    .sample_read_gray  (sample_read_gray),
+    .axis_write_en     (axis_write_en),
+    .axis_write_addr   (axis_write_addr),
+    .axis_write_data   (axis_write_data),
+    .axis_write_gray   (axis_write_gray),
+    .axis_read_gray    (axis_read_gray),
+    .dropped_points    (writer_dropped_points),
+    .dropped_lines     (writer_dropped_lines)
+  );
+
+  // each bank holds one lane, two points to a word
+  for (genvar i = 0; i < LANES; i++) begin : g_lane
+    logic [31:0] bank_write_data;
+
+    assign bank_write_data = {2{sample_write_data[16*i +: 16]}};
+
+    sram_2p_bank u_sample_bank (
+      .write_clk  (clk_acq),
+      .read_clk   (clk_fab),
+      .test_mode  (test_mode),
+      .write_en   (sample_write_en),
+      .write_addr (sample_write_addr),
+      .write_data (bank_write_data),
+      .write_mask (sample_write_mask),
+      .read_en    (sample_read_en),
+      .read_addr  (sample_read_addr),
+      .read_data  (sample_read_data[32*i +: 32])
+    );
+  end
+
+  sram_2p_bank u_axis_bank (
+    .write_clk  (clk_acq),
+    .read_clk   (clk_fab),
+    .test_mode  (test_mode),
+    .write_en   (axis_write_en),
+    .write_addr (axis_write_addr),
+    .write_data (axis_write_data),
+    .write_mask (32'hffff_ffff),
+    .read_en    (axis_read_en),
+    .read_addr  (axis_read_addr),
+    .read_data  (axis_read_data)
+  );
+
+  // drain
+  logic sweep_done;
+
+  drain u_drain (
+    .clk               (clk_fab),
+    .rst_n             (fab_any_rst_n),
+    .out_rst_n         (fab_rst_n),
+    .test_mode         (test_mode),
+    .sample_read_en    (sample_read_en),
+    .sample_read_addr  (sample_read_addr),
+    .sample_read_data  (sample_read_data),
+    .sample_write_gray (sample_write_gray),
+    .sample_read_gray  (sample_read_gray),
+    .axis_read_en      (axis_read_en),
+    .axis_read_addr    (axis_read_addr),
+    .axis_read_data    (axis_read_data),
+    .axis_write_gray   (axis_write_gray),
+    .axis_read_gray    (axis_read_gray),
+    .drain_data        (drain_data),
+    .drain_kind        (drain_kind),
+    .drain_valid       (drain_valid),
+    .drain_ready       (drain_ready),
+    .sweep_done        (sweep_done)
+  );
+
+  // status, assembled on clk_acq
+  always_comb begin
+    status_acq.sweep_active = loop_sweep_active;
+    status_acq.anchored = loop_anchored;
+    status_acq.locked = loop_locked;
+    status_acq.rate_limit = loop_rate_limit;
+    status_acq.pair_miss = loop_pair_miss;
+    status_acq.sweep_number = loop_sweep_number;
+    status_acq.period = loop_period;
+    status_acq.dropped_points = writer_dropped_points;
+    status_acq.dropped_lines = writer_dropped_lines;
+    status_acq.skipped_sweeps = loop_skipped_sweeps;
+  end
+
+  // crossings
+  logic           status_valid;
+  logic           table_request_valid;
+  logic           table_request_line;
+  table_request_t table_request;
+  logic           table_request_done;
+  logic [31:0]    table_request_data;
+
+  settings_bridge u_settings (
+    .fab_clk            (clk_fab),
+    .fab_rst_n          (fab_any_rst_n),
+    .settings_fab       (settings_fab),
+    .settings_delivered (settings_delivered),
+    .acq_clk            (clk_acq),
+    .acq_rst_n          (acq_any_rst_n),
+    .settings_acq       (settings_acq)
+  );
+
+  status_bridge u_status (
+    .acq_clk      (clk_acq),
+    .acq_rst_n    (acq_any_rst_n),
+    .status_acq   (status_acq),
+    .fab_clk      (clk_fab),
+    .fab_rst_n    (fab_any_rst_n),
+    .status_fab   (status_fab),
+    .status_valid (status_valid)
+  );
+
+  table_bridge u_tables (
+    .fab_clk            (clk_fab),
+    .fab_rst_n          (fab_any_rst_n),
+    .request_valid      (table_request_valid),
+    .request_line       (table_request_line),
+    .request            (table_request),
+    .request_done       (table_request_done),
+    .request_data       (table_request_data),
+    .acq_clk            (clk_acq),
+    .acq_rst_n          (acq_any_rst_n),
+    .coef_request_valid (coef_request_valid),
+    .coef_request       (coef_request),
+    .coef_request_done  (coef_request_done),
+    .coef_request_data  (coef_request_data),
+    .line_request_valid (line_request_valid),
+    .line_request       (line_request),
+    .line_request_done  (line_request_done),
+    .line_request_data  (line_request_data)
+  );
+
+  // register file
+  register_file u_regs (
+    .clk                 (clk_fab),
+    .rst_n               (fab_rst_n),
+    .test_mode           (test_mode),
+    .ahb_hsel            (ahb_hsel),
+    .ahb_haddr           (ahb_haddr[11:0]),
+    .ahb_htrans          (ahb_htrans),
+    .ahb_hwrite          (ahb_hwrite),
+    .ahb_hsize           (ahb_hsize),
+    .ahb_hready          (ahb_hready),
+    .ahb_hwdata          (ahb_hwdata),
+    .ahb_hrdata          (ahb_hrdata),
+    .ahb_hreadyout       (ahb_hreadyout),
+    .ahb_hresp           (ahb_hresp),
+    .settings            (settings_fab),
+    .acq_ready           (settings_delivered),
+    .status              (status_fab),
+    .status_valid        (status_valid),
+    .table_request_valid (table_request_valid),
+    .table_request_line  (table_request_line),
+    .table_request       (table_request),
+    .table_request_done  (table_request_done),
+    .table_request_data  (table_request_data),
+    .sweep_done          (sweep_done),
+    .irq                 (irq)
+  );
+
+  // pass-through
+  pass_through #(
+    .WIDTH (160)
+  ) u_pt (
+    .clk    (clk_fab),
+    .pt_in  (pt_in),
+    .pt_out (pt_out)
+  );
+
+  // scan insertion connects the chains
+  assign scan_out = '0;
 
 endmodule
