@@ -2,7 +2,35 @@
   "top": "saintes_acq",
   "files": [
     "rtl/saintes_pkg.sv",
-    "rtl/saintes_acq.sv"
+    "rtl/booth_encoder.sv",
+    "rtl/booth_multiplier.sv",
+    "rtl/clock_gate.sv",
+    "rtl/coef_distribution.sv",
+    "rtl/compressor_4to2.sv",
+    "rtl/compressor_tree.sv",
+    "rtl/crossing_detector.sv",
+    "rtl/crossing_divider.sv",
+    "rtl/delay_lines.sv",
+    "rtl/drain.sv",
+    "rtl/event_queue.sv",
+    "rtl/fifo_writer.sv",
+    "rtl/gray_to_binary.sv",
+    "rtl/input_stage.sv",
+    "rtl/interp_lane.sv",
+    "rtl/line_finder.sv",
+    "rtl/pass_through.sv",
+    "rtl/register_file.sv",
+    "rtl/resampler.sv",
+    "rtl/rst_sync.sv",
+    "rtl/saintes_acq.sv",
+    "rtl/settings_bridge.sv",
+    "rtl/skid_buffer.sv",
+    "rtl/sram_1p_table.sv",
+    "rtl/sram_2p_bank.sv",
+    "rtl/status_bridge.sv",
+    "rtl/sync2.sv",
+    "rtl/table_bridge.sv",
+    "rtl/tracking_loop.sv"
   ],
   "inc": [],
   "clocks": [
