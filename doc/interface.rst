@@ -289,16 +289,16 @@ acquisition copy equals the registers.
      - RW
      - 0
      - as ``IRQ_STATUS``
-   * - 0x100 to 0x1FC
+   * - 0x100 to 0x2FC
      - coefficient window
      - RW
      -
      - row ``r`` bits 31:0 at 0x100 + 8r, bits 63:32 at 0x104 + 8r
-   * - 0x200 to 0x2FC
+   * - 0x400 to 0x5FC
      - line window
      - RO
      -
-     - line ``r``: word 1 of its record at 0x200 + 8r, word 2 at 0x204 + 8r
+     - line ``r``: word 1 of its record at 0x400 + 8r, word 2 at 0x404 + 8r
 
 ``STATUS`` bits 1 to 5, ``PERIOD`` and ``DROPS`` are copies from the
 acquisition domain, renewed continuously by the status handshake. ``RATE_LIMIT``
