@@ -1,0 +1,36 @@
+#!/usr/bin/env bash
+# Builds and runs the unit testbenches of the FIFO writer, drain and register file under Verilator.
+set -euo pipefail
+cd "$(dirname "$0")/../.."
+
+kit=$PDK_ROOT/ihp-sg13g2/libs.ref
+models=(
+  "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
+  "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
+  "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v"
+  "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
+)
+rtl=(
+  rtl/saintes_pkg.sv rtl/rst_sync.sv rtl/sync2.sv rtl/clock_gate.sv rtl/sram_2p_bank.sv
+  rtl/gray_to_binary.sv rtl/settings_bridge.sv rtl/status_bridge.sv rtl/table_bridge.sv
+  rtl/fifo_writer.sv rtl/skid_buffer.sv rtl/drain.sv rtl/register_file.sv
+)
+build=build/unit
+mkdir -p "$build"
+
+status=0
+for bench in fifo_drain_tb ahb_slave_tb; do
+  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-TIMESCALEMOD \
+    --top-module "$bench" -Mdir "$build/$bench" -o "$bench" \
+    "${rtl[@]}" "tests/unit/$bench.sv" "${models[@]}" > "$build/$bench.build.log" 2>&1 \
+    || { echo "$bench: build failed, see $build/$bench.build.log"; status=1; continue; }
+  "$build/$bench/$bench" > "$build/$bench.log" 2>&1 || true
+  if grep -q "^UNIT PASS" "$build/$bench.log" && ! grep -q "ERROR\|UNIT FAIL" "$build/$bench.log"; then
+    echo "$bench: pass"
+  else
+    grep "ERROR\|UNIT FAIL" "$build/$bench.log" | head -20
+    echo "$bench: fail"
+    status=1
+  fi
+done
+exit $status
