@@ -1,0 +1,107 @@
+source flow/config.tcl
+set_thread_count $thread_count
+file mkdir $build_dir $report_dir
+
+foreach lef [concat [list $tech_lef $cell_lef] $macro_lefs] {
+    read_lef $lef
+}
+foreach lib [concat [list $cell_lib] $macro_libs] {
+    read_liberty $lib
+}
+
+# An SDC line that matches nothing only warns in OpenSTA, so the flow stops on any warning instead.
+proc read_constraints {file} {
+    sta::redirect_string_begin
+    set failed [catch {read_sdc $file} message]
+    set warnings [sta::redirect_string_end]
+    puts -nonewline $warnings
+    if {$failed} {
+        error $message
+    }
+    if {[regexp {WARNING} $warnings]} {
+        error "$file: warnings while reading constraints"
+    }
+}
+
+proc load_stage {name} {
+    read_db $::build_dir/$name.odb
+    read_constraints $::sdc_func
+}
+
+proc save_stage {name} {
+    write_db $::build_dir/$name.odb
+}
+
+proc instances_matching {pattern} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match $pattern [$inst getName]]} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
+proc microns {value} {
+    return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc dbu {value} {
+    return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc make_fence {name x0 y0 x1 y1 members} {
+    set block [ord::get_db_block]
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType EXCLUSIVE
+    odb::dbBox_create $region $x0 $y0 $x1 $y1
+    set group [odb::dbGroup_create $region $name]
+    foreach inst $members {
+        $group addInst $inst
+    }
+    return $group
+}
+
+# cell area, counting each flop as its scan twin
+proc cell_area {insts} {
+    set area 0.0
+    foreach inst $insts {
+        set master [$inst getMaster]
+        if {[dict exists $::scan_twins [$master getName]]} {
+            set master [[ord::get_db] findMaster [dict get $::scan_twins [$master getName]]]
+        }
+        set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    }
+    return $area
+}
+
+proc adopt_into_fences {} {
+    # repair buffers join no group, so one whose every pin meets members of one fence joins that fence
+    set block [ord::get_db_block]
+    set owner {}
+    foreach group [$block getGroups] {
+        foreach inst [$group getInsts] {
+            dict set owner $inst $group
+        }
+    }
+    set adopted 0
+    foreach inst [$block getInsts] {
+        if {[dict exists $owner $inst] || ![[$inst getMaster] isCore]} continue
+        set groups {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} continue
+            foreach other [[$iterm getNet] getITerms] {
+                set neighbour [$other getInst]
+                if {$neighbour eq $inst} continue
+                lappend groups [expr {[dict exists $owner $neighbour] ? [dict get $owner $neighbour] : "none"}]
+            }
+        }
+        set groups [lsort -unique $groups]
+        if {[llength $groups] == 1 && $groups ne "none"} {
+            $groups addInst $inst
+            dict set owner $inst $groups
+            incr adopted
+        }
+    }
+    return $adopted
+}

@@ -1,0 +1,110 @@
+yosys -import
+source flow/config.tcl
+file mkdir $build_dir $report_dir
+
+# sources
+set include_dirs {}
+if {[info exists ::env(RTL_FILES)]} {
+    set rtl_files $::env(RTL_FILES)
+} elseif {[file exists design.json]} {
+    package require json
+    set channel [open design.json]
+    set description [json::json2dict [read $channel]]
+    close $channel
+    set rtl_files [dict get $description files]
+    if {[dict exists $description inc] && [dict get $description inc] ne "null"} {
+        set include_dirs [dict get $description inc]
+    }
+} else {
+    set rtl_files [lsort [glob rtl/*.sv]]
+}
+
+foreach lib [concat [list $cell_lib] $macro_libs] {
+    read_liberty -lib $lib
+}
+
+set slang_args [list --top $design --keep-hierarchy --compat=vcs --ignore-assertions]
+foreach dir $include_dirs {
+    lappend slang_args -I $dir
+}
+read_slang {*}$slang_args {*}$rtl_files
+hierarchy -check -top $design
+
+# synchronizer instances, whose first stages no scan chain may end on
+tee -q -o $build_dir/modules.txt ls
+set channel [open $build_dir/modules.txt]
+set modules [read $channel]
+close $channel
+set channel [open $build_dir/synchronizers.txt w]
+foreach line [split $modules \n] {
+    if {[regexp [format {^\s*\\?(sync2|rst_sync)\$%s\.(\S+)} $design] $line -> module path]} {
+        puts $channel $path
+    }
+}
+close $channel
+
+# generic synthesis
+synth -top $design -flatten -run begin:coarse
+yosys proc
+flatten
+# Registers of the event and fraction copy tree are equal by design and carry keep.
+# opt_merge would fold them into one flop, so their cells get keep as well.
+setattr -set keep 1 w:* a:keep %i %ci1:+\$dff,\$adff,\$aldff,\$dffe,\$adffe,\$aldffe,\$sdff,\$sdffe,\$sdffce,\$dffsr,\$dffsre\[Q\] c:* %i
+synth -top $design -flatten -run coarse:check
+
+# register names
+splitnets -driver
+yosys rename -wire -suffix _reg t:*DFF*
+
+# flops
+set dont_use_args {}
+foreach pattern $synth_dont_use {
+    lappend dont_use_args -dont_use $pattern
+}
+dfflibmap -liberty $cell_lib {*}$dont_use_args
+opt -purge
+
+# logic
+setundef -zero
+set constraint_file $build_dir/abc.constr
+set channel [open $constraint_file w]
+puts $channel "set_driving_cell sg13g2_buf_4"
+puts $channel "set_load 6.0"
+close $channel
+abc -script flow/abc.script -liberty $cell_lib {*}$dont_use_args -D $clock_period_ps -constr $constraint_file
+splitnets
+opt_clean -purge
+hilomap -hicell {*}$tie_high -locell {*}$tie_low
+insbuf -buf sg13g2_buf_1 A X
+opt_clean -purge
+
+# reports
+tee -o $report_dir/synth_check.txt check
+tee -o $report_dir/synth_stat.txt stat -liberty $cell_lib {*}[concat {*}[lmap lib $macro_libs {list -liberty $lib}]]
+check -assert -mapped
+
+set counts {}
+foreach {kind selection} {
+    all {t:sg13g2_* t:RM_IHPSG13_*}
+    buffers t:sg13g2_buf_*
+    ties t:sg13g2_tie*
+    macros t:RM_IHPSG13_*
+    flops t:sg13g2_dfrbpq_*
+    clock_gates t:sg13g2_slgcp_*
+} {
+    tee -q -o $build_dir/select_count.txt select -count {*}$selection
+    set channel [open $build_dir/select_count.txt]
+    regexp {(\d+) objects} [read $channel] -> count
+    close $channel
+    dict set counts $kind $count
+}
+set logic_cells [expr {[dict get $counts all] - [dict get $counts buffers] - [dict get $counts ties] - [dict get $counts macros]}]
+set channel [open $report_dir/synth_cells.txt w]
+puts $channel "logic cells without buffers and ties: $logic_cells ([format %.0f [expr {100.0 * $logic_cells / $cell_estimate}]]% of the $cell_estimate estimate)"
+dict for {kind count} $counts {
+    puts $channel "$kind: $count"
+}
+close $channel
+log [exec cat $report_dir/synth_cells.txt]
+
+write_verilog -noattr -noexpr -nohex -nodec $build_dir/1_synth.v
