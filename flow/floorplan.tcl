@@ -118,14 +118,18 @@ foreach entry $placed {
 
 # halos
 # Pin edges keep 40 um for the port flops' wiring and hold cells; other sides keep 15 um.
-# The rows are cut rather than blocked, because the global placer counts a hard blockage against every region.
+# The rows are cut for legalization and the halos are blocked for the global placer.
 set halos {}
 foreach inst [concat $banks $axis_bank $coef_table $line_table] {
     set box [$inst getBBox]
     set below [expr {[$inst getOrient] eq "R0" ? $halo_pin_edge : $halo_side}]
     set above [expr {[$inst getOrient] eq "R0" ? $halo_side : $halo_pin_edge}]
-    lappend halos [list [expr {[$box xMin] - [dbu $halo_side]}] [expr {[$box yMin] - [dbu $below]}] \
-                        [expr {[$box xMax] + [dbu $halo_side]}] [expr {[$box yMax] + [dbu $above]}]]
+    set halo [list [expr {[$box xMin] - [dbu $halo_side]}] [expr {[$box yMin] - [dbu $below]}] \
+                   [expr {[$box xMax] + [dbu $halo_side]}] [expr {[$box yMax] + [dbu $above]}]]
+    lappend halos $halo
+    set core [$block getCoreArea]
+    odb::dbBlockage_create $block [expr {max([lindex $halo 0], [$core xMin])}] [expr {max([lindex $halo 1], [$core yMin])}] \
+        [expr {min([lindex $halo 2], [$core xMax])}] [expr {min([lindex $halo 3], [$core yMax])}]
 }
 set row_count 0
 foreach row [$block getRows] {
@@ -324,6 +328,8 @@ set channel [open $report_dir/floorplan.txt w]
 puts $channel "core [format %.2f $core_width] x [format %.2f $core_height] um, [format %.3f [expr {$core_width * $core_height / 1e6}]] mm2"
 puts $channel "standard cells after scan replacement [format %.0f $cell_area] um2, macros [format %.0f $macro_area] um2"
 puts $channel "utilization [format %.1f [expr {100 * $utilization}]]% (target [format %.0f [expr {100 * $target_utilization}]]%)"
+set needed [expr {($cell_area + $macro_area) / $target_utilization}]
+puts $channel "core for the target at 1.6 to 1: [format %.1f [expr {sqrt($needed * 1.6)}]] x [format %.1f [expr {sqrt($needed / 1.6)}]] um, [format %.3f [expr {$needed / 1e6}]] mm2"
 puts $channel "zones: west [format %.1f $west_zone_width], columns 2 x [format %.1f $column_width], channel [format %.1f $channel_width], east [format %.1f $east_zone_width] um"
 puts $channel "bank stack [format %.1f $stack_height] um, end margin [format %.1f $stack_margin] um"
 puts $channel "loop region [format %.1f $loop_width] x [format %.1f $loop_height] um, [llength $loop_members] cells"

@@ -12,7 +12,7 @@ dict for {layer adjustment} $layer_adjustments {
 }
 
 # The global placer counts every blockage against every region and then diverges, so the fences are
-# lifted while it runs. Their members are then mapped into the fences, keeping their arrangement, and
+# lifted while it runs, and the halos and corridor mouths keep their blockages. Their members are then mapped into the fences, keeping their arrangement, and
 # detailed placement legalizes them inside.
 set fences {}
 foreach group [$block getGroups] {
