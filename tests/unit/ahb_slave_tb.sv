@@ -47,8 +47,12 @@ module ahb_slave_tb;
   logic           line_request_done = 1'b0;
   logic [31:0]    line_request_data = '0;
 
+  logic fab_rst_n;
+
+  rst_sync u_rst_fab (.clk (clk_fab), .rst_n_in (rst_n), .test_mode, .rst_n_out (fab_rst_n));
+
   register_file u_regs (
-    .clk (clk_fab), .rst_n, .test_mode,
+    .clk (clk_fab), .rst_n (fab_rst_n), .test_mode,
     .ahb_hsel (hsel), .ahb_haddr (haddr), .ahb_htrans (htrans), .ahb_hwrite (hwrite), .ahb_hsize (hsize),
     .ahb_hready (hreadyout), .ahb_hwdata (hwdata), .ahb_hrdata (hrdata), .ahb_hreadyout (hreadyout), .ahb_hresp (hresp),
     .settings (settings_fab), .acq_ready (settings_delivered), .status (status_fab), .status_valid,
@@ -115,14 +119,18 @@ module ahb_slave_tb;
   int          wait_states;
 
   task automatic transfer(input logic write, input logic [11:0] address, input logic [31:0] data, input logic [2:0] size);
+    bit ready_at_edge;
     @(negedge clk_fab);
     hsel = 1'b1;
     htrans = 2'b10;
     hwrite = write;
     haddr = address;
     hsize = size;
-    @(posedge clk_fab);
-    #1;
+    do begin
+      ready_at_edge = hreadyout;
+      @(posedge clk_fab);
+      #1;
+    end while (!ready_at_edge);
     hsel = 1'b0;
     htrans = 2'b00;
     hwdata = data;
@@ -159,8 +167,15 @@ module ahb_slave_tb;
 
   initial begin
     repeat (4) @(posedge clk_fab);
+    check(!hreadyout && !hresp, "slave offers hreadyout during reset");
+    @(negedge clk_fab);
     rst_n = 1'b1;
     acq_rst_n = 1'b1;
+
+    // a transfer in the first cycle after the reset waits for the slave
+    $display("test first cycle");
+    read_word(12'h000);
+    check(read_data == 32'h5341_0001 && !response, $sformatf("first read after reset returns %h", read_data));
 
     // windows answer ERROR until the settings have been delivered
     $display("test not ready");
