@@ -253,20 +253,15 @@ module drain
   assign axis_read_addr = axis_read_addr_q;
 
   // read pointers to the writer
-  // The point pointer is rounded down to a whole word, so a word is never rewritten while
-  // its second point may still be read.
-  logic [10:0] sample_read_word;
   logic [10:0] sample_read_gray_q;
   logic [7:0]  axis_read_gray_q;
-
-  assign sample_read_word = {points_issued_q[10:1], 1'b0};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sample_read_gray_q <= '0;
       axis_read_gray_q <= '0;
     end else begin
-      sample_read_gray_q <= sample_read_word ^ (sample_read_word >> 1);
+      sample_read_gray_q <= points_issued_q[10:0] ^ (points_issued_q[10:0] >> 1);
       axis_read_gray_q <= record_pointer_q ^ (record_pointer_q >> 1);
     end
   end

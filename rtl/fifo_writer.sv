@@ -122,7 +122,9 @@ module fifo_writer
   logic signed [9:0] spare;
   logic              buffer_empty;
 
-  assign sample_level = points_written_q[10:0] - sample_read_pointer;
+  // A word is free only when both of its points have been read, so the drain never reads a
+  // word while its other half is rewritten.
+  assign sample_level = points_written_q[10:0] - {sample_read_pointer[10:1], 1'b0};
   assign sample_full = sample_level[10];
   assign sample_half_empty = sample_level <= 11'd512;
   assign records_used = record_tail_q - axis_read_pointer;
@@ -400,11 +402,11 @@ module fifo_writer
 
   // write pointers
   // The point pointer is held at the stamp of the oldest record still in the buffer and is
-  // published three cycles after the axis pointer, so the drain never sees a point ahead of
-  // a record that must precede it.
+  // published two cycles after the axis pointer, so the drain never sees a point ahead of a
+  // record that must precede it. It steps by one point per cycle to stay a Gray code.
   logic [10:0] point_limit;
-  logic [10:0] point_limit_d1_q;
-  logic [10:0] point_limit_d2_q;
+  logic [10:0] point_limit_q;
+  logic [10:0] point_published_q;
   logic [10:0] sample_write_gray_q;
   logic [7:0]  axis_write_gray_q;
 
@@ -412,14 +414,16 @@ module fifo_writer
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      point_limit_d1_q <= '0;
-      point_limit_d2_q <= '0;
+      point_limit_q <= '0;
+      point_published_q <= '0;
       sample_write_gray_q <= '0;
       axis_write_gray_q <= '0;
     end else begin
-      point_limit_d1_q <= point_limit;
-      point_limit_d2_q <= point_limit_d1_q;
-      sample_write_gray_q <= point_limit_d2_q ^ (point_limit_d2_q >> 1);
+      point_limit_q <= point_limit;
+      if (point_published_q != point_limit_q) begin
+        point_published_q <= point_published_q + 11'd1;
+      end
+      sample_write_gray_q <= point_published_q ^ (point_published_q >> 1);
       axis_write_gray_q <= axis_write_pointer_q ^ (axis_write_pointer_q >> 1);
     end
   end

@@ -204,6 +204,30 @@ module fifo_drain_tb;
     end
   end
 
+  // every pointer that crosses changes in at most one bit per cycle of its own clock
+  logic [10:0] sample_write_gray_last = '0;
+  logic [7:0]  axis_write_gray_last = '0;
+  logic [10:0] sample_read_gray_last = '0;
+  logic [7:0]  axis_read_gray_last = '0;
+
+  always @(posedge clk_acq) begin
+    if (acq_any_rst_n) begin
+      check($countones(sample_write_gray ^ sample_write_gray_last) <= 1, "sample write pointer is not a Gray step");
+      check($countones(axis_write_gray ^ axis_write_gray_last) <= 1, "axis write pointer is not a Gray step");
+    end
+    sample_write_gray_last <= sample_write_gray;
+    axis_write_gray_last <= axis_write_gray;
+  end
+
+  always @(posedge clk_fab) begin
+    if (fab_any_rst_n) begin
+      check($countones(sample_read_gray ^ sample_read_gray_last) <= 1, "sample read pointer is not a Gray step");
+      check($countones(axis_read_gray ^ axis_read_gray_last) <= 1, "axis read pointer is not a Gray step");
+    end
+    sample_read_gray_last <= sample_read_gray;
+    axis_read_gray_last <= axis_read_gray;
+  end
+
   // DMA engine readiness
   int ready_percent = 100;
 
