@@ -71,8 +71,8 @@ module drain
   );
 
   // points present
-  // A word whose second half is not written yet is read only after the write pointer has
-  // been still for eight cycles, which is how the last point of a sweep is delivered.
+  // a word whose second half is not written yet is read only after the write pointer has
+  // been still for eight cycles, which is how the last point of a sweep is delivered
   logic [31:0] points_issued_q;
   logic [10:0] sample_level;
   logic        word_partial;
@@ -145,8 +145,8 @@ module drain
   assign stamp_distance = $signed(points_issued_q - head_q[127:96]);
   assign record_due = head_valid_q && (stamp_distance >= 0);
 
-  // A record enters the beat queue directly once the reads ahead of it have landed.
-  // A point waits while a record is still being fetched, since it may have to come first.
+  // a record enters the beat queue directly once the reads ahead of it have landed, and a
+  // point waits while a record is still being fetched, since that record may come first
   assign issue_record = record_due && (in_flight == 3'd0) && credit;
   assign issue_point = !record_due && point_ready && credit && (head_valid_q || (!records_waiting && !prefetch_busy_q));
 

@@ -122,8 +122,8 @@ module fifo_writer
   logic signed [9:0] spare;
   logic              buffer_empty;
 
-  // A word is free only when both of its points have been read, so the drain never reads a
-  // word while its other half is rewritten.
+  // a word is free only when both of its points have been read, so the drain never reads a
+  // word while its other half is rewritten
   assign sample_level = points_written_q[10:0] - {sample_read_pointer[10:1], 1'b0};
   assign sample_full = sample_level[10];
   assign sample_half_empty = sample_level <= 11'd512;
@@ -149,8 +149,8 @@ module fifo_writer
   logic line_refused;
   logic line_overrun;
 
-  // A gap record needs an empty buffer and a further slot to reserve for the next gap.
-  // Otherwise the point joins the open gap, which keeps one slot reserved at all times.
+  // a gap record needs an empty buffer and a further slot to reserve for the next gap,
+  // otherwise the point joins the open gap, which keeps one slot reserved at all times
   assign gap_ready = buffer_empty && (spare >= 10'sd1);
   assign point_write = is_point && !sample_full && !overflow_q && (!gap_open_q || gap_ready);
   assign point_drop = is_point && !point_write;
@@ -268,8 +268,8 @@ module fifo_writer
   assign start_buffered_next = is_start || (start_buffered_q && !(head_done && head_is_start));
   assign spare_next = 10'sd128 - $signed({2'b00, record_tail_next - axis_read_pointer}) - $signed({7'd0, reserved_next});
 
-  // A new sweep also waits until the start record of the previous one has left the buffer.
-  // This bounds the buffer at one gap or line record plus gap, end and start.
+  // a new sweep also waits until the start record of the previous one has left the buffer,
+  // which bounds the buffer at one gap or line record plus gap, end and start
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reserved_q <= '0;
@@ -401,9 +401,9 @@ module fifo_writer
   assign axis_write_data = axis_write_data_q;
 
   // write pointers
-  // The point pointer is held at the stamp of the oldest record still in the buffer and is
+  // the point pointer is held at the stamp of the oldest record still in the buffer and is
   // published two cycles after the axis pointer, so the drain never sees a point ahead of a
-  // record that must precede it. It steps by one point per cycle to stay a Gray code.
+  // record that must precede it, and it steps by one point per cycle to stay a Gray code
   logic [10:0] point_limit;
   logic [10:0] point_limit_q;
   logic [10:0] point_published_q;

@@ -74,7 +74,7 @@ module register_file
   assign is_line = offset[11:9] == 3'd2;
   assign acq_field = (offset[5:2] == REG_STATUS) || (offset[5:2] == REG_PERIOD) || (offset[5:2] == REG_DROPS);
 
-  // the line window is read-only; acquisition resources answer only once ACQ_READY is set
+  // the line window is read-only, and acquisition resources answer only once ACQ_READY is set
   always_comb begin
     access_error = 1'b0;
     if (ahb_hsize != 3'd2 || ahb_haddr[1:0] != 2'd0) begin
@@ -172,8 +172,8 @@ module register_file
   assign irq_enable_next = write_irq_enable ? ahb_hwdata[5:0] : irq_enable_q;
 
   // settings registers, clocked only by register writes
-  // The gate also opens during reset, so the registers take their reset values even when
-  // the reset is held from power-up without an edge.
+  // the gate also opens during reset, so the registers take their reset values even when
+  // the reset is held from power-up without an edge
   logic      write_clk;
   logic      write_clk_enable;
   settings_t reset_value;
@@ -239,8 +239,8 @@ module register_file
   end
 
   // interrupt sources
-  // Status changes count only between two renewed copies, so a reset of either domain
-  // that clears or refills the copy raises nothing.
+  // status changes count only between two renewed copies, so a reset of either domain
+  // that clears or refills the copy raises nothing
   logic        status_seen_q;
   logic        rate_limit_seen_q;
   logic        pair_miss_seen_q;
