@@ -322,6 +322,52 @@ module fifo_drain_tb;
           $sformatf("%0d lines delivered, %0d dropped, 140 sent", line_records - before_lines, dropped_lines));
     check(sweep_slots_ok, "sweep_slots_ok did not recover");
 
+    // random sweeps: odd and even lengths, drops, lines and a stalling DMA engine
+    $display("test random");
+    begin
+      int sweep_length;
+      int grid;
+      int lines_sent;
+      int lines_before;
+      int drops_before;
+      int ends_before;
+      lines_sent = 0;
+      lines_before = line_records;
+      drops_before = dropped_lines;
+      ends_before = end_records;
+      for (int sweep = 4; sweep < 24; sweep++) begin
+        ready_percent = $urandom_range(30, 100);
+        accept_sweep();
+        send_item(ITEM_START, 12'(sweep), 32'd0, 34'h0080000);
+        sweep_length = $urandom_range(1, 300);
+        grid = 0;
+        while (grid < sweep_length) begin
+          case ($urandom_range(9))
+            0: begin
+              send_item(ITEM_DROP, 12'(sweep), grid, 34'($urandom_range(1, 4)));
+              grid += int'(result_item.value);
+            end
+            1: begin
+              send_line(12'(sweep), lines_sent, grid);
+              lines_sent++;
+              send_points(12'(sweep), grid, 1);
+              grid++;
+            end
+            default: begin
+              send_points(12'(sweep), grid, 1);
+              grid++;
+            end
+          endcase
+        end
+        send_item(ITEM_END, 12'(sweep), grid, 34'd0);
+      end
+      ready_percent = 100;
+      wait_idle(100);
+      check(end_records - ends_before == 20, $sformatf("%0d end records of 20 random sweeps", end_records - ends_before));
+      check((line_records - lines_before) + (dropped_lines - drops_before) == lines_sent,
+            $sformatf("%0d lines delivered, %0d dropped, %0d sent", line_records - lines_before, dropped_lines - drops_before, lines_sent));
+    end
+
     // an offered beat is held through an acquisition reset
     $display("test reset");
     ready_percent = 0;
@@ -354,13 +400,14 @@ module fifo_drain_tb;
 
     // first sweep after the reset, stamps count from zero again
     received_points = 0;
+    before_points = end_records;
     accept_sweep();
     send_item(ITEM_START, 12'd0, 32'd0, 34'h0080000);
     send_points(12'd0, 0, 8);
     send_item(ITEM_END, 12'd0, 32'd8, 34'd0);
     wait_idle(60);
     check(received_points == 8, $sformatf("%0d points after the reset, 8 sent", received_points));
-    check(end_records == 4, "end record after the reset");
+    check(end_records == before_points + 1, "end record after the reset");
 
     $display("points %0d, records start %0d line %0d gap %0d end %0d, points in gaps %0d, lines dropped %0d",
              received_points, start_records, line_records, gap_records, end_records, gap_points, dropped_lines);

@@ -1,5 +1,4 @@
 #!/usr/bin/env bash
-# Builds and runs the unit testbenches of the FIFO writer, drain and register file under Verilator.
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
