@@ -411,6 +411,31 @@ module fifo_drain_tb;
 
     $display("points %0d, records start %0d line %0d gap %0d end %0d, points in gaps %0d, lines dropped %0d",
              received_points, start_records, line_records, gap_records, end_records, gap_points, dropped_lines);
+    // a fabric reset in mid-traffic clears both sides and the next sweep starts clean
+    $display("test fabric reset");
+    ready_percent = 50;
+    accept_sweep();
+    send_item(ITEM_START, 12'd1, 32'd0, 34'h0080000);
+    send_points(12'd1, 0, 40);
+    @(negedge clk_fab);
+    rst_fab_n = 1'b0;
+    @(posedge clk_fab);
+    #1;
+    check(!drain_valid, "drain_valid high during rst_fab_n");
+    repeat (12) @(posedge clk_fab);
+    received_points = 0;
+    rst_fab_n = 1'b1;
+    repeat (4) @(posedge clk_fab);
+    before_points = end_records;
+    accept_sweep();
+    send_item(ITEM_START, 12'd0, 32'd0, 34'h0080000);
+    send_points(12'd0, 0, 21);
+    send_item(ITEM_END, 12'd0, 32'd21, 34'd0);
+    ready_percent = 100;
+    wait_idle(60);
+    check(received_points == 21 && end_records == before_points + 1,
+          $sformatf("%0d points after the fabric reset, 21 sent", received_points));
+
     if (errors == 0) begin
       $display("UNIT PASS");
     end else begin
