@@ -38,13 +38,26 @@ module delay_lines #(
   end
 
   // read addresses, one copy for each lane pair, first half of the taps then the second
-  logic read_second;
+  logic        read_second;
+  logic [15:0] oldest_tap;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_second <= 1'b0;
+      oldest_tap <= '0;
     end else begin
       read_second <= read_start;
+      if (read_start) begin
+        oldest_tap <= read_base - 16'd1;
+      end
+    end
+  end
+
+  // no tap overwritten when the first half is read
+  always_ff @(posedge clk) begin
+    if (read_second) begin
+      assert (16'(ring_count - oldest_tap) <= 16'(DEPTH))
+        else $error("delay lines: sample %0d read after %0d samples were written", oldest_tap, ring_count);
     end
   end
 
