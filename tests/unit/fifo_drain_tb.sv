@@ -205,24 +205,34 @@ module fifo_drain_tb;
   end
 
   // every pointer that crosses changes in at most one bit per cycle of its own clock
+  function automatic bit one_step(input logic [10:0] now, input logic [10:0] last);
+    logic [10:0] change;
+    change = now ^ last;
+    return (change & (change - 11'd1)) == 11'd0;
+  endfunction
+
   logic [10:0] sample_write_gray_last = '0;
   logic [7:0]  axis_write_gray_last = '0;
   logic [10:0] sample_read_gray_last = '0;
   logic [7:0]  axis_read_gray_last = '0;
+  logic        acq_running = 1'b0;
+  logic        fab_running = 1'b0;
 
   always @(posedge clk_acq) begin
-    if (acq_any_rst_n) begin
-      check($countones(sample_write_gray ^ sample_write_gray_last) <= 1, "sample write pointer is not a Gray step");
-      check($countones(axis_write_gray ^ axis_write_gray_last) <= 1, "axis write pointer is not a Gray step");
+    acq_running <= acq_any_rst_n;
+    if (acq_running && acq_any_rst_n) begin
+      check(one_step(sample_write_gray, sample_write_gray_last), "sample write pointer is not a Gray step");
+      check(one_step({3'd0, axis_write_gray}, {3'd0, axis_write_gray_last}), "axis write pointer is not a Gray step");
     end
     sample_write_gray_last <= sample_write_gray;
     axis_write_gray_last <= axis_write_gray;
   end
 
   always @(posedge clk_fab) begin
-    if (fab_any_rst_n) begin
-      check($countones(sample_read_gray ^ sample_read_gray_last) <= 1, "sample read pointer is not a Gray step");
-      check($countones(axis_read_gray ^ axis_read_gray_last) <= 1, "axis read pointer is not a Gray step");
+    fab_running <= fab_any_rst_n;
+    if (fab_running && fab_any_rst_n) begin
+      check(one_step(sample_read_gray, sample_read_gray_last), "sample read pointer is not a Gray step");
+      check(one_step({3'd0, axis_read_gray}, {3'd0, axis_read_gray_last}), "axis read pointer is not a Gray step");
     end
     sample_read_gray_last <= sample_read_gray;
     axis_read_gray_last <= axis_read_gray;
