@@ -33,14 +33,14 @@ set cell_estimate 32000
 
 # floorplan
 # fixed at RTL freeze from the netlist's area (see doc/physical.rst)
-set core_width 2546.40
-set core_height 1591.38
+set core_width 2798.40
+set core_height 1746.36
 set core_margin_x 10.08
 set core_margin_y 11.34
 set site CoreSite
 set west_zone_width 815.0
 set channel_width 160.0
-set corridor_height 300.0
+set corridor_height 380.0
 set middle_gap 60.0
 set halo_pin_edge 40.0
 set halo_side 15.0

@@ -275,7 +275,7 @@ require {[cell_area $stage1] <= 0.7 * $channel_width * $pt_stage_reach} "first p
 make_fence pt_stage1 [dbu $channel_x0] [dbu $core_y0] [dbu $channel_x1] [dbu [expr {$core_y0 + $pt_stage_reach}]] $stage1
 make_fence pt_stage2 [dbu $channel_x0] [dbu [expr {$core_y1 - $pt_stage_reach}]] [dbu $channel_x1] [dbu $core_y1] $stage2
 
-# loop: its registers and the logic between them, at the density that leaves room for the guard
+# loop: its registers and the logic that only they read, at the density that leaves room for the guard
 set loop_registers [instances_matching u_loop.*]
 require {[llength $loop_registers] > 0} "no registers under u_loop"
 set loop_members {}
@@ -288,15 +288,20 @@ while {[llength $pending]} {
     set inst [lindex $pending end]
     set pending [lrange $pending 0 end-1]
     foreach iterm [$inst getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set net [$iterm getNet]
-        if {$net eq "NULL"} continue
-        foreach driver [$net getITerms] {
-            if {![$driver isOutputSignal]} continue
-            set source [$driver getInst]
-            if {[dict exists $loop_members $source]} continue
-            if {[[$source getMaster] isSequential] || [[$source getMaster] isBlock]} continue
-            if {[[$source getMaster] getName] eq "sg13g2_slgcp_1"} continue
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set source [$driver getInst]
+        set master [$source getMaster]
+        if {[dict exists $loop_members $source] || [$master isSequential] || [$master isBlock]} continue
+        set owned [expr {![llength [[$driver getNet] getBTerms]]}]
+        foreach load [[$driver getNet] getITerms] {
+            if {[$load isInputSignal] && ![dict exists $loop_members [$load getInst]]} {
+                set owned 0
+                break
+            }
+        }
+        if {$owned} {
             dict set loop_members $source 1
             lappend pending $source
         }

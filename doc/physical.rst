@@ -1,0 +1,148 @@
+Physical design
+===============
+
+The block is placed as the plan's Floorplan section draws it: a west zone for the front end,
+the loop, the line finder and the tables, two columns of sample banks facing each other in pairs
+across the lanes' corridors, a pass-through channel between the columns, and an east zone for the
+drain and the register file. Every number below is a setting in ``flow/config.tcl`` under
+``# floorplan``, and ``flow/floorplan.tcl`` fails when a stack, halo, zone or channel does not fit
+the outline.
+
+Outline
+-------
+
+Utilization counts standard cells and macros over the core, with every flop counted as its scan
+twin. The figures come from the netlist of the first full synthesis of the real RTL
+(``TAPS`` = 4), as ``build/flow/reports/floorplan.txt`` reports them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Macros, 9 x 685.49 x 219.77 um and 2 x 784.48 x 64.36 um
+     - 1.457 mm2
+   * - Standard cells after scan replacement
+     - 1.085 mm2
+   * - Core at 52% utilization
+     - 4.887 mm2
+   * - Core, 5,830 sites by 462 rows
+     - 2,798.40 x 1,746.36 um (1.60 to 1)
+   * - Die, with 10.08 um and 11.34 um margins on the site grid
+     - 2,818.56 x 1,769.04 um
+
+The standard cells came out at 1.67 times the plan's 0.65 mm2, so the core is 21% larger than the
+plan's 4.05 mm2. The height was taken first, from the bank stack below, and the width then
+follows from the utilization.
+
+Bank stack and corridors
+------------------------
+
+A column holds, from south to north, bank 0 (MX), a corridor, bank 1 (R0), the middle gap,
+bank 4 (MX), a corridor and bank 5 (R0). The east column holds banks 2, 3, 6 and 7 in the same
+order. Each pair faces its pins into the corridor that holds its two lanes and their write
+logic.
+
+The corridor is 380 um from pin edge to pin edge, which leaves 300 um between the 40 um pin-edge
+halos, or 0.215 mm2 of rows for two lanes. The resampler and the FIFO writer hold 4,603 of the
+9,440 registers, and the corridors together take about 0.86 mm2 of rows, so the lanes sit at
+about 50% density. The stack is 4 x 219.77 + 2 x 380 + 60 = 1,699.1 um, which leaves 23.6 um at
+each end for the 15 um end halos. The 60 um middle gap keeps 30 um of rows between its two side
+halos for the coefficient and event copies.
+
+Zones and channel
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Zone
+     - Width (um)
+     - Contents
+   * - West
+     - 815.0
+     - axis bank (R0, top), coefficient table (R0), line table (MX, bottom), front end, loop
+   * - Bank column
+     - 715.49
+     - 685.49 um banks with 15 um side halos
+   * - Pass-through channel
+     - 160.0
+     - both pass-through stages, free of macros from the south to the north edge
+   * - Bank column
+     - 715.49
+     -
+   * - East
+     - 392.42
+     - drain, register file, status and settings bridges
+
+The east zone takes the width that the outline adds over the plan, because the drain alone holds
+1,351 registers. The 784.48 um tables fit the west zone with their side halos (814.48 um).
+
+Halos, blockages and fences
+---------------------------
+
+Halos are 40 um at a macro's pin edge and 15 um on its other sides. They are cut out of the rows
+and also carry hard placement blockages. Soft blockages 20 um long close the mouths of each
+corridor and of the middle gap.
+
+Three exclusive fences hold registers near their work. The first pass-through stage, with its
+port buffers, sits in the channel within 150 um of the south edge and the second stage within
+150 um of the north edge (160 x 150 um each, 52% full). The loop's registers and the logic that
+only they read sit in one fence in the west zone, sized at 42% cell density so that the guard's
+flops find room. The global placer cannot place fences while blockages exist (it counts every
+blockage against every region and diverges), so ``flow/global_place.tcl`` lifts the fences during
+global placement and maps their members into them afterwards, keeping their arrangement.
+
+Pins
+----
+
+West edge, between the two tables' halos, on Metal3: ``adc_*``, ``sweep_start``, ``clk_acq``,
+``rst_acq_n``, ``test_mode``, ``scan_en`` and the scan ports of chains 0 to 5. East edge on
+Metal3: the AHB-Lite, drain and interrupt ports, ``clk_fab``, ``rst_fab_n`` and the scan ports of
+chains 6 and 7. ``pt_in`` on the south edge and ``pt_out`` on the north edge, on Metal2, in bit
+order within the channel's span. Every port has a ``sg13g2_buf_4`` beside it.
+
+Power grid
+----------
+
+Metal1 rails follow the rows. TopMetal1 straps 4 um wide run north to south in VDD and VSS pairs
+every 100.8 um and are the block's supply pins. They stay under 5 um wide, so no wide-metal
+spacing rule applies to them. Metal5 straps 2 um wide run east to west every 151.2 um over the
+standard-cell areas. They lie between two rails, because a strap over a rail blocks the rail's via
+stack to TopMetal1. Over each macro, Metal5 carries only three stripes: VDD at two mirrored heights,
+so that one crosses the ``VDD!`` pins in the lower part of the macro and one the ``VDDARRAY!`` pins
+above them in either orientation, and VSS in the middle across ``VSS!``. Nothing is drawn on
+TopMetal2.
+
+Scan
+----
+
+Synthesis maps every flop to ``sg13g2_dfrbpq_1``. Before the grid is built, ``flow/scan_replace.tcl``
+rebuilds each flop as ``sg13g2_sdfrbpq_1`` under its own name and ties its ``SCE`` to the buffered
+``scan_en``. After global placement, ``flow/scan_stitch.tcl`` traces each flop's clock back to its
+port, reads each domain in a serpentine of 50 um bands and cuts it into equal chains: six on
+``clk_acq`` (0 to 5) and two on ``clk_fab`` (6 and 7). A chain whose last flop would be a first
+stage of ``sync2`` or ``rst_sync`` swaps that flop with the nearest earlier one. The order is
+written to ``build/flow/scan_chains.txt``, one header line per chain followed by its flops from
+``scan_in`` to ``scan_out``.
+
+Shift-mode budgets
+------------------
+
+The tester shifts at 25 MHz (40 ns). Every port gets half of the cycle outside the block, as
+an input delay or output delay of 20 ns against its domain's clock, with minimum delays of 0.
+That leaves 40 - 20 - 0.3 = 19.7 ns inside the block for a scan input to reach its first flop and
+for a last flop to reach its scan output. This is four times what any functional port path needs,
+so the shift budgets never bind the layout, and the chip keeps an equal share for its pads and
+wiring. The functional ports carry the same figure in shift mode, since their paths end on data
+pins that shift does not use.
+
+Functional budgets
+------------------
+
+The functional SDC takes its port budgets from the limits: 3.5 ns in on ``adc_*`` and
+``sweep_start``, 4.0 ns in and 4.5 ns out on ``ahb_*`` and ``drain_*``, 4.5 ns out on ``irq`` and
+5.0 ns in and out on ``pt_*``, all counted from the mean clock arrival. The scan ports are idle in
+functional mode and carry their side's budgets, so their paths stay timed. Crossings between the
+clocks and the two reset ports are bounded by ``set_max_delay -ignore_clock_latency 8.0``, below
+the faster period, with hold checks removed.
