@@ -5,6 +5,9 @@ set_dont_use $place_dont_use
 set_wire_rc -signal -layers {Metal2 Metal3 Metal4}
 set_wire_rc -clock -layers {Metal4 Metal5}
 
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.0 -repair_tns 0 -max_passes 200
+
 puts "buffers joined to fences: [adopt_into_fences]"
 detailed_placement -max_displacement {500 100}
 optimize_mirroring

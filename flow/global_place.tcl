@@ -40,6 +40,16 @@ dict for {name fence} $fences {
         set x [expr {$region_x0 + int(double($x - $x0) / $spread_x * $usable_x)}]
         set y [expr {$region_y0 + int(double($y - $y0) / $spread_y * $usable_y)}]
         $inst setLocation $x $y
+        $inst setPlacementStatus FIRM
+    }
+}
+
+global_placement -incremental -density $place_density -routability_driven -pad_left 1 -pad_right 1
+
+dict for {name fence} $fences {
+    lassign $fence region_x0 region_y0 region_x1 region_y1 members
+    foreach inst $members {
+        $inst setPlacementStatus PLACED
     }
     make_fence $name $region_x0 $region_y0 $region_x1 $region_y1 $members
 }

@@ -113,7 +113,33 @@ foreach inst [$block getInsts] {
         }
     }
 }
-check halos [expr {$intruders == 0}] "$intruders cells inside macro halos ($halo_pin_edge um at pin edges, $halo_side um elsewhere)"
+# before legalization the global placer may still overlap the halos, so only their keep-outs are judged there
+set legalized [string match *detail_place* [file tail $placed]]
+if {$legalized} {
+    check halo_cells [expr {$intruders == 0}] "$intruders cells inside macro halos ($halo_pin_edge um at pin edges, $halo_side um elsewhere)"
+}
+set open_halos 0
+foreach halo $halos {
+    lassign $halo hx0 hy0 hx1 hy1
+    set covered 0
+    foreach blockage [$block getBlockages] {
+        set box [$blockage getBBox]
+        if {![$blockage isSoft] && [um [$box xMin]] <= max($hx0, $core_x0) + 0.5 && [um [$box xMax]] >= min($hx1, $core_x1) - 0.5 \
+                && [um [$box yMin]] <= max($hy0, $core_y0) + 0.5 && [um [$box yMax]] >= min($hy1, $core_y1) - 0.5} {
+            set covered 1
+        }
+    }
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[um [$box xMin]] < $hx1 - 0.5 && [um [$box xMax]] > $hx0 + 0.5 && [um [$box yMin]] < $hy1 - 0.5 && [um [$box yMax]] > $hy0 + 0.5} {
+            set covered 0
+        }
+    }
+    if {!$covered} {
+        incr open_halos
+    }
+}
+check halo_keepouts [expr {$open_halos == 0}] "$open_halos of [llength $halos] halos lack a hard blockage or still hold rows"
 
 set west_edge [expr {$core_x0 + $west_zone_width}]
 set bank_x {}
