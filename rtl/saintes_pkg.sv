@@ -72,21 +72,23 @@ package saintes_pkg;
     logic [31:0] data;
   } table_request_t;
 
-  localparam settings_t SETTINGS_RESET = '{
-    acq_en:          1'b0,
-    line_en:         1'b0,
-    kp:              5'd2,
-    ki:              5'd4,
-    k:               8'd4,
-    guard_threshold: 6'd0,
-    d_init:          28'd0,
-    t_init:          26'h0080000,
-    ref_offset:      12'd0,
-    lock_tol:        6'd8,
-    lock_count:      4'd4,
-    line_level:      12'd0,
-    line_width:      8'd4,
-    sweep_points:    32'd0
+  // acq_en, line_en, kp, ki, k, guard threshold, d_init, t_init, ref_offset,
+  // lock_tol, lock_count, line_level, line_width, sweep_points
+  localparam settings_t SETTINGS_RESET = {
+    1'b0,
+    1'b0,
+    5'd2,
+    5'd4,
+    8'd4,
+    6'd0,
+    28'd0,
+    26'h0080000,
+    12'd0,
+    6'd8,
+    4'd4,
+    12'd0,
+    8'd4,
+    32'd0
   };
 
 endpackage
