@@ -26,7 +26,7 @@ module line_finder
 );
 
   localparam logic [7:0] RUN_LIMIT = 8'd255;
-  localparam logic [4:0] DIVIDE_CYCLES = 5'd20;
+  localparam logic [4:0] DIVIDE_CYCLES = 5'd19;
 
   // weight, cycles 1 and 2
   logic        valid_1_q;
@@ -138,36 +138,40 @@ module line_finder
     end
   end
 
-  // centroid = floor(256 * moment / weight_sum), below 2^16, so twenty
-  // restoring steps start from the numerator shifted right by 20
+  // centroid = floor(256 * moment / weight_sum), below 2^16, so eighteen
+  // restoring steps start from the numerator shifted right by 18; the record
+  // follows 20 cycles after the end of the run and the divider stays busy
+  // until then
   logic [4:0]  divide_count_q;
   logic [20:0] remainder_q;
   logic [19:0] divisor_q;
-  logic [19:0] numerator_low_q;
-  logic [19:0] quotient_q;
+  logic [17:0] numerator_low_q;
+  logic [17:0] quotient_q;
   logic [7:0]  divide_width_q;
   logic [31:0] divide_grid_q;
   logic [11:0] divide_sweep_q;
 
   logic        busy;
   logic        divide_load;
+  logic        divide_step;
   logic        divide_finish;
   logic [21:0] remainder_shifted;
   logic [21:0] remainder_trial;
   logic        quotient_bit;
   logic [20:0] remainder_next;
-  logic [19:0] quotient_next;
+  logic [17:0] quotient_next;
 
   assign busy = divide_count_q != 5'd0;
   assign divide_load = end_valid_q && !busy;
-  assign divide_finish = divide_count_q == 5'd1;
+  assign divide_step = divide_count_q > 5'd1;
+  assign divide_finish = divide_count_q == 5'd2;
   assign line_drop = end_valid_q && busy;
 
-  assign remainder_shifted = {remainder_q, numerator_low_q[19]};
+  assign remainder_shifted = {remainder_q, numerator_low_q[17]};
   assign remainder_trial = remainder_shifted - {2'b00, divisor_q};
   assign quotient_bit = !remainder_trial[21];
   assign remainder_next = quotient_bit ? remainder_trial[20:0] : remainder_shifted[20:0];
-  assign quotient_next = {quotient_q[18:0], quotient_bit};
+  assign quotient_next = {quotient_q[16:0], quotient_bit};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -181,18 +185,20 @@ module line_finder
       divide_sweep_q <= '0;
     end else if (divide_load) begin
       divide_count_q <= DIVIDE_CYCLES;
-      remainder_q <= {6'd0, moment_total[26:12]};
+      remainder_q <= {4'd0, moment_total[26:10]};
       divisor_q <= weight_sum_q;
-      numerator_low_q <= {moment_total[11:0], 8'd0};
+      numerator_low_q <= {moment_total[9:0], 8'd0};
       quotient_q <= '0;
       divide_width_q <= end_width_q;
       divide_grid_q <= end_grid_q;
       divide_sweep_q <= end_sweep_q;
     end else if (busy) begin
       divide_count_q <= divide_count_q - 5'd1;
-      remainder_q <= remainder_next;
-      numerator_low_q <= {numerator_low_q[18:0], 1'b0};
-      quotient_q <= quotient_next;
+      if (divide_step) begin
+        remainder_q <= remainder_next;
+        numerator_low_q <= {numerator_low_q[16:0], 1'b0};
+        quotient_q <= quotient_next;
+      end
     end
   end
 

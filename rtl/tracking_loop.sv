@@ -99,7 +99,7 @@ module tracking_loop
   assign valid_now = valid_2_q;
   assign take = start_2_q && settings.acq_en;
   assign active = (phase_q != PHASE_IDLE) && !pending_q;
-  assign end_now = active && (take || !settings.acq_en || limit_reached);
+  assign end_now = (active && (take || !settings.acq_en || limit_reached)) || (accept_now && take);
   assign flush = take || end_now;
   assign running = ((phase_q == PHASE_SKIP) || (phase_q == PHASE_RUN)) && !end_now;
 
@@ -122,11 +122,12 @@ module tracking_loop
   logic [33:0] point_position;
 
   // an item other than a point never follows another item in the next cycle,
-  // so that the event queue can always place it
+  // so that the event queue can always place it; a start that is due when the
+  // next sweep_start is taken is still issued, and that sweep ends at once
   assign drop_ready = drop_valid_q && !item_last_q;
   assign point_ready = point_valid_q && !drop_valid_q;
   assign end_ready = end_valid_q && !drop_valid_q && !point_valid_q && !item_last_q;
-  assign start_ready = pending_q && !take && !drop_valid_q && !point_valid_q && !end_valid_q && !item_last_q;
+  assign start_ready = pending_q && !drop_valid_q && !point_valid_q && !end_valid_q && !item_last_q;
   assign accept_now = start_ready && sweep_slots_ok && settings.acq_en;
   assign reject_now = start_ready && !(sweep_slots_ok && settings.acq_en);
 
@@ -289,7 +290,7 @@ module tracking_loop
         end
       end
 
-      if (((take && pending_q) || reject_now) && (skipped_q != 8'hFF)) begin
+      if (((take && pending_q && !accept_now) || reject_now) && (skipped_q != 8'hFF)) begin
         skipped_q <= skipped_q + 8'd1;
       end
     end
