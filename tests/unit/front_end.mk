@@ -7,7 +7,7 @@ FRONT_END_RTL = rtl/saintes_pkg.sv rtl/input_stage.sv rtl/crossing_divider.sv rt
   rtl/tracking_loop.sv rtl/event_queue.sv rtl/line_finder.sv
 FRONT_END_BENCH = tests/unit/queue_checker.sv tests/unit/queue_stress.sv tests/unit/front_end_tb.sv
 
-.PHONY: front_end_unit front_end_synth
+.PHONY: front_end_unit front_end_cases front_end_synth
 
 front_end_unit: $(FRONT_END_BUILD)/obj/Vfront_end_tb
 	@passed=0; failed=0; for test in $(FRONT_END_TESTS); do \
@@ -38,3 +38,12 @@ front_end_synth:
 	  UNIT_TOP=$$unit FRONT_END_BUILD=$(FRONT_END_BUILD) yosys -q -c tests/unit/front_end_synth.tcl > $(FRONT_END_BUILD)/synth_$$unit.log 2>&1; \
 	  grep -E "cells$$" $(FRONT_END_BUILD)/stat_$$unit.txt | sed "s/^/$$unit /"; \
 	done
+
+# grid events and positions against the reference model on the project's cases
+front_end_cases: $(FRONT_END_BUILD)/case_obj/Vfront_end_case_tb
+	python3 tests/unit/front_end_cases.py $(FRONT_END_BUILD)/case_obj/Vfront_end_case_tb
+
+$(FRONT_END_BUILD)/case_obj/Vfront_end_case_tb: $(FRONT_END_RTL) tests/unit/front_end_case_tb.sv $(FRONT_END_BUILD)/clock_gate_model.sv
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -O2 -j 8 --top-module front_end_case_tb \
+	  -Mdir $(FRONT_END_BUILD)/case_obj $(FRONT_END_RTL) $(FRONT_END_BUILD)/clock_gate_model.sv \
+	  tests/unit/front_end_case_tb.sv > $(FRONT_END_BUILD)/verilator_cases.log 2>&1 || { tail -40 $(FRONT_END_BUILD)/verilator_cases.log; exit 1; }

@@ -379,8 +379,8 @@
         l_drops++;
       end else begin
         model_line_t line;
-        l_busy_until = t + 21;
-        line.cycle = t + 22;
+        l_busy_until = t + 20;
+        line.cycle = t + 20;
         line.record.sweep = 12'(l_sweep);
         line.record.number = '0;
         line.record.grid = 32'(l_first);

@@ -275,6 +275,7 @@ module front_end_tb;
   int    cycle_count;
   int    request_countdown;
   int    drift;
+  int    since_start = 0;
 
   function automatic logic [11:0] clip12(int value);
     if (value > 2047) begin
@@ -409,11 +410,14 @@ module front_end_tb;
       end
 
       // enable and slot changes away from sweep starts
-      if ((test == "limits") && (sweep_gap > 30) && ($urandom_range(3000) == 0)) begin
-        settings.acq_en = !settings.acq_en;
-      end
-      if ((test == "limits") && (sweep_gap > 30) && ($urandom_range(2000) == 0)) begin
-        sweep_slots_ok = !sweep_slots_ok;
+      since_start = sweep_start ? 0 : since_start + 1;
+      if ((test == "limits") && (sweep_gap > 12) && (since_start > 12)) begin
+        if ($urandom_range(3000) == 0) begin
+          settings.acq_en = !settings.acq_en;
+        end
+        if ($urandom_range(2000) == 0) begin
+          sweep_slots_ok = !sweep_slots_ok;
+        end
       end
 
       // software reads of the line table

@@ -26,8 +26,12 @@ module queue_stress
   logic [11:0] sweep;
   logic [15:0] sample;
   logic        last_item;
+  logic        last_end;
+  logic        room;
   logic        last_point;
   int          stall_left;
+
+  assign room = !last_item;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -39,12 +43,14 @@ module queue_stress
       sweep <= '0;
       sample <= 16'd10;
       last_item <= 1'b0;
+      last_end <= 1'b0;
       last_point <= 1'b0;
       ring_count <= '0;
       stall_left <= 0;
     end else begin
       item_valid <= 1'b0;
       last_item <= 1'b0;
+      last_end <= 1'b0;
       last_point <= 1'b0;
 
       // samples arrive with long stalls now and then
@@ -61,7 +67,7 @@ module queue_stress
       end else begin
         case (state)
           STRESS_IDLE: begin
-            if (!last_item) begin
+            if (room) begin
               item_valid <= 1'b1;
               item.kind <= ITEM_START;
               item.sweep <= sweep + 12'd1;
@@ -72,11 +78,11 @@ module queue_stress
               grid <= '0;
               points_left <= $urandom_range(40);
               state <= ($urandom_range(1) == 0) ? STRESS_DROP : STRESS_POINTS;
-              wait_cycles <= 4 + $urandom_range(4);
+              wait_cycles <= 1 + $urandom_range(4);
             end
           end
           STRESS_DROP: begin
-            if (!last_item) begin
+            if (room) begin
               logic [31:0] count;
               count = 1 + $urandom_range(5);
               item_valid <= 1'b1;
@@ -110,15 +116,16 @@ module queue_stress
             end
           end
           STRESS_END: begin
-            if (!last_item) begin
+            if (room) begin
               item_valid <= 1'b1;
               item.kind <= ITEM_END;
+              last_end <= 1'b1;
               item.sweep <= sweep;
               item.grid <= grid;
               item.value <= '0;
               last_item <= 1'b1;
               state <= STRESS_IDLE;
-              wait_cycles <= 1 + $urandom_range(($urandom_range(3) == 0) ? 2 : 40);
+              wait_cycles <= ($urandom_range(3) == 0) ? 0 : $urandom_range(40);
             end
           end
           default: begin
