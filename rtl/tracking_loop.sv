@@ -95,6 +95,7 @@ module tracking_loop
   logic end_now;
   logic flush;
   logic running;
+  logic accept_now;
 
   assign valid_now = valid_2_q;
   assign take = start_2_q && settings.acq_en;
@@ -115,7 +116,6 @@ module tracking_loop
   logic        point_ready;
   logic        end_ready;
   logic        start_ready;
-  logic        accept_now;
   logic        reject_now;
   logic [31:0] grid_adjusted;
   logic [11:0] start_number;
