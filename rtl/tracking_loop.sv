@@ -152,7 +152,7 @@ module tracking_loop
     end else begin
       item.kind = ITEM_START;
       item.sweep = start_number;
-      item.value = {8'd0, period_q};
+      item.value = {8'd0, settings.t_init};
     end
   end
 

@@ -326,7 +326,7 @@
         m_sweep = m_seen ? ((m_sweep + 1) & 12'hFFF) : 0;
         m_seen = 1;
         m_g = 0;
-        push_item(ITEM_START, 0, m_t, m_sweep);
+        push_item(ITEM_START, 0, longint'(settings.t_init), m_sweep);
         next_phase = MODEL_WAIT;
       end else begin
         if (m_skipped != 255) begin
