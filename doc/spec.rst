@@ -135,15 +135,22 @@ is the correction that takes effect in this cycle (0 in most cycles):
 A grid event carries its grid index ``g`` (before the increment) and its
 position ``P``. The lanes interpolate it between sample ``m = P[33:18]`` and
 sample ``m+1`` at phase ``P[17:12]``. Because ``c`` is limited to half a
-sample, ``Dc`` stays at -0.5 or above outside the anchor, so ``m`` is never
-more than one sample behind ``N``. ``T`` is at least 2.0 and ``c`` at least
+sample, ``Dc`` stays at -0.5 or above outside the anchor when one correction
+lands between two valid samples, so ``m`` is then never more than one sample
+behind ``N``. ``T`` is at least 2.0 and ``c`` at least
 -0.5, so consecutive grid events are at least 1.5 samples apart. They may
 still leave the recurrence in consecutive cycles, and the event queue spaces
 them out for the lanes.
 
 A correction that takes effect in a cycle without a valid sample is added to
-``D`` all the same, so no correction is lost. ``T`` changes at the end of the
-cycle in which its update takes effect, so that cycle's ``D`` update uses the
+``D`` all the same, so no correction is lost. Corrections that land in
+consecutive cycles without a valid sample add up, so ``Dc`` can fall below
+-0.5 in that case. The delay lines keep 16 samples, which covers a grid
+point up to three samples behind ``N``, and an assertion in the delay lines
+flags a tap that was overwritten before it was read.
+
+``T`` changes at the end of the cycle in which its update takes effect, so
+that cycle's ``D`` update uses the
 old ``T``.
 
 Sweep start and anchor
@@ -181,7 +188,9 @@ index ``j*K``. Each issued grid point whose index is a non-zero multiple of
 the sum of all corrections applied up to and including its own cycle
 (``Csum_issue``). The list drops its oldest entry when full.
 
-For crossing ``j`` at position ``x``, entries with an index below ``j*K`` are
+The list is read in cycle 5 of the crossing's sample and holds the points
+issued by the recurrence up to and including cycle 3 of that sample. For
+crossing ``j`` at position ``x``, entries with an index below ``j*K`` are
 discarded. If the next entry has index ``j*K``, the error is
 
 .. code-block:: text
@@ -192,8 +201,15 @@ where ``Csum`` is the sum of all corrections that take effect before the
 crossing's cycle 8. The last term removes the corrections that were issued
 after the grid point was placed, so that a crossing which arrives while a
 correction is in flight does not count it twice. If the entry is missing
-(the point was skipped, dropped from the list, or not issued yet), the
-crossing gives no update and sets the sticky flag ``PAIR_MISS``.
+(the point was skipped, dropped from the list, or not issued by cycle 3),
+the crossing gives no update and sets the sticky flag ``PAIR_MISS``.
+
+A grid point whose crossing lies more than about 1.5 samples ahead of it is
+therefore never paired, so ``D_INIT`` must lie between -1.5 and 1.5 samples.
+Pairing counts crossings, so a noise crossing shifts every later pair of the
+sweep by one and the sweep then reports ``PAIR_MISS`` for most crossings.
+Reading the list later would allow a larger ``D_INIT`` but would take the
+correction past the 12-cycle limit.
 
 Corrections and period update
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
