@@ -12,11 +12,15 @@ module input_stage (
 );
 
   logic data_clk;
+  logic data_enable;
 
-  // data and index move only on valid samples
+  // data and index move only on valid samples; the gate also opens in reset so
+  // that the gated flops clear even when reset has no falling edge
+  assign data_enable = adc_valid | !rst_n;
+
   clock_gate u_gate (
     .clk       (clk),
-    .enable    (adc_valid),
+    .enable    (data_enable),
     .test_mode (test_mode),
     .gclk      (data_clk)
   );

@@ -31,9 +31,10 @@ module interp_lane #(
     end
   end
 
+  // open in reset as well, so the gated flops clear without a reset edge
   clock_gate u_gate (
     .clk       (clk),
-    .enable    (start | second | finish),
+    .enable    (start | second | finish | !rst_n),
     .test_mode (test_mode),
     .gclk      (gclk)
   );
