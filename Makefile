@@ -16,6 +16,7 @@ bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff/bench
 
 -include flow/flow.mk
+-include tests/loop_closure/loop_closure.mk
 
 clean:
 	rm -rf build/flow build/signoff
