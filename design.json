@@ -39,7 +39,26 @@
   ],
   "reset": {"port": "rst_acq_n", "active": "low", "sync": false},
   "more_resets": [{"port": "rst_fab_n", "active": "low", "sync": false}],
-  "bench": null,
+  "bench": {
+    "top": "saintes_acq_tb",
+    "files": ["tb/saintes_acq_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 15,
+    "plusargs": [
+      "+test=workload",
+      "+test=nonlinear_lines",
+      "+test=backpressure",
+      "+test=sweep_lengths",
+      "+test=mid_sweep",
+      "+test=corrections",
+      "+test=k1_step",
+      "+test=valid_gaps",
+      "+test=registers",
+      "+test=resets",
+      "+test=reservations"
+    ]
+  },
   "spec": "doc/spec.rst",
   "model": "model/saintes_model.py",
   "macros": ["RM_IHPSG13_2P_512x32_c2_bm_bist", "RM_IHPSG13_1P_64x64_c2_bm_bist"],

@@ -1,0 +1,2110 @@
+`timescale 1ns/1ps
+
+module saintes_acq_tb;
+
+  localparam int MAX_STIM    = 262144;
+  localparam int MAX_REGS    = 1024;
+  localparam int MAX_POINTS  = 131072;
+  localparam int MAX_RECORDS = 16384;
+  localparam int MAX_SWEEPS  = 4096;
+  localparam int MAX_XFERS   = 256;
+
+  // register offsets
+  localparam logic [11:0] REG_ID           = 12'h000;
+  localparam logic [11:0] REG_CTRL         = 12'h004;
+  localparam logic [11:0] REG_LOOP_CTRL    = 12'h008;
+  localparam logic [11:0] REG_D_INIT       = 12'h00C;
+  localparam logic [11:0] REG_T_INIT       = 12'h010;
+  localparam logic [11:0] REG_REF_OFFSET   = 12'h014;
+  localparam logic [11:0] REG_LOCK_CTRL    = 12'h018;
+  localparam logic [11:0] REG_LINE_CTRL    = 12'h01C;
+  localparam logic [11:0] REG_SWEEP_POINTS = 12'h020;
+  localparam logic [11:0] REG_STATUS       = 12'h024;
+  localparam logic [11:0] REG_PERIOD       = 12'h028;
+  localparam logic [11:0] REG_DROPS        = 12'h02C;
+  localparam logic [11:0] REG_IRQ_STATUS   = 12'h030;
+  localparam logic [11:0] REG_IRQ_ENABLE   = 12'h034;
+  localparam logic [11:0] COEF_WINDOW      = 12'h100;
+  localparam logic [11:0] LINE_WINDOW      = 12'h400;
+
+  localparam logic [31:0] ID_VALUE = 32'h5341_0001;
+
+  // inputs change a little after the rising edge, so that no edge sees them change
+  localparam real DRIVE_DELAY_NS = 0.5;
+
+  // transfer kinds and responses
+  localparam int XFER_OURS  = 0;
+  localparam int XFER_IDLE  = 1;
+  localparam int XFER_BUSY  = 2;
+  localparam int XFER_OTHER = 3;
+  localparam int RESP_OKAY   = 0;
+  localparam int RESP_ERROR  = 1;
+  localparam int RESP_EITHER = 2;
+
+  // record types
+  localparam int REC_START = 1;
+  localparam int REC_LINE  = 2;
+  localparam int REC_GAP   = 3;
+  localparam int REC_END   = 4;
+
+  // ports
+  logic          clk_acq = 1'b0;
+  logic          clk_fab = 1'b0;
+  logic          rst_acq_n = 1'b1;
+  logic          rst_fab_n = 1'b1;
+  logic [119:0]  adc_data = '0;
+  logic          adc_valid = 1'b0;
+  logic          sweep_start = 1'b0;
+  logic          ahb_hsel = 1'b0;
+  logic [31:0]   ahb_haddr = '0;
+  logic [1:0]    ahb_htrans = 2'b00;
+  logic          ahb_hwrite = 1'b0;
+  logic [2:0]    ahb_hsize = 3'd2;
+  logic [2:0]    ahb_hburst = 3'd0;
+  logic [3:0]    ahb_hprot = 4'd0;
+  logic          ahb_hmastlock = 1'b0;
+  wire           ahb_hready;
+  logic [31:0]   ahb_hwdata = '0;
+  wire  [31:0]   ahb_hrdata;
+  wire           ahb_hreadyout;
+  wire           ahb_hresp;
+  wire  [127:0]  drain_data;
+  wire           drain_kind;
+  wire           drain_valid;
+  logic          drain_ready = 1'b0;
+  wire           irq;
+  logic [159:0]  pt_in = '0;
+  wire  [159:0]  pt_out;
+  logic          test_mode = 1'b0;
+  logic          scan_en = 1'b0;
+  logic [7:0]    scan_in = '0;
+  wire  [7:0]    scan_out;
+
+  // another slave's data phase drives hready through the bus multiplexer
+  logic other_phase = 1'b0;
+  logic other_ready = 1'b1;
+
+  assign ahb_hready = other_phase ? other_ready : ahb_hreadyout;
+
+  saintes_acq dut (
+    .clk_acq       (clk_acq),
+    .rst_acq_n     (rst_acq_n),
+    .adc_data      (adc_data),
+    .adc_valid     (adc_valid),
+    .sweep_start   (sweep_start),
+    .clk_fab       (clk_fab),
+    .rst_fab_n     (rst_fab_n),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hburst    (ahb_hburst),
+    .ahb_hprot     (ahb_hprot),
+    .ahb_hmastlock (ahb_hmastlock),
+    .ahb_hready    (ahb_hready),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hrdata    (ahb_hrdata),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hresp     (ahb_hresp),
+    .drain_data    (drain_data),
+    .drain_kind    (drain_kind),
+    .drain_valid   (drain_valid),
+    .drain_ready   (drain_ready),
+    .irq           (irq),
+    .pt_in         (pt_in),
+    .pt_out        (pt_out),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // run settings
+  string test_name;
+  string case_name;
+  string case_dir;
+  int    seed;
+  real   acq_period;
+  real   fab_period;
+  real   fab_phase;
+  bit    run_lossy;
+  bit    run_skips;
+  bit    run_resets;
+
+  // errors
+  int errors;
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 40)
+      $display("BENCH FAIL %0.3f ns %s: %s", $realtime, test_name, message);
+  endfunction
+
+  // case files
+  logic [31:0]  meta       [0:7];
+  logic [43:0]  reg_writes [0:MAX_REGS-1];
+  logic [123:0] stim       [0:MAX_STIM-1];
+  logic [171:0] exp_points [0:MAX_POINTS-1];
+  logic [127:0] exp_records[0:MAX_RECORDS-1];
+
+  int stim_cycles;
+  int reg_count;
+  int point_count;
+  int record_count;
+  int model_sweeps;
+  int ms_rec_first [0:MAX_SWEEPS-1];
+  int ms_rec_count [0:MAX_SWEEPS-1];
+  int ms_pt_first  [0:MAX_SWEEPS-1];
+  int ms_pt_count  [0:MAX_SWEEPS-1];
+  int ms_anchor_gap[0:MAX_SWEEPS-1];
+  int ms_sweep_number[0:MAX_SWEEPS-1];
+
+  function automatic int record_type(logic [127:0] record);
+    return int'(record[31:28]);
+  endfunction
+
+  function automatic int record_sweep(logic [127:0] record);
+    return int'(record[27:16]);
+  endfunction
+
+  task automatic load_case();
+    int ms;
+    int sweep_number;
+    logic [127:0] record;
+
+    case_dir = {"tests/cases/", case_name, "/"};
+    for (int i = 0; i < 8; i++)
+      meta[i] = 32'hFFFF_FFFF;
+    $readmemh({case_dir, "meta.hex"}, meta);
+    stim_cycles  = int'(meta[0]);
+    reg_count    = int'(meta[1]);
+    point_count  = int'(meta[2]);
+    record_count = int'(meta[3]);
+    if (meta[5] === 32'hFFFF_FFFF || meta[0] === 32'hFFFF_FFFF)
+      $fatal(1, "BENCH FAIL %s: meta.hex of case %s is short or missing", test_name, case_name);
+    if (stim_cycles <= 0 || stim_cycles > MAX_STIM || reg_count > MAX_REGS
+        || point_count > MAX_POINTS || record_count > MAX_RECORDS)
+      $fatal(1, "BENCH FAIL %s: case %s exceeds the bench's arrays", test_name, case_name);
+
+    for (int i = 0; i < MAX_REGS; i++)
+      reg_writes[i] = {44{1'b1}};
+    $readmemh({case_dir, "regs.hex"}, reg_writes);
+    // the line after the last counted one must stay unwritten
+    stim[stim_cycles - 1] = '1;
+    stim[stim_cycles] = '1;
+    exp_points[point_count == 0 ? 0 : point_count - 1] = '1;
+    exp_points[point_count] = '1;
+    exp_records[record_count == 0 ? 0 : record_count - 1] = '1;
+    exp_records[record_count] = '1;
+    $readmemh({case_dir, "stim.hex"}, stim);
+    $readmemh({case_dir, "points.hex"}, exp_points);
+    $readmemh({case_dir, "records.hex"}, exp_records);
+    if (stim[stim_cycles - 1] === '1 || stim[stim_cycles] !== '1)
+      $fatal(1, "BENCH FAIL %s: stim.hex of case %s does not have %0d lines", test_name, case_name, stim_cycles);
+    if ((point_count > 0 && exp_points[point_count - 1] === '1) || exp_points[point_count] !== '1)
+      $fatal(1, "BENCH FAIL %s: points.hex of case %s does not have %0d lines", test_name, case_name, point_count);
+    if ((record_count > 0 && exp_records[record_count - 1] === '1) || exp_records[record_count] !== '1)
+      $fatal(1, "BENCH FAIL %s: records.hex of case %s does not have %0d lines", test_name, case_name, record_count);
+
+    // every counted line must have been read
+    for (int i = 0; i < reg_count; i++)
+      if (reg_writes[i] === {44{1'b1}})
+        $fatal(1, "BENCH FAIL %s: regs.hex of case %s has fewer lines than meta says", test_name, case_name);
+    if (reg_count < MAX_REGS && reg_writes[reg_count] !== {44{1'b1}})
+      $fatal(1, "BENCH FAIL %s: regs.hex of case %s has more lines than meta says", test_name, case_name);
+
+    // model sweeps from the start records
+    model_sweeps = 0;
+    for (int r = 0; r < record_count; r++) begin
+      record = exp_records[r];
+      if (record_type(record) < REC_START || record_type(record) > REC_END)
+        $fatal(1, "BENCH FAIL %s: records.hex line %0d has type %0d", test_name, r, record_type(record));
+      if (record_type(record) == REC_START) begin
+        if (model_sweeps == MAX_SWEEPS)
+          $fatal(1, "BENCH FAIL %s: too many sweeps in case %s", test_name, case_name);
+        ms_rec_first[model_sweeps] = r;
+        ms_rec_count[model_sweeps] = 0;
+        ms_pt_first[model_sweeps] = 0;
+        ms_pt_count[model_sweeps] = 0;
+        ms_anchor_gap[model_sweeps] = 0;
+        ms_sweep_number[model_sweeps] = record_sweep(record);
+        model_sweeps++;
+      end
+      if (model_sweeps == 0)
+        $fatal(1, "BENCH FAIL %s: records.hex does not begin with a start record", test_name);
+      ms = model_sweeps - 1;
+      if (record_sweep(record) != ms_sweep_number[ms])
+        $fatal(1, "BENCH FAIL %s: records.hex line %0d names sweep %0d inside sweep %0d",
+               test_name, r, record_sweep(record), ms_sweep_number[ms]);
+      ms_rec_count[ms]++;
+      if (record_type(record) == REC_GAP && record[63:32] == 32'd0)
+        ms_anchor_gap[ms] += int'(record[95:64]);
+    end
+
+    // model points by sweep, in grid order
+    ms = 0;
+    for (int p = 0; p < point_count; p++) begin
+      sweep_number = int'(exp_points[p][171:160]);
+      while (ms < model_sweeps && ms_sweep_number[ms] != sweep_number)
+        ms++;
+      if (ms == model_sweeps)
+        $fatal(1, "BENCH FAIL %s: points.hex line %0d names sweep %0d with no start record",
+               test_name, p, sweep_number);
+      if (ms_pt_count[ms] == 0)
+        ms_pt_first[ms] = p;
+      else if (exp_points[p][159:128] <= exp_points[p-1][159:128])
+        $fatal(1, "BENCH FAIL %s: points.hex line %0d is out of grid order", test_name, p);
+      ms_pt_count[ms]++;
+    end
+
+    $display("case %s: %0d cycles, %0d writes, %0d points, %0d records, %0d sweeps",
+             case_name, stim_cycles, reg_count, point_count, record_count, model_sweeps);
+  endtask
+
+  // clocks
+  task automatic run_acq_clock();
+    forever begin
+      #(acq_period / 2.0) clk_acq = ~clk_acq;
+    end
+  endtask
+
+  task automatic run_fab_clock();
+    #(fab_phase);
+    forever begin
+      #(fab_period / 2.0) clk_fab = ~clk_fab;
+    end
+  endtask
+
+  // random helpers
+  function automatic logic [159:0] random160();
+    return {$urandom(), $urandom(), $urandom(), $urandom(), $urandom()};
+  endfunction
+
+  function automatic logic [119:0] random120();
+    return {$urandom(), $urandom(), $urandom(), $urandom()} >> 8;
+  endfunction
+
+  // reset state as seen by the monitors
+  bit   checks_on;
+  int   acq_reset_count;
+  int   fab_reset_count;
+  real  acq_reset_asserted_ns;
+  real  acq_reset_released_ns;
+  real  fab_reset_released_ns;
+
+  // outputs are judged at the falling edge, where they hold what the next rising edge sees
+  logic         s_hreadyout;
+  logic         s_hresp;
+  logic [31:0]  s_hrdata;
+  logic         s_hready;
+
+  always @(negedge clk_fab) begin
+    s_hreadyout = ahb_hreadyout;
+    s_hresp = ahb_hresp;
+    s_hrdata = ahb_hrdata;
+    s_hready = ahb_hready;
+  end
+
+  // pass-through and scan
+  logic [159:0] pt_history [0:1];
+  int           pt_depth;
+
+  always @(negedge clk_fab) begin
+    if (checks_on && pt_depth >= 2 && pt_out !== pt_history[1])
+      fail($sformatf("pt_out %h, expected pt_in of two cycles earlier %h", pt_out, pt_history[1]));
+    if (checks_on && scan_out !== 8'd0)
+      fail($sformatf("scan_out %h in functional mode", scan_out));
+    pt_in = random160();
+    scan_in = 8'($urandom());
+    pt_history[1] = pt_history[0];
+    pt_history[0] = pt_in;
+    if (pt_depth < 2)
+      pt_depth++;
+  end
+
+  always @(negedge clk_acq) begin
+    if (checks_on && scan_out !== 8'd0)
+      fail($sformatf("scan_out %h in functional mode", scan_out));
+  end
+
+  // AHB-Lite master
+  typedef struct {
+    int          kind;
+    bit          write;
+    logic [31:0] addr;
+    logic [2:0]  size;
+    logic [1:0]  trans;
+    logic [31:0] wdata;
+    int          expect_resp;
+    logic [31:0] read_mask;
+    logic [31:0] read_value;
+    int          min_waits;
+    int          max_waits;
+    int          other_waits;
+    logic [31:0] rdata;
+    int          resp;
+    int          waits;
+    bit          aborted;
+  } xfer_t;
+
+  xfer_t xfers [0:MAX_XFERS-1];
+  int    xfer_count;
+  bit    ahb_busy;
+  int    ahb_accesses;
+  bit    ahb_slave_active;
+
+  // software copy of the registers
+  logic [31:0] reg_shadow [0:13];
+  logic [63:0] coef_rows  [0:63];
+  bit          coef_known [0:63];
+  bit          acq_ready_seen;
+  int          irq_clears;
+  logic [5:0]  irq_enable_copy;
+  int          irq_enable_age;
+
+  function automatic logic [31:0] rw_mask(logic [11:0] offset);
+    case (offset)
+      REG_CTRL:         return 32'h0000_0003;
+      REG_LOOP_CTRL:    return 32'h00FF_1F1F;
+      REG_D_INIT:       return 32'h0FFF_FFFF;
+      REG_T_INIT:       return 32'h03FF_FFFF;
+      REG_REF_OFFSET:   return 32'h0000_0FFF;
+      REG_LOCK_CTRL:    return 32'h0000_0F3F;
+      REG_LINE_CTRL:    return 32'h00FF_0FFF;
+      REG_SWEEP_POINTS: return 32'hFFFF_FFFF;
+      REG_IRQ_ENABLE:   return 32'h0000_003F;
+      default:          return 32'h0000_0000;
+    endcase
+  endfunction
+
+  function automatic logic [31:0] reset_value(logic [11:0] offset);
+    case (offset)
+      REG_ID:        return ID_VALUE;
+      REG_LOOP_CTRL: return 32'h0004_0402;
+      REG_T_INIT:    return 32'h0008_0000;
+      REG_LOCK_CTRL: return 32'h0000_0408;
+      REG_LINE_CTRL: return 32'h0004_0000;
+      default:       return 32'h0000_0000;
+    endcase
+  endfunction
+
+  function automatic bit is_rw(logic [11:0] offset);
+    return rw_mask(offset) != 32'd0;
+  endfunction
+
+  function automatic bit is_window(logic [11:0] offset);
+    return (offset >= COEF_WINDOW && offset < COEF_WINDOW + 12'h200) || (offset >= LINE_WINDOW && offset < LINE_WINDOW + 12'h200);
+  endfunction
+
+  function automatic logic [31:0] random_upper(logic [11:0] offset);
+    return {20'($urandom()), offset};
+  endfunction
+
+  task automatic drive_address(int index);
+    xfer_t x;
+
+    x = xfers[index];
+    ahb_hburst <= 3'($urandom());
+    ahb_hprot <= 4'($urandom());
+    ahb_hmastlock <= 1'($urandom());
+    case (x.kind)
+      XFER_OURS: begin
+        ahb_hsel <= 1'b1;
+        ahb_htrans <= 2'b10;
+      end
+      XFER_IDLE: begin
+        ahb_hsel <= 1'b1;
+        ahb_htrans <= 2'b00;
+      end
+      XFER_BUSY: begin
+        ahb_hsel <= 1'b1;
+        ahb_htrans <= 2'b01;
+      end
+      default: begin
+        ahb_hsel <= 1'b0;
+        ahb_htrans <= 2'b10;
+      end
+    endcase
+    ahb_haddr <= x.addr;
+    ahb_hwrite <= x.write;
+    ahb_hsize <= x.size;
+  endtask
+
+  task automatic drive_idle();
+    ahb_hsel <= 1'($urandom());
+    ahb_htrans <= 2'b00;
+    ahb_haddr <= $urandom();
+    ahb_hwrite <= 1'($urandom());
+    ahb_hsize <= 3'd2;
+    ahb_hburst <= 3'($urandom());
+    ahb_hprot <= 4'($urandom());
+    ahb_hmastlock <= 1'b0;
+  endtask
+
+  // one process runs every sequence, so that callers stay small
+  int ahb_requests;
+  int ahb_completions;
+  bit ahb_request_now;
+
+  task automatic ahb_run(bit start_now = 1'b0);
+    int ticket;
+
+    ahb_requests++;
+    ticket = ahb_requests;
+    ahb_request_now = start_now;
+    wait (ahb_completions == ticket);
+  endtask
+
+  initial begin
+    ahb_requests = 0;
+    ahb_completions = 0;
+    forever begin
+      wait (ahb_requests != ahb_completions);
+      ahb_execute(ahb_request_now);
+      ahb_completions++;
+    end
+  end
+
+  task automatic ahb_lock();
+    while (ahb_busy)
+      @(posedge clk_fab);
+    ahb_busy = 1'b1;
+  endtask
+
+  task automatic ahb_unlock();
+    ahb_busy = 1'b0;
+  endtask
+
+  function automatic string xfer_text(int index);
+    xfer_t x;
+
+    x = xfers[index];
+    return $sformatf("%s %s 0x%03h size %0d", x.kind == XFER_OURS ? "" : (x.kind == XFER_IDLE ? "IDLE" : "BUSY"),
+                     x.write ? "write" : "read", x.addr[11:0], x.size);
+  endfunction
+
+  // ends the response of one transfer and checks it against its expectation
+  task automatic finish_xfer(int index, bit saw_error_cycle);
+    xfer_t x;
+
+    x = xfers[index];
+    x.rdata = s_hrdata;
+    x.resp = int'(s_hresp);
+    if (x.kind == XFER_OTHER) begin
+      if (s_hresp !== 1'b0 || s_hreadyout !== 1'b1)
+        fail($sformatf("slave answers another slave's transfer (hresp %b hreadyout %b)", s_hresp, s_hreadyout));
+    end else begin
+      if (saw_error_cycle && s_hresp !== 1'b1)
+        fail($sformatf("%s: ERROR response has only its first cycle", xfer_text(index)));
+      if (!saw_error_cycle && s_hresp === 1'b1)
+        fail($sformatf("%s: ERROR response of one cycle", xfer_text(index)));
+      if (s_hresp === 1'b1) begin
+        if (x.expect_resp == RESP_OKAY)
+          fail($sformatf("%s: ERROR response, expected OKAY", xfer_text(index)));
+      end else if (s_hresp === 1'b0) begin
+        if (x.expect_resp == RESP_ERROR)
+          fail($sformatf("%s: OKAY response, expected ERROR", xfer_text(index)));
+        if (x.waits < x.min_waits || x.waits > x.max_waits)
+          fail($sformatf("%s: %0d wait states, expected %0d to %0d", xfer_text(index), x.waits,
+                         x.min_waits, x.max_waits));
+        if (x.kind == XFER_OURS && !x.write && ((s_hrdata ^ x.read_value) & x.read_mask) !== 32'd0)
+          fail($sformatf("%s: read 0x%08h, expected 0x%08h under mask 0x%08h", xfer_text(index),
+                         s_hrdata, x.read_value, x.read_mask));
+      end else begin
+        fail($sformatf("%s: hresp unknown", xfer_text(index)));
+      end
+    end
+    xfers[index] = x;
+  endtask
+
+  // runs xfers[0 .. xfer_count-1] as one pipelined sequence
+  task automatic ahb_execute(bit start_now = 1'b0);
+    int address_index;
+    int data_index;
+    bit error_cycle;
+    int other_left;
+    int fab_resets;
+    int stalls;
+
+    fab_resets = fab_reset_count;
+    for (int i = 0; i < xfer_count; i++) begin
+      xfers[i].waits = 0;
+      xfers[i].aborted = 1'b0;
+      xfers[i].resp = -1;
+    end
+    if (xfer_count == 0)
+      return;
+    if (!start_now) begin
+      @(posedge clk_fab);
+      #(DRIVE_DELAY_NS);
+    end
+    address_index = 0;
+    stalls = 0;
+    data_index = -1;
+    error_cycle = 1'b0;
+    other_left = 0;
+    drive_address(0);
+    ahb_slave_active = 1'b1;
+
+    while (address_index < xfer_count || data_index >= 0) begin
+      @(posedge clk_fab);
+      #(DRIVE_DELAY_NS);
+      if (fab_reset_count != fab_resets || !rst_fab_n) begin
+        for (int i = 0; i < xfer_count; i++)
+          if (xfers[i].resp < 0)
+            xfers[i].aborted = 1'b1;
+        break;
+      end
+
+      // response cycle of the transfer in its data phase
+      if (data_index >= 0 && xfers[data_index].kind != XFER_OTHER && s_hreadyout === 1'b0) begin
+        if (error_cycle)
+          fail($sformatf("%s: wait state after the first ERROR cycle", xfer_text(data_index)));
+        if (s_hresp === 1'b1)
+          error_cycle = 1'b1;
+        else
+          xfers[data_index].waits++;
+        if (xfers[data_index].waits > 200) begin
+          fail($sformatf("%s: no response after 200 cycles", xfer_text(data_index)));
+          for (int i = 0; i < xfer_count; i++)
+            if (xfers[i].resp < 0)
+              xfers[i].aborted = 1'b1;
+          break;
+        end
+      end
+
+      if (data_index >= 0 && xfers[data_index].kind == XFER_OTHER) begin
+        if (s_hreadyout !== 1'b1 || s_hresp !== 1'b0)
+          fail($sformatf("slave not idle during another slave's wait state (hreadyout %b hresp %b)",
+                         s_hreadyout, s_hresp));
+        if (other_left > 0)
+          other_left--;
+        other_ready <= (other_left == 0);
+      end
+
+      stalls = s_hready === 1'b1 ? 0 : stalls + 1;
+      if (stalls > 250) begin
+        fail("hready held low for 250 cycles");
+        for (int i = 0; i < xfer_count; i++)
+          if (xfers[i].resp < 0)
+            xfers[i].aborted = 1'b1;
+        break;
+      end
+
+      if (s_hready === 1'b1) begin
+        if (data_index >= 0)
+          finish_xfer(data_index, error_cycle);
+        error_cycle = 1'b0;
+        data_index = -1;
+        other_phase <= 1'b0;
+        other_ready <= 1'b1;
+        if (address_index < xfer_count) begin
+          data_index = address_index;
+          address_index++;
+          ahb_hwdata <= xfers[data_index].write ? xfers[data_index].wdata : $urandom();
+          if (xfers[data_index].kind == XFER_OTHER) begin
+            other_phase <= 1'b1;
+            other_left = xfers[data_index].other_waits;
+            other_ready <= (other_left == 0);
+          end
+        end
+        if (address_index < xfer_count)
+          drive_address(address_index);
+        else
+          drive_idle();
+      end
+    end
+
+    if (fab_reset_count != fab_resets || !rst_fab_n) begin
+      drive_idle();
+      other_phase <= 1'b0;
+      other_ready <= 1'b1;
+    end
+    ahb_slave_active = 1'b0;
+    ahb_accesses += xfer_count;
+  endtask
+
+  function automatic void add_xfer(int kind, bit write, logic [11:0] offset, logic [31:0] wdata,
+                                   int expect_resp, logic [31:0] read_mask, logic [31:0] read_value,
+                                   int min_waits, int max_waits);
+    xfer_t x;
+
+    x.kind = kind;
+    x.write = write;
+    x.addr = random_upper(offset);
+    x.size = 3'd2;
+    x.trans = 2'b10;
+    x.wdata = wdata;
+    x.expect_resp = expect_resp;
+    x.read_mask = read_mask;
+    x.read_value = read_value;
+    x.min_waits = min_waits;
+    x.max_waits = max_waits;
+    x.other_waits = 0;
+    x.rdata = '0;
+    x.resp = -1;
+    x.waits = 0;
+    x.aborted = 1'b0;
+    xfers[xfer_count] = x;
+    xfer_count++;
+  endfunction
+
+  // window accesses cross to clk_acq, so they take wait states
+  function automatic void add_access(bit write, logic [11:0] offset, logic [31:0] wdata,
+                                     int expect_resp, logic [31:0] read_mask, logic [31:0] read_value);
+    if (is_window(offset) && expect_resp == RESP_OKAY)
+      add_xfer(XFER_OURS, write, offset, wdata, expect_resp, read_mask, read_value, 1, 60);
+    else if (is_window(offset))
+      add_xfer(XFER_OURS, write, offset, wdata, expect_resp, read_mask, read_value, 0, 60);
+    else
+      add_xfer(XFER_OURS, write, offset, wdata, expect_resp, read_mask, read_value, 0, 0);
+  endfunction
+
+  function automatic int shadow_index(logic [11:0] offset);
+    return int'(offset[7:2]);
+  endfunction
+
+  function automatic void shadow_write(logic [11:0] offset, logic [31:0] data);
+    int row;
+
+    if (is_rw(offset))
+      reg_shadow[shadow_index(offset)] = data & rw_mask(offset);
+    if (offset == REG_IRQ_ENABLE) begin
+      irq_enable_copy = data[5:0];
+      irq_enable_age = 0;
+    end
+    if (offset == REG_IRQ_STATUS)
+      irq_clears++;
+    if (offset >= COEF_WINDOW && offset < COEF_WINDOW + 12'h200) begin
+      row = int'(offset - COEF_WINDOW) >> 3;
+      if (offset[2])
+        coef_rows[row][63:32] = data;
+      else
+        coef_rows[row][31:0] = data;
+      coef_known[row] = 1'b1;
+    end
+  endfunction
+
+  // single register accesses, served by one process
+  int          reg_requests;
+  int          reg_completions;
+  bit          reg_op_write;
+  logic [11:0] reg_op_offset;
+  logic [31:0] reg_op_data;
+  int          reg_op_expect;
+  logic [31:0] reg_op_mask;
+  logic [31:0] reg_op_value;
+  logic [31:0] reg_op_rdata;
+  int          reg_op_resp;
+
+  task automatic reg_access(bit write, logic [11:0] offset, logic [31:0] data, int expect_resp,
+                            logic [31:0] mask, logic [31:0] value);
+    int ticket;
+
+    while (reg_requests != reg_completions)
+      @(posedge clk_fab);
+    reg_op_write = write;
+    reg_op_offset = offset;
+    reg_op_data = data;
+    reg_op_expect = expect_resp;
+    reg_op_mask = mask;
+    reg_op_value = value;
+    reg_requests++;
+    ticket = reg_requests;
+    wait (reg_completions == ticket);
+  endtask
+
+  initial begin
+    reg_requests = 0;
+    reg_completions = 0;
+    forever begin
+      wait (reg_requests != reg_completions);
+      ahb_lock();
+      xfer_count = 0;
+      add_access(reg_op_write, reg_op_offset, reg_op_data, reg_op_expect, reg_op_mask, reg_op_value);
+      ahb_run();
+      reg_op_rdata = xfers[0].rdata;
+      reg_op_resp = xfers[0].aborted ? -1 : xfers[0].resp;
+      if (reg_op_write && reg_op_resp == 0)
+        shadow_write(reg_op_offset, reg_op_data);
+      ahb_unlock();
+      reg_completions++;
+    end
+  end
+
+  task automatic reg_write(logic [11:0] offset, logic [31:0] data, int expect_resp = RESP_OKAY);
+    reg_access(1'b1, offset, data, expect_resp, 32'd0, 32'd0);
+  endtask
+
+  task automatic reg_read(logic [11:0] offset, output logic [31:0] data, output int resp,
+                          input int expect_resp = RESP_OKAY, input logic [31:0] mask = 32'd0,
+                          input logic [31:0] value = 32'd0);
+    reg_access(1'b0, offset, 32'd0, expect_resp, mask, value);
+    data = reg_op_rdata;
+    resp = reg_op_resp;
+  endtask
+
+  task automatic reg_check(logic [11:0] offset, logic [31:0] mask, logic [31:0] value);
+    logic [31:0] data;
+    int resp;
+
+    reg_read(offset, data, resp, RESP_OKAY, mask, value);
+  endtask
+
+  // expected value of a readable register from the software copy
+  function automatic logic [31:0] shadow_value(logic [11:0] offset);
+    if (offset == REG_ID)
+      return ID_VALUE;
+    return reg_shadow[shadow_index(offset)];
+  endfunction
+
+  function automatic void shadow_reset();
+    for (int i = 0; i < 14; i++)
+      reg_shadow[i] = reset_value(12'(i * 4));
+    irq_enable_copy = 6'd0;
+    irq_enable_age = 0;
+    acq_ready_seen = 1'b0;
+  endfunction
+
+  // reads every register and compares it with its reset value
+  task automatic check_reset_values(bit first_cycle, bit acq_fields);
+    logic [11:0] offset;
+
+    ahb_lock();
+    xfer_count = 0;
+    add_xfer(XFER_OURS, 1'b0, REG_PERIOD, 32'd0, RESP_EITHER, acq_fields ? 32'hFFFF_FFFF : 32'd0, 32'd0, 0, 0);
+    add_xfer(XFER_OURS, 1'b0, REG_DROPS, 32'd0, RESP_EITHER, acq_fields ? 32'hFFFF_FFFF : 32'd0, 32'd0, 0, 0);
+    add_xfer(XFER_OURS, 1'b0, REG_STATUS, 32'd0, RESP_EITHER, acq_fields ? 32'hFFFF_FFFE : 32'd0, 32'd0, 0, 0);
+    for (int i = 0; i < 14; i++) begin
+      offset = 12'(i * 4);
+      if (offset != REG_STATUS && offset != REG_PERIOD && offset != REG_DROPS)
+        add_xfer(XFER_OURS, 1'b0, offset, 32'd0, RESP_OKAY, 32'hFFFF_FFFF, reset_value(offset), 0, 0);
+    end
+    ahb_run(first_cycle);
+    ahb_unlock();
+  endtask
+
+  // polls STATUS until ACQ_READY; window accesses before it must end with ERROR
+  task automatic wait_acq_ready(int limit_cycles = 4000);
+    logic [31:0] data;
+    int resp;
+    int row;
+    int polls;
+    bit window_okay;
+
+    polls = 0;
+    forever begin
+      row = $urandom_range(63);
+      window_okay = 1'b0;
+      if (coef_known[row]) begin
+        ahb_lock();
+        xfer_count = 0;
+        add_xfer(XFER_OURS, 1'b0, 12'(COEF_WINDOW + 8 * row), 32'd0, RESP_EITHER, 32'hFFFF_FFFF,
+                 coef_rows[row][31:0], 0, 60);
+        ahb_run();
+        window_okay = xfers[0].resp == 0 && !xfers[0].aborted;
+        if (!xfers[0].aborted && xfers[0].resp == 1 && xfers[0].waits > 0)
+          fail("window access before ACQ_READY has wait states before its ERROR");
+        ahb_unlock();
+      end
+      reg_read(REG_STATUS, data, resp, RESP_EITHER);
+      if (resp == 0 && data[0] === 1'b1)
+        break;
+      if (window_okay)
+        fail("window access got OKAY while STATUS.ACQ_READY still reads 0");
+      polls++;
+      if (polls * 16 > limit_cycles) begin
+        fail("STATUS.ACQ_READY does not rise");
+        break;
+      end
+    end
+    acq_ready_seen = 1'b1;
+  endtask
+
+  // performs the case's register writes, optionally without the coefficient window
+  task automatic write_case_registers(bit with_window);
+    for (int i = 0; i < reg_count; i++) begin
+      if (with_window || !is_window(reg_writes[i][43:32]))
+        reg_write(reg_writes[i][43:32], reg_writes[i][31:0]);
+    end
+  endtask
+
+  // reads back every known coefficient row
+  task automatic check_coefficients(int rows);
+    int row;
+
+    for (int n = 0; n < rows; n++) begin
+      row = rows >= 64 ? n : $urandom_range(63);
+      if (coef_known[row]) begin
+        ahb_lock();
+        xfer_count = 0;
+        add_access(1'b0, 12'(COEF_WINDOW + 8 * row), 32'd0, RESP_OKAY, 32'hFFFF_FFFF, coef_rows[row][31:0]);
+        add_access(1'b0, 12'(COEF_WINDOW + 8 * row + 4), 32'd0, RESP_OKAY, 32'hFFFF_FFFF, coef_rows[row][63:32]);
+        ahb_run();
+        ahb_unlock();
+      end
+    end
+  endtask
+
+  // stimulus
+  bit  stim_running;
+  int  stim_line;
+  int  stim_valid_samples;
+  int  stim_stop_at;
+
+  task automatic play_stimulus(int first_line, int last_line);
+    stim_line = first_line;
+    stim_running = 1'b1;
+    stim_valid_samples = 0;
+    for (int i = first_line; i < last_line; i++) begin
+      @(posedge clk_acq);
+      #(DRIVE_DELAY_NS);
+      if (stim_stop_at >= 0 && i >= stim_stop_at)
+        break;
+      stim_line = i;
+      adc_data <= stim[i][119:0];
+      adc_valid <= stim[i][120];
+      sweep_start <= stim[i][121];
+      if (stim[i][120])
+        stim_valid_samples++;
+    end
+    @(posedge clk_acq);
+    #(DRIVE_DELAY_NS);
+    adc_valid <= 1'b0;
+    sweep_start <= 1'b0;
+    adc_data <= random120();
+    stim_running = 1'b0;
+  endtask
+
+  // drain monitor
+  int   drain_policy;
+  int   ready_percent;
+  bit   drain_hold_low;
+
+  int   session;
+  bit   session_strict;
+  bit   session_model_stamps;
+  bit   session_base_known;
+  int   sweep_base;
+  int   beats_sent;
+  int   prev_sweep_dut;
+  bit   sweep_open;
+  int   sweep_dut;
+  int   sweep_ms;
+  int   next_ms;
+  int unsigned grid;
+  int   sweep_points;
+  int   sweeps_done;
+  int   sweeps_abandoned;
+  int   last_line_ms;
+  int   total_points;
+  int   total_records;
+  int   end_records;
+  longint gap_total;
+  longint anchor_gap_total;
+  int   line_records_seen;
+  int   line_records_expected;
+  bit   beats_outside_session;
+  real  last_beat_ns;
+
+  logic [127:0] beat_data  [$];
+  bit           beat_kind  [$];
+  int unsigned  beat_grid  [$];
+  real          beat_time  [$];
+  real          point_time [$];
+
+  bit           last_offered;
+  bit           last_taken;
+  logic [127:0] last_data;
+  logic         last_kind;
+  int           last_fab_resets;
+  bit           acq_reset_window;
+  int           acq_reset_edges;
+
+  function automatic string beat_text(int index);
+    return $sformatf("beat at %0.3f ns (sweep %0d, %s)", beat_time[index], sweep_dut,
+                     beat_kind[index] ? $sformatf("record type %0d", record_type(beat_data[index]))
+                                      : $sformatf("point of grid %0d", beat_grid[index]));
+  endfunction
+
+  function automatic int find_point(int ms, int unsigned grid_index);
+    int low;
+    int high;
+    int middle;
+
+    low = ms_pt_first[ms];
+    high = ms_pt_first[ms] + ms_pt_count[ms] - 1;
+    while (low <= high) begin
+      middle = (low + high) / 2;
+      if (exp_points[middle][159:128] == grid_index)
+        return middle;
+      if (exp_points[middle][159:128] < grid_index)
+        low = middle + 1;
+      else
+        high = middle - 1;
+    end
+    return -1;
+  endfunction
+
+  function automatic bit same_record(logic [127:0] seen, logic [127:0] expected);
+    return seen[31:28] == expected[31:28] && seen[15:0] == expected[15:0] && seen[95:32] == expected[95:32];
+  endfunction
+
+  // compares the buffered sweep with model sweep ms and returns the number of mismatches
+  function automatic int compare_sweep(int ms, bit strict, bit complete, bit verbose);
+    int mismatches;
+    int record_index;
+    int point_index;
+    int point_end;
+    int first_record;
+    int index;
+    logic [127:0] seen;
+    logic [127:0] expected;
+    bit found;
+
+    mismatches = 0;
+    record_index = 0;
+    first_record = ms_rec_first[ms];
+    point_index = ms_pt_first[ms];
+    point_end = ms_pt_first[ms] + ms_pt_count[ms];
+
+    for (int b = 0; b < beat_data.size() && (verbose || mismatches == 0); b++) begin
+      seen = beat_data[b];
+      if (beat_kind[b]) begin
+        if (strict) begin
+          if (record_index >= ms_rec_count[ms]) begin
+            mismatches++;
+            if (verbose && mismatches == 1)
+              fail($sformatf("%s: %h, model sweep %0d has no further record", beat_text(b), seen, ms));
+          end else begin
+            expected = exp_records[first_record + record_index];
+            if (!same_record(seen, expected)
+                || (session_model_stamps && record_type(expected) != REC_LINE && seen[127:96] != expected[127:96])) begin
+              mismatches++;
+              if (verbose && mismatches == 1)
+                fail($sformatf("%s: %h, expected record %0d of the model %h", beat_text(b), seen,
+                               first_record + record_index, expected));
+            end
+            if (record_type(expected) == REC_GAP)
+              while (point_index < point_end
+                     && exp_points[point_index][159:128] - expected[63:32] < expected[95:64])
+                point_index++;
+            record_index++;
+          end
+        end else begin
+          found = 1'b1;
+          case (record_type(seen))
+            REC_START: begin
+              expected = exp_records[first_record];
+              found = same_record(seen, expected);
+            end
+            REC_LINE: begin
+              found = 1'b0;
+              for (int r = first_record; r < first_record + ms_rec_count[ms]; r++)
+                if (record_type(exp_records[r]) == REC_LINE && same_record(seen, exp_records[r])) begin
+                  found = 1'b1;
+                  expected = exp_records[r];
+                end
+              if (!found)
+                expected = '0;
+            end
+            REC_END: begin
+              expected = exp_records[first_record + ms_rec_count[ms] - 1];
+              found = record_type(expected) == REC_END && seen[63:32] == expected[63:32];
+            end
+            default: begin
+              expected = '0;
+            end
+          endcase
+          if (!found) begin
+            mismatches++;
+            if (verbose && mismatches == 1)
+              fail($sformatf("%s: %h does not match model sweep %0d (%h)", beat_text(b), seen, ms, expected));
+          end
+        end
+      end else begin
+        if (strict) begin
+          if (point_index >= point_end) begin
+            mismatches++;
+            if (verbose && mismatches == 1)
+              fail($sformatf("%s: model sweep %0d has no further point", beat_text(b), ms));
+          end else if (exp_points[point_index][159:128] != beat_grid[b]
+                       || exp_points[point_index][127:0] != seen) begin
+            mismatches++;
+            if (verbose && mismatches == 1)
+              fail($sformatf("%s: %h, expected grid %0d %h", beat_text(b), seen,
+                             exp_points[point_index][159:128], exp_points[point_index][127:0]));
+          end
+          point_index++;
+        end else begin
+          index = find_point(ms, beat_grid[b]);
+          if (index < 0 || exp_points[index][127:0] != seen) begin
+            mismatches++;
+            if (verbose && mismatches == 1)
+              fail($sformatf("%s: %h, the model has %s", beat_text(b), seen,
+                             index < 0 ? "no point there" : $sformatf("%h", exp_points[index][127:0])));
+          end
+        end
+      end
+    end
+
+    if (strict && complete && mismatches == 0) begin
+      if (record_index != ms_rec_count[ms]) begin
+        mismatches++;
+        if (verbose)
+          fail($sformatf("sweep %0d ended after %0d of the model's %0d records", sweep_dut, record_index,
+                         ms_rec_count[ms]));
+      end
+      if (point_index != point_end) begin
+        mismatches++;
+        if (verbose)
+          fail($sformatf("sweep %0d ended with %0d of the model's points still expected", sweep_dut,
+                         point_end - point_index));
+      end
+    end
+    return mismatches;
+  endfunction
+
+  // checks the buffered sweep when it ends or is cut off by a reset
+  function automatic void close_sweep(bit complete);
+    int chosen;
+
+    int first;
+    int last;
+    bit verbose;
+
+    // with skipped sweeps the first model sweep that matches is taken, else the mismatch is shown
+    chosen = -1;
+    first = run_skips ? next_ms : sweep_ms;
+    last = run_skips ? model_sweeps : sweep_ms + 1;
+    if (first < 0 || first >= model_sweeps)
+      fail($sformatf("sweep %0d has no model sweep to match", sweep_dut));
+    else
+      for (int ms = first; ms <= last && chosen < 0; ms++) begin
+        verbose = !run_skips || ms == last;
+        if (compare_sweep(verbose && run_skips ? first : ms, run_skips ? 1'b0 : session_strict, complete, verbose) == 0
+            || !run_skips)
+          chosen = ms;
+        if (verbose && run_skips)
+          ms = last;
+      end
+    if (chosen >= 0 && run_skips)
+      next_ms = chosen + 1;
+    if (chosen >= 0) begin
+      anchor_gap_total += ms_anchor_gap[chosen];
+      for (int r = ms_rec_first[chosen]; r < ms_rec_first[chosen] + ms_rec_count[chosen]; r++)
+        if (record_type(exp_records[r]) == REC_LINE) begin
+          line_records_expected++;
+          last_line_ms = chosen;
+        end
+    end
+    if (complete)
+      sweeps_done++;
+    else
+      sweeps_abandoned++;
+    sweep_open = 1'b0;
+    beat_data.delete();
+    beat_kind.delete();
+    beat_grid.delete();
+    beat_time.delete();
+  endfunction
+
+  // a new stream after a reset
+  function automatic void begin_session(bit strict, bit model_stamps, bit base_known);
+    session++;
+    session_strict = strict;
+    session_model_stamps = model_stamps;
+    session_base_known = base_known;
+    sweep_base = 0;
+    beats_sent = 0;
+    prev_sweep_dut = -1;
+    next_ms = 0;
+    point_time.delete();
+  endfunction
+
+  bit end_close;
+
+  function automatic void take_record(logic [127:0] record);
+    int kind;
+
+    kind = record_type(record);
+    total_records++;
+    if (record[127:96] != 32'(beats_sent))
+      fail($sformatf("record type %0d stamped %0d after %0d sample beats", kind, record[127:96], beats_sent));
+
+    if (kind == REC_START) begin
+      if (!session_base_known) begin
+        sweep_base = record_sweep(record);
+        session_base_known = 1'b1;
+      end else if (prev_sweep_dut < 0 ? record_sweep(record) != sweep_base
+                                       : record_sweep(record) != ((prev_sweep_dut + 1) % 4096)) begin
+        fail($sformatf("start record of sweep %0d after sweep %0d", record_sweep(record), prev_sweep_dut));
+      end
+      if (record[15:0] != 16'd0 || record[63:32] != 32'd0)
+        fail($sformatf("start record %h has non-zero fields", record));
+      sweep_open = 1'b1;
+      sweep_dut = record_sweep(record);
+      prev_sweep_dut = sweep_dut;
+      sweep_ms = (sweep_dut - sweep_base + 4096) % 4096;
+      grid = 0;
+      sweep_points = 0;
+    end else if (!sweep_open) begin
+      fail($sformatf("record %h outside a sweep", record));
+      return;
+    end else if (record_sweep(record) != sweep_dut) begin
+      fail($sformatf("record %h names sweep %0d inside sweep %0d", record, record_sweep(record), sweep_dut));
+    end
+
+    beat_data.push_back(record);
+    beat_kind.push_back(1'b1);
+    beat_grid.push_back(grid);
+    beat_time.push_back($realtime);
+
+    case (kind)
+      REC_START: begin
+      end
+      REC_LINE: begin
+        line_records_seen++;
+        if (record[15:0] < 16'd64)
+          line_rows_sent[record[5:0]] = 1'b1;
+      end
+      REC_GAP: begin
+        if (record[63:32] != grid)
+          fail($sformatf("gap record from grid %0d where the next grid index is %0d", record[63:32], grid));
+        if (record[95:64] == 32'd0 || record[15:0] != 16'd0)
+          fail($sformatf("gap record %h", record));
+        if (run_lossy)
+          check_hysteresis(record);
+        grid = record[63:32] + record[95:64];
+        gap_total += record[95:64];
+      end
+      REC_END: begin
+        if (record[63:32] != grid)
+          fail($sformatf("end record of sweep %0d says %0d grid indices used, points and gaps account for %0d",
+                         sweep_dut, record[63:32], grid));
+        if (record[95:64] != 32'(sweep_points))
+          fail($sformatf("end record of sweep %0d says %0d points written, %0d were sent", sweep_dut,
+                         record[95:64], sweep_points));
+        if (record[15:0] != 16'd0)
+          fail($sformatf("end record %h", record));
+        end_records++;
+        end_close = 1'b1;
+      end
+      default: begin
+        fail($sformatf("record of type %0d: %h", kind, record));
+      end
+    endcase
+  endfunction
+
+  function automatic void take_point(logic [127:0] data);
+    total_points++;
+    point_time.push_back($realtime);
+    if (!sweep_open) begin
+      fail($sformatf("sample beat %h outside a sweep", data));
+      beats_sent++;
+      return;
+    end
+    beat_data.push_back(data);
+    beat_kind.push_back(1'b0);
+    beat_grid.push_back(grid);
+    beat_time.push_back($realtime);
+    grid++;
+    sweep_points++;
+    beats_sent++;
+  endfunction
+
+  // an overflow gap must last until the FIFO has drained to half full
+  real acq_points_per_ns;
+
+  function automatic void check_hysteresis(logic [127:0] record);
+    int stamp;
+    real drained_ns;
+    real least;
+
+    stamp = int'(record[127:96]);
+    if (stamp < 1100 || record[63:32] == 32'd0 || acq_points_per_ns <= 0.0)
+      return;
+    if (point_time.size() < stamp - 520)
+      return;
+    drained_ns = point_time[stamp - 530] - point_time[stamp - 1010];
+    least = 0.5 * drained_ns * acq_points_per_ns;
+    if (real'(record[95:64]) < least)
+      fail($sformatf("overflow gap of %0d points at grid %0d; the FIFO drained 480 points over %0.1f ns meanwhile",
+                     record[95:64], record[63:32], drained_ns));
+  endfunction
+
+  // drain, sampled at the falling edge before the rising edge that transfers
+  bit force_ready;
+  bit sweep_done_seen;
+  int sweep_done_age;
+
+  always @(negedge clk_fab) begin
+    bit close_now;
+    bit close_complete;
+    bit transfer;
+    int last;
+
+    // ready for the coming rising edge
+    case (drain_policy)
+      0: drain_ready = 1'b1;
+      1: drain_ready = !drain_hold_low && ($urandom_range(99) < ready_percent);
+      default: drain_ready = 1'b0;
+    endcase
+    if (force_ready)
+      drain_ready = 1'b1;
+    force_ready = 1'b0;
+    transfer = checks_on && rst_fab_n && drain_valid === 1'b1 && drain_ready === 1'b1;
+
+    // requests and start records close the open sweep here
+    close_now = 1'b0;
+    close_complete = 1'b0;
+    if (stream_request != 0 && sweep_open) begin
+      close_now = 1'b1;
+      close_complete = stream_request == REQ_COMPLETE;
+      last = ms_rec_first[sweep_ms] + ms_rec_count[sweep_ms] - 1;
+      if (close_complete && (run_skips || sweep_ms >= model_sweeps || record_type(exp_records[last]) == REC_END))
+        fail($sformatf("sweep %0d has no end record", sweep_dut));
+    end
+    if (transfer && drain_kind === 1'b1 && record_type(drain_data) == REC_START && sweep_open) begin
+      fail($sformatf("start record of sweep %0d before the end record of sweep %0d", record_sweep(drain_data), sweep_dut));
+      close_now = 1'b1;
+    end
+    if (close_now)
+      close_sweep(close_complete);
+    if (stream_request == REQ_SESSION)
+      begin_session(request_strict, request_stamps, request_base);
+    if (stream_request == REQ_COMPLETE)
+      pass_counts();
+
+    // the stimulus starts again without a reset, so sweep numbers and stamps run on
+    if (stream_request == REQ_REPLAY) begin
+      session_strict = request_strict;
+      session_model_stamps = 1'b0;
+      session_base_known = 1'b0;
+      next_ms = 0;
+    end
+    stream_request = 0;
+
+    end_close = 1'b0;
+    if (checks_on) begin
+      // reset and stability rules
+      if (!rst_fab_n && drain_valid !== 1'b0)
+        fail("drain_valid high during rst_fab_n");
+      if (rst_fab_n && last_offered && !last_taken && fab_reset_count == last_fab_resets) begin
+        if (drain_valid !== 1'b1 || drain_data !== last_data || drain_kind !== last_kind)
+          fail($sformatf("offered beat changed before it was taken (valid %b kind %b data %h, was %b %h)",
+                         drain_valid, drain_kind, drain_data, last_kind, last_data));
+      end
+      if (acq_reset_window && acq_reset_edges > 4 && drain_valid === 1'b1 && (!last_offered || last_taken))
+        fail("new beat offered while the acquisition reset is in force");
+      if (rst_fab_n && drain_valid !== 1'b0 && drain_valid !== 1'b1)
+        fail("drain_valid unknown");
+
+      if (transfer) begin
+        last_beat_ns = $realtime;
+        if (drain_kind === 1'b1) begin
+          take_record(drain_data);
+          if (record_type(drain_data) == REC_END && !sweep_done_seen) begin
+            sweep_done_seen = 1'b1;
+            sweep_done_age = 0;
+          end
+        end else if (drain_kind === 1'b0) begin
+          take_point(drain_data);
+        end else begin
+          fail("drain_kind unknown");
+        end
+      end
+    end
+    if (end_close)
+      close_sweep(1'b1);
+
+    last_offered = rst_fab_n && drain_valid === 1'b1;
+    last_taken = transfer;
+    last_data = drain_data;
+    last_kind = drain_kind;
+    last_fab_resets = fab_reset_count;
+    if (acq_reset_window)
+      acq_reset_edges++;
+    else
+      acq_reset_edges = 0;
+
+    // AHB slave outputs while no transfer of this master is in its data phase
+    if (checks_on && rst_fab_n && !ahb_slave_active && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0))
+      fail($sformatf("idle AHB slave drives hreadyout %b hresp %b", ahb_hreadyout, ahb_hresp));
+
+    // interrupt
+    if (irq_enable_age < 1000)
+      irq_enable_age++;
+    if (sweep_done_seen)
+      sweep_done_age++;
+    if (checks_on && rst_fab_n) begin
+      if (irq !== 1'b0 && irq !== 1'b1)
+        fail("irq unknown");
+      if (irq_enable_copy == 6'd0 && irq_enable_age > 3 && irq === 1'b1)
+        fail("irq high with IRQ_ENABLE at 0");
+      if (irq_enable_copy[0] && irq_enable_age > 3 && sweep_done_seen && sweep_done_age > 3 && irq !== 1'b1)
+        fail("irq low after an end record was taken with SWEEP_DONE enabled");
+    end
+  end
+
+  // resets
+  real reset_length_ns;
+
+  task automatic assert_resets(bit acq, bit fab, real length_ns);
+    if (acq) begin
+      rst_acq_n = 1'b0;
+      acq_reset_count++;
+      acq_reset_asserted_ns = $realtime;
+      acq_reset_window = 1'b1;
+    end
+    if (fab) begin
+      rst_fab_n = 1'b0;
+      fab_reset_count++;
+    end
+    #(length_ns);
+    if (acq) begin
+      rst_acq_n = 1'b1;
+      acq_reset_released_ns = $realtime;
+    end
+    if (fab) begin
+      rst_fab_n = 1'b1;
+      fab_reset_released_ns = $realtime;
+      shadow_reset();
+      sweep_done_seen = 1'b0;
+    end
+  endtask
+
+  // ends a reset pulse and starts the new stream behind it
+  task automatic release_session(bit acq, bit fab, bit strict);
+    if (acq)
+      stream_call(REQ_SESSION, strict, strict, 1'b1);
+    else if (fab)
+      stream_call(REQ_SESSION, strict, 1'b0, 1'b0);
+  endtask
+
+  // common start of every run; returns when rst_fab_n is released
+  task automatic power_up();
+    real acq_release;
+    real fab_release;
+
+    #1;
+    rst_acq_n = 1'b0;
+    rst_fab_n = 1'b0;
+    acq_reset_count = 1;
+    fab_reset_count = 1;
+    acq_reset_window = 1'b1;
+    drive_idle();
+    #(6.0 * fab_period);
+    checks_on = 1'b1;
+    acq_release = 8.0 * acq_period + real'($urandom_range(2000)) / 100.0;
+    fab_release = 8.0 * fab_period + real'($urandom_range(2000)) / 100.0;
+    fork
+      begin
+        #(acq_release);
+        rst_acq_n = 1'b1;
+        acq_reset_window = 1'b0;
+      end
+    join_none
+    #(fab_release);
+    rst_fab_n = 1'b1;
+    shadow_reset();
+    begin_session(!run_lossy, !run_lossy, 1'b1);
+  endtask
+
+  // settings and stimulus of one pass over the case
+  task automatic configure(bit with_window);
+    wait_acq_ready();
+    write_case_registers(with_window);
+    reg_write(REG_IRQ_ENABLE, 32'h3F);
+    wait_acq_ready();
+    repeat (64) @(posedge clk_fab);
+  endtask
+
+  // waits until the drain has been quiet for a while
+  task automatic wait_drain_quiet(int quiet_cycles, int limit_cycles);
+    int waited;
+    int quiet;
+
+    waited = 0;
+    while (waited < limit_cycles) begin
+      @(posedge clk_fab);
+      waited++;
+      quiet = quiet_cycles;
+      if (session_strict && total_records >= record_count && total_points >= point_count - queue_dropped_count)
+        quiet = 200;
+      if ($realtime - last_beat_ns > quiet * fab_period && !stim_running && drain_valid !== 1'b1)
+        break;
+    end
+  endtask
+
+  // final status of a pass
+  task automatic check_final_status(bit flags_known);
+    logic [31:0] status;
+    logic [31:0] drops;
+    logic [31:0] irq_status;
+    logic [31:0] period;
+    int resp;
+    logic [5:0] expected_irq;
+    logic [3:0] flags;
+    longint points_dropped;
+
+    repeat (32) @(posedge clk_fab);
+    reg_read(REG_STATUS, status, resp);
+    reg_read(REG_PERIOD, period, resp);
+    reg_read(REG_DROPS, drops, resp);
+    reg_read(REG_IRQ_STATUS, irq_status, resp);
+    flags = meta[4][3:0];
+    $display("status 0x%08h period 0x%08h drops 0x%08h irq_status 0x%02h", status, period, drops, irq_status);
+
+    if (status[0] !== 1'b1)
+      fail("STATUS.ACQ_READY low at the end of the stimulus");
+    if (flags_known) begin
+      if (status[3] !== flags[0] || status[4] !== flags[1] || status[5] !== flags[2] || status[2] !== flags[3])
+        fail($sformatf("STATUS flags LOCKED %b RATE_LIMIT %b PAIR_MISS %b ANCHORED %b, expected %b %b %b %b",
+                       status[3], status[4], status[5], status[2], flags[0], flags[1], flags[2], flags[3]));
+      if (status[2] && period[25:0] < 26'h80000)
+        fail($sformatf("PERIOD 0x%07h below 2.0 in an anchored sweep", period[25:0]));
+      if (period[31:26] != 6'd0)
+        fail($sformatf("PERIOD 0x%08h has bits above 25", period));
+    end
+
+    // drop counts against the stream
+    points_dropped = gap_total > 65535 ? 65535 : gap_total;
+    begin
+      if (drops[15:0] != 16'(points_dropped)
+          && !(gap_total - anchor_gap_total <= 65535 && drops[15:0] == 16'(gap_total - anchor_gap_total)))
+        fail($sformatf("DROPS counts %0d points, gap records account for %0d (%0d of them skipped at an anchor)",
+                       drops[15:0], gap_total, anchor_gap_total));
+      if (line_records_expected > line_records_seen && int'(drops[23:16]) < line_records_expected - line_records_seen
+          && drops[23:16] != 8'hFF)
+        fail($sformatf("DROPS counts %0d lines, %0d line records were not sent", drops[23:16],
+                       line_records_expected - line_records_seen));
+      if (run_skips) begin
+        if (int'(drops[31:24]) != model_sweeps - sweeps_done - sweeps_abandoned)
+          fail($sformatf("DROPS counts %0d skipped sweeps, %0d of the %0d sweeps were not sent", drops[31:24],
+                         model_sweeps - sweeps_done - sweeps_abandoned, model_sweeps));
+      end else if (drops[31:24] != 8'd0) begin
+        fail($sformatf("DROPS counts %0d skipped sweeps", drops[31:24]));
+      end
+
+      // interrupt sources
+      expected_irq = {flags[2], drops[31:24] != 0, drops[23:16] != 0, flags[1], drops[15:0] != 0, end_records != 0};
+      if (irq_status[0] !== expected_irq[0] || irq_status[1] !== expected_irq[1] || irq_status[3] !== expected_irq[3]
+          || irq_status[4] !== expected_irq[4] || (expected_irq[2] && !irq_status[2])
+          || (expected_irq[5] && !irq_status[5]) || irq_status[31:6] != 26'd0)
+        fail($sformatf("IRQ_STATUS 0x%02h, expected 0x%02h (bits 2 and 5 may also be set by earlier sweeps)",
+                       irq_status, expected_irq));
+    end
+    check_irq_sources(irq_status[5:0]);
+  endtask
+
+  // each pending source alone drives irq, and W1C clears it
+  task automatic check_irq_sources(logic [5:0] pending);
+    logic [31:0] data;
+    int resp;
+
+    reg_write(REG_IRQ_ENABLE, 32'd0);
+    repeat (4) @(posedge clk_fab);
+    if (irq !== 1'b0)
+      fail("irq high with IRQ_ENABLE at 0");
+    for (int bit_index = 0; bit_index < 6; bit_index++) begin
+      reg_write(REG_IRQ_ENABLE, 32'd1 << bit_index);
+      repeat (3) @(posedge clk_fab);
+      if (irq !== pending[bit_index])
+        fail($sformatf("irq %b with only source %0d enabled, IRQ_STATUS bit %b", irq, bit_index, pending[bit_index]));
+    end
+    reg_write(REG_IRQ_ENABLE, 32'h3F);
+    repeat (3) @(posedge clk_fab);
+    if (irq !== (pending != 6'd0))
+      fail($sformatf("irq %b with every source enabled, IRQ_STATUS 0x%02h", irq, pending));
+
+    // clear one bit at a time
+    for (int bit_index = 0; bit_index < 6; bit_index++) begin
+      if (pending[bit_index]) begin
+        reg_write(REG_IRQ_STATUS, 32'd1 << bit_index);
+        pending[bit_index] = 1'b0;
+        if (bit_index == 0)
+          sweep_done_seen = 1'b0;
+        reg_read(REG_IRQ_STATUS, data, resp, RESP_OKAY, 32'h0000_003F, {26'd0, pending});
+        repeat (2) @(posedge clk_fab);
+        if (irq !== (pending != 6'd0))
+          fail($sformatf("irq %b after clearing IRQ_STATUS bit %0d, 0x%02h left", irq, bit_index, pending));
+      end
+    end
+  endtask
+
+  // line window against the line records of the last sweep that had lines
+  task automatic check_line_window();
+    int first;
+    int count;
+    int row;
+
+    if (last_line_ms < 0)
+      return;
+    first = ms_rec_first[last_line_ms];
+    count = ms_rec_count[last_line_ms];
+    for (int r = first; r < first + count; r++) begin
+      if (record_type(exp_records[r]) == REC_LINE && exp_records[r][15:0] < 16'd64) begin
+        row = int'(exp_records[r][15:0]);
+        ahb_lock();
+        xfer_count = 0;
+        add_access(1'b0, 12'(LINE_WINDOW + 8 * row), 32'd0, RESP_OKAY, 32'hFFFF_FFFF, exp_records[r][63:32]);
+        add_access(1'b0, 12'(LINE_WINDOW + 8 * row + 4), 32'd0, RESP_OKAY, 32'hFFFF_FFFF, exp_records[r][95:64]);
+        ahb_run();
+        ahb_unlock();
+      end
+    end
+  endtask
+
+  // at the end of a pass every model sweep must have arrived whole
+  function automatic void pass_counts();
+    if (!run_skips && sweeps_done != model_sweeps)
+      fail($sformatf("%0d of the model's %0d sweeps arrived", sweeps_done, model_sweeps));
+    if (session_strict && (total_points != point_count - queue_dropped_count || total_records != record_count))
+      fail($sformatf("%0d points and %0d records sent, the model has %0d and %0d", total_points, total_records,
+                     point_count - queue_dropped_count, record_count));
+  endfunction
+
+  // requests to the drain monitor, which alone closes sweeps
+  localparam int REQ_SESSION  = 1;
+  localparam int REQ_CLOSE    = 2;
+  localparam int REQ_COMPLETE = 3;
+  localparam int REQ_REPLAY   = 4;
+
+  int stream_request;
+  bit request_strict;
+  bit request_stamps;
+  bit request_base;
+
+  task automatic stream_call(int request, bit strict = 1'b0, bit model_stamps = 1'b0, bit base_known = 1'b0);
+    while (stream_request != 0)
+      @(posedge clk_fab);
+    request_strict = strict;
+    request_stamps = model_stamps;
+    request_base = base_known;
+    stream_request = request;
+    while (stream_request != 0)
+      @(posedge clk_fab);
+  endtask
+
+  int queue_dropped_count;
+
+  function automatic int queue_dropped_points();
+    int dropped;
+    int ms;
+    int index;
+
+    dropped = 0;
+    for (ms = 0; ms < model_sweeps; ms++)
+      for (int r = ms_rec_first[ms]; r < ms_rec_first[ms] + ms_rec_count[ms]; r++)
+        if (record_type(exp_records[r]) == REC_GAP)
+          for (longint g = exp_records[r][63:32]; g < longint'(exp_records[r][63:32]) + exp_records[r][95:64]; g++) begin
+            index = find_point(ms, 32'(g));
+            if (index >= 0)
+              dropped++;
+          end
+    return dropped;
+  endfunction
+
+  function automatic void clear_stream_totals();
+    sweeps_done = 0;
+    sweeps_abandoned = 0;
+    total_points = 0;
+    total_records = 0;
+    end_records = 0;
+    gap_total = 0;
+    anchor_gap_total = 0;
+    line_records_seen = 0;
+    line_records_expected = 0;
+    last_line_ms = -1;
+  endfunction
+
+  // one whole pass over the case with the drain checked against the model
+  task automatic run_pass();
+    play_stimulus(0, stim_cycles);
+    wait_drain_quiet(1000, 400000);
+    stream_call(REQ_COMPLETE);
+  endtask
+
+  // register checks that need no acquisition
+  task automatic check_register_access();
+    logic [31:0] value;
+    logic [31:0] data;
+    int resp;
+    logic [11:0] offset;
+
+    // read-back of every RW register
+    for (int i = 1; i < 14; i++) begin
+      offset = 12'(i * 4);
+      if (is_rw(offset) && offset != REG_CTRL && offset != REG_IRQ_ENABLE) begin
+        value = $urandom();
+        reg_write(offset, value);
+        reg_check(offset, 32'hFFFF_FFFF, value & rw_mask(offset));
+        reg_write(offset, 32'hFFFF_FFFF);
+        reg_check(offset, 32'hFFFF_FFFF, rw_mask(offset));
+        reg_write(offset, 32'd0);
+        reg_check(offset, 32'hFFFF_FFFF, 32'd0);
+        reg_write(offset, reset_value(offset));
+      end
+    end
+    reg_write(REG_CTRL, 32'h2);
+    reg_check(REG_CTRL, 32'hFFFF_FFFF, 32'h2);
+    reg_write(REG_CTRL, 32'hFFFF_FFFC);
+    reg_check(REG_CTRL, 32'hFFFF_FFFF, 32'h0);
+
+    // writes to read-only registers are ignored
+    reg_write(REG_ID, $urandom());
+    reg_check(REG_ID, 32'hFFFF_FFFF, ID_VALUE);
+    reg_write(REG_PERIOD, $urandom());
+    reg_write(REG_DROPS, $urandom());
+    reg_check(REG_DROPS, 32'hFFFF_FFFF, 32'd0);
+    reg_write(REG_STATUS, $urandom());
+    reg_check(REG_STATUS, 32'hFFFF_FFFE, 32'd0);
+
+    // ERROR responses, without effect
+    reg_write(REG_D_INIT, 32'h0123_4567);
+    ahb_lock();
+    xfer_count = 0;
+    add_xfer(XFER_OURS, 1'b1, 12'h038, $urandom(), RESP_ERROR, 0, 0, 0, 0);
+    add_xfer(XFER_OURS, 1'b0, 12'h0FC, 0, RESP_ERROR, 0, 0, 0, 0);
+    add_xfer(XFER_OURS, 1'b0, 12'h300, 0, RESP_ERROR, 0, 0, 0, 0);
+    add_xfer(XFER_OURS, 1'b1, 12'h3FC, $urandom(), RESP_ERROR, 0, 0, 0, 0);
+    add_xfer(XFER_OURS, 1'b0, 12'h600, 0, RESP_ERROR, 0, 0, 0, 0);
+    add_xfer(XFER_OURS, 1'b1, 12'hFFC, $urandom(), RESP_ERROR, 0, 0, 0, 0);
+    add_xfer(XFER_OURS, 1'b1, LINE_WINDOW, $urandom(), RESP_ERROR, 0, 0, 0, 0);
+    add_xfer(XFER_OURS, 1'b1, LINE_WINDOW + 12'h1FC, $urandom(), RESP_ERROR, 0, 0, 0, 0);
+    add_xfer(XFER_OURS, 1'b1, REG_D_INIT, 32'hFFFF_FFFF, RESP_ERROR, 0, 0, 0, 0);
+    xfers[xfer_count-1].size = 3'd0;
+    add_xfer(XFER_OURS, 1'b1, REG_D_INIT, 32'hFFFF_FFFF, RESP_ERROR, 0, 0, 0, 0);
+    xfers[xfer_count-1].size = 3'd1;
+    add_xfer(XFER_OURS, 1'b0, REG_D_INIT, 0, RESP_ERROR, 0, 0, 0, 0);
+    xfers[xfer_count-1].size = 3'd3;
+    add_xfer(XFER_OURS, 1'b1, REG_D_INIT + 12'd1, 32'hFFFF_FFFF, RESP_ERROR, 0, 0, 0, 0);
+    add_xfer(XFER_OURS, 1'b1, REG_D_INIT + 12'd2, 32'hFFFF_FFFF, RESP_ERROR, 0, 0, 0, 0);
+    add_xfer(XFER_OURS, 1'b0, REG_ID + 12'd3, 0, RESP_ERROR, 0, 0, 0, 0);
+    add_xfer(XFER_OURS, 1'b0, REG_D_INIT, 0, RESP_OKAY, 32'hFFFF_FFFF, 32'h0123_4567, 0, 0);
+    ahb_run();
+    ahb_unlock();
+
+    // IDLE and BUSY transfers perform nothing
+    ahb_lock();
+    xfer_count = 0;
+    add_xfer(XFER_IDLE, 1'b1, REG_D_INIT, 32'h0000_0001, RESP_OKAY, 0, 0, 0, 0);
+    add_xfer(XFER_BUSY, 1'b1, REG_D_INIT, 32'h0000_0002, RESP_OKAY, 0, 0, 0, 0);
+    add_xfer(XFER_IDLE, 1'b0, 12'h600, 0, RESP_OKAY, 0, 0, 0, 0);
+    add_xfer(XFER_BUSY, 1'b0, 12'h003, 0, RESP_OKAY, 0, 0, 0, 0);
+    add_xfer(XFER_OURS, 1'b0, REG_D_INIT, 0, RESP_OKAY, 32'hFFFF_FFFF, 32'h0123_4567, 0, 0);
+    ahb_run();
+    ahb_unlock();
+
+    // back-to-back accesses, read after write, and hready held low by another slave
+    ahb_lock();
+    xfer_count = 0;
+    add_xfer(XFER_OURS, 1'b1, REG_D_INIT, 32'h0A5A_5A5A, RESP_OKAY, 0, 0, 0, 0);
+    add_xfer(XFER_OURS, 1'b0, REG_D_INIT, 0, RESP_OKAY, 32'hFFFF_FFFF, 32'h0A5A_5A5A, 0, 0);
+    add_xfer(XFER_OURS, 1'b1, REG_SWEEP_POINTS, 32'h1234_5678, RESP_OKAY, 0, 0, 0, 0);
+    add_xfer(XFER_OTHER, 1'b1, REG_SWEEP_POINTS, 32'h0000_0000, RESP_OKAY, 0, 0, 0, 0);
+    xfers[xfer_count-1].other_waits = 3;
+    add_xfer(XFER_OURS, 1'b0, REG_SWEEP_POINTS, 0, RESP_OKAY, 32'hFFFF_FFFF, 32'h1234_5678, 0, 0);
+    add_xfer(XFER_OTHER, 1'b0, REG_ID, 0, RESP_OKAY, 0, 0, 0, 0);
+    xfers[xfer_count-1].other_waits = 5;
+    add_xfer(XFER_OURS, 1'b1, REG_REF_OFFSET, 32'h0000_0ABC, RESP_OKAY, 0, 0, 0, 0);
+    add_xfer(XFER_OTHER, 1'b1, REG_REF_OFFSET, 32'h0000_0000, RESP_OKAY, 0, 0, 0, 0);
+    add_xfer(XFER_OURS, 1'b0, REG_REF_OFFSET, 0, RESP_OKAY, 32'hFFFF_FFFF, 32'h0000_0ABC, 0, 0);
+    add_xfer(XFER_OURS, 1'b1, 12'h038, 0, RESP_ERROR, 0, 0, 0, 0);
+    add_xfer(XFER_OURS, 1'b0, REG_ID, 0, RESP_OKAY, 32'hFFFF_FFFF, ID_VALUE, 0, 0);
+    add_xfer(XFER_OURS, 1'b1, REG_D_INIT, 32'h0000_0000, RESP_OKAY, 0, 0, 0, 0);
+    add_xfer(XFER_OURS, 1'b1, REG_SWEEP_POINTS, 32'h0000_0000, RESP_OKAY, 0, 0, 0, 0);
+    add_xfer(XFER_OURS, 1'b1, REG_REF_OFFSET, 32'h0000_0000, RESP_OKAY, 0, 0, 0, 0);
+    add_xfer(XFER_OURS, 1'b0, REG_REF_OFFSET, 0, RESP_OKAY, 32'hFFFF_FFFF, 32'h0, 0, 0);
+    ahb_run();
+    ahb_unlock();
+    shadow_write(REG_D_INIT, 32'd0);
+    shadow_write(REG_SWEEP_POINTS, 32'd0);
+    shadow_write(REG_REF_OFFSET, 32'd0);
+
+    // W1C on an idle status is harmless
+    reg_write(REG_IRQ_STATUS, 32'hFFFF_FFFF);
+    reg_check(REG_IRQ_STATUS, 32'hFFFF_FFFF, 32'd0);
+    reg_write(REG_IRQ_ENABLE, 32'hFFFF_FFFF);
+    reg_check(REG_IRQ_ENABLE, 32'hFFFF_FFFF, 32'h3F);
+    reg_write(REG_IRQ_ENABLE, 32'd0);
+  endtask
+
+  // coefficient and line window traffic while a sweep runs
+  bit background_on;
+
+  task automatic window_traffic();
+    int row;
+    bit high;
+    logic [11:0] offset;
+
+    while (background_on) begin
+      row = $urandom_range(63);
+      high = 1'($urandom());
+      ahb_lock();
+      xfer_count = 0;
+      if (coef_known[row]) begin
+        offset = 12'(COEF_WINDOW + 8 * row + (high ? 4 : 0));
+        add_access(1'b1, offset, high ? coef_rows[row][63:32] : coef_rows[row][31:0], RESP_OKAY, 0, 0);
+        add_access(1'b0, offset, 0, RESP_OKAY, 32'hFFFF_FFFF, high ? coef_rows[row][63:32] : coef_rows[row][31:0]);
+      end
+      add_access(1'b0, 12'(LINE_WINDOW + 8 * (row % 8)), 0, RESP_OKAY, 32'h0, 32'h0);
+      add_access(1'b0, REG_STATUS, 0, RESP_OKAY, 32'h1, 32'h1);
+      ahb_run();
+      ahb_unlock();
+      repeat ($urandom_range(12)) @(posedge clk_fab);
+    end
+  endtask
+
+  // a line window row that has been sent as a record must read as a line of the case
+  logic [63:0] line_rows_sent;
+
+  task automatic line_window_watch();
+    logic [31:0] data;
+    int resp;
+    int row;
+    bit matched;
+
+    while (background_on) begin
+      row = $urandom_range(7);
+      reg_read(12'(LINE_WINDOW + 8 * row), data, resp);
+      matched = 1'b0;
+      for (int r = 0; r < record_count; r++)
+        if (record_type(exp_records[r]) == REC_LINE && exp_records[r][15:0] == 16'(row)
+            && exp_records[r][63:32] == data)
+          matched = 1'b1;
+      if (resp == 0 && !matched && line_rows_sent[row])
+        fail($sformatf("line window row %0d reads 0x%08h, no line record of the case has it", row, data));
+      repeat ($urandom_range(20)) @(posedge clk_fab);
+    end
+  endtask
+
+  // a window read that a reset may cut short
+  task automatic window_read_in_flight();
+    int row;
+
+    row = $urandom_range(63);
+    ahb_lock();
+    xfer_count = 0;
+    add_xfer(XFER_OURS, 1'b0, 12'(COEF_WINDOW + 8 * row), 32'd0, RESP_EITHER, 32'hFFFF_FFFF, coef_rows[row][31:0], 0, 60);
+    ahb_run();
+    ahb_unlock();
+  endtask
+
+  // resets in mid-traffic
+  task automatic reset_in_traffic(bit acq, bit fab, real delay_ns, bit hold_beat);
+    logic [31:0] data;
+    int resp;
+    logic [127:0] held_data;
+    bit held;
+
+    held = 1'b0;
+    if (hold_beat) begin
+      drain_hold_low = 1'b1;
+      repeat (4) @(posedge clk_fab);
+      while (drain_valid !== 1'b1)
+        @(posedge clk_fab);
+      held = 1'b1;
+      held_data = drain_data;
+    end
+    #(delay_ns);
+    fork
+      assert_resets(acq, fab, reset_length_ns);
+    join_none
+    if (held) begin
+      #(reset_length_ns + 3.0 * fab_period);
+      if (drain_valid !== 1'b1 || drain_data !== held_data)
+        fail("beat offered before the acquisition reset was not held");
+      drain_hold_low = 1'b0;
+    end else begin
+      #(reset_length_ns);
+    end
+    wait (rst_acq_n && rst_fab_n);
+    stim_stop_at = 0;
+
+    // an access in the first cycle after the reset ends
+    ahb_lock();
+    xfer_count = 0;
+    add_xfer(XFER_OURS, 1'b0, REG_ID, 0, RESP_OKAY, 32'hFFFF_FFFF, ID_VALUE, 0, 0);
+    add_xfer(XFER_OURS, 1'b0, COEF_WINDOW, 0, RESP_ERROR, 0, 0, 0, 0);
+    if (fab)
+      add_xfer(XFER_OURS, 1'b0, REG_LOOP_CTRL, 0, RESP_OKAY, 32'hFFFF_FFFF, reset_value(REG_LOOP_CTRL), 0, 0);
+    force_ready = 1'b1;
+    ahb_run(1'b1);
+    ahb_unlock();
+    if (fab)
+      release_session(acq, fab, 1'b0);
+
+    wait (!stim_running);
+    if (acq) begin
+      wait_acq_ready();
+      acq_reset_window = 1'b0;
+      release_session(1'b1, fab, 1'b0);
+    end
+    stim_stop_at = -1;
+  endtask
+
+  // procedures run in one process each, because Verilator inlines every task with timing into its caller
+  localparam int PROC_CONFIGURE    = 1;
+  localparam int PROC_PASS         = 2;
+  localparam int PROC_FINAL_STATUS = 3;
+  localparam int PROC_RESET        = 4;
+  localparam int PROC_RESET_VALUES = 5;
+  localparam int PROC_REGISTERS    = 6;
+  localparam int PROC_COEFFICIENTS = 7;
+  localparam int PROC_LINE_WINDOW  = 8;
+
+  int  proc_requests;
+  int  proc_completions;
+  int  proc_command;
+  bit  proc_flag_a;
+  bit  proc_flag_b;
+  bit  proc_flag_c;
+  real proc_delay;
+  int  proc_count;
+
+  task automatic call(int command, bit flag_a = 1'b0, bit flag_b = 1'b0, bit flag_c = 1'b0,
+                      real delay = 0.0, int count = 0);
+    int ticket;
+
+    proc_command = command;
+    proc_flag_a = flag_a;
+    proc_flag_b = flag_b;
+    proc_flag_c = flag_c;
+    proc_delay = delay;
+    proc_count = count;
+    proc_requests++;
+    ticket = proc_requests;
+    wait (proc_completions == ticket);
+  endtask
+
+  initial begin
+    proc_requests = 0;
+    proc_completions = 0;
+    forever begin
+      wait (proc_requests != proc_completions);
+      case (proc_command)
+        PROC_CONFIGURE:    configure(proc_flag_a);
+        PROC_PASS:         run_pass();
+        PROC_FINAL_STATUS: check_final_status(proc_flag_a);
+        PROC_RESET:        reset_in_traffic(proc_flag_a, proc_flag_b, proc_delay, proc_flag_c);
+        PROC_RESET_VALUES: check_reset_values(proc_flag_a, proc_flag_b);
+        PROC_REGISTERS:    check_register_access();
+        PROC_COEFFICIENTS: check_coefficients(proc_count);
+        PROC_LINE_WINDOW:  check_line_window();
+        default:           fail($sformatf("procedure %0d", proc_command));
+      endcase
+      proc_completions++;
+    end
+  end
+
+  // stimulus in the background
+  int stim_requests;
+  int stim_completions;
+
+  task automatic start_stimulus();
+    stim_requests++;
+    wait (stim_running);
+  endtask
+
+  initial begin
+    stim_requests = 0;
+    stim_completions = 0;
+    forever begin
+      wait (stim_requests != stim_completions);
+      play_stimulus(0, stim_cycles);
+      stim_completions++;
+    end
+  end
+
+  // background AHB traffic of the registers run
+  initial begin
+    forever begin
+      wait (background_on);
+      fork
+        window_traffic();
+        line_window_watch();
+      join
+    end
+  end
+
+  // runs
+  task automatic run_data(bit registers_too);
+    if (registers_too)
+      call(PROC_REGISTERS);
+    call(PROC_CONFIGURE, 1'b1);
+    call(PROC_COEFFICIENTS, .count(registers_too ? 64 : 4));
+    background_on = registers_too;
+    call(PROC_PASS);
+    background_on = 1'b0;
+    wait (!ahb_busy);
+    repeat (40) @(posedge clk_fab);
+    call(PROC_FINAL_STATUS, !run_skips || sweeps_done == model_sweeps);
+    if (!run_lossy)
+      call(PROC_LINE_WINDOW);
+  endtask
+
+  task automatic run_workload();
+    real figure;
+
+    call(PROC_CONFIGURE, 1'b1);
+    call(PROC_PASS);
+    figure = real'(total_points) / (real'(meta[5]) * acq_period) * 1000.0;
+    $display("FIGURE throughput_mpoints_per_s %0.3f", figure);
+    call(PROC_FINAL_STATUS, 1'b1);
+  endtask
+
+  task automatic run_reservations();
+    call(PROC_CONFIGURE, 1'b1);
+    drain_policy = 2;
+    start_stimulus();
+    wait (!stim_running || stim_line > stim_cycles * 3 / 4);
+    drain_policy = 1;
+    ready_percent = 100;
+    wait (!stim_running);
+    wait_drain_quiet(1000, 400000);
+    if (sweep_open)
+      fail($sformatf("sweep %0d has no end record", sweep_dut));
+    if (sweeps_done == model_sweeps)
+      fail("no sweep was skipped while the drain was held");
+    if (sweeps_done == 0)
+      fail("no sweep arrived");
+    call(PROC_FINAL_STATUS, sweeps_done == model_sweeps);
+  endtask
+
+  task automatic run_reset_test();
+    int kind;
+
+    reset_length_ns = 8.0 * (acq_period > fab_period ? acq_period : fab_period);
+    call(PROC_CONFIGURE, 1'b1);
+
+    // acquisition reset alone while a beat waits, then a pass without reloading the table
+    start_stimulus();
+    wait (!stim_running || stim_line > stim_cycles / 3);
+    call(PROC_RESET, 1'b1, 1'b0, 1'b1);
+    clear_stream_totals();
+    stream_call(REQ_SESSION, 1'b1, 1'b1, 1'b1);
+    repeat (64) @(posedge clk_fab);
+    call(PROC_PASS);
+
+    // fabric reset alone in mid-traffic
+    stream_call(REQ_REPLAY);
+    start_stimulus();
+    wait (!stim_running || stim_line > stim_cycles / 2);
+    call(PROC_RESET, 1'b0, 1'b1, 1'b0);
+    call(PROC_RESET_VALUES, 1'b0, 1'b0);
+    call(PROC_CONFIGURE, 1'b0);
+    clear_stream_totals();
+    stream_call(REQ_SESSION, 1'b1, 1'b0, 1'b0);
+    call(PROC_PASS);
+
+    // assertion swept in fine steps over a transfer between the clocks
+    for (int step = 0; step < 24; step++) begin
+      kind = step % 3;
+      if (step == 0)
+        stream_call(REQ_REPLAY);
+      start_stimulus();
+      wait (!stim_running || stim_line > stim_cycles / 4);
+      @(posedge clk_fab);
+      fork
+        window_read_in_flight();
+      join_none
+      call(PROC_RESET, kind != 1, kind != 0, 1'b0, 1.37 * step);
+      wait (!ahb_busy);
+      if (kind != 0)
+        call(PROC_CONFIGURE, 1'b0);
+      clear_stream_totals();
+    end
+
+    // both resets together, then a pass on the retained table
+    wait (!stim_running);
+    call(PROC_RESET, 1'b1, 1'b1, 1'b0);
+    call(PROC_RESET_VALUES, 1'b0, 1'b0);
+    call(PROC_CONFIGURE, 1'b0);
+    clear_stream_totals();
+    stream_call(REQ_SESSION, 1'b1, 1'b1, 1'b1);
+    call(PROC_PASS);
+    call(PROC_FINAL_STATUS, 1'b1);
+  endtask
+
+  // watchdog
+  real watchdog_ns;
+
+  initial begin
+    real limit;
+
+    #(1.0);
+    limit = watchdog_ns;
+    #(limit);
+    $display("BENCH FAIL %s: watchdog after %0.0f ns", test_name, limit);
+    $finish;
+  end
+
+  initial begin
+    errors = 0;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("case=%s", case_name))
+      case_name = test_name == "registers" || test_name == "resets" ? "short" : test_name;
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    acq_period = 8.695;
+    void'($value$plusargs("period_ns=%f", acq_period));
+    fab_period = 10.0;
+    for (int i = 0; i < test_name.len(); i++)
+      seed = seed * 31 + int'(test_name[i]);
+    void'($urandom(seed));
+    fab_phase = real'($urandom_range(9999)) / 1000.0;
+    stim_stop_at = -1;
+    drain_policy = 1;
+    ready_percent = 80;
+    run_lossy = test_name == "backpressure" || test_name == "reservations";
+    run_skips = test_name == "reservations";
+    run_resets = test_name == "resets";
+    if (test_name == "workload")
+      drain_policy = 0;
+    if (test_name == "backpressure")
+      ready_percent = 40;
+    for (int i = 0; i < 64; i++)
+      coef_known[i] = 1'b0;
+    line_rows_sent = '0;
+    clear_stream_totals();
+    shadow_reset();
+    drive_idle();
+
+    load_case();
+    queue_dropped_count = queue_dropped_points();
+    acq_points_per_ns = point_count > 0 ? real'(point_count) / (real'(stim_cycles) * acq_period) : 0.0;
+    watchdog_ns = 200000.0 + 40.0 * real'(stim_cycles) * acq_period * (run_resets ? 30.0 : 1.0);
+    $display("run %s: case %s, clk_acq %0.3f ns, clk_fab %0.3f ns from %0.3f ns", test_name, case_name,
+             acq_period, fab_period, fab_phase);
+
+    fork
+      run_acq_clock();
+      run_fab_clock();
+    join_none
+
+    power_up();
+    call(PROC_RESET_VALUES, 1'b1, 1'b1);
+
+    case (test_name)
+      "workload":     run_workload();
+      "registers":    run_data(1'b1);
+      "reservations": run_reservations();
+      "resets":       run_reset_test();
+      default:        run_data(1'b0);
+    endcase
+
+    repeat (8) @(posedge clk_fab);
+    $display("%0d points, %0d records, %0d sweeps, %0d AHB transfers", total_points, total_records,
+             sweeps_done, ahb_accesses);
+    if (errors == 0)
+      $display("BENCH PASS %s", test_name);
+    else
+      $display("BENCH FAIL %s: %0d errors", test_name, errors);
+    $finish;
+  end
+
+endmodule
