@@ -157,11 +157,19 @@ Sweep start and anchor
 ~~~~~~~~~~~~~~~~~~~~~~
 
 A ``sweep_start`` pulse is taken in cycle 2 of its own cycle 0, when
-``ACQ_EN`` is 1. It ends a running sweep (the sweep end record follows the
-sweep's last point), loads ``T = T_INIT`` (held at 2.0 or above; a lower
-value sets the rate-limit flag), clears ``g``, the crossing count, the lock
-count and the pairing list, and makes the sweep wait for its anchor. No
-grid event is issued before the anchor.
+``ACQ_EN`` is 1. A pulse while ``ACQ_EN`` is 0 is not taken and is not
+counted as a skipped sweep. A take ends a running sweep (the sweep end record
+follows the sweep's last point), loads ``T = T_INIT`` (held at 2.0 or above;
+a lower value sets ``RATE_LIMIT``, which is otherwise cleared), latches
+``K``, clears ``g``, the crossing count, the lock count, the pairing list and
+``PAIR_MISS``, and makes the sweep wait for its anchor. A change of ``K``
+during a sweep therefore applies from the next sweep. No grid event is
+issued before the anchor.
+
+A crossing whose result is still in flight (cycles 5 to 8 of its sample) at a
+take or at a sweep end is discarded: it changes neither ``D``, ``T``, the
+lock count nor ``RATE_LIMIT``. ``T_INIT`` wins over a period update in the
+same cycle.
 
 The anchor is the first crossing completed by a sample whose cycle 0 is at or
 after the ``sweep_start`` cycle 0. In cycle 8 of that sample the phase is set
@@ -237,9 +245,13 @@ and the sweep is anchored.
 Sweep end
 ~~~~~~~~~
 
-A sweep ends at the next ``sweep_start``, when ``ACQ_EN`` falls, or after
-``SWEEP_POINTS`` grid indices have been used (issued or skipped), when
-``SWEEP_POINTS`` is not 0. No grid event is issued for an ended sweep.
+A sweep ends at the next ``sweep_start`` that is taken, when ``ACQ_EN`` is
+0, or after ``SWEEP_POINTS`` grid indices have been used (issued or
+skipped), when ``SWEEP_POINTS`` is not 0. ``ACQ_EN`` at 0 also ends a sweep
+that waits for its anchor. The limit is seen in the cycle after the one in
+which the count of used indices reaches it, and the count is compared as
+at or above ``SWEEP_POINTS``, so lowering ``SWEEP_POINTS`` below the count
+during a sweep ends the sweep. No grid event is issued for an ended sweep.
 
 Event queue and lanes
 ---------------------
@@ -281,11 +293,14 @@ least ``LINE_WIDTH`` samples is a line, with
 The grid position of a sample is the grid index ``g`` in the cycle in which
 the recurrence handles it, that is the index of the next grid point to be
 issued. A line record gives the grid position of the run's first sample,
-the centroid and the width. The centroid is computed by a sequential divider
-in 20 cycles. A line that ends while the divider is busy is dropped and
-counted. Lines of a sweep are numbered from 0; lines 0 to 63 are also written
-to the line table (row = line number). Lines are not searched before the
-anchor.
+the centroid and the width. The centroid is computed by a sequential divider,
+and the record follows 20 cycles after the cycle that ends the run. The
+divider stays busy until then, so a line that ends within 19 cycles after an
+accepted line is dropped and counted. Lines of a sweep are numbered from 0
+in the order they are recorded; a dropped line gets no number. Lines 0 to 63
+are also written to the line table (row = line number). Lines are not
+searched before the anchor. A run that is open when the search stops,
+because ``LINE_EN`` falls or the sweep ends, is abandoned without a record.
 
 FIFOs and records
 -----------------
@@ -312,11 +327,13 @@ its open gap before the end record.
 Axis FIFO and reservations
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The axis bank holds 128 records of four words. A ``sweep_start`` is accepted
-only if three record slots (start, gap, end) are free beyond those already
-reserved. Otherwise the whole sweep is skipped, issues no point or record,
-and increments the skipped-sweep count. An accepted sweep writes its start
-record and reserves a gap slot and an end slot. When the gap slot is used,
+The axis bank holds 128 records of four words. A sweep is accepted when its
+start record is issued, only if three record slots (start, gap, end) are
+free beyond those already reserved and ``ACQ_EN`` is still 1. Otherwise the
+whole sweep is skipped, issues no point or record, and increments the
+skipped-sweep count. An accepted sweep writes its start record, which
+carries ``T_INIT`` as written rather than the clamped ``T``, and reserves a
+gap slot and an end slot. When the gap slot is used,
 points stay dropped (and join the open gap) until another slot can be
 reserved. A line record needs a free slot beyond all reservations, otherwise
 it is dropped and counted. Sweep and gap records are therefore never lost.
