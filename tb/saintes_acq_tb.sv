@@ -2101,7 +2101,7 @@ module saintes_acq_tb;
     $display("%0d points, %0d records, %0d sweeps, %0d AHB transfers", total_points, total_records,
              sweeps_done, ahb_accesses);
     if (errors == 0)
-      $display("BENCH PASS %s", test_name);
+      $display("BENCH PASS");
     else
       $display("BENCH FAIL %s: %0d errors", test_name, errors);
     $finish;
