@@ -245,3 +245,156 @@ comment line.
    * - ``records.hex``
      - Every axis record in queue order as it appears on ``drain_data``. The
        stamp of a line record is written as ``FFFFFFFF``.
+
+Top-level testbench
+-------------------
+
+``tb/saintes_acq_tb.sv`` (top ``saintes_acq_tb``) is written from the
+specification and the interface alone. It instantiates the design once as
+``dut``, drives ``clk_acq`` at the period given by ``+period_ns`` and
+``clk_fab`` at 10.0 ns with a phase that differs from run to run, and starts
+from both resets asserted. Each run reads one case folder with
+``$readmemh``, performs its register writes, waits for
+``STATUS.ACQ_READY`` and 64 more ``clk_fab`` cycles, and plays ``stim.hex``
+one line per ``clk_acq`` cycle. A watchdog ends every run. The last line is
+``BENCH PASS`` only when no check has failed.
+
+Inputs change 0.5 ns after the rising edge, and outputs are judged at the
+falling edge of their clock, where they hold the value that the next rising
+edge sees. Every task with timing runs in one server process, because
+Verilator inlines such tasks into each caller and the bench would otherwise
+take many minutes to compile.
+
+Checks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Output
+     - Check
+   * - ``drain_*``
+     - Every beat is taken into the sweep that its start record opened. The
+       grid index is counted from the start record and advanced by each gap
+       record, whose first index must equal it. Each point is compared with
+       ``points.hex`` at its sweep and grid index, and each record with
+       ``records.hex`` (line stamps excepted). Every stamp equals the number
+       of sample beats sent since the last reset. An end record must state
+       the grid indices that points and gaps account for and the points
+       sent. A beat outside a sweep, a start record before the previous end
+       record, or a change of an offered beat before it is taken fails. In
+       runs without overflow the stream must equal the model's exactly.
+   * - ``ahb_hrdata``, ``ahb_hresp``, ``ahb_hreadyout``
+     - Every access is checked for its response, its wait states (none for
+       registers, at least one for window accesses) and its read data.
+       ERROR must take exactly two cycles. The slave must show
+       ``hreadyout`` 1 and ``hresp`` 0 whenever none of its transfers is in
+       its data phase, also while another slave holds ``hready`` low.
+   * - ``irq``
+     - Low while ``IRQ_ENABLE`` is 0, high within three cycles after an end
+       record is taken with ``SWEEP_DONE`` enabled, and at the end of each
+       run equal to each pending ``IRQ_STATUS`` bit enabled alone, before
+       and after each bit is cleared by W1C.
+   * - ``pt_out``
+     - Equal to ``pt_in`` of two ``clk_fab`` cycles earlier, with random
+       ``pt_in`` in every run.
+   * - ``scan_out``
+     - 0 in functional mode.
+   * - Registers
+     - Reset values in the first cycle after the reset ends. At the end of a
+       pass, ``STATUS`` flags against the case's final flags, ``DROPS``
+       against the dropped points that gap records account for (with or
+       without the points skipped at an anchor), the dropped lines and the
+       skipped sweeps, and ``IRQ_STATUS`` against the events seen.
+
+Under back-pressure, an overflow gap must last at least half as long as
+the time the drain took to send 480 points, since the FIFO drops points
+until it holds 512 or fewer. With sweeps skipped, each delivered sweep is
+matched to the first later model sweep whose points and records agree, and
+the skipped count in ``DROPS`` must equal the sweeps not sent.
+
+Runs
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 68
+
+   * - Run
+     - Case
+     - Purpose
+   * - ``workload``
+     - ``workload``
+     - Drain always ready. Prints ``FIGURE throughput_mpoints_per_s``, the
+       points delivered over line 5 of ``meta.hex`` times the period.
+   * - ``nonlinear_lines``
+     - ``nonlinear_lines``
+     - Drain ready 80% of cycles. The line window is read back against the
+       line records of the last sweep with lines.
+   * - ``backpressure``
+     - ``backpressure``
+     - Drain ready 40% of cycles: overflow, gap records, the grid index of
+       every point, and the drop hysteresis.
+   * - ``sweep_lengths``, ``mid_sweep``, ``corrections``, ``k1_step``,
+       ``valid_gaps``
+     - same name
+     - Drain ready 80% of cycles, exact comparison.
+   * - ``registers``
+     - ``short``
+     - Read-back of every register, writes to read-only registers, ERROR for
+       unmapped offsets, sizes other than word, unaligned addresses and line
+       window writes, IDLE and BUSY transfers, back-to-back accesses with
+       read after write, ``hready`` held low by another slave, and W1C.
+       During the sweep, coefficient rows are written with their own values
+       and read back while the lanes read the table, and the line window is
+       read while lines are written.
+   * - ``resets``
+     - ``short``
+     - ``rst_acq_n`` alone while a beat waits with ``drain_ready`` low (the
+       beat must stay offered unchanged), then a pass without reloading the
+       coefficient table. ``rst_fab_n`` alone in mid-traffic, then a pass.
+       24 resets (acquisition, fabric, both in turn) asserted 1.37 ns later
+       each time after a window read has started in mid-traffic. Both
+       together, then a pass on the retained table. Each reset lasts 8 cycles
+       of the slower clock. In the first cycle after each reset a register
+       read must get OKAY, a window access ERROR, and ``drain_ready`` is high.
+       Window accesses must end with ERROR until ``STATUS.ACQ_READY`` reads 1.
+   * - ``reservations``
+     - ``reservations``
+     - ``drain_ready`` low for three quarters of the stimulus, so sweeps are
+       skipped and lines dropped. No start, gap or end record may be lost.
+
+Each kind of check was seen to fail once on a wrong expectation: point
+data, record fields, stamps, gap first index, end record accounting, beat
+stability, sweep numbering, read data, response, wait states, the idle
+slave, ``irq``, ``pt_out``, ``scan_out``, final flags, ``DROPS`` points and
+skipped sweeps, drop hysteresis, line window, coefficient read-back, the
+held beat through ``rst_acq_n``, and the window access after a reset. With
+two points taken off, the workload figure reads 57.499.
+
+Readings of the specification in the testbench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Point
+     - Reading
+   * - Register bits outside the listed fields
+     - Read as 0. ``ahb_haddr[31:12]`` is ignored.
+   * - ``STATUS``, ``PERIOD`` and ``DROPS`` while ``ACQ_READY`` is 0
+     - OKAY or ERROR are both accepted, and bit 0 is then taken as 0.
+   * - Stamps after ``rst_fab_n`` alone
+     - The stamp counts points since the last reset of either domain,
+       because the drain's own count starts again at 0.
+   * - Sweep numbers after ``rst_fab_n`` alone
+     - They continue, so the first start record after the reset sets the
+       offset to the model's sweep 0.
+   * - ``DROPS`` points
+     - Either all points of gap records or those without the points skipped
+       at an anchor.
+   * - ``IRQ_STATUS`` bits ``RATE_LIMIT`` and ``PAIR_MISS``
+     - Must be set when the final flag is set. They may also be set by an
+       earlier sweep.
