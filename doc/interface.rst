@@ -194,15 +194,16 @@ Axis records
      - stamp
 
 Type 5 is reserved for invalid grid spans. The sweep number counts accepted
-sweeps from 0 after the acquisition reset, 12 bits wrapping. The stamp is the
-number of points written to the sample FIFO since the acquisition reset when
-the record was queued.
+sweeps from 0 after a reset of either domain, 12 bits wrapping. The stamp is
+the number of points written to the sample FIFO since the last reset of
+either domain when the record was queued.
 
 Registers
 ---------
 
-Registers are on ``clk_fab`` at word offsets of ``ahb_haddr[11:0]``. Accesses
-are 32 bits wide (``ahb_hsize`` = 2) and aligned. Register accesses have no
+Registers are on ``clk_fab`` at word offsets of ``ahb_haddr[11:0]``;
+``ahb_haddr[31:12]`` is ignored. Accesses are 32 bits wide (``ahb_hsize`` = 2)
+and aligned. Unused register bits read 0. Register accesses have no
 wait state. A write takes effect at the end of its data phase and is sent to
 the acquisition domain by the settings handshake, which repeats until the
 acquisition copy equals the registers.
@@ -276,8 +277,10 @@ acquisition copy equals the registers.
      - ``DROPS``
      - RO
      - 0
-     - 15:0 dropped points, 23:16 dropped lines, 31:24 skipped sweeps; each
-       saturates and is cleared by the acquisition reset
+     - 15:0 dropped points (points skipped at an anchor included), 23:16
+       dropped lines, 31:24 skipped sweeps; each saturates; dropped points
+       and lines are cleared by the acquisition reset, skipped sweeps by
+       either reset
    * - 0x030
      - ``IRQ_STATUS``
      - W1C
@@ -304,12 +307,16 @@ acquisition copy equals the registers.
 acquisition domain, renewed continuously by the status handshake. ``RATE_LIMIT``
 and ``PAIR_MISS`` in ``STATUS`` are sticky from a sweep's start to the next.
 ``ACQ_READY`` is 1 when the fabric domain has seen the acquisition domain's
-reset released and the settings have been delivered since.
+reset released and the settings have been delivered since. It stays 1 through
+later settings writes. While it is 0, reads of ``STATUS``, ``PERIOD`` and
+``DROPS`` answer ERROR, so software polls ``STATUS`` until it answers OKAY.
+``PERIOD`` reads 2.0 after a reset until the first sweep is taken.
 
 ``IRQ_STATUS`` bits are set by: ``SWEEP_DONE`` when the drain transfers an
 end record, ``POINT_DROP``, ``LINE_DROP`` and ``SWEEP_SKIP`` when the matching
-count in ``DROPS`` changes, ``RATE_LIMIT`` and ``PAIR_MISS`` when the status
-flag rises. A write of 1 clears a bit; a set in the same cycle wins. ``irq`` is
+count in ``DROPS`` changes between two status copies (a reset that clears a
+count sets nothing), ``RATE_LIMIT`` and ``PAIR_MISS`` when the status flag
+rises. A write of 1 clears a bit; a set in the same cycle wins. ``irq`` is
 ``IRQ_STATUS & IRQ_ENABLE`` reduced by OR, from a register.
 
 Responses

@@ -342,7 +342,8 @@ Order
 ~~~~~
 
 Each record is stamped, when it is queued, with the count of points written
-to the sample FIFO since the acquisition reset (32 bits, wrapping). The drain
+to the sample FIFO since the last reset of either domain (32 bits, wrapping),
+since either reset empties the FIFOs on both sides. The drain
 sends a record when its own count of points sent has reached the stamp
 (compared as a signed 32-bit difference), and a point otherwise. Records keep
 the order in which they were queued. The stream of one sweep is therefore:
