@@ -1,7 +1,7 @@
 set design saintes_acq
 set build_dir [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
 set report_dir $build_dir/reports
-set thread_count 8
+set thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
 
 # kit
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref

@@ -1,7 +1,9 @@
 FLOW_BUILD ?= build/flow
 export FLOW_BUILD
 FLOW_LOGS := $(FLOW_BUILD)/logs
-OPENROAD_RUN := openroad -no_init -threads 8 -exit
+FLOW_THREADS ?= 8
+export FLOW_THREADS
+OPENROAD_RUN := openroad -no_init -threads $(FLOW_THREADS) -exit
 FLOW_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || ls rtl/*.sv)
 FLOW_SETTINGS := flow/config.tcl flow/load.tcl
 FLOW_SDC := $(wildcard constraints/*.sdc)
@@ -14,32 +16,51 @@ define flow_stage
 	@tail -1 $(FLOW_LOGS)/$(1).log
 endef
 
-$(FLOW_BUILD)/1_synth.v: $(FLOW_RTL) flow/synth.tcl flow/abc.script flow/config.tcl
+# Stages rerun when the content of their inputs changes, not their dates. Each stamp lists the sha256 of a
+# stage's inputs, the stamp of the stage before it among them, and is rewritten only when that list changes.
+FLOW_STAMPS := $(FLOW_BUILD)/stamps
+define flow_stamp
+$(FLOW_STAMPS)/$(1).sha256: $(2) FORCE
+	@mkdir -p $(FLOW_STAMPS)
+	@{ sha256sum $(2); env | grep '^OUTLINE_' | sort; true; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+FORCE:
+
+$(eval $(call flow_stamp,1_synth,$(FLOW_RTL) design.json flow/synth.tcl flow/abc.script flow/enable_map.v flow/config.tcl))
+$(eval $(call flow_stamp,2_floorplan,$(FLOW_STAMPS)/1_synth.sha256 flow/floorplan.tcl $(FLOW_SETTINGS) $(FLOW_SDC)))
+$(eval $(call flow_stamp,3_scan,$(FLOW_STAMPS)/2_floorplan.sha256 flow/scan_replace.tcl))
+$(eval $(call flow_stamp,4_pdn,$(FLOW_STAMPS)/3_scan.sha256 flow/pdn.tcl))
+$(eval $(call flow_stamp,5_1_global_place,$(FLOW_STAMPS)/4_pdn.sha256 flow/global_place.tcl flow/report.tcl))
+$(eval $(call flow_stamp,5_2_scan_stitch,$(FLOW_STAMPS)/5_1_global_place.sha256 flow/scan_stitch.tcl flow/report.tcl))
+$(eval $(call flow_stamp,5_3_detail_place,$(FLOW_STAMPS)/5_2_scan_stitch.sha256 flow/detail_place.tcl flow/report.tcl))
+
+$(FLOW_BUILD)/1_synth.v: $(FLOW_STAMPS)/1_synth.sha256
 	$(call flow_stage,1_synth,env TMPDIR=/tmp yosys -c flow/synth.tcl)
 	@cat $(FLOW_BUILD)/reports/synth_cells.txt
 
-$(FLOW_BUILD)/2_floorplan.odb: $(FLOW_BUILD)/1_synth.v flow/floorplan.tcl $(FLOW_SETTINGS) $(FLOW_SDC)
+$(FLOW_BUILD)/2_floorplan.odb: $(FLOW_STAMPS)/2_floorplan.sha256 | $(FLOW_BUILD)/1_synth.v
 	$(call flow_stage,2_floorplan,$(OPENROAD_RUN) flow/floorplan.tcl)
 
-$(FLOW_BUILD)/3_scan.odb: $(FLOW_BUILD)/2_floorplan.odb flow/scan_replace.tcl
+$(FLOW_BUILD)/3_scan.odb: $(FLOW_STAMPS)/3_scan.sha256 | $(FLOW_BUILD)/2_floorplan.odb
 	$(call flow_stage,3_scan,$(OPENROAD_RUN) flow/scan_replace.tcl)
 
-$(FLOW_BUILD)/4_pdn.odb: $(FLOW_BUILD)/3_scan.odb flow/pdn.tcl
+$(FLOW_BUILD)/4_pdn.odb: $(FLOW_STAMPS)/4_pdn.sha256 | $(FLOW_BUILD)/3_scan.odb
 	$(call flow_stage,4_pdn,$(OPENROAD_RUN) flow/pdn.tcl)
 
-$(FLOW_BUILD)/5_1_global_place.odb: $(FLOW_BUILD)/4_pdn.odb flow/global_place.tcl flow/report.tcl
+$(FLOW_BUILD)/5_1_global_place.odb: $(FLOW_STAMPS)/5_1_global_place.sha256 | $(FLOW_BUILD)/4_pdn.odb
 	$(call flow_stage,5_1_global_place,$(OPENROAD_RUN) flow/global_place.tcl)
 	@cat $(FLOW_BUILD)/reports/5_1_global_place_summary.txt
 
-$(FLOW_BUILD)/5_2_scan_stitch.odb: $(FLOW_BUILD)/5_1_global_place.odb flow/scan_stitch.tcl
+$(FLOW_BUILD)/5_2_scan_stitch.odb: $(FLOW_STAMPS)/5_2_scan_stitch.sha256 | $(FLOW_BUILD)/5_1_global_place.odb
 	$(call flow_stage,5_2_scan_stitch,$(OPENROAD_RUN) flow/scan_stitch.tcl)
 	@cat $(FLOW_BUILD)/reports/5_2_scan_stitch_summary.txt
 
-$(FLOW_BUILD)/5_3_detail_place.odb: $(FLOW_BUILD)/5_2_scan_stitch.odb flow/detail_place.tcl
+$(FLOW_BUILD)/5_3_detail_place.odb: $(FLOW_STAMPS)/5_3_detail_place.sha256 | $(FLOW_BUILD)/5_2_scan_stitch.odb
 	$(call flow_stage,5_3_detail_place,$(OPENROAD_RUN) flow/detail_place.tcl)
 	@cat $(FLOW_BUILD)/reports/5_3_detail_place_summary.txt
 
-.PHONY: synth floorplan scan pdn place ci-flow check-floorplan signoff-early flow-clean
+.PHONY: FORCE synth floorplan scan pdn place ci-flow check-floorplan signoff-early flow-clean
 synth: $(FLOW_BUILD)/1_synth.v
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
 scan: $(FLOW_BUILD)/3_scan.odb
