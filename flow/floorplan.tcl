@@ -45,6 +45,53 @@ make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
 # ABC's buffers go before placement; repair_design adds what the layout needs.
 remove_buffers
 
+# shared ties
+# Synthesis gives each constant pin a tie of its own: the RESET_B of every flop that the RTL does not reset,
+# and the test and delay inputs of the macros. Here one tie serves up to eight pins of one register word or one
+# macro, within the kit's fanout limit of 8.
+set tie_groups {}
+set constant_pins 0
+foreach inst [lmap inst [$block getInsts] {set inst}] {
+    set master [$inst getMaster]
+    if {![string match sg13g2_tie* [$master getName]]} continue
+    set output [lsearch -inline -all -not [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : ""}}] ""]
+    set net [$output getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+    set loads [lsearch -all -inline -not -exact [$net getITerms] $output]
+    set keys {}
+    foreach load $loads {
+        set load_inst [$load getInst]
+        if {[[$load_inst getMaster] isBlock]} {
+            lappend keys [$load_inst getName]
+        } elseif {[[$load_inst getMaster] isSequential]} {
+            lappend keys [regsub {\\?\[\d+\\?\]_reg$} [$load_inst getName] ""]
+        }
+    }
+    if {[llength [lsort -unique $keys]] != 1 || [llength $keys] != [llength $loads]} continue
+    foreach load $loads {
+        dict lappend tie_groups [list [lindex $keys 0] [$master getName] [[$output getMTerm] getName]] [list [[$load getInst] getName] [[$load getMTerm] getName]]
+        $load disconnect
+        incr constant_pins
+    }
+    $output disconnect
+    odb::dbNet_destroy $net
+    odb::dbInst_destroy $inst
+}
+set tie_count 0
+dict for {key pins} $tie_groups {
+    lassign $key owner master_name output_pin
+    set pins [lsort -dictionary -index 0 $pins]
+    for {set first 0} {$first < [llength $pins]} {incr first 8} {
+        set tie [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] shared_tie_$tie_count]
+        set net [odb::dbNet_create $block shared_tie_${tie_count}_net]
+        [$tie findITerm $output_pin] connect $net
+        foreach pin [lrange $pins $first [expr {$first + 7}]] {
+            [[$block findInst [lindex $pin 0]] findITerm [lindex $pin 1]] connect $net
+        }
+        incr tie_count
+    }
+}
+
 # macros by query
 set banks [instances_matching *u_sample_bank*u_macro]
 set axis_bank [instances_matching *u_axis_bank*u_macro]
@@ -337,6 +384,7 @@ set needed [expr {($cell_area + $macro_area) / $target_utilization}]
 puts $channel "core for the target at 1.6 to 1: [format %.1f [expr {sqrt($needed * 1.6)}]] x [format %.1f [expr {sqrt($needed / 1.6)}]] um, [format %.3f [expr {$needed / 1e6}]] mm2"
 puts $channel "zones: west [format %.1f $west_zone_width], columns 2 x [format %.1f $column_width], channel [format %.1f $channel_width], east [format %.1f $east_zone_width] um"
 puts $channel "bank stack [format %.1f $stack_height] um, end margin [format %.1f $stack_margin] um"
+puts $channel "tie cells $tie_count for $constant_pins constant pins"
 puts $channel "loop region [format %.1f $loop_width] x [format %.1f $loop_height] um, [llength $loop_members] cells"
 foreach inst [concat $banks $axis_bank $coef_table $line_table] {
     set box [$inst getBBox]

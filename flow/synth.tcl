@@ -61,6 +61,10 @@ set dont_use_args {}
 foreach pattern $synth_dont_use {
     lappend dont_use_args -dont_use $pattern
 }
+# Every flop of the kit has an asynchronous reset and none an enable. An enable becomes a mux2 cell here,
+# since abc maps a bare enable mux as two gates.
+dfflegalize -cell {$_DFF_PN0_} 01 -cell {$_DFFE_PN0P_} 01
+techmap -map flow/enable_map.v
 dfflibmap -liberty $cell_lib {*}$dont_use_args
 opt -purge
 
