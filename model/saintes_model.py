@@ -1,7 +1,7 @@
 import argparse
 import collections
 import sys
-from dataclasses import dataclass, field
+from dataclasses import dataclass, field, replace
 from pathlib import Path
 
 import numpy as np
@@ -211,6 +211,7 @@ class Item:
     sweep: int
     grid: int = 0
     event: Event = None
+    value: int = 0
 
 
 @dataclass
@@ -223,7 +224,9 @@ class SweepSummary:
     used: int = 0
     skipped: int = 0
     issued: int = 0
+    first_sample: int = -1
     last_sample: int = -1
+    last_period: int = 0
     conflict: bool = False
 
 
@@ -319,18 +322,21 @@ def point_word(sweep, grid, lanes):
 
 class Acquisition:
     def __init__(self, settings, table, taps=4):
-        self.settings = settings
+        self.initial = settings
         self.table = table
         self.taps = taps
-        self.k = settings.k or 1
-        self.line_width = settings.line_width or 1
 
-    def run(self, stimulus, flush=64):
+    def run(self, stimulus, flush=64, writes=()):
         self.stimulus = stimulus
+        self.settings = replace(self.initial)
+        self.k = self.settings.k or 1
         self.result = Result()
         self.stats = self.result.stats
         self.sample_lines = np.flatnonzero(stimulus.valid)
-        crossings = {c.line + 8: c for c in find_crossings(stimulus, self.settings.ref_offset)}
+        crossings = {c.line + 5: c for c in find_crossings(stimulus, self.settings.ref_offset)}
+        schedule = collections.defaultdict(list)
+        for cycle, offset, data in writes:
+            schedule[cycle].append((offset, data))
 
         self.state = "idle"
         self.sweep = None
@@ -342,7 +348,10 @@ class Acquisition:
         self.lock_count = 0
         self.rate_limit = False
         self.pair_miss = False
+        self.limit = False
         self.pairs = collections.deque(maxlen=PAIR_DEPTH)
+        self.issued = collections.deque()
+        self.in_flight = collections.deque()
         self.queue = collections.deque()
         self.last_release = -2
         self.stream = []
@@ -356,14 +365,27 @@ class Acquisition:
             inside = 0 <= line < length
             v = int(inside and stimulus.valid[line])
             self.release(cycle)
+            for offset, data in schedule.get(cycle, ()):
+                self.settings.apply(offset, data)
+            flushed = True
             if inside and stimulus.start[line] and self.settings.acq_en:
                 self.start_sweep(cycle, line, v)
-            elif self.state == "waiting":
-                self.wait_for_anchor(cycle, crossings.get(cycle), v)
-            elif self.state != "idle":
-                if self.settings.line_en and v:
+            elif self.state != "idle" and (not self.settings.acq_en or self.limit):
+                self.end_sweep(cycle)
+            else:
+                flushed = False
+            if not flushed and cycle in crossings:
+                self.arrive(cycle, crossings[cycle])
+            if self.state == "anchoring" and cycle == self.anchor_cycle:
+                self.anchor(cycle, v)
+            elif self.state in ("skipping", "running"):
+                if not self.settings.line_en:
+                    self.run_weights = None
+                elif v:
                     self.find_lines(cycle, int(stimulus.samples[line, 9]))
-                self.track(cycle, crossings.get(cycle), v)
+                self.track(cycle, v)
+            sweep_points = self.settings.sweep_points
+            self.limit = self.state in ("skipping", "running") and sweep_points and self.g >= sweep_points
             self.n += v
 
         self.result.flags = self.flags()
@@ -383,16 +405,18 @@ class Acquisition:
 
     # sweep control
     def start_sweep(self, cycle, line, v):
-        conflict = self.state == "skipping" or self.state == "running" and v and self.d < ONE
+        conflict = (self.state == "skipping" or self.state == "anchoring" and cycle == self.anchor_cycle
+                    or self.state == "running" and v and self.d + self.due_correction(cycle) < ONE)
         if self.state != "idle":
             self.end_sweep(cycle)
         number = self.sweep.number + 1 if self.sweep else 0
         self.sweep = SweepSummary(number, cycle, conflict=conflict)
         self.stats["start_on_event"] += conflict
         self.result.sweeps.append(self.sweep)
-        self.stream.append(Item("start", cycle, number))
+        self.stream.append(Item("start", cycle, number, value=self.settings.t_init & 0x03FFFFFF))
         self.state = "waiting"
         self.start_line = line
+        self.k = self.settings.k or 1
         self.t = max(self.settings.t_init, T_MIN)
         self.rate_limit = self.settings.t_init < T_MIN
         self.pair_miss = False
@@ -400,6 +424,8 @@ class Acquisition:
         self.crossing_count = 0
         self.lock_count = 0
         self.pairs.clear()
+        self.issued.clear()
+        self.in_flight.clear()
         self.run_weights = None
         self.line_number = 0
 
@@ -408,50 +434,75 @@ class Acquisition:
         self.sweep.end_cycle = cycle
         self.sweep.used = self.g
         self.state = "idle"
+        self.limit = False
+        self.in_flight.clear()
         self.run_weights = None
 
-    def wait_for_anchor(self, cycle, crossing, v):
-        if crossing is None or crossing.line < self.start_line:
+    # crossing in its cycle 5: anchor or pairing
+    def arrive(self, cycle, crossing):
+        if self.state == "waiting":
+            if crossing.line >= self.start_line:
+                self.state = "anchoring"
+                self.anchor_cycle = cycle + 3
+                self.anchor_position = crossing.position
             return
-        dc = anchor_phase(crossing.position, self.settings.d_init, self.n)
+        if self.state == "idle":
+            return
+        self.crossing_count += 1
+        target = self.crossing_count * self.k
+        # points issued up to cycle 3 of the crossing's sample
+        while self.issued and self.issued[0][3] <= cycle - 2:
+            self.pairs.append(self.issued.popleft())
+        while self.pairs and self.pairs[0][0] < target:
+            self.pairs.popleft()
+        if self.pairs and self.pairs[0][0] == target:
+            _, predicted, csum_issue, issue_cycle = self.pairs.popleft()
+            self.in_flight.append((cycle + 3, crossing, predicted, csum_issue))
+            self.stats[f"pair_issued_cycle_{issue_cycle - cycle + 5}"] += 1
+        else:
+            self.pair_miss = True
+            self.stats["pair_miss"] += 1
+            late = [entry[3] for entry in self.issued if entry[0] == target]
+            if late:
+                self.stats[f"miss_issued_cycle_{late[0] - cycle + 5}"] += 1
+            self.result.misses.append((cycle, self.sweep.number, self.crossing_count))
+
+    def anchor(self, cycle, v):
+        dc = anchor_phase(self.anchor_position, self.settings.d_init, self.n)
         assert -D_LIMIT <= dc < D_LIMIT, "anchor phase out of range"
         self.sweep.anchor_cycle = cycle
         self.sweep.anchor_sample = self.n
         self.state = "skipping"
-        self.step(cycle, dc, 0, self.t, v, -1)
+        self.step(cycle, dc, 0, self.t, v)
 
-    # tracking loop
-    def track(self, cycle, crossing, v):
+    def due_correction(self, cycle):
+        if not self.in_flight or self.in_flight[0][0] != cycle:
+            return 0
+        _, crossing, predicted, csum_issue = self.in_flight[0]
+        e = pair_error(crossing.position, self.settings.d_init, predicted, self.csum, csum_issue)
+        return loop_update(e, self.settings.kp, self.settings.ki, self.t)[0]
+
+    # tracking loop, a paired crossing acting in its cycle 8
+    def track(self, cycle, v):
         settings = self.settings
         c = 0
         t_next = self.t
-        missed = -1
-        if crossing is not None:
-            self.crossing_count += 1
-            target = self.crossing_count * self.k
-            while self.pairs and self.pairs[0][0] < target:
-                self.pairs.popleft()
-            if self.pairs and self.pairs[0][0] == target:
-                _, predicted, csum_issue = self.pairs.popleft()
-                e = pair_error(crossing.position, settings.d_init, predicted, self.csum, csum_issue)
-                c, t_next, below = loop_update(e, settings.kp, settings.ki, self.t)
-                self.rate_limit |= below
-                if abs(e) < settings.lock_tol << 12:
-                    self.lock_count = min(15, self.lock_count + 1)
-                else:
-                    self.lock_count = 0
-                self.result.corrections.append((cycle, self.sweep.number, self.crossing_count, e, c, t_next, v))
-                if c:
-                    self.stats["corrections"] += 1
-                    self.stats["corrections_invalid_cycle"] += not v
+        if self.in_flight and self.in_flight[0][0] == cycle:
+            _, crossing, predicted, csum_issue = self.in_flight.popleft()
+            e = pair_error(crossing.position, settings.d_init, predicted, self.csum, csum_issue)
+            c, t_next, below = loop_update(e, settings.kp, settings.ki, self.t)
+            self.rate_limit |= below
+            if abs(e) < settings.lock_tol << 12:
+                self.lock_count = min(15, self.lock_count + 1)
             else:
-                self.pair_miss = True
-                self.stats["pair_miss"] += 1
-                self.result.misses.append((cycle, self.sweep.number, self.crossing_count))
-                missed = target
-        self.step(cycle, self.d + c, c, t_next, v, missed)
+                self.lock_count = 0
+            self.result.corrections.append((cycle, self.sweep.number, self.crossing_count, e, c, t_next, v))
+            if c:
+                self.stats["corrections"] += 1
+                self.stats["corrections_invalid_cycle"] += not v
+        self.step(cycle, self.d + c, c, t_next, v)
 
-    def step(self, cycle, dc, c, t_next, v, missed):
+    def step(self, cycle, dc, c, t_next, v):
         sweep = self.sweep
         outcome, position, self.d = recurrence(dc, self.t, v, self.n, self.state == "skipping")
         assert -D_LIMIT <= self.d < D_LIMIT, "D out of range"
@@ -465,10 +516,12 @@ class Acquisition:
             event = Event(cycle, sweep.number, self.g, position, self.n + (dc >> FRAC))
             self.result.events.append(event)
             sweep.issued += 1
+            if sweep.first_sample < 0:
+                sweep.first_sample = event.base
             sweep.last_sample = event.base
+            sweep.last_period = self.t
             if self.g % self.k == 0 and self.g:
-                self.pairs.append((self.g, position, self.csum + c))
-            self.stats["pair_same_cycle"] += self.g == missed
+                self.issued.append((self.g, position, self.csum + c, cycle))
             if len(self.queue) == QUEUE_DEPTH:
                 self.stats["queue_drop"] += 1
                 self.stream.append(Item("drop", cycle, sweep.number, self.g))
@@ -479,8 +532,6 @@ class Acquisition:
             self.g += 1
         self.csum += c
         self.t = t_next
-        if self.settings.sweep_points and self.g >= self.settings.sweep_points:
-            self.end_sweep(cycle)
 
     # line finder
     def find_lines(self, cycle, x9):
@@ -498,7 +549,7 @@ class Acquisition:
     def finish_run(self, cycle):
         weights = self.run_weights
         self.run_weights = None
-        if len(weights) < self.line_width:
+        if len(weights) < (self.settings.line_width or 1):
             return
         self.result.line_ends.append(cycle)
         if cycle < self.divider_free:
@@ -550,8 +601,7 @@ class Acquisition:
                 sweep_points += 1
             elif item.kind == "start":
                 sweep_points = 0
-                records.append((item.cycle, record_word(RECORD_START, item.sweep, 0, 0,
-                                                        self.settings.t_init & 0x03FFFFFF, points_written)))
+                records.append((item.cycle, record_word(RECORD_START, item.sweep, 0, 0, item.value, points_written)))
             elif item.kind == "end":
                 records.append((item.cycle, record_word(RECORD_END, item.sweep, 0, item.grid, sweep_points,
                                                         points_written)))
@@ -565,9 +615,10 @@ class Acquisition:
         lanes = lane_outputs([e.base for e in written], [(e.position >> 12) & 63 for e in written],
                              self.sample_lines, self.stimulus, self.table, self.taps)
         result.points = [point_word(e.sweep, e.grid, values) for e, values in zip(written, lanes)]
+        # one grid period per point, from the first point's base sample
         for sweep in result.sweeps:
-            if sweep.anchor_sample >= 0 and sweep.issued:
-                result.window_samples += sweep.last_sample - sweep.anchor_sample + 1
+            if sweep.issued:
+                result.window_samples += sweep.last_sample - sweep.first_sample + (sweep.last_period >> FRAC)
 
 
 def read_hex(path):

@@ -37,7 +37,7 @@ def identity_table():
 
 
 def settings(**changes):
-    result = model.Settings(acq_en=1, kp=2, ki=4, k=4, d_init=q18(6.0), t_init=q18(2.0), lock_tol=8,
+    result = model.Settings(acq_en=1, kp=2, ki=4, k=4, d_init=0, t_init=q18(2.0), lock_tol=8,
                             lock_count=4, line_level=500, line_width=3)
     for key, value in changes.items():
         setattr(result, key, value)
@@ -144,16 +144,17 @@ def test_record_and_point_layout():
 
 def test_short_sweep():
     data = stimulus(60, linear_interferometer, starts=[20])
-    result = model.Acquisition(settings(sweep_points=5), identity_table()).run(data)
-    # the anchor at 24.5 puts point 0 at 30.5, behind sample 31, so it is skipped
-    assert [point >> 128 for point in result.points] == [1, 2, 3, 4]
-    assert [point & 0xFFFF for point in result.points] == [32 * 16, 34 * 16, 36 * 16, 38 * 16]
+    result = model.Acquisition(settings(sweep_points=10), identity_table()).run(data)
+    # the anchor at 24.5 puts point 0 at 24.5, and points 0 to 6 lie behind sample 31
+    assert [point >> 128 for point in result.points] == [7, 8, 9]
+    assert [point & 0xFFFF for point in result.points] == [38 * 16, 40 * 16, 42 * 16]
     assert result.records == [
         model.record_word(model.RECORD_START, 0, 0, 0, q18(2.0), 0),
-        model.record_word(model.RECORD_GAP, 0, 0, 0, 1, 0),
-        model.record_word(model.RECORD_END, 0, 0, 5, 4, 4),
+        model.record_word(model.RECORD_GAP, 0, 0, 0, 7, 0),
+        model.record_word(model.RECORD_END, 0, 0, 10, 3, 3),
     ]
-    assert result.flags == 0
+    # crossing 1 pairs with point 4, which was skipped
+    assert result.flags == model.FLAG_PAIR_MISS
 
 
 def test_lock_and_line():
@@ -162,10 +163,69 @@ def test_lock_and_line():
 
     data = stimulus(200, linear_interferometer, gas_cell=gas_cell, starts=[20])
     result = model.Acquisition(settings(line_en=1), identity_table()).run(data)
-    assert result.flags == model.FLAG_LOCKED | model.FLAG_ANCHORED
-    # sample 60 is handled while point 15 at 60.5 is the next to issue
-    line = model.record_word(model.RECORD_LINE, 0, 0, 15, 256 << 16 | 3 << 8, model.UNKNOWN_STAMP)
+    assert result.flags == model.FLAG_LOCKED | model.FLAG_ANCHORED | model.FLAG_PAIR_MISS
+    assert result.misses == [(38, 0, 1)]
+    # sample 60 is handled while point 18 at 60.5 is the next to issue
+    line = model.record_word(model.RECORD_LINE, 0, 0, 18, 256 << 16 | 3 << 8, model.UNKNOWN_STAMP)
     assert line in result.records
+
+
+def gapped_stimulus(count, interferometer, gaps, starts):
+    # gaps maps a sample to the invalid lines before it
+    lines = []
+    line = 0
+    for n in range(count):
+        line += gaps.get(n, 0)
+        lines.append(line)
+        line += 1
+    valid = np.zeros(line, dtype=np.int8)
+    start = np.zeros(line, dtype=np.int8)
+    samples = np.zeros((line, model.CHANNELS), dtype=np.int64)
+    valid[lines] = 1
+    for n, line in enumerate(lines):
+        samples[line, 8] = interferometer(n)
+        samples[line, 9] = 1000
+    for sample in starts:
+        start[lines[sample]] = 1
+    return model.Stimulus(valid, start, samples)
+
+
+def test_pairing_reads_points_issued_by_cycle_3():
+    # D_INIT 1.5: crossing 2 at 40.5, completed by sample 41 in line 41, pairs with point 8 at 42.0
+    data = gapped_stimulus(80, linear_interferometer, {}, [20])
+    result = model.Acquisition(settings(d_init=q18(1.5)), identity_table()).run(data)
+    # point 8 is issued in cycle 44, cycle 3 of sample 41, and the list is read in cycle 46
+    assert [(e.cycle, e.position) for e in result.events if e.grid == 8] == [(44, 42 << 18)]
+    assert (49, 0, 2, 0, 0, q18(2.0), 1) in result.corrections
+    # crossing 1 pairs with point 4, which was skipped at the anchor
+    assert result.misses == [(38, 0, 1)]
+
+    # one invalid line before sample 42 moves point 8 to cycle 45, cycle 4 of sample 41
+    data = gapped_stimulus(80, linear_interferometer, {42: 1}, [20])
+    result = model.Acquisition(settings(d_init=q18(1.5)), identity_table()).run(data)
+    assert [(e.cycle, e.position) for e in result.events if e.grid == 8] == [(45, 42 << 18)]
+    assert result.misses == [(38, 0, 1), (46, 0, 2)]
+    assert [c for c in result.corrections if c[2] == 2] == []
+
+
+def test_sweep_limit_seen_one_cycle_later():
+    data = stimulus(60, linear_interferometer, starts=[20])
+    result = model.Acquisition(settings(sweep_points=10), identity_table()).run(data)
+    # grid index 9 is issued in cycle 44, and the sweep ends in cycle 45
+    assert [(e.grid, e.cycle) for e in result.events][-1] == (9, 44)
+    assert result.sweeps[0].end_cycle == 45
+
+
+def test_k_latched_at_take_and_acq_en_ends_sweep():
+    data = stimulus(120, linear_interferometer, starts=[20, 70])
+    writes = [(50, model.LOOP_CTRL, 2 | 4 << 8 | 1 << 16), (110, model.CTRL, 0)]
+    result = model.Acquisition(settings(), identity_table()).run(data, writes=writes)
+    # sweep 0 keeps K = 4; crossing 5, paired in cycle 70, is still in flight at the take in cycle 72
+    assert [(cycle, s, j) for cycle, s, j, *_ in result.corrections] == [(49, 0, 2), (57, 0, 3), (65, 0, 4)]
+    # with K = 1, crossing j of sweep 1 looks for point j, long gone from the list of eight
+    assert result.misses == [(38, 0, 1), (86, 1, 1), (94, 1, 2), (102, 1, 3)]
+    # ACQ_EN at 0 ends sweep 1 in cycle 110, before crossing 4 arrives
+    assert [s.end_cycle for s in result.sweeps] == [72, 110]
 
 
 def test_committed_cases_match_model():
