@@ -14,6 +14,7 @@ THROUGHPUT_GOAL = 57.5
 RECORD_MARGIN = 32
 LINE_SPACING = 40
 MAX_CYCLES = 45000
+D_INIT_LIMIT = 1.5
 
 
 def q18(value):
@@ -141,7 +142,7 @@ class Case:
         self.check(stats["queue_drop"] == 0, "an event found the queue full")
         self.check(stats["queue_peak"] <= 2, f"event queue reached {stats['queue_peak']}")
         self.check(stats["line_divider_drop"] == 0, "a line found the divider busy")
-        self.check(stats["pair_same_cycle"] == 0, "a crossing met its point in the point's own cycle")
+        self.check(abs(self.settings.d_init) <= q18(D_INIT_LIMIT), "D_INIT outside -1.5 to 1.5 samples")
         self.check(stats["start_on_event"] == 0, "a sweep_start met a grid event or skip")
         self.check(stats["items_behind_waiting"] == 0, "a record waits behind a point that is never released")
         if self.settings.line_en:
@@ -187,7 +188,7 @@ class Case:
 
 
 def linear_settings(**changes):
-    settings = model.Settings(acq_en=1, line_en=1, kp=2, ki=4, k=4, d_init=q18(6.0), t_init=q18(2.0),
+    settings = model.Settings(acq_en=1, line_en=1, kp=2, ki=4, k=4, d_init=0, t_init=q18(2.0),
                               ref_offset=23, lock_tol=8, lock_count=4, line_level=1000, line_width=4)
     for key, value in changes.items():
         setattr(settings, key, value)
@@ -205,7 +206,8 @@ def linear_timeline(count, seed, lead, dips, settings):
 
 def case_workload(taps):
     points = 20000
-    settings = linear_settings(sweep_points=points + 1)
+    skipped = 7
+    settings = linear_settings(sweep_points=points + skipped)
     dips = [(2000 + 4700 * i, 900 + 150 * i, 3 + i) for i in range(8)]
     timeline = linear_timeline(2 * points + 60, 101, 16, dips, settings)
     timeline.tail = 32
@@ -220,7 +222,7 @@ def case_workload(taps):
 
 
 def case_backpressure(taps):
-    settings = linear_settings(sweep_points=14901)
+    settings = linear_settings(sweep_points=14907)
     dips = [(1500 + 3900 * i, 1200, 4) for i in range(7)]
     timeline = linear_timeline(30000, 303, 20, dips, settings)
     timeline.tail = 32
@@ -229,7 +231,7 @@ def case_backpressure(taps):
 
 
 def case_short(taps):
-    settings = linear_settings(d_init=q18(5.0), ref_offset=-40, sweep_points=1400)
+    settings = linear_settings(ref_offset=-40, sweep_points=1405)
     timeline = linear_timeline(3000, 1010, 20, [(900, 1400, 5), (2100, 2200, 9)], settings)
     timeline.tail = 64
     return Case("short", settings, timeline, taps,
@@ -242,7 +244,7 @@ def chirp_periods(count):
 
 
 def case_nonlinear(taps, name, count, seed):
-    settings = model.Settings(acq_en=1, line_en=1, kp=2, ki=4, k=4, d_init=q18(3.0), t_init=q18(2.4),
+    settings = model.Settings(acq_en=1, line_en=1, kp=2, ki=4, k=4, d_init=0, t_init=q18(2.38),
                               ref_offset=85, lock_tol=8, lock_count=4, line_level=900, line_width=3,
                               sweep_points=0)
     timeline = Timeline(count, seed)
@@ -270,14 +272,15 @@ def case_nonlinear(taps, name, count, seed):
 
 
 def case_sweep_lengths(taps):
-    settings = linear_settings(d_init=q18(5.5), sweep_points=301, line_en=0)
+    settings = linear_settings(sweep_points=301, line_en=0)
     count = 4480
     timeline = Timeline(count, 404)
     photodiodes(timeline)
     gas_cell(timeline, [])
 
-    # anchor fractions of 0.3 and 0.7 skip two points and one point
-    starts = [20, 700, 1380, 2060, 2460, 3140, 3800, 3821]
+    # anchors at 0.3 and 0.7 of a sample, the second with an adc_valid gap after the anchor sample,
+    # skip seven points and six
+    starts = [20, 700, 1380, 2060, 2460, 3140, 3800, 3825]
     fractions = [0.3, 0.7, 0.3, 0.7, None, 0.7, 0.7, None]
     base = None
     steps = []
@@ -285,6 +288,8 @@ def case_sweep_lengths(taps):
         if fraction is None:
             continue
         wanted = start + 4 + fraction
+        if fraction > 0.5:
+            timeline.gaps[start + 6] = 1
         if base is None:
             base = offset = wanted
             continue
@@ -295,7 +300,7 @@ def case_sweep_lengths(taps):
     timeline.starts += [(s, 0) for s in starts]
     timeline.tail = 1500
     case = Case("sweep_lengths", settings, timeline, taps,
-                about="sweeps of 301 grid indices with 299 and 300 points, two cut short, one of five points")
+                about="sweeps of 301 grid indices with 294 and 295 points, two cut short, one of five points")
     written = [s.issued for s in case.result.sweeps]
     case.check({w % 2 for w in written} == {0, 1} and 5 in written, f"points per sweep {written}")
     return case
@@ -308,20 +313,24 @@ def case_mid_sweep(taps):
     photodiodes(timeline)
     gas_cell(timeline, [(700, 1500, 4), (2300, 2000, 6), (3600, 1700, 5)])
 
-    # crossings at 24.5 + 8 m, so sample 3001 completes one and sample 1505 anchors sweep 1
+    # crossings at 24.5 + 8 m, so sample 3001 completes one and sample 1505 anchors sweep 1; six invalid
+    # lines after sample 1505 let sweep 1 skip point 0 in its anchor cycle and issue point 1 in the next,
+    # before sweep 2 starts two cycles after the anchor
     interferometer(timeline, np.full(count, 2.0), settings.k, offset=24.5, dc=settings.ref_offset, hold=40)
-    timeline.starts += [(20, 0), (1500, 0), (1513, 0), (3001, 0), (4500, 0), (4503, 0)]
+    timeline.gaps[1506] = 6
+    timeline.starts += [(20, 0), (1500, 0), (1507, 0), (3001, 0), (4500, 0), (4503, 0)]
     timeline.tail = 40
     case = Case("mid_sweep", settings, timeline, taps,
                 about="sweep_start in mid-sweep, right after an anchor, on an anchor sample and before an anchor")
     sweeps = case.result.sweeps
     lines = timeline.sample_lines()
-    case.check(sweeps[1].anchor_cycle == lines[1505] + 8 and sweeps[2].start_cycle == lines[1513] + 2,
+    case.check(sweeps[1].anchor_cycle == lines[1505] + 8 and sweeps[2].start_cycle == sweeps[1].anchor_cycle + 2,
                "sweep 2 does not start two cycles after the anchor of sweep 1")
     case.check(sweeps[1].issued == 1, "sweep 1 should issue exactly one point")
     case.check(sweeps[3].anchor_cycle == lines[3001] + 8, "sweep 3 does not anchor on the sample of its start")
     case.check(sweeps[4].anchor_cycle < 0 and sweeps[4].used == 0, "sweep 4 should end before its anchor")
-    case.check(case.result.flags == model.FLAG_LOCKED | model.FLAG_ANCHORED, "last sweep not locked")
+    locked = model.FLAG_LOCKED | model.FLAG_ANCHORED
+    case.check(case.result.flags & locked == locked, "last sweep not locked")
     return case
 
 
@@ -338,7 +347,7 @@ def correction_offsets(result):
 
 
 def case_corrections(taps):
-    settings = linear_settings(kp=0, ki=4, d_init=q18(2.0), t_init=q18(2.0), line_en=0, sweep_points=0)
+    settings = linear_settings(kp=0, ki=4, t_init=q18(2.0), line_en=0, sweep_points=0)
     split = 6500
     ramp = 2500
     count = 17500
@@ -377,21 +386,28 @@ def case_corrections(taps):
 
 
 def case_k1_step(taps):
-    settings = linear_settings(k=1, kp=2, ki=4, d_init=q18(-1.5), line_en=0, sweep_points=0)
+    settings = linear_settings(k=1, kp=2, ki=4, d_init=q18(0.75), line_en=0, sweep_points=0)
     count = 3000
     timeline = Timeline(count, 707)
     photodiodes(timeline)
     gas_cell(timeline, [])
-    interferometer(timeline, np.full(count, 2.0), settings.k, offset=22.5, steps=[(1000, 0.6), (2000, -0.6)],
+
+    # after the step of -0.6, points come in cycle 3 of their crossing's sample, and the gap moves one to cycle 4
+    timeline.gaps[1007] = 1
+    interferometer(timeline, np.full(count, 2.0), settings.k, offset=22.5, steps=[(1000, -0.6), (2000, 0.6)],
                    dc=settings.ref_offset, hold=40)
     timeline.starts.append((20, 0))
     timeline.tail = 40
-    return Case("k1_step", settings, timeline, taps,
+    case = Case("k1_step", settings, timeline, taps,
                 about="K = 1 at T = 2.0 with three corrections in flight when a phase step arrives")
+    stats = case.result.stats
+    case.check(stats["pair_issued_cycle_3"] and stats["miss_issued_cycle_4"],
+               "no point paired from cycle 3 or missed from cycle 4 of its crossing's sample")
+    return case
 
 
 def case_valid_gaps(taps):
-    settings = linear_settings(kp=0, ki=4, d_init=q18(0.0), line_en=1, sweep_points=0)
+    settings = linear_settings(kp=0, ki=4, line_en=1, sweep_points=0)
     count = 9000
     timeline = Timeline(count, 808)
     photodiodes(timeline)
