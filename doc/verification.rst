@@ -14,13 +14,17 @@ Reference model
 ``model/saintes_model.py`` is plain Python 3.11 with numpy. It steps once per
 ``clk_acq`` cycle with the cycle numbering of the specification: a stimulus
 line is held in the input register in its cycle 0, the recurrence handles it
-in cycle 2, and a crossing that it completes acts in cycle 8. It models the
-crossing detector, the tracking loop with anchor, skipped points, pairing by
-grid index, the in-flight correction term, the correction limit and period
-clamp, lock and sweep end, the event queue, the lanes for ``TAPS`` of 3, 4
-and 5, the line finder, and the order and stamps of the axis records. The
+in cycle 2, and a crossing that it completes reads the pairing list in
+cycle 5 and acts in cycle 8. It models the crossing detector, the tracking
+loop with anchor, skipped points, pairing by grid index with the points
+issued up to cycle 3, the in-flight correction term, the correction limit
+and period clamp, the results discarded at a take or sweep end, lock and
+sweep end, the event queue, the lanes for ``TAPS`` of 3, 4 and 5, the line
+finder, and the order and stamps of the axis records. In the cases the
 settings are in force from the first stimulus cycle, as the testbench applies
-them before it starts. The sample and axis FIFOs are taken as never full, so
+them before it starts; the hand-worked checks can also give register writes
+with the cycle from which they are in force. The start record is issued in
+the cycle of the take. The sample and axis FIFOs are taken as never full, so
 no point is dropped, no sweep is skipped and no line record is lost. What the
 drain delivers under back-pressure is judged by the testbench from these
 expectations.
@@ -30,7 +34,9 @@ it with the case's files and writes the grid events (cycle, sweep, grid
 index, position) and the corrections to ``build/model/NAME/``. ``make
 model-test`` runs ``tests/test_model.py``, which checks the model against
 examples worked by hand from the specification and checks that three
-committed cases still match it.
+committed cases still match it. The check of the pairing window, where a
+point issued in cycle 3 of the crossing's sample is paired and one issued in
+cycle 4 misses, was seen to fail with the window moved one cycle either way.
 
 Readings of the specification
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -56,18 +62,10 @@ that an implementation with another reading of those rows still passes.
        sweep is running)
      - Ignored, with no correction, no change of ``T`` and no ``PAIR_MISS``.
      - used
-   * - Paired point issued in the crossing's own cycle 8
-     - The pairing list holds only points issued in earlier cycles, so the
-       crossing misses.
-     - avoided
    * - Status after a sweep ends
      - ``ANCHORED`` and ``LOCKED`` read 0 until the next anchor.
-       ``RATE_LIMIT`` and ``PAIR_MISS`` stay set until the next
-       ``sweep_start``.
+       ``RATE_LIMIT`` and ``PAIR_MISS`` stay set until the next take.
      - used
-   * - Line run open when its sweep ends
-     - Discarded without a record.
-     - avoided
    * - First sample seen by the line finder
      - The sample handled in the cycle after the anchor cycle.
      - avoided
@@ -76,14 +74,11 @@ that an implementation with another reading of those rows still passes.
        below the level starts a new run. Invalid cycles neither extend nor
        end a run.
      - used
-   * - Line numbers and the busy divider
-     - A line that ends less than 20 cycles after the previous recorded
-       line's end is dropped and gets no number.
-     - avoided
    * - Place of a line record in the queue
-     - 20 cycles after its run ends. Every case keeps it at least 32 cycles
-       from any start, gap or end record, so the order does not depend on
-       the latency of either path.
+     - Among the start, gap and end records, by the cycle in which it
+       follows its run. Every case keeps it at least 32 cycles from any
+       start, gap or end record, so the order does not depend on the latency
+       of either path.
      - avoided
    * - Event queue
      - An event enters at the end of its cycle and can leave in a later
@@ -95,9 +90,6 @@ that an implementation with another reading of those rows still passes.
      - used
    * - Sweep ended before its anchor
      - It writes its end record with 0 grid indices and 0 points.
-     - used
-   * - Word 2 of a start record
-     - The ``T_INIT`` register value as written, not the clamped ``T``.
      - used
    * - Word 2 of an end record
      - Points written in the sweep. Skipped points count only in word 1.
@@ -118,8 +110,10 @@ Test cases
 fixed seeds (``make cases``, ``--taps`` 3, 4 or 5, 4 by default). Each case
 holds the settings and a 64-phase coefficient table of Lagrange weights for
 the fraction phase/64 over the taps ``x[m-1]`` to ``x[m+TAPS-2]``, rounded
-to Q2.14 (Q2.10 for ``TAPS`` of 5). The generator checks each case for the
-avoided readings above and for its own purpose, and stops if one fails.
+to Q2.14 (Q2.10 for ``TAPS`` of 5). ``D_INIT`` is 0 in every case but
+``k1_step``, where it is 0.75 sample. The generator checks each case for the
+allowed ``D_INIT``, the avoided readings above and its own purpose, and
+stops if one fails.
 
 .. list-table::
    :header-rows: 1
@@ -134,8 +128,9 @@ avoided readings above and for its own purpose, and stops if one fails.
      - 40,092
      - 20,000
      - 11
-     - One linear sweep at ``T`` = 2.0 with lines, ending after 20,001 grid
-       indices. It gives the throughput figure and the activity for power.
+     - One linear sweep at ``T`` = 2.0 with lines, ending after 20,007 grid
+       indices, of which seven are skipped at the anchor. It gives the
+       throughput figure and the activity for power.
    * - ``nonlinear_lines``
      - 20,040
      - 6,998
@@ -146,7 +141,7 @@ avoided readings above and for its own purpose, and stops if one fails.
        second sweep that locks.
    * - ``loop_closure``
      - 40,040
-     - 14,021
+     - 14,019
      - 51
      - The same over 40,000 samples, with a line longer than 255 samples.
        Used by the loop closure comparison, not by the testbench.
@@ -157,32 +152,39 @@ avoided readings above and for its own purpose, and stops if one fails.
      - One long sweep at ``T`` = 2.0 that overflows the sample FIFO when the
        drain is ready 40% of the time.
    * - ``sweep_lengths``
-     - 5,980
-     - 1,997
+     - 5,984
+     - 1,963
      - 24
-     - ``SWEEP_POINTS`` of 301 with one or two points skipped at the anchor,
-       so sweeps write 299 or 300 points, two sweeps cut short, one of five
-       points, and a last sweep followed by 1,500 idle cycles.
+     - ``SWEEP_POINTS`` of 301 with seven points skipped at the anchor, or
+       six where an ``adc_valid`` gap follows the anchor sample, so sweeps
+       write 294 or 295 points, two sweeps cut short, one of five points,
+       and a last sweep followed by 1,500 idle cycles.
    * - ``mid_sweep``
-     - 6,040
-     - 2,965
+     - 6,046
+     - 2,953
      - 19
      - ``sweep_start`` in mid-sweep, two cycles after an anchor, on the
-       sample that completes the anchor crossing, and before an anchor.
+       sample that completes the anchor crossing, and before an anchor. A
+       gap of six cycles after the first anchor sample puts that sweep's
+       skip in an invalid cycle, so it issues one point before the next
+       start.
    * - ``corrections``
      - 19,202
-     - 7,096
+     - 7,095
      - 5
      - Phase steps of 0.2 to 0.7 sample of both signs with ``KP`` of 0, so
        corrections up to the limit land in every cycle of a grid period,
        at ``T`` = 2.0 and, after a smooth change, at ``T`` = 3.0. Short
        ``adc_valid`` gaps vary the cycle of each correction.
    * - ``k1_step``
-     - 3,040
-     - 1,482
+     - 3,041
+     - 1,483
      - 2
-     - ``K`` = 1 at ``T`` = 2.0 with three corrections in flight, and phase
-       steps of +0.6 and -0.6 sample.
+     - ``K`` = 1 at ``T`` = 2.0 and ``D_INIT`` = 0.75 with three corrections
+       in flight, and phase steps of -0.6 and +0.6 sample. After the first
+       step, points are issued in cycle 3 of their crossing's sample and
+       paired, and one ``adc_valid`` gap delays one to cycle 4, so that its
+       crossing misses.
    * - ``valid_gaps``
      - 11,050
      - 4,481
@@ -191,7 +193,7 @@ avoided readings above and for its own purpose, and stops if one fails.
        in invalid cycles, and grid events in consecutive cycles after a gap.
    * - ``reservations``
      - 17,700
-     - 7,960
+     - 7,720
      - 360
      - Forty sweeps of 200 grid indices with six lines each, for a run in
        which the drain is held off long enough to skip sweeps.
@@ -201,19 +203,25 @@ avoided readings above and for its own purpose, and stops if one fails.
      - 5
      - Short linear sweep used as traffic by the register and reset runs.
 
-The final flags are 0 where the last sweep has ended, and ``LOCKED`` with
-``ANCHORED`` where it runs on. ``k1_step`` and ``valid_gaps`` also end with
-``RATE_LIMIT``, because at ``T`` = 2.0 any negative error asks for a faster
-sweep, and with ``PAIR_MISS``, because the first crossings pair with points
-skipped at the anchor.
+With ``D_INIT`` near 0, grid point 0 lies about 6.5 samples behind ``N`` in
+the anchor cycle, and at ``T`` = 2.0 the recurrence catches up one sample per
+cycle, so points 0 to 6 are skipped. Crossing 1 then pairs with a skipped
+point and sets ``PAIR_MISS`` in every sweep that reaches it, except the
+second of ``corrections``, whose anchor an ``adc_valid`` gap brings closer. The final
+flags are therefore ``PAIR_MISS`` where the last sweep has ended, and
+``LOCKED`` with ``ANCHORED`` and ``PAIR_MISS`` where it runs on
+(``LOCKED`` with ``ANCHORED`` alone in ``corrections``). ``k1_step`` and
+``valid_gaps`` also end with ``RATE_LIMIT``, because at ``T`` = 2.0 any
+negative error asks for a faster sweep.
 
-The throughput window of a sweep (line 5 of ``meta.hex``) counts the valid
-samples from sample ``N`` of the anchor cycle to the base sample of the
-sweep's last point, both included. In ``workload`` it is 40,000 samples for
-20,000 points, so the figure is 57.504 M points/s with no point lost and
-falls below 57.5 once two points are lost. Counting from the sample that
-completes the anchor crossing would add the loop's latency of six samples,
-and 20,000 points would give at most 57.497 M points/s.
+The throughput window of a sweep (line 5 of ``meta.hex``) counts one grid
+period per point: the samples from the base sample of the sweep's first
+point to that of its last, plus the period in whole samples. In
+``workload`` it is 40,000 samples for 20,000 points, so the figure is 57.504
+M points/s with no point lost and falls below 57.5 once two points are
+lost. Counting from sample ``N`` of the anchor cycle would add the six
+samples in which the recurrence skips the points behind it, and 20,000
+points would give at most 57.496 M points/s.
 
 Case files
 ~~~~~~~~~~
