@@ -158,7 +158,10 @@ Sweep start and anchor
 
 A ``sweep_start`` pulse is taken in cycle 2 of its own cycle 0, when
 ``ACQ_EN`` is 1. A pulse while ``ACQ_EN`` is 0 is not taken and is not
-counted as a skipped sweep. A take ends a running sweep (the sweep end record
+counted as a skipped sweep. A pulse less than 64 cycles after the last take
+is refused: the running sweep goes on, and the refused sweep is counted as
+skipped. This keeps the record writer's four-record buffer from overflowing,
+and no real sweep is that short (64 cycles are 0.56 us). A take ends a running sweep (the sweep end record
 follows the sweep's last point), loads ``T = T_INIT`` (held at 2.0 or above;
 a lower value sets ``RATE_LIMIT``, which is otherwise cleared), latches
 ``K``, clears ``g``, the crossing count, the lock count, the pairing list and
@@ -210,7 +213,11 @@ crossing's cycle 8. The last term removes the corrections that were issued
 after the grid point was placed, so that a crossing which arrives while a
 correction is in flight does not count it twice. If the entry is missing
 (the point was skipped, dropped from the list, or not issued by cycle 3),
-the crossing gives no update and sets the sticky flag ``PAIR_MISS``.
+the crossing gives no update. It sets the sticky flag ``PAIR_MISS`` only if
+the list already holds a point of the sweep. A crossing that finds the list
+empty belongs to a point skipped at the anchor, which is normal at the start
+of every sweep, so it sets nothing. The first listed point of a sweep that is
+issued late therefore goes unreported.
 
 A grid point whose crossing lies more than about 1.5 samples ahead of it is
 therefore never paired, so ``D_INIT`` must lie between -1.5 and 1.5 samples.
@@ -298,8 +305,9 @@ and the record follows 20 cycles after the cycle that ends the run. The
 divider stays busy until then, so a line that ends within 19 cycles after an
 accepted line is dropped and counted. Lines of a sweep are numbered from 0
 in the order they are recorded; a dropped line gets no number. Lines 0 to 63
-are also written to the line table (row = line number). Lines are not
-searched before the anchor. A run that is open when the search stops,
+are also written to the line table (row = line number). The search starts
+with the sample handled in the anchor's cycle 8; earlier samples of the sweep
+are not searched. A run that is open when the search stops,
 because ``LINE_EN`` falls or the sweep ends, is abandoned without a record.
 
 FIFOs and records

@@ -18,6 +18,7 @@ CHANNELS = 10
 LANES = 8
 QUEUE_DEPTH = 4
 PAIR_DEPTH = 8
+TAKE_SPACING = 64
 DIVIDER_CYCLES = 20
 RUN_LIMIT = 255
 
@@ -350,6 +351,9 @@ class Acquisition:
         self.pair_miss = False
         self.limit = False
         self.pairs = collections.deque(maxlen=PAIR_DEPTH)
+        self.listed = False
+        self.last_take = -TAKE_SPACING
+        self.skipped_sweeps = 0
         self.issued = collections.deque()
         self.in_flight = collections.deque()
         self.queue = collections.deque()
@@ -368,7 +372,11 @@ class Acquisition:
             for offset, data in schedule.get(cycle, ()):
                 self.settings.apply(offset, data)
             flushed = True
-            if inside and stimulus.start[line] and self.settings.acq_en:
+            early = inside and stimulus.start[line] and self.settings.acq_en and cycle - self.last_take < TAKE_SPACING
+            if early:
+                self.skipped_sweeps += 1
+            if inside and stimulus.start[line] and self.settings.acq_en and not early:
+                self.last_take = cycle
                 self.start_sweep(cycle, line, v)
             elif self.state != "idle" and (not self.settings.acq_en or self.limit):
                 self.end_sweep(cycle)
@@ -377,6 +385,11 @@ class Acquisition:
             if not flushed and cycle in crossings:
                 self.arrive(cycle, crossings[cycle])
             if self.state == "anchoring" and cycle == self.anchor_cycle:
+                # the search includes the sample of the anchor cycle
+                if not self.settings.line_en:
+                    self.run_weights = None
+                elif v:
+                    self.find_lines(cycle, int(stimulus.samples[line, 9]))
                 self.anchor(cycle, v)
             elif self.state in ("skipping", "running"):
                 if not self.settings.line_en:
@@ -424,6 +437,7 @@ class Acquisition:
         self.crossing_count = 0
         self.lock_count = 0
         self.pairs.clear()
+        self.listed = False
         self.issued.clear()
         self.in_flight.clear()
         self.run_weights = None
@@ -453,12 +467,16 @@ class Acquisition:
         # points issued up to cycle 3 of the crossing's sample
         while self.issued and self.issued[0][3] <= cycle - 2:
             self.pairs.append(self.issued.popleft())
+            self.listed = True
         while self.pairs and self.pairs[0][0] < target:
             self.pairs.popleft()
         if self.pairs and self.pairs[0][0] == target:
             _, predicted, csum_issue, issue_cycle = self.pairs.popleft()
             self.in_flight.append((cycle + 3, crossing, predicted, csum_issue))
             self.stats[f"pair_issued_cycle_{issue_cycle - cycle + 5}"] += 1
+        elif not self.listed:
+            # point skipped at the anchor: no update and no fault
+            self.stats["pair_skipped"] += 1
         else:
             self.pair_miss = True
             self.stats["pair_miss"] += 1

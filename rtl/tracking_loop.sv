@@ -97,8 +97,16 @@ module tracking_loop
   logic running;
   logic accept_now;
 
+  logic [5:0] since_take_q;
+  logic       start_request;
+  logic       start_early;
+
+  // a sweep_start within 63 cycles of the last take is refused and counted,
+  // which keeps the record writer's buffer of four records from overflowing
   assign valid_now = valid_2_q;
-  assign take = start_2_q && settings.acq_en;
+  assign start_request = start_2_q && settings.acq_en;
+  assign start_early = start_request && (since_take_q != 6'd63);
+  assign take = start_request && !start_early;
   assign active = (phase_q != PHASE_IDLE) && !pending_q;
   assign end_now = (active && (take || !settings.acq_en || limit_reached)) || (accept_now && take);
   assign flush = take || end_now;
@@ -211,8 +219,14 @@ module tracking_loop
       blind_q <= '0;
       anchor_q <= '0;
       n_q <= '0;
+      since_take_q <= 6'd63;
     end else begin
       blind_q <= {blind_q[0], take};
+      if (take) begin
+        since_take_q <= '0;
+      end else if (since_take_q != 6'd63) begin
+        since_take_q <= since_take_q + 6'd1;
+      end
       n_q <= n_q + {15'd0, valid_now};
 
       if (anchor_capture) begin
@@ -290,8 +304,8 @@ module tracking_loop
         end
       end
 
-      if (((take && pending_q && !accept_now) || reject_now) && (skipped_q != 8'hFF)) begin
-        skipped_q <= skipped_q + 8'd1;
+      if (skipped_q != 8'hFF) begin
+        skipped_q <= skipped_q + {7'd0, (take && pending_q && !accept_now) || reject_now} + {7'd0, start_early && (skipped_q != 8'hFE)};
       end
     end
   end
@@ -457,9 +471,11 @@ module tracking_loop
       error_valid_q <= measure_valid_q && !flush;
       error_partial_q <= measure_q - entry_selected_q - csum_q - correction_long;
 
+      // a crossing that finds the list still empty belongs to a point skipped
+      // at the anchor, so it is no pairing fault
       if (take) begin
         pair_miss_q <= 1'b0;
-      end else if (paired_arrival && !hit) begin
+      end else if (paired_arrival && !hit && (entry_valid_q != '0)) begin
         pair_miss_q <= 1'b1;
       end
     end

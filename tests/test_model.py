@@ -153,8 +153,8 @@ def test_short_sweep():
         model.record_word(model.RECORD_GAP, 0, 0, 0, 7, 0),
         model.record_word(model.RECORD_END, 0, 0, 10, 3, 3),
     ]
-    # crossing 1 pairs with point 4, which was skipped
-    assert result.flags == model.FLAG_PAIR_MISS
+    # crossing 1 pairs with point 4, which was skipped, and finds the list empty
+    assert result.flags == 0
 
 
 def test_lock_and_line():
@@ -163,8 +163,8 @@ def test_lock_and_line():
 
     data = stimulus(200, linear_interferometer, gas_cell=gas_cell, starts=[20])
     result = model.Acquisition(settings(line_en=1), identity_table()).run(data)
-    assert result.flags == model.FLAG_LOCKED | model.FLAG_ANCHORED | model.FLAG_PAIR_MISS
-    assert result.misses == [(38, 0, 1)]
+    assert result.flags == model.FLAG_LOCKED | model.FLAG_ANCHORED
+    assert result.misses == []
     # sample 60 is handled while point 18 at 60.5 is the next to issue
     line = model.record_word(model.RECORD_LINE, 0, 0, 18, 256 << 16 | 3 << 8, model.UNKNOWN_STAMP)
     assert line in result.records
@@ -197,14 +197,15 @@ def test_pairing_reads_points_issued_by_cycle_3():
     # point 8 is issued in cycle 44, cycle 3 of sample 41, and the list is read in cycle 46
     assert [(e.cycle, e.position) for e in result.events if e.grid == 8] == [(44, 42 << 18)]
     assert (49, 0, 2, 0, 0, q18(2.0), 1) in result.corrections
-    # crossing 1 pairs with point 4, which was skipped at the anchor
-    assert result.misses == [(38, 0, 1)]
+    # crossing 1 pairs with point 4, skipped at the anchor, while the list is empty
+    assert result.misses == []
 
     # one invalid line before sample 42 moves point 8 to cycle 45, cycle 4 of sample 41
     data = gapped_stimulus(80, linear_interferometer, {42: 1}, [20])
     result = model.Acquisition(settings(d_init=q18(1.5)), identity_table()).run(data)
     assert [(e.cycle, e.position) for e in result.events if e.grid == 8] == [(45, 42 << 18)]
-    assert result.misses == [(38, 0, 1), (46, 0, 2)]
+    # the list is still empty in cycle 46, so the late point counts as no miss
+    assert result.misses == []
     assert [c for c in result.corrections if c[2] == 2] == []
 
 
@@ -223,7 +224,7 @@ def test_k_latched_at_take_and_acq_en_ends_sweep():
     # sweep 0 keeps K = 4; crossing 5, paired in cycle 70, is still in flight at the take in cycle 72
     assert [(cycle, s, j) for cycle, s, j, *_ in result.corrections] == [(49, 0, 2), (57, 0, 3), (65, 0, 4)]
     # with K = 1, crossing j of sweep 1 looks for point j, long gone from the list of eight
-    assert result.misses == [(38, 0, 1), (86, 1, 1), (94, 1, 2), (102, 1, 3)]
+    assert result.misses == [(94, 1, 2), (102, 1, 3)]
     # ACQ_EN at 0 ends sweep 1 in cycle 110, before crossing 4 arrives
     assert [s.end_cycle for s in result.sweeps] == [72, 110]
 
