@@ -75,7 +75,8 @@ set channel [open $constraint_file w]
 puts $channel "set_driving_cell sg13g2_buf_4"
 puts $channel "set_load 6.0"
 close $channel
-abc -script flow/abc.script -liberty $cell_lib {*}$dont_use_args -D $clock_period_ps -constr $constraint_file
+# abc's own delay script: the area script (map -B 0.9) built ripple chains that cost 0.5 ns at placement
+abc -liberty $cell_lib {*}$dont_use_args -D $clock_period_ps -constr $constraint_file
 splitnets
 opt_clean -purge
 hilomap -hicell {*}$tie_high -locell {*}$tie_low
