@@ -28,3 +28,19 @@ reason = "scan chains are stitched by placement after synthesis"
 
 [power]
 workload = "test=workload"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_writer.sample_write_gray_q[*]_reg", "u_writer.axis_write_gray_q[*]_reg", "u_drain.sample_read_gray_q[*]_reg", "u_drain.axis_read_gray_q[*]_reg", "u_settings.request_q_reg", "u_settings.acknowledge_q_reg", "u_status.request_q_reg", "u_status.acknowledge_q_reg", "u_tables.request_q_reg", "u_tables.acknowledge_q_reg"]
+reason = "FIFO pointers in Gray code, which change one bit per step, and handshake toggles"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_settings.held_q[*]_reg", "u_status.held_q[*]_reg", "u_tables.held_q[*]_reg", "u_tables.held_line_q_reg", "u_tables.response_q[*]_reg"]
+reason = "held stable from the toggle until its acknowledgement returns, and loaded only when the synchronized toggle differs"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_acq_n", "rst_fab_n"]
+modes = ["func"]
+reason = "reset pins, asserted asynchronously and released through a two-flop synchronizer in each domain"
