@@ -12,8 +12,7 @@ dict for {layer adjustment} $layer_adjustments {
 }
 
 # The global placer counts every blockage against every region and then diverges, so the fences are
-# lifted while it runs, and the halos and corridor mouths keep their blockages. Their members are then mapped into the fences, keeping their arrangement, and
-# detailed placement legalizes them inside.
+# lifted while it runs and the halos and corridor mouths keep their blockages.
 set fences {}
 foreach group [$block getGroups] {
     set region [$group getRegion]
@@ -23,9 +22,8 @@ foreach group [$block getGroups] {
     odb::dbRegion_destroy $region
 }
 
-global_placement -density $place_density -routability_driven -pad_left 1 -pad_right 1
-
-dict for {name fence} $fences {
+# map a fence's members into it, keeping their arrangement
+proc map_into_fence {fence} {
     lassign $fence region_x0 region_y0 region_x1 region_y1 members
     set xs [lmap inst $members {lindex [$inst getLocation] 0}]
     set ys [lmap inst $members {lindex [$inst getLocation] 1}]
@@ -40,11 +38,22 @@ dict for {name fence} $fences {
         set x [expr {$region_x0 + int(double($x - $x0) / $spread_x * $usable_x)}]
         set y [expr {$region_y0 + int(double($y - $y0) / $spread_y * $usable_y)}]
         $inst setLocation $x $y
-        $inst setPlacementStatus FIRM
     }
 }
 
-global_placement -incremental -density $place_density -routability_driven -pad_left 1 -pad_right 1
+# first pass, free
+global_placement -timing_driven -routability_driven -density $place_density -pad_left 1 -pad_right 1
+
+# second pass with the fences' members held inside them
+# Left free, the timing-driven placer draws the loop to the register file's settings in the east.
+# The members are mapped into their fences and fixed, and the rest is placed again around them.
+dict for {name fence} $fences {
+    map_into_fence $fence
+    foreach inst [lindex $fence 4] {
+        $inst setPlacementStatus FIRM
+    }
+}
+global_placement -timing_driven -routability_driven -density $place_density -pad_left 1 -pad_right 1
 
 dict for {name fence} $fences {
     lassign $fence region_x0 region_y0 region_x1 region_y1 members
