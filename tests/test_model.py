@@ -218,15 +218,64 @@ def test_sweep_limit_seen_one_cycle_later():
 
 
 def test_k_latched_at_take_and_acq_en_ends_sweep():
-    data = stimulus(120, linear_interferometer, starts=[20, 70])
-    writes = [(50, model.LOOP_CTRL, 2 | 4 << 8 | 1 << 16), (110, model.CTRL, 0)]
+    # takes in cycles 22 and 95, 73 cycles apart
+    data = stimulus(140, linear_interferometer, starts=[20, 93])
+    writes = [(50, model.LOOP_CTRL, 2 | 4 << 8 | 1 << 16), (131, model.CTRL, 0)]
     result = model.Acquisition(settings(), identity_table()).run(data, writes=writes)
-    # sweep 0 keeps K = 4; crossing 5, paired in cycle 70, is still in flight at the take in cycle 72
-    assert [(cycle, s, j) for cycle, s, j, *_ in result.corrections] == [(49, 0, 2), (57, 0, 3), (65, 0, 4)]
-    # with K = 1, crossing j of sweep 1 looks for point j, long gone from the list of eight
-    assert result.misses == [(94, 1, 2), (102, 1, 3)]
-    # ACQ_EN at 0 ends sweep 1 in cycle 110, before crossing 4 arrives
-    assert [s.end_cycle for s in result.sweeps] == [72, 110]
+    # sweep 0 keeps K = 4: crossing j at 24.5 + 8j meets point 4j, so e = 0 up to crossing 7 in cycle 89;
+    # crossing 8, read in cycle 94, is still in flight at the take in cycle 95
+    assert [(cycle, s, j, e, c) for cycle, s, j, e, c, *_ in result.corrections] == [
+        (cycle, 0, j, 0, 0) for cycle, j in ((49, 2), (57, 3), (65, 4), (73, 5), (81, 6), (89, 7))]
+    # sweep 1 anchors on 96.5 in cycle 105 and skips points 0 to 6, so point 7 comes in cycle 112;
+    # with K = 1 crossing 1 (cycle 110) finds the list empty, crossings 2 and 3 find points 7 and on
+    assert result.misses == [(118, 1, 2), (126, 1, 3)]
+    assert result.flags == model.FLAG_PAIR_MISS
+    # ACQ_EN at 0 ends sweep 1 in cycle 131, after point 16 and before crossing 4 arrives
+    assert [(s.start_cycle, s.end_cycle, s.used, s.issued) for s in result.sweeps] == [(22, 95, 35, 28),
+                                                                                    (95, 131, 17, 10)]
+
+
+def test_pair_miss_needs_a_listed_point():
+    # D_INIT 1.5 puts point g at 26 + 2g, issued in cycle 2g + 28; points 0 to 4 are skipped
+    data = gapped_stimulus(80, linear_interferometer, {42: 1}, [20])
+    result = model.Acquisition(settings(d_init=q18(1.5)), identity_table()).run(data)
+    # point 8 comes in cycle 45, after the read of crossing 2 in cycle 46 saw an empty list
+    assert [(e.cycle, e.grid) for e in result.events][:4] == [(38, 5), (40, 6), (42, 7), (45, 8)]
+    assert result.misses == []
+    assert not result.flags & model.FLAG_PAIR_MISS
+
+    # an invalid line before sample 50 moves point 12 to cycle 53, cycle 4 of crossing 3's sample 49;
+    # the list holds point 8 since cycle 44, so crossing 3 sets PAIR_MISS
+    data = gapped_stimulus(80, linear_interferometer, {50: 1}, [20])
+    result = model.Acquisition(settings(d_init=q18(1.5)), identity_table()).run(data)
+    assert [(e.cycle, e.grid) for e in result.events if e.grid in (8, 12, 16)] == [(44, 8), (53, 12), (61, 16)]
+    assert result.misses == [(54, 0, 3)]
+    assert [(cycle, j) for cycle, _, j, *_ in result.corrections] == [(49, 2), (66, 4), (74, 5), (82, 6)]
+    assert result.flags & model.FLAG_PAIR_MISS
+
+
+def test_sweep_start_spacing():
+    # an invalid line 84 keeps cycles 85 and 86 free of grid events; sweep 0 issues point 29 in cycle 84
+    data = gapped_stimulus(140, linear_interferometer, {84: 1}, [20])
+    data.start[83] = 1
+    acquisition = model.Acquisition(settings(), identity_table())
+    result = acquisition.run(data)
+    # cycle 85 is 63 cycles after the take in cycle 22: refused and counted, sweep 0 goes on
+    assert acquisition.skipped_sweeps == 1
+    assert [(s.start_cycle, s.end_cycle) for s in result.sweeps] == [(22, -1)]
+    assert [(e.cycle, e.grid) for e in result.events if 84 <= e.cycle <= 89] == [(84, 29), (87, 30), (89, 31)]
+    assert (98, 0, 8) in [(cycle, s, j) for cycle, s, j, *_ in result.corrections]
+
+    data.start[83] = 0
+    data.start[84] = 1
+    acquisition = model.Acquisition(settings(), identity_table())
+    result = acquisition.run(data)
+    # cycle 86 is 64 cycles after it: taken, sweep 0 ends after 30 indices and drops crossing 7 in flight;
+    # sweep 1 anchors on 88.5, completed by sample 89 in line 90, in cycle 98
+    assert acquisition.skipped_sweeps == 0
+    assert [(s.start_cycle, s.anchor_cycle, s.end_cycle, s.used) for s in result.sweeps] == [(22, 33, 86, 30),
+                                                                                          (86, 98, -1, 0)]
+    assert [(cycle, s, j) for cycle, s, j, *_ in result.corrections][4:6] == [(81, 0, 6), (114, 1, 2)]
 
 
 def test_committed_cases_match_model():
