@@ -2,7 +2,7 @@ SIGNOFF ?= signoff
 PYTHON ?= python3
 CONFIG := signoff/saintes_acq.toml
 
-.PHONY: all cases model-test bench early ci signoff clean
+.PHONY: all cases model-test unit bench early ci signoff clean
 
 all: place
 
@@ -11,6 +11,11 @@ cases:
 
 model-test:
 	$(PYTHON) -m pytest -q tests/test_model.py
+
+unit:
+	bash tests/unit/run.sh
+	bash tests/unit/run_resampler.sh
+	$(MAKE) -f tests/unit/front_end.mk front_end_unit front_end_cases
 
 bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff/bench
