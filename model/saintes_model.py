@@ -679,7 +679,8 @@ def write_debug(result, folder):
 def compare_case(folder, taps=4, debug=None):
     folder = Path(folder)
     settings, table, stimulus = load_case(folder, taps)
-    result = Acquisition(settings, table, taps).run(stimulus)
+    acquisition = Acquisition(settings, table, taps)
+    result = acquisition.run(stimulus)
     if debug:
         write_debug(result, Path(debug) / folder.name)
     failures = []
@@ -688,6 +689,8 @@ def compare_case(folder, taps=4, debug=None):
                 len(result.records), result.flags]
     if meta[:5] != expected:
         failures.append(f"meta.hex holds {meta[:5]}, the model gives {expected}")
+    if meta[6:7] != [acquisition.skipped_sweeps]:
+        failures.append(f"meta.hex line 6 holds {meta[6:7]}, the model refuses {acquisition.skipped_sweeps} starts")
     if read_hex(folder / "points.hex") != result.points:
         failures.append("points.hex differs")
     if read_hex(folder / "records.hex") != result.records:

@@ -13,6 +13,7 @@ PERIOD_NS = 8.695
 THROUGHPUT_GOAL = 57.5
 RECORD_MARGIN = 32
 LINE_SPACING = 40
+TAKE_SPACING = 64
 MAX_CYCLES = 45000
 D_INIT_LIMIT = 1.5
 
@@ -86,11 +87,16 @@ def photodiodes(timeline):
     channels[:, 7] = np.where((n // 400) % 2, -2048, 2047)
 
 
-def interferometer(timeline, periods, k, offset, steps=(), amplitude=1700, dc=0, noise=0, hold=0):
+def interferometer(timeline, periods, k, offset, steps=(), amplitude=1700, dc=0, noise=0, hold=0, still=()):
     rate = 1.0 / (2 * k * np.asarray(periods, dtype=float))
     phase = np.concatenate(([0.0], np.cumsum(rate[:-1]))) - offset * rate[0]
     for sample, shift in steps:
         phase[sample:] -= shift * rate[sample]
+    # the phase stands still for a while and then goes on from where it stopped
+    for sample, length in still:
+        held = phase[sample + length] - phase[sample]
+        phase[sample:sample + length] = phase[sample]
+        phase[sample + length:] -= held
     values = dc + np.round(amplitude * np.sin(2 * np.pi * phase))
     if noise:
         values += timeline.rng.integers(-noise, noise + 1, timeline.count)
@@ -110,27 +116,40 @@ def gas_cell(timeline, dips, baseline=1500, noise=2):
 
 
 class Case:
-    def __init__(self, name, settings, timeline, taps, window=False, about=""):
+    def __init__(self, name, settings, timeline, taps, window=False, about="", refused=0):
         self.name = name
         self.settings = settings
         self.timeline = timeline
         self.taps = taps
         self.window = window
         self.about = about
+        self.refused = refused
         self.table = lagrange_table(taps)
 
         # a sweep_start that meets a grid event of the running sweep is moved one cycle earlier
         for _ in range(4):
             self.stimulus = timeline.stimulus()
-            self.result = model.Acquisition(settings, self.table, taps).run(self.stimulus)
+            self.acquisition = model.Acquisition(settings, self.table, taps)
+            self.result = self.acquisition.run(self.stimulus)
+            takes = self.take_cycles()
             moved = False
-            for index, sweep in enumerate(self.result.sweeps):
+            for sweep in self.result.sweeps:
                 if sweep.conflict:
+                    index = takes.index(sweep.start_cycle)
                     sample, before = timeline.starts[index]
                     timeline.starts[index] = (sample, before + 1)
                     moved = True
             if not moved:
                 break
+
+    def take_cycles(self):
+        # the cycle in which each sweep_start would be taken
+        lines = self.timeline.sample_lines()
+        return [int(lines[sample]) - before + 2 for sample, before in self.timeline.starts]
+
+    def refused_takes(self):
+        taken = {sweep.start_cycle for sweep in self.result.sweeps}
+        return [cycle for cycle in self.take_cycles() if cycle not in taken]
 
     def check(self, condition, message):
         if not condition:
@@ -145,6 +164,11 @@ class Case:
         self.check(abs(self.settings.d_init) <= q18(D_INIT_LIMIT), "D_INIT outside -1.5 to 1.5 samples")
         self.check(stats["start_on_event"] == 0, "a sweep_start met a grid event or skip")
         self.check(stats["items_behind_waiting"] == 0, "a record waits behind a point that is never released")
+        refused = self.acquisition.skipped_sweeps
+        self.check(refused == self.refused == len(self.refused_takes()),
+                   f"{refused} sweep_start pulses refused, {self.refused} intended")
+        takes = [sweep.start_cycle for sweep in self.result.sweeps]
+        self.check(all(b - a >= TAKE_SPACING for a, b in zip(takes, takes[1:])), "takes less than 64 cycles apart")
         if self.settings.line_en:
             valid = self.stimulus.valid
             gas_cell = self.stimulus.samples[:, 9]
@@ -171,7 +195,7 @@ class Case:
         writes = model.register_writes(self.settings, self.table, self.taps)
         result = self.result
         meta = [len(self.stimulus), len(writes), len(result.points), len(result.records), result.flags,
-                result.window_samples if self.window else 0]
+                result.window_samples if self.window else 0, self.acquisition.skipped_sweeps]
         model.write_hex(folder / "meta.hex", header, meta, 8)
         model.write_hex(folder / "regs.hex", header, [offset << 32 | data for offset, data in writes], 11)
         model.write_hex(folder / "stim.hex", header, self.stimulus.words(), 31)
@@ -182,6 +206,8 @@ class Case:
         result = self.result
         text = (f"{self.name:16s} {len(self.stimulus):6d} cycles {len(result.points):6d} points "
                 f"{len(result.records):4d} records flags {result.flags:x}")
+        if self.refused:
+            text += f" refused {self.refused}"
         if self.window:
             text += f" window {result.window_samples} samples, {self.throughput():.3f} M points/s"
         return f"{text}\n{'':17s}{self.about}"
@@ -273,36 +299,42 @@ def case_nonlinear(taps, name, count, seed):
 
 def case_sweep_lengths(taps):
     settings = linear_settings(sweep_points=301, line_en=0)
-    count = 4480
+    count = 4560
     timeline = Timeline(count, 404)
     photodiodes(timeline)
     gas_cell(timeline, [])
 
     # anchors at 0.3 and 0.7 of a sample, the second with an adc_valid gap after the anchor sample,
-    # skip seven points and six
-    starts = [20, 700, 1380, 2060, 2460, 3140, 3800, 3825]
+    # skip seven points and six; the interferometer stands still for 40 samples after the start at 3800,
+    # so that sweep anchors late and writes five points before the next start, 66 cycles after its take
+    starts = [20, 700, 1380, 2060, 2460, 3140, 3800, 3865]
     fractions = [0.3, 0.7, 0.3, 0.7, None, 0.7, 0.7, None]
+    stills = {3800: 40}
     base = None
     steps = []
     for start, fraction in zip(starts, fractions):
         if fraction is None:
             continue
-        wanted = start + 4 + fraction
+        still = stills.get(start, 0)
+        wanted = start + 4 + fraction + still
         if fraction > 0.5:
-            timeline.gaps[start + 6] = 1
+            timeline.gaps[start + 6 + still] = 1
         if base is None:
             base = offset = wanted
             continue
         shift = (wanted - offset) % 8
         steps.append((start - 12, shift))
         offset += shift
-    interferometer(timeline, np.full(count, 2.0), settings.k, offset=base, steps=steps, dc=settings.ref_offset)
+    interferometer(timeline, np.full(count, 2.0), settings.k, offset=base, steps=steps, dc=settings.ref_offset,
+                   still=[(start + 1, length) for start, length in stills.items()])
     timeline.starts += [(s, 0) for s in starts]
     timeline.tail = 1500
     case = Case("sweep_lengths", settings, timeline, taps,
                 about="sweeps of 301 grid indices with 294 and 295 points, two cut short, one of five points")
-    written = [s.issued for s in case.result.sweeps]
-    case.check({w % 2 for w in written} == {0, 1} and 5 in written, f"points per sweep {written}")
+    sweeps = case.result.sweeps
+    written = [s.issued for s in sweeps]
+    case.check({w % 2 for w in written} == {0, 1} and written[6] == 5, f"points per sweep {written}")
+    case.check(sweeps[-1].used == 301 and sweeps[-1].end_cycle >= 0, "the last sweep does not reach its limit")
     return case
 
 
@@ -313,21 +345,35 @@ def case_mid_sweep(taps):
     photodiodes(timeline)
     gas_cell(timeline, [(700, 1500, 4), (2300, 2000, 6), (3600, 1700, 5)])
 
-    # crossings at 24.5 + 8 m, so sample 3001 completes one and sample 1505 anchors sweep 1; six invalid
-    # lines after sample 1505 let sweep 1 skip point 0 in its anchor cycle and issue point 1 in the next,
-    # before sweep 2 starts two cycles after the anchor
-    interferometer(timeline, np.full(count, 2.0), settings.k, offset=24.5, dc=settings.ref_offset, hold=40)
-    timeline.gaps[1506] = 6
-    timeline.starts += [(20, 0), (1500, 0), (1507, 0), (3001, 0), (4500, 0), (4503, 0)]
+    # crossings at 24.5 + 8 m; the interferometer stands still for 56 samples from sample 1501, so sweep 1,
+    # started on sample 1505, anchors on sample 1561, and later crossings lie at 80.5 + 8 m. Six invalid
+    # lines after sample 1561 let sweep 1 skip point 0 in its anchor cycle and issue point 1 in the next,
+    # before sweep 2 starts two cycles after the anchor and 64 cycles after the take of sweep 1. Sample
+    # 3001 completes a crossing, and the start on sample 3064 comes 63 cycles after that take and is
+    # refused. The interferometer stands still for 72 samples from sample 4501, so sweep 4 has no anchor
+    # before sweep 5 starts 66 cycles later
+    interferometer(timeline, np.full(count, 2.0), settings.k, offset=24.5, dc=settings.ref_offset, hold=40,
+                   still=[(1501, 56), (4501, 72)])
+    timeline.gaps[1562] = 6
+    timeline.starts += [(20, 0), (1505, 0), (1563, 0), (3001, 0), (3064, 0), (4500, 0), (4566, 0)]
     timeline.tail = 40
-    case = Case("mid_sweep", settings, timeline, taps,
-                about="sweep_start in mid-sweep, right after an anchor, on an anchor sample and before an anchor")
+    case = Case("mid_sweep", settings, timeline, taps, refused=1,
+                about="sweep_start in mid-sweep, right after an anchor, on an anchor sample, before an anchor, "
+                      "and one refused")
     sweeps = case.result.sweeps
     lines = timeline.sample_lines()
-    case.check(sweeps[1].anchor_cycle == lines[1505] + 8 and sweeps[2].start_cycle == sweeps[1].anchor_cycle + 2,
+    case.check(len(sweeps) == 6, f"{len(sweeps)} sweeps")
+    case.check(sweeps[1].anchor_cycle == lines[1561] + 8 and sweeps[2].start_cycle == sweeps[1].anchor_cycle + 2,
                "sweep 2 does not start two cycles after the anchor of sweep 1")
+    case.check(sweeps[2].start_cycle - sweeps[1].start_cycle == TAKE_SPACING,
+               "sweep 2 is not taken exactly 64 cycles after sweep 1")
     case.check(sweeps[1].issued == 1, "sweep 1 should issue exactly one point")
     case.check(sweeps[3].anchor_cycle == lines[3001] + 8, "sweep 3 does not anchor on the sample of its start")
+    case.check(case.refused_takes() == [sweeps[3].start_cycle + TAKE_SPACING - 1],
+               "the refused start is not 63 cycles after the take of sweep 3")
+    refused = case.refused_takes()[0]
+    case.check(any(e.sweep == 3 and e.cycle > refused for e in case.result.events)
+               and sweeps[3].end_cycle == sweeps[4].start_cycle, "sweep 3 does not go on after the refused start")
     case.check(sweeps[4].anchor_cycle < 0 and sweeps[4].used == 0, "sweep 4 should end before its anchor")
     locked = model.FLAG_LOCKED | model.FLAG_ANCHORED
     case.check(case.result.flags & locked == locked, "last sweep not locked")
