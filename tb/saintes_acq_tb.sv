@@ -181,8 +181,10 @@ module saintes_acq_tb;
     reg_count    = int'(meta[1]);
     point_count  = int'(meta[2]);
     record_count = int'(meta[3]);
-    if (meta[5] === 32'hFFFF_FFFF || meta[0] === 32'hFFFF_FFFF)
+    if (meta[6] === 32'hFFFF_FFFF || meta[0] === 32'hFFFF_FFFF)
       $fatal(1, "BENCH FAIL %s: meta.hex of case %s is short or missing", test_name, case_name);
+    if (meta[7] !== 32'hFFFF_FFFF)
+      $fatal(1, "BENCH FAIL %s: meta.hex of case %s has more lines than expected", test_name, case_name);
     if (stim_cycles <= 0 || stim_cycles > MAX_STIM || reg_count > MAX_REGS
         || point_count > MAX_POINTS || record_count > MAX_RECORDS)
       $fatal(1, "BENCH FAIL %s: case %s exceeds the bench's arrays", test_name, case_name);
@@ -1448,6 +1450,7 @@ module saintes_acq_tb;
     logic [5:0] expected_irq;
     logic [3:0] flags;
     longint points_dropped;
+    int skipped_expected;
 
     repeat (32) @(posedge clk_fab);
     reg_read(REG_STATUS, status, resp);
@@ -1480,16 +1483,17 @@ module saintes_acq_tb;
           && drops[23:16] != 8'hFF)
         fail($sformatf("DROPS counts %0d lines, %0d line records were not sent", drops[23:16],
                        line_records_expected - line_records_seen));
-      if (run_skips) begin
-        if (int'(drops[31:24]) != model_sweeps - sweeps_done - sweeps_abandoned)
-          fail($sformatf("DROPS counts %0d skipped sweeps, %0d of the %0d sweeps were not sent", drops[31:24],
-                         model_sweeps - sweeps_done - sweeps_abandoned, model_sweeps));
-      end else if (drops[31:24] != 8'd0) begin
-        fail($sformatf("DROPS counts %0d skipped sweeps", drops[31:24]));
-      end
+      // refused starts (meta line 6), and sweeps not sent where the drain is held off
+      skipped_expected = int'(meta[6]) + (run_skips ? model_sweeps - sweeps_done - sweeps_abandoned : 0);
+      if (skipped_expected > 255)
+        skipped_expected = 255;
+      if (int'(drops[31:24]) != skipped_expected)
+        fail($sformatf("DROPS counts %0d skipped sweeps, expected %0d: %0d refused starts and %0d of the %0d sweeps not sent",
+                       drops[31:24], skipped_expected, meta[6],
+                       run_skips ? model_sweeps - sweeps_done - sweeps_abandoned : 0, model_sweeps));
 
       // interrupt sources
-      expected_irq = {flags[2], drops[31:24] != 0, drops[23:16] != 0, flags[1], drops[15:0] != 0, end_records != 0};
+      expected_irq = {flags[2], skipped_expected != 0, drops[23:16] != 0, flags[1], drops[15:0] != 0, end_records != 0};
       if (irq_status[0] !== expected_irq[0] || irq_status[1] !== expected_irq[1] || irq_status[3] !== expected_irq[3]
           || irq_status[4] !== expected_irq[4] || (expected_irq[2] && !irq_status[2])
           || (expected_irq[5] && !irq_status[5]) || irq_status[31:6] != 26'd0)
