@@ -34,6 +34,7 @@
   localparam longint MASK34 = 64'h3_FFFF_FFFF;
   localparam longint PERIOD_LOW = 64'h80000;
   localparam longint PERIOD_HIGH = 64'h3FF_FFFF;
+  localparam longint TAKE_SPACING = 64;
 
   bit           hist_valid [longint];
   bit           hist_start [longint];
@@ -55,6 +56,7 @@
   int           m_lock = 0;
   bit           m_rate = 0;
   bit           m_miss = 0;
+  bit           m_listed = 0;
   int           m_sweep = 0;
   bit           m_seen = 0;
   int           m_skipped = 0;
@@ -156,6 +158,7 @@
     bit           valid_now;
     bit           start_now;
     bit           take;
+    bit           early;
     bit           active;
     bit           at_limit;
     bit           end_now;
@@ -184,7 +187,9 @@
     d_init = sign_extend(longint'(settings.d_init), 28);
     tolerance = longint'(settings.lock_tol) << 12;
 
-    take = start_now && settings.acq_en;
+    // a start less than 64 cycles after the last take is refused and counted
+    early = start_now && settings.acq_en && (t - m_take_cycle < TAKE_SPACING);
+    take = start_now && settings.acq_en && !early;
     active = m_phase != MODEL_IDLE;
     at_limit = (settings.sweep_points != 0) && (m_g >= longint'(settings.sweep_points));
     end_now = active && (take || !settings.acq_en || at_limit);
@@ -198,6 +203,7 @@
         void'(m_list.pop_front());
       end
       m_list.push_back(m_incoming.pop_front());
+      m_listed = 1;
     end
 
     // correction of cycle 8
@@ -299,7 +305,8 @@
           pair.measured = measured;
           pair.csum_issue = m_list[0].csum_issue;
           m_pairs.push_back(pair);
-        end else begin
+        end else if (m_listed) begin
+          // an empty list means a point skipped at the anchor
           m_miss = 1;
         end
         m_j++;
@@ -320,6 +327,7 @@
       m_list.delete();
       m_incoming.delete();
       m_miss = 0;
+      m_listed = 0;
       m_k = (settings.k == 0) ? 1 : longint'(settings.k);
       m_take_cycle = t;
       if (sweep_slots_ok) begin
@@ -334,6 +342,9 @@
         end
         next_phase = MODEL_IDLE;
       end
+    end
+    if (early && (m_skipped != 255)) begin
+      m_skipped++;
     end
     m_phase = next_phase;
   endtask
@@ -429,7 +440,8 @@
         error($sformatf("pair miss %0d, model %0d", pair_miss, m_miss));
       end
       if (line_search != (((m_phase == MODEL_SKIP) || (m_phase == MODEL_RUN)) && settings.line_en &&
-                          settings.acq_en && !(hist_start.exists(t - 2) && hist_start[t - 2]) &&
+                          settings.acq_en && !(hist_start.exists(t - 2) && hist_start[t - 2] &&
+                                               (t - m_take_cycle >= TAKE_SPACING)) &&
                           !((settings.sweep_points != 0) && (m_g >= longint'(settings.sweep_points))))) begin
         error($sformatf("line search %0d", line_search));
       end
@@ -526,8 +538,9 @@
     if (dut_line_drops != l_drops) begin
       error($sformatf("line drops %0d, model %0d", dut_line_drops, l_drops));
     end
-    $display("crossings %0d, pairs %0d, items %0d, points %0d, lines %0d, line drops %0d, reads %0d",
-             checked_crossings, checked_pairs, checked_items, checked_points, checked_lines, l_drops, checked_reads);
+    $display("crossings %0d, pairs %0d, items %0d, points %0d, lines %0d, line drops %0d, reads %0d, skipped sweeps %0d",
+             checked_crossings, checked_pairs, checked_items, checked_points, checked_lines, l_drops, checked_reads,
+             m_skipped);
     $display("queue: releases %0d, points %0d, dropped %0d; stress: releases %0d, points %0d, dropped %0d",
              queue_releases, queue_points, queue_dropped, stress_releases, stress_points, stress_dropped);
     $display("stress queue: cycles with a held item %0d, waiting points released as drops %0d", stress_held,

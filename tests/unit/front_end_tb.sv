@@ -407,6 +407,10 @@ module front_end_tb;
         if (test == "limits") begin
           sweep_gap = 12 + $urandom_range(1500);
         end
+        // bursts of starts, most of them refused, past the count's saturation
+        if (test == "refusals") begin
+          sweep_gap = ($urandom_range(3) == 0) ? 100 + $urandom_range(400) : 1 + $urandom_range(6);
+        end
       end
 
       // enable and slot changes away from sweep starts
