@@ -352,6 +352,7 @@ class Acquisition:
         self.limit = False
         self.pairs = collections.deque(maxlen=PAIR_DEPTH)
         self.listed = False
+        self.retained = False
         self.last_take = -TAKE_SPACING
         self.skipped_sweeps = 0
         self.issued = collections.deque()
@@ -438,6 +439,7 @@ class Acquisition:
         self.lock_count = 0
         self.pairs.clear()
         self.listed = False
+        self.retained = False
         self.issued.clear()
         self.in_flight.clear()
         self.run_weights = None
@@ -468,10 +470,14 @@ class Acquisition:
         while self.issued and self.issued[0][3] <= cycle - 2:
             self.pairs.append(self.issued.popleft())
             self.listed = True
+        # the entry paired last stays in the list until this read discards it
+        holds = bool(self.pairs) or self.retained
+        self.retained = False
         while self.pairs and self.pairs[0][0] < target:
             self.pairs.popleft()
         if self.pairs and self.pairs[0][0] == target:
             _, predicted, csum_issue, issue_cycle = self.pairs.popleft()
+            self.retained = True
             self.in_flight.append((cycle + 3, crossing, predicted, csum_issue))
             self.stats[f"pair_issued_cycle_{issue_cycle - cycle + 5}"] += 1
         elif not self.listed:
@@ -480,6 +486,8 @@ class Acquisition:
         else:
             self.pair_miss = True
             self.stats["pair_miss"] += 1
+            # a list that has held a point but is empty at this read
+            self.stats["pair_miss_list_empty"] += not holds
             late = [entry[3] for entry in self.issued if entry[0] == target]
             if late:
                 self.stats[f"miss_issued_cycle_{late[0] - cycle + 5}"] += 1

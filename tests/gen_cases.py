@@ -164,6 +164,7 @@ class Case:
         self.check(abs(self.settings.d_init) <= q18(D_INIT_LIMIT), "D_INIT outside -1.5 to 1.5 samples")
         self.check(stats["start_on_event"] == 0, "a sweep_start met a grid event or skip")
         self.check(stats["items_behind_waiting"] == 0, "a record waits behind a point that is never released")
+        self.check(stats["pair_miss_list_empty"] == 0, "a crossing sets PAIR_MISS on a list that has emptied again")
         refused = self.acquisition.skipped_sweeps
         self.check(refused == self.refused == len(self.refused_takes()),
                    f"{refused} sweep_start pulses refused, {self.refused} intended")
