@@ -17,15 +17,17 @@ line is held in the input register in its cycle 0, the recurrence handles it
 in cycle 2, and a crossing that it completes reads the pairing list in
 cycle 5 and acts in cycle 8. It models the crossing detector, the tracking
 loop with anchor, skipped points, pairing by grid index with the points
-issued up to cycle 3, the in-flight correction term, the correction limit
-and period clamp, the results discarded at a take or sweep end, lock and
-sweep end, the event queue, the lanes for ``TAPS`` of 3, 4 and 5, the line
+issued up to cycle 3, ``PAIR_MISS`` only once the list has held a point, the
+in-flight correction term, the correction limit and period clamp, the results
+discarded at a take or sweep end, the refusal of a ``sweep_start`` less than
+64 cycles after the last take, lock and sweep end, the event queue, the lanes for ``TAPS`` of 3, 4 and 5, the line
 finder, and the order and stamps of the axis records. In the cases the
 settings are in force from the first stimulus cycle, as the testbench applies
 them before it starts; the hand-worked checks can also give register writes
 with the cycle from which they are in force. The start record is issued in
-the cycle of the take. The sample and axis FIFOs are taken as never full, so
-no point is dropped, no sweep is skipped and no line record is lost. What the
+the cycle of the take. A refused start is counted as a skipped sweep. The
+sample and axis FIFOs are taken as never full, so no point is dropped, no
+sweep is skipped for want of record slots and no line record is lost. What the
 drain delivers under back-pressure is judged by the testbench from these
 expectations.
 
@@ -37,6 +39,11 @@ examples worked by hand from the specification and checks that three
 committed cases still match it. The check of the pairing window, where a
 point issued in cycle 3 of the crossing's sample is paired and one issued in
 cycle 4 misses, was seen to fail with the window moved one cycle either way.
+The checks of ``PAIR_MISS``, which an empty list leaves clear and a list that
+holds an earlier point sets, were seen to fail with the flag set on an empty
+list and with the flag never set. The check of starts 63 and 64 cycles after
+a take, the first refused and counted while the running sweep goes on, the
+second taken, was seen to fail with the spacing set to 63 and to 65 cycles.
 
 Readings of the specification
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -66,8 +73,11 @@ that an implementation with another reading of those rows still passes.
      - ``ANCHORED`` and ``LOCKED`` read 0 until the next anchor.
        ``RATE_LIMIT`` and ``PAIR_MISS`` stay set until the next take.
      - used
-   * - First sample seen by the line finder
-     - The sample handled in the cycle after the anchor cycle.
+   * - ``PAIR_MISS`` when the list is empty at the read but has held a
+       point of the sweep (the entries were discarded by earlier crossings)
+     - The list counts as holding a point once a point of the sweep has
+       entered it, so the flag is set. An entry that a crossing paired stays
+       until a later crossing discards it.
      - avoided
    * - Run of 255 samples
      - The 255th sample belongs to the run and ends it. A following sample
@@ -112,8 +122,12 @@ holds the settings and a 64-phase coefficient table of Lagrange weights for
 the fraction phase/64 over the taps ``x[m-1]`` to ``x[m+TAPS-2]``, rounded
 to Q2.14 (Q2.10 for ``TAPS`` of 5). ``D_INIT`` is 0 in every case but
 ``k1_step``, where it is 0.75 sample. The generator checks each case for the
-allowed ``D_INIT``, the avoided readings above and its own purpose, and
-stops if one fails.
+allowed ``D_INIT``, the avoided readings above, takes at least 64 cycles
+apart, the number of refused starts it intends (one in ``mid_sweep``, none
+elsewhere) and its own purpose, and stops if one fails. Where a case needs an
+anchor long after a start, the interferometer stands still for a multiple of
+eight samples after the start, which keeps the later crossings on their
+grid.
 
 .. list-table::
    :header-rows: 1
@@ -152,22 +166,28 @@ stops if one fails.
      - One long sweep at ``T`` = 2.0 that overflows the sample FIFO when the
        drain is ready 40% of the time.
    * - ``sweep_lengths``
-     - 5,984
+     - 6,064
      - 1,963
      - 24
      - ``SWEEP_POINTS`` of 301 with seven points skipped at the anchor, or
        six where an ``adc_valid`` gap follows the anchor sample, so sweeps
        write 294 or 295 points, two sweeps cut short, one of five points,
-       and a last sweep followed by 1,500 idle cycles.
+       and a last sweep followed by 1,500 idle cycles. The interferometer
+       stands still for 40 samples after the start of the five-point sweep,
+       whose late anchor lets the next start come 66 cycles after its take.
    * - ``mid_sweep``
      - 6,046
-     - 2,953
+     - 2,892
      - 19
      - ``sweep_start`` in mid-sweep, two cycles after an anchor, on the
-       sample that completes the anchor crossing, and before an anchor. A
-       gap of six cycles after the first anchor sample puts that sweep's
-       skip in an invalid cycle, so it issues one point before the next
-       start.
+       sample that completes the anchor crossing, and before an anchor, and
+       one start 63 cycles after a take, which is refused while that sweep
+       goes on. The interferometer stands still for 56 samples after the
+       second start, so the start two cycles after its anchor is taken
+       exactly 64 cycles after it, and for 72 samples after the fifth, so
+       that sweep ends before its anchor at a start 66 cycles later. A gap
+       of six cycles after the second sweep's anchor sample puts its skip in
+       an invalid cycle, so it issues one point before the next start.
    * - ``corrections``
      - 19,202
      - 7,095
@@ -206,13 +226,13 @@ stops if one fails.
 With ``D_INIT`` near 0, grid point 0 lies about 6.5 samples behind ``N`` in
 the anchor cycle, and at ``T`` = 2.0 the recurrence catches up one sample per
 cycle, so points 0 to 6 are skipped. Crossing 1 then pairs with a skipped
-point and sets ``PAIR_MISS`` in every sweep that reaches it, except the
-second of ``corrections``, whose anchor an ``adc_valid`` gap brings closer. The final
-flags are therefore ``PAIR_MISS`` where the last sweep has ended, and
-``LOCKED`` with ``ANCHORED`` and ``PAIR_MISS`` where it runs on
-(``LOCKED`` with ``ANCHORED`` alone in ``corrections``). ``k1_step`` and
-``valid_gaps`` also end with ``RATE_LIMIT``, because at ``T`` = 2.0 any
-negative error asks for a faster sweep.
+point while the pairing list is still empty, which sets nothing. Only
+``k1_step`` sets ``PAIR_MISS``, where a point issued in cycle 4 of its
+crossing's sample misses after earlier points were listed. The final flags
+are therefore 0 where the last sweep has ended, and ``LOCKED`` with
+``ANCHORED`` where it runs on. ``k1_step`` adds ``PAIR_MISS``, and
+``k1_step`` and ``valid_gaps`` also end with ``RATE_LIMIT``, because at
+``T`` = 2.0 any negative error asks for a faster sweep.
 
 The throughput window of a sweep (line 5 of ``meta.hex``) counts one grid
 period per point: the samples from the base sample of the sweep's first
@@ -238,7 +258,8 @@ comment line.
    * - ``meta.hex``
      - Stimulus cycles, register writes, expected points, expected records,
        final flags (bit 0 ``LOCKED``, 1 ``RATE_LIMIT``, 2 ``PAIR_MISS``,
-       3 ``ANCHORED``) and the throughput window (0 where not used), 32 bits
+       3 ``ANCHORED``), the throughput window (0 where not used) and the
+       number of ``sweep_start`` pulses that the model refuses, 32 bits
        each.
    * - ``regs.hex``
      - Register writes in order, ``{offset[11:0], data[31:0]}``: the loop,
@@ -314,13 +335,17 @@ Checks
        pass, ``STATUS`` flags against the case's final flags, ``DROPS``
        against the dropped points that gap records account for (with or
        without the points skipped at an anchor), the dropped lines and the
-       skipped sweeps, and ``IRQ_STATUS`` against the events seen.
+       skipped sweeps (the refused starts of line 6 of ``meta.hex``, plus
+       the sweeps not sent in ``reservations``), and ``IRQ_STATUS`` against
+       the events seen, ``SWEEP_SKIP`` against the expected skipped
+       sweeps.
 
 Under back-pressure, an overflow gap must last at least half as long as
 the time the drain took to send 480 points, since the FIFO drops points
 until it holds 512 or fewer. With sweeps skipped, each delivered sweep is
 matched to the first later model sweep whose points and records agree, and
-the skipped count in ``DROPS`` must equal the sweeps not sent.
+the skipped count in ``DROPS`` must equal the sweeps not sent plus the
+refused starts.
 
 Runs
 ~~~~
@@ -378,8 +403,11 @@ data, record fields, stamps, gap first index, end record accounting, beat
 stability, sweep numbering, read data, response, wait states, the idle
 slave, ``irq``, ``pt_out``, ``scan_out``, final flags, ``DROPS`` points and
 skipped sweeps, drop hysteresis, line window, coefficient read-back, the
-held beat through ``rst_acq_n``, and the window access after a reset. With
-two points taken off, the workload figure reads 57.499.
+held beat through ``rst_acq_n``, and the window access after a reset. The
+skipped sweeps in ``DROPS`` and the ``SWEEP_SKIP`` bit were seen to fail with
+line 6 of ``meta.hex`` changed to 0 in ``mid_sweep`` and to 1 in
+``k1_step``, and in ``reservations`` with it changed to 1. With two points
+taken off, the workload figure reads 57.499.
 
 Readings of the specification in the testbench
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
