@@ -74,34 +74,3 @@ proc cell_area {insts} {
     }
     return $area
 }
-
-proc adopt_into_fences {} {
-    # repair buffers join no group, so one whose every pin meets members of one fence joins that fence
-    set block [ord::get_db_block]
-    set owner {}
-    foreach group [$block getGroups] {
-        foreach inst [$group getInsts] {
-            dict set owner $inst $group
-        }
-    }
-    set adopted 0
-    foreach inst [$block getInsts] {
-        if {[dict exists $owner $inst] || ![[$inst getMaster] isCore]} continue
-        set groups {}
-        foreach iterm [$inst getITerms] {
-            if {[$iterm getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} continue
-            foreach other [[$iterm getNet] getITerms] {
-                set neighbour [$other getInst]
-                if {$neighbour eq $inst} continue
-                lappend groups [expr {[dict exists $owner $neighbour] ? [dict get $owner $neighbour] : "none"}]
-            }
-        }
-        set groups [lsort -unique $groups]
-        if {[llength $groups] == 1 && $groups ne "none"} {
-            $groups addInst $inst
-            dict set owner $inst $groups
-            incr adopted
-        }
-    }
-    return $adopted
-}

@@ -3,3 +3,9 @@ r01_outline_too_small,real RTL,floorplan,,,,,,,,,floorplan failed as intended: s
 r02_first_placement,real RTL,global placement,-12.488,-1.572,-8916.3,,,,1137213,53.1,fence mapping broke locality; loop to line finder path 20.5 ns
 r02_first_placement,real RTL,scan stitch,-12.518,-1.620,-9045.5,,,,1137801,53.1,8 chains stitched; floorplan check PASS
 r03_check_bad_input,real RTL,scan stitch,,,,,,,,,floorplan check failed as intended on a bank turned from MX to R0
+r04_timing_driven_placement,real RTL,global placement,-1.872,0.040,-56.0,,,,1133996,53.0,timing-driven and free; abc area script
+r04_timing_driven_placement,real RTL,global placement,-1.216,0.678,-26.9,,,,1108905,52.5,enables as mux2 and shared ties
+r04_timing_driven_placement,real RTL,global placement,-0.700,0.895,-36.3,,,,1088698,52.1,abc delay script; loop placed in the east
+r04_timing_driven_placement,real RTL,global placement,-0.265,1.051,-13.4,,,,1088872,52.1,two passes with fence members fixed
+r04_timing_driven_placement,real RTL,detail placement,-9.357,1.030,-1508.2,,,,1090522,52.1,legalization moved loop cells 37 um mean and 1869 um max
+r04_timing_driven_placement,real RTL,detail placement,-8.900,1.030,-1644.7,,,,1090522,52.1,cells inside fences join them; members still overlapped
