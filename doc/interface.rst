@@ -360,6 +360,9 @@ Shared resources
      - the record is dropped and counted
    * - ``sweep_start`` and fewer than three free record slots
      - the sweep is skipped and counted
+   * - ``sweep_start`` less than 64 cycles after the last take
+     - the start is refused, the running sweep goes on, and the refused
+       sweep is counted as skipped
    * - a grid event and a full event queue
      - the point is dropped and joins the open gap
    * - ``rst_acq_n`` during a window access

@@ -160,7 +160,8 @@ A ``sweep_start`` pulse is taken in cycle 2 of its own cycle 0, when
 ``ACQ_EN`` is 1. A pulse while ``ACQ_EN`` is 0 is not taken and is not
 counted as a skipped sweep. A pulse less than 64 cycles after the last take
 is refused: the running sweep goes on, and the refused sweep is counted as
-skipped. This keeps the record writer's four-record buffer from overflowing,
+skipped. A take counts here even when its sweep is then skipped for want of
+record slots. This keeps the record writer's four-record buffer from overflowing,
 and no real sweep is that short (64 cycles are 0.56 us). A take ends a running sweep (the sweep end record
 follows the sweep's last point), loads ``T = T_INIT`` (held at 2.0 or above;
 a lower value sets ``RATE_LIMIT``, which is otherwise cleared), latches
@@ -214,7 +215,8 @@ after the grid point was placed, so that a crossing which arrives while a
 correction is in flight does not count it twice. If the entry is missing
 (the point was skipped, dropped from the list, or not issued by cycle 3),
 the crossing gives no update. It sets the sticky flag ``PAIR_MISS`` only if
-the list already holds a point of the sweep. A crossing that finds the list
+a point of the sweep has entered the list since the take (entries are only
+cleared at a take). A crossing that finds the list
 empty belongs to a point skipped at the anchor, which is normal at the start
 of every sweep, so it sets nothing. The first listed point of a sweep that is
 issued late therefore goes unreported.
@@ -282,6 +284,13 @@ Coefficient ``k`` of row ``p`` occupies bits ``W*k + W-1 : W*k`` of the
 radix-4 Booth multipliers with the sample as the recoded operand, and takes
 two cycles per point. A sample that the delay lines have never received since
 the acquisition reset reads as 0.
+
+``TAPS`` is 3 in this design. The specification accepts 3 to 5 and sizes the
+block by it: the value whose synthesized cell count comes nearest the
+estimate of 32,000 was chosen. Logic cells without buffers and ties came to
+42,709 for 3 taps, 43,096 for 4 and 49,618 for 5 (synthesis runs recorded in
+the run table), so every choice is above the estimate. Three taps keep two
+multipliers per lane, as four do, so the lanes' throughput is the same.
 
 Line finder
 -----------

@@ -1,4 +1,5 @@
 import argparse
+import re
 import collections
 import sys
 from dataclasses import dataclass, field, replace
@@ -684,8 +685,18 @@ def write_debug(result, folder):
             out.write(f"{cycle} {sweep} {j} {e / ONE:.6f} {c / ONE:.6f} {t / ONE:.6f} {v}\n")
 
 
-def compare_case(folder, taps=4, debug=None):
+def case_taps(folder):
+    header = (Path(folder) / "regs.hex").read_text().split("\n", 1)[0]
+    match = re.search(r"for TAPS (\d)", header)
+    if not match:
+        raise ValueError(f"{folder}: regs.hex does not name its TAPS")
+    return int(match.group(1))
+
+
+def compare_case(folder, taps=None, debug=None):
     folder = Path(folder)
+    if taps is None:
+        taps = case_taps(folder)
     settings, table, stimulus = load_case(folder, taps)
     acquisition = Acquisition(settings, table, taps)
     result = acquisition.run(stimulus)
@@ -709,7 +720,7 @@ def compare_case(folder, taps=4, debug=None):
 def main(argv=None):
     parser = argparse.ArgumentParser(description="Run the reference model on a test case folder.")
     parser.add_argument("case", help="case folder, for example tests/cases/short")
-    parser.add_argument("--taps", type=int, default=4, choices=(3, 4, 5))
+    parser.add_argument("--taps", type=int, default=None, choices=(3, 4, 5))
     parser.add_argument("--debug", default=str(Path(__file__).resolve().parents[1] / "build" / "model"),
                         help="folder for the event listings")
     args = parser.parse_args(argv)

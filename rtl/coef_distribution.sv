@@ -1,7 +1,7 @@
 module coef_distribution
   import saintes_pkg::*;
 #(
-  parameter int TAPS = 4,
+  parameter int TAPS = 3,
   parameter int COEF_BITS = 16,
   parameter int PORTS = 2,
   parameter int PAIRS = 4

@@ -1,7 +1,7 @@
 module event_queue
   import saintes_pkg::*;
 #(
-  parameter int TAPS = 4
+  parameter int TAPS = 3
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -1,7 +1,7 @@
 module resampler
   import saintes_pkg::*;
 #(
-  parameter int TAPS = 4
+  parameter int TAPS = 3
 ) (
   input  logic                          clk,
   input  logic                          rst_n,

@@ -1,5 +1,5 @@
 module saintes_acq #(
-  parameter int TAPS = 4
+  parameter int TAPS = 3
 ) (
   // acquisition clock domain, west
   input  logic          clk_acq,

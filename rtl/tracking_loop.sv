@@ -272,6 +272,11 @@ module tracking_loop
     end
   end
 
+  // skipped sweeps, saturating
+  logic [8:0] skipped_sum;
+
+  assign skipped_sum = {1'b0, skipped_q} + {8'd0, (take && pending_q && !accept_now) || reject_now} + {8'd0, start_early};
+
   // grid index, multiples of K and sweep numbers
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -304,9 +309,7 @@ module tracking_loop
         end
       end
 
-      if (skipped_q != 8'hFF) begin
-        skipped_q <= skipped_q + {7'd0, (take && pending_q && !accept_now) || reject_now} + {7'd0, start_early && (skipped_q != 8'hFE)};
-      end
+      skipped_q <= (skipped_sum[8]) ? 8'hFF : skipped_sum[7:0];
     end
   end
 

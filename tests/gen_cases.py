@@ -509,7 +509,7 @@ def case_reservations(taps):
 
 def main(argv=None):
     parser = argparse.ArgumentParser(description="Write the test case folders.")
-    parser.add_argument("--taps", type=int, default=4, choices=(3, 4, 5))
+    parser.add_argument("--taps", type=int, default=3, choices=(3, 4, 5))
     parser.add_argument("--out", default=str(ROOT / "tests" / "cases"))
     parser.add_argument("--only", nargs="*")
     args = parser.parse_args(argv)
