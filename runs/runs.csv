@@ -9,3 +9,4 @@ r04_timing_driven_placement,real RTL,global placement,-0.700,0.895,-36.3,,,,1088
 r04_timing_driven_placement,real RTL,global placement,-0.265,1.051,-13.4,,,,1088872,52.1,two passes with fence members fixed
 r04_timing_driven_placement,real RTL,detail placement,-9.357,1.030,-1508.2,,,,1090522,52.1,legalization moved loop cells 37 um mean and 1869 um max
 r04_timing_driven_placement,real RTL,detail placement,-8.900,1.030,-1644.7,,,,1090522,52.1,cells inside fences join them; members still overlapped
+s01_taps_choice,RTL ecec0f1,synthesis,,,,,,,,,TAPS 3: 42709 logic cells; TAPS 4: 43096; TAPS 5: 49618; TAPS 3 chosen
