@@ -46,7 +46,6 @@ set halo_pin_edge 40.0
 set halo_side 15.0
 set mouth_length 20.0
 set pt_stage_reach 150.0
-set loop_density 0.42
 set target_utilization 0.52
 
 # scan

@@ -322,47 +322,6 @@ require {[cell_area $stage1] <= 0.7 * $channel_width * $pt_stage_reach} "first p
 make_fence pt_stage1 [dbu $channel_x0] [dbu $core_y0] [dbu $channel_x1] [dbu [expr {$core_y0 + $pt_stage_reach}]] $stage1
 make_fence pt_stage2 [dbu $channel_x0] [dbu [expr {$core_y1 - $pt_stage_reach}]] [dbu $channel_x1] [dbu $core_y1] $stage2
 
-# loop: its registers and the logic that only they read, at the density that leaves room for the guard
-set loop_registers [instances_matching u_loop.*]
-require {[llength $loop_registers] > 0} "no registers under u_loop"
-set loop_members {}
-set pending {}
-foreach inst $loop_registers {
-    dict set loop_members $inst 1
-    lappend pending $inst
-}
-while {[llength $pending]} {
-    set inst [lindex $pending end]
-    set pending [lrange $pending 0 end-1]
-    foreach iterm [$inst getITerms] {
-        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
-        set driver [[$iterm getNet] getFirstOutput]
-        if {$driver eq "NULL"} continue
-        set source [$driver getInst]
-        set master [$source getMaster]
-        if {[dict exists $loop_members $source] || [$master isSequential] || [$master isBlock]} continue
-        set owned [expr {![llength [[$driver getNet] getBTerms]]}]
-        foreach load [[$driver getNet] getITerms] {
-            if {[$load isInputSignal] && ![dict exists $loop_members [$load getInst]]} {
-                set owned 0
-                break
-            }
-        }
-        if {$owned} {
-            dict set loop_members $source 1
-            lappend pending $source
-        }
-    }
-}
-set loop_members [dict keys $loop_members]
-set loop_area [expr {[cell_area $loop_members] / $loop_density}]
-set loop_width [expr {min($west_zone_width - 100, sqrt($loop_area * 1.5))}]
-set loop_height [expr {$loop_area / $loop_width}]
-set loop_x0 [expr {$core_x0 + $west_zone_width - 20 - $loop_width}]
-set loop_y0 [expr {($core_y0 + $core_y1) / 2 - $loop_height / 2}]
-require {$loop_y0 >= $west_logic_y0 && $loop_y0 + $loop_height <= $west_logic_y1} "loop region of [format %.0f $loop_area] um2 does not fit the west zone"
-make_fence loop [dbu $loop_x0] [dbu $loop_y0] [dbu [expr {$loop_x0 + $loop_width}]] [dbu [expr {$loop_y0 + $loop_height}]] $loop_members
-
 # utilization after scan replacement
 set macro_area 0.0
 set cells {}
@@ -385,7 +344,6 @@ puts $channel "core for the target at 1.6 to 1: [format %.1f [expr {sqrt($needed
 puts $channel "zones: west [format %.1f $west_zone_width], columns 2 x [format %.1f $column_width], channel [format %.1f $channel_width], east [format %.1f $east_zone_width] um"
 puts $channel "bank stack [format %.1f $stack_height] um, end margin [format %.1f $stack_margin] um"
 puts $channel "tie cells $tie_count for $constant_pins constant pins"
-puts $channel "loop region [format %.1f $loop_width] x [format %.1f $loop_height] um, [llength $loop_members] cells"
 foreach inst [concat $banks $axis_bank $coef_table $line_table] {
     set box [$inst getBBox]
     puts $channel [format "%-40s %s %8.2f %8.2f" [$inst getName] [$inst getOrient] [microns [$box xMin]] [microns [$box yMin]]]

@@ -12,7 +12,8 @@ dict for {layer adjustment} $layer_adjustments {
 }
 
 # The global placer counts every blockage against every region and then diverges, so the fences are
-# lifted while it runs and the halos and corridor mouths keep their blockages.
+# lifted while it runs and the halos and corridor mouths keep their blockages. Their members are then
+# mapped into them, keeping their arrangement, and detailed placement legalizes them inside.
 set fences {}
 foreach group [$block getGroups] {
     set region [$group getRegion]
@@ -22,8 +23,9 @@ foreach group [$block getGroups] {
     odb::dbRegion_destroy $region
 }
 
-# map a fence's members into it, keeping their arrangement
-proc map_into_fence {fence} {
+global_placement -timing_driven -routability_driven -density $place_density -pad_left 1 -pad_right 1
+
+dict for {name fence} $fences {
     lassign $fence region_x0 region_y0 region_x1 region_y1 members
     set xs [lmap inst $members {lindex [$inst getLocation] 0}]
     set ys [lmap inst $members {lindex [$inst getLocation] 1}]
@@ -35,30 +37,8 @@ proc map_into_fence {fence} {
     set usable_y [expr {$region_y1 - $region_y0 - [dbu 4]}]
     foreach inst $members {
         lassign [$inst getLocation] x y
-        set x [expr {$region_x0 + int(double($x - $x0) / $spread_x * $usable_x)}]
-        set y [expr {$region_y0 + int(double($y - $y0) / $spread_y * $usable_y)}]
-        $inst setLocation $x $y
-    }
-}
-
-# first pass, free
-global_placement -timing_driven -routability_driven -density $place_density -pad_left 1 -pad_right 1
-
-# second pass with the fences' members held inside them
-# Left free, the timing-driven placer draws the loop to the register file's settings in the east.
-# The members are mapped into their fences and fixed, and the rest is placed again around them.
-dict for {name fence} $fences {
-    map_into_fence $fence
-    foreach inst [lindex $fence 4] {
-        $inst setPlacementStatus FIRM
-    }
-}
-global_placement -timing_driven -routability_driven -density $place_density -pad_left 1 -pad_right 1
-
-dict for {name fence} $fences {
-    lassign $fence region_x0 region_y0 region_x1 region_y1 members
-    foreach inst $members {
-        $inst setPlacementStatus PLACED
+        $inst setLocation [expr {$region_x0 + int(double($x - $x0) / $spread_x * $usable_x)}] \
+            [expr {$region_y0 + int(double($y - $y0) / $spread_y * $usable_y)}]
     }
     make_fence $name $region_x0 $region_y0 $region_x1 $region_y1 $members
 }
