@@ -1,8 +1,8 @@
 Physical design
 ===============
 
-The block is placed as the plan's Floorplan section draws it: a west zone for the front end,
-the loop, the line finder and the tables, two columns of sample banks facing each other in pairs
+The block is placed as the plan's Floorplan section draws it: a west zone for the input stage,
+the crossing detector, the line finder and the tables, two columns of sample banks facing each other in pairs
 across the lanes' corridors, a pass-through channel between the columns, and an east zone for the
 drain and the register file. Every number below is a setting in ``flow/config.tcl`` under
 ``# floorplan``, and ``flow/floorplan.tcl`` fails when a stack, halo, zone or channel does not fit
@@ -61,7 +61,7 @@ Zones and channel
      - Contents
    * - West
      - 815.0
-     - axis bank (R0, top), coefficient table (R0), line table (MX, bottom), front end, loop
+     - axis bank (R0, top), coefficient table (R0), line table (MX, bottom), input stage, crossing detector, line finder
    * - Bank column
      - 715.49
      - 685.49 um banks with 15 um side halos
@@ -85,13 +85,16 @@ Halos are 40 um at a macro's pin edge and 15 um on its other sides. They are cut
 and also carry hard placement blockages. Soft blockages 20 um long close the mouths of each
 corridor and of the middle gap.
 
-Three exclusive fences hold registers near their work. The first pass-through stage, with its
+Two exclusive fences hold the pass-through stages near their ports. The first stage, with its
 port buffers, sits in the channel within 150 um of the south edge and the second stage within
-150 um of the north edge (160 x 150 um each, 52% full). The loop's registers and the logic that
-only they read sit in one fence in the west zone, sized at 42% cell density so that the guard's
-flops find room. The global placer cannot place fences while blockages exist (it counts every
-blockage against every region and diverges), so ``flow/global_place.tcl`` lifts the fences during
-global placement and maps their members into them afterwards, keeping their arrangement.
+150 um of the north edge (160 x 150 um each, 52% full).
+
+The plan's loop region in the west zone is not used. A fence of the loop's registers and the
+logic that only they read (5,062 cells at 42% density) could not be placed well: mapped into
+the fence after a free placement, its members overlapped, and legalization moved them 150 um on
+average and lost 9 ns (run r04). Placed by timing alone, the loop sits in the east zone, beside the
+settings registers that it reads, and the crossing detector and line finder stay in the west
+zone (run r05). The floorplan check therefore fails on the loop's registers.
 
 Pins
 ----
@@ -125,6 +128,55 @@ port, reads each domain in a serpentine of 50 um bands and cuts it into equal ch
 stage of ``sync2`` or ``rst_sync`` swaps that flop with the nearest earlier one. The order is
 written to ``build/flow/scan_chains.txt``, one header line per chain followed by its flops from
 ``scan_in`` to ``scan_out``.
+
+Synthesis
+---------
+
+Every flop of the kit has an asynchronous reset and none has an enable. ``flow/synth.tcl`` maps
+each register enable to an ``sg13g2_mux2_1`` ahead of abc, because abc otherwise builds most of
+them from two gates. The logic is then mapped with abc's own delay script at the clk_acq period.
+Each synthesis reports its logic cells without abc's buffers and the tie cells against the
+32,000-cell estimate in ``build/flow/reports/synth_cells.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist (``TAPS`` = 4)
+     - Logic cells
+     - Against 32,000
+     - Cell area after scan replacement
+   * - abc area script, enables as gates (run r02)
+     - 55,299
+     - 173%
+     - 1.085 mm2
+   * - abc delay script, enables as mux2 (run r05)
+     - 42,785
+     - 134%
+     - 1.040 mm2
+
+Synthesis gives each constant pin its own tie cell: the ``RESET_B`` of the flops that the RTL
+does not reset and the test, enable and delay inputs of the macros (5,912 in run r05). The
+floorplan lets one tie serve up to eight pins of one register word or one macro, within the
+kit's fanout limit of 8, which leaves 784 ties.
+
+Placement
+---------
+
+The global placer diverges when fences and placement blockages exist together (it counts every
+blockage against every region), so ``flow/global_place.tcl`` lifts the fences and places in one
+timing-driven pass. The fences' members are then mapped into their fences, keeping their
+arrangement, and the fences are restored for legalization. ``repair_design`` then buffers for
+slew, capacitance and fanout.
+
+Scan stitching adds a load to every flop output, so ``flow/detail_place.tcl`` repairs setup on
+every violating endpoint before legalization, and again on the legal placement. After each
+repair it removes chains of one-load ``rebuffer`` cells, which ``repair_timing`` can string on a
+side path and then fail on. Every cell that
+lies inside a fence before legalization joins that fence.
+
+Each stage of ``flow/flow.mk`` depends on a stamp that lists the sha256 of its scripts and
+settings and the stamp of the stage before it. A stage reruns when that content changes, not
+when a file is only touched.
 
 Shift-mode budgets
 ------------------
