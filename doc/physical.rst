@@ -141,15 +141,15 @@ Each synthesis reports its logic cells without abc's buffers and the tie cells a
 .. list-table::
    :header-rows: 1
 
-   * - Netlist (``TAPS`` = 4)
+   * - Netlist
      - Logic cells
      - Against 32,000
      - Cell area after scan replacement
-   * - abc area script, enables as gates (run r02)
+   * - ``TAPS`` = 4, abc area script, enables as gates (run r02)
      - 55,299
      - 173%
      - 1.085 mm2
-   * - abc delay script, enables as mux2 (run r05)
+   * - ``TAPS`` = 3, abc delay script, enables as mux2 (run r05)
      - 42,785
      - 134%
      - 1.040 mm2

@@ -1,7 +1,7 @@
 r05: placed timing within the budget
 ====================================
 
-The RTL of this run has 9,359 flops (``TAPS`` = 4). It was synthesized with enables as mux2
+The RTL of this run has ``TAPS`` = 3 and 9,359 flops. It was synthesized with enables as mux2
 cells and abc's delay script, placed in one timing-driven pass without the loop fence, and
 repaired before and after legalization (doc/physical.rst, Placement).
 

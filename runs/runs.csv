@@ -10,6 +10,6 @@ r04_timing_driven_placement,real RTL,global placement,-0.265,1.051,-13.4,,,,1088
 r04_timing_driven_placement,real RTL,detail placement,-9.357,1.030,-1508.2,,,,1090522,52.1,legalization moved loop cells 37 um mean and 1869 um max
 r04_timing_driven_placement,real RTL,detail placement,-8.900,1.030,-1644.7,,,,1090522,52.1,cells inside fences join them; members still overlapped
 s01_taps_choice,RTL ecec0f1,synthesis,,,,,,,,,TAPS 3: 42709 logic cells; TAPS 4: 43096; TAPS 5: 49618; TAPS 3 chosen
-r05_placed_timing,real RTL,global placement,-0.620,0.866,-36.1,,,,1084327,52.0,one timing-driven pass; loop placed in the east zone
-r05_placed_timing,real RTL,scan stitch,-0.710,0.864,-45.9,,,,,52.0,floorplan check fails on the loop region
-r05_placed_timing,real RTL,detail placement,-0.161,0.855,-2.0,,0,,1086416,52.0,repair before and after legalization; rebuffer chains removed
+r05_placed_timing,real RTL TAPS 3,global placement,-0.620,0.866,-36.1,,,,1084327,52.0,one timing-driven pass; loop placed in the east zone
+r05_placed_timing,real RTL TAPS 3,scan stitch,-0.710,0.864,-45.9,,,,,52.0,floorplan check fails on the loop region
+r05_placed_timing,real RTL TAPS 3,detail placement,-0.161,0.855,-2.0,,0,,1086416,52.0,repair before and after legalization; rebuffer chains removed
