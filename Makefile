@@ -2,7 +2,7 @@ SIGNOFF ?= signoff
 PYTHON ?= python3
 CONFIG := signoff/saintes_acq.toml
 
-.PHONY: all cases model-test unit bench early ci signoff clean
+.PHONY: all cases model-test unit bench ci-bench ci-early ci signoff clean
 
 all: place
 
@@ -20,8 +20,16 @@ unit:
 bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff/bench
 
+ci-bench:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/ci_bench
+
 -include flow/flow.mk
 -include tests/loop_closure/loop_closure.mk
+
+ci-early: ci-flow
+	$(SIGNOFF) run $(CONFIG) --early $(FLOW_BUILD)/5_2_scan_stitch.odb --out build/signoff/ci_early
+
+ci: model-test unit loop-closure ci-bench ci-early
 
 clean:
 	rm -rf build/flow build/signoff

@@ -192,9 +192,13 @@ module drain
     end
   end
 
+  // one constant slice per word: a variable part-select write is emitted by Yosys in a form
+  // that Verilator simulates wrongly, which the mutant runs would then inherit
   always_ff @(posedge clk) begin
-    if (axis_stage3_q) begin
-      head_q[32*axis_word3_q +: 32] <= axis_capture_q;
+    for (int word = 0; word < 4; word++) begin
+      if (axis_stage3_q && (axis_word3_q == 2'(word))) begin
+        head_q[32*word +: 32] <= axis_capture_q;
+      end
     end
   end
 

@@ -209,7 +209,14 @@ module fifo_writer
   assign head_record = buffer_q[buffer_head_q];
   assign head_done = !buffer_empty && (word_q == 2'd3);
   assign head_is_start = head_record[31:28] == RECORD_START;
-  assign head_word = head_record[32*word_q +: 32];
+  always_comb begin
+    case (word_q)
+      2'd0: head_word = head_record[31:0];
+      2'd1: head_word = head_record[63:32];
+      2'd2: head_word = head_record[95:64];
+      default: head_word = head_record[127:96];
+    endcase
+  end
   assign second_slot = buffer_tail_q + 2'd1;
 
   always_ff @(posedge clk) begin

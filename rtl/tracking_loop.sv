@@ -396,7 +396,7 @@ module tracking_loop
       if (take) begin
         entry_valid_q <= '0;
       end else if (insert_valid_q) begin
-        entry_valid_q[insert_slot] <= 1'b1;
+        entry_valid_q <= entry_valid_q | (8'd1 << insert_slot);
       end
     end
   end
