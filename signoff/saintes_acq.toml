@@ -29,6 +29,26 @@ reason = "scan chains are stitched by placement after synthesis"
 [power]
 workload = "test=workload"
 
+# scan ports in functional mode take the budgets of their side
+[[timing.port]]
+name = ["scan_in[0]", "scan_in[1]", "scan_in[2]", "scan_in[3]", "scan_in[4]", "scan_in[5]", "scan_out[0]", "scan_out[1]", "scan_out[2]", "scan_out[3]", "scan_out[4]", "scan_out[5]"]
+modes = ["func"]
+input_ns = [0.0, 3.5]
+output_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = ["scan_in[6]", "scan_in[7]", "scan_out[6]", "scan_out[7]"]
+modes = ["func"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.5]
+
+# shift mode: half of the 40 ns cycle outside the block (doc/physical.rst, shift-mode budgets)
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_writer.sample_write_gray_q[*]_reg", "u_writer.axis_write_gray_q[*]_reg", "u_drain.sample_read_gray_q[*]_reg", "u_drain.axis_read_gray_q[*]_reg", "u_settings.request_q_reg", "u_settings.acknowledge_q_reg", "u_status.request_q_reg", "u_status.acknowledge_q_reg", "u_tables.request_q_reg", "u_tables.acknowledge_q_reg"]
