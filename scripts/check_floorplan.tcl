@@ -6,13 +6,36 @@ read_db $placed
 set block [ord::get_db_block]
 set unit [$block getDbUnitsPerMicron]
 
+# open items of this check stand in signoff/pending as floorplan_NAME; a listed item that
+# fails is printed as OPEN, and a listed item that passes fails until its row is removed
+set pending {}
+if {[file exists signoff/pending]} {
+    set channel [open signoff/pending]
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^floorplan_(\S+)\s} $line -> item]} {
+            lappend pending $item
+        }
+    }
+    close $channel
+}
+
 set results {}
 set failures 0
 proc check {name passed detail} {
-    lappend ::results [format "%-4s %-28s %s" [expr {$passed ? "PASS" : "FAIL"}] $name $detail]
-    if {!$passed} {
+    set listed [expr {[lsearch -exact $::pending $name] >= 0}]
+    if {$passed && $listed} {
+        set verdict FAIL
+        set detail "$detail; passes, so remove floorplan_$name from signoff/pending"
+        incr ::failures
+    } elseif {$passed} {
+        set verdict PASS
+    } elseif {$listed} {
+        set verdict OPEN
+    } else {
+        set verdict FAIL
         incr ::failures
     }
+    lappend ::results [format "%-4s %-28s %s" $verdict $name $detail]
 }
 
 proc um {value} {
