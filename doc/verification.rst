@@ -195,7 +195,9 @@ grid.
      - Phase steps of 0.2 to 0.7 sample of both signs with ``KP`` of 0, so
        corrections up to the limit land in every cycle of a grid period,
        at ``T`` = 2.0 and, after a smooth change, at ``T`` = 3.0. Short
-       ``adc_valid`` gaps vary the cycle of each correction.
+       ``adc_valid`` gaps vary the cycle of each correction. The eight
+       photodiode channels carry random full-scale values, so that every
+       lane's multipliers and adders see all bit patterns over many phases.
    * - ``k1_step``
      - 3,041
      - 1,483

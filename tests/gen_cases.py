@@ -87,6 +87,12 @@ def photodiodes(timeline):
     channels[:, 7] = np.where((n // 400) % 2, -2048, 2047)
 
 
+def random_photodiodes(timeline):
+    # full-scale random values on every channel, so that every lane's arithmetic sees all bit patterns
+    rng = np.random.default_rng(timeline.seed + 2)
+    timeline.channels[:, :8] = rng.integers(-2048, 2048, size=(timeline.count, 8))
+
+
 def interferometer(timeline, periods, k, offset, steps=(), amplitude=1700, dc=0, noise=0, hold=0, still=()):
     rate = 1.0 / (2 * k * np.asarray(periods, dtype=float))
     phase = np.concatenate(([0.0], np.cumsum(rate[:-1]))) - offset * rate[0]
@@ -399,7 +405,7 @@ def case_corrections(taps):
     ramp = 2500
     count = 17500
     timeline = Timeline(count, 606)
-    photodiodes(timeline)
+    random_photodiodes(timeline)
     gas_cell(timeline, [])
 
     # the second sweep starts at T = 2.0 and slows smoothly to 3.0, which the loop follows
