@@ -13,3 +13,4 @@ s01_taps_choice,RTL ecec0f1,synthesis,,,,,,,,,TAPS 3: 42709 logic cells; TAPS 4:
 r05_placed_timing,real RTL TAPS 3,global placement,-0.620,0.866,-36.1,,,,1084327,52.0,one timing-driven pass; loop placed in the east zone
 r05_placed_timing,real RTL TAPS 3,scan stitch,-0.710,0.864,-45.9,,,,,52.0,floorplan check fails on the loop region
 r05_placed_timing,real RTL TAPS 3,detail placement,-0.161,0.855,-2.0,,0,,1086416,52.0,repair before and after legalization; rebuffer chains removed
+loop_closure_r05,RTL d8bb54c TAPS 3,detail placement,-0.012,,,,,,,,recurrence D slack; correction c -0.015; worst loop register -0.034

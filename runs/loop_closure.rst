@@ -1,0 +1,49 @@
+Loop closure record
+===================
+
+The tracking loop's phase and grid update is a one-cycle recurrence (``D`` in
+``rtl/tracking_loop.sv``), and a crossing's correction must reach ``D`` within 12 acquisition
+clocks. Both were built into the first RTL: the recurrence holds only the two adders of
+``D + c - 1`` and ``D + c - 1 + T`` (their operands precomputed a cycle earlier), the sign compare
+and the select, and the correction reaches ``D`` in cycle 8 of the crossing's sample.
+
+Reference
+---------
+
+The reference is the first loop RTL with which the top-level bench passed, at commit ``d8bb54c``
+(``TAPS`` = 3). ``tests/loop_closure/make_reference.sh`` copies the input stage, crossing detector,
+divider, tracking loop and event queue into ``tests/loop_closure/reference/`` with their module
+names suffixed ``_reference``. ``make loop-closure`` runs both chains side by side on the
+40,000-sample nonlinear sweep ``tests/cases/loop_closure`` and compares every item, grid event
+and its position, the line finder's grid index, the loop's flags, period and counts, and every
+release of the event queue, in every cycle. A mutated correction limit in the current loop made
+it report the first mismatch in cycle 2268 and fail.
+
+Restructurings
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Loop closure
+     - Recurrence slack
+     - Correction slack
+     - Worst loop register
+   * - first passing RTL, placed in run r05
+     - reference
+     - -0.012 ns
+     - -0.015 ns
+     - -0.034 ns
+   * - pairing-list valid bits written as a shifted mask instead of a variable bit-select
+       (commit ``b3e4560``)
+     - 40,110 cycles, 14,020 grid events, 0 mismatches
+     - not placed yet
+     - not placed yet
+     - not placed yet
+
+The slacks come from ``scripts/loop_slack.tcl`` on run r05's detailed placement at the slow
+corner (ideal clocks, placement parasitics, 5% derates, 0.3 ns uncertainty): the ``D`` register's
+28 endpoints, the correction register's 18, and all 870 loop registers. The r05 netlist still had
+the variable bit-select, which the later change only rewrites in an equivalent form. Routed
+slack of the loop is not measured yet.

@@ -1,0 +1,26 @@
+source flow/load.tcl
+source flow/report.tcl
+set stage [expr {[info exists ::env(LOOP_STAGE)] ? $::env(LOOP_STAGE) : "5_3_detail_place"}]
+load_stage $stage
+set_wire_rc -signal -layers {Metal2 Metal3 Metal4}
+set_wire_rc -clock -layers {Metal4 Metal5}
+estimate_parasitics -placement
+
+# the recurrence, the correction and every loop register
+set groups [dict create \
+    recurrence [get_pins -hierarchical {u_loop.d_q*_reg/D}] \
+    correction [get_pins -hierarchical {u_loop.c_q*_reg/D}] \
+    loop [get_pins -hierarchical {u_loop.*_reg/D}]]
+
+set channel [open $report_dir/loop_slack_$stage.txt w]
+dict for {name pins} $groups {
+    if {![llength $pins]} {
+        close $channel
+        error "loop slack: no pins for $name"
+    }
+    set path [lindex [find_timing_paths -path_delay max -to $pins -group_path_count 1 -sort_by_slack] 0]
+    puts $channel [format "%-11s %4d endpoints, worst setup slack %.3f ns, at %s" $name [llength $pins] \
+        [sta::time_sta_ui [$path slack]] [get_full_name [$path pin]]]
+}
+close $channel
+puts [exec cat $report_dir/loop_slack_$stage.txt]
