@@ -124,7 +124,8 @@ to Q2.14 (Q2.10 for ``TAPS`` of 5). ``D_INIT`` is 0 in every case but
 ``k1_step``, where it is 0.75 sample. The generator checks each case for the
 allowed ``D_INIT``, the avoided readings above, takes at least 64 cycles
 apart, the number of refused starts it intends (one in ``mid_sweep``, none
-elsewhere) and its own purpose, and stops if one fails. Where a case needs an
+elsewhere), at most two items queued behind a point that waits for its last
+tap, and its own purpose, and stops if one fails. Where a case needs an
 anchor long after a start, the interferometer stands still for a multiple of
 eight samples after the start, which keeps the later crossings on their
 grid.
@@ -224,6 +225,16 @@ grid.
      - 1,398
      - 5
      - Short linear sweep used as traffic by the register and reset runs.
+   * - ``stall``
+     - 1,840
+     - 775
+     - 5
+     - Random full-scale photodiode values. Samples stop for 200 cycles
+       after a sample whose grid point waits for its last tap, and a start
+       in the pause queues the end record of sweep 0 and the start record of
+       sweep 1 behind that point. When sampling resumes the point is written
+       with the first new sample as its last tap, before both records, and
+       sweep 1 anchors and runs to the end.
 
 With ``D_INIT`` near 0, grid point 0 lies about 6.5 samples behind ``N`` in
 the anchor cycle, and at ``T`` = 2.0 the recurrence catches up one sample per
@@ -375,6 +386,11 @@ Runs
        ``valid_gaps``
      - same name
      - Drain ready 80% of cycles, exact comparison.
+   * - ``mid_sweep``, second pass
+     - ``stall``
+     - After the ``mid_sweep`` pass and its final status, both resets, the
+       case's register writes and an exact pass over ``stall`` with its own
+       final status.
    * - ``registers``
      - ``short``
      - Read-back of every register, writes to read-only registers, ERROR for
@@ -409,7 +425,10 @@ held beat through ``rst_acq_n``, and the window access after a reset. The
 skipped sweeps in ``DROPS`` and the ``SWEEP_SKIP`` bit were seen to fail with
 line 6 of ``meta.hex`` changed to 0 in ``mid_sweep`` and to 1 in
 ``k1_step``, and in ``reservations`` with it changed to 1. With two points
-taken off, the workload figure reads 57.499.
+taken off, the workload figure reads 57.499. The ``stall`` pass was seen to
+fail with the last tap of the waiting point's lane 0 changed in
+``points.hex`` and with the grid indices of the end record of sweep 0
+lowered by one in ``records.hex``.
 
 Readings of the specification in the testbench
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

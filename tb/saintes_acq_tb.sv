@@ -1950,6 +1950,23 @@ module saintes_acq_tb;
       call(PROC_LINE_WINDOW);
   endtask
 
+  // both resets, then a pass over a second case
+  task automatic run_second_case(string name);
+    wait (!stim_running);
+    reset_length_ns = 8.0 * (acq_period > fab_period ? acq_period : fab_period);
+    call(PROC_RESET, 1'b1, 1'b1, 1'b0);
+    case_name = name;
+    load_case();
+    queue_dropped_count = queue_dropped_points();
+    acq_points_per_ns = point_count > 0 ? real'(point_count) / (real'(stim_cycles) * acq_period) : 0.0;
+    call(PROC_RESET_VALUES, 1'b0, 1'b0);
+    call(PROC_CONFIGURE, 1'b1);
+    clear_stream_totals();
+    stream_call(REQ_SESSION, 1'b1, 1'b1, 1'b1);
+    call(PROC_PASS);
+    call(PROC_FINAL_STATUS, 1'b1);
+  endtask
+
   task automatic run_workload();
     real figure;
 
@@ -2082,6 +2099,8 @@ module saintes_acq_tb;
     queue_dropped_count = queue_dropped_points();
     acq_points_per_ns = point_count > 0 ? real'(point_count) / (real'(stim_cycles) * acq_period) : 0.0;
     watchdog_ns = 200000.0 + 40.0 * real'(stim_cycles) * acq_period * (run_resets ? 30.0 : 1.0);
+    if (test_name == "mid_sweep")
+      watchdog_ns += 1000000.0;
     $display("run %s: case %s, clk_acq %0.3f ns, clk_fab %0.3f ns from %0.3f ns", test_name, case_name,
              acq_period, fab_period, fab_phase);
 
@@ -2098,6 +2117,10 @@ module saintes_acq_tb;
       "registers":    run_data(1'b1);
       "reservations": run_reservations();
       "resets":       run_reset_test();
+      "mid_sweep": begin
+        run_data(1'b0);
+        run_second_case("stall");
+      end
       default:        run_data(1'b0);
     endcase
 

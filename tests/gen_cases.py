@@ -171,6 +171,9 @@ class Case:
         self.check(stats["start_on_event"] == 0, "a sweep_start met a grid event or skip")
         self.check(stats["items_behind_waiting"] == 0, "a record waits behind a point that is never released")
         self.check(stats["pair_miss_list_empty"] == 0, "a crossing sets PAIR_MISS on a list that has emptied again")
+        stream = self.acquisition.stream
+        crowded = [i for i, item in enumerate(stream) if item.kind == "point" and queued_behind(stream, i) >= 3]
+        self.check(not crowded, "three items queue behind a point that waits for its last tap")
         refused = self.acquisition.skipped_sweeps
         self.check(refused == self.refused == len(self.refused_takes()),
                    f"{refused} sweep_start pulses refused, {self.refused} intended")
@@ -513,6 +516,42 @@ def case_reservations(taps):
     return case
 
 
+def case_stall(taps):
+    settings = linear_settings(sweep_points=0, line_en=0)
+    count = 1600
+    stop = 800
+    gap = 200
+    timeline = Timeline(count, 1212)
+    random_photodiodes(timeline)
+    gas_cell(timeline, [])
+    interferometer(timeline, np.full(count, 2.0), settings.k, offset=24.5, dc=settings.ref_offset, hold=40)
+
+    # samples stop after sample 800, whose grid point waits for its last tap, sample 801; a start in the
+    # pause queues the end record of sweep 0 and the start record of sweep 1 behind that point, which
+    # leaves when sampling resumes, before both records
+    timeline.gaps[stop + 1] = gap
+    timeline.starts += [(20, 0), (stop + 1, gap - 20)]
+    timeline.tail = 40
+    case = Case("stall", settings, timeline, taps,
+                about="samples stop while a point waits for its last tap, and a start in the pause")
+    stream = case.acquisition.stream
+    waiting = [i for i, item in enumerate(stream) if item.kind == "point" and queued_behind(stream, i) > 0]
+    case.check(len(waiting) == 1 and stream[waiting[0]].event.base == stop and stream[waiting[0]].sweep == 0,
+               "the point of sample 800 does not wait with records behind it")
+    index = waiting[0]
+    case.check([item.kind for item in stream[index + 1:index + 3]] == ["end", "start"]
+               and queued_behind(stream, index) == 2, "the end and start records do not wait behind the point")
+    sweeps = case.result.sweeps
+    case.check(len(sweeps) == 2 and sweeps[1].anchor_cycle > 0 and sweeps[1].issued > 300, "sweeps")
+    return case
+
+
+def queued_behind(stream, index):
+    # items that enter the queue after a point and before its release
+    released = stream[index].event.released
+    return sum(1 for item in stream[index + 1:] if item.cycle < released)
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(description="Write the test case folders.")
     parser.add_argument("--taps", type=int, default=3, choices=(3, 4, 5))
@@ -532,6 +571,7 @@ def main(argv=None):
         "valid_gaps": lambda: case_valid_gaps(args.taps),
         "reservations": lambda: case_reservations(args.taps),
         "short": lambda: case_short(args.taps),
+        "stall": lambda: case_stall(args.taps),
     }
     for name, build in builders.items():
         if args.only and name not in args.only:
