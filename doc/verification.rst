@@ -426,7 +426,7 @@ skipped sweeps in ``DROPS`` and the ``SWEEP_SKIP`` bit were seen to fail with
 line 6 of ``meta.hex`` changed to 0 in ``mid_sweep`` and to 1 in
 ``k1_step``, and in ``reservations`` with it changed to 1. With two points
 taken off, the workload figure reads 57.499. The ``stall`` pass was seen to
-fail with the last tap of the waiting point's lane 0 changed in
+fail with lane 0 of the waiting point changed in
 ``points.hex`` and with the grid indices of the end record of sweep 0
 lowered by one in ``records.hex``.
 
