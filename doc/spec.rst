@@ -241,7 +241,7 @@ A paired crossing's error takes effect in its cycle 8:
 ``>>>`` is an arithmetic shift, which rounds toward minus infinity. When the
 unclamped ``T`` is below 2.0 the sticky flag ``RATE_LIMIT`` is set. ``Csum``
 adds the clamped ``c``. The correction latency is 8 cycles against the
-allowed 12 (Budgets in :doc:`physical`).
+allowed 12.
 
 Lock
 ~~~~
