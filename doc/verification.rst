@@ -125,7 +125,8 @@ to Q2.14 (Q2.10 for ``TAPS`` of 5). ``D_INIT`` is 0 in every case but
 allowed ``D_INIT``, the avoided readings above, takes at least 64 cycles
 apart, the number of refused starts it intends (one in ``mid_sweep``, none
 elsewhere), at most two items queued behind a point that waits for its last
-tap, and its own purpose, and stops if one fails. Where a case needs an
+tap (the model keeps records outside the event queue, so it cannot say what
+a fuller queue does), and its own purpose, and stops if one fails. Where a case needs an
 anchor long after a start, the interferometer stands still for a multiple of
 eight samples after the start, which keeps the later crossings on their
 grid.
@@ -429,6 +430,24 @@ taken off, the workload figure reads 57.499. The ``stall`` pass was seen to
 fail with lane 0 of the waiting point changed in
 ``points.hex`` and with the grid indices of the end record of sweep 0
 lowered by one in ``records.hex``.
+
+Two changes that the sign-off mutant check draws are not shown at the ports,
+so no check answers them:
+
+* A point released as a drop while it waits for its last tap (a changed
+  drop count in ``event_queue``). That needs four items behind the point in
+  the queue. Items only follow such a point while no sample arrives, so only
+  end and start records can, and the record writer accepts a new sweep only
+  after the previous start record has reached it, which that start record
+  cannot do while it waits behind the point. So at most three items follow
+  it: the end record, one start record and the end record of that sweep. A
+  second start in the pause is skipped instead.
+* The axis bank's read port enabled in every cycle. The drain loads its
+  record register only from the reads that it enables, the read port writes
+  nothing, and a read never changes what the bank holds, so the extra reads
+  reach no output in functional mode or after a reset. Only in test mode,
+  where the enable is held off, would a record fetched then differ, and the
+  specification gives no stream behaviour in test mode.
 
 Readings of the specification in the testbench
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
