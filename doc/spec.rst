@@ -346,14 +346,22 @@ Axis FIFO and reservations
 
 The axis bank holds 128 records of four words. A sweep is accepted when its
 start record is issued, only if three record slots (start, gap, end) are
-free beyond those already reserved and ``ACQ_EN`` is still 1. Otherwise the
-whole sweep is skipped, issues no point or record, and increments the
+free beyond those already reserved, the previous sweep's start record has
+reached the record writer, and ``ACQ_EN`` is still 1. Otherwise the whole
+sweep is skipped, issues no point or record, and increments the
 skipped-sweep count. An accepted sweep writes its start record, which
 carries ``T_INIT`` as written rather than the clamped ``T``, and reserves a
 gap slot and an end slot. When the gap slot is used,
 points stay dropped (and join the open gap) until another slot can be
 reserved. A line record needs a free slot beyond all reservations, otherwise
 it is dropped and counted. Sweep and gap records are therefore never lost.
+
+The record writer buffers four records, which is why it waits for the
+previous start record. With samples arriving, the 64-cycle spacing of takes
+covers that wait. When samples stop while a grid point waits for its last
+tap, the previous start record stays queued behind that point, and a second
+start in the pause is skipped even though slots are free. The reference model
+does not model this wait, and no case depends on it.
 
 Order
 ~~~~~
