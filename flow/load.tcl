@@ -5,8 +5,18 @@ file mkdir $build_dir $report_dir
 foreach lef [concat [list $tech_lef $cell_lef] $macro_lefs] {
     read_lef $lef
 }
-foreach lib [concat [list $cell_lib] $macro_libs] {
-    read_liberty $lib
+# a stage that repairs hold reads every corner that corner_libs lists
+if {[info exists corner_libs]} {
+    define_corners {*}[dict keys $corner_libs]
+    dict for {corner libs} $corner_libs {
+        foreach lib $libs {
+            read_liberty -corner $corner $lib
+        }
+    }
+} else {
+    foreach lib [concat [list $cell_lib] $macro_libs] {
+        read_liberty $lib
+    }
 }
 
 # An SDC line that matches nothing only warns in OpenSTA, so the flow stops on any warning instead.

@@ -1,0 +1,147 @@
+source flow/corners.tcl
+source flow/load.tcl
+source flow/report.tcl
+load_stage 5_3_detail_place
+set_dont_use $place_dont_use
+set_wire_rc -signal -layers {Metal2 Metal3 Metal4}
+set_wire_rc -clock -layers {Metal4 Metal5}
+set block [ord::get_db_block]
+
+# scan enable tree
+# Case analysis holds scan_en at 0, so repair_design left its 9,400 loads on one port buffer.
+# It is released here for one repair, and the mode SDC sets it again below.
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+
+# macro clock pins off the tree
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach pin {A_CLK B_CLK} {
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+        lappend macro_clock_pins [list $iterm [[$iterm getNet] getName]]
+        $iterm disconnect
+    }
+}
+
+# register trees
+# Leaves hold at most 6 sinks everywhere, which keeps room for new flops within the fanout limit of 8.
+# Buffers every 300 um keep the trunks shallow; at 100 um clk_acq took 20 levels and 3.2 ns.
+clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
+    -sink_clustering_enable -sink_clustering_size 6 -sink_clustering_max_diameter 60 \
+    -distance_between_buffers 300 -apply_ndr none -repair_clock_nets
+
+# clock buffer fanout
+# The tree builder leaves the first buffer behind each clock gate with 16 to 32 loads. Those loads are
+# split by position into groups of at most 8, each behind a new buffer at its centre.
+proc split_clock_fanout {limit} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster sg13g2_buf_8]
+    set added 0
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf* [$inst getName]]} continue
+        set net [[$inst findITerm X] getNet]
+        set loads [lsearch -all -inline -not -exact [$net getITerms] [$inst findITerm X]]
+        if {[llength $loads] <= $limit} continue
+        set sorted {}
+        foreach load $loads {
+            lassign [$load getAvgXY] found x y
+            lappend sorted [list $load $x $y]
+        }
+        set sorted [lsort -integer -index 1 $sorted]
+        set groups [expr {int(ceil(double([llength $sorted]) / $limit))}]
+        for {set g 0} {$g < $groups} {incr g} {
+            set group [lrange $sorted [expr {$g * $limit}] [expr {($g + 1) * $limit - 1}]]
+            set sx 0
+            set sy 0
+            foreach entry $group {
+                incr sx [lindex $entry 1]
+                incr sy [lindex $entry 2]
+            }
+            set name "clksplit_${added}_[$net getName]"
+            set buffer [odb::dbInst_create $block $master $name]
+            $buffer setLocation [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]
+            $buffer setPlacementStatus PLACED
+            set branch [odb::dbNet_create $block "${name}_net"]
+            $branch setSigType CLOCK
+            foreach entry $group {
+                set load [lindex $entry 0]
+                $load disconnect
+                $load connect $branch
+            }
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm X] connect $branch
+            [$buffer findITerm VDD] connect [$block findNet VDD]
+            [$buffer findITerm VSS] connect [$block findNet VSS]
+            incr added
+        }
+    }
+    puts "clock buffers added for fanout: $added"
+}
+split_clock_fanout 8
+
+# port budgets on the built tree
+set ::clock_tree_built 1
+read_constraints $sdc_func
+estimate_parasitics -placement
+
+# macro clock taps
+# Each macro clock pin gets its own buffer beside it, fed from the nearest net of its register tree
+# that the clock reaches within 1.0 ns at the slow corner and that has room under the fanout limit.
+# Registers see 1.6 to 2.1 ns, so the macros are clocked early, which covers most of their input hold
+# and gives the read data more time.
+set macro_tap_arrival 1.0
+set tap_master [[ord::get_db] findMaster sg13g2_buf_8]
+foreach entry $macro_clock_pins {
+    lassign $entry iterm root
+    lassign [$iterm getAvgXY] found px py
+    set best ""
+    foreach driver [instances_matching clk*_$root*] {
+        set output [$driver findITerm X]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+        set net [$output getNet]
+        if {[llength [$net getITerms]] > 8} continue
+        if {[get_property [get_pins [$driver getName]/X] arrival_max_rise] > $macro_tap_arrival} continue
+        lassign [$driver getLocation] dx dy
+        set distance [expr {abs($dx - $px) + abs($dy - $py)}]
+        if {$best eq "" || $distance < [lindex $best 1]} {
+            set best [list $net $distance $driver]
+        }
+    }
+    set name "clkmacro_[[$iterm getInst] getName]_[[$iterm getMTerm] getName]"
+    regsub -all {[\[\]\\.]} $name _ name
+    set tap [odb::dbInst_create $block $tap_master $name]
+    $tap setLocation $px [expr {$py - 5000}]
+    $tap setPlacementStatus PLACED
+    set leaf [odb::dbNet_create $block "${name}_net"]
+    $leaf setSigType CLOCK
+    [$tap findITerm A] connect [lindex $best 0]
+    [$tap findITerm X] connect $leaf
+    [$tap findITerm VDD] connect [$block findNet VDD]
+    [$tap findITerm VSS] connect [$block findNet VSS]
+    $iterm connect $leaf
+    puts [format "macro tap %s from %s, %.0f um" $name [[lindex $best 2] getName] [microns [lindex $best 1]]]
+}
+detailed_placement -max_displacement {500 100}
+estimate_parasitics -placement
+report_corners 6_cts_tree
+
+# repair with both corners loaded
+repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes 100
+detailed_placement -max_displacement {500 100}
+estimate_parasitics -placement
+repair_timing -hold -hold_margin 0.05 -allow_setup_violations
+detailed_placement -max_displacement {500 100}
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes 100
+detailed_placement -max_displacement {500 100}
+optimize_mirroring
+check_placement -verbose
+
+report_corners 6_cts
+report_stage 6_cts
+require_constrained 6_cts
+save_stage 6_cts
