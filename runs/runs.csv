@@ -14,3 +14,6 @@ r05_placed_timing,real RTL TAPS 3,global placement,-0.620,0.866,-36.1,,,,1084327
 r05_placed_timing,real RTL TAPS 3,scan stitch,-0.710,0.864,-45.9,,,,,52.0,floorplan check fails on the loop region
 r05_placed_timing,real RTL TAPS 3,detail placement,-0.161,0.855,-2.0,,0,,1086416,52.0,repair before and after legalization; rebuffer chains removed
 loop_closure_r05,RTL d8bb54c TAPS 3,detail placement,-0.012,,,,,,,,recurrence D slack; correction c -0.015; worst loop register -0.034
+r06_clock_tree,real RTL TAPS 3,clock tree probe,,,,,,,,,buffers every 100 um: clk_acq 20 levels and 3.21 ns; 300 um: 9 levels and 2.07 ns but fanout 32 behind gates
+r06_clock_tree,real RTL TAPS 3,clock tree,-0.274,0.495,,-0.194,,,,,propagated before repair; macro input hold -0.106 slow and -0.058 fast
+r06_clock_tree,real RTL TAPS 3,clock tree,-0.399,0.495,-2.429,0.050,,,1182241,54.0,561 delay cells (9161 um2) mend hold at both corners; skew 1.35 ns clk_acq slow
