@@ -178,6 +178,49 @@ Each stage of ``flow/flow.mk`` depends on a stamp that lists the sha256 of its s
 settings and the stamp of the stage before it. A stage reruns when that content changes, not
 when a file is only touched.
 
+Clock tree
+----------
+
+``flow/clock_tree.tcl`` builds one tree for each clock from its west or east port, with the
+gated branches behind the clock gates. Leaves hold at most 6 register clock pins everywhere,
+which meets the change order's limit of 6 in the loop and register-file regions and leaves room
+for new flops under the kit's fanout limit of 8. Trunk buffers stand every 300 um. Any clock net
+that the tree builder leaves with more than 8 loads, as it does behind each clock gate, is split
+by position into groups of at most 8 behind new buffers.
+
+The macros' clock pins are taken off the clock nets before the tree is built. Each then gets its
+own buffer beside it, fed from the nearest net of its register tree that the clock reaches within
+1.0 ns at the slow corner. The macros are thus clocked about 1 ns before the registers, which
+covers most of their 0.85 to 1.03 ns input hold (slow corner) and gives the read data more time.
+
+Once the tree stands, the stage sets ``clock_tree_built`` and reads the mode SDC again, so that
+the port budgets count from the mean arrival at the registers. Setup and hold are then repaired
+with the slow and fast corners loaded (``flow/corners.tcl``), with a hold margin of 0.05 ns.
+Hold repair uses ``sg13g2_dlygate4sd3_1``.
+
+The stage also buffers ``scan_en``, whose 9,400 loads ``repair_design`` skips while case analysis
+holds the port constant.
+
+Routing
+-------
+
+``flow/route.tcl`` routes signals and clocks on Metal2 to Metal5, with Metal1 for pin access only.
+Global routing derates Metal2 by 0.65, Metal3 by 0.5 and Metal4 and Metal5 by 0.15, since a
+crowded Metal2 slows detailed routing most. Antennas are repaired with ``sg13g2_antennanp``
+diodes. The SRAM LEFs give their inputs' gate areas, so the nets into the macros are covered.
+The rows are then filled with ``sg13g2_fill_*`` cells only, because the kit's decap cells break
+M1.b, and the supplies are connected again before detailed routing. The stage writes
+``7_route.odb`` and ``7_route.def``.
+
+Layout
+------
+
+``flow/gds.py`` streams ``8_final.gds`` from the routed DEF with KLayout, taking every standard
+cell and macro from the kit's GDS. The kit's technology file names its LEF and layer map relative
+to the DEF's folder, and a DEF read from another folder then loses its vias with only a warning,
+so the script gives every path in full. It fails when an instance finds no layout or a layer has
+no GDS number.
+
 Shift-mode budgets
 ------------------
 
