@@ -10,8 +10,9 @@ eleven SRAM macros, built with its own Yosys and OpenROAD scripts.
 
 ![Placement of run r05](runs/r05_placement.png)
 
-The design is **not signed off**. It is placed at the real clocks; clock tree, routing, GDS and
-the full sign-off run are not done yet.
+The design is **not signed off**. It is placed at the real clocks and has clock trees with hold
+repaired at both corners; routing and GDS scripts exist, and the full sign-off run has not been
+made yet.
 
 ## Targets and results
 
@@ -30,7 +31,9 @@ wire parasitics and ideal clocks.
 | `TAPS` | 3 to 5, nearest the estimate | 3 | `runs/s01_taps_choice.rst` |
 | Starting utilization, aspect | 52%, about 1.6:1 | 52.0% after scan replacement; core 2,798.40 x 1,746.36 um | r05, doc/physical.rst |
 | Routing layers | signals Metal1 to Metal5 | global route without overflow, Metal2 to Metal5 | r05 |
-| Hold at the fast corner, uncertainty 50 ps | met | not measured (no clock tree yet) | |
+| Setup after the clock tree | 0 or better | clk_acq -0.40 ns, clk_fab +0.50 ns at the slow corner, estimated wires | r06, `3459a0f` |
+| Hold at the slow and fast corners, uncertainty 50 ps | met | +0.13 / +0.05 ns after 561 delay cells; macro inputs +0.13 / +0.05 ns | r06, `3459a0f` |
+| Clock latency spread | registers at ports within 300 ps of the mean | clk_acq 1.35 ns, clk_fab 1.04 ns at the slow corner (gated branches) | r06 |
 | Static IR drop | 3% per rail | not measured | |
 | DRC, LVS | clean | not run (no GDS yet) | |
 
