@@ -79,7 +79,8 @@ First review
        against a flop's clock-to-output had no budget.
      - Macro clocks tapped early, delay cells counted in the corridor area,
        hold repaired at both corners.
-     - clock tree run (not reached yet)
+     - clock tree run r06: hold +0.13 ns (slow) and +0.05 ns (fast) at the
+       macro inputs, 561 delay cells of 9,161 um2
    * - R8
      - high
      - The first floorplan sketch did not fit its outline.
