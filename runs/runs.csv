@@ -17,3 +17,5 @@ loop_closure_r05,RTL d8bb54c TAPS 3,detail placement,-0.012,,,,,,,,recurrence D 
 r06_clock_tree,real RTL TAPS 3,clock tree probe,,,,,,,,,buffers every 100 um: clk_acq 20 levels and 3.21 ns; 300 um: 9 levels and 2.07 ns but fanout 32 behind gates
 r06_clock_tree,real RTL TAPS 3,clock tree,-0.274,0.495,,-0.194,,,,,propagated before repair; macro input hold -0.106 slow and -0.058 fast
 r06_clock_tree,real RTL TAPS 3,clock tree,-0.399,0.495,-2.429,0.050,,,1182241,54.0,561 delay cells (9161 um2) mend hold at both corners; skew 1.35 ns clk_acq slow
+r07_route_and_gds,real RTL TAPS 3,global route,-0.986,-0.849,,-0.090,0,,,,27 extra iterations to remove overflow; 658 diodes and 283 jumpers
+r07_route_and_gds,real RTL TAPS 3,detail route,-0.989,-0.832,,-0.054,0,0,,,router violations 19307 then 0 in 17.6 min; 32 antenna nets left; GDS streamed
