@@ -10,9 +10,10 @@ eleven SRAM macros, built with its own Yosys and OpenROAD scripts.
 
 ![Placement of run r05](runs/r05_placement.png)
 
-The design is **not signed off**. It is placed at the real clocks and has clock trees with hold
-repaired at both corners; routing and GDS scripts exist, and the full sign-off run has not been
-made yet.
+The design is **not signed off**. It is placed, clock trees are built, it is routed with no router
+violations and a GDS is streamed (runs r06 and r07); setup misses at the slow corner, fast-corner
+hold misses by 0.05 ns after routing, 32 nets break the antenna rule, and the full sign-off run
+has not been made.
 
 ## Targets and results
 
@@ -30,12 +31,15 @@ wire parasitics and ideal clocks.
 | Cells | 64,000 ceiling, estimate 32,000 | 42,785 logic cells without ABC buffers (134% of the estimate), 50,229 in all | r05 |
 | `TAPS` | 3 to 5, nearest the estimate | 3 | `runs/s01_taps_choice.rst` |
 | Starting utilization, aspect | 52%, about 1.6:1 | 52.0% after scan replacement; core 2,798.40 x 1,746.36 um | r05, doc/physical.rst |
-| Routing layers | signals Metal1 to Metal5 | global route without overflow, Metal2 to Metal5 | r05 |
+| Routing layers | signals Metal1 to Metal5 | routed on Metal2 to Metal5, no overflow, 0 router violations, 5.02 m of wire | r07, `6de381c` |
+| Setup after routing | 0 or better | clk_acq -0.99 ns, clk_fab -0.83 ns (slow, estimated parasitics, no repair after routing) | r07 |
+| Hold after routing | 0 or better | slow +0.09 / +0.02 ns, fast -0.05 / -0.05 ns | r07 |
+| Antennas | none | 32 nets, 34 pins after detailed routing | r07 |
 | Setup after the clock tree | 0 or better | clk_acq -0.40 ns, clk_fab +0.50 ns at the slow corner, estimated wires | r06, `3459a0f` |
 | Hold at the slow and fast corners, uncertainty 50 ps | met | +0.13 / +0.05 ns after 561 delay cells; macro inputs +0.13 / +0.05 ns | r06, `3459a0f` |
 | Clock latency spread | registers at ports within 300 ps of the mean | clk_acq 1.35 ns, clk_fab 1.04 ns at the slow corner (gated branches) | r06 |
 | Static IR drop | 3% per rail | not measured | |
-| DRC, LVS | clean | not run (no GDS yet) | |
+| DRC, LVS | clean | not run on the streamed GDS | |
 
 ## Sign-off state
 
