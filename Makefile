@@ -31,5 +31,9 @@ ci-early: ci-flow
 
 ci: model-test unit loop-closure ci-bench ci-early
 
+# the whole sign-off on the routed block; the scan shift and four-state simulations are not written yet
+signoff: gds check-floorplan
+	$(SIGNOFF) run $(CONFIG)
+
 clean:
 	rm -rf build/flow build/signoff
