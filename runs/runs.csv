@@ -19,3 +19,4 @@ r06_clock_tree,real RTL TAPS 3,clock tree,-0.274,0.495,,-0.194,,,,,propagated be
 r06_clock_tree,real RTL TAPS 3,clock tree,-0.399,0.495,-2.429,0.050,,,1182241,54.0,561 delay cells (9161 um2) mend hold at both corners; skew 1.35 ns clk_acq slow
 r07_route_and_gds,real RTL TAPS 3,global route,-0.986,-0.849,,-0.090,0,,,,27 extra iterations to remove overflow; 658 diodes and 283 jumpers
 r07_route_and_gds,real RTL TAPS 3,detail route,-0.989,-0.832,,-0.054,0,0,,,router violations 19307 then 0 in 17.6 min; 32 antenna nets left; GDS streamed
+r08_first_signoff,RTL 6de381c TAPS 3,signoff on route,-5.197,,-2646,-0.189,0,0,1185800,,slack clocks electrical antenna fail; routing placement grid macros pass

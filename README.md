@@ -34,7 +34,8 @@ wire parasitics and ideal clocks.
 | Routing layers | signals Metal1 to Metal5 | routed on Metal2 to Metal5, no overflow, 0 router violations, 5.02 m of wire | r07, `6de381c` |
 | Setup after routing | 0 or better | clk_acq -0.99 ns, clk_fab -0.83 ns (slow, estimated parasitics, no repair after routing) | r07 |
 | Hold after routing | 0 or better | slow +0.09 / +0.02 ns, fast -0.05 / -0.05 ns | r07 |
-| Antennas | none | 32 nets, 34 pins after detailed routing | r07 |
+| Antennas | none | 32 nets, 34 pins after detailed routing | r07, r08 |
+| Sign-off timing on the routed block, extracted | 0 or better | setup -5.20 ns, hold -0.19 ns at the slow corner; 761 slew and 325 capacitance violations | r08 |
 | Setup after the clock tree | 0 or better | clk_acq -0.40 ns, clk_fab +0.50 ns at the slow corner, estimated wires | r06, `3459a0f` |
 | Hold at the slow and fast corners, uncertainty 50 ps | met | +0.13 / +0.05 ns after 561 delay cells; macro inputs +0.13 / +0.05 ns | r06, `3459a0f` |
 | Clock latency spread | registers at ports within 300 ps of the mean | clk_acq 1.35 ns, clk_fab 1.04 ns at the slow corner (gated branches) | r06 |
@@ -55,7 +56,9 @@ wire parasitics and ideal clocks.
 | size, structure | pass on the synthesized netlist and the placed database |
 | crossings | pass on the placed database |
 | early (sdc, constrained, exceptions) | pass on the placed database |
-| gatesim, equiv, rtl, timing, layout, power, ir, drc, lvs | not run: they need the routed database and GDS |
+| placement, macros, grid, routing, corners, parasitics, sdc, constrained, exceptions | pass on the routed database (run r08) |
+| slack, clocks, electrical, antenna | fail on the routed database (run r08), listed in `signoff/pending` |
+| gatesim, equiv, rtl, power, ir, drc, lvs | not run |
 
 Open items stand in `signoff/pending`. The block is flat, so flat timing across a hierarchy does
 not apply.
