@@ -86,7 +86,7 @@ The test command, which CI runs, is
 
 It runs the model checks, the unit benches, the loop closure test, `signoff run --only
 lock,design,bench,coverage,mutants`, the flow through global placement and scan stitching with the
-floorplan check, and `signoff run --early` on the placed database (about 17 minutes on 15 cores).
+floorplan check, and `signoff run --early` on the placed database (about 12 minutes on 15 cores).
 `make place` builds the flow through detailed placement; `make cases` regenerates the test cases.
 
 Tools used as installed: Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout,
