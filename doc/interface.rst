@@ -133,6 +133,10 @@ Ports
      - west (0 to 5), east (6, 7)
      - scan chains
 
+Outside shift, ``scan_out`` follows the last register of its chain and
+carries no meaning. The RTL ties it to 0, and the chains are stitched after
+placement.
+
 Sample beat
 -----------
 

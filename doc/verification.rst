@@ -343,7 +343,9 @@ Checks
      - Equal to ``pt_in`` of two ``clk_fab`` cycles earlier, with random
        ``pt_in`` in every run.
    * - ``scan_out``
-     - 0 in functional mode.
+     - Never unknown in functional mode. Its value is not checked there,
+       because it follows the last register of its chain once the chains
+       are stitched.
    * - Registers
      - Reset values in the first cycle after the reset ends. At the end of a
        pass, ``STATUS`` flags against the case's final flags, ``DROPS``
