@@ -1,0 +1,48 @@
+FLOW_BUILD ?= build/flow
+CHECKS_BUILD ?= build/checks
+CHECKS_THREADS ?= 4
+ROUTE_ODB ?= $(FLOW_BUILD)/7_route.odb
+FINAL_GDS ?= $(FLOW_BUILD)/8_final.gds
+SCAN_CHAINS ?= $(FLOW_BUILD)/scan_chains.txt
+CHECKS_MODE_SDC ?= $(filter-out %_shared.sdc,$(wildcard constraints/*.sdc))
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+CHECKS_OPENROAD = openroad -no_init -threads $(CHECKS_THREADS) -exit
+CHECKS_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CHECKS_SRAM_MODELS = $(addprefix $(CHECKS_KIT)/sg13g2_sram/verilog/,RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+  RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v RM_IHPSG13_1P_64x64_c2_bm_bist.v RM_IHPSG13_1P_core_behavioral_bm_bist.v)
+
+.PHONY: own-checks scan-shift scan-shift-broken
+
+own-checks: scan-shift
+
+# The checks test for their inputs and never make them, so that a check does not start the flow.
+checks_need = @for file in $(1); do test -f $$file || { echo "$@: $$file not found"; exit 1; }; done
+
+# run a step with its log, and show the log's end when it fails
+checks_step = $(2) > $(1) 2>&1 || { tail -20 $(1); echo "$@: failed, see $(1)"; exit 1; }
+
+# scan shift
+# The routed netlist is written from the database without fill and diodes. Verilator takes the cells
+# from the kit's Liberty, because the kit's Verilog models clock their flops through $setuphold's
+# delayed signals, which Verilator leaves undriven.
+define scan_shift
+	$(call checks_need,$(ROUTE_ODB) $(SCAN_CHAINS))
+	@mkdir -p $(CHECKS_BUILD)/$(1)
+	@$(call checks_step,$(CHECKS_BUILD)/$(1)/netlist.log,ROUTE_ODB=$(ROUTE_ODB) SCAN_CHAINS=$(SCAN_CHAINS) SCAN_BREAK=$(2) \
+	  NETLIST=$(CHECKS_BUILD)/$(1)/7_route.v $(CHECKS_OPENROAD) scripts/scan_shift/write_netlist.tcl)
+	@$(call checks_step,$(CHECKS_BUILD)/$(1)/cells.log,yosys -q -p "read_liberty -ignore_miss_func \
+	  $(CHECKS_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib; write_verilog -noattr $(CHECKS_BUILD)/$(1)/cells.v")
+	@$(call checks_step,$(CHECKS_BUILD)/$(1)/verilator.log,verilator --binary --timing -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
+	  -DFUNCTIONAL -j $(CHECKS_THREADS) --top-module scan_shift_tb -Mdir $(CHECKS_BUILD)/$(1)/obj \
+	  scripts/scan_shift/scan_shift_tb.sv $(CHECKS_BUILD)/$(1)/7_route.v $(CHECKS_BUILD)/$(1)/cells.v \
+	  scripts/scan_shift/sg13g2_slgcp_1.v $(CHECKS_SRAM_MODELS))
+	@$(call checks_step,$(CHECKS_BUILD)/$(1)/simulation.log,$(CHECKS_BUILD)/$(1)/obj/Vscan_shift_tb +trace=$(CHECKS_BUILD)/$(1)/trace.txt)
+	python3 scripts/scan_shift/check_chains.py $(SCAN_CHAINS) $(CHECKS_BUILD)/$(1)/trace.txt $(CHECKS_BUILD)/$(1).txt
+endef
+
+scan-shift:
+	$(call scan_shift,scan_shift,)
+
+scan-shift-broken:
+	$(call scan_shift,scan_shift_broken,swap)
