@@ -12,9 +12,9 @@ CHECKS_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CHECKS_SRAM_MODELS = $(addprefix $(CHECKS_KIT)/sg13g2_sram/verilog/,RM_IHPSG13_2P_512x32_c2_bm_bist.v \
   RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v RM_IHPSG13_1P_64x64_c2_bm_bist.v RM_IHPSG13_1P_core_behavioral_bm_bist.v)
 
-.PHONY: own-checks scan-shift scan-shift-broken
+.PHONY: own-checks scan-shift scan-shift-broken four-state four-state-broken
 
-own-checks: scan-shift
+own-checks: scan-shift four-state
 
 # The checks test for their inputs and never make them, so that a check does not start the flow.
 checks_need = @for file in $(1); do test -f $$file || { echo "$@: $$file not found"; exit 1; }; done
@@ -46,3 +46,28 @@ scan-shift:
 
 scan-shift-broken:
 	$(call scan_shift,scan_shift_broken,swap)
+
+# four-state simulation
+# Icarus runs the kit's own models. A copy gives each flop's Q a delay of 0.1 ns, because with zero
+# delay a flop behind a deeper branch of the clock tree takes the value that its driver has just loaded.
+define four_state
+	$(call checks_need,$(ROUTE_ODB))
+	@mkdir -p $(CHECKS_BUILD)/$(1)
+	@$(call checks_step,$(CHECKS_BUILD)/$(1)/netlist.log,ROUTE_ODB=$(ROUTE_ODB) SCAN_BREAK= \
+	  NETLIST=$(CHECKS_BUILD)/$(1)/7_route.v $(CHECKS_OPENROAD) scripts/scan_shift/write_netlist.tcl)
+	@sed -E 's/buf \((Q|Q_N), (int_fwire_IQN?)\);/buf #0.1 (\1, \2);/' $(CHECKS_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	  > $(CHECKS_BUILD)/$(1)/sg13g2_stdcell.v
+	@grep -q 'buf #0.1 (Q, int_fwire_IQ)' $(CHECKS_BUILD)/$(1)/sg13g2_stdcell.v || { echo "$@: no flop output found to delay"; exit 1; }
+	@$(call checks_step,$(CHECKS_BUILD)/$(1)/iverilog.log,iverilog -g2012 -DFUNCTIONAL -s four_state_tb -o $(CHECKS_BUILD)/$(1)/four_state.vvp \
+	  scripts/four_state/four_state_tb.sv $(CHECKS_BUILD)/$(1)/7_route.v $(CHECKS_BUILD)/$(1)/sg13g2_stdcell.v \
+	  $(CHECKS_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(CHECKS_SRAM_MODELS))
+	vvp -n $(CHECKS_BUILD)/$(1)/four_state.vvp $(2) > $(CHECKS_BUILD)/$(1).txt 2>&1 || { cat $(CHECKS_BUILD)/$(1).txt; exit 1; }
+	@cat $(CHECKS_BUILD)/$(1).txt
+	@grep -qx "four-state: pass" $(CHECKS_BUILD)/$(1).txt
+endef
+
+four-state:
+	$(call four_state,four_state,)
+
+four-state-broken:
+	$(call four_state,four_state_broken,+ahb_unknown)
