@@ -12,9 +12,9 @@ CHECKS_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CHECKS_SRAM_MODELS = $(addprefix $(CHECKS_KIT)/sg13g2_sram/verilog/,RM_IHPSG13_2P_512x32_c2_bm_bist.v \
   RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v RM_IHPSG13_1P_64x64_c2_bm_bist.v RM_IHPSG13_1P_core_behavioral_bm_bist.v)
 
-.PHONY: own-checks scan-shift scan-shift-broken four-state four-state-broken
+.PHONY: own-checks scan-shift scan-shift-broken four-state four-state-broken check-topmetal2 check-topmetal2-broken
 
-own-checks: scan-shift four-state
+own-checks: scan-shift four-state check-topmetal2
 
 # The checks test for their inputs and never make them, so that a check does not start the flow.
 checks_need = @for file in $(1); do test -f $$file || { echo "$@: $$file not found"; exit 1; }; done
@@ -71,3 +71,15 @@ four-state:
 
 four-state-broken:
 	$(call four_state,four_state_broken,+ahb_unknown)
+
+# TopMetal2
+check-topmetal2:
+	$(call checks_need,$(FINAL_GDS))
+	@mkdir -p $(CHECKS_BUILD)
+	$(KLAYOUT_PYTHON) scripts/check_topmetal2.py $(FINAL_GDS) $(CHECKS_BUILD)/check_topmetal2.txt
+
+check-topmetal2-broken:
+	$(call checks_need,$(FINAL_GDS))
+	@mkdir -p $(CHECKS_BUILD)
+	$(KLAYOUT_PYTHON) scripts/check_topmetal2.py $(FINAL_GDS) $(CHECKS_BUILD)/check_topmetal2_broken.txt \
+	  --broken $(CHECKS_BUILD)/topmetal2_broken.gds
