@@ -12,9 +12,9 @@ CHECKS_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CHECKS_SRAM_MODELS = $(addprefix $(CHECKS_KIT)/sg13g2_sram/verilog/,RM_IHPSG13_2P_512x32_c2_bm_bist.v \
   RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v RM_IHPSG13_1P_64x64_c2_bm_bist.v RM_IHPSG13_1P_core_behavioral_bm_bist.v)
 
-.PHONY: own-checks scan-shift scan-shift-broken four-state four-state-broken check-topmetal2 check-topmetal2-broken
+.PHONY: own-checks scan-shift scan-shift-broken four-state four-state-broken check-topmetal2 check-topmetal2-broken clock-report
 
-own-checks: scan-shift four-state check-topmetal2
+own-checks: scan-shift four-state check-topmetal2 clock-report
 
 # The checks test for their inputs and never make them, so that a check does not start the flow.
 checks_need = @for file in $(1); do test -f $$file || { echo "$@: $$file not found"; exit 1; }; done
@@ -83,3 +83,19 @@ check-topmetal2-broken:
 	@mkdir -p $(CHECKS_BUILD)
 	$(KLAYOUT_PYTHON) scripts/check_topmetal2.py $(FINAL_GDS) $(CHECKS_BUILD)/check_topmetal2_broken.txt \
 	  --broken $(CHECKS_BUILD)/topmetal2_broken.gds
+
+# utilization and clock arrival at each corner
+clock-report:
+	$(call checks_need,$(ROUTE_ODB))
+	@mkdir -p $(CHECKS_BUILD)/clock_report
+	@rm -f $(CHECKS_BUILD)/clock_report.txt
+	@first=1; for corner in slow typ fast; do \
+	  echo "clock-report: $$corner"; \
+	  CORNER=$$corner FIRST_SESSION=$$first ROUTE_ODB=$(ROUTE_ODB) SPEF=$(CHECKS_BUILD)/clock_report/7_route.spef \
+	    REPORT=$(CHECKS_BUILD)/clock_report.txt $(CHECKS_OPENROAD) scripts/clock_report.tcl \
+	    > $(CHECKS_BUILD)/clock_report/$$corner.log 2>&1 || { tail -20 $(CHECKS_BUILD)/clock_report/$$corner.log; exit 1; }; \
+	  first=0; \
+	done
+	@cat $(CHECKS_BUILD)/clock_report.txt
+	@grep -q "^area utilization" $(CHECKS_BUILD)/clock_report.txt && test $$(grep -c "^clock clk_" $(CHECKS_BUILD)/clock_report.txt) -eq 12 \
+	  || { echo "clock-report: a section is missing"; exit 1; }
