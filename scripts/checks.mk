@@ -12,9 +12,10 @@ CHECKS_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CHECKS_SRAM_MODELS = $(addprefix $(CHECKS_KIT)/sg13g2_sram/verilog/,RM_IHPSG13_2P_512x32_c2_bm_bist.v \
   RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v RM_IHPSG13_1P_64x64_c2_bm_bist.v RM_IHPSG13_1P_core_behavioral_bm_bist.v)
 
-.PHONY: own-checks scan-shift scan-shift-broken four-state four-state-broken check-topmetal2 check-topmetal2-broken clock-report
+.PHONY: own-checks scan-shift scan-shift-broken four-state four-state-broken check-topmetal2 check-topmetal2-broken \
+  clock-report clock-path-slew clock-path-slew-broken
 
-own-checks: scan-shift four-state check-topmetal2 clock-report
+own-checks: scan-shift four-state check-topmetal2 clock-report clock-path-slew
 
 # The checks test for their inputs and never make them, so that a check does not start the flow.
 checks_need = @for file in $(1); do test -f $$file || { echo "$@: $$file not found"; exit 1; }; done
@@ -99,3 +100,23 @@ clock-report:
 	@cat $(CHECKS_BUILD)/clock_report.txt
 	@grep -q "^area utilization" $(CHECKS_BUILD)/clock_report.txt && test $$(grep -c "^clock clk_" $(CHECKS_BUILD)/clock_report.txt) -eq 12 \
 	  || { echo "clock-report: a section is missing"; exit 1; }
+
+# clock-path slew, measured only where an SDC limits it
+define clock_path_slew
+	@mkdir -p $(CHECKS_BUILD)/$(1)
+	@rm -f $(CHECKS_BUILD)/$(1).txt
+	@status=0; for sdc in $(2); do \
+	  MODE_SDC=$$sdc ROUTE_ODB=$(ROUTE_ODB) SPEF=$(CHECKS_BUILD)/$(1)/7_route.spef REPORT=$(CHECKS_BUILD)/$(1).txt \
+	    $(CHECKS_OPENROAD) scripts/clock_path_slew.tcl > $(CHECKS_BUILD)/$(1)/$$(basename $$sdc .sdc).log 2>&1 || status=1; \
+	done; cat $(CHECKS_BUILD)/$(1).txt; exit $$status
+endef
+
+clock-path-slew:
+	$(call clock_path_slew,clock_path_slew,$(CHECKS_MODE_SDC))
+
+# a copy of the constraints with a clock-path limit of 150 ps in both modes
+clock-path-slew-broken:
+	@mkdir -p $(CHECKS_BUILD)/clock_path_slew_broken/constraints
+	@cp constraints/*.sdc $(CHECKS_BUILD)/clock_path_slew_broken/constraints/
+	@echo 'set_max_transition 0.15 -clock_path [all_clocks]' >> $(CHECKS_BUILD)/clock_path_slew_broken/constraints/saintes_acq_shared.sdc
+	$(call clock_path_slew,clock_path_slew_broken,$(addprefix $(CHECKS_BUILD)/clock_path_slew_broken/,$(CHECKS_MODE_SDC)))
