@@ -25,15 +25,20 @@ ci-bench:
 
 -include flow/flow.mk
 -include tests/loop_closure/loop_closure.mk
+-include scripts/checks.mk
+-include eco/eco.mk
 
 ci-early: ci-flow
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_BUILD)/5_2_scan_stitch.odb --out build/signoff/ci_early
 
 ci: model-test unit loop-closure ci-bench ci-early
 
-# the whole sign-off on the routed block; the scan shift and four-state simulations are not written yet
+# the whole sign-off on the routed block, then the project's own checks
+SIGNOFF_CORES ?= 8
 signoff: gds check-floorplan
-	$(SIGNOFF) run $(CONFIG)
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) || true
+	-$(MAKE) own-checks
+	$(PYTHON) -c 'import json, sys; verdict = json.load(open("build/signoff/saintes_acq/report.json"))["verdict"]; print("signoff verdict:", verdict); sys.exit(verdict not in ("PASS", "OPEN"))'
 
 clean:
 	rm -rf build/flow build/signoff

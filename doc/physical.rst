@@ -12,8 +12,8 @@ Outline
 -------
 
 Utilization counts standard cells and macros over the core, with every flop counted as its scan
-twin. The figures come from the netlist of the first full synthesis of the real RTL
-(``TAPS`` = 4), as ``build/flow/reports/floorplan.txt`` reports them.
+twin. The outline was fixed at RTL freeze from the netlist of the final RTL (``TAPS`` = 3), as
+``build/flow/reports/floorplan.txt`` reports it, at 52% starting utilization and 1.6 to 1.
 
 .. list-table::
    :header-rows: 1
@@ -23,17 +23,17 @@ twin. The figures come from the netlist of the first full synthesis of the real 
    * - Macros, 9 x 685.49 x 219.77 um and 2 x 784.48 x 64.36 um
      - 1.457 mm2
    * - Standard cells after scan replacement
-     - 1.085 mm2
-   * - Core at 52% utilization
-     - 4.887 mm2
-   * - Core, 5,830 sites by 462 rows
-     - 2,798.40 x 1,746.36 um (1.60 to 1)
+     - 1.038 mm2
+   * - Core at 52% utilization and 1.6 to 1
+     - 4.797 mm2, 2,770.4 x 1,731.5 um
+   * - Core on the site grid, 5,772 sites by 458 rows
+     - 2,770.56 x 1,731.24 um (52.0%)
    * - Die, with 10.08 um and 11.34 um margins on the site grid
-     - 2,818.56 x 1,769.04 um
+     - 2,790.72 x 1,753.92 um, 4,894,700 um2
 
-The standard cells came out at 1.67 times the plan's 0.65 mm2, so the core is 21% larger than the
-plan's 4.05 mm2. The height was taken first, from the bank stack below, and the width then
-follows from the utilization.
+The standard cells came out at 1.60 times the plan's 0.65 mm2, so the core is 18% larger than the
+plan's 4.05 mm2. The bank stack below needs 1,729.1 um of height with its end halos, which the
+core's 1,731.24 um holds with 16.1 um at each end.
 
 Bank stack and corridors
 ------------------------
@@ -46,7 +46,7 @@ logic.
 The corridor is 380 um from pin edge to pin edge, which leaves 300 um between the 40 um pin-edge
 halos, or 0.215 mm2 of rows for two lanes. The resampler and the FIFO writer hold 4,603 of the
 9,440 registers, and the corridors together take about 0.86 mm2 of rows, so the lanes sit at
-about 50% density. The stack is 4 x 219.77 + 2 x 380 + 60 = 1,699.1 um, which leaves 23.6 um at
+about 50% density. The stack is 4 x 219.77 + 2 x 380 + 60 = 1,699.1 um, which leaves 16.1 um at
 each end for the 15 um end halos. The 60 um middle gap keeps 30 um of rows between its two side
 halos for the coefficient and event copies.
 
@@ -72,7 +72,7 @@ Zones and channel
      - 715.49
      -
    * - East
-     - 392.42
+     - 364.6
      - drain, register file, status and settings bridges
 
 The east zone takes the width that the outline adds over the plan, because the drain alone holds

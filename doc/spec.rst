@@ -6,7 +6,7 @@ wafer-prober optical test controller. Each acquisition clock it takes ten
 12-bit ADC samples: eight device photodiodes (channels 0 to 7), the reference
 interferometer (channel 8) and the gas cell (channel 9). It locks a grid of
 uniform optical frequency to the interferometer's zero crossings, resamples
-the eight photodiode channels onto that grid with 4-tap polyphase filters,
+the eight photodiode channels onto that grid with 3-tap polyphase filters,
 finds the gas cell's absorption lines, and streams the result to the DMA
 engine as 128-bit beats. Software configures it over AHB-Lite.
 
@@ -449,3 +449,14 @@ open. Scan replaces every flip-flop and stitches eight chains: chains 0 to 5
 on ``clk_acq`` (``scan_in[5:0]``, ``scan_out[5:0]``, west edge) and chains 6
 and 7 on ``clk_fab`` (east edge). ``scan_en`` selects shift. In the RTL
 ``scan_out`` is tied low; scan insertion connects it.
+
+RTL freeze and outline
+----------------------
+
+The RTL is frozen at ``TAPS`` = 3. From the freeze on, an RTL change needs a
+reason from a report, a review or a failing test, and the run record that
+gives it. The outline was fixed at the freeze from the synthesized netlist at
+52% starting utilization (standard cells after scan replacement plus the
+macros, over the core) and 1.6 to 1. The core is 2,770.56 x 1,731.24 um and
+the die 2,790.72 x 1,753.92 um, 4,894,700 um2. Physical design
+(:doc:`physical`) derives both.

@@ -33,8 +33,8 @@ set cell_estimate 32000
 
 # floorplan
 # fixed at RTL freeze from the netlist's area (see doc/physical.rst)
-set core_width 2798.40
-set core_height 1746.36
+set core_width 2770.56
+set core_height 1731.24
 set core_margin_x 10.08
 set core_margin_y 11.34
 set site CoreSite
@@ -67,6 +67,11 @@ set metal5_pitch 151.2
 set topmetal1_width 4.0
 set topmetal1_pitch 100.8
 set topmetal1_offset 20.0
+
+# extraction
+# ohms per cut, as the sign-off extraction sets them
+set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set via_ohms {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
 
 # placement
 set place_density 0.62

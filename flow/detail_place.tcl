@@ -5,26 +5,6 @@ set_dont_use $place_dont_use
 set_wire_rc -signal -layers {Metal2 Metal3 Metal4}
 set_wire_rc -clock -layers {Metal4 Metal5}
 
-# repair_timing can string dozens of one-load rebuffer cells on a side path and then fail on that
-# path (30 of them cost 3 ns in run r05). Such chains are removed after each repair.
-proc remove_buffer_chains {} {
-    set names {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {![string match rebuffer* [$inst getName]]} continue
-        set loads [lsearch -all -inline -not -exact [[[$inst findITerm X] getNet] getITerms] [$inst findITerm X]]
-        set driver [[[$inst findITerm A] getNet] getFirstOutput]
-        set next_in_chain [expr {[llength $loads] == 1 && [string match rebuffer* [[[lindex $loads 0] getInst] getName]]}]
-        set previous_in_chain [expr {$driver ne "NULL" && [string match rebuffer* [[$driver getInst] getName]]}]
-        if {$next_in_chain || $previous_in_chain} {
-            lappend names [$inst getName]
-        }
-    }
-    puts "rebuffer cells removed from chains: [llength $names]"
-    if {[llength $names]} {
-        remove_buffers {*}$names
-    }
-}
-
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes 200
 remove_buffer_chains
@@ -60,7 +40,7 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes 200
 remove_buffer_chains
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes 20
+repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes 20 -skip_buffering
 detailed_placement -max_displacement {500 100}
 check_placement -verbose
 

@@ -35,7 +35,9 @@ $(eval $(call flow_stamp,5_1_global_place,$(FLOW_STAMPS)/4_pdn.sha256 flow/globa
 $(eval $(call flow_stamp,5_2_scan_stitch,$(FLOW_STAMPS)/5_1_global_place.sha256 flow/scan_stitch.tcl flow/report.tcl))
 $(eval $(call flow_stamp,5_3_detail_place,$(FLOW_STAMPS)/5_2_scan_stitch.sha256 flow/detail_place.tcl flow/report.tcl))
 $(eval $(call flow_stamp,6_cts,$(FLOW_STAMPS)/5_3_detail_place.sha256 flow/clock_tree.tcl flow/corners.tcl flow/report.tcl))
-$(eval $(call flow_stamp,7_route,$(FLOW_STAMPS)/6_cts.sha256 flow/route.tcl flow/corners.tcl flow/report.tcl))
+$(eval $(call flow_stamp,7_1_global_route,$(FLOW_STAMPS)/6_cts.sha256 flow/global_route.tcl flow/corners.tcl flow/report.tcl))
+$(eval $(call flow_stamp,7_2_detail_route,$(FLOW_STAMPS)/7_1_global_route.sha256 flow/detail_route.tcl))
+$(eval $(call flow_stamp,7_route,$(FLOW_STAMPS)/7_2_detail_route.sha256 flow/route_repair.tcl flow/corners.tcl flow/report.tcl))
 $(eval $(call flow_stamp,8_gds,$(FLOW_STAMPS)/7_route.sha256 flow/gds.py))
 
 $(FLOW_BUILD)/1_synth.v: $(FLOW_STAMPS)/1_synth.sha256
@@ -67,8 +69,16 @@ $(FLOW_BUILD)/6_cts.odb: $(FLOW_STAMPS)/6_cts.sha256 | $(FLOW_BUILD)/5_3_detail_
 	$(call flow_stage,6_cts,$(OPENROAD_RUN) flow/clock_tree.tcl)
 	@cat $(FLOW_BUILD)/reports/6_cts_corners.txt
 
-$(FLOW_BUILD)/7_route.odb: $(FLOW_STAMPS)/7_route.sha256 | $(FLOW_BUILD)/6_cts.odb
-	$(call flow_stage,7_route,$(OPENROAD_RUN) flow/route.tcl)
+$(FLOW_BUILD)/7_1_global_route.odb: $(FLOW_STAMPS)/7_1_global_route.sha256 | $(FLOW_BUILD)/6_cts.odb
+	$(call flow_stage,7_1_global_route,$(OPENROAD_RUN) flow/global_route.tcl)
+	@cat $(FLOW_BUILD)/reports/7_1_repaired_corners.txt
+
+$(FLOW_BUILD)/7_2_detail_route.odb: $(FLOW_STAMPS)/7_2_detail_route.sha256 | $(FLOW_BUILD)/7_1_global_route.odb
+	$(call flow_stage,7_2_detail_route,$(OPENROAD_RUN) flow/detail_route.tcl)
+
+# repair on extracted parasitics, and the changed nets routed again
+$(FLOW_BUILD)/7_route.odb: $(FLOW_STAMPS)/7_route.sha256 | $(FLOW_BUILD)/7_2_detail_route.odb
+	$(call flow_stage,7_route,$(OPENROAD_RUN) flow/route_repair.tcl)
 	@cat $(FLOW_BUILD)/reports/7_route_corners.txt
 
 # the klayout module comes with the interpreter that PYTHON_EXE names
@@ -76,13 +86,15 @@ KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 $(FLOW_BUILD)/8_final.gds: $(FLOW_STAMPS)/8_gds.sha256 | $(FLOW_BUILD)/7_route.odb
 	$(call flow_stage,8_gds,$(KLAYOUT_PYTHON) flow/gds.py $(FLOW_BUILD)/7_route.def $@ saintes_acq)
 
-.PHONY: FORCE synth floorplan scan pdn place cts route gds ci-flow check-floorplan signoff-early flow-clean
+.PHONY: FORCE synth floorplan scan pdn place cts global-route detail-route route gds ci-flow check-floorplan signoff-early flow-clean
 synth: $(FLOW_BUILD)/1_synth.v
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
 scan: $(FLOW_BUILD)/3_scan.odb
 pdn: $(FLOW_BUILD)/4_pdn.odb
 place: $(FLOW_BUILD)/5_3_detail_place.odb
 cts: $(FLOW_BUILD)/6_cts.odb
+global-route: $(FLOW_BUILD)/7_1_global_route.odb
+detail-route: $(FLOW_BUILD)/7_2_detail_route.odb
 route: $(FLOW_BUILD)/7_route.odb
 gds: $(FLOW_BUILD)/8_final.gds
 

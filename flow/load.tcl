@@ -33,8 +33,12 @@ proc read_constraints {file} {
     }
 }
 
+# The platform's layer resistance and capacitance are correlated with extraction. The technology
+# LEF's own values gave half the extracted wire capacitance (run r09 record), so every repair before
+# routing saw too little load.
 proc load_stage {name} {
     read_db $::build_dir/$name.odb
+    source [file join [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}] platforms ihp-sg13g2 setRC.tcl]
     read_constraints $::sdc_func
 }
 
@@ -84,3 +88,24 @@ proc cell_area {insts} {
     }
     return $area
 }
+
+# repair_timing can string dozens of one-load rebuffer cells on a side path and then fail on that
+# path (30 of them cost 3 ns in run r05, 50 cost 5 ns in run r09). Such chains are removed after each repair.
+proc remove_buffer_chains {} {
+    set names {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match rebuffer* [$inst getName]]} continue
+        set loads [lsearch -all -inline -not -exact [[[$inst findITerm X] getNet] getITerms] [$inst findITerm X]]
+        set driver [[[$inst findITerm A] getNet] getFirstOutput]
+        set next_in_chain [expr {[llength $loads] == 1 && [string match rebuffer* [[[lindex $loads 0] getInst] getName]]}]
+        set previous_in_chain [expr {$driver ne "NULL" && [string match rebuffer* [[$driver getInst] getName]]}]
+        if {$next_in_chain || $previous_in_chain} {
+            lappend names [$inst getName]
+        }
+    }
+    puts "rebuffer cells removed from chains: [llength $names]"
+    if {[llength $names]} {
+        remove_buffers {*}$names
+    }
+}
+

@@ -1,0 +1,42 @@
+source flow/corners.tcl
+source flow/load.tcl
+source flow/report.tcl
+set ::clock_tree_built 1
+load_stage 6_cts
+set_dont_use $place_dont_use
+set_wire_rc -signal -layers {Metal2 Metal3 Metal4}
+set_wire_rc -clock -layers {Metal4 Metal5}
+
+# global route
+# Metal1 carries the rails and pin access only. Metal2 is held back most, since crowding it slows
+# detailed routing most.
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+foreach {layer adjustment} {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15} {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations 50 -congestion_report_file $report_dir/7_1_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_corners 7_1_global_route
+
+# repair on the global routes
+# Hold cells and long nets to the macros broke the slew limits after routing in run r08, so slew and
+# capacitance are repaired here with the routes' own lengths, then setup and hold.
+repair_design -slew_margin 5 -cap_margin 5
+global_route -start_incremental
+detailed_placement -max_displacement {500 100}
+global_route -end_incremental -congestion_report_file $report_dir/7_1_congestion_design.rpt
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 100
+remove_buffer_chains
+repair_timing -hold -hold_margin 0.05 -allow_setup_violations
+global_route -start_incremental
+detailed_placement -max_displacement {500 100}
+global_route -end_incremental -congestion_report_file $report_dir/7_1_congestion_timing.rpt
+estimate_parasitics -global_routing
+report_corners 7_1_repaired
+
+# antennas
+# The macros' LEF gives their inputs' gate area, so repair covers the nets into them too.
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+check_placement
+save_stage 7_1_global_route
