@@ -20,6 +20,7 @@ for {set round 1} {$round <= 3} {incr round} {
     repair_antennas sg13g2_antennanp -ratio_margin 10
     filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
     global_connect
+    release_edge_routes
     detailed_route -output_drc $report_dir/7_2_route_drc.rpt -verbose 1
 }
 check_antennas -report_file $report_dir/7_2_antennas.rpt

@@ -91,6 +91,7 @@ dict for {name net} $touched {
     }
 }
 global_route -end_incremental -congestion_report_file $report_dir/7_3_congestion.rpt
+release_edge_routes
 
 # detailed route of the changed nets
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
@@ -104,6 +105,7 @@ for {set round 1} {$round <= 3} {incr round} {
     repair_antennas sg13g2_antennanp -ratio_margin 10
     filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
     global_connect
+    release_edge_routes
     detailed_route -output_drc $report_dir/7_3_route_drc.rpt -verbose 1
 }
 check_antennas -report_file $report_dir/7_3_antennas.rpt
