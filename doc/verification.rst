@@ -476,3 +476,272 @@ Readings of the specification in the testbench
    * - ``IRQ_STATUS`` bits ``RATE_LIMIT`` and ``PAIR_MISS``
      - Must be set when the final flag is set. They may also be set by an
        earlier sweep.
+
+Own sign-off scripts
+--------------------
+
+``signoff`` judges most of sign-off. Five short scripts of the project cover
+what it leaves out, each a target of ``scripts/checks.mk``. ``make
+own-checks`` runs all five, and ``make signoff`` runs them after the
+command. Each script writes a short report under ``build/checks/`` and exits
+non-zero on a miss, a missing input or a tool failure. The inputs are the
+make variables ``ROUTE_ODB``, ``FINAL_GDS`` and ``SCAN_CHAINS``, which default
+to ``7_route.odb``, ``8_final.gds`` and ``scan_chains.txt`` in
+``$(FLOW_BUILD)``. A check tests for its inputs and never builds them, so it
+never starts the flow. Each has a target of the same name with ``-broken``
+that runs it on a bad input and must fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Target
+     - Check
+     - Bad input
+   * - ``scan-shift``
+     - Every chain returns what enters it after exactly its listed length,
+       in a zero-delay simulation of the routed netlist in shift mode.
+     - Scan inputs of two registers in chains 2 and 4 swapped.
+   * - ``four-state``
+     - No control output is unknown for 500 ``clk_fab`` cycles after both
+       resets, from unknown registers and inputs, in Icarus.
+     - ``ahb_hsel`` and ``ahb_htrans`` left unknown.
+   * - ``check-topmetal2``
+     - The GDS holds no shape on TopMetal2, at any datatype or depth.
+     - One box added on TopMetal2 inside the coefficient table macro.
+   * - ``clock-report``
+     - Report of area, utilization and clock arrival at every corner. It
+       fails only when the database or a section is missing.
+     - A database path that does not exist.
+   * - ``clock-path-slew``
+     - Slew at every clock network pin against the SDC's
+       ``set_max_transition -clock_path``, in each mode that sets one.
+     - A copy of the constraints with a 150 ps clock-path limit.
+
+The figures below come from the routed database of run r07
+(``build/route/7_route.odb``, flow at commit ``6de381c``), its GDS
+``build/route/8_final.gds`` and chain list ``build/route/scan_chains.txt``,
+with the scripts of commit ``8a27d82`` (``make FLOW_BUILD=build/route
+own-checks``, 4 threads, 269 s in all). ``build/flow/`` held no routed
+database at the time, and the routing stage has changed since, so the
+figures must be taken again on the next routed database.
+
+Scan shift
+~~~~~~~~~~
+
+``scripts/scan_shift/write_netlist.tcl`` writes the netlist from the
+database with ``write_verilog``, without fill cells and antenna diodes
+(55,109 cells and 11 macros). Verilator compiles it with cell models that
+Yosys writes from the kit's typical Liberty (``read_liberty``), the kit's
+behavioural SRAM models and the project's own model of ``sg13g2_slgcp_1``
+(``scripts/scan_shift/sg13g2_slgcp_1.v``), which the Liberty does not
+describe. The kit's Verilog cell models were tried first and cannot be used
+in Verilator: their flops see the clock and data only through the delayed
+signals of ``$setuphold``, which Verilator leaves undriven, so every
+``scan_out`` stayed 0. The build takes about 2 minutes 20 seconds and the
+simulation under a second.
+
+The testbench holds ``test_mode`` and ``scan_en`` at 1 and both resets
+released, and clocks both domains at 40 ns. It shifts 4,000 random bits into
+each ``scan_in`` and records ``scan_in`` and ``scan_out`` at every falling
+edge. ``scripts/scan_shift/check_chains.py`` then finds, for each chain, the
+first delay at which ``scan_out`` repeats ``scan_in`` bit for bit to the end
+of the run. The check passes when that delay equals the length in the chain
+list, which also requires the whole sequence after it to match.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Length listed and measured
+     - Bits compared
+   * - 0
+     - ``clk_acq``
+     - 1,180
+     - 2,820
+   * - 1 to 5
+     - ``clk_acq``
+     - 1,181
+     - 2,819
+   * - 6, 7
+     - ``clk_fab``
+     - 1,137
+     - 2,863
+
+``make scan-shift-broken`` swaps the scan inputs of register 400 of chain 2
+(``u_resampler.g_lane[1].u_lane.previous_sum[22]_reg``) and register 700 of
+chain 4 (``u_loop.distance_q[6]_reg``) in the database before the netlist is
+written. The head of each chain then feeds the tail of the other, and the
+check fails::
+
+       2  clk_acq    1181      none           2819  FAIL, 1444 bits differ at the listed length, scan_in[2] reaches scan_out[4] after 881
+       4  clk_acq    1181      none           2819  FAIL, 1432 bits differ at the listed length, scan_in[4] reaches scan_out[2] after 1481
+   scan shift: FAIL, 2 of 8 chains wrong
+
+Four-state simulation
+~~~~~~~~~~~~~~~~~~~~~
+
+The routed netlist, written as for the scan shift, runs in Icarus 13 with
+the kit's own cell models and primitives and the kit's behavioural SRAM
+models. A run of about 30 seconds (9 s to compile) is short enough, so the
+RTL is not used. The cell models are copied at run time with a delay of
+0.1 ns on every flop output. With zero delay a flop behind a longer branch
+of the clock tree would take the value that the flop driving it has just
+loaded.
+
+``scripts/four_state/four_state_tb.sv`` starts with every input unknown,
+clocks running at 8.695 ns and 10 ns, and every register and memory word
+unknown, as Icarus leaves them. After four ``clk_fab`` cycles, with all five
+control outputs still unknown, it sets ``test_mode`` and ``scan_en`` to 0 and
+asserts both resets for 8 ``clk_fab`` cycles, the specification's minimum
+length. The control inputs go idle at the same time (``adc_valid``,
+``sweep_start``, ``ahb_hsel`` and ``ahb_htrans`` 0, ``ahb_hready`` and
+``drain_ready`` 1). The data inputs stay unknown for the whole run
+(``adc_data``, ``pt_in``, ``scan_in`` and the other AHB inputs). After both
+resets are released, ``ahb_hreadyout``, ``ahb_hresp``, ``drain_valid``,
+``drain_kind`` and ``irq`` are checked for X and Z at each falling edge of
+``clk_fab`` for 500 cycles. These are all the control outputs of
+:doc:`interface`. The data buses and ``scan_out`` are not checked.
+
+On the r07 netlist no control output was unknown in any of the 500 cycles.
+``make four-state-broken`` leaves ``ahb_hsel`` and ``ahb_htrans`` unknown
+after the reset, as if no master drove them, and fails::
+
+   control outputs before reset: xxxxx
+   first unknown in cycle 4: ahb_hreadyout x ahb_hresp x drain_valid 0 drain_kind 0 irq 0
+   500 clk_fab cycles checked after reset release, 497 with an unknown control output
+   four-state: FAIL
+
+An unknown ``ahb_hsel`` alone, with ``ahb_htrans`` at IDLE, reached no
+output, because the slave only takes a transfer that both select.
+
+TopMetal2
+~~~~~~~~~
+
+``scripts/check_topmetal2.py`` runs in the Python of ``$PYTHON_EXE`` with
+KLayout's module. It takes the layer numbers from the kit's layer properties
+(``sg13g2.lyp``), where TopMetal2 is layer 134 with 14 named datatypes
+(drawing 0, label 1, pin 2, net 3, boundary 4, text 25 and others). It
+counts the shapes of every datatype of layer 134 through the whole
+hierarchy, and fails on any. It also fails when the GDS has no TopMetal1
+shape, since the grid is drawn there and a file without it is not the
+block's layout. On ``8_final.gds`` of r07 it found 0 shapes on layer 134,
+and 8,786 drawing, 168 pin and 2 text shapes on TopMetal1, in 6 seconds.
+
+``make check-topmetal2-broken`` writes a copy of the GDS with one 10 um box
+on 134/0 inside ``RM_IHPSG13_1P_64x64_c2_bm_bist`` and checks the copy::
+
+   134/0 TopMetal2.drawing: 2 shapes in RM_IHPSG13_1P_64x64_c2_bm_bist
+   layer 134 (TopMetal2), all datatypes: 2 shapes
+   check-topmetal2: FAIL
+
+The box counts twice because both tables use that macro.
+
+Clock report
+~~~~~~~~~~~~
+
+``scripts/clock_report.tcl`` runs once for each corner, because OpenSTA's
+pin arrival gives the worst over every corner loaded. Each session reads the
+kit's Liberty of its corner for the cells and the macros (slow 1.08 V 125 C,
+typical 1.20 V 25 C, fast 1.32 V -40 C with the macros at -55 C), the
+database and the functional SDC with propagated clocks. The first session
+extracts the wires with OpenRCX and the kit's rules and writes the SPEF that
+all three read. The arrival is the late rising arrival, with the SDC's 5%
+derates, at every register clock pin and every macro clock pin. Skew is the
+largest less the smallest arrival over the registers, and the insertion
+delay is the mean. The specification sets no limit on these figures, so the
+report has no bar. Sign-off itself judges the skew of the port registers.
+The script fails when the database is missing or a clock has no arrival, and
+the target fails when the report lacks the area or any of its twelve clock
+lines. With ``ROUTE_ODB=build/route/none.odb`` it stopped with
+``clock-report: build/route/none.odb not found``.
+
+On r07 the run took 142 seconds. Standard cells are counted without fill,
+and utilization is standard cells and macros over the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Standard cells
+     - 55,767 cells, 1,185,823 um2
+   * - Macros
+     - 11, 1,456,830 um2
+   * - Core
+     - 2,798.40 x 1,746.36 um, 4,887,014 um2
+   * - Utilization
+     - 54.1%
+
+.. list-table:: Clock arrival (ns)
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Registers min, mean, max
+     - Register skew
+     - Macros min, mean, max
+   * - ``clk_acq``
+     - slow
+     - 2.052, 2.846, 3.247
+     - 1.195
+     - 1.499, 1.832, 2.288
+   * - ``clk_acq``
+     - typical
+     - 1.340, 1.878, 2.162
+     - 0.823
+     - 1.011, 1.244, 1.574
+   * - ``clk_acq``
+     - fast
+     - 0.933, 1.326, 1.550
+     - 0.616
+     - 0.731, 0.910, 1.170
+   * - ``clk_fab``
+     - slow
+     - 1.855, 2.210, 2.517
+     - 0.662
+     - 1.437, 1.579, 1.764
+   * - ``clk_fab``
+     - typical
+     - 1.199, 1.442, 1.648
+     - 0.449
+     - 0.965, 1.063, 1.146
+   * - ``clk_fab``
+     - fast
+     - 0.821, 1.006, 1.162
+     - 0.341
+     - 0.701, 0.773, 0.852
+
+``clk_acq`` has 7,085 register clock pins and 11 macro clock pins, and
+``clk_fab`` has 2,274 and 9.
+
+Clock-path slew
+~~~~~~~~~~~~~~~
+
+``scripts/clock_path_slew.tcl`` runs once for each mode SDC. It reads the
+SDC and the SDC files that it sources, and looks for
+``set_max_transition -clock_path``. A line of that command whose limit it
+cannot read fails. Where the mode sets no limit it says so and passes, which
+is the case today for both ``func`` and ``shift``. Where a limit is set, the
+session loads the slow, typical and fast corners together, reads the mode's
+SDC and extracted wires, and reads the slew at every pin that a clock
+reaches (14,819 pins: clock buffer and inverter inputs and outputs, clock
+gate inputs and outputs, register and macro clock pins, and six antenna
+diodes). Each pin's slew is the worst over the three corners, and the check
+fails when one exceeds the smallest limit of the mode.
+
+``make clock-path-slew-broken`` copies the constraints under
+``build/checks/`` with ``set_max_transition 0.15 -clock_path [all_clocks]``
+added to the shared SDC. It fails in both modes, in 179 seconds::
+
+   func: limit 0.150 ns, 14819 clock network pins, worst 0.735 ns at clkbuf_regs_0_clk_acq/A, 554 over
+   shift: limit 0.150 ns, 14819 clock network pins, worst 0.735 ns at clkbuf_regs_0_clk_acq/A, 554 over
+
+Not covered
+~~~~~~~~~~~
+
+Both simulations have zero delay in the logic, so they show connectivity and
+reset behaviour but not timing. The scan shift does not simulate capture.
+The four-state run covers idle inputs only. The scripts have not yet run on
+a database of ``build/flow/``.
