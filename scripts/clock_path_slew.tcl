@@ -42,7 +42,12 @@ source flow/load.tcl
 read_db $::env(ROUTE_ODB)
 set ::clock_tree_built 1
 read_constraints $mode_sdc
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+
+# wires, with the flow's rules and via resistances
+foreach {layer ohms} $via_ohms {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+extract_parasitics -ext_model_file $rcx_rules
 write_spef $::env(SPEF)
 read_spef $::env(SPEF)
 

@@ -51,10 +51,13 @@ if {$first_session} {
     puts $report "clock arrival in ns, late, with extracted wires and the functional SDC's derates; the mean is the insertion delay"
 }
 
-# wires, extracted in the first session and read back in the others
+# wires, extracted in the first session with the flow's rules and via resistances
 set spef $::env(SPEF)
 if {$first_session} {
-    extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+    foreach {layer ohms} $via_ohms {
+        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    }
+    extract_parasitics -ext_model_file $rcx_rules
     write_spef $spef
 }
 read_spef $spef
