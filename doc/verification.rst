@@ -522,7 +522,8 @@ The figures below come from the routed database of run r07
 (``build/route/7_route.odb``, flow at commit ``6de381c``), its GDS
 ``build/route/8_final.gds`` and chain list ``build/route/scan_chains.txt``,
 with the scripts of commit ``8a27d82`` (``make FLOW_BUILD=build/route
-own-checks``, 4 threads, 269 s in all). ``build/flow/`` held no routed
+own-checks``, 4 threads, 269 s in all). The clock report and the clock-path
+slew check were run again at commit ``0e2e042`` with the same figures. ``build/flow/`` held no routed
 database at the time, and the routing stage has changed since, so the
 figures must be taken again on the next routed database.
 
@@ -646,8 +647,9 @@ pin arrival gives the worst over every corner loaded. Each session reads the
 kit's Liberty of its corner for the cells and the macros (slow 1.08 V 125 C,
 typical 1.20 V 25 C, fast 1.32 V -40 C with the macros at -55 C), the
 database and the functional SDC with propagated clocks. The first session
-extracts the wires with OpenRCX and the kit's rules and writes the SPEF that
-all three read. The arrival is the late rising arrival, with the SDC's 5%
+extracts the wires with OpenRCX, with the flow's rules and via resistances
+(``rcx_rules`` and ``via_ohms`` in ``flow/config.tcl``), and writes the SPEF
+that all three read. The arrival is the late rising arrival, with the SDC's 5%
 derates, at every register clock pin and every macro clock pin. Skew is the
 largest less the smallest arrival over the registers, and the insertion
 delay is the mean. The specification sets no limit on these figures, so the
@@ -657,7 +659,7 @@ the target fails when the report lacks the area or any of its twelve clock
 lines. With ``ROUTE_ODB=build/route/none.odb`` it stopped with
 ``clock-report: build/route/none.odb not found``.
 
-On r07 the run took 142 seconds. Standard cells are counted without fill,
+On r07 the run took 142 to 182 seconds. Standard cells are counted without fill,
 and utilization is standard cells and macros over the core.
 
 .. list-table::
@@ -733,7 +735,7 @@ fails when one exceeds the smallest limit of the mode.
 
 ``make clock-path-slew-broken`` copies the constraints under
 ``build/checks/`` with ``set_max_transition 0.15 -clock_path [all_clocks]``
-added to the shared SDC. It fails in both modes, in 179 seconds::
+added to the shared SDC. It fails in both modes, in 3 to 4 minutes::
 
    func: limit 0.150 ns, 14819 clock network pins, worst 0.735 ns at clkbuf_regs_0_clk_acq/A, 554 over
    shift: limit 0.150 ns, 14819 clock network pins, worst 0.735 ns at clkbuf_regs_0_clk_acq/A, 554 over
