@@ -523,9 +523,10 @@ The figures below come from the routed database of run r07
 ``build/route/8_final.gds`` and chain list ``build/route/scan_chains.txt``,
 with the scripts of commit ``8a27d82`` (``make FLOW_BUILD=build/route
 own-checks``, 4 threads, 269 s in all). The clock report and the clock-path
-slew check were run again at commit ``0e2e042`` with the same figures. ``build/flow/`` held no routed
-database at the time, and the routing stage has changed since, so the
-figures must be taken again on the next routed database.
+slew check were run again at commit ``0e2e042`` with the same figures.
+``build/flow/`` held no routed database at the time, and the routing stage
+has changed since, so the figures must be taken again on the next routed
+database.
 
 Scan shift
 ~~~~~~~~~~
