@@ -96,6 +96,9 @@ estimate_parasitics -placement
 # is within half a cell's delay of the mean of the registers that no gate drives.
 proc clock_sinks {net} {
     set sinks {}
+    if {$net eq "NULL"} {
+        return $sinks
+    }
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
@@ -125,7 +128,7 @@ proc balance_gated_branches {delay_master step} {
     }] ?*]
     set gated {}
     foreach gate $gates {
-        set sinks [lsearch -all -inline -not -glob [clock_sinks [[$block findInst $gate] findITerm GCLK] getNet]] *u_macro*]
+        set sinks [lsearch -all -inline -not -glob [clock_sinks [[[$block findInst $gate] findITerm GCLK] getNet]] *u_macro*]
         dict set gated $gate $sinks
     }
     foreach clock {clk_acq clk_fab} {
@@ -135,7 +138,6 @@ proc balance_gated_branches {delay_master step} {
         set target [mean_arrival $free]
         puts [format "%s: %d registers without a gate, mean arrival %.3f ns" $clock [llength $free] $target]
         foreach gate $gates {
-            set clock_net [[[$block findInst $gate] findITerm CLK] getNet]
             if {[lsearch -exact [clock_sinks [$block findNet $clock]] $gate/CLK] < 0} continue
             set sinks [dict get $gated $gate]
             set start [mean_arrival $sinks]
