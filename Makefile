@@ -35,9 +35,15 @@ ci: model-test unit loop-closure ci-bench ci-early
 
 # the whole sign-off on the routed block, then the project's own checks
 SIGNOFF_CORES ?= 8
+OWN_CHECKS := scan-shift four-state check-topmetal2 clock-report clock-path-slew
 signoff: gds check-floorplan
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) || true
-	-$(MAKE) own-checks
+	@failed=""; \
+	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	for check in $$failed; do \
+	    grep -q "^$$check " signoff/pending || { echo "own check $$check failed and is not in signoff/pending"; exit 1; }; \
+	    echo "own check $$check failed and is listed in signoff/pending"; \
+	done
 	$(PYTHON) -c 'import json, sys; verdict = json.load(open("build/signoff/saintes_acq/report.json"))["verdict"]; print("signoff verdict:", verdict); sys.exit(verdict not in ("PASS", "OPEN"))'
 
 clean:
