@@ -20,14 +20,15 @@ report_corners 7_1_global_route
 
 # repair on the global routes
 # Hold cells and long nets to the macros broke the slew limits after routing in run r08, so slew and
-# capacitance are repaired here with the routes' own lengths, then setup and hold.
+# capacitance are repaired here with the routes' own lengths, then setup and hold. Setup repair only
+# sizes and swaps here: its buffering strings chains of one-load buffers, and removing them under
+# incremental global routing stops the router (GRT-0703).
 repair_design -slew_margin 5 -cap_margin 5
 global_route -start_incremental
 detailed_placement -max_displacement {500 100}
 global_route -end_incremental -congestion_report_file $report_dir/7_1_congestion_design.rpt
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 100
-remove_buffer_chains
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 100 -skip_buffering
 repair_timing -hold -hold_margin 0.05 -allow_setup_violations
 global_route -start_incremental
 detailed_placement -max_displacement {500 100}

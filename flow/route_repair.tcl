@@ -42,11 +42,9 @@ foreach net [$block getNets] {
 remove_fillers
 global_route -start_incremental
 repair_design -slew_margin 5 -cap_margin 5
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 100
-remove_buffer_chains
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 100 -skip_buffering
 repair_timing -hold -hold_margin 0.05 -allow_setup_violations
-repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes 50
-remove_buffer_chains
+repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes 50 -skip_buffering
 
 # Unchanged cells are locked while the new and resized ones are legalized, so that only those
 # move and the router redoes only their nets.
