@@ -88,6 +88,41 @@ set ::clock_tree_built 1
 read_constraints $sdc_func
 estimate_parasitics -placement
 
+# registers on trunk nets
+# The tree builder hangs a few registers straight on trunk nets that also feed leaf buffers hundreds
+# of microns away, which gave 332 ps of clock slew at typical in run r08. Each gets its own buffer.
+set block [ord::get_db_block]
+set isolated 0
+foreach inst [$block getInsts] {
+    set pin [$inst findITerm CLK]
+    if {$pin eq "NULL" || [$pin getNet] eq "NULL" || [[$inst getMaster] getName] eq "sg13g2_slgcp_1"} continue
+    set trunk [$pin getNet]
+    set feeds_buffers 0
+    foreach iterm [$trunk getITerms] {
+        if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+            set feeds_buffers 1
+            break
+        }
+    }
+    if {!$feeds_buffers} continue
+    set name "clkisolate_$isolated"
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] $name]
+    lassign [$inst getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set leaf [odb::dbNet_create $block "${name}_net"]
+    $leaf setSigType CLOCK
+    $pin disconnect
+    [$buffer findITerm A] connect $trunk
+    [$buffer findITerm X] connect $leaf
+    $pin connect $leaf
+    [$buffer findITerm VDD] connect [$block findNet VDD]
+    [$buffer findITerm VSS] connect [$block findNet VSS]
+    incr isolated
+}
+puts "registers moved off trunk nets: $isolated"
+estimate_parasitics -placement
+
 # gated branch balance
 # The tree builder balances the clock gates' branches only coarsely: in run r08 the lanes' and the input
 # stage's registers were clocked 0.6 to 1.0 ns before the delay lines and the FIFO writer, which cost
