@@ -1,6 +1,7 @@
 source flow/corners.tcl
 source flow/load.tcl
 source flow/report.tcl
+source flow/legalize.tcl
 load_stage 5_3_detail_place
 set_dont_use $place_dont_use
 set_wire_rc -signal -layers {Metal2 Metal3 Metal4}
@@ -241,26 +242,32 @@ foreach entry $macro_clock_pins {
     $iterm connect $leaf
     puts [format "macro tap %s from %s, %.0f um" $name [[lindex $best 2] getName] [microns [lindex $best 1]]]
 }
+join_fences
 detailed_placement -max_displacement {500 100}
 estimate_parasitics -placement
 report_corners 6_cts_tree
 
 # repair with both corners loaded
 repair_design -slew_margin 5 -cap_margin 5
+join_fences
 detailed_placement -max_displacement {500 100}
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes 100
 remove_buffer_chains
+join_fences
 detailed_placement -max_displacement {500 100}
 estimate_parasitics -placement
 repair_timing -hold -hold_margin 0.05 -allow_setup_violations
+join_fences
 detailed_placement -max_displacement {500 100}
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes 100
 remove_buffer_chains
+join_fences
 detailed_placement -max_displacement {500 100}
 estimate_parasitics -placement
 repair_design -slew_margin 5 -cap_margin 5
+join_fences
 detailed_placement -max_displacement {500 100}
 optimize_mirroring
 check_placement -verbose

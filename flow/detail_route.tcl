@@ -1,6 +1,7 @@
 source flow/corners.tcl
 source flow/load.tcl
 source flow/report.tcl
+source flow/legalize.tcl
 set ::clock_tree_built 1
 load_stage 7_1_global_route
 

@@ -1,6 +1,7 @@
 source flow/corners.tcl
 source flow/load.tcl
 source flow/report.tcl
+source flow/legalize.tcl
 set ::clock_tree_built 1
 load_stage 6_cts
 set_dont_use $place_dont_use
@@ -25,12 +26,14 @@ report_corners 7_1_global_route
 # incremental global routing stops the router (GRT-0703).
 repair_design -slew_margin 5 -cap_margin 5
 global_route -start_incremental
+join_fences
 detailed_placement -max_displacement {500 100}
 global_route -end_incremental -congestion_report_file $report_dir/7_1_congestion_design.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 100 -skip_buffering
 repair_timing -hold -hold_margin 0.05 -allow_setup_violations
 global_route -start_incremental
+join_fences
 detailed_placement -max_displacement {500 100}
 global_route -end_incremental -congestion_report_file $report_dir/7_1_congestion_timing.rpt
 estimate_parasitics -global_routing

@@ -109,24 +109,3 @@ proc remove_buffer_chains {} {
     }
 }
 
-
-# The router cannot read back its own jogs onto off-grid macro and port pins (DRT-1010, run r09
-# record), so the routes of those nets are removed before any later detailed_route and made again.
-proc release_edge_routes {} {
-    set released 0
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
-        set edge [expr {[llength [$net getBTerms]] > 0}]
-        foreach iterm [$net getITerms] {
-            if {[[[$iterm getInst] getMaster] isBlock]} {
-                set edge 1
-                break
-            }
-        }
-        if {$edge} {
-            odb::dbWire_destroy [$net getWire]
-            incr released
-        }
-    }
-    puts "routes released at macro and port pins: $released"
-}

@@ -1,6 +1,7 @@
 source flow/corners.tcl
 source flow/load.tcl
 source flow/report.tcl
+source flow/legalize.tcl
 set ::clock_tree_built 1
 load_stage 7_2_detail_route
 set_dont_use $place_dont_use
@@ -56,6 +57,7 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
 }
+join_fences
 detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
