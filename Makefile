@@ -35,9 +35,11 @@ ci: model-test unit loop-closure ci-bench ci-early
 
 # the whole sign-off on the routed block, then the project's own checks
 SIGNOFF_CORES ?= 8
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, to be committed
+SIGNOFF_FLAGS ?=
 OWN_CHECKS := scan-shift four-state check-topmetal2 clock-report clock-path-slew
 signoff: gds check-floorplan
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) || true
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || true
 	@failed=""; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
 	for check in $$failed; do \

@@ -1,0 +1,23 @@
+source flow/corners.tcl
+source flow/load.tcl
+source flow/report.tcl
+set ::clock_tree_built 1
+load_stage 7_2_detail_route
+
+# extracted parasitics
+# The same rules and via resistances as the sign-off extraction, read for both corners.
+foreach {layer ohms} $via_ohms {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+define_process_corner -ext_model_index 0 extracted
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $build_dir/7_route.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $build_dir/7_route.spef
+}
+report_corners 7_route
+check_antennas -report_file $report_dir/7_route_antennas.rpt
+
+save_stage 7_route
+write_def $build_dir/7_route.def
+write_verilog $build_dir/7_route.v
