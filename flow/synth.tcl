@@ -50,7 +50,16 @@ flatten
 # Registers of the event and fraction copy tree are equal by design and carry keep.
 # opt_merge would fold them into one flop, so their cells get keep as well.
 setattr -set keep 1 w:* a:keep %i %ci1:+\$dff,\$adff,\$aldff,\$dffe,\$adffe,\$aldffe,\$sdff,\$sdffe,\$sdffce,\$dffsr,\$dffsre\[Q\] c:* %i
-synth -top $design -flatten -run coarse:check
+synth -top $design -flatten -run coarse:fine
+
+# adders
+# The generic map gives ripple-carry adders. The Han-Carlson prefix map took the loop's pairing
+# subtract from -0.365 to -0.023 ns without wires, for 141 more cells (run r09 record).
+opt -fast -full
+memory_map
+opt -full
+techmap -map +/techmap.v -map +/choices/han-carlson.v
+synth -top $design -flatten -run fine:check
 
 # register names
 splitnets -driver

@@ -78,6 +78,21 @@ module fifo_writer
     .binary (axis_read_pointer)
   );
 
+  // The decoded pointers are registered, so the fill levels start from a flop rather than
+  // behind the Gray decode. Each pointer is then seen one cycle later, which only delays a free slot.
+  logic [10:0] sample_read_pointer_q;
+  logic [7:0]  axis_read_pointer_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sample_read_pointer_q <= '0;
+      axis_read_pointer_q <= '0;
+    end else begin
+      sample_read_pointer_q <= sample_read_pointer;
+      axis_read_pointer_q <= axis_read_pointer;
+    end
+  end
+
   // state
   logic [31:0]  points_written_q;
   logic [31:0]  sweep_points_q;
@@ -124,10 +139,10 @@ module fifo_writer
 
   // a word is free only when both of its points have been read, so the drain never reads a
   // word while its other half is rewritten
-  assign sample_level = points_written_q[10:0] - {sample_read_pointer[10:1], 1'b0};
+  assign sample_level = points_written_q[10:0] - {sample_read_pointer_q[10:1], 1'b0};
   assign sample_full = sample_level[10];
   assign sample_half_empty = sample_level <= 11'd512;
-  assign records_used = record_tail_q - axis_read_pointer;
+  assign records_used = record_tail_q - axis_read_pointer_q;
   assign buffer_empty = buffer_count_q == 3'd0;
 
   // free record slots beyond every reservation, including one made in this cycle
@@ -273,7 +288,7 @@ module fifo_writer
   assign record_tail_next = record_tail_q + {7'd0, push_first} + {7'd0, push_second};
   assign start_pending_next = sweep_accept || (start_pending_q && !is_start);
   assign start_buffered_next = is_start || (start_buffered_q && !(head_done && head_is_start));
-  assign spare_next = 10'sd128 - $signed({2'b00, record_tail_next - axis_read_pointer}) - $signed({7'd0, reserved_next});
+  assign spare_next = 10'sd128 - $signed({2'b00, record_tail_next - axis_read_pointer_q}) - $signed({7'd0, reserved_next});
 
   // a new sweep also waits until the start record of the previous one has left the buffer,
   // which bounds the buffer at one gap or line record plus gap, end and start
