@@ -329,7 +329,10 @@ The eight sample banks form one FIFO of 1,024 points. A 32-bit word of bank
 ``i`` holds lane ``i`` of two consecutive points (the even point in bits
 15:0). The write pointer on ``clk_acq`` and the read pointer on ``clk_fab``
 count points, 11 bits in Gray code, so the drain knows exactly how many points
-are present and never reads an unwritten half word.
+are present and never reads an unwritten half word. The writer sees a read
+pointer three ``clk_acq`` cycles after it changes (two synchronizer stages and
+a register after the decode), so space freed by the drain is used three
+cycles later.
 
 Gaps
 ~~~~
