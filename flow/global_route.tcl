@@ -21,16 +21,15 @@ report_corners 7_1_global_route
 
 # repair on the global routes
 # Hold cells and long nets to the macros broke the slew limits after routing in run r08, so slew and
-# capacitance are repaired here with the routes' own lengths, then setup and hold. Setup repair only
-# sizes and swaps here: its buffering strings chains of one-load buffers, and removing them under
-# incremental global routing stops the router (GRT-0703).
+# capacitance are repaired here with the routes' own lengths, then hold. Setup is not repaired here:
+# on global-route parasitics its first pass over 2,162 endpoints had not ended after 10 minutes, and
+# its buffering strings chains that cannot be removed under incremental global routing (GRT-0703).
 repair_design -slew_margin 5 -cap_margin 5
 global_route -start_incremental
 join_fences
 detailed_placement -max_displacement {500 100}
 global_route -end_incremental -congestion_report_file $report_dir/7_1_congestion_design.rpt
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 100 -skip_buffering
 repair_timing -hold -hold_margin 0.05 -allow_setup_violations
 global_route -start_incremental
 join_fences
