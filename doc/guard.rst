@@ -1,0 +1,267 @@
+Mode-hop guard
+==============
+
+The guard revision of ``saintes_acq`` protects the tracking loop against a
+laser that mode-hops. After a hop the interferometer's crossings move by a
+fixed offset, and the base revision's loop would pull the grid across it with
+a run of large corrections while the points in between are resampled at the
+wrong optical frequency. The guard watches each crossing's error once the loop
+is locked. A crossing beyond a threshold trips it: the loop then drops its
+corrections, holds its period, and the grid points issued meanwhile are marked
+invalid in the axis records, until four clean crossings show that the
+interferometer is steady again.
+
+The base revision ships without the guard. The guard revision is the same
+design with the change order applied as an ECO on the routed database
+(Implementation, below). Everything not described here behaves as in
+:doc:`spec`, and a threshold of 0 gives exactly the base revision's behaviour.
+
+Threshold
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Bits
+     - Field
+     - Access
+     - Reset
+     - Meaning
+   * - ``LOOP_CTRL`` (0x008)
+     - 29:24
+     - ``GUARD_THRESHOLD``
+     - RW
+     - 0
+     - threshold ``G`` in 1/64 sample; 0 disables the guard
+
+The field was reserved in the base revision and read 0. It travels to the
+acquisition domain with the other settings (the settings handshake) and acts
+from the first crossing after it arrives. ``G`` should be at least
+``LOCK_TOL``, because the release below normally clears the lock count, which
+keeps the guard disarmed while the loop pulls in the hop.
+
+Normal operation
+----------------
+
+The guard is armed while the loop is locked and ``G`` is not 0. The lock is
+taken as it stands in cycle 7 of the crossing, so an update made by another
+crossing in that same cycle is not yet counted. An armed guard compares every
+paired crossing's error with ``G`` in its cycle 7, and a crossing within the
+threshold passes: its correction and period update act in cycle 8 exactly as
+in the base revision.
+
+The error compared is the loop's partial error
+
+.. code-block:: text
+
+   g   = e + c7                        e as in Pairing and error of the specification
+   g64 = g >>> 12                      whole 1/64 sample, rounded toward minus infinity
+
+where ``c7`` is the correction that takes effect in the crossing's cycle 7.
+``c7`` is 0 unless another paired crossing acts one cycle earlier, and it is
+at most half a sample. ``g64`` is judged in a window of 8 bits, -128 to 127
+(two samples either way). A crossing lies outside the threshold when ``g64``
+is outside the window or when ``|g64 - r| > G``, with the reference ``r``
+taken as 0 while the guard is clear.
+
+Trip and release
+----------------
+
+A crossing outside the threshold trips an armed guard. From then on, every
+paired crossing is measured against the reference ``r``, which the trip sets
+to the trip crossing's ``g64`` in the 8-bit window (that is, modulo four
+samples):
+
+- A crossing within ``G`` of ``r`` is clean and adds one to the clean count.
+- A crossing outside re-anchors the guard: ``r`` takes its ``g64`` and the
+  clean count restarts at 0.
+- The fourth clean crossing in a row releases the guard.
+
+The trip crossing and every crossing while tripped are dropped: the
+correction, the period update, the lock count and ``RATE_LIMIT`` stay as they
+were, as for a crossing discarded at a take. The releasing crossing passes.
+Its correction ``c = clamp(e >>> KP, -0.5, 0.5 - 2^-18)`` and its period
+update go through the same limiter as every other crossing's, so a release
+after a large hop moves ``D`` by half a sample at most and the event queue
+keeps the lanes' two-cycle spacing. The release crossing also updates the lock
+count, which a hop larger than ``LOCK_TOL`` clears, so the guard stays
+disarmed until the loop has locked again.
+
+After a hop every later crossing shows about the same offset, because the
+loop runs on its held period with no corrections. Those crossings are clean
+against ``r``, so the guard releases after four of them. A hop of more than
+two samples leaves every crossing outside the window, and the guard then
+stays tripped until the sweep ends.
+
+Invalid grid points
+-------------------
+
+A grid point issued by the recurrence while the guard is tripped (from the
+trip crossing's cycle 8 up to and including the release crossing's cycle 7)
+is invalid. It runs through the event queue and the lanes like any point, and
+is not written to the sample FIFO. The grid indices that are not written form
+spans as in Gaps of the specification, and a span that holds at least one
+invalid point is reported as an invalid span, type 5, instead of a gap,
+type 3. Its record has the gap record's layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Bits
+     - Invalid span (type 5)
+   * - 0
+     - 31:28
+     - 5
+   * - 0
+     - 27:16
+     - sweep number
+   * - 0
+     - 15:0
+     - 0
+   * - 1
+     - 31:0
+     - first grid index of the span
+   * - 2
+     - 31:0
+     - number of grid indices in the span
+   * - 3
+     - 31:0
+     - stamp
+
+A span of dropped points that merges with invalid points, before or after
+them, becomes one type 5 record. Invalid points count as dropped points in
+``DROPS`` and raise ``POINT_DROP``. The record takes the gap record's reserved
+slot, so it is never lost.
+
+Sweep start, sweep end and resets
+---------------------------------
+
+The guard is cleared, with no release correction, in the cycle after the
+sweep stops being anchored, and when ``G`` is 0:
+
+- A sweep that ends while tripped (``SWEEP_POINTS`` reached, ``ACQ_EN`` at 0,
+  or a take) closes its open span with the sweep's last point, and the type 5
+  record comes just before the end record.
+- A new sweep starts with the guard clear and disarmed. Its first crossings,
+  which are often far outside ``G`` while the loop pulls in, never trip it.
+- An acquisition reset clears the guard, and a fabric reset returns
+  ``GUARD_THRESHOLD`` to 0 as it does the other settings.
+
+Verification
+------------
+
+The reference model carries the guard as specified here, and the top-level
+testbench compares the guard revision with it bit for bit, as for the base
+revision. Cases are generated by ``eco/guard_cases.py`` into
+``build/eco/cases``, and each generator run checks that its case shows what
+it is for.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it shows
+   * - ``guard_hop``
+     - Hops of +0.6 and -0.45 samples in a locked linear sweep (``G`` = 16).
+       The first is followed 20 samples later by a second hop of +0.5
+       samples, which re-anchors the tripped guard. Both release after four
+       clean crossings and leave one type 5 span each.
+   * - ``guard_release``
+     - Hops of +0.9 and -0.9 samples with ``KP`` = 0 (``G`` = 20): the release
+       corrections are the limits 0.5 - 2^-18 and -0.5.
+   * - ``guard_start``
+     - Three sweeps at T = 2.1 from a ``T_INIT`` of 2.0, whose first crossings
+       lie up to 0.8 sample out and never trip the guard before lock. A hop
+       trips the first sweep just before the next take, and a hop of 2.5
+       samples keeps the second tripped until ``SWEEP_POINTS`` ends it. Each
+       span's record precedes its end record.
+   * - ``guard_off``
+     - The hops of ``guard_hop`` with ``G`` = 0. The generator checks that the
+       model gives the base model's stream, and the bench compares the
+       design with it.
+   * - base runs
+     - The eleven runs of the base bench on the base cases with the field at
+       0, and ``registers`` with the field in its read and write mask.
+
+The model of the guard revision also reproduces every base case exactly. Two
+variants of the guard are run to show that the cases catch the faults of the
+design review's item R6 (``make eco-bench-mutants``). Without re-anchoring
+(``eco/mutants/no_reanchor.patch``) the guard never releases and
+``guard_hop`` fails. Armed before lock (``eco/mutants/no_lock.patch``) the
+guard trips on the first crossings of a sweep and ``guard_start`` fails.
+
+Implementation
+--------------
+
+The change is kept in ``eco/`` and applied by make to copies, so that the
+frozen sources still build the base revision's database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``eco/rtl/loop_guard.sv``
+     - the guard, one module instantiated in ``tracking_loop``
+   * - ``eco/rtl.patch``
+     - the field in ``register_file``, the guard's connections in
+       ``tracking_loop``, the type 5 span in ``fifo_writer``
+   * - ``eco/model.patch``, ``eco/tb.patch``
+     - the guard in the reference model, type 5 records and the field's mask
+       in the testbench, and ``+cases=DIR`` to read cases from another folder
+   * - ``eco/guard_cases.py``, ``eco/bench.sh``, ``eco/mutants/``
+     - the guard's cases, the bench runner and the bad variants
+   * - ``eco/eco_logic.sv``, ``eco/eco_synth.tcl``, ``eco/eco.tcl``
+     - the change as new logic between existing nets, its mapping to the
+       kit's cells, and its insertion into the routed database
+   * - ``eco/eco.mk``
+     - the make targets
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Action
+   * - ``eco-rtl``
+     - copies ``rtl/``, ``tb/`` and ``model/`` to ``build/eco/`` and applies
+       the patches there (``patch --fuzz=0``, so a patch that no longer fits
+       fails)
+   * - ``eco-bench``
+     - runs the patched model on every base case, then the bench on the base
+       and guard cases (about a minute)
+   * - ``eco-bench-mutants``
+     - runs each bad variant on the case that must catch it, and fails if a
+       variant passes
+   * - ``eco-dry-run``
+     - maps ``eco/eco_logic.sv`` with the guard to the kit's cells and
+       inserts it into a copy of the routed database (``ECO_ROUTED``, by
+       default ``build/flow/7_route.odb`` when present, else
+       ``build/route/7_route.odb``)
+
+The settings handshake needs no change: ``settings_t`` already holds the
+field, and the base netlist lacks its copies only because the register file
+tied it to 0. Position bit 0 of a point item carries the guard's invalid mark
+to the FIFO writer, since the lanes read the position only to 1/64 sample.
+
+In the routed database the patch reads existing nets and takes over a few
+pins, found by query from register and port names:
+
+- the correction strobe (``error_valid_q``), which the guard gates, so that a
+  dropped crossing reaches neither ``c_q``, ``update_q``, the period nor the
+  lock count
+- ``error_partial_q[33:12]``, ``loop_locked`` and ``loop_anchored``
+- the data input of the hold mux of ``point_dc_q[0]``, for the invalid mark
+- the settings handshake's load enable, widened at its driver so that a change
+  of the field alone starts a transfer, and the acquisition copy's enable
+- the write select and ``ahb_hwdata[29:24]`` of the ``LOOP_CTRL`` field, and
+  the D pins of ``hrdata_q[29:24]`` for its read value
+- in the FIFO writer, every use of ``overflow_q`` except its own hold, and
+  the D pins of bits 30 and 29 of the four record buffer slots
+
+New registers take the clock leaf nearest to them in their reference
+register's tree, if it drives fewer than 8 sinks, and join that register's
+scan chain just ahead of it. The dry run, its cell count against the change
+order's 250 cells and what it leaves undone are recorded in
+``runs/eco_dry_run.rst``.

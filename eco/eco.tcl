@@ -1,0 +1,603 @@
+source flow/corners.tcl
+source flow/load.tcl
+source flow/report.tcl
+set ::clock_tree_built 1
+set eco_dir [expr {[info exists ::env(ECO_BUILD)] ? $::env(ECO_BUILD) : "build/eco"}]
+set report_dir $eco_dir/reports
+file mkdir $report_dir
+set routed_db $::env(ECO_ROUTED)
+# the change order's limit; a lower one may be given to see the check fail
+set cell_limit [expr {[info exists ::env(ECO_CELL_LIMIT)] ? $::env(ECO_CELL_LIMIT) : 250}]
+set leaf_limit 8
+
+read_db $routed_db
+read_constraints $sdc_func
+set block [ord::get_db_block]
+set db [ord::get_db]
+set report [open $report_dir/eco_dry_run.txt w]
+proc note {text} {
+    puts $::report $text
+    puts $text
+}
+note "routed database: $routed_db"
+note "patch netlist: $eco_dir/eco_logic.v"
+
+# database queries
+# instance and net names in the database keep their brackets escaped
+proc db_name {name} {
+    return [string map {[ \\[ ] \\]} $name]
+}
+
+proc inst_of {name} {
+    set inst [$::block findInst [db_name $name]]
+    if {$inst eq "NULL"} {
+        error "no instance $name in the routed database"
+    }
+    return $inst
+}
+
+proc net_of {name} {
+    set net [$::block findNet [db_name $name]]
+    if {$net eq "NULL"} {
+        error "no net $name in the routed database"
+    }
+    return $net
+}
+
+proc pin_of {inst pin} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} {
+        error "[$inst getName] has no pin $pin"
+    }
+    return $iterm
+}
+
+proc pin_net {inst pin} {
+    set net [[pin_of $inst $pin] getNet]
+    if {$net eq "NULL"} {
+        error "[$inst getName]/$pin is not connected"
+    }
+    return $net
+}
+
+proc driver_of {net} {
+    set iterm [$net getFirstOutput]
+    if {$iterm eq "NULL"} {
+        error "net [$net getName] has no driving instance"
+    }
+    return $iterm
+}
+
+proc expect_master {inst pattern} {
+    if {![string match $pattern [[$inst getMaster] getName]]} {
+        error "[$inst getName] is [[$inst getMaster] getName], not $pattern"
+    }
+}
+
+# the net ahead of any buffers that drive this one
+proc buffer_root {net} {
+    while {1} {
+        set inst [[driver_of $net] getInst]
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            return $net
+        }
+        set net [pin_net $inst A]
+    }
+}
+
+proc is_diode {inst} {
+    return [string match sg13g2_antennanp [[$inst getMaster] getName]]
+}
+
+# the register-side net of a port, behind its input buffer
+proc port_signal {port} {
+    set bterm [$::block findBTerm $port]
+    if {$bterm eq "NULL"} {
+        error "no port $port"
+    }
+    set loads [lmap iterm [[$bterm getNet] getITerms] {
+        if {[is_diode [$iterm getInst]]} continue
+        set iterm
+    }]
+    set buffer [[lindex $loads 0] getInst]
+    if {[llength $loads] != 1 || ![string match sg13g2_buf_* [[$buffer getMaster] getName]]} {
+        error "port $port does not feed a single input buffer"
+    }
+    return [pin_net $buffer X]
+}
+
+# every load of a net but scan data inputs, antenna diodes and the pins named
+proc functional_loads {net {except {}}} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] eq "SCD" || [is_diode [$iterm getInst]]
+            || $iterm in $except} {
+            continue
+        }
+        lappend found $iterm
+    }
+    return $found
+}
+
+# the mux ahead of a register's D pin, which holds the register when not selected
+proc hold_mux {flop} {
+    set mux [[driver_of [pin_net $flop D]] getInst]
+    expect_master $mux sg13g2_mux2_*
+    if {[pin_net $mux A0] ne [pin_net $flop Q]} {
+        error "[$mux getName] ahead of [$flop getName] does not hold its output"
+    }
+    return $mux
+}
+
+# start state
+remove_fillers
+set snapshot {}
+foreach inst [$block getInsts] {
+    lassign [$inst getLocation] x y
+    dict set snapshot [$inst getName] [list [[$inst getMaster] getName] $x $y [$inst getOrient] [$inst getPlacementStatus]]
+}
+note "instances before the change: [dict size $snapshot] (fill removed)"
+
+# timing before the change, at both corners with wires estimated from placement as after it
+set_wire_rc -signal -layers {Metal2 Metal3 Metal4}
+set_wire_rc -clock -layers {Metal4 Metal5}
+estimate_parasitics -placement
+report_corners eco_before
+
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+foreach {layer adjustment} {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15} {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+
+# hooks
+# Each port of the patch netlist is either an existing net that it reads, or a pin whose net it
+# takes over: the pin moves to the patch's output, and the patch reads the pin's old net.
+set reads {}
+set takes {}
+
+set k_mux [hold_mux [inst_of u_regs.k_q\[0\]_reg]]
+dict set reads write_loop_ctrl [pin_net $k_mux S]
+for {set b 0} {$b < 6} {incr b} {
+    dict set reads hwdata\[$b\] [port_signal ahb_hwdata\[[expr {24 + $b}]\]]
+    dict set takes hrdata_next\[$b\] [list hrdata_base\[$b\] [list [pin_of [inst_of u_regs.hrdata_q\[[expr {24 + $b}]\]_reg] D]]]
+}
+for {set b 0} {$b < 2} {incr b} {
+    dict set reads regs_phase\[$b\] [pin_net [inst_of u_regs.phase_q\[$b\]_reg] Q]
+}
+foreach {port ahb} {hsel ahb_hsel htrans ahb_htrans[1] hready ahb_hready hwrite ahb_hwrite} {
+    dict set reads $port [port_signal $ahb]
+}
+for {set b 0} {$b < 3} {incr b} {
+    dict set reads hsize\[$b\] [port_signal ahb_hsize\[$b\]]
+}
+for {set b 0} {$b < 12} {incr b} {
+    dict set reads haddr\[$b\] [port_signal ahb_haddr\[$b\]]
+}
+
+# the held copy, the request toggle and the sent flag all load on one enable, which the patch widens
+set held_mux [hold_mux [inst_of u_settings.held_q\[127\]_reg]]
+set held_enable [buffer_root [pin_net $held_mux S]]
+foreach flop {u_settings.request_q_reg u_settings.sent_q_reg} {
+    if {[buffer_root [pin_net [hold_mux [inst_of $flop]] S]] ne $held_enable} {
+        error "$flop does not load on the held copy's enable [$held_enable getName]"
+    }
+}
+dict set reads settings_request [pin_net [inst_of u_settings.request_q_reg] Q]
+dict set reads settings_acknowledge [net_of u_settings.acknowledge_fab]
+set settings_mux [hold_mux [inst_of u_settings.settings_q\[127\]_reg]]
+dict set reads settings_load [pin_net $settings_mux S]
+
+dict set reads locked [net_of loop_locked]
+dict set reads anchored [net_of loop_anchored]
+set error_valid [pin_net [inst_of u_loop.error_valid_q_reg] Q]
+dict set reads error_valid $error_valid
+dict set takes error_valid_pass [list {} [functional_loads $error_valid]]
+for {set b 0} {$b < 22} {incr b} {
+    dict set reads error_partial\[$b\] [pin_net [inst_of u_loop.error_partial_q\[[expr {12 + $b}]\]_reg] Q]
+}
+set point_mux [hold_mux [inst_of u_loop.point_dc_q\[0\]_reg]]
+dict set takes point_mark [list {} [list [pin_of $point_mux A1]]]
+
+dict set reads result_valid [net_of result_valid]
+dict set reads result_kind\[0\] [pin_net [inst_of u_resampler.result_item\[78\]_reg] Q]
+dict set reads result_kind\[1\] [pin_net [inst_of u_resampler.result_item\[79\]_reg] Q]
+dict set reads result_mark [pin_net [inst_of u_resampler.result_item\[0\]_reg] Q]
+set gap_flop [inst_of u_writer.gap_open_q_reg]
+dict set reads gap_open [pin_net $gap_flop Q]
+dict set reads gap_open_next [pin_net $gap_flop D]
+for {set b 0} {$b < 2} {incr b} {
+    dict set reads buffer_tail\[$b\] [pin_net [inst_of u_writer.buffer_tail_q\[$b\]_reg] Q]
+}
+set overflow_flop [inst_of u_writer.overflow_q_reg]
+set overflow [pin_net $overflow_flop Q]
+dict set reads overflow $overflow
+dict set takes overflow_or_mark [list {} [functional_loads $overflow [list [pin_of [hold_mux $overflow_flop] A0]]]]
+for {set i 0} {$i < 4} {incr i} {
+    foreach bit {30 29} {
+        dict set takes type_bit$bit\[$i\] [list type_bit${bit}_base\[$i\] [list [pin_of [inst_of u_writer.buffer_q\[$i\]\[$bit\]_reg] D]]]
+    }
+}
+
+# new registers: their names in the revision, and the register whose clock, reset and scan chain
+# they share
+set register_names {
+    {^guard_threshold_q\[(\d)\]_reg$} {u_regs.guard_threshold_q[%s]_reg} {u_regs.k_q[0]_reg} 0
+    {^held_q\[(\d)\]_reg$} {u_settings.held_q[%s]_reg} {u_settings.held_q[127]_reg} 128
+    {^settings_q\[(\d)\]_reg$} {u_settings.settings_q[%s]_reg} {u_settings.settings_q[127]_reg} 128
+    {^u_guard\.(.*)$} {u_loop.u_guard.%s} {u_loop.error_valid_q_reg} 0
+    {^(gap_invalid_q_reg)$} {u_writer.%s} {u_writer.gap_open_q_reg} 0
+}
+
+# patch netlist
+set channel [open $eco_dir/eco_logic.v]
+set text [read $channel]
+close $channel
+if {[regexp {\n\s*assign\s} $text]} {
+    error "eco_logic.v holds an assign, which the patch cannot place"
+}
+proc plain {name} {
+    return [string map {\\ "" " " ""} [string trim $name]]
+}
+# write_verilog puts each cell's header and each of its pins on a line of their own
+set cells {}
+set ports {}
+set cell ""
+foreach line [split $text \n] {
+    if {[regexp {^\s*(input|output)\s+(.*);$} $line -> direction name]} {
+        dict set ports [plain $name] $direction
+    } elseif {[regexp {^\s*(sg13g2_\w+)\s+(.*)\($} $line -> master name]} {
+        set cell [plain $name]
+        dict set cells $cell [list $master {}]
+    } elseif {$cell ne "" && [regexp {^\s*\.(\w+)\((.*)\),?$} $line -> pin net]} {
+        lassign [dict get $cells $cell] master pins
+        dict set pins $pin [plain $net]
+        dict set cells $cell [list $master $pins]
+    } elseif {[regexp {^\s*\);$} $line]} {
+        set cell ""
+    }
+}
+note "patch netlist: [dict size $cells] cells, [dict size $ports] ports"
+
+# every port must have a hook, apart from clocks and resets, which each register takes from its
+# reference, and the widened enable below
+set clock_ports {clk_acq clk_fab write_clk rst_acq_n rst_fab_n}
+set hooked [concat [dict keys $reads] [dict keys $takes] [lmap take [dict values $takes] {lindex $take 0}] \
+                $clock_ports held_load_base held_load]
+dict for {port direction} $ports {
+    if {$port ni $hooked} {
+        error "patch $direction $port has no hook"
+    }
+}
+
+# connections
+set touched {}
+set nets {}
+proc patch_net {name} {
+    if {[dict exists $::nets $name]} {
+        return [dict get $::nets $name]
+    }
+    set net [odb::dbNet_create $::block [db_name eco_$name]]
+    dict set ::nets $name $net
+    return $net
+}
+dict for {port net} $reads {
+    dict set nets $port $net
+}
+dict for {port take} $takes {
+    lassign $take base iterms
+    if {$base ne ""} {
+        dict set nets $base [[lindex $iterms 0] getNet]
+    }
+    set out [patch_net $port]
+    foreach iterm $iterms {
+        dict set touched [[$iterm getNet] getName] [$iterm getNet]
+        $iterm disconnect
+        $iterm connect $out
+    }
+}
+
+# the widened enable: the old driver moves to a net of its own, and the patch drives the old net
+set enable_driver [driver_of $held_enable]
+dict set nets held_load_base [patch_net held_load_base]
+$enable_driver disconnect
+$enable_driver connect [dict get $nets held_load_base]
+dict set nets held_load $held_enable
+dict set touched [$held_enable getName] $held_enable
+
+# instances
+set created {}
+set registers {}
+dict for {name cell} $cells {
+    lassign $cell master pins
+    set reference ""
+    set db_inst_name eco_$name
+    foreach {pattern format reference_name offset} $register_names {
+        if {[regexp $pattern $name -> part]} {
+            if {[string is integer -strict $part]} {
+                set part [expr {$part + $offset}]
+            }
+            set db_inst_name [format $format $part]
+            set reference [inst_of $reference_name]
+            break
+        }
+    }
+    if {$master eq $flop_cell} {
+        if {$reference eq ""} {
+            error "register $name has no reference register"
+        }
+        set master [dict get $scan_twins $master]
+    }
+    set inst [odb::dbInst_create $block [$db findMaster $master] [db_name $db_inst_name]]
+    if {$inst eq "NULL"} {
+        error "cannot create $db_inst_name"
+    }
+    lappend created $inst
+    dict for {pin net_name} $pins {
+        if {$net_name in $clock_ports} {
+            if {$reference eq ""} {
+                error "$name uses $net_name but is no register"
+            }
+            continue
+        }
+        [pin_of $inst $pin] connect [patch_net $net_name]
+        set net [dict get $nets $net_name]
+        if {[$net getName] ne [db_name eco_$net_name]} {
+            dict set touched [$net getName] $net
+        }
+    }
+    if {$reference ne ""} {
+        foreach pin {RESET_B SCE} {
+            set net [pin_net $reference $pin]
+            [pin_of $inst $pin] connect $net
+            dict set touched [$net getName] $net
+        }
+        dict set registers $inst $reference
+    }
+}
+note "cells added: [llength $created], of them registers: [dict size $registers]"
+
+# placement
+# A new cell starts near the drivers of the existing nets that it reads and, three times as
+# strongly, near the existing pins that it drives, so that it lengthens neither. Cells that reach
+# only new cells take the mean of their neighbours.
+set anchors {}
+set neighbours {}
+foreach inst $created {
+    set points {}
+    set near {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        foreach other [$net getITerms] {
+            set other_inst [$other getInst]
+            if {$other_inst eq $inst || [is_diode $other_inst]} continue
+            if {$other_inst in $created} {
+                lappend near $other_inst
+            } elseif {[$iterm isOutputSignal]} {
+                lappend points {*}[lrepeat 3 [$other_inst getLocation]]
+            } elseif {[$other isOutputSignal]} {
+                lappend points [$other_inst getLocation]
+            }
+        }
+    }
+    # a register stays near its reference, whose clock leaves are the ones it can join
+    if {[dict exists $registers $inst]} {
+        lappend points {*}[lrepeat 6 [[dict get $registers $inst] getLocation]]
+    }
+    dict set anchors $inst $points
+    dict set neighbours $inst $near
+}
+proc mean {points} {
+    set count [llength $points]
+    return [list [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / $count}] \
+                 [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / $count}]]
+}
+set position {}
+set centre [mean [concat {*}[dict values $anchors]]]
+foreach inst $created {
+    dict set position $inst $centre
+}
+for {set round 0} {$round < 30} {incr round} {
+    foreach inst $created {
+        set points [concat [dict get $anchors $inst] [lmap other [dict get $neighbours $inst] {dict get $position $other}]]
+        if {[llength $points]} {
+            dict set position $inst [mean $points]
+        }
+    }
+}
+foreach inst $created {
+    lassign [dict get $position $inst] x y
+    $inst setLocation [expr {int($x)}] [expr {int($y)}]
+    $inst setPlacementStatus PLACED
+}
+
+
+# legalize with every other cell locked, so that only new cells move
+foreach inst [$block getInsts] {
+    if {$inst ni $created && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $snapshot $name] && [lindex [dict get $snapshot $name] 4] eq "PLACED"} {
+        $inst setPlacementStatus PLACED
+    }
+}
+check_placement
+set far {}
+foreach inst $created {
+    lassign [dict get $position $inst] x y
+    lassign [$inst getLocation] now_x now_y
+    set distance [microns [expr {abs($now_x - int($x)) + abs($now_y - int($y))}]]
+    if {$distance > 20.0} {
+        lappend far [format "%s %.1f um" [$inst getName] $distance]
+    }
+}
+note "new cells legalized more than 20 um from their start: [llength $far]"
+foreach row $far {
+    note "  $row"
+}
+
+# clock leaves
+# A new register joins the nearest leaf net of its reference register's tree that still has room.
+proc clock_root {net} {
+    while {1} {
+        if {[llength [$net getBTerms]]} {
+            return $net
+        }
+        set inst [[driver_of $net] getInst]
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            return $net
+        }
+        set net [pin_net $inst A]
+    }
+}
+proc tree_leaves {root} {
+    set leaves {}
+    set pending [list $root]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        set sinks 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            if {[is_diode $inst]} continue
+            # the tree builder's dummy loads are buffers with an open output, and count as sinks
+            set output "NULL"
+            if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+                set output [[pin_of $inst X] getNet]
+            }
+            if {$output ne "NULL"} {
+                lappend pending $output
+            } else {
+                incr sinks
+            }
+        }
+        if {$sinks > 0 && [$net getFirstOutput] ne "NULL"} {
+            dict set leaves $net $sinks
+        }
+    }
+    return $leaves
+}
+set tree_cache {}
+set leaf_report {}
+dict for {inst reference} $registers {
+    set root [clock_root [pin_net $reference CLK]]
+    if {![dict exists $tree_cache $root]} {
+        dict set tree_cache $root [tree_leaves $root]
+    }
+    lassign [$inst getLocation] x y
+    set best ""
+    set best_distance 0
+    dict for {leaf sinks} [dict get $tree_cache $root] {
+        if {$sinks >= $leaf_limit} continue
+        lassign [[[driver_of $leaf] getInst] getLocation] lx ly
+        set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $leaf
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        error "no leaf of [$root getName] has room for [$inst getName]"
+    }
+    [pin_of $inst CLK] connect $best
+    dict set tree_cache $root $best [expr {[dict get $tree_cache $root $best] + 1}]
+    dict set touched [$best getName] $best
+    lappend leaf_report [list [$inst getName] [$best getName] [dict get $tree_cache $root $best] [microns $best_distance]]
+}
+note "clock leaves joined:"
+foreach row $leaf_report {
+    lassign $row flop leaf sinks distance
+    note [format "  %-40s %-48s %d sinks, driver %.1f um away" [string map {\\ ""} $flop] $leaf $sinks $distance]
+}
+
+# scan chains
+# The new registers of each group go into the chain just ahead of their reference register.
+set groups {}
+dict for {inst reference} $registers {
+    dict lappend groups $reference $inst
+}
+note "scan insertions:"
+dict for {reference members} $groups {
+    set members [lsort -command {apply {{a b} {
+        expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}
+    }}} $members]
+    set scan_in [pin_net $reference SCD]
+    dict set touched [$scan_in getName] $scan_in
+    foreach inst $members {
+        [pin_of $inst SCD] connect $scan_in
+        set scan_in [pin_net $inst Q]
+    }
+    [pin_of $reference SCD] disconnect
+    [pin_of $reference SCD] connect $scan_in
+    note "  [llength $members] registers ahead of [string map {\\ ""} [$reference getName]]"
+}
+
+global_connect
+
+# counts
+set added [llength $created]
+set resized 0
+set moved 0
+set moved_names {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $snapshot $name]} continue
+    lassign [dict get $snapshot $name] master x y orient
+    if {[[$inst getMaster] getName] ne $master} {
+        incr resized
+    }
+    lassign [$inst getLocation] now_x now_y
+    if {$now_x != $x || $now_y != $y || [$inst getOrient] ne $orient} {
+        incr moved
+        lappend moved_names $name
+    }
+}
+foreach name [dict keys $snapshot] {
+    if {[$block findInst $name] eq "NULL"} {
+        error "instance $name disappeared"
+    }
+}
+set total [expr {$added + $resized + $moved}]
+note "existing nets touched: [dict size $touched]"
+note "cells added $added, resized $resized, moved $moved: $total of the $cell_limit allowed"
+if {$moved} {
+    note "moved: [lrange $moved_names 0 19]"
+}
+
+# routing
+# The touched nets lose their wires and are routed again with the new nets.
+foreach net [dict values $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
+
+# timing after the change, as before it
+estimate_parasitics -placement
+report_corners eco_after
+set guard_pins [get_pins -of_objects [get_nets eco_error_valid_pass]]
+set new_inputs [get_pins [lmap inst [dict keys $registers] {format %s/D [string map {\\ ""} [$inst getName]]}]]
+if {[llength $new_inputs] != [dict size $registers]} {
+    error "the timer finds [llength $new_inputs] of the [dict size $registers] new registers"
+}
+sta::redirect_file_begin $report_dir/eco_timing.txt
+report_checks -path_delay max -through $guard_pins -format full_clock_expanded -digits 3
+report_checks -path_delay max -to $new_inputs -group_path_count 5 -digits 3
+report_checks -path_delay min -to $new_inputs -group_path_count 5 -digits 3
+sta::redirect_file_end
+
+write_db $eco_dir/eco_route.odb
+write_verilog $eco_dir/eco_route.v
+close $report
+
+if {$total > $cell_limit} {
+    error "the patch takes $total cells, over the limit of $cell_limit"
+}
