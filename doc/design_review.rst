@@ -72,7 +72,9 @@ First review
      - Clean crossings are counted against the phase re-anchored at the
        trip, the guard is armed only after lock, and the release correction
        passes the same limiter.
-     - change-order bench (not built yet)
+     - guard revision's bench runs ``guard_hop``, ``guard_start``, ``guard_release``
+       and ``guard_off`` (``make eco-bench``), and the dry run on the routed
+       database: 218 cells of 250 (``runs/eco_dry_run.rst``)
    * - R7
      - medium
      - Macro input hold of 0.85 to 1.03 ns (slow) and 0.34 to 0.40 ns (fast)
