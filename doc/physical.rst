@@ -186,7 +186,15 @@ gated branches behind the clock gates. Leaves hold at most 6 register clock pins
 which meets the change order's limit of 6 in the loop and register-file regions and leaves room
 for new flops under the kit's fanout limit of 8. Trunk buffers stand every 300 um. Any clock net
 that the tree builder leaves with more than 8 loads, as it does behind each clock gate, is split
-by position into groups of at most 8 behind new buffers.
+by position into groups of at most 8 behind new buffers. A register that the tree builder hangs
+directly on a trunk net, which also feeds leaf buffers hundreds of microns away, gets a buffer of
+its own, because such registers saw 332 ps of clock slew at typical in run r08.
+
+The tree builder balances the gated branches against the free ones only coarsely. Each clock gate
+therefore gets ``sg13g2_dlygate4sd1_1`` cells in front of its clock pin, one at a time, until the
+mean arrival at its registers is within 0.15 ns of the mean at the registers that no gate drives
+(slow corner, estimated wires). This keeps the input stage's port registers and the lanes in step
+with the delay lines that feed them.
 
 The macros' clock pins are taken off the clock nets before the tree is built. Each then gets its
 own buffer beside it, fed from the nearest net of its register tree that the clock reaches within
@@ -194,23 +202,44 @@ own buffer beside it, fed from the nearest net of its register tree that the clo
 covers most of their 0.85 to 1.03 ns input hold (slow corner) and gives the read data more time.
 
 Once the tree stands, the stage sets ``clock_tree_built`` and reads the mode SDC again, so that
-the port budgets count from the mean arrival at the registers. Setup and hold are then repaired
-with the slow and fast corners loaded (``flow/corners.tcl``), with a hold margin of 0.05 ns.
-Hold repair uses ``sg13g2_dlygate4sd3_1``.
+the port budgets count from the mean arrival at the registers. Slew and capacitance are repaired,
+then setup and hold with the slow and fast corners loaded (``flow/corners.tcl``), with a hold
+margin of 0.05 ns, and slew and capacitance once more. Every cell that lands inside a
+pass-through fence joins it before each legalization.
 
 The stage also buffers ``scan_en``, whose 9,400 loads ``repair_design`` skips while case analysis
 holds the port constant.
 
+Wire estimates
+--------------
+
+Every stage from placement on reads the platform's layer resistance and capacitance, which are
+correlated with extraction, and estimates wires on Metal2 to Metal4 (clocks on Metal4 and Metal5).
+The technology LEF's own values gave half the extracted wire capacitance (run r09).
+
 Routing
 -------
 
-``flow/route.tcl`` routes signals and clocks on Metal2 to Metal5, with Metal1 for pin access only.
-Global routing derates Metal2 by 0.65, Metal3 by 0.5 and Metal4 and Metal5 by 0.15, since a
-crowded Metal2 slows detailed routing most. Antennas are repaired with ``sg13g2_antennanp``
+Routing runs in three stages, each with its own database. ``flow/global_route.tcl`` routes signals
+and clocks on Metal2 to Metal5, with Metal1 for pin access only. It derates Metal2 by 0.65, Metal3
+by 0.5 and Metal4 and Metal5 by 0.15, since a crowded Metal2 slows detailed routing most. On the
+global routes' parasitics it repairs slew, capacitance and then hold at both corners, and routes
+the changed nets again. Setup is not repaired there, because the repair's first pass over 2,162
+endpoints had not ended after 10 minutes. Antennas are then repaired with ``sg13g2_antennanp``
 diodes. The SRAM LEFs give their inputs' gate areas, so the nets into the macros are covered.
-The rows are then filled with ``sg13g2_fill_*`` cells only, because the kit's decap cells break
-M1.b, and the supplies are connected again before detailed routing. The stage writes
-``7_route.odb`` and ``7_route.def``.
+
+``flow/detail_route.tcl`` fills the rows with ``sg13g2_fill_*`` cells only, because the kit's
+decap cells break M1.b, connects the supplies again, and routes in detail. Up to three rounds
+follow, each repairing the antennas that the detailed routes still break and routing again.
+Before each of them the routes of nets on macro and port pins are removed, since the router
+cannot read back its own jogs onto those off-grid pins (DRT-1010).
+
+``flow/route_final.tcl`` extracts the routed block with the kit's OpenRCX rules and the
+sign-off's via resistances, reports slack at both corners and the antennas left, and writes
+``7_route.odb``, ``7_route.def``, ``7_route.v`` and ``7_route.spef``. A repair round on the
+extracted parasitics was tried on run r07's database (run r09). The router then redid the whole
+block, 494,923 violations after its first pass, and had not converged after 22 minutes, so the
+flow has no such round.
 
 Layout
 ------
