@@ -422,7 +422,7 @@ Runs
 Each kind of check was seen to fail once on a wrong expectation: point
 data, record fields, stamps, gap first index, end record accounting, beat
 stability, sweep numbering, read data, response, wait states, the idle
-slave, ``irq``, ``pt_out``, ``scan_out``, final flags, ``DROPS`` points and
+slave, ``irq``, ``pt_out``, final flags, ``DROPS`` points and
 skipped sweeps, drop hysteresis, line window, coefficient read-back, the
 held beat through ``rst_acq_n``, and the window access after a reset. The
 skipped sweeps in ``DROPS`` and the ``SWEEP_SKIP`` bit were seen to fail with
@@ -432,6 +432,10 @@ taken off, the workload figure reads 57.499. The ``stall`` pass was seen to
 fail with lane 0 of the waiting point changed in
 ``points.hex`` and with the grid indices of the end record of sweep 0
 lowered by one in ``records.hex``.
+The ``scan_out`` check expected 0 until the gate-level runs on the routed
+netlist failed it in every run, since the stitched chains drive ``scan_out``
+from their last registers. It now rejects only unknown values and has not
+been seen to fail in that form.
 
 Two changes that the sign-off mutant check draws are not shown at the ports,
 so no check answers them:
@@ -476,6 +480,17 @@ Readings of the specification in the testbench
    * - ``IRQ_STATUS`` bits ``RATE_LIMIT`` and ``PAIR_MISS``
      - Must be set when the final flag is set. They may also be set by an
        earlier sweep.
+
+Coverage
+--------
+
+``make ci-bench``, which CI runs, takes line and branch coverage of the RTL under the
+testbench's 11 runs with ``signoff``'s coverage check, against its bar of 90% of lines and 90%
+of branches. At commit ``65c3bd3`` the bench covers 97.95% of lines and 96.11% of branches. The
+project excludes nothing. The command itself leaves out two points in constant functions or in
+code that constants switch off, as its note says. The same target also runs the mutants, of
+which 29 of 30 and 19 of 20 in control logic are caught; the two survivors are discussed
+above.
 
 Own sign-off scripts
 --------------------
