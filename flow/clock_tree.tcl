@@ -182,7 +182,7 @@ proc balance_gated_branches {delay_master step} {
                 set inst [$block findInst $gate]
                 set pin [$inst findITerm CLK]
                 set feed [$pin getNet]
-                set name "clkdelay_${added}_[string map {. _ [ _ ] _} $gate]"
+                set name "clkdelay_${added}_[string map {\\ {} . _ [ _ ] _} $gate]"
                 set cell [odb::dbInst_create $block $master $name]
                 lassign [$inst getLocation] x y
                 $cell setLocation $x $y

@@ -4,6 +4,19 @@ source flow/report.tcl
 set ::clock_tree_built 1
 load_stage 7_2_detail_route
 
+# names
+# A backslash that escapes no bracket breaks the SPEF reader (STA-1670). The clock tree stage built
+# such names from escaped instance names, so they lose the backslash here.
+set block [ord::get_db_block]
+set renamed 0
+foreach object [concat [$block getNets] [$block getInsts]] {
+    set name [$object getName]
+    if {![regexp {\\[^][]} $name]} continue
+    $object rename [regsub -all {\\([^][])} $name {\1}]
+    incr renamed
+}
+puts "names without stray backslashes: $renamed"
+
 # extracted parasitics
 # The same rules and via resistances as the sign-off extraction, read for both corners.
 foreach {layer ohms} $via_ohms {
