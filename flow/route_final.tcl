@@ -17,6 +17,13 @@ foreach object [concat [$block getNets] [$block getInsts]] {
 }
 puts "names without stray backslashes: $renamed"
 
+# final database
+# Written before extraction, which drops the router's patch wires (the Metal2 to Metal4 minimum-area
+# patches) from the database.
+save_stage 7_route
+write_def $build_dir/7_route.def
+write_verilog $build_dir/7_route.v
+
 # extracted parasitics
 # The same rules and via resistances as the sign-off extraction, read for both corners.
 foreach {layer ohms} $via_ohms {
@@ -30,7 +37,3 @@ foreach corner {slow fast} {
 }
 report_corners 7_route
 check_antennas -report_file $report_dir/7_route_antennas.rpt
-
-save_stage 7_route
-write_def $build_dir/7_route.def
-write_verilog $build_dir/7_route.v
