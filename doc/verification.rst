@@ -543,6 +543,48 @@ slew check were run again at commit ``0e2e042`` with the same figures.
 has changed since, so the figures must be taken again on the next routed
 database.
 
+They were taken again on the routed database of run r09 (``make own-checks`` in the clean clone
+of commit ``336f18f``, on the database before the router's patch wires were restored), and all
+five pass. Every chain shifts at its listed length (1,180, 1,181 five times and 1,137 twice), no
+control output is unknown in 500 ``clk_fab`` cycles after reset, the GDS has no shape on layer
+134 (and 8,407 TopMetal1 drawing shapes), and neither SDC sets a clock-path transition. The
+clock report of run r09:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock, corner
+     - Register arrival min / mean / max (ns)
+     - Skew (ns)
+     - Macro clock pins, mean (ns)
+   * - clk_acq, slow
+     - 2.139 / 2.863 / 3.334
+     - 1.195
+     - 1.800
+   * - clk_fab, slow
+     - 2.101 / 2.225 / 2.601
+     - 0.499
+     - 1.264
+   * - clk_acq, typical
+     - 1.402 / 1.937 / 2.369
+     - 0.967
+     - 1.251
+   * - clk_fab, typical
+     - 1.373 / 1.472 / 1.747
+     - 0.375
+     - 0.877
+   * - clk_acq, fast
+     - 0.971 / 1.403 / 1.800
+     - 0.829
+     - 0.934
+   * - clk_fab, fast
+     - 0.948 / 1.044 / 1.262
+     - 0.314
+     - 0.654
+
+Utilization after routing is 55.8% (57,854 standard cells, 1,217,588 um2 without fill, and the
+11 macros over the 4,796,504 um2 core).
+
 Scan shift
 ~~~~~~~~~~
 
