@@ -20,3 +20,13 @@ r06_clock_tree,real RTL TAPS 3,clock tree,-0.399,0.495,-2.429,0.050,,,1182241,54
 r07_route_and_gds,real RTL TAPS 3,global route,-0.986,-0.849,,-0.090,0,,,,27 extra iterations to remove overflow; 658 diodes and 283 jumpers
 r07_route_and_gds,real RTL TAPS 3,detail route,-0.989,-0.832,,-0.054,0,0,,,router violations 19307 then 0 in 17.6 min; 32 antenna nets left; GDS streamed
 r08_first_signoff,RTL 6de381c TAPS 3,signoff on route,-5.197,,-2646,-0.189,0,0,1185800,,slack clocks electrical antenna fail; routing placement grid macros pass
+r09_clean_signoff,RTL 336f18f TAPS 3,synthesis,,,,,,,,,42490 logic cells without ABC buffers and ties (133% of 32000); 50358 in all
+r09_clean_signoff,RTL 336f18f TAPS 3,floorplan,,,,,,,,52.0,core 2770.56 x 1731.24 um at 52% and 1.6 to 1; die 4894700 um2
+r09_clean_signoff,RTL 336f18f TAPS 3,global placement,-2.657,-0.120,-1040.0,,,,1103638,53.4,wire estimates correlated with extraction
+r09_clean_signoff,RTL 336f18f TAPS 3,scan stitch,-2.742,-0.120,-1131.7,,,,1105053,53.4,8 chains; writer drop count behind the Gray decode at -2.742
+r09_clean_signoff,RTL 336f18f TAPS 3,detail placement,-2.140,0.065,-90.5,,,,1107898,53.5,loop pairing subtract (ripple carry) at -2.140
+r09_clean_signoff,RTL 336f18f TAPS 3,clock tree,-2.025,0.104,,0.050,,,1202773,55.4,198 trunk registers buffered; 4 gate delay cells; 507 hold cells; 131 cells joined to fences
+r09_clean_signoff,RTL 336f18f TAPS 3,global route,-3.247,-1.256,,0.049,0,,,,slew cap and hold repaired (63 buffers and 26 hold cells); 0 antenna violations after 190 jumpers and 284 diodes
+r09_clean_signoff,RTL 336f18f TAPS 3,detail route,-2.283,-0.914,,-0.198,0,0,,,extracted; router 16413 then 0 violations; antenna nets 40 then 11 then 2 then 0 in three rounds
+r10_adders_and_pointer,RTL de0c26a TAPS 3,detail placement,-1.797,0.011,,,,,,,Han-Carlson adders and registered read pointers; stopped after placement for the sign-off run
+eco_dry_run,guard revision on r07 database,eco placement and incremental global route,-0.409,0.011,,0.049,,,,,218 cells added 0 resized 0 moved of 250 (3977 um2); 30 registers on clock leaves of at most 8 sinks; estimated wires; not detail routed
