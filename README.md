@@ -8,60 +8,67 @@ lines, and streams grid points and axis records to the DMA engine as 128-bit bea
 configures it over AHB-Lite on the 100 MHz fabric clock. It is one flat block in IHP SG13G2 with
 eleven SRAM macros, built with its own Yosys and OpenROAD scripts.
 
-![Placement of run r05](runs/r05_placement.png)
+![Routed block of run r09](runs/r09_layout.png)
 
-The design is **not signed off**. It is placed, clock trees are built, it is routed with no router
-violations and a GDS is streamed (runs r06 and r07); setup misses at the slow corner, fast-corner
-hold misses by 0.05 ns after routing, 32 nets break the antenna rule, and the full sign-off run
-has not been made.
+The design is **not signed off**. The first full sign-off run (run r09, `make signoff` in a clean
+clone of commit `336f18f`, resumed by hand at the last routing stage as `runs/r09_clean_signoff.rst`
+describes) reached its verdict with setup misses at the slow corner, hold misses at the fast
+corner, port-register skew and clock-slew misses, and a routing fault of the flow's last stage
+that dropped the router's minimum-area patches. Every miss stands in `signoff/pending` with its
+figure. The RTL is frozen (doc/spec.rst, RTL freeze and outline); the fixes that the run calls
+for are in later commits and not yet in a signed-off database.
 
 ## Targets and results
 
-Figures come from the runs named, on the commit given. Timing is at the slow corner (1.08 V,
-125 C) with 5% derates and 0.3 ns setup uncertainty, after detailed placement with estimated
-wire parasitics and ideal clocks.
+Figures come from the runs named. Timing is at the slow corner (1.08 V, 125 C) with 5% derates
+and 0.3 ns setup uncertainty. Run r09 is the clean-checkout run at commit `336f18f`; its
+sign-off figures are `signoff`'s own, on extracted parasitics.
 
-| Target | Specification | Result | Run, commit |
+| Target | Specification | Result | Run |
 |---|---|---|---|
-| clk_acq period | 8.695 ns | worst setup slack -0.16 ns placed (goal at placement: -0.43 ns or better) | r05, `d07f667` |
-| clk_fab period | 10.0 ns | worst setup slack +0.86 ns placed | r05, `d07f667` |
-| Loop recurrence | one cycle | slack -0.012 ns placed; loop closure test 0 mismatches over 40,110 cycles | `runs/loop_closure.rst` |
+| clk_acq period | 8.695 ns | worst setup slack -2.206 ns (sign-off, FIFO writer drop count); -2.283 ns on the flow's extraction | r09 |
+| clk_fab period | 10.0 ns | worst setup slack -1.365 ns (sign-off); -0.914 ns on the flow's own extraction | r09 |
+| Hold, every corner | 0 or better | slow met; fast -0.146 ns (84 endpoints) and typical -0.059 ns, both modes | r09 |
+| Loop recurrence | one cycle | the pairing subtract of the loop misses by 2.14 ns after placement (ripple carry); -0.023 ns without wires once adders are prefix trees (commit `de0c26a`) | r09, r10 |
 | Correction latency | 12 cycles at most | 8 cycles | doc/spec.rst |
-| Throughput | 57.5 M points/s or more | 57.504 M points/s (`bench_throughput_mpoints_per_s`) | bench workload run, `b3e4560` |
-| Cells | 64,000 ceiling, estimate 32,000 | 42,785 logic cells without ABC buffers (134% of the estimate), 50,229 in all | r05 |
+| Throughput | 57.5 M points/s or more | 57.504 M points/s (`bench_throughput_mpoints_per_s`) | bench, every commit |
+| Cells | 64,000 ceiling, estimate 32,000 | 42,490 logic cells without ABC buffers and ties (133% of the estimate), 50,358 synthesized, 57,854 placed and routed without fill | r09 |
 | `TAPS` | 3 to 5, nearest the estimate | 3 | `runs/s01_taps_choice.rst` |
-| Starting utilization, aspect | 52%, about 1.6:1 | 52.0% after scan replacement; core 2,798.40 x 1,746.36 um | r05, doc/physical.rst |
-| Routing layers | signals Metal1 to Metal5 | routed on Metal2 to Metal5, no overflow, 0 router violations, 5.02 m of wire | r07, `6de381c` |
-| Setup after routing | 0 or better | clk_acq -0.99 ns, clk_fab -0.83 ns (slow, estimated parasitics, no repair after routing) | r07 |
-| Hold after routing | 0 or better | slow +0.09 / +0.02 ns, fast -0.05 / -0.05 ns | r07 |
-| Antennas | none | 32 nets, 34 pins after detailed routing | r07, r08 |
-| Sign-off timing on the routed block, extracted | 0 or better | setup -5.20 ns, hold -0.19 ns at the slow corner; 761 slew and 325 capacitance violations | r08 |
-| Setup after the clock tree | 0 or better | clk_acq -0.40 ns, clk_fab +0.50 ns at the slow corner, estimated wires | r06, `3459a0f` |
-| Hold at the slow and fast corners, uncertainty 50 ps | met | +0.13 / +0.05 ns after 561 delay cells; macro inputs +0.13 / +0.05 ns | r06, `3459a0f` |
-| Clock latency spread | registers at ports within 300 ps of the mean | clk_acq 1.35 ns, clk_fab 1.04 ns at the slow corner (gated branches) | r06 |
-| Static IR drop | 3% per rail | not measured | |
-| DRC, LVS | clean | not run on the streamed GDS | |
+| Starting utilization, aspect | 52%, 1.6:1 | 52.0% after scan replacement; core 2,770.56 x 1,731.24 um, die 2,790.72 x 1,753.92 um (4,894,700 um2); 55.8% after routing | r09, doc/physical.rst |
+| Routing layers | signals Metal1 to Metal5 | Metal2 to Metal5, no overflow, 0 router violations | r09 |
+| Antennas | none | none (sign-off antenna check passes) | r09 |
+| Port-register skew | within 0.5 ns of the mean (macros) | clk_acq 0.764 ns at slow, 0.511 ns at typical (input stage early); clk_fab met | r09 |
+| Clock-pin slew | 150 ps at typical | 164 ps on 4 input-stage register pins; every other pin within 150 ps | r09 |
+| Static IR drop | 3% per rail | passes (static, supplies on the TopMetal1 pins) | r09 |
+| DRC, LVS | clean | LVS passes; DRC fails on minimum area (M2.d 50,584, M3.d 6,298, M4.d 2,360) and 9 Metal2 width and space markers, from the lost patch wires | r09 |
+| Change order | 250 cells at most | 218 added, 0 resized, 0 moved in the dry run on run r07's database | `runs/eco_dry_run.rst` |
+| Coverage | 90% of lines and branches | 97.95% of lines, 96.11% of branches, no exclusions | CI (`make ci-bench`) |
 
 ## Sign-off state
 
 `signoff` (the machine's sign-off command) is a tool this project needs; its configuration is
 `signoff/saintes_acq.toml`, which includes the specification's limits
-`signoff/saintes_acq.limits.toml`. Checks run so far and their results:
+`signoff/saintes_acq.limits.toml`. The block is flat, so flat timing across a hierarchy does not
+apply. Results of run r09, the full run on the routed block in both modes at every corner:
 
-| Check | Result |
+Verdict: `SIGNOFF FAIL saintes_acq (not signed off): 23 passed; failed: routing, antenna, drc;
+open: slack, clocks, electrical` (3,872 s on 14 cores).
+
+| Check | Result in run r09 |
 |---|---|
-| lock, design, bench (11 runs) | pass |
-| coverage | pass (90% lines and branches) |
-| mutants | pass; three survivors are being answered with better tests |
-| size, structure | pass on the synthesized netlist and the placed database |
-| crossings | pass on the placed database |
-| early (sdc, constrained, exceptions) | pass on the placed database |
-| placement, macros, grid, routing, corners, parasitics, sdc, constrained, exceptions | pass on the routed database (run r08) |
-| slack, clocks, electrical, antenna | fail on the routed database (run r08), listed in `signoff/pending` |
-| gatesim, equiv, rtl, power, ir, drc, lvs | not run |
+| lock, design, size, bench, structure, coverage, mutants, gatesim (22 of 22), equiv, rtl | pass |
+| crossings, placement, macros, grid, corners, parasitics, sdc, constrained, exceptions | pass |
+| power, ir, lvs, goals | pass |
+| antenna | the block passes; the item failed only because `signoff/pending` still listed run r08's antenna miss, now removed |
+| slack, clocks, electrical | open, listed in `signoff/pending` with their figures |
+| routing, drc | fail on the patch wires that the flow's last stage lost; with the database written before extraction (commit `90117c4`) the same block passes routing, antenna and LVS |
+| record | run with `--record`; `runs/signoff.csv` holds its 14 figures |
 
-Open items stand in `signoff/pending`. The block is flat, so flat timing across a hierarchy does
-not apply.
+The project's own checks (`make own-checks`, doc/verification.rst) ran on the same database:
+every scan chain shifts at its listed length (8 chains), no control output is unknown after
+reset in the four-state simulation, the GDS holds no shape on TopMetal2, the clock report gives
+skew and insertion delay per clock and corner, and the SDC sets no clock-path transition, so the
+clock-path slew check has nothing to measure.
 
 ## Layout of the repository
 
@@ -72,11 +79,12 @@ not apply.
 | `model/` | the bit-exact reference model |
 | `tests/` | case generator, generated cases (`tests/cases/`), model checks, unit benches, loop closure test |
 | `constraints/` | SDC for the functional and scan-shift modes |
-| `flow/` | synthesis, floorplan, scan, power grid, placement and scan stitching scripts |
-| `scripts/` | floorplan and scan target check, loop slack report, layout picture |
+| `flow/` | synthesis, floorplan, scan, power grid, placement, clock tree, routing and GDS scripts |
+| `scripts/` | floorplan and scan target check, own sign-off checks, loop slack report, layout picture |
+| `eco/` | the change order (mode-hop guard): RTL, model and bench patches, ECO script and dry run |
 | `signoff/` | sign-off configuration, limits and open items |
-| `doc/` | specification, interface, physical design, verification, integration notes, design review |
-| `runs/` | run table, run records and the layout picture |
+| `doc/` | specification, interface, guard, physical design, verification, integration notes, design review |
+| `runs/` | run table, run records and layout pictures |
 
 ## Use
 
@@ -86,8 +94,11 @@ The test command, which CI runs, is
 
 It runs the model checks, the unit benches, the loop closure test, `signoff run --only
 lock,design,bench,coverage,mutants`, the flow through global placement and scan stitching with the
-floorplan check, and `signoff run --early` on the placed database (about 12 minutes on 15 cores).
-`make place` builds the flow through detailed placement; `make cases` regenerates the test cases.
+floorplan check, and `signoff run --early` on the placed database.
+`make route` builds the flow to the routed database, `make gds` streams it, and `make signoff`
+rebuilds everything from synthesis to GDS, runs the whole sign-off and then the project's own
+checks (about two and a half hours for the flow and 80 minutes for sign-off on 15 cores).
+`make eco-bench` and `make eco-dry-run` run the change order's bench and dry run.
 
 Tools used as installed: Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout,
 Python 3 with numpy and pytest, the IHP SG13G2 kit in `$PDK_ROOT`, and `signoff`.
