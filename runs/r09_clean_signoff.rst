@@ -186,7 +186,8 @@ corners, took 3,872 s. The verdict line::
    * - final_layout (patches kept): routing, antenna, lvs
      - pass
    * - final_layout: drc
-     - not finished when this record was written
+     - not finished when this record was written; its logs then showed no marker from the
+       main deck and from three of the five extra-rule decks
 
 Against run r08 the setup miss fell from -5.20 to -2.21 ns, the slew and capacitance misses
 from 761 and 325 pins to 67 and 19, the antenna nets from 32 to none, and gatesim, power, IR drop,

@@ -61,7 +61,7 @@ open: slack, clocks, electrical` (3,872 s on 14 cores).
 | power, ir, lvs, goals | pass |
 | antenna | the block passes; the item failed only because `signoff/pending` still listed run r08's antenna miss, now removed |
 | slack, clocks, electrical | open, listed in `signoff/pending` with their figures |
-| routing, drc | fail on the patch wires that the flow's last stage lost; with the database written before extraction (commit `90117c4`) the same block passes routing, antenna and LVS |
+| routing, drc | fail on the patch wires that the flow's last stage lost; with the database written before extraction (commit `90117c4`) the same block passes routing, antenna and LVS, and its DRC had shown no marker from the main deck and three of five extra decks when this was written |
 | record | run with `--record`; `runs/signoff.csv` holds its 14 figures |
 
 The project's own checks (`make own-checks`, doc/verification.rst) ran on the same database:
