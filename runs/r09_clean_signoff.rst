@@ -183,11 +183,8 @@ corners, took 3,872 s. The verdict line::
        1 NS_Metal
    * - drc
      - fail: M2.d 50,584, M3.d 6,298, M4.d 2,360, M2.a 4, M2.b 5
-   * - final_layout (patches kept): routing, antenna, lvs
-     - pass
-   * - final_layout: drc
-     - not finished when this record was written; its logs then showed no marker from the
-       main deck and from three of the five extra-rule decks
+   * - final_layout (patches kept): routing, antenna, drc, lvs
+     - pass (DRC in 3,636 s)
 
 Against run r08 the setup miss fell from -5.20 to -2.21 ns, the slew and capacitance misses
 from 761 and 325 pins to 67 and 19, the antenna nets from 32 to none, and gatesim, power, IR drop,
@@ -202,7 +199,7 @@ were lost::
 
 The final stage now writes the database first (commit ``90117c4``). The same stage run again on
 the run's detailed-routed database, and ``signoff --only routing,antenna,drc,lvs`` on the result
-(``final_layout`` in the table), pass routing, antenna and LVS; its DRC is given there.
+(``final_layout`` in the table), pass routing, antenna, DRC and LVS.
 
 The worst setup paths are the FIFO writer's drop count behind the Gray decode of the axis read
 pointer (-2.206 ns, ``u_writer.u_axis_read_sync.stage2_q[6]_reg`` to
@@ -213,4 +210,4 @@ clk_acq against this run's -2.140 ns. The hold misses at the fast corner come fr
 routing after hold repair on global routes with a 0.05 ns margin.
 
 Not run or not finished: the run with the patch wires restored was not taken through the whole
-sign-off, only through routing, antennas, DRC and LVS.
+sign-off, only through routing, antennas, DRC and LVS, which it passes.

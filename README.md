@@ -40,7 +40,7 @@ sign-off figures are `signoff`'s own, on extracted parasitics.
 | Port-register skew | within 0.5 ns of the mean (macros) | clk_acq 0.764 ns at slow, 0.511 ns at typical (input stage early); clk_fab met | r09 |
 | Clock-pin slew | 150 ps at typical | 164 ps on 4 input-stage register pins; every other pin within 150 ps | r09 |
 | Static IR drop | 3% per rail | passes (static, supplies on the TopMetal1 pins) | r09 |
-| DRC, LVS | clean | LVS passes; DRC fails on minimum area (M2.d 50,584, M3.d 6,298, M4.d 2,360) and 9 Metal2 width and space markers, from the lost patch wires | r09 |
+| DRC, LVS | clean | LVS passes; with the patch wires kept (commit `90117c4`) DRC passes too; the verdict run's DRC fails on minimum area (M2.d 50,584, M3.d 6,298, M4.d 2,360) and 9 Metal2 width and space markers, from the lost patch wires | r09 |
 | Change order | 250 cells at most | 218 added, 0 resized, 0 moved in the dry run on run r07's database | `runs/eco_dry_run.rst` |
 | Coverage | 90% of lines and branches | 97.95% of lines, 96.11% of branches, no exclusions | CI (`make ci-bench`) |
 
@@ -61,7 +61,7 @@ open: slack, clocks, electrical` (3,872 s on 14 cores).
 | power, ir, lvs, goals | pass |
 | antenna | the block passes; the item failed only because `signoff/pending` still listed run r08's antenna miss, now removed |
 | slack, clocks, electrical | open, listed in `signoff/pending` with their figures |
-| routing, drc | fail on the patch wires that the flow's last stage lost; with the database written before extraction (commit `90117c4`) the same block passes routing, antenna and LVS, and its DRC had shown no marker from the main deck and three of five extra decks when this was written |
+| routing, drc | fail on the patch wires that the flow's last stage lost; with the database written before extraction (commit `90117c4`) the same block passes routing, antenna, DRC and LVS |
 | record | run with `--record`; `runs/signoff.csv` holds its 14 figures |
 
 The project's own checks (`make own-checks`, doc/verification.rst) ran on the same database:
