@@ -52,3 +52,10 @@ top_supply_layer = "TopMetal1"
 [[goal]]
 figure = "bench_throughput_mpoints_per_s"
 min = 57.5
+
+# outline fixed at RTL freeze: 52% starting utilization (standard cells after scan
+# replacement plus macros, over the core) at 1.6 to 1 with TAPS = 3;
+# die 2,790.72 x 1,753.92 um
+[[goal]]
+figure = "die_area_um2"
+max = 4895000
