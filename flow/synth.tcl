@@ -57,7 +57,9 @@ synth -top $design -flatten -run coarse:fine
 # subtract from -0.365 to -0.023 ns without wires, for 141 more cells (run r09 record).
 opt -fast -full
 memory_map
-opt -full
+# opt -full would run opt_share, which merged the loop's three pairing subtracts into one adder behind
+# their select, so the late select from the sweep limit rode the whole carry chain (run r10, -1.405 ns)
+opt
 techmap -map +/techmap.v -map +/choices/han-carlson.v
 synth -top $design -flatten -run fine:check
 
@@ -84,8 +86,11 @@ set channel [open $constraint_file w]
 puts $channel "set_driving_cell sg13g2_buf_4"
 puts $channel "set_load 6.0"
 close $channel
-# abc's own delay script: the area script (map -B 0.9) built ripple chains that cost 0.5 ns at placement
-abc -liberty $cell_lib {*}$dont_use_args -D $clock_period_ps -constr $constraint_file
+# abc's own delay script: the area script (map -B 0.9) built ripple chains that cost 0.5 ns at placement.
+# The target leaves room for clock-to-output, setup, uncertainty, derate and wires; at the full period abc
+# recovered area on the prefix adders until they were ripple chains again (run r10).
+set abc_target_ps 6000
+abc -liberty $cell_lib {*}$dont_use_args -D $abc_target_ps -constr $constraint_file
 splitnets
 opt_clean -purge
 hilomap -hicell {*}$tie_high -locell {*}$tie_low

@@ -371,7 +371,8 @@ module fifo_writer
   logic [32:0] points_sum;
   logic [9:0]  lines_sum;
 
-  assign points_sum = {17'd0, dropped_points_q} + {1'b0, (point_drop || is_drop) ? drop_amount : 32'd0};
+  // the drop decision comes late through the fill levels, so it selects the finished sum
+  assign points_sum = {17'd0, dropped_points_q} + {1'b0, drop_amount};
   assign lines_sum = {2'b00, dropped_lines_q} + {9'd0, line_refused} + {9'd0, line_overrun} + {9'd0, line_drop};
 
   always_ff @(posedge clk or negedge count_rst_n) begin
@@ -379,7 +380,9 @@ module fifo_writer
       dropped_points_q <= '0;
       dropped_lines_q <= '0;
     end else begin
-      dropped_points_q <= (points_sum > 33'h0_0000_ffff) ? 16'hffff : points_sum[15:0];
+      if (point_drop || is_drop) begin
+        dropped_points_q <= (points_sum > 33'h0_0000_ffff) ? 16'hffff : points_sum[15:0];
+      end
       dropped_lines_q <= (lines_sum > 10'd255) ? 8'hff : lines_sum[7:0];
     end
   end
