@@ -196,10 +196,13 @@ mean arrival at its registers is within 0.15 ns of the mean at the registers tha
 (slow corner, estimated wires). This keeps the input stage's port registers and the lanes in step
 with the delay lines that feed them.
 
-The macros' clock pins are taken off the clock nets before the tree is built. Each then gets its
-own buffer beside it, fed from the nearest net of its register tree that the clock reaches within
-1.0 ns at the slow corner. The macros are thus clocked about 1 ns before the registers, which
-covers most of their 0.85 to 1.03 ns input hold (slow corner) and gives the read data more time.
+The macros' clock pins are taken off the clock nets before the tree is built. Each is then fed
+from the nearest net of its register tree that the clock reaches within 1.0 ns at the slow
+corner, through a buffer beside that net's driver and a repeater every 400 um, the last one
+beside the macro. The macros are thus clocked before the registers, which covers part of their
+0.85 to 1.03 ns input hold (slow corner) and gives the read data more time. In run r10 the taps
+were single buffers beside the macros, hung on trunk nets with up to 1,800 um of wire, and they
+delayed the registers below those trunks by 0.3 ns on average.
 
 Once the tree stands, the stage sets ``clock_tree_built`` and reads the mode SDC again, so that
 the port budgets count from the mean arrival at the registers. Slew and capacitance are repaired,
@@ -215,7 +218,15 @@ Wire estimates
 
 Every stage from placement on reads the platform's layer resistance and capacitance, which are
 correlated with extraction, and estimates wires on Metal2 to Metal4 (clocks on Metal4 and Metal5).
-The technology LEF's own values gave half the extracted wire capacitance (run r09).
+The technology LEF's own values gave half the extracted wire capacitance (run r09). Global routing
+keeps clock nets on Metal4 and Metal5, as the tree was estimated. Routed on Metal2 to Metal5, the
+clock arrivals at the clk_acq registers spread over 1.195 ns at the slow corner (run r09), against
+0.5 ns estimated when the tree was built.
+
+The final stage extracts once with the sign-off rules and reads the result at each corner with
+the capacitance scaled as sign-off scales it (1.12 at the slow corner, 0.88 at the fast one).
+Read unscaled, the flow's slow-corner slack on clk_fab was 0.45 ns better than sign-off's
+(run r09).
 
 Routing
 -------

@@ -206,12 +206,14 @@ proc balance_gated_branches {delay_master step} {
 balance_gated_branches sg13g2_dlygate4sd1_1 0.3
 
 # macro clock taps
-# Each macro clock pin gets its own buffer beside it, fed from the nearest net of its register tree
-# that the clock reaches within 1.0 ns at the slow corner and that has room under the fanout limit.
-# Registers see 1.6 to 2.1 ns, so the macros are clocked early, which covers most of their input hold
-# and gives the read data more time.
+# Each macro clock pin is fed from the nearest net of its register tree that the clock reaches within
+# 1.0 ns at the slow corner and that has room under the fanout limit. Registers see 1.8 to 2.4 ns, so
+# the macros are clocked early, which covers most of their input hold and gives the read data more time.
+# The taps' first buffer stands beside the trunk's driver and a repeater follows every 400 um: hung on
+# the trunk with up to 1,800 um of wire, the taps slowed whole subtrees by 0.3 ns (run r10).
 set macro_tap_arrival 1.0
 set tap_master [[ord::get_db] findMaster sg13g2_buf_8]
+set tap_reach [dbu 400]
 foreach entry $macro_clock_pins {
     lassign $entry iterm root
     lassign [$iterm getAvgXY] found px py
@@ -225,22 +227,28 @@ foreach entry $macro_clock_pins {
         lassign [$driver getLocation] dx dy
         set distance [expr {abs($dx - $px) + abs($dy - $py)}]
         if {$best eq "" || $distance < [lindex $best 1]} {
-            set best [list $net $distance $driver]
+            set best [list $net $distance $driver $dx $dy]
         }
     }
+    lassign $best feed distance driver dx dy
     set name "clkmacro_[[$iterm getInst] getName]_[[$iterm getMTerm] getName]"
     regsub -all {[\[\]\\.]} $name _ name
-    set tap [odb::dbInst_create $block $tap_master $name]
-    $tap setLocation $px [expr {$py - 5000}]
-    $tap setPlacementStatus PLACED
-    set leaf [odb::dbNet_create $block "${name}_net"]
-    $leaf setSigType CLOCK
-    [$tap findITerm A] connect [lindex $best 0]
-    [$tap findITerm X] connect $leaf
-    [$tap findITerm VDD] connect [$block findNet VDD]
-    [$tap findITerm VSS] connect [$block findNet VSS]
-    $iterm connect $leaf
-    puts [format "macro tap %s from %s, %.0f um" $name [[lindex $best 2] getName] [microns [lindex $best 1]]]
+    set stages [expr {1 + $distance / $tap_reach}]
+    for {set stage 0} {$stage < $stages} {incr stage} {
+        set fraction [expr {$stages > 1 ? double($stage) / ($stages - 1) : 1.0}]
+        set tap [odb::dbInst_create $block $tap_master ${name}_$stage]
+        $tap setLocation [expr {round($dx + $fraction * ($px - $dx))}] [expr {round($dy + $fraction * ($py - 5000 - $dy))}]
+        $tap setPlacementStatus PLACED
+        set leaf [odb::dbNet_create $block "${name}_${stage}_net"]
+        $leaf setSigType CLOCK
+        [$tap findITerm A] connect $feed
+        [$tap findITerm X] connect $leaf
+        [$tap findITerm VDD] connect [$block findNet VDD]
+        [$tap findITerm VSS] connect [$block findNet VSS]
+        set feed $leaf
+    }
+    $iterm connect $feed
+    puts [format "macro tap %s from %s, %.0f um, %d buffers" $name [$driver getName] [microns $distance] $stages]
 }
 join_fences
 detailed_placement -max_displacement {500 100}

@@ -72,6 +72,8 @@ set topmetal1_offset 20.0
 # ohms per cut, as the sign-off extraction sets them
 set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 set via_ohms {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
+# capacitance scale of each corner's parasitics, as the sign-off extraction writes them
+set corner_cap_scale {slow 1.12 fast 0.88 typ 1.0}
 
 # placement
 set place_density 0.62

@@ -10,8 +10,9 @@ set_wire_rc -clock -layers {Metal4 Metal5}
 
 # global route
 # Metal1 carries the rails and pin access only. Metal2 is held back most, since crowding it slows
-# detailed routing most.
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+# detailed routing most. Clock nets keep to Metal4 and Metal5, the layers that the tree was built and
+# balanced for: on Metal2 to Metal5 the registers' clock arrivals spread over 1.2 ns after routing (run r09).
+set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 foreach {layer adjustment} {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15} {
     set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -21,16 +22,19 @@ report_corners 7_1_global_route
 
 # repair on the global routes
 # Hold cells and long nets to the macros broke the slew limits after routing in run r08, so slew and
-# capacitance are repaired here with the routes' own lengths, then hold. Setup is not repaired here:
-# on global-route parasitics its first pass over 2,162 endpoints had not ended after 10 minutes, and
-# its buffering strings chains that cannot be removed under incremental global routing (GRT-0703).
+# capacitance are repaired here with the routes' own lengths, then setup, then hold. Setup repair works
+# on the worst paths only and without buffering: over all 2,162 failing endpoints its first pass had not
+# ended after 10 minutes, and its buffer chains cannot be removed under incremental global routing
+# (GRT-0703). A hold margin of 0.05 ns left 84 endpoints failing at the fast corner after detailed
+# routing (run r09), so the margin is 0.1 ns.
 repair_design -slew_margin 5 -cap_margin 5
 global_route -start_incremental
 join_fences
 detailed_placement -max_displacement {500 100}
 global_route -end_incremental -congestion_report_file $report_dir/7_1_congestion_design.rpt
 estimate_parasitics -global_routing
-repair_timing -hold -hold_margin 0.05 -allow_setup_violations
+repair_timing -setup -setup_margin 0.0 -repair_tns 0 -max_passes 20 -skip_buffering
+repair_timing -hold -hold_margin 0.1 -allow_setup_violations
 global_route -start_incremental
 join_fences
 detailed_placement -max_displacement {500 100}

@@ -25,7 +25,9 @@ write_def $build_dir/7_route.def
 write_verilog $build_dir/7_route.v
 
 # extracted parasitics
-# The same rules and via resistances as the sign-off extraction, read for both corners.
+# The same rules and via resistances as the sign-off extraction. Sign-off scales the capacitance of its
+# one extraction to each corner, so each corner reads a copy with that scale in its capacitance unit.
+# Read unscaled, the slow corner gave 0.45 ns more slack on clk_fab than sign-off (run r09).
 foreach {layer ohms} $via_ohms {
     [[ord::get_db_tech] findLayer $layer] setResistance $ohms
 }
@@ -33,7 +35,9 @@ define_process_corner -ext_model_index 0 extracted
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $build_dir/7_route.spef
 foreach corner {slow fast} {
-    read_spef -corner $corner $build_dir/7_route.spef
+    exec sed -e "s/^\\*C_UNIT 1 PF/*C_UNIT [dict get $corner_cap_scale $corner] PF/" $build_dir/7_route.spef \
+        > $build_dir/7_route_$corner.spef
+    read_spef -corner $corner $build_dir/7_route_$corner.spef
 }
 report_corners 7_route
 check_antennas -report_file $report_dir/7_route_antennas.rpt
