@@ -16,7 +16,10 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 foreach {layer adjustment} {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15} {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -congestion_iterations 50 -congestion_report_file $report_dir/7_1_congestion.rpt -verbose
+# The most critical fifth of the nets get the upper layers first, with their resistance weighed: on
+# run r11's tree that took the slow-corner slack on global routes from -1.763 to -0.880 ns (clk_acq).
+global_route -critical_nets_percentage 20 -resistance_aware -congestion_iterations 50 \
+    -congestion_report_file $report_dir/7_1_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_corners 7_1_global_route
 
