@@ -27,6 +27,7 @@ ci-bench:
 -include tests/loop_closure/loop_closure.mk
 -include scripts/checks.mk
 -include eco/eco.mk
+-include flow/views.mk
 
 ci-early: ci-flow
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_BUILD)/5_2_scan_stitch.odb --out build/signoff/ci_early
