@@ -56,7 +56,8 @@
       "+test=valid_gaps",
       "+test=registers",
       "+test=resets",
-      "+test=reservations"
+      "+test=reservations",
+      "+test=reset_transfers"
     ]
   },
   "spec": "doc/spec.rst",

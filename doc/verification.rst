@@ -345,7 +345,8 @@ Checks
    * - ``scan_out``
      - Never unknown in functional mode. Its value is not checked there,
        because it follows the last register of its chain once the chains
-       are stitched.
+       are stitched. Only a four-state simulator can see an unknown value
+       (see ``scan_out`` in a four-state simulator below).
    * - Registers
      - Reset values in the first cycle after the reset ends. At the end of a
        pass, ``STATUS`` flags against the case's final flags, ``DROPS``
@@ -413,7 +414,15 @@ Runs
        together, then a pass on the retained table. Each reset lasts 8 cycles
        of the slower clock. In the first cycle after each reset a register
        read must get OKAY, a window access ERROR, and ``drain_ready`` is high.
-       Window accesses must end with ERROR until ``STATUS.ACQ_READY`` reads 1.
+       Window accesses must end with ERROR until ``STATUS.ACQ_READY`` reads 1,
+       and the first start record after each reset must name sweep 0.
+   * - ``reset_transfers``
+     - ``short``
+     - 72 resets of minimum length, each after random traffic and settings,
+       in each cycle of a settings handshake, a status handshake and a FIFO
+       pointer step, with an access in the first cycle after each reset on
+       both sides and the checks described under Resets of minimum length.
+       The last trial plays the whole case.
    * - ``reservations``
      - ``reservations``
      - ``drain_ready`` low for three quarters of the stimulus, so sweeps are
@@ -434,8 +443,8 @@ fail with lane 0 of the waiting point changed in
 lowered by one in ``records.hex``.
 The ``scan_out`` check expected 0 until the gate-level runs on the routed
 netlist failed it in every run, since the stitched chains drive ``scan_out``
-from their last registers. It now rejects only unknown values and has not
-been seen to fail in that form.
+from their last registers. It now rejects only unknown values, which only a
+four-state simulator shows (see ``scan_out`` in a four-state simulator).
 
 Two changes that the sign-off mutant check draws are not shown at the ports,
 so no check answers them:
@@ -455,6 +464,249 @@ so no check answers them:
   where the enable is held off, would a record fetched then differ, and the
   specification gives no stream behaviour in test mode.
 
+Resets of minimum length
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``reset_transfers`` run applies each reset at the specification's minimum
+length, 8 cycles of the slower clock (80 ns at the functional periods), alone
+and both together, in each cycle of the three transfers between the clocks.
+It uses the ``short`` case and consists of 72 trials and a last pass. A trial
+starts from a random state, cuts a transfer with the reset, checks the block
+in the cycles after the release, and then plays the case from its first line.
+
+The random state comes from random settings and traffic. The settings are
+drawn within the limits that software must keep (``D_INIT`` within 1.4
+samples, ``T_INIT`` from 1.75 to 5.75 samples, random gains, ``K``, lock and
+line settings and ``IRQ_ENABLE``), and one coefficient word is overwritten.
+The traffic lasts 60 to 120 ``clk_acq`` cycles after the settings writes. The
+interferometer carries a triangle with a period of 4 to 15 samples, so that
+crossings come regularly, the gas cell has random dips that make lines, the
+photodiodes are random, 8% of the cycles are invalid, and a sweep starts
+every 90 to 390 cycles. The drain is ready in 30 to 100% of the cycles. The
+model does not know this traffic, so its stream is judged only by the rules
+that hold for any input: stamps, sweep numbers, start and end order, gap
+first indices and the accounting of end records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 20 20
+
+   * - Transfer
+     - Event that starts it
+     - Reset asserted
+     - Traffic at the reset
+   * - Settings handshake
+     - End of the data phase of a ``CTRL`` write that sets ``ACQ_EN``
+     - in ``clk_fab`` cycle 0 to 7 after the event
+     - stopped 80 cycles before
+   * - Status handshake
+     - A ``sweep_start`` pulse, taken in its cycle 2, which changes
+       ``STATUS``, ``PERIOD`` and the sweep number
+     - in ``clk_acq`` cycle 0 to 7 after the pulse's cycle 0
+     - stopped 80 cycles before
+   * - FIFO pointer step
+     - One beat taken after the drain was held off for 60 to 120 cycles,
+       while points are still written every 2 to 3 samples
+     - in ``clk_fab`` cycle 0 to 7 after the beat
+     - running
+
+The reset is asserted at a random point of its cycle, moved by a few tenths
+of a nanosecond where an edge of the reset would meet a clock edge or an
+input change. Eight cycles cover each transfer. The settings handshake of
+the RTL takes 4 ``clk_fab`` cycles from its request to its acknowledgement,
+the status handshake repeats every 6 to 7 ``clk_acq`` cycles, and the writer
+sees a read pointer three ``clk_acq`` cycles after it changes. The first two
+figures were measured with a probe on the RTL outside the testbench.
+
+In the first ``clk_fab`` cycle after the last reset pin rises, the bench
+starts three reads: ``ID`` (OKAY), a coefficient window word (ERROR) and
+``LOOP_CTRL`` (its reset value, or the value written before the reset when
+``rst_acq_n`` was alone). In the first ``clk_acq`` cycle after the release
+the case's first stimulus line is applied, and the lines up to its sweep
+start follow. After ``rst_fab_n`` (alone or with ``rst_acq_n``) the bench
+also pulses ``sweep_start`` in every second cycle of those lines and while
+the case waits for its settings, and no such pulse may be taken, because the
+acquisition copies of the settings are at their reset values.
+
+.. list-table:: Checks after each reset
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - What
+     - After ``rst_acq_n`` alone
+     - After ``rst_fab_n`` alone or both
+   * - Registers
+     - Every RW register still holds what software wrote.
+     - Every register at its reset value.
+   * - ``STATUS``, ``PERIOD``, ``DROPS``, read three times about 10 cycles
+       apart once ``ACQ_READY`` is 1
+     - ``STATUS`` holds ``ACQ_READY`` alone with sweep number 0,
+       ``PERIOD`` is 2.0 and ``DROPS`` is 0.
+     - As after ``rst_acq_n``, except that after ``rst_fab_n`` alone
+       ``RATE_LIMIT`` and ``PAIR_MISS`` are not judged, and ``DROPS`` keeps
+       its dropped points and lines: equal to the value read before the
+       reset where the traffic had stopped, not lower where it ran.
+   * - ``IRQ_STATUS`` (settings and status trials, cleared before the reset)
+     - ``POINT_DROP``, ``LINE_DROP`` and ``SWEEP_SKIP`` stay 0 although the
+       counts fall to 0.
+     - 0, the reset value.
+   * - Drain
+     - The beat offered at the reset stays offered until taken, then no beat
+       until the case's sweep starts.
+     - No beat until the case's sweep starts.
+   * - Settings
+     - Kept and sent again. In the settings trials the case's settings are
+       written before the cut ``CTRL`` write and nothing is written after
+       the reset, so the case only starts if that write reaches the
+       acquisition domain after the release.
+     - Reset values in the acquisition domain: no probe pulse is taken.
+   * - Stream of the case
+     - The first point and record sent after the reset are the start record
+       of sweep 0 with stamp 0 and the case's first points, as the model
+       gives them. A trial in which no sweep starts fails.
+     - The same.
+
+After these checks the case's settings are written again, except in the
+settings trials after ``rst_acq_n`` alone, ``IRQ_ENABLE`` is set to all
+sources, and 32 ``clk_fab`` cycles after ``ACQ_READY`` reads 1 the stimulus
+goes on from the case's sweep start for 120 lines. What the drain sends is
+compared with the model's first points and records, then random traffic
+for the next trial follows without a reset. The last trial (both resets in
+cycle 7 of a FIFO pointer step) plays the whole case, and the run ends with
+the final status checks of the other runs. The run simulates 489 us, which
+took 2.1 s in the bench check of ``signoff run signoff/saintes_acq.toml
+--only bench,coverage,mutants``. The twelve runs together took 10.3 s of
+simulation there (``rtl_simulation_s``), against 7.1 s for the eleven runs in
+the last ``make ci-bench`` before this run was added.
+
+Each check of this run was seen to fail on a copy of the RTL with one change.
+``tests/reset_mutants.py`` makes each copy under ``build/reset_mutants/``
+(``--out``), builds the bench on it with Verilator and runs it, and fails
+unless every copy fails its runs and ``first_samples_lost`` passes. ``rtl/``
+itself is never written. The whole set takes about 8 minutes with 4 threads. The table names the checks that failed, with one of their lines.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 32 48
+
+   * - Copy
+     - Change
+     - Checks that failed
+   * - ``regs_cleared_by_acq``
+     - register file reset by either reset
+     - registers kept through ``rst_acq_n`` (``read 0x004 size 2: read
+       0x00000000, expected 0x00000003``), no sweep started after the reset,
+       and the idle-slave rule
+   * - ``d_init_kept_by_fab``
+     - ``D_INIT`` not cleared by a reset
+     - register reset values (``read 0x00c size 2: read 0x0ffd721f, expected
+       0x00000000``)
+   * - ``stale_status``
+     - fabric side of the status handshake cleared by ``rst_fab_n`` only
+     - ``IRQ_STATUS`` after ``rst_acq_n`` (``read 0x030 size 2: read
+       0x00000002, expected 0x00000000 under mask 0x0000001a``)
+   * - ``irq_on_reset``
+     - interrupt sources compare a status copy with the one before a reset
+     - ``IRQ_STATUS`` at its reset value after ``rst_fab_n`` (``read 0x030
+       size 2: read 0x00000002, expected 0x00000000``)
+   * - ``drops_cleared_by_fab``
+     - drop counts cleared by ``rst_fab_n`` alone
+     - ``DROPS 0x00000000 after rst_fab_n alone, 0x00000007 before``
+   * - ``drops_kept_by_acq``
+     - drop counts cleared by the ``rst_fab_n`` pin instead of ``rst_acq_n``
+     - ``DROPS 0x00000002 after an acquisition reset``
+   * - ``sweep_not_abandoned``
+     - tracking loop not cleared by ``rst_fab_n``
+     - ``STATUS`` and ``PERIOD`` after the reset, sweep 0 after the reset
+       (``start record of sweep 1 after sweep -1``, also in the ``resets``
+       run) and the case's stream (``model sweep 0 has no further record``)
+   * - ``stale_write_pointer``
+     - FIFO writer not cleared by ``rst_fab_n``
+     - ``beat offered after the reset, before any sample has been written``
+   * - ``stale_read_pointer``
+     - drain's read pointer not cleared by ``rst_acq_n``
+     - the same, and ``new beat offered while the acquisition reset is in
+       force``
+   * - ``settings_copy_kept``
+     - acquisition copy of the settings not cleared by a reset
+     - probe pulses taken: ``PERIOD`` not 2.0, skipped sweeps in ``DROPS``,
+       ``SWEEP_SKIP`` set
+   * - ``settings_not_resent``
+     - fabric side of the settings handshake cleared by ``rst_fab_n`` only
+     - the window read in the first cycle (``OKAY response, expected
+       ERROR``) and ``no sweep started after the reset``
+   * - ``table_written_in_reset``
+     - each reset cycle writes zeros to the next coefficient row
+     - the case's points after the reset (``point of grid N ... expected``)
+       and the coefficient read-back
+   * - ``first_samples_lost``
+     - input stage ignores the first eight cycles after its reset
+     - none, as expected (see below)
+
+A reset one cycle shorter than the minimum (``+reset_cycles=7``, 70 ns) and
+one of 2 cycles (20 ns) pass the run. Every flop of the RTL is cleared
+asynchronously as soon as a reset pin falls, including the flops behind the
+other domain's synchronizer, so in a zero-delay simulation a shorter pulse
+does the same as a long one. The minimum length therefore cannot be seen to
+matter at the ports of the RTL.
+
+Whether the sample of the first ``clk_acq`` cycle after the release is taken
+cannot be seen at the ports either. No sweep can start before the settings
+have reached the acquisition domain again, the delay lines keep 16 samples,
+and the sample index appears in no output. A copy whose input stage ignores
+the first eight cycles after its reset (``first_samples_lost``) passes every
+check, so the acquisition side's first cycle is checked only in that the
+case played from it gives the model's stream.
+
+``scan_out`` in a four-state simulator
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``scan_out`` check rejects an unknown value in functional mode.
+Verilator, which runs the bench for ``signoff`` on the RTL and on the
+netlists, has two states only. ``$isunknown`` is always false there, so the
+check cannot fail: a copy of the RTL that assigns ``'x`` to ``scan_out``
+passes the ``registers`` run in Verilator.
+
+``tests/bench_icarus.sh OUT TEST DESIGN`` runs the bench in Icarus, which has
+four states. It builds a copy of the bench in which one line is spelled out,
+because Icarus cannot type a conditional between a string and a literal.
+``DESIGN`` is a folder of RTL, simulated with the project's model of the
+clock gate, or a netlist, simulated with the kit's cell models with 0.1 ns
+on each flop output as in the four-state check. ``ICARUS_SECONDS`` ends a
+gate-level run early and keeps its output. The ``registers`` run passes on
+the RTL in Icarus in 21 s, and fails on each bad copy:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Design
+     - ``registers`` run in Icarus
+   * - RTL
+     - ``BENCH PASS``
+   * - RTL copy with ``assign scan_out = 'x;``
+     - ``BENCH FAIL 65.735 ns registers: scan_out xx unknown in functional mode``
+   * - RTL copy with no assignment to ``scan_out``
+     - the same, since an undriven output variable reads X
+   * - Routed netlist of run r09 with the output buffer of ``scan_out[6]``
+       disconnected
+     - ``BENCH FAIL 65.735 ns registers: scan_out ZX unknown in functional mode``
+   * - Routed netlist of run r09 as it is
+     - ``BENCH FAIL 65.735 ns registers: scan_out XX unknown in functional mode``
+
+The last row is a fault of the check, not of the block. ``scan_out[3]`` and
+``scan_out[6]`` follow the last registers of chains 3 and 6
+(``u_writer.buffer_q[2][16]`` and ``u_drain.beat_q[0][35]``), which have no
+reset and stay unknown until the logic first loads them. A probe added to a
+copy of the bench showed ``scan_out`` unknown in that run from the start
+until 49,346 ns, when the first sweep's data had reached both registers. The
+specification gives ``scan_out`` no meaning outside shift, so an unknown
+value there is allowed. The check is therefore empty in Verilator and too
+strict for the netlist in a four-state simulator. Rejecting only Z would
+keep its purpose, an undriven port, and allow the chains' unknown values,
+but would no longer catch a port driven to X. The check has not been
+changed.
+
 Readings of the specification in the testbench
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -472,8 +724,32 @@ Readings of the specification in the testbench
      - The stamp counts points since the last reset of either domain,
        because the drain's own count starts again at 0.
    * - Sweep numbers after ``rst_fab_n`` alone
-     - They continue, so the first start record after the reset sets the
-       offset to the model's sweep 0.
+     - They start again from 0, as the interface gives for a reset of either
+       domain. The ``resets`` and ``reset_transfers`` runs require sweep 0
+       in the first start record after every reset.
+   * - ``RATE_LIMIT`` and ``PAIR_MISS`` after ``rst_fab_n`` alone
+     - Not stated. They are not judged after ``rst_fab_n`` alone.
+   * - ``DROPS`` after ``rst_fab_n`` alone
+     - Dropped points and lines are kept, since the interface clears them
+       only with the acquisition reset. Skipped sweeps read 0.
+   * - ``ahb_hreadyout`` after a reset pin rises
+     - Not stated. The slave holds ``ahb_hreadyout`` low during
+       ``rst_fab_n`` and at the first three ``clk_fab`` edges after the pin
+       rises, until its synchronized reset ends, so an access started in
+       the first cycle is taken at the fourth edge. The bench waits for it
+       and judges its response and data, but not the wait. The idle-slave
+       rule is not applied in those cycles, because the bench always has
+       its access pending there.
+   * - When settings written after a reset reach the acquisition domain
+     - Not stated, and ``ACQ_READY`` stays 1 through later writes. The
+       bench starts a case 32 ``clk_fab`` cycles after ``ACQ_READY`` reads 1
+       behind its last write.
+   * - Line records in random traffic
+     - As for the cases, the order of a line record against a start or an
+       end of its sweep is left open. The random traffic of
+       ``reset_transfers`` starts sweeps only 60 valid samples after a gas
+       cell dip has ended, and sets a ``SWEEP_POINTS`` limit only 40 cycles
+       after lines are switched off.
    * - ``DROPS`` points
      - Either all points of gap records or those without the points skipped
        at an anchor.
@@ -485,8 +761,10 @@ Coverage
 --------
 
 ``make ci-bench``, which CI runs, takes line and branch coverage of the RTL under the
-testbench's 11 runs with ``signoff``'s coverage check, against its bar of 90% of lines and 90%
-of branches. At commit ``65c3bd3`` the bench covers 97.95% of lines and 96.11% of branches. The
+testbench's 12 runs with ``signoff``'s coverage check, against its bar of 90% of lines and 90%
+of branches. At commit ``65c3bd3`` the bench covered 97.95% of lines and 96.11% of branches, and
+with the ``reset_transfers`` run it covers 97.95% of lines and 96.33% of branches
+(``signoff run signoff/saintes_acq.toml --only bench,coverage,mutants``). The
 project excludes nothing. The command itself leaves out two points in constant functions or in
 code that constants switch off, as its note says. The same target also runs the mutants, of
 which 29 of 30 and 19 of 20 in control logic are caught; the two survivors are discussed

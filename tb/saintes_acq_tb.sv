@@ -131,6 +131,7 @@ module saintes_acq_tb;
   bit    run_lossy;
   bit    run_skips;
   bit    run_resets;
+  bit    run_transfers;
 
   // errors
   int errors;
@@ -332,30 +333,26 @@ module saintes_acq_tb;
   end
 
   // AHB-Lite master
-  typedef struct {
-    int          kind;
-    bit          write;
-    logic [31:0] addr;
-    logic [2:0]  size;
-    logic [1:0]  trans;
-    logic [31:0] wdata;
-    int          expect_resp;
-    logic [31:0] read_mask;
-    logic [31:0] read_value;
-    int          min_waits;
-    int          max_waits;
-    int          other_waits;
-    logic [31:0] rdata;
-    int          resp;
-    int          waits;
-    bit          aborted;
-  } xfer_t;
-
-  xfer_t xfers [0:MAX_XFERS-1];
-  int    xfer_count;
-  bit    ahb_busy;
-  int    ahb_accesses;
-  bit    ahb_slave_active;
+  // one array per field, since Icarus cannot write a member of an array of structs
+  int          xfer_kind        [0:MAX_XFERS-1];
+  bit          xfer_write       [0:MAX_XFERS-1];
+  logic [31:0] xfer_addr        [0:MAX_XFERS-1];
+  logic [2:0]  xfer_size        [0:MAX_XFERS-1];
+  logic [31:0] xfer_wdata       [0:MAX_XFERS-1];
+  int          xfer_expect_resp [0:MAX_XFERS-1];
+  logic [31:0] xfer_read_mask   [0:MAX_XFERS-1];
+  logic [31:0] xfer_read_value  [0:MAX_XFERS-1];
+  int          xfer_min_waits   [0:MAX_XFERS-1];
+  int          xfer_max_waits   [0:MAX_XFERS-1];
+  int          xfer_other_waits [0:MAX_XFERS-1];
+  logic [31:0] xfer_rdata       [0:MAX_XFERS-1];
+  int          xfer_resp        [0:MAX_XFERS-1];
+  int          xfer_waits       [0:MAX_XFERS-1];
+  bit          xfer_aborted     [0:MAX_XFERS-1];
+  int          xfer_count;
+  bit          ahb_busy;
+  int          ahb_accesses;
+  bit          ahb_slave_active;
 
   // software copy of the registers
   logic [31:0] reg_shadow [0:13];
@@ -405,13 +402,10 @@ module saintes_acq_tb;
   endfunction
 
   task automatic drive_address(int index);
-    xfer_t x;
-
-    x = xfers[index];
     ahb_hburst <= 3'($urandom());
     ahb_hprot <= 4'($urandom());
     ahb_hmastlock <= 1'($urandom());
-    case (x.kind)
+    case (xfer_kind[index])
       XFER_OURS: begin
         ahb_hsel <= 1'b1;
         ahb_htrans <= 2'b10;
@@ -429,9 +423,9 @@ module saintes_acq_tb;
         ahb_htrans <= 2'b10;
       end
     endcase
-    ahb_haddr <= x.addr;
-    ahb_hwrite <= x.write;
-    ahb_hsize <= x.size;
+    ahb_haddr <= xfer_addr[index];
+    ahb_hwrite <= xfer_write[index];
+    ahb_hsize <= xfer_size[index];
   endtask
 
   task automatic drive_idle();
@@ -480,21 +474,19 @@ module saintes_acq_tb;
   endtask
 
   function automatic string xfer_text(int index);
-    xfer_t x;
+    string kind;
+    string direction;
 
-    x = xfers[index];
-    return $sformatf("%s %s 0x%03h size %0d", x.kind == XFER_OURS ? "" : (x.kind == XFER_IDLE ? "IDLE" : "BUSY"),
-                     x.write ? "write" : "read", x.addr[11:0], x.size);
+    kind = xfer_kind[index] == XFER_OURS ? "" : (xfer_kind[index] == XFER_IDLE ? "IDLE" : "BUSY");
+    direction = xfer_write[index] ? "write" : "read";
+    return $sformatf("%s %s 0x%03h size %0d", kind, direction, xfer_addr[index][11:0], xfer_size[index]);
   endfunction
 
   // ends the response of one transfer and checks it against its expectation
   task automatic finish_xfer(int index, bit saw_error_cycle);
-    xfer_t x;
-
-    x = xfers[index];
-    x.rdata = s_hrdata;
-    x.resp = int'(s_hresp);
-    if (x.kind == XFER_OTHER) begin
+    xfer_rdata[index] = s_hrdata;
+    xfer_resp[index] = int'(s_hresp);
+    if (xfer_kind[index] == XFER_OTHER) begin
       if (s_hresp !== 1'b0 || s_hreadyout !== 1'b1)
         fail($sformatf("slave answers another slave's transfer (hresp %b hreadyout %b)", s_hresp, s_hreadyout));
     end else begin
@@ -503,25 +495,25 @@ module saintes_acq_tb;
       if (!saw_error_cycle && s_hresp === 1'b1)
         fail($sformatf("%s: ERROR response of one cycle", xfer_text(index)));
       if (s_hresp === 1'b1) begin
-        if (x.expect_resp == RESP_OKAY)
+        if (xfer_expect_resp[index] == RESP_OKAY)
           fail($sformatf("%s: ERROR response, expected OKAY", xfer_text(index)));
       end else if (s_hresp === 1'b0) begin
-        if (x.expect_resp == RESP_ERROR)
+        if (xfer_expect_resp[index] == RESP_ERROR)
           fail($sformatf("%s: OKAY response, expected ERROR", xfer_text(index)));
-        if (x.waits < x.min_waits || x.waits > x.max_waits)
-          fail($sformatf("%s: %0d wait states, expected %0d to %0d", xfer_text(index), x.waits,
-                         x.min_waits, x.max_waits));
-        if (x.kind == XFER_OURS && !x.write && ((s_hrdata ^ x.read_value) & x.read_mask) !== 32'd0)
+        if (xfer_waits[index] < xfer_min_waits[index] || xfer_waits[index] > xfer_max_waits[index])
+          fail($sformatf("%s: %0d wait states, expected %0d to %0d", xfer_text(index), xfer_waits[index],
+                         xfer_min_waits[index], xfer_max_waits[index]));
+        if (xfer_kind[index] == XFER_OURS && !xfer_write[index]
+            && ((s_hrdata ^ xfer_read_value[index]) & xfer_read_mask[index]) !== 32'd0)
           fail($sformatf("%s: read 0x%08h, expected 0x%08h under mask 0x%08h", xfer_text(index),
-                         s_hrdata, x.read_value, x.read_mask));
+                         s_hrdata, xfer_read_value[index], xfer_read_mask[index]));
       end else begin
         fail($sformatf("%s: hresp unknown", xfer_text(index)));
       end
     end
-    xfers[index] = x;
   endtask
 
-  // runs xfers[0 .. xfer_count-1] as one pipelined sequence
+  // runs transfers 0 .. xfer_count-1 as one pipelined sequence
   task automatic ahb_execute(bit start_now = 1'b0);
     int address_index;
     int data_index;
@@ -532,9 +524,9 @@ module saintes_acq_tb;
 
     fab_resets = fab_reset_count;
     for (int i = 0; i < xfer_count; i++) begin
-      xfers[i].waits = 0;
-      xfers[i].aborted = 1'b0;
-      xfers[i].resp = -1;
+      xfer_waits[i] = 0;
+      xfer_aborted[i] = 1'b0;
+      xfer_resp[i] = -1;
     end
     if (xfer_count == 0)
       return;
@@ -555,29 +547,29 @@ module saintes_acq_tb;
       #(DRIVE_DELAY_NS);
       if (fab_reset_count != fab_resets || !rst_fab_n) begin
         for (int i = 0; i < xfer_count; i++)
-          if (xfers[i].resp < 0)
-            xfers[i].aborted = 1'b1;
+          if (xfer_resp[i] < 0)
+            xfer_aborted[i] = 1'b1;
         break;
       end
 
       // response cycle of the transfer in its data phase
-      if (data_index >= 0 && xfers[data_index].kind != XFER_OTHER && s_hreadyout === 1'b0) begin
+      if (data_index >= 0 && xfer_kind[data_index] != XFER_OTHER && s_hreadyout === 1'b0) begin
         if (error_cycle)
           fail($sformatf("%s: wait state after the first ERROR cycle", xfer_text(data_index)));
         if (s_hresp === 1'b1)
           error_cycle = 1'b1;
         else
-          xfers[data_index].waits++;
-        if (xfers[data_index].waits > 200) begin
+          xfer_waits[data_index]++;
+        if (xfer_waits[data_index] > 200) begin
           fail($sformatf("%s: no response after 200 cycles", xfer_text(data_index)));
           for (int i = 0; i < xfer_count; i++)
-            if (xfers[i].resp < 0)
-              xfers[i].aborted = 1'b1;
+            if (xfer_resp[i] < 0)
+              xfer_aborted[i] = 1'b1;
           break;
         end
       end
 
-      if (data_index >= 0 && xfers[data_index].kind == XFER_OTHER) begin
+      if (data_index >= 0 && xfer_kind[data_index] == XFER_OTHER) begin
         if (s_hreadyout !== 1'b1 || s_hresp !== 1'b0)
           fail($sformatf("slave not idle during another slave's wait state (hreadyout %b hresp %b)",
                          s_hreadyout, s_hresp));
@@ -590,8 +582,8 @@ module saintes_acq_tb;
       if (stalls > 250) begin
         fail("hready held low for 250 cycles");
         for (int i = 0; i < xfer_count; i++)
-          if (xfers[i].resp < 0)
-            xfers[i].aborted = 1'b1;
+          if (xfer_resp[i] < 0)
+            xfer_aborted[i] = 1'b1;
         break;
       end
 
@@ -605,10 +597,10 @@ module saintes_acq_tb;
         if (address_index < xfer_count) begin
           data_index = address_index;
           address_index++;
-          ahb_hwdata <= xfers[data_index].write ? xfers[data_index].wdata : $urandom();
-          if (xfers[data_index].kind == XFER_OTHER) begin
+          ahb_hwdata <= xfer_write[data_index] ? xfer_wdata[data_index] : $urandom();
+          if (xfer_kind[data_index] == XFER_OTHER) begin
             other_phase <= 1'b1;
-            other_left = xfers[data_index].other_waits;
+            other_left = xfer_other_waits[data_index];
             other_ready <= (other_left == 0);
           end
         end
@@ -631,25 +623,21 @@ module saintes_acq_tb;
   function automatic void add_xfer(int kind, bit write, logic [11:0] offset, logic [31:0] wdata,
                                    int expect_resp, logic [31:0] read_mask, logic [31:0] read_value,
                                    int min_waits, int max_waits);
-    xfer_t x;
-
-    x.kind = kind;
-    x.write = write;
-    x.addr = random_upper(offset);
-    x.size = 3'd2;
-    x.trans = 2'b10;
-    x.wdata = wdata;
-    x.expect_resp = expect_resp;
-    x.read_mask = read_mask;
-    x.read_value = read_value;
-    x.min_waits = min_waits;
-    x.max_waits = max_waits;
-    x.other_waits = 0;
-    x.rdata = '0;
-    x.resp = -1;
-    x.waits = 0;
-    x.aborted = 1'b0;
-    xfers[xfer_count] = x;
+    xfer_kind[xfer_count] = kind;
+    xfer_write[xfer_count] = write;
+    xfer_addr[xfer_count] = random_upper(offset);
+    xfer_size[xfer_count] = 3'd2;
+    xfer_wdata[xfer_count] = wdata;
+    xfer_expect_resp[xfer_count] = expect_resp;
+    xfer_read_mask[xfer_count] = read_mask;
+    xfer_read_value[xfer_count] = read_value;
+    xfer_min_waits[xfer_count] = min_waits;
+    xfer_max_waits[xfer_count] = max_waits;
+    xfer_other_waits[xfer_count] = 0;
+    xfer_rdata[xfer_count] = '0;
+    xfer_resp[xfer_count] = -1;
+    xfer_waits[xfer_count] = 0;
+    xfer_aborted[xfer_count] = 1'b0;
     xfer_count++;
   endfunction
 
@@ -727,8 +715,8 @@ module saintes_acq_tb;
       xfer_count = 0;
       add_access(reg_op_write, reg_op_offset, reg_op_data, reg_op_expect, reg_op_mask, reg_op_value);
       ahb_run();
-      reg_op_rdata = xfers[0].rdata;
-      reg_op_resp = xfers[0].aborted ? -1 : xfers[0].resp;
+      reg_op_rdata = xfer_rdata[0];
+      reg_op_resp = xfer_aborted[0] ? -1 : xfer_resp[0];
       if (reg_op_write && reg_op_resp == 0)
         shadow_write(reg_op_offset, reg_op_data);
       ahb_unlock();
@@ -806,8 +794,8 @@ module saintes_acq_tb;
         add_xfer(XFER_OURS, 1'b0, 12'(COEF_WINDOW + 8 * row), 32'd0, RESP_EITHER, 32'hFFFF_FFFF,
                  coef_rows[row][31:0], 0, 60);
         ahb_run();
-        window_okay = xfers[0].resp == 0 && !xfers[0].aborted;
-        if (!xfers[0].aborted && xfers[0].resp == 1 && xfers[0].waits > 0)
+        window_okay = xfer_resp[0] == 0 && !xfer_aborted[0];
+        if (!xfer_aborted[0] && xfer_resp[0] == 1 && xfer_waits[0] > 0)
           fail("window access before ACQ_READY has wait states before its ERROR");
         ahb_unlock();
       end
@@ -880,6 +868,128 @@ module saintes_acq_tb;
     stim_running = 1'b0;
   endtask
 
+  // random traffic, with a triangle on the interferometer so that crossings come regularly
+  bit  traffic_quiet;
+  bit  traffic_starts;
+  int  traffic_period;
+  int  traffic_phase;
+  int  traffic_countdown;
+  int  traffic_dip;
+  int  traffic_since_dip;
+  bit  pulse_request;
+  real pulse_edge_ns;
+
+  function automatic logic [119:0] traffic_sample();
+    logic [119:0] sample;
+    int half;
+    int position;
+    int level;
+
+    sample = random120();
+    half = traffic_period / 2;
+    position = traffic_phase % traffic_period;
+    if (position < half)
+      level = -1600 + 3200 * position / half;
+    else
+      level = 1600 - 3200 * (position - half) / half;
+    level += int'($urandom_range(40)) - 20;
+    sample[107:96] = 12'(level);
+    if (traffic_dip == 0 && $urandom_range(99) < 2)
+      traffic_dip = 3 + $urandom_range(12);
+    if (traffic_dip > 0) begin
+      sample[119:108] = 12'(-400 - int'($urandom_range(600)));
+      traffic_dip--;
+      traffic_since_dip = 0;
+    end else begin
+      sample[119:108] = 12'(1200 + int'($urandom_range(200)));
+      traffic_since_dip++;
+    end
+    return sample;
+  endfunction
+
+  // one cycle of traffic, with random inputs during an acquisition reset, which must ignore them
+  task automatic drive_traffic();
+    bit valid;
+    bit start;
+
+    start = 1'b0;
+    if (!rst_acq_n) begin
+      valid = 1'($urandom());
+      start = $urandom_range(9) == 0;
+    end else if (traffic_quiet) begin
+      valid = 1'b0;
+    end else begin
+      valid = $urandom_range(99) < 92;
+      if (traffic_countdown > 0)
+        traffic_countdown--;
+      // a line record follows its run by 20 cycles, and the specification does not order it
+      // against a start that comes meanwhile, so starts keep clear of the gas cell's dips
+      if (traffic_starts && traffic_countdown == 0 && traffic_dip == 0 && traffic_since_dip > 60) begin
+        start = 1'b1;
+        traffic_countdown = 90 + $urandom_range(300);
+      end
+    end
+    if (pulse_request && rst_acq_n && rst_fab_n) begin
+      start = 1'b1;
+      pulse_request = 1'b0;
+      pulse_edge_ns = $realtime - DRIVE_DELAY_NS + acq_period;
+    end
+    adc_data <= valid ? traffic_sample() : random120();
+    adc_valid <= valid;
+    sweep_start <= start;
+    if (valid)
+      traffic_phase++;
+  endtask
+
+  // traffic until a reset ends, then the case from its first line in the first cycle after the
+  // reset, waiting before its sweep start until the block has been checked and set up again
+  bit stim_release;
+  bit stim_hold;
+  bit stim_probe;
+  int stim_hold_line;
+  int stim_last_line;
+
+  task automatic play_across_reset();
+    int probes;
+
+    stim_running = 1'b1;
+    forever begin
+      @(posedge clk_acq or posedge stim_release);
+      if (!stim_release)
+        #(DRIVE_DELAY_NS);
+      if (stim_release)
+        break;
+      drive_traffic();
+    end
+
+    probes = 0;
+    for (int i = 0; i < stim_last_line; i++) begin
+      if (i > 0) begin
+        @(posedge clk_acq);
+        #(DRIVE_DELAY_NS);
+      end
+      // a start while the settings are at their reset values must not be taken
+      while (i == stim_hold_line && stim_hold) begin
+        adc_data <= random120();
+        adc_valid <= 1'b0;
+        sweep_start <= stim_probe && probes % 8 == 0;
+        probes++;
+        @(posedge clk_acq);
+        #(DRIVE_DELAY_NS);
+      end
+      stim_line = i;
+      adc_data <= stim[i][119:0];
+      adc_valid <= stim[i][120];
+      sweep_start <= stim[i][121] || (stim_probe && i < stim_hold_line && i % 2 == 1);
+    end
+    @(posedge clk_acq);
+    #(DRIVE_DELAY_NS);
+    adc_valid <= 1'b0;
+    sweep_start <= 1'b0;
+    adc_data <= random120();
+    stim_running = 1'b0;
+  endtask
+
   // drain monitor
   int   drain_policy;
   int   ready_percent;
@@ -887,6 +997,7 @@ module saintes_acq_tb;
 
   int   session;
   bit   session_strict;
+  bit   session_free;
   bit   session_model_stamps;
   bit   session_base_known;
   int   sweep_base;
@@ -924,6 +1035,8 @@ module saintes_acq_tb;
   int           last_fab_resets;
   bit           acq_reset_window;
   int           acq_reset_edges;
+  logic [63:0]  line_rows_sent;
+  int           queue_dropped_count;
 
   function automatic string beat_text(int index);
     return $sformatf("beat at %0.3f ns (sweep %0d, %s)", beat_time[index], sweep_dut,
@@ -1046,7 +1159,7 @@ module saintes_acq_tb;
             mismatches++;
             if (verbose && mismatches == 1)
               fail($sformatf("%s: %h, the model has %s", beat_text(b), seen,
-                             index < 0 ? "no point there" : $sformatf("%h", exp_points[index][127:0])));
+                             index < 0 ? string'("no point there") : $sformatf("%h", exp_points[index][127:0])));
           end
         end
       end
@@ -1081,9 +1194,9 @@ module saintes_acq_tb;
     chosen = -1;
     first = run_skips ? next_ms : sweep_ms;
     last = run_skips ? model_sweeps : sweep_ms + 1;
-    if (first < 0 || first >= model_sweeps)
+    if (!session_free && (first < 0 || first >= model_sweeps))
       fail($sformatf("sweep %0d has no model sweep to match", sweep_dut));
-    else
+    else if (!session_free)
       for (int ms = first; ms <= last && chosen < 0; ms++) begin
         verbose = !run_skips || ms == last;
         if (compare_sweep(verbose && run_skips ? first : ms, run_skips ? 1'b0 : session_strict, complete, verbose) == 0
@@ -1119,6 +1232,7 @@ module saintes_acq_tb;
     session_strict = strict;
     session_model_stamps = model_stamps;
     session_base_known = base_known;
+    session_free = 1'b0;
     sweep_base = 0;
     beats_sent = 0;
     prev_sweep_dut = -1;
@@ -1237,8 +1351,23 @@ module saintes_acq_tb;
                      record[95:64], record[63:32], drained_ns));
   endfunction
 
+  // requests to the drain monitor, which alone closes sweeps
+  localparam int REQ_SESSION  = 1;
+  localparam int REQ_CLOSE    = 2;
+  localparam int REQ_COMPLETE = 3;
+  localparam int REQ_REPLAY   = 4;
+  localparam int REQ_FREE     = 5;
+
+  int stream_request;
+  bit request_strict;
+  bit request_stamps;
+  bit request_base;
+
   // drain, sampled at the falling edge before the rising edge that transfers
   bit force_ready;
+  bit single_beat;
+  real single_beat_ns;
+  bit expect_empty;
   bit sweep_done_seen;
   int sweep_done_age;
 
@@ -1257,12 +1386,17 @@ module saintes_acq_tb;
     if (force_ready)
       drain_ready = 1'b1;
     force_ready = 1'b0;
+    if (single_beat && drain_valid === 1'b1 && rst_fab_n) begin
+      drain_ready = 1'b1;
+      single_beat = 1'b0;
+      single_beat_ns = $realtime + fab_period / 2.0;
+    end
     transfer = checks_on && rst_fab_n && drain_valid === 1'b1 && drain_ready === 1'b1;
 
     // requests and start records close the open sweep here
     close_now = 1'b0;
     close_complete = 1'b0;
-    if (stream_request != 0 && sweep_open) begin
+    if (stream_request != 0 && stream_request != REQ_FREE && sweep_open) begin
       close_now = 1'b1;
       close_complete = stream_request == REQ_COMPLETE;
       last = ms_rec_first[sweep_ms] + ms_rec_count[sweep_ms] - 1;
@@ -1287,6 +1421,19 @@ module saintes_acq_tb;
       session_base_known = 1'b0;
       next_ms = 0;
     end
+
+    // traffic that the model does not know follows; what was sent so far must begin the model's sweep
+    if (stream_request == REQ_FREE) begin
+      if (request_strict && prev_sweep_dut < 0)
+        fail("no sweep started after the reset");
+      if (sweep_open && !session_free)
+        void'(compare_sweep(sweep_ms, session_strict, 1'b0, 1'b1));
+      session_free = 1'b1;
+      beat_data.delete();
+      beat_kind.delete();
+      beat_grid.delete();
+      beat_time.delete();
+    end
     stream_request = 0;
 
     end_close = 1'b0;
@@ -1301,6 +1448,9 @@ module saintes_acq_tb;
       end
       if (acq_reset_window && acq_reset_edges > 4 && drain_valid === 1'b1 && (!last_offered || last_taken))
         fail("new beat offered while the acquisition reset is in force");
+      if (expect_empty && rst_fab_n && drain_valid === 1'b1
+          && (!last_offered || last_taken || fab_reset_count != last_fab_resets))
+        fail("beat offered after the reset, before any sample has been written");
       if (rst_fab_n && drain_valid !== 1'b0 && drain_valid !== 1'b1)
         fail("drain_valid unknown");
 
@@ -1383,7 +1533,7 @@ module saintes_acq_tb;
     if (acq)
       stream_call(REQ_SESSION, strict, strict, 1'b1);
     else if (fab)
-      stream_call(REQ_SESSION, strict, 1'b0, 1'b0);
+      stream_call(REQ_SESSION, strict, 1'b0, 1'b1);
   endtask
 
   // common start of every run; returns when rst_fab_n is released
@@ -1571,17 +1721,6 @@ module saintes_acq_tb;
                      point_count - queue_dropped_count, record_count));
   endfunction
 
-  // requests to the drain monitor, which alone closes sweeps
-  localparam int REQ_SESSION  = 1;
-  localparam int REQ_CLOSE    = 2;
-  localparam int REQ_COMPLETE = 3;
-  localparam int REQ_REPLAY   = 4;
-
-  int stream_request;
-  bit request_strict;
-  bit request_stamps;
-  bit request_base;
-
   task automatic stream_call(int request, bit strict = 1'b0, bit model_stamps = 1'b0, bit base_known = 1'b0);
     while (stream_request != 0)
       @(posedge clk_fab);
@@ -1592,8 +1731,6 @@ module saintes_acq_tb;
     while (stream_request != 0)
       @(posedge clk_fab);
   endtask
-
-  int queue_dropped_count;
 
   function automatic int queue_dropped_points();
     int dropped;
@@ -1680,11 +1817,11 @@ module saintes_acq_tb;
     add_xfer(XFER_OURS, 1'b1, LINE_WINDOW, $urandom(), RESP_ERROR, 0, 0, 0, 0);
     add_xfer(XFER_OURS, 1'b1, LINE_WINDOW + 12'h1FC, $urandom(), RESP_ERROR, 0, 0, 0, 0);
     add_xfer(XFER_OURS, 1'b1, REG_D_INIT, 32'hFFFF_FFFF, RESP_ERROR, 0, 0, 0, 0);
-    xfers[xfer_count-1].size = 3'd0;
+    xfer_size[xfer_count-1] = 3'd0;
     add_xfer(XFER_OURS, 1'b1, REG_D_INIT, 32'hFFFF_FFFF, RESP_ERROR, 0, 0, 0, 0);
-    xfers[xfer_count-1].size = 3'd1;
+    xfer_size[xfer_count-1] = 3'd1;
     add_xfer(XFER_OURS, 1'b0, REG_D_INIT, 0, RESP_ERROR, 0, 0, 0, 0);
-    xfers[xfer_count-1].size = 3'd3;
+    xfer_size[xfer_count-1] = 3'd3;
     add_xfer(XFER_OURS, 1'b1, REG_D_INIT + 12'd1, 32'hFFFF_FFFF, RESP_ERROR, 0, 0, 0, 0);
     add_xfer(XFER_OURS, 1'b1, REG_D_INIT + 12'd2, 32'hFFFF_FFFF, RESP_ERROR, 0, 0, 0, 0);
     add_xfer(XFER_OURS, 1'b0, REG_ID + 12'd3, 0, RESP_ERROR, 0, 0, 0, 0);
@@ -1710,10 +1847,10 @@ module saintes_acq_tb;
     add_xfer(XFER_OURS, 1'b0, REG_D_INIT, 0, RESP_OKAY, 32'hFFFF_FFFF, 32'h0A5A_5A5A, 0, 0);
     add_xfer(XFER_OURS, 1'b1, REG_SWEEP_POINTS, 32'h1234_5678, RESP_OKAY, 0, 0, 0, 0);
     add_xfer(XFER_OTHER, 1'b1, REG_SWEEP_POINTS, 32'h0000_0000, RESP_OKAY, 0, 0, 0, 0);
-    xfers[xfer_count-1].other_waits = 3;
+    xfer_other_waits[xfer_count-1] = 3;
     add_xfer(XFER_OURS, 1'b0, REG_SWEEP_POINTS, 0, RESP_OKAY, 32'hFFFF_FFFF, 32'h1234_5678, 0, 0);
     add_xfer(XFER_OTHER, 1'b0, REG_ID, 0, RESP_OKAY, 0, 0, 0, 0);
-    xfers[xfer_count-1].other_waits = 5;
+    xfer_other_waits[xfer_count-1] = 5;
     add_xfer(XFER_OURS, 1'b1, REG_REF_OFFSET, 32'h0000_0ABC, RESP_OKAY, 0, 0, 0, 0);
     add_xfer(XFER_OTHER, 1'b1, REG_REF_OFFSET, 32'h0000_0000, RESP_OKAY, 0, 0, 0, 0);
     add_xfer(XFER_OURS, 1'b0, REG_REF_OFFSET, 0, RESP_OKAY, 32'hFFFF_FFFF, 32'h0000_0ABC, 0, 0);
@@ -1764,8 +1901,6 @@ module saintes_acq_tb;
   endtask
 
   // a line window row that has been sent as a record must read as a line of the case
-  logic [63:0] line_rows_sent;
-
   task automatic line_window_watch();
     logic [31:0] data;
     int resp;
@@ -1851,6 +1986,256 @@ module saintes_acq_tb;
     stim_stop_at = -1;
   endtask
 
+  // resets of minimum length across the transfers between the clocks
+  localparam int TRANSFER_SETTINGS = 0;
+  localparam int TRANSFER_STATUS   = 1;
+  localparam int TRANSFER_POINTER  = 2;
+
+  real         reset_min_ns;
+  logic [63:0] case_coef_rows [0:63];
+  logic [31:0] case_ctrl;
+  int          case_start_line;
+
+  // a reset edge must not meet a clock edge or an input change, so that no process races it
+  function automatic bit edge_clear(real t);
+    real acq_offset;
+    real fab_offset;
+
+    acq_offset = t - acq_period / 2.0 * $floor(t / (acq_period / 2.0));
+    fab_offset = (t - fab_phase) - fab_period / 2.0 * $floor((t - fab_phase) / (fab_period / 2.0));
+    return acq_offset > 0.8 && acq_offset < acq_period / 2.0 - 0.2 && fab_offset > 0.8
+           && fab_offset < fab_period / 2.0 - 0.2;
+  endfunction
+
+  function automatic real reset_start(real t, real length_ns);
+    while (!edge_clear(t) || !edge_clear(t + length_ns))
+      t += 0.37;
+    return t;
+  endfunction
+
+  // random settings within the limits that software must keep
+  task automatic random_settings(bit points_flow);
+    int row;
+    bit line_en;
+
+    // a line record follows its run by 20 cycles, so a sweep may end at SWEEP_POINTS only once
+    // lines are off and the last record has come
+    line_en = 1'($urandom());
+    reg_write(REG_SWEEP_POINTS, 32'd0);
+    reg_write(REG_CTRL, {30'd0, line_en, 1'b1});
+    reg_write(REG_LOOP_CTRL, {8'd0, 8'($urandom_range(1, 8)), 3'd0, 5'($urandom_range(2, 12)), 3'd0,
+                              5'($urandom_range(0, 6))});
+    reg_write(REG_D_INIT, 32'(int'($urandom_range(734003)) - 367001));
+    if (points_flow)
+      reg_write(REG_T_INIT, 32'h0008_0000 + $urandom_range(32'h4_0000));
+    else
+      reg_write(REG_T_INIT, 32'h0007_0000 + $urandom_range(32'h10_0000));
+    reg_write(REG_REF_OFFSET, 32'(int'($urandom_range(80)) - 40));
+    reg_write(REG_LOCK_CTRL, {20'd0, 4'($urandom()), 2'd0, 6'($urandom())});
+    reg_write(REG_LINE_CTRL, {8'd0, 8'($urandom_range(1, 8)), 4'd0, 12'($urandom_range(500))});
+    reg_write(REG_IRQ_ENABLE, 32'($urandom_range(63)));
+    row = $urandom_range(63);
+    reg_write(12'(COEF_WINDOW + 8 * row + 4 * $urandom_range(1)), $urandom());
+    if (!line_en && !points_flow && $urandom_range(1) == 0) begin
+      repeat (40) @(posedge clk_acq);
+      reg_write(REG_SWEEP_POINTS, 32'($urandom_range(40, 600)));
+    end
+  endtask
+
+  // the case's settings without the coefficient table, CTRL last or not at all
+  task automatic write_case_settings(bit with_ctrl);
+    for (int i = 0; i < reg_count; i++)
+      if (!is_window(reg_writes[i][43:32]) && (with_ctrl || reg_writes[i][43:32] != REG_CTRL))
+        reg_write(reg_writes[i][43:32], reg_writes[i][31:0]);
+    for (int row = 0; row < 64; row++)
+      if (coef_rows[row] !== case_coef_rows[row]) begin
+        reg_write(12'(COEF_WINDOW + 8 * row), case_coef_rows[row][31:0]);
+        reg_write(12'(COEF_WINDOW + 8 * row + 4), case_coef_rows[row][63:32]);
+      end
+  endtask
+
+  // every register after rst_acq_n alone keeps what software wrote
+  task automatic check_kept_values();
+    logic [11:0] offset;
+
+    ahb_lock();
+    xfer_count = 0;
+    add_xfer(XFER_OURS, 1'b0, REG_ID, 32'd0, RESP_OKAY, 32'hFFFF_FFFF, ID_VALUE, 0, 0);
+    for (int i = 1; i < 14; i++) begin
+      offset = 12'(i * 4);
+      if (is_rw(offset))
+        add_xfer(XFER_OURS, 1'b0, offset, 32'd0, RESP_OKAY, 32'hFFFF_FFFF, shadow_value(offset), 0, 0);
+    end
+    ahb_run();
+    ahb_unlock();
+  endtask
+
+  // status copies renewed after the reset, read three times so that a late stale copy shows
+  task automatic check_status_after_reset(bit acq, bit fab, logic [31:0] drops_before, bit quiet);
+    logic [31:0] status;
+    logic [31:0] period;
+    logic [31:0] drops;
+    logic [31:0] status_mask;
+    int resp;
+
+    // the specification does not say whether RATE_LIMIT and PAIR_MISS survive rst_fab_n alone
+    status_mask = acq ? 32'hFFFF_FFFF : 32'hFFFF_FFCF;
+    for (int n = 0; n < 3; n++) begin
+      reg_read(REG_STATUS, status, resp);
+      reg_read(REG_PERIOD, period, resp);
+      reg_read(REG_DROPS, drops, resp);
+      if ((status & status_mask) !== 32'h0000_0001)
+        fail($sformatf("STATUS 0x%08h after the reset, expected ACQ_READY alone and sweep number 0", status));
+      if (period !== 32'h0008_0000)
+        fail($sformatf("PERIOD 0x%08h after the reset, expected 2.0 until a sweep is taken", period));
+      if (acq && drops !== 32'd0)
+        fail($sformatf("DROPS 0x%08h after an acquisition reset", drops));
+      if (!acq && drops[31:24] !== 8'd0)
+        fail($sformatf("DROPS 0x%08h after rst_fab_n alone, which clears the skipped sweeps", drops));
+      if (!acq && quiet && drops[23:0] !== drops_before[23:0])
+        fail($sformatf("DROPS 0x%08h after rst_fab_n alone, 0x%08h before: dropped points and lines must be kept",
+                       drops, drops_before));
+      if (!acq && !quiet && (drops[15:0] < drops_before[15:0] || drops[23:16] < drops_before[23:16]))
+        fail($sformatf("DROPS 0x%08h after rst_fab_n alone, 0x%08h before: dropped points and lines must be kept",
+                       drops, drops_before));
+      repeat (4 + $urandom_range(4)) @(posedge clk_fab);
+    end
+  endtask
+
+  // random traffic and settings, then a reset of minimum length in cycle `step` of a transfer
+  // between the clocks, the checks after it, and the case from its first line
+  task automatic reset_trial(bit acq, bit fab, int transfer, int step, bit last);
+    logic [31:0] drops_before;
+    logic [31:0] data;
+    int resp;
+    bit quiet;
+    real base_ns;
+    real period;
+    real start_ns;
+
+    $display("%0.3f ns: %s in cycle %0d of a %s", $realtime, acq && fab ? "both resets" : (acq ? "rst_acq_n" : "rst_fab_n"),
+             step, transfer == TRANSFER_SETTINGS ? "settings handshake"
+                   : (transfer == TRANSFER_STATUS ? "status handshake" : "FIFO pointer step"));
+
+    // random start state
+    drain_policy = 1;
+    ready_percent = 30 + $urandom_range(70);
+    traffic_quiet = 1'b0;
+    traffic_starts = 1'b1;
+    traffic_period = 4 + $urandom_range(12);
+    traffic_countdown = 5 + $urandom_range(30);
+    traffic_since_dip = 0;
+    stim_release = 1'b0;
+    stim_hold = 1'b1;
+    stim_probe = 1'b0;
+    stim_hold_line = case_start_line;
+    stim_last_line = last ? stim_cycles : case_start_line + 120;
+    start_stimulus(1'b1);
+    random_settings(transfer == TRANSFER_POINTER);
+    repeat (60 + $urandom_range(60)) @(posedge clk_acq);
+
+    // the transfer, and the reset in cycle `step` of it
+    quiet = transfer != TRANSFER_POINTER;
+    traffic_starts = 1'b0;
+    drops_before = 32'd0;
+    if (quiet) begin
+      traffic_quiet = 1'b1;
+      drain_policy = 0;
+      repeat (80) @(posedge clk_acq);
+      if (transfer == TRANSFER_SETTINGS && acq && !fab)
+        write_case_settings(1'b0);
+      reg_write(REG_CTRL, {30'd0, transfer == TRANSFER_STATUS ? 2'b01 : 2'b00});
+      repeat (30) @(posedge clk_fab);
+      reg_read(REG_DROPS, drops_before, resp);
+      reg_write(REG_IRQ_STATUS, 32'h3F);
+      sweep_done_seen = 1'b0;
+    end else begin
+      reg_read(REG_DROPS, drops_before, resp);
+      drain_policy = 2;
+      repeat (60 + $urandom_range(60)) @(posedge clk_acq);
+    end
+    case (transfer)
+      TRANSFER_SETTINGS: begin
+        if (acq && !fab)
+          data = case_ctrl;
+        else
+          data = {30'd0, 1'($urandom()), 1'b1};
+        reg_write(REG_CTRL, data);
+        base_ns = $realtime - DRIVE_DELAY_NS;
+        period = fab_period;
+      end
+      TRANSFER_STATUS: begin
+        pulse_request = 1'b1;
+        wait (!pulse_request);
+        base_ns = pulse_edge_ns;
+        period = acq_period;
+      end
+      default: begin
+        single_beat = 1'b1;
+        single_beat_ns = $realtime;
+        for (int wait_cycles = 0; wait_cycles < 400 && single_beat; wait_cycles++)
+          @(posedge clk_fab);
+        single_beat = 1'b0;
+        base_ns = single_beat_ns;
+        period = fab_period;
+      end
+    endcase
+    start_ns = reset_start(base_ns + period * (real'(step) + 0.05 + 0.9 * real'($urandom_range(1000)) / 1000.0),
+                           reset_min_ns);
+    if (start_ns > $realtime)
+      #(start_ns - $realtime);
+    fork
+      assert_resets(acq, fab, reset_min_ns);
+    join_none
+    #(reset_min_ns);
+    wait (rst_acq_n && rst_fab_n);
+    stim_release = 1'b1;
+    expect_empty = 1'b1;
+    stim_probe = fab;
+
+    // an access in the first cycle after the reset ends
+    ahb_lock();
+    xfer_count = 0;
+    add_xfer(XFER_OURS, 1'b0, REG_ID, 0, RESP_OKAY, 32'hFFFF_FFFF, ID_VALUE, 0, 0);
+    add_xfer(XFER_OURS, 1'b0, 12'(COEF_WINDOW + 8 * $urandom_range(63)), 0, RESP_ERROR, 0, 0, 0, 0);
+    add_xfer(XFER_OURS, 1'b0, REG_LOOP_CTRL, 0, RESP_OKAY, 32'hFFFF_FFFF, shadow_value(REG_LOOP_CTRL), 0, 0);
+    ahb_run(1'b1);
+    ahb_unlock();
+    drain_policy = 0;
+
+    // registers, status and FIFOs after the reset
+    wait_acq_ready();
+    acq_reset_window = 1'b0;
+    if (fab)
+      check_reset_values(1'b0, 1'b0);
+    else
+      check_kept_values();
+    check_status_after_reset(acq, fab, drops_before, quiet);
+    if (quiet)
+      reg_check(REG_IRQ_STATUS, 32'h0000_001A, 32'd0);
+    stim_probe = 1'b0;
+    repeat (16) @(posedge clk_fab);
+
+    // the case from its first line, its settings kept through rst_acq_n alone or written again
+    if (!(transfer == TRANSFER_SETTINGS && acq && !fab))
+      write_case_settings(1'b1);
+    reg_write(REG_IRQ_ENABLE, 32'h3F);
+    wait_acq_ready();
+    repeat (32) @(posedge clk_fab);
+    clear_stream_totals();
+    stream_call(REQ_SESSION, 1'b1, 1'b1, 1'b1);
+    expect_empty = 1'b0;
+    drain_policy = 1;
+    ready_percent = 80;
+    stim_hold = 1'b0;
+    wait (!stim_running);
+    wait_drain_quiet(40, 200000);
+    if (last)
+      stream_call(REQ_COMPLETE);
+    else
+      stream_call(REQ_FREE, 1'b1);
+  endtask
+
   // procedures run in one process each, because Verilator inlines every task with timing into its caller
   localparam int PROC_CONFIGURE    = 1;
   localparam int PROC_PASS         = 2;
@@ -1860,6 +2245,7 @@ module saintes_acq_tb;
   localparam int PROC_REGISTERS    = 6;
   localparam int PROC_COEFFICIENTS = 7;
   localparam int PROC_LINE_WINDOW  = 8;
+  localparam int PROC_TRIAL        = 9;
 
   int  proc_requests;
   int  proc_completions;
@@ -1899,6 +2285,7 @@ module saintes_acq_tb;
         PROC_REGISTERS:    check_register_access();
         PROC_COEFFICIENTS: check_coefficients(proc_count);
         PROC_LINE_WINDOW:  check_line_window();
+        PROC_TRIAL:        reset_trial(proc_flag_a, proc_flag_b, proc_count / 64, proc_count % 64, proc_flag_c);
         default:           fail($sformatf("procedure %0d", proc_command));
       endcase
       proc_completions++;
@@ -1908,8 +2295,10 @@ module saintes_acq_tb;
   // stimulus in the background
   int stim_requests;
   int stim_completions;
+  bit stim_across_reset;
 
-  task automatic start_stimulus();
+  task automatic start_stimulus(bit across_reset = 1'b0);
+    stim_across_reset = across_reset;
     stim_requests++;
     wait (stim_running);
   endtask
@@ -1919,7 +2308,10 @@ module saintes_acq_tb;
     stim_completions = 0;
     forever begin
       wait (stim_requests != stim_completions);
-      play_stimulus(0, stim_cycles);
+      if (stim_across_reset)
+        play_across_reset();
+      else
+        play_stimulus(0, stim_cycles);
       stim_completions++;
     end
   end
@@ -2019,7 +2411,7 @@ module saintes_acq_tb;
     call(PROC_RESET_VALUES, 1'b0, 1'b0);
     call(PROC_CONFIGURE, 1'b0);
     clear_stream_totals();
-    stream_call(REQ_SESSION, 1'b1, 1'b0, 1'b0);
+    stream_call(REQ_SESSION, 1'b1, 1'b0, 1'b1);
     call(PROC_PASS);
 
     // assertion swept in fine steps over a transfer between the clocks
@@ -2051,8 +2443,39 @@ module saintes_acq_tb;
     call(PROC_FINAL_STATUS, 1'b1);
   endtask
 
+  // minimum-length resets in each cycle of a settings handshake, a status handshake and a FIFO
+  // pointer step, each reset alone and both together, after random traffic and settings
+  task automatic run_transfer_test();
+    int steps [0:2];
+    bit last;
+
+    steps[TRANSFER_SETTINGS] = 8;
+    steps[TRANSFER_STATUS] = 8;
+    steps[TRANSFER_POINTER] = 8;
+    case_ctrl = 32'd0;
+    case_start_line = 0;
+    for (int i = 0; i < reg_count; i++)
+      if (reg_writes[i][43:32] == REG_CTRL)
+        case_ctrl = reg_writes[i][31:0];
+    while (case_start_line < stim_cycles && !stim[case_start_line][121])
+      case_start_line++;
+
+    call(PROC_CONFIGURE, 1'b1);
+    for (int row = 0; row < 64; row++)
+      case_coef_rows[row] = coef_rows[row];
+    stream_call(REQ_FREE);
+    for (int transfer = 0; transfer < 3; transfer++)
+      for (int step = 0; step < steps[transfer]; step++)
+        for (int kind = 0; kind < 3; kind++) begin
+          last = transfer == TRANSFER_POINTER && step == steps[transfer] - 1 && kind == 2;
+          call(PROC_TRIAL, kind != 1, kind != 0, last, 0.0, transfer * 64 + step);
+        end
+    call(PROC_FINAL_STATUS, 1'b1);
+  endtask
+
   // watchdog
   real watchdog_ns;
+  int  reset_cycles;
 
   initial begin
     real limit;
@@ -2082,9 +2505,23 @@ module saintes_acq_tb;
     stim_stop_at = -1;
     drain_policy = 1;
     ready_percent = 80;
+    expect_empty = 1'b0;
+    single_beat = 1'b0;
+    pulse_request = 1'b0;
+    stim_release = 1'b0;
+    stim_probe = 1'b0;
+    traffic_phase = 0;
+    traffic_dip = 0;
+    traffic_since_dip = 0;
     run_lossy = test_name == "backpressure" || test_name == "reservations";
     run_skips = test_name == "reservations";
     run_resets = test_name == "resets";
+    run_transfers = test_name == "reset_transfers";
+    if (run_transfers && case_name == test_name)
+      case_name = "short";
+    reset_cycles = 8;
+    void'($value$plusargs("reset_cycles=%d", reset_cycles));
+    reset_min_ns = real'(reset_cycles) * (acq_period > fab_period ? acq_period : fab_period);
     if (test_name == "workload")
       drain_policy = 0;
     if (test_name == "backpressure")
@@ -2100,6 +2537,8 @@ module saintes_acq_tb;
     queue_dropped_count = queue_dropped_points();
     acq_points_per_ns = point_count > 0 ? real'(point_count) / (real'(stim_cycles) * acq_period) : 0.0;
     watchdog_ns = 200000.0 + 40.0 * real'(stim_cycles) * acq_period * (run_resets ? 30.0 : 1.0);
+    if (run_transfers)
+      watchdog_ns = 4000000.0;
     if (test_name == "mid_sweep")
       watchdog_ns += 1000000.0;
     $display("run %s: case %s, clk_acq %0.3f ns, clk_fab %0.3f ns from %0.3f ns", test_name, case_name,
@@ -2113,17 +2552,22 @@ module saintes_acq_tb;
     power_up();
     call(PROC_RESET_VALUES, 1'b1, 1'b1);
 
-    case (test_name)
-      "workload":     run_workload();
-      "registers":    run_data(1'b1);
-      "reservations": run_reservations();
-      "resets":       run_reset_test();
-      "mid_sweep": begin
-        run_data(1'b0);
-        run_second_case("stall");
-      end
-      default:        run_data(1'b0);
-    endcase
+    if (test_name == "workload") begin
+      run_workload();
+    end else if (test_name == "registers") begin
+      run_data(1'b1);
+    end else if (test_name == "reservations") begin
+      run_reservations();
+    end else if (test_name == "resets") begin
+      run_reset_test();
+    end else if (test_name == "reset_transfers") begin
+      run_transfer_test();
+    end else if (test_name == "mid_sweep") begin
+      run_data(1'b0);
+      run_second_case("stall");
+    end else begin
+      run_data(1'b0);
+    end
 
     repeat (8) @(posedge clk_fab);
     $display("%0d points, %0d records, %0d sweeps, %0d AHB transfers", total_points, total_records,
