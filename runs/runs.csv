@@ -30,3 +30,7 @@ r09_clean_signoff,RTL 336f18f TAPS 3,global route,-3.247,-1.256,,0.049,0,,,,slew
 r09_clean_signoff,RTL 336f18f TAPS 3,detail route,-2.283,-0.914,,-0.198,0,0,,,extracted; router 16413 then 0 violations; antenna nets 40 then 11 then 2 then 0 in three rounds
 r10_adders_and_pointer,RTL de0c26a TAPS 3,detail placement,-1.797,0.011,,,,,,,Han-Carlson adders and registered read pointers; stopped after placement for the sign-off run
 eco_dry_run,guard revision on r07 database,eco placement and incremental global route,-0.409,0.011,,0.049,,,,,218 cells added 0 resized 0 moved of 250 (3977 um2); 30 registers on clock leaves of at most 8 sinks; estimated wires; not detail routed
+r11_closure_flow,RTL 003a901 TAPS 3,detail placement,-0.400,0.062,-4.715,,,,1105815,53.4,prefix adders kept apart and abc target 6 ns; 5_3 took 308 s
+r11_closure_flow,RTL 003a901 TAPS 3,clock tree,-0.212,0.017,,0.050,,,,,macro taps buffered from the trunk; 381 hold cells; 1026 s
+r11_closure_flow,RTL 003a901 TAPS 3,global route,-1.225,-0.147,,-0.006,0,,,,clock nets on Metal4 and Metal5; no critical-net layer assignment; 953 hold cells
+r11_closure_flow,RTL 003a901 TAPS 3,detail route,-2.363,-0.760,,-0.071,0,0,,,extracted with sign-off's corner scale; lanes' gated branches 0.03 to 0.47 ns early; no antenna violation

@@ -1,10 +1,20 @@
 source flow/load.tcl
 source flow/report.tcl
 set stage [expr {[info exists ::env(LOOP_STAGE)] ? $::env(LOOP_STAGE) : "5_3_detail_place"}]
+
+# a routed stage is timed on its slow-corner extraction with propagated clocks
+set extracted $build_dir/${stage}_slow.spef
+if {[file exists $extracted]} {
+    set ::clock_tree_built 1
+}
 load_stage $stage
-set_wire_rc -signal -layers {Metal2 Metal3 Metal4}
-set_wire_rc -clock -layers {Metal4 Metal5}
-estimate_parasitics -placement
+if {[file exists $extracted]} {
+    read_spef $extracted
+} else {
+    set_wire_rc -signal -layers {Metal2 Metal3 Metal4}
+    set_wire_rc -clock -layers {Metal4 Metal5}
+    estimate_parasitics -placement
+}
 
 # the recurrence, the correction and every loop register
 set groups [dict create \
