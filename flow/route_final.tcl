@@ -2,7 +2,7 @@ source flow/corners.tcl
 source flow/load.tcl
 source flow/report.tcl
 set ::clock_tree_built 1
-load_stage 7_2_detail_route
+load_stage 7_3_post_route
 
 # names
 # A backslash that escapes no bracket breaks the SPEF reader (STA-1670). The clock tree stage built

@@ -1,0 +1,9 @@
+$(eval $(call flow_stamp,7_3_post_route,$(FLOW_STAMPS)/7_2_detail_route.sha256 flow/post_route.tcl flow/clock_balance.tcl flow/legalize.tcl flow/report.tcl))
+
+# repair on extracted parasitics, and only the changed nets routed again
+$(FLOW_BUILD)/7_3_post_route.odb: $(FLOW_STAMPS)/7_3_post_route.sha256 | $(FLOW_BUILD)/7_2_detail_route.odb
+	$(call flow_stage,7_3_post_route,$(OPENROAD_RUN) flow/post_route.tcl)
+	@cat $(FLOW_BUILD)/reports/7_3_post_route.txt
+
+.PHONY: post-route
+post-route: $(FLOW_BUILD)/7_3_post_route.odb

@@ -1,0 +1,251 @@
+source flow/config.tcl
+
+# corners as the sign-off reads them
+# The typical corner is loaded too, since the macros' typical views carry their tightest slew limits
+# (0.48 ns on B_MEN).
+# The sign-off times the standard cells with the platform's Liberty (revision 0.1.3), whose single pin
+# capacitances lie below the maxima of the kit's capacitance ranges (0.1.4). With the kit's files the
+# routed block of run r09 read 0.38 ns worse than the sign-off on clk_acq.
+set platform_libs [file join [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}] platforms ihp-sg13g2 lib]
+set corner_libs {}
+foreach {corner cells macros} {slow slow_1p08V_125C slow_1p08V_125C fast fast_1p32V_m40C fast_1p32V_m55C typical typ_1p20V_25C typ_1p20V_25C} {
+    dict lappend corner_libs $corner $platform_libs/sg13g2_stdcell_$cells.lib
+    foreach name $macro_names {
+        dict lappend corner_libs $corner $kit/sg13g2_sram/lib/${name}_$macros.lib
+    }
+}
+source flow/load.tcl
+source flow/report.tcl
+source flow/legalize.tcl
+source flow/clock_balance.tcl
+set ::clock_tree_built 1
+load_stage 7_2_detail_route
+set_dont_use $place_dont_use
+set_wire_rc -signal -layers {Metal2 Metal3 Metal4}
+set_wire_rc -clock -layers {Metal4 Metal5}
+set block [ord::get_db_block]
+
+# names
+# A backslash that escapes no bracket breaks the SPEF reader (STA-1670).
+foreach object [concat [$block getNets] [$block getInsts]] {
+    set name [$object getName]
+    if {[regexp {\\[^][]} $name]} {
+        $object rename [regsub -all {\\([^][])} $name {\1}]
+    }
+}
+
+# Extraction rewrites every wire of the block in connected order, which drops the router's patch
+# wires and turns the short jogs onto off-grid pins into diagonal segments that the router cannot
+# read back (DRT-1010). The block's own routes are therefore copied back from an untouched second
+# database before anything is changed, by net id, which both databases share.
+proc extract_corners {name} {
+    foreach {layer ohms} $::via_ohms {
+        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    }
+    extract_parasitics -ext_model_file $::rcx_rules
+    write_spef $::build_dir/$name.spef
+    set channel [open $::build_dir/$name.spef]
+    set nominal [read $channel]
+    close $channel
+    # slow with the capacitance 12% up and fast with it 12% down, as the sign-off extraction
+    foreach {corner scale} {slow 1.12 fast 0.88 typical 1} {
+        set channel [open $::build_dir/${name}_$corner.spef w]
+        puts -nonewline $channel [regsub {\*C_UNIT 1 PF} $nominal "*C_UNIT $scale PF"]
+        close $channel
+        read_spef -corner $corner $::build_dir/${name}_$corner.spef
+    }
+}
+
+define_process_corner -ext_model_index 0 extracted
+extract_corners 7_3_extracted
+set pristine [odb::dbDatabase_create]
+odb::read_db $pristine $build_dir/7_2_detail_route.odb
+set pristine_block [[$pristine getChip] getBlock]
+set restored 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set source [[odb::dbNet_getNet $pristine_block [$net getId]] getWire]
+    if {$source eq "NULL" || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    [odb::dbWire_create $net] append $source
+    incr restored
+}
+odb::dbDatabase_destroy $pristine
+puts "routes restored after extraction: $restored"
+
+# figures of the round
+proc worst_and_total {corner clock delay} {
+    set paths [find_timing_paths -path_delay $delay -to [get_clocks $clock] -scenes $corner \
+        -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.0 -sort_by_slack]
+    set total 0.0
+    foreach path $paths {
+        set total [expr {$total + [sta::time_sta_ui [$path slack]]}]
+    }
+    if {[llength $paths]} {
+        set worst [sta::time_sta_ui [[lindex $paths 0] slack]]
+    } else {
+        set paths [find_timing_paths -path_delay $delay -to [get_clocks $clock] -scenes $corner -group_path_count 1 -sort_by_slack]
+        set worst [expr {[llength $paths] ? [sta::time_sta_ui [[lindex $paths 0] slack]] : "nan"}]
+    }
+    return [format "%8.3f %9.3f %5d" $worst $total [expr {$total < 0 ? [llength $paths] : 0}]]
+}
+
+proc round_figures {label} {
+    set lines {}
+    foreach corner {slow fast typical} {
+        foreach clock {clk_acq clk_fab} {
+            foreach {check delay} {setup max hold min} {
+                lappend lines [format "%-7s %-8s %-8s %-6s %s" $label $corner $clock $check [worst_and_total $corner $clock $delay]]
+            }
+        }
+    }
+    # sta::max_fanout_violation_count crashes here (signal 11 in CheckFanouts), so fanout is left out
+    lappend lines [format "%-7s slew violations %d, capacitance %d (all corners)" $label \
+        [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+    return $lines
+}
+
+set summary [list "stage    corner   clock    check     worst ns    tns ns  ends"]
+lappend summary {*}[round_figures before]
+puts [join $summary \n]
+
+remove_fillers
+
+# cells and connections before repair
+proc net_pins {net} {
+    lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+}
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+set connections {}
+foreach net [$block getNets] {
+    dict set connections [$net getName] [net_pins $net]
+}
+
+# repair on extracted parasitics
+# With the detailed routes as the parasitics source, a net that repair changes is estimated from its
+# incremental global route. Without a source every changed net lost its wire load (EST-0027): in a
+# trial round, buffers sized for no wire left macro pins at up to 1.6 ns of slew against 0.6 ns.
+# An empty incremental round loads the global router's nets and guides, which the estimates need.
+set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
+foreach {layer adjustment} {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15} {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+# gated branches against the extracted tree
+# The extracted free tree came out 0.4 to 0.5 ns slower than its estimate and the gated branches less,
+# so the lanes were clocked up to 0.47 ns early (run r11). The gates are balanced again here, and the
+# new delay cells' nets are routed by this incremental round.
+balance_gated_branches sg13g2_dlygate4sd1_1 0.3 clkroute {}
+global_route -end_incremental
+grt::have_routes
+est::estimate_parasitics_cmd detailed_routing ""
+repair_design -slew_margin 5 -cap_margin 5
+# Setup is repaired by sizing and pin swaps only. Buffering strings rebuffer chains, which cannot be
+# removed under incremental global routing (GRT-0703), and removing a buffer stops the incremental
+# global router when it merges the two nets (GRT-0013).
+repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes 50 -skip_buffering -skip_buffer_removal -skip_gate_cloning
+repair_timing -hold -hold_margin 0.05
+repair_design -slew_margin 5 -cap_margin 5
+
+# Unchanged cells are locked while the new and resized ones are legalized, so that only those move.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
+global_route -start_incremental
+join_fences
+detailed_placement -max_displacement {500 100}
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement
+
+# changed cells and their nets
+set added 0
+set resized 0
+set moved 0
+set touched {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if {![dict exists $before $name]} {
+        incr added
+    } elseif {[lindex [dict get $before $name] 0] ne [lindex $now 0]} {
+        incr resized
+    } elseif {[dict get $before $name] ne $now} {
+        incr moved
+    } else {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+set removed [expr {[dict size $before] - ([llength [$block getInsts]] - $added)}]
+# pin swaps and removed buffers change a net's pins without moving a cell
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    if {![dict exists $connections $name] || [dict get $connections $name] ne [net_pins $net]} {
+        dict set touched $name $net
+    }
+}
+set destroyed 0
+dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
+    }
+}
+puts "cells added $added, resized $resized, moved $moved, removed $removed; routes removed $destroyed"
+global_route -end_incremental -congestion_report_file $report_dir/7_3_congestion.rpt
+set unrouted 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
+        incr unrouted
+    }
+}
+puts "nets to route: $unrouted"
+
+# detailed route of the changed nets
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement
+detailed_route -output_drc $report_dir/7_3_route_drc.rpt -verbose 1
+
+# antennas on the detailed routes
+for {set round 1} {$round <= 3} {incr round} {
+    if {![check_antennas -report_file $report_dir/7_3_antennas_$round.rpt]} break
+    remove_fillers
+    repair_antennas sg13g2_antennanp -ratio_margin 10
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
+    detailed_route -output_drc $report_dir/7_3_route_drc.rpt -verbose 1
+}
+set antenna_nets [check_antennas -report_file $report_dir/7_3_antennas.rpt]
+save_stage 7_3_post_route
+
+# figures after the round
+# extraction comes after the database is written, since it drops the patch wires
+extract_corners 7_3_post_route
+lappend summary {*}[round_figures after]
+set channel [open $report_dir/7_3_route_drc.rpt]
+set router_violations [regexp -all -line {^\s*violation type:} [read $channel]]
+close $channel
+lappend summary "cells added $added, resized $resized, moved $moved, removed $removed"
+lappend summary "nets rerouted $unrouted (routes removed for changed pins $destroyed)"
+lappend summary "router violations $router_violations, antenna nets $antenna_nets"
+set channel [open $report_dir/7_3_post_route.txt w]
+puts $channel [join $summary \n]
+close $channel
+puts [join $summary \n]
