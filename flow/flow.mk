@@ -27,7 +27,9 @@ $(FLOW_STAMPS)/$(1).sha256: $(2) FORCE
 endef
 FORCE:
 
-$(eval $(call flow_stamp,1_synth,$(FLOW_RTL) design.json flow/synth.tcl flow/enable_map.v flow/config.tcl))
+# design.json also lists the bench runs, which synthesis does not read, so the stamp follows only the RTL
+# files that it names
+$(eval $(call flow_stamp,1_synth,$(FLOW_RTL) flow/synth.tcl flow/enable_map.v flow/config.tcl))
 $(eval $(call flow_stamp,2_floorplan,$(FLOW_STAMPS)/1_synth.sha256 flow/floorplan.tcl $(FLOW_SETTINGS) $(FLOW_SDC)))
 $(eval $(call flow_stamp,3_scan,$(FLOW_STAMPS)/2_floorplan.sha256 flow/scan_replace.tcl))
 $(eval $(call flow_stamp,4_pdn,$(FLOW_STAMPS)/3_scan.sha256 flow/pdn.tcl))
