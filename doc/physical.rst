@@ -231,13 +231,14 @@ Read unscaled, the flow's slow-corner slack on clk_fab was 0.45 ns better than s
 Routing
 -------
 
-Routing runs in three stages, each with its own database. ``flow/global_route.tcl`` routes signals
-and clocks on Metal2 to Metal5, with Metal1 for pin access only. It derates Metal2 by 0.65, Metal3
-by 0.5 and Metal4 and Metal5 by 0.15, since a crowded Metal2 slows detailed routing most. On the
-global routes' parasitics it repairs slew, capacitance and then hold at both corners, and routes
-the changed nets again. Setup is not repaired there, because the repair's first pass over 2,162
-endpoints had not ended after 10 minutes. Antennas are then repaired with ``sg13g2_antennanp``
-diodes. The SRAM LEFs give their inputs' gate areas, so the nets into the macros are covered.
+Routing runs in four stages, each with its own database. ``flow/global_route.tcl`` routes signals
+on Metal2 to Metal5 and clocks on Metal4 and Metal5, with Metal1 for pin access only. It derates
+Metal2 by 0.65, Metal3 by 0.5 and Metal4 and Metal5 by 0.15, since a crowded Metal2 slows detailed
+routing most, and gives the most critical fifth of the nets the upper layers first with their
+resistance weighed. On the global routes' parasitics it repairs slew and capacitance, then setup
+on the worst paths by sizing only, then hold at both corners with a 0.1 ns margin, and routes the
+changed nets again. Antennas are then repaired with ``sg13g2_antennanp`` diodes. The SRAM LEFs
+give their inputs' gate areas, so the nets into the macros are covered.
 
 ``flow/detail_route.tcl`` fills the rows with ``sg13g2_fill_*`` cells only, because the kit's
 decap cells break M1.b, connects the supplies again, and routes in detail. Up to three rounds
@@ -245,12 +246,19 @@ follow, each repairing the antennas that the detailed routes still break and rou
 Before each of them the routes of nets on macro and port pins are removed, since the router
 cannot read back its own jogs onto those off-grid pins (DRT-1010).
 
-``flow/route_final.tcl`` extracts the routed block with the kit's OpenRCX rules and the
-sign-off's via resistances, reports slack at both corners and the antennas left, and writes
-``7_route.odb``, ``7_route.def``, ``7_route.v`` and ``7_route.spef``. A repair round on the
-extracted parasitics was tried on run r07's database (run r09). The router then redid the whole
-block, 494,923 violations after its first pass, and had not converged after 22 minutes, so the
-flow has no such round.
+``flow/post_route.tcl`` repairs the routed block on its own extraction. It extracts with the
+sign-off's rules, reads the result at the slow, fast and typical corners with the capacitance
+scaled as sign-off scales it, and copies every route back from an untouched copy of the database,
+because extraction rewrites the wires and drops the router's patches. It then balances the clock
+gates' branches again against the extracted tree, repairs slew and capacitance, setup by sizing
+and pin swaps, and hold, with unchanged cells locked while the new and resized ones are
+legalized. Only the nets whose pins changed lose their routes and are routed again, in detail,
+with the same antenna rounds. A first round of this kind on run r07's database had the router
+redo the whole block (494,923 violations after its first pass).
+
+``flow/route_final.tcl`` writes ``7_route.odb``, ``7_route.def`` and ``7_route.v`` before it
+extracts, then extracts, writes ``7_route.spef`` and a copy a corner with the sign-off's
+capacitance scale, reports slack at both corners and the antennas left.
 
 Layout
 ------
