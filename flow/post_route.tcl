@@ -124,31 +124,26 @@ foreach net [$block getNets] {
     dict set connections [$net getName] [net_pins $net]
 }
 
-# repair on extracted parasitics
-# With the detailed routes as the parasitics source, a net that repair changes is estimated from its
-# incremental global route. Without a source every changed net lost its wire load (EST-0027): in a
-# trial round, buffers sized for no wire left macro pins at up to 1.6 ns of slew against 0.6 ns.
-# An empty incremental round loads the global router's nets and guides, which the estimates need.
-set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
-foreach {layer adjustment} {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15} {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -start_incremental
 # gated branches against the extracted tree
 # The extracted free tree came out 0.4 to 0.5 ns slower than its estimate and the gated branches less,
 # so the lanes were clocked up to 0.47 ns early (run r11). The gates are balanced again here, and the
-# new delay cells' nets are routed by this incremental round.
+# new delay cells are legalized and routed with the repair's cells. The layer ranges and adjustments
+# of global routing come with the database, so the changed nets are routed as the rest were.
+global_route -start_incremental
 balance_gated_branches sg13g2_dlygate4sd1_1 0.3 clkroute {}
-global_route -end_incremental
-grt::have_routes
-est::estimate_parasitics_cmd detailed_routing ""
+
+# repair on extracted parasitics
+# A net that repair changes loses its extracted parasitics and is timed without wire (EST-0027). The
+# detailed routes as the parasitics source, which estimates such nets from incremental global routes,
+# made setup worse (-2.206 to -2.517 ns) and stopped hold repair's follow-up (RSZ-0074, GRT-0013). New
+# buffers are therefore kept at sg13g2_buf_4 or larger, because buf_1 cells sized for no wire left
+# macro pins at up to 1.6 ns of slew against 0.6 ns in a trial round.
+set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
 repair_design -slew_margin 5 -cap_margin 5
 # Setup is repaired by sizing and pin swaps only. Buffering strings rebuffer chains, which cannot be
-# removed under incremental global routing (GRT-0703), and removing a buffer stops the incremental
-# global router when it merges the two nets (GRT-0013).
+# removed under incremental global routing (GRT-0703).
 repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes 50 -skip_buffering -skip_buffer_removal -skip_gate_cloning
 repair_timing -hold -hold_margin 0.05
-repair_design -slew_margin 5 -cap_margin 5
 
 # Unchanged cells are locked while the new and resized ones are legalized, so that only those move.
 set locked {}
@@ -159,7 +154,6 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
 }
-global_route -start_incremental
 join_fences
 detailed_placement -max_displacement {500 100}
 foreach inst $locked {
