@@ -89,12 +89,15 @@ Two exclusive fences hold the pass-through stages near their ports. The first st
 port buffers, sits in the channel within 150 um of the south edge and the second stage within
 150 um of the north edge (160 x 150 um each, 52% full).
 
-The plan's loop region in the west zone is not used. A fence of the loop's registers and the
-logic that only they read (5,062 cells at 42% density) could not be placed well: mapped into
-the fence after a free placement, its members overlapped, and legalization moved them 150 um on
-average and lost 9 ns (run r04). Placed by timing alone, the loop sits in the east zone, beside the
-settings registers that it reads, and the crossing detector and line finder stay in the west
-zone (run r05). The floorplan check therefore fails on the loop's registers.
+The loop is not fenced, and the plan's loop region in the west zone is dropped. A fence of the
+loop's registers and the logic that only they read (5,062 cells at 42% density) could not be
+placed well: mapped into the fence after a free placement, its members overlapped, and
+legalization moved them 150 um on average and lost 9 ns (run r04). Placed by timing alone, the
+loop's core sits in the east zone beside the settings registers that it reads, and the crossing
+detector and line finder stay in the west zone (run r05). On the routed block of run r12 at the
+slow corner, with extracted wires and propagated clocks, the recurrence (the ``D`` register's 28
+endpoints) meets with 0.189 ns to spare and the correction (18 endpoints) with 0.373 ns
+(``scripts/loop_slack.tcl``). The floorplan check therefore no longer places the loop.
 
 Pins
 ----

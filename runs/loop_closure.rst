@@ -41,9 +41,20 @@ Restructurings
      - not placed yet
      - not placed yet
      - not placed yet
+   * - loop's pairing subtracts kept apart in synthesis (commit ``003a901``), routed in run r12
+       (commit ``59aa32f``)
+     - 40,110 cycles, 14,020 grid events, 0 mismatches
+     - +0.189 ns
+     - +0.373 ns
+     - -0.290 ns (``u_loop.distance_q[30]``)
 
 The slacks come from ``scripts/loop_slack.tcl`` on run r05's detailed placement at the slow
 corner (ideal clocks, placement parasitics, 5% derates, 0.3 ns uncertainty): the ``D`` register's
 28 endpoints, the correction register's 18, and all 870 loop registers. The r05 netlist still had
 the variable bit-select, which the later change only rewrites in an equivalent form. Routed
 slack of the loop is not measured yet.
+
+The routed figures come from the same script on run r12's final database (``LOOP_STAGE=7_route``),
+which then reads the flow's slow-corner extraction with the capacitance scaled as sign-off scales
+it and propagated clocks, with the kit's slow Liberty. The worst loop register is the pairing
+distance, which is not on the recurrence; its path starts at the sweep-limit select.

@@ -164,7 +164,6 @@ foreach halo $halos {
 }
 check halo_keepouts [expr {$open_halos == 0}] "$open_halos of [llength $halos] halos lack a hard blockage or still hold rows"
 
-set west_edge [expr {$core_x0 + $west_zone_width}]
 set bank_x {}
 foreach inst $macros {
     if {[string match *u_sample_bank* [$inst getName]]} {
@@ -271,8 +270,6 @@ lassign [inside_all *u_pt.stage1_q* $core_x0 $core_y0 $core_x1 [expr {$core_y0 +
 check pt_first_stage [expr {$count >= 160 && $outside == 0}] "$count registers, $outside beyond $pt_stage_reach um of the south edge"
 lassign [inside_all *u_pt.stage2_q* $core_x0 [expr {$core_y1 - $pt_stage_reach}] $core_x1 $core_y1] count outside
 check pt_second_stage [expr {$count >= 160 && $outside == 0}] "$count registers, $outside beyond $pt_stage_reach um of the north edge"
-lassign [inside_all u_loop.* $core_x0 $core_y0 $west_edge $core_y1] count outside
-check loop_region [expr {$count > 0 && $outside == 0}] "$count loop registers, $outside outside the west zone"
 
 # scan chains
 proc clock_port {net} {
