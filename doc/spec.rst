@@ -463,3 +463,20 @@ gives it. The outline was fixed at the freeze from the synthesized netlist at
 macros, over the core) and 1.6 to 1. The core is 2,770.56 x 1,731.24 um and
 the die 2,790.72 x 1,753.92 um, 4,894,700 um2. Physical design
 (:doc:`physical`) derives both.
+
+Changes after the freeze, each with the run that called for it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+   * - FIFO writer read pointers registered after their Gray decode (commit ``de0c26a``)
+     - -2.742 ns from ``u_writer.u_axis_read_sync.stage2_q[7]`` to ``u_writer.dropped_points_q[10]``
+       (run r09)
+   * - the writer's drop count selects its finished sum instead of adding a selected amount
+       (commit ``003a901``)
+     - -0.958 ns from ``u_writer.record_tail_q[1]`` to ``u_writer.dropped_points_q[7]`` (run r10's
+       tree, run r11 record)
+
+Both keep every output cycle for cycle, and ``make loop-closure`` and the bench pass unchanged.
