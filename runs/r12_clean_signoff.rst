@@ -98,3 +98,11 @@ The loop on this database: recurrence +0.189 ns, correction +0.373 ns, worst loo
 (``u_loop.distance_q[30]``), from ``scripts/loop_slack.tcl`` (runs/loop_closure.rst).
 
 Not done: the change order on this database, and the hand-off views from it.
+
+A second post-route round
+-------------------------
+
+The same stage was run once more on this run's final database (folder ``build/pr2``, six threads,
+by hand). It balanced one gate, added 12 cells and resized 10, and left clk_acq at -1.560 ns while
+clk_fab fell from -0.451 to -1.140 ns (36 endpoints). Sizing and pin swaps alone therefore do not
+converge on these paths, and the flow runs one round.
