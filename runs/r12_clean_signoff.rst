@@ -75,7 +75,18 @@ The flow's figure after the round, -1.532 ns, equals sign-off's.
 Sign-off
 --------
 
-The verdict and the items are in the table of the README. Worst paths at the slow corner, five per
+The run took 91 min from the post-route stage to the end of the own checks, 3,628 s of it in DRC.
+Its verdict::
+
+   SIGNOFF FAIL saintes_acq (not signed off): 24 passed; failed: routing, drc; open: slack, clocks,
+   electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+Routing and DRC failed only on the rows of run r09 that ``signoff/pending`` still held ("nothing
+fails under the pending row"): the router's checker and every DRC deck found no marker, and LVS
+passed. Both rows are removed. The own checks passed: 8 scan chains shift, no control output is
+unknown after reset, nothing on TopMetal2, and the clock report gives, at the slow corner, clk_acq
+registers at 2.330 to 3.061 ns (skew 0.732 ns, against 1.195 ns in run r09) and clk_fab at 1.960 to
+2.476 ns (0.515 ns). Worst paths at the slow corner, five per
 group as sign-off's report gives them::
 
    func  clk_acq  -1.532  u_resampler.u_delay.g_group[2].g_port[0].tap[13]_reg -> u_resampler.g_lane[5].u_lane.current_sum[13]_reg

@@ -34,3 +34,7 @@ r11_closure_flow,RTL 003a901 TAPS 3,detail placement,-0.400,0.062,-4.715,,,,1105
 r11_closure_flow,RTL 003a901 TAPS 3,clock tree,-0.212,0.017,,0.050,,,,,macro taps buffered from the trunk; 381 hold cells; 1026 s
 r11_closure_flow,RTL 003a901 TAPS 3,global route,-1.225,-0.147,,-0.006,0,,,,clock nets on Metal4 and Metal5; no critical-net layer assignment; 953 hold cells
 r11_closure_flow,RTL 003a901 TAPS 3,detail route,-2.363,-0.760,,-0.071,0,0,,,extracted with sign-off's corner scale; lanes' gated branches 0.03 to 0.47 ns early; no antenna violation
+r12_clean_signoff,RTL 003a901 TAPS 3,global route,-0.993,-0.013,,0.061,0,,,,critical nets on the upper layers; 852 hold cells; clean clone of f5ea572
+r12_clean_signoff,RTL 003a901 TAPS 3,detail route,-3.301,-0.770,-71.8,-0.059,0,0,,,extracted with sign-off's scale and Liberty; lane 5 booth encoder nets at 2.7 ns of slew
+r12_clean_signoff,RTL 003a901 TAPS 3,post-route round,-1.532,-0.451,-14.7,0.027,0,0,1219148,55.8,50 cells added and 63 resized; 353 nets routed again; 0 router and antenna violations
+r12_clean_signoff,RTL 003a901 TAPS 3,sign-off,-1.532,-0.450,,0.027,,0,1219148,55.8,SIGNOFF FAIL: routing and drc failed only on stale r09 rows; open slack clocks electrical; LVS DRC IR port skew (0.207 ns) pass
