@@ -9,9 +9,10 @@ pins, clock tree, macros and power grid. The base revision has no mode-hop
 guard, and the guard revision is the base database with the change order of
 :doc:`guard` applied as an ECO.
 
-Every figure below that comes from a layout is from the routed database of
-run r09 (``runs/r09_clean_signoff.rst``), which is not signed off. These
-figures will be taken again from the final run of each revision.
+The supply and clock figures below come from the routed database of run r12
+(``runs/r12_clean_signoff.rst``) and the rest of the layout figures from run
+r09 (``runs/r09_clean_signoff.rst``). Neither run is signed off, and every
+figure will be taken again from the final run of each revision.
 
 Views
 -----
@@ -169,7 +170,7 @@ power straps and rings as for its signals.
 The specification's limit of 3% static drop applies to each rail from the
 chip's supply to the cells, so it is shared between the chip and the block.
 Fed at its TopMetal1 pins, the block's own drop is 0.13% (1.5 mV) at the
-sign-off workload of 139 mW (run r09), so the chip's grid may drop up to
+sign-off workload of 141 mW (run r12), so the chip's grid may drop up to
 2.87% of the supply at the block's straps.
 
 Clocks
@@ -183,9 +184,9 @@ against each other either. Both run at 40 ns in scan shift.
 Each clock enters the block at its own edge (``clk_acq`` west, ``clk_fab``
 east) and drives its own tree. The table gives the late arrival at the
 register clock pins from the block's clock pin, with extracted wires and the
-functional SDC's derates, from the project's clock report of run r09. The
+functional SDC's derates, from the project's clock report of run r12. The
 mean is the insertion delay, and the skew is the largest less the smallest
-arrival. The macros' clock pins are tapped about 1 ns ahead of the
+arrival. The macros' clock pins are tapped 0.4 to 0.8 ns ahead of the
 registers.
 
 .. list-table::
@@ -198,34 +199,34 @@ registers.
      - Macro clock pins, mean (ns)
    * - ``clk_acq``
      - slow
-     - 2.139 / 2.863 / 3.334
-     - 1.195
-     - 1.800
+     - 2.330 / 2.543 / 3.061
+     - 0.732
+     - 1.706
    * - ``clk_acq``
      - typical
-     - 1.402 / 1.937 / 2.369
-     - 0.967
-     - 1.251
+     - 1.551 / 1.702 / 2.151
+     - 0.600
+     - 1.156
    * - ``clk_acq``
      - fast
-     - 0.971 / 1.403 / 1.800
-     - 0.829
-     - 0.934
+     - 1.093 / 1.212 / 1.605
+     - 0.512
+     - 0.837
    * - ``clk_fab``
      - slow
-     - 2.101 / 2.225 / 2.601
-     - 0.499
-     - 1.264
+     - 1.960 / 2.053 / 2.476
+     - 0.515
+     - 1.562
    * - ``clk_fab``
      - typical
-     - 1.373 / 1.472 / 1.747
-     - 0.375
-     - 0.877
+     - 1.266 / 1.351 / 1.689
+     - 0.423
+     - 1.033
    * - ``clk_fab``
      - fast
-     - 0.948 / 1.044 / 1.262
-     - 0.314
-     - 0.654
+     - 0.857 / 0.940 / 1.228
+     - 0.371
+     - 0.729
 
 The chip's tree must allow for this insertion delay where its own registers
 exchange data with the block. The timing models carry it, so the chip's tree
