@@ -186,7 +186,7 @@ east) and drives its own tree. The table gives the late arrival at the
 register clock pins from the block's clock pin, with extracted wires and the
 functional SDC's derates, from the project's clock report of run r12. The
 mean is the insertion delay, and the skew is the largest less the smallest
-arrival. The macros' clock pins are tapped 0.4 to 0.8 ns ahead of the
+arrival. The macros' clock pins are tapped 0.2 to 0.8 ns ahead of the
 registers.
 
 .. list-table::
