@@ -61,6 +61,9 @@ Flow
      - +0.027 ns
      - 1,437 s
 
+Global routing had no overflow, with Metal2 at 43.2%, Metal3 at 45.3%, Metal4 at 17.4% and Metal5
+at 16.2% of their derated capacity.
+
 The post-route round balanced seven of the eleven clock gates again against the extracted tree (12
 delay cells),
 repaired slew and capacitance (26 buffers, 12 resized), sized 58 cells and swapped pins on 63 for
