@@ -86,7 +86,9 @@ Its verdict::
 
 Routing and DRC failed only on the rows of run r09 that ``signoff/pending`` still held ("nothing
 fails under the pending row"): the router's checker and every DRC deck found no marker, and LVS
-passed. Both rows are removed. The own checks passed: 8 scan chains shift, no control output is
+passed. Both rows are removed. With the rows removed, ``signoff run --only routing,drc`` on the same
+database (folder ``build/signoff/r12_recheck`` of the clone) passed both: routing 6 of 6 items in
+505 s, DRC 3 of 3 in 4,129 s. The own checks passed: 8 scan chains shift, no control output is
 unknown after reset, nothing on TopMetal2, and the clock report gives, at the slow corner, clk_acq
 registers at 2.330 to 3.061 ns (skew 0.732 ns, against 1.195 ns in run r09) and clk_fab at 1.960 to
 2.476 ns (0.515 ns). Worst paths at the slow corner, five per

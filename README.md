@@ -64,7 +64,7 @@ clocks, electrical; not applicable: frozen, rebuilt, levels, faults, record`.
 | lock, design, size, bench (16 items), structure, coverage, mutants, gatesim (24 of 24), equiv, rtl | pass |
 | crossings, placement, macros, grid, corners, parasitics, sdc, constrained, exceptions | pass |
 | antenna, power, ir, lvs, goals | pass |
-| routing, drc | the checks found nothing; each failed only because `signoff/pending` still listed run r09's fault, and the rows are removed |
+| routing, drc | the checks found nothing; each failed only because `signoff/pending` still listed run r09's fault; with the rows removed, `signoff run --only routing,drc` on the same database passes both |
 | slack, clocks, electrical | open, listed in `signoff/pending` with their figures |
 | record | run with `--record`; `runs/signoff.csv` holds its 14 figures |
 
