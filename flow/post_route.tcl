@@ -1,11 +1,9 @@
 source flow/config.tcl
 
 # corners as the sign-off reads them
-# The typical corner is loaded too, since the macros' typical views carry their tightest slew limits
-# (0.48 ns on B_MEN).
-# The sign-off times the standard cells with the platform's Liberty (revision 0.1.3), whose single pin
-# capacitances lie below the maxima of the kit's capacitance ranges (0.1.4). With the kit's files the
-# routed block of run r09 read 0.38 ns worse than the sign-off on clk_acq.
+# The standard cells come from the platform's Liberty (revision 0.1.3), as in the sign-off. The kit's
+# own files (0.1.4) give pin capacitance ranges, whose maxima made run r09's block read 0.38 ns worse
+# than the sign-off on clk_acq. The typical corner holds the macros' tightest slew limits.
 set platform_libs [file join [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}] platforms ihp-sg13g2 lib]
 set corner_libs {}
 foreach {corner cells macros} {slow slow_1p08V_125C slow_1p08V_125C fast fast_1p32V_m40C fast_1p32V_m55C typical typ_1p20V_25C typ_1p20V_25C} {
@@ -34,10 +32,7 @@ foreach object [concat [$block getNets] [$block getInsts]] {
     }
 }
 
-# Extraction rewrites every wire of the block in connected order, which drops the router's patch
-# wires and turns the short jogs onto off-grid pins into diagonal segments that the router cannot
-# read back (DRT-1010). The block's own routes are therefore copied back from an untouched second
-# database before anything is changed, by net id, which both databases share.
+# extracted parasitics at each corner
 proc extract_corners {name} {
     foreach {layer ohms} $::via_ohms {
         [[ord::get_db_tech] findLayer $layer] setResistance $ohms
@@ -54,10 +49,21 @@ proc extract_corners {name} {
         close $channel
         read_spef -corner $corner $::build_dir/${name}_$corner.spef
     }
+    # The port budgets count from the registers' mean clock arrival, which the SDC finds when it is
+    # read, so it is read again on the extracted parasitics as the sign-off reads it. Read before
+    # them, it hid a hold miss of 0.122 ns at adc_data[45].
+    read_constraints $::sdc_func
 }
 
 define_process_corner -ext_model_index 0 extracted
 extract_corners 7_3_extracted
+
+# routes as the router wrote them
+# Extraction rewrites every wire of the block in connected order, which drops the router's patch
+# wires and turns the short jogs onto off-grid pins into diagonal segments that the router cannot
+# read back (DRT-1010). Routed so, run r09's block gave 531,098 violations after the first pass.
+# The routes are therefore copied back from an untouched second database, by net id, which both
+# databases share.
 set pristine [odb::dbDatabase_create]
 odb::read_db $pristine $build_dir/7_2_detail_route.odb
 set pristine_block [[$pristine getChip] getBlock]
@@ -99,8 +105,8 @@ proc round_figures {label} {
             }
         }
     }
-    # sta::max_fanout_violation_count crashes here (signal 11 in CheckFanouts), so fanout is left out
-    lappend lines [format "%-7s slew violations %d, capacitance %d (all corners)" $label \
+    # fanout is left out, since sta::max_fanout_violation_count crashes here (signal 11)
+    lappend lines [format "%-7s pins over their slew limit %d, over capacitance %d" $label \
         [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
     return $lines
 }
@@ -131,15 +137,18 @@ foreach net [$block getNets] {
 # of global routing come with the database, so the changed nets are routed as the rest were.
 global_route -start_incremental
 balance_gated_branches sg13g2_dlygate4sd1_1 0.3 clkroute {}
+read_constraints $::sdc_func
 
 # repair on extracted parasitics
-# A net that repair changes loses its extracted parasitics and is timed without wire (EST-0027). The
-# detailed routes as the parasitics source, which estimates such nets from incremental global routes,
-# made setup worse (-2.206 to -2.517 ns) and stopped hold repair's follow-up (RSZ-0074, GRT-0013). New
-# buffers are therefore kept at sg13g2_buf_4 or larger, because buf_1 cells sized for no wire left
-# macro pins at up to 1.6 ns of slew against 0.6 ns in a trial round.
-set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
+# A net that repair changes loses its extracted parasitics and is timed without wire (EST-0027).
+# Estimating such nets from incremental global routes instead made setup worse and stopped repair
+# (RSZ-0074, GRT-0013). Design-rule buffers are therefore kept at sg13g2_buf_4 or larger, because
+# buf_1 cells sized for no wire left macro pins at 1.6 ns of slew against 0.6 ns in a trial round,
+# and delay cells, which repair_design takes for buffers, are kept for hold repair.
+set design_rule_dont_use {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate*}
+set_dont_use $design_rule_dont_use
 repair_design -slew_margin 5 -cap_margin 5
+unset_dont_use $design_rule_dont_use
 # Setup is repaired by sizing and pin swaps only. Buffering strings rebuffer chains, which cannot be
 # removed under incremental global routing (GRT-0703).
 repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes 50 -skip_buffering -skip_buffer_removal -skip_gate_cloning
