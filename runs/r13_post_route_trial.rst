@@ -1,4 +1,4 @@
-r11: post-route repair round on the routed block of run r09
+r13: post-route repair round on the routed block of run r09
 ===========================================================
 
 The stage ``7_3_post_route`` (``flow/post_route.tcl``, rule in ``flow/post_route.mk``) repairs the
