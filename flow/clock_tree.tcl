@@ -10,11 +10,9 @@ set block [ord::get_db_block]
 
 # scan enable tree
 # Case analysis holds scan_en at 0, so repair_design left its 9,400 loads on one port buffer.
-# It is released here for one repair, and the mode SDC sets it again below.
-unset_case_analysis [get_ports scan_en]
+# repair_design_rules releases it for the repair.
 estimate_parasitics -placement
-repair_design
-set_case_analysis 0 [get_ports scan_en]
+repair_design_rules
 
 # macro clock pins off the tree
 set macro_clock_pins {}
@@ -84,6 +82,73 @@ proc split_clock_fanout {limit} {
 }
 split_clock_fanout 8
 
+# registers far from their clock buffer
+# The tree builder hung the input stage's index registers 750 to 890 um from the buffers that drive
+# them (run r12, u_input.sample_index), which gave 235 ps of clock slew at typical against 150. A
+# register more than 200 um from its driver gets a buffer at the centre of the far registers within
+# 100 um of it.
+proc isolate_far_clock_sinks {reach span} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster sg13g2_buf_8]
+    set reach [dbu $reach]
+    set span [dbu $span]
+    set added 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
+        lassign [[$driver getInst] getLocation] dx dy
+        set far {}
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getName] ne "CLK" || [[[$iterm getInst] getMaster] isBlock]} continue
+            lassign [[$iterm getInst] getLocation] x y
+            if {abs($x - $dx) + abs($y - $dy) > $reach} {
+                lappend far [list $iterm $x $y]
+            }
+        }
+        while {[llength $far]} {
+            lassign [lindex $far 0] first fx fy
+            set group {}
+            set rest {}
+            foreach entry $far {
+                lassign $entry iterm x y
+                if {abs($x - $fx) + abs($y - $fy) <= $span} {
+                    lappend group $entry
+                } else {
+                    lappend rest $entry
+                }
+            }
+            set far $rest
+            set sx 0
+            set sy 0
+            foreach entry $group {
+                incr sx [lindex $entry 1]
+                incr sy [lindex $entry 2]
+            }
+            set name "clkfar_${added}"
+            set buffer [odb::dbInst_create $block $master $name]
+            $buffer setLocation [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]
+            $buffer setPlacementStatus PLACED
+            set branch [odb::dbNet_create $block "${name}_net"]
+            $branch setSigType CLOCK
+            foreach entry $group {
+                set iterm [lindex $entry 0]
+                $iterm disconnect
+                $iterm connect $branch
+            }
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm X] connect $branch
+            [$buffer findITerm VDD] connect [$block findNet VDD]
+            [$buffer findITerm VSS] connect [$block findNet VSS]
+            puts [format "clock buffer %s on %s for %d registers %.0f um from their driver" $name \
+                [$net getName] [llength $group] [microns [expr {abs($fx - $dx) + abs($fy - $dy)}]]]
+            incr added
+        }
+    }
+    puts "clock buffers added for far registers: $added"
+}
+isolate_far_clock_sinks 200 100
+
 # port budgets on the built tree
 set ::clock_tree_built 1
 read_constraints $sdc_func
@@ -130,80 +195,8 @@ estimate_parasitics -placement
 # setup into the lanes, hold out of the input stage, and the port register skew. Delay cells are put in
 # front of each gate's clock pin, one at a time, until its registers' mean arrival at the slow corner
 # is within half a cell's delay of the mean of the registers that no gate drives.
-proc clock_sinks {net} {
-    set sinks {}
-    if {$net eq "NULL"} {
-        return $sinks
-    }
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
-            lappend sinks {*}[clock_sinks [[$inst findITerm X] getNet]]
-        } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
-            lappend sinks [$inst getName]/CLK
-        }
-    }
-    return $sinks
-}
-
-proc mean_arrival {pins} {
-    set total 0.0
-    foreach pin $pins {
-        set total [expr {$total + [get_property [get_pins $pin] arrival_max_rise]}]
-    }
-    return [expr {$total / [llength $pins]}]
-}
-
-proc balance_gated_branches {delay_master step} {
-    set block [ord::get_db_block]
-    set master [[ord::get_db] findMaster $delay_master]
-    set gates [lsearch -all -inline -glob [lmap inst [$block getInsts] {
-        expr {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" ? [$inst getName] : ""}
-    }] ?*]
-    set gated {}
-    foreach gate $gates {
-        set sinks [lsearch -all -inline -not -glob [clock_sinks [[[$block findInst $gate] findITerm GCLK] getNet]] *u_macro*]
-        dict set gated $gate $sinks
-    }
-    foreach clock {clk_acq clk_fab} {
-        set free [clock_sinks [$block findNet $clock]]
-        set free [lsearch -all -inline -not -glob $free *u_cell/CLK]
-        set free [lsearch -all -inline -not -glob $free *u_macro/*]
-        set target [mean_arrival $free]
-        puts [format "%s: %d registers without a gate, mean arrival %.3f ns" $clock [llength $free] $target]
-        foreach gate $gates {
-            if {[lsearch -exact [clock_sinks [$block findNet $clock]] $gate/CLK] < 0} continue
-            set sinks [dict get $gated $gate]
-            set start [mean_arrival $sinks]
-            set added 0
-            while {[mean_arrival $sinks] < $target - $step / 2 && $added < 8} {
-                set inst [$block findInst $gate]
-                set pin [$inst findITerm CLK]
-                set feed [$pin getNet]
-                set name "clkdelay_${added}_[string map {\\ {} . _ [ _ ] _} $gate]"
-                set cell [odb::dbInst_create $block $master $name]
-                lassign [$inst getLocation] x y
-                $cell setLocation $x $y
-                $cell setPlacementStatus PLACED
-                set net [odb::dbNet_create $block "${name}_net"]
-                $net setSigType CLOCK
-                $pin disconnect
-                [$cell findITerm A] connect $feed
-                [$cell findITerm X] connect $net
-                $pin connect $net
-                [$cell findITerm VDD] connect [$block findNet VDD]
-                [$cell findITerm VSS] connect [$block findNet VSS]
-                estimate_parasitics -placement
-                incr added
-            }
-            puts [format "%s: %d registers, mean arrival %.3f ns, %d delay cells, now %.3f ns" \
-                $gate [llength $sinks] $start $added [mean_arrival $sinks]]
-        }
-    }
-}
-balance_gated_branches sg13g2_dlygate4sd1_1 0.3
+source flow/clock_balance.tcl
+balance_gated_branches sg13g2_dlygate4sd1_1 0.3 clkdelay
 
 # macro clock taps
 # Each macro clock pin is fed from the nearest net of its register tree that the clock reaches within
@@ -256,7 +249,7 @@ estimate_parasitics -placement
 report_corners 6_cts_tree
 
 # repair with both corners loaded
-repair_design -slew_margin 5 -cap_margin 5
+repair_design_rules -slew_margin 5 -cap_margin 5
 join_fences
 detailed_placement -max_displacement {500 100}
 estimate_parasitics -placement
@@ -274,7 +267,7 @@ remove_buffer_chains
 join_fences
 detailed_placement -max_displacement {500 100}
 estimate_parasitics -placement
-repair_design -slew_margin 5 -cap_margin 5
+repair_design_rules -slew_margin 5 -cap_margin 5
 join_fences
 detailed_placement -max_displacement {500 100}
 optimize_mirroring

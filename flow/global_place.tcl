@@ -45,7 +45,7 @@ dict for {name fence} $fences {
 
 # buffering for slew, capacitance and fanout
 estimate_parasitics -placement
-repair_design
+repair_design_rules
 
 report_stage 5_1_global_place
 # scan inputs stay open until the chains are stitched

@@ -30,7 +30,7 @@ report_corners 7_1_global_route
 # ended after 10 minutes, and its buffer chains cannot be removed under incremental global routing
 # (GRT-0703). A hold margin of 0.05 ns left 84 endpoints failing at the fast corner after detailed
 # routing (run r09), so the margin is 0.1 ns.
-repair_design -slew_margin 5 -cap_margin 5
+repair_design_rules -slew_margin 5 -cap_margin 5
 global_route -start_incremental
 join_fences
 detailed_placement -max_displacement {500 100}

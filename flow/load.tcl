@@ -33,6 +33,23 @@ proc read_constraints {file} {
     }
 }
 
+# design-rule repair
+# The cells' own slew limit is 2.5 ns at the slow corner. Repaired only to that, run r12 kept x1 gates
+# driving 130 to 190 fF at 1.0 to 2.6 ns of slew on its worst paths: lane 5's encoder nets cost 4 ns
+# on the worst clk_acq path and the reset fan-out 0.5 ns on the shift mode's bound to the input stage's
+# clock gate. Every repair therefore works to a slew of 1.0 ns, set in the repair's own session only, so
+# that reports and views keep the specification's constraints. Case analysis holds test_mode and scan_en,
+# and repair_design skips a constant net: run r12's test_mode net reached 3.2 ns at 27 loads, among
+# them a macro read enable, and a scan enable buffer 4.3 ns. Both are released for the repair.
+set flow_max_slew 1.0
+proc repair_design_rules {args} {
+    set_max_transition $::flow_max_slew [current_design]
+    set held [get_ports {test_mode scan_en}]
+    unset_case_analysis $held
+    repair_design {*}$args
+    set_case_analysis 0 $held
+}
+
 # The platform's layer resistance and capacitance are correlated with extraction. The technology
 # LEF's own values gave half the extracted wire capacitance (run r09 record), so every repair before
 # routing saw too little load.

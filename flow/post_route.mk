@@ -1,4 +1,4 @@
-$(eval $(call flow_stamp,7_3_post_route,$(FLOW_STAMPS)/7_2_detail_route.sha256 flow/post_route.tcl flow/clock_balance.tcl flow/legalize.tcl flow/report.tcl))
+$(eval $(call flow_stamp,7_3_post_route,$(FLOW_STAMPS)/7_2_detail_route.sha256 flow/post_route.tcl flow/signoff_corners.tcl flow/clock_balance.tcl flow/legalize.tcl flow/report.tcl))
 
 # repair on extracted parasitics, and only the changed nets routed again
 $(FLOW_BUILD)/7_3_post_route.odb: $(FLOW_STAMPS)/7_3_post_route.sha256 | $(FLOW_BUILD)/7_2_detail_route.odb

@@ -1,17 +1,5 @@
 source flow/config.tcl
-
-# corners as the sign-off reads them
-# The standard cells come from the platform's Liberty (revision 0.1.3), as in the sign-off. The kit's
-# own files (0.1.4) give pin capacitance ranges, whose maxima made run r09's block read 0.38 ns worse
-# than the sign-off on clk_acq. The typical corner holds the macros' tightest slew limits.
-set platform_libs [file join [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}] platforms ihp-sg13g2 lib]
-set corner_libs {}
-foreach {corner cells macros} {slow slow_1p08V_125C slow_1p08V_125C fast fast_1p32V_m40C fast_1p32V_m55C typical typ_1p20V_25C typ_1p20V_25C} {
-    dict lappend corner_libs $corner $platform_libs/sg13g2_stdcell_$cells.lib
-    foreach name $macro_names {
-        dict lappend corner_libs $corner $kit/sg13g2_sram/lib/${name}_$macros.lib
-    }
-}
+source flow/signoff_corners.tcl
 source flow/load.tcl
 source flow/report.tcl
 source flow/legalize.tcl
@@ -106,11 +94,13 @@ proc round_figures {label} {
         }
     }
     # fanout is left out, since sta::max_fanout_violation_count crashes here (signal 11)
-    lappend lines [format "%-7s pins over their slew limit %d, over capacitance %d" $label \
+    lappend lines [format "%-7s pins over the repair's slew limit (%.1f ns or the pin's own) %d, over capacitance %d" $label $::flow_max_slew \
         [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
     return $lines
 }
 
+# both counts of slew against the limit that the repair works to
+set_max_transition $::flow_max_slew [current_design]
 set summary [list "stage    corner   clock    check     worst ns    tns ns  ends"]
 lappend summary {*}[round_figures before]
 puts [join $summary \n]
@@ -147,7 +137,7 @@ read_constraints $::sdc_func
 # and delay cells, which repair_design takes for buffers, are kept for hold repair.
 set design_rule_dont_use {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate*}
 set_dont_use $design_rule_dont_use
-repair_design -slew_margin 5 -cap_margin 5
+repair_design_rules -slew_margin 5 -cap_margin 5
 unset_dont_use $design_rule_dont_use
 # Setup is repaired by sizing and pin swaps only. Buffering strings rebuffer chains, which cannot be
 # removed under incremental global routing (GRT-0703).

@@ -1,4 +1,5 @@
 source flow/corners.tcl
+source flow/signoff_corners.tcl
 source flow/load.tcl
 source flow/report.tcl
 set ::clock_tree_built 1
@@ -34,10 +35,13 @@ foreach {layer ohms} $via_ohms {
 define_process_corner -ext_model_index 0 extracted
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $build_dir/7_route.spef
-foreach corner {slow fast} {
-    exec sed -e "s/^\\*C_UNIT 1 PF/*C_UNIT [dict get $corner_cap_scale $corner] PF/" $build_dir/7_route.spef \
+foreach {corner scale} {slow slow fast fast typical typ} {
+    exec sed -e "s/^\\*C_UNIT 1 PF/*C_UNIT [dict get $corner_cap_scale $scale] PF/" $build_dir/7_route.spef \
         > $build_dir/7_route_$corner.spef
     read_spef -corner $corner $build_dir/7_route_$corner.spef
 }
+# The port budgets count from the registers' mean clock arrival, found when the SDC is read, so it is
+# read again on the extracted parasitics, as the sign-off reads it.
+read_constraints $sdc_func
 report_corners 7_route
 check_antennas -report_file $report_dir/7_route_antennas.rpt

@@ -144,7 +144,7 @@ dict for {id chain} $chains {
 close $order
 
 estimate_parasitics -placement
-repair_design
+repair_design_rules
 
 report_stage 5_2_scan_stitch
 require_constrained 5_2_scan_stitch
