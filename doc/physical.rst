@@ -171,6 +171,14 @@ timing-driven pass. The fences' members are then mapped into their fences, keepi
 arrangement, and the fences are restored for legalization. ``repair_design`` then buffers for
 slew, capacitance and fanout.
 
+Every design-rule repair of the flow works to a slew of 1.0 ns, against the cells' own limit of
+2.5 ns at the slow corner. Run r12 kept x1 gates at 1.0 to 2.6 ns of slew on 130 to 190 fF of
+routed wire, and two such nets cost 4 ns on its worst clk_acq path. The limit is set in the
+repair's own session, so reports and views keep the specification's constraints. For the same
+repair, case analysis on ``test_mode`` and ``scan_en`` is lifted, since ``repair_design`` skips a
+constant net. Run r12's ``test_mode`` net, which also reaches a bank's read enable, had 3.2 ns of
+slew at 27 loads.
+
 Scan stitching adds a load to every flop output, so ``flow/detail_place.tcl`` repairs setup on
 every violating endpoint before legalization, and again on the legal placement. After each
 repair it removes chains of one-load ``rebuffer`` cells, which ``repair_timing`` can string on a
@@ -191,7 +199,10 @@ for new flops under the kit's fanout limit of 8. Trunk buffers stand every 300 u
 that the tree builder leaves with more than 8 loads, as it does behind each clock gate, is split
 by position into groups of at most 8 behind new buffers. A register that the tree builder hangs
 directly on a trunk net, which also feeds leaf buffers hundreds of microns away, gets a buffer of
-its own, because such registers saw 332 ps of clock slew at typical in run r08.
+its own, because such registers saw 332 ps of clock slew at typical in run r08. A register more
+than 200 um from the buffer that drives it gets a buffer at the centre of the far registers within
+100 um of it. Run r12's tree hung the input stage's index registers 750 to 890 um from their
+buffers, with 235 ps of clock slew at typical against the specification's 150 ps.
 
 The tree builder balances the gated branches against the free ones only coarsely. Each clock gate
 therefore gets ``sg13g2_dlygate4sd1_1`` cells in front of its clock pin, one at a time, until the
@@ -213,8 +224,8 @@ then setup and hold with the slow and fast corners loaded (``flow/corners.tcl``)
 margin of 0.05 ns, and slew and capacitance once more. Every cell that lands inside a
 pass-through fence joins it before each legalization.
 
-The stage also buffers ``scan_en``, whose 9,400 loads ``repair_design`` skips while case analysis
-holds the port constant.
+The stage also buffers ``scan_en``, whose 9,400 loads ``repair_design`` would skip while case
+analysis holds the port constant.
 
 Wire estimates
 --------------
@@ -261,7 +272,10 @@ redo the whole block (494,923 violations after its first pass).
 
 ``flow/route_final.tcl`` writes ``7_route.odb``, ``7_route.def`` and ``7_route.v`` before it
 extracts, then extracts, writes ``7_route.spef`` and a copy a corner with the sign-off's
-capacitance scale, reports slack at both corners and the antennas left.
+capacitance scale, reads the mode SDC again on them, reports slack at the slow and fast corners
+and the antennas left. The post-route and final stages time the standard cells with the
+platform's Liberty, as sign-off does (``flow/signoff_corners.tcl``). The earlier stages use the
+kit's, which read about 0.4 ns pessimistic on run r09's block.
 
 Layout
 ------
