@@ -3,6 +3,9 @@
 # each gate's clock pin, one at a time, until its registers' mean arrival at the slow corner is within
 # half a cell's delay of the mean of the registers that no gate drives. After routing, the new nets
 # have no extracted parasitics and are timed on their pins alone unless a refresh command is given.
+# On a routed block the cells go behind the gate's output instead, so that the trunk feeding the gate
+# keeps its route: rerouted after a cell was put ahead of the gate, the trunk to lane 7's gate grew
+# from 2.0 to 3.6 mm and clocked the lane 1 ns late (trial on run r12's block).
 proc clock_sinks {net} {
     set sinks {}
     if {$net eq "NULL"} {
@@ -29,7 +32,7 @@ proc mean_arrival {pins} {
     return [expr {$total / [llength $pins]}]
 }
 
-proc balance_gated_branches {delay_master step prefix {refresh {estimate_parasitics -placement}}} {
+proc balance_gated_branches {delay_master step prefix {refresh {estimate_parasitics -placement}} {side input}} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $delay_master]
     set gates [lsearch -all -inline -glob [lmap inst [$block getInsts] {
@@ -53,8 +56,6 @@ proc balance_gated_branches {delay_master step prefix {refresh {estimate_parasit
             set added 0
             while {[mean_arrival $sinks] < $target - $step / 2 && $added < 8} {
                 set inst [$block findInst $gate]
-                set pin [$inst findITerm CLK]
-                set feed [$pin getNet]
                 set name "${prefix}_${added}_[string map {\\ {} . _ [ _ ] _} $gate]"
                 set cell [odb::dbInst_create $block $master $name]
                 lassign [$inst getLocation] x y
@@ -62,10 +63,21 @@ proc balance_gated_branches {delay_master step prefix {refresh {estimate_parasit
                 $cell setPlacementStatus PLACED
                 set net [odb::dbNet_create $block "${name}_net"]
                 $net setSigType CLOCK
-                $pin disconnect
-                [$cell findITerm A] connect $feed
-                [$cell findITerm X] connect $net
-                $pin connect $net
+                if {$side eq "input"} {
+                    set pin [$inst findITerm CLK]
+                    set feed [$pin getNet]
+                    $pin disconnect
+                    [$cell findITerm A] connect $feed
+                    [$cell findITerm X] connect $net
+                    $pin connect $net
+                } else {
+                    set pin [$inst findITerm GCLK]
+                    set branch [$pin getNet]
+                    $pin disconnect
+                    [$cell findITerm X] connect $branch
+                    [$cell findITerm A] connect $net
+                    $pin connect $net
+                }
                 [$cell findITerm VDD] connect [$block findNet VDD]
                 [$cell findITerm VSS] connect [$block findNet VSS]
                 eval $refresh

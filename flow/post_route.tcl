@@ -123,10 +123,14 @@ foreach net [$block getNets] {
 # gated branches against the extracted tree
 # The extracted free tree came out 0.4 to 0.5 ns slower than its estimate and the gated branches less,
 # so the lanes were clocked up to 0.47 ns early (run r11). The gates are balanced again here, and the
-# new delay cells are legalized and routed with the repair's cells. The layer ranges and adjustments
-# of global routing come with the database, so the changed nets are routed as the rest were.
+# new delay cells are legalized and routed with the repair's cells. The global routing settings are
+# given again, since the clock layer range is not kept in the database.
+set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
+foreach {layer adjustment} {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15} {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
 global_route -start_incremental
-balance_gated_branches sg13g2_dlygate4sd1_1 0.3 clkroute {}
+balance_gated_branches sg13g2_dlygate4sd1_1 0.3 clkroute {} output
 read_constraints $::sdc_func
 
 # repair on extracted parasitics
