@@ -182,7 +182,7 @@ it is for.
        model gives the base model's stream, and the bench compares the
        design with it.
    * - base runs
-     - The eleven runs of the base bench on the base cases with the field at
+     - The twelve runs of the base bench on the base cases with the field at
        0, and ``registers`` with the field in its read and write mask.
 
 The model of the guard revision also reproduces every base case exactly. Two
@@ -213,11 +213,20 @@ frozen sources still build the base revision's database.
        in the testbench, and ``+cases=DIR`` to read cases from another folder
    * - ``eco/guard_cases.py``, ``eco/bench.sh``, ``eco/mutants/``
      - the guard's cases, the bench runner and the bad variants
-   * - ``eco/eco_logic.sv``, ``eco/eco_synth.tcl``, ``eco/eco.tcl``
-     - the change as new logic between existing nets, its mapping to the
-       kit's cells, and its insertion into the routed database
+   * - ``eco/eco_logic.sv``, ``eco/eco_synth.tcl``
+     - the change as new logic between existing nets, and its mapping to the
+       kit's cells
+   * - ``eco/eco.tcl``
+     - its insertion into the routed database, placement and routing
+   * - ``eco/frozen_shapes.tcl``, ``eco/compare_frozen.py``
+     - the list of macro places and Metal5 supply shapes of a database, and
+       the comparison of two such lists
+   * - ``eco/design_eco.py``
+     - the design file of the guard revision for the sign-off
    * - ``eco/eco.mk``
      - the make targets
+   * - ``signoff/saintes_acq_eco.toml``
+     - the guard revision's sign-off configuration
 
 .. list-table::
    :header-rows: 1
@@ -225,20 +234,28 @@ frozen sources still build the base revision's database.
    * - Target
      - Action
    * - ``eco-rtl``
-     - copies ``rtl/``, ``tb/`` and ``model/`` to ``build/eco/`` and applies
+     - copies ``rtl/``, ``tb/`` and ``model/`` to ``build/eco/``, applies
        the patches there (``patch --fuzz=0``, so a patch that no longer fits
-       fails)
+       fails), and writes ``build/eco/design_eco.json``
    * - ``eco-bench``
      - runs the patched model on every base case, then the bench on the base
        and guard cases (about a minute)
    * - ``eco-bench-mutants``
      - runs each bad variant on the case that must catch it, and fails if a
        variant passes
+   * - ``eco``
+     - the change on the base revision's routed database (Routed stage,
+       below)
+   * - ``eco-compare``, ``eco-compare-broken``
+     - compares the macro places and Metal5 straps of the output with the
+       base's; the second moves one macro by a site and removes one strap in
+       a copy of the output first, and must fail
+   * - ``eco-scan-shift``
+     - the project's scan shift check (``make scan-shift``) on the output
+       database and chain list
    * - ``eco-dry-run``
-     - maps ``eco/eco_logic.sv`` with the guard to the kit's cells and
-       inserts it into a copy of the routed database (``ECO_ROUTED``, by
-       default ``build/flow/7_route.odb`` when present, else
-       ``build/route/7_route.odb``)
+     - inserts the patch into a copy of a routed database (``ECO_ROUTED``)
+       and routes it globally only, with wires estimated from placement
 
 The settings handshake needs no change: ``settings_t`` already holds the
 field, and the base netlist lacks its copies only because the register file
@@ -260,8 +277,85 @@ pins, found by query from register and port names:
 - in the FIFO writer, every use of ``overflow_q`` except its own hold, and
   the D pins of bits 30 and 29 of the four record buffer slots
 
-New registers take the clock leaf nearest to them in their reference
-register's tree, if it drives fewer than 8 sinks, and join that register's
-scan chain just ahead of it. The dry run, its cell count against the change
-order's 250 cells and what it leaves undone are recorded in
-``runs/eco_dry_run.rst``.
+An AHB input is read behind its input buffer. Where hold repair has put delay
+cells between the port and that buffer, they are passed over.
+
+Routed stage
+------------
+
+``make eco ECO_BASE=DIR ECO_OUT=DIR`` applies the change to the base
+revision's final routed database in ``ECO_BASE`` (default ``build/flow``),
+which must hold ``7_route.odb``, ``7_route.spef`` and ``scan_chains.txt``.
+Nothing is written there and nothing of the base is rebuilt. The outputs go to
+``ECO_OUT`` (default ``build/eco_route``), and every step keeps its log in
+``ECO_OUT/logs``. The steps are:
+
+#. The guard revision's RTL (the patched copies) is synthesized by the flow's
+   own script into ``1_synth.v``, and ``eco/eco_synth.tcl`` maps the patch
+   with the same Liberty, flop and ABC settings.
+#. ``eco/eco.tcl`` reads the routed database and the base's extraction,
+   scaled to each corner as the flow's final stage scales it, removes the
+   fill and inserts the patch. Its registers take the names that they have
+   in ``1_synth.v``, and the stage stops unless the registers of the patched
+   database and of ``1_synth.v`` are exactly the same. Gates left without a
+   load are removed with their diodes.
+#. A net that would drive more than 8 pins (the kit's fanout limit) moves
+   patch loads onto buffered copies of the same signal that have room, or
+   behind a new ``sg13g2_buf_2``.
+#. New cells start near the nets that they read and drive, and
+   ``detailed_placement`` legalizes them with every base cell LOCKED. The
+   base cells are PLACED again afterwards, so no base cell moves.
+#. Each new register joins the nearest leaf of its reference register's
+   clock tree that drives fewer than 8 sinks, or fewer than 6 where the leaf
+   clocks the loop (``u_loop``) or the register file (``u_regs``). No clock
+   cell is added, moved or resized. Reset and scan enable come from the
+   nearest net of the reference register's buffer tree with fewer than 8
+   loads, and the register goes into the reference's scan chain just ahead
+   of it.
+#. Wires are destroyed only on nets whose pins changed. Incremental global
+   routing (``global_route -start_incremental`` before the edits,
+   ``-end_incremental`` after them) routes those nets and the new ones on
+   the flow's layers (clock nets on Metal4 and Metal5), and
+   ``detailed_route`` then routes only nets without wires. Up to three
+   antenna rounds follow, in which diodes are placed with the base cells
+   locked and their nets routed again. Fill and ``global_connect`` come
+   before each detailed route.
+#. ``7_route.odb``, ``7_route.def`` and ``7_route.v`` are written before
+   extraction, which drops the router's patch wires. The chain list
+   ``scan_chains.txt`` is the base's with the new registers inserted. The
+   extraction gives ``7_route.spef`` and its slow, fast and typical copies,
+   and the reports compare slack before and after.
+#. ``flow/gds.py`` streams ``8_final.gds`` from the DEF, and make then runs
+   ``eco-compare`` and ``eco-scan-shift`` on the outputs.
+
+``1_synth.v`` in the output folder is the guard revision's netlist, which the
+sign-off's equivalence check compares with the routed one. The stage fails
+when a hook is not found, when the change takes more than 250 cells (added,
+resized and moved, ``ECO_CELL_LIMIT`` to see it fail), or when router
+markers or antenna violations remain. Its figures are in
+``ECO_OUT/reports/eco_route.txt``, the slack before and after in
+``eco_before_corners.txt`` and ``eco_after_corners.txt``, and the paths of
+the new logic in ``eco_timing.txt``.
+
+Sign-off
+--------
+
+``signoff/saintes_acq_eco.toml`` includes the specification's limits
+unchanged and reads the design file that ``make eco-rtl`` writes
+(``build/eco/design_eco.json``): design.json with the patched copies, the
+guard's cases and twelve bench runs, nine base runs and ``guard_hop``,
+``guard_release`` and ``guard_start``. ``nonlinear_lines``, ``valid_gaps``,
+``reset_transfers`` and ``guard_off`` run as its extra bench. Its
+``[frozen]`` table starts from the base's ``7_route.odb`` and keeps the
+ports, pins, pin order, outline, clock tree and the TopMetal1 grid. The
+guard's 30 registers are listed as exceptions, since they are new sinks of
+the clock tree. Goals hold ``cells_added``, ``cells_resized`` and
+``cells_moved`` and their sum to 250. The folders are variables:
+
+::
+
+   make eco-rtl
+   signoff run signoff/saintes_acq_eco.toml -D base=BASE_DIR -D eco=ECO_OUT -j 4
+
+Trials of the stage are recorded in ``runs/eco_r12_trial.rst`` (run r12's
+block) and ``runs/eco_dry_run.rst`` (the dry run on run r07's).

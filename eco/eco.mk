@@ -3,22 +3,38 @@ ECO_PYTHON ?= python3
 ECO_ROUTED ?= $(firstword $(wildcard $(or $(FLOW_BUILD),build/flow)/7_route.odb) build/route/7_route.odb)
 ECO_THREADS := 4
 ECO_BASE_TESTS := workload nonlinear_lines backpressure sweep_lengths mid_sweep corrections k1_step valid_gaps \
-                  registers resets reservations
+                  registers resets reservations reset_transfers
 ECO_GUARD_TESTS := guard_hop guard_release guard_start guard_off
 # each bad variant of the guard and the run that must catch it
 ECO_MUTANTS := no_reanchor:guard_hop no_lock:guard_start
 
-.PHONY: eco-rtl eco-cases eco-bench eco-bench-mutants eco-dry-run
+# the stage: the base revision's build folder, the commit whose sources built it (empty for the
+# work tree), and the output folder
+ECO_BASE ?= $(or $(FLOW_BUILD),build/flow)
+ECO_RTL_REV ?=
+ECO_OUT ?= build/eco_route
+ECO_RTL_FILES = $(addprefix $(ECO_BUILD)/rtl/,$(notdir $(FLOW_RTL))) $(ECO_BUILD)/rtl/loop_guard.sv
+# the runs that signoff takes from the guard revision's bench, twelve at most; nonlinear_lines,
+# valid_gaps, reset_transfers and guard_off run as its extra bench
+ECO_SIGNOFF_RUNS := workload backpressure sweep_lengths mid_sweep corrections k1_step registers resets reservations \
+                    $(addsuffix :$(ECO_BUILD)/cases/,guard_hop guard_release guard_start)
+ECO_OPENROAD = openroad -no_init -threads $(ECO_THREADS) -exit
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
-# patched copies of the RTL, the bench and the model; the frozen sources stay as they are
+.PHONY: eco-rtl eco-cases eco-bench eco-bench-mutants eco-dry-run eco eco-compare eco-compare-broken eco-scan-shift
+
+# patched copies of the RTL, the bench and the model, and the design file that names them; the
+# frozen sources stay as they are
 eco-rtl:
 	rm -rf $(ECO_BUILD)/rtl $(ECO_BUILD)/tb $(ECO_BUILD)/model
 	mkdir -p $(ECO_BUILD)
-	cp -r rtl tb model $(ECO_BUILD)/
+	if [ -n "$(ECO_RTL_REV)" ]; then git archive $(ECO_RTL_REV) rtl tb model | tar -x -C $(ECO_BUILD); \
+	else cp -r rtl tb model $(ECO_BUILD)/; fi
 	cp eco/rtl/*.sv $(ECO_BUILD)/rtl/
 	patch -d $(ECO_BUILD) -p1 --fuzz=0 --no-backup-if-mismatch < eco/rtl.patch
 	patch -d $(ECO_BUILD) -p1 --fuzz=0 --no-backup-if-mismatch < eco/tb.patch
 	patch -d $(ECO_BUILD) -p1 --fuzz=0 --no-backup-if-mismatch < eco/model.patch
+	$(ECO_PYTHON) eco/design_eco.py --eco-build $(ECO_BUILD) --out $(ECO_BUILD)/design_eco.json --runs $(ECO_SIGNOFF_RUNS)
 
 eco-cases: eco-rtl
 	rm -rf $(ECO_BUILD)/cases
@@ -49,7 +65,54 @@ eco-dry-run: eco-rtl
 	rm -rf $(ECO_BUILD)/reports
 	env ECO_BUILD=$(ECO_BUILD) TMPDIR=/tmp yosys -c eco/eco_synth.tcl > $(ECO_BUILD)/eco_synth.log 2>&1 \
 	  || { tail -20 $(ECO_BUILD)/eco_synth.log; exit 1; }
-	env ECO_BUILD=$(ECO_BUILD) ECO_ROUTED=$(ECO_ROUTED) FLOW_THREADS=$(ECO_THREADS) \
-	  openroad -no_init -threads $(ECO_THREADS) -exit eco/eco.tcl > $(ECO_BUILD)/eco_dry_run.log 2>&1 \
+	env ECO_BUILD=$(ECO_BUILD) ECO_ROUTED=$(ECO_ROUTED) ECO_STAGE=dry_run FLOW_THREADS=$(ECO_THREADS) \
+	  $(ECO_OPENROAD) eco/eco.tcl > $(ECO_BUILD)/eco_dry_run.log 2>&1 \
 	  || { tail -20 $(ECO_BUILD)/eco_dry_run.log; exit 1; }
 	@cat $(ECO_BUILD)/reports/eco_dry_run.txt
+
+# run one step of the stage with its log and time
+define eco_step
+	@echo "eco: $(1)"
+	@/usr/bin/time -f "eco: $(1) took %e s" $(2) > $(ECO_OUT)/logs/$(1).log 2>&1 || { tail -25 $(ECO_OUT)/logs/$(1).log; exit 1; }
+	@tail -1 $(ECO_OUT)/logs/$(1).log
+endef
+
+# the change order on the base revision's routed database: the guard revision's netlist, the patch
+# inserted, placed and routed, the chain list, the GDS, then the frozen macros and straps compared and
+# every chain shifted
+eco: eco-cases
+	@for file in $(ECO_BASE)/7_route.odb $(ECO_BASE)/7_route.spef $(ECO_BASE)/scan_chains.txt; do \
+	  test -f $$file || { echo "eco: $$file not found"; exit 1; }; done
+	rm -rf $(ECO_OUT)
+	mkdir -p $(ECO_OUT)/logs
+	$(call eco_step,1_synth,env RTL_FILES="$(ECO_RTL_FILES)" FLOW_BUILD=$(ECO_OUT) TMPDIR=/tmp yosys -c flow/synth.tcl)
+	$(call eco_step,eco_synth,env ECO_BUILD=$(ECO_BUILD) ECO_OUT=$(ECO_OUT) TMPDIR=/tmp yosys -c eco/eco_synth.tcl)
+	$(call eco_step,7_route,env ECO_BUILD=$(ECO_BUILD) ECO_OUT=$(ECO_OUT) ECO_STAGE=route ECO_ROUTED=$(ECO_BASE)/7_route.odb \
+	  ECO_BASE_SPEF=$(ECO_BASE)/7_route.spef ECO_CHAINS=$(ECO_BASE)/scan_chains.txt ECO_SYNTH=$(ECO_OUT)/1_synth.v \
+	  FLOW_THREADS=$(ECO_THREADS) $(ECO_OPENROAD) eco/eco.tcl)
+	$(call eco_step,8_gds,$(KLAYOUT_PYTHON) flow/gds.py $(ECO_OUT)/7_route.def $(ECO_OUT)/8_final.gds saintes_acq)
+	@cat $(ECO_OUT)/reports/eco_route.txt $(ECO_OUT)/reports/eco_after_corners.txt
+	@$(MAKE) --no-print-directory eco-compare eco-scan-shift
+
+# macro places and Metal5 straps of the base and the guard revision
+ECO_COMPARE = $(ECO_OUT)/compare
+define eco_compare
+	@mkdir -p $(ECO_COMPARE)
+	@ROUTE_ODB=$(ECO_BASE)/7_route.odb LIST=$(ECO_COMPARE)/base.txt BREAK= $(ECO_OPENROAD) eco/frozen_shapes.tcl \
+	  > $(ECO_COMPARE)/base.log 2>&1 || { tail -20 $(ECO_COMPARE)/base.log; exit 1; }
+	@ROUTE_ODB=$(ECO_OUT)/7_route.odb LIST=$(ECO_COMPARE)/$(1).txt BREAK=$(2) $(ECO_OPENROAD) eco/frozen_shapes.tcl \
+	  > $(ECO_COMPARE)/$(1).log 2>&1 || { tail -20 $(ECO_COMPARE)/$(1).log; exit 1; }
+	$(ECO_PYTHON) eco/compare_frozen.py $(ECO_COMPARE)/base.txt $(ECO_COMPARE)/$(1).txt
+endef
+
+eco-compare:
+	$(call eco_compare,guard,)
+
+# a copy with one macro moved by a site and one Metal5 strap removed, which must fail
+eco-compare-broken:
+	$(call eco_compare,guard_broken,1)
+
+# the project's scan shift check on the guard revision's database and chain list
+eco-scan-shift:
+	@$(MAKE) --no-print-directory scan-shift ROUTE_ODB=$(ECO_OUT)/7_route.odb SCAN_CHAINS=$(ECO_OUT)/scan_chains.txt \
+	  CHECKS_BUILD=$(ECO_OUT)/checks CHECKS_THREADS=$(ECO_THREADS)

@@ -1,26 +1,35 @@
 source flow/corners.tcl
+source flow/signoff_corners.tcl
 source flow/load.tcl
 source flow/report.tcl
 set ::clock_tree_built 1
 set eco_dir [expr {[info exists ::env(ECO_BUILD)] ? $::env(ECO_BUILD) : "build/eco"}]
-set report_dir $eco_dir/reports
+set out_dir [expr {[info exists ::env(ECO_OUT)] ? $::env(ECO_OUT) : $eco_dir}]
+set report_dir $out_dir/reports
 file mkdir $report_dir
+# dry_run: insert and route globally only; route: the whole stage to a routed database
+set stage [expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "dry_run"}]
 set routed_db $::env(ECO_ROUTED)
 # the change order's limit; a lower one may be given to see the check fail
 set cell_limit [expr {[info exists ::env(ECO_CELL_LIMIT)] ? $::env(ECO_CELL_LIMIT) : 250}]
+# New registers join leaves of at most 8 sinks, the fanout limit. Leaves that clock the loop or the
+# register file take them only up to 6, the room that those regions were built with.
 set leaf_limit 8
+set region_leaf_limit 6
+set region_patterns {u_loop.* u_regs.*}
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 read_db $routed_db
 read_constraints $sdc_func
 set block [ord::get_db_block]
 set db [ord::get_db]
-set report [open $report_dir/eco_dry_run.txt w]
+set report [open $report_dir/eco_$stage.txt w]
 proc note {text} {
     puts $::report $text
     puts $text
 }
 note "routed database: $routed_db"
-note "patch netlist: $eco_dir/eco_logic.v"
+note "patch netlist: $out_dir/eco_logic.v"
 
 # database queries
 # instance and net names in the database keep their brackets escaped
@@ -77,6 +86,9 @@ proc expect_master {inst pattern} {
 # the net ahead of any buffers that drive this one
 proc buffer_root {net} {
     while {1} {
+        if {[llength [$net getBTerms]]} {
+            return $net
+        }
         set inst [[driver_of $net] getInst]
         if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
             return $net
@@ -85,25 +97,59 @@ proc buffer_root {net} {
     }
 }
 
+proc tree_nets {root} {
+    set found {}
+    set pending [list $root]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] || [is_diode [$iterm getInst]]} continue
+            incr loads
+            set inst [$iterm getInst]
+            if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+                set output [[pin_of $inst X] getNet]
+                if {$output ne "NULL"} {
+                    lappend pending $output
+                }
+            }
+        }
+        if {[$net getFirstOutput] ne "NULL"} {
+            dict set found $net $loads
+        }
+    }
+    return $found
+}
+
 proc is_diode {inst} {
     return [string match sg13g2_antennanp [[$inst getMaster] getName]]
 }
 
-# the register-side net of a port, behind its input buffer
+# the register-side net of a port, behind its input buffer and any hold delay cells ahead of it
 proc port_signal {port} {
     set bterm [$::block findBTerm $port]
     if {$bterm eq "NULL"} {
         error "no port $port"
     }
-    set loads [lmap iterm [[$bterm getNet] getITerms] {
-        if {[is_diode [$iterm getInst]]} continue
-        set iterm
-    }]
-    set buffer [[lindex $loads 0] getInst]
-    if {[llength $loads] != 1 || ![string match sg13g2_buf_* [[$buffer getMaster] getName]]} {
-        error "port $port does not feed a single input buffer"
+    set net [$bterm getNet]
+    while {1} {
+        set loads [lmap iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] || [is_diode [$iterm getInst]]} continue
+            set iterm
+        }]
+        if {[llength $loads] != 1} {
+            error "port $port does not feed a single input buffer"
+        }
+        set cell [[[[lindex $loads 0] getInst] getMaster] getName]
+        if {![string match sg13g2_dlygate* $cell] && ![string match sg13g2_buf_* $cell]} {
+            error "port $port feeds $cell, not an input buffer"
+        }
+        set net [pin_net [[lindex $loads 0] getInst] X]
+        if {[string match sg13g2_buf_* $cell]} {
+            return $net
+        }
     }
-    return [pin_net $buffer X]
 }
 
 # every load of a net but scan data inputs, antenna diodes and the pins named
@@ -129,6 +175,11 @@ proc hold_mux {flop} {
     return $mux
 }
 
+proc is_physical {inst} {
+    set master [[$inst getMaster] getName]
+    return [expr {[is_diode $inst] || [string match sg13g2_fill_* $master] || [string match sg13g2_decap_* $master]}]
+}
+
 # start state
 remove_fillers
 set snapshot {}
@@ -138,13 +189,28 @@ foreach inst [$block getInsts] {
 }
 note "instances before the change: [dict size $snapshot] (fill removed)"
 
-# timing before the change, at both corners with wires estimated from placement as after it
-set_wire_rc -signal -layers {Metal2 Metal3 Metal4}
-set_wire_rc -clock -layers {Metal4 Metal5}
-estimate_parasitics -placement
+# timing before the change
+# The dry run estimates wires from placement before and after. The stage reads the base's own
+# extraction, scaled to each corner as the flow's final stage scales it.
+set base_spef [expr {[info exists ::env(ECO_BASE_SPEF)] ? $::env(ECO_BASE_SPEF) : ""}]
+if {$stage eq "route"} {
+    if {![file exists $base_spef]} {
+        error "no base extraction $base_spef"
+    }
+    foreach {corner scale} {slow slow fast fast typical typ} {
+        exec sed -e "s/^\\*C_UNIT 1 PF/*C_UNIT [dict get $corner_cap_scale $scale] PF/" $base_spef \
+            > $out_dir/base_$corner.spef
+        read_spef -corner $corner $out_dir/base_$corner.spef
+    }
+    read_constraints $sdc_func
+} else {
+    set_wire_rc -signal -layers {Metal2 Metal3 Metal4}
+    set_wire_rc -clock -layers {Metal4 Metal5}
+    estimate_parasitics -placement
+}
 report_corners eco_before
 
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 foreach {layer adjustment} {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15} {
     set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -230,7 +296,7 @@ set register_names {
 }
 
 # patch netlist
-set channel [open $eco_dir/eco_logic.v]
+set channel [open $out_dir/eco_logic.v]
 set text [read $channel]
 close $channel
 if {[regexp {\n\s*assign\s} $text]} {
@@ -347,15 +413,189 @@ dict for {name cell} $cells {
         }
     }
     if {$reference ne ""} {
-        foreach pin {RESET_B SCE} {
-            set net [pin_net $reference $pin]
-            [pin_of $inst $pin] connect $net
-            dict set touched [$net getName] $net
-        }
         dict set registers $inst $reference
     }
 }
 note "cells added: [llength $created], of them registers: [dict size $registers]"
+
+# fanout
+# Where a net would drive more than 8 pins, the kit's fanout limit, the fewest of the patch's loads
+# that bring it within the limit move behind buffers of their own.
+set fanout_limit 8
+set buffer_master [$db findMaster sg13g2_buf_2]
+set fanout_buffers 0
+note "nets over the fanout limit:"
+set patch_nets {}
+foreach inst $created {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+            dict set patch_nets [$net getName] $net
+        }
+    }
+}
+dict for {name net} $patch_nets {
+    set loads [functional_loads $net]
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SCD"} {
+            lappend loads $iterm
+        }
+    }
+    if {[llength $loads] <= $fanout_limit} continue
+    set movable {}
+    foreach iterm $loads {
+        if {[$iterm getInst] in $created} {
+            lappend movable $iterm
+        }
+    }
+    # first onto other nets of the same buffer tree that have room, its buffered copies included
+    set count [llength $loads]
+    set tree [tree_nets [buffer_root $net]]
+    dict unset tree $net
+    while {$count > $fanout_limit && [llength $movable]} {
+        set target ""
+        dict for {other other_loads} $tree {
+            if {$other_loads < $fanout_limit && ($target eq "" || $other_loads < [dict get $tree $target])} {
+                set target $other
+            }
+        }
+        if {$target eq ""} break
+        set iterm [lindex $movable 0]
+        set movable [lrange $movable 1 end]
+        $iterm disconnect
+        $iterm connect $target
+        dict incr tree $target
+        dict set touched [$target getName] $target
+        incr count -1
+        note "  [string map {\\ ""} $name]: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] moved to [$target getName]"
+    }
+    set moved 0
+    while {$count - $moved + ($moved + $fanout_limit - 1) / $fanout_limit > $fanout_limit} {
+        incr moved
+        if {$moved > [llength $movable]} {
+            error "net $name drives $count pins and its patch loads cannot bring it within $fanout_limit"
+        }
+    }
+    for {set first 0} {$first < $moved} {incr first $fanout_limit} {
+        # instance and net names differ, since a netlist cannot give both one name
+        set buffer [odb::dbInst_create $block $buffer_master eco_fanout_buffer_$fanout_buffers]
+        set output [odb::dbNet_create $block eco_fanout_$fanout_buffers]
+        incr fanout_buffers
+        [pin_of $buffer A] connect $net
+        [pin_of $buffer X] connect $output
+        foreach iterm [lrange $movable $first [expr {min($first + $fanout_limit, $moved) - 1}]] {
+            $iterm disconnect
+            $iterm connect $output
+        }
+        lappend created $buffer
+    }
+    note "  [string map {\\ ""} $name]: [llength $loads] pins, $moved patch loads behind buffers"
+}
+note "fanout buffers added: $fanout_buffers"
+
+# guard netlist
+# The registers that the guard revision's netlist holds and the base database lacks must be exactly
+# the patch's, under the same names, and no base register may be missing from it.
+if {$stage eq "route"} {
+    proc plain_name {name} {
+        return [string map {\\ ""} [string trim $name]]
+    }
+    set synth_registers {}
+    set channel [open $::env(ECO_SYNTH)]
+    while {[gets $channel line] >= 0} {
+        if {[regexp "^\\s*$flop_cell\\s+(\\S+)" $line -> name]} {
+            dict set synth_registers [plain_name $name] 1
+        }
+    }
+    close $channel
+    set flop_masters [concat [dict keys $scan_twins] [dict values $scan_twins]]
+    set missing {}
+    set extra {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ni $flop_masters} continue
+        set name [plain_name [$inst getName]]
+        if {[dict exists $synth_registers $name]} {
+            dict unset synth_registers $name
+        } elseif {![dict exists $registers $inst]} {
+            lappend missing $name
+        }
+    }
+    foreach inst [dict keys $registers] {
+        if {[dict exists $synth_registers [plain_name [$inst getName]]]} {
+            error "[$inst getName] is counted twice"
+        }
+    }
+    set extra [dict keys $synth_registers]
+    note "guard netlist: [llength $missing] base registers missing, [llength $extra] registers without a match"
+    if {[llength $missing] || [llength $extra]} {
+        note "  missing: [lrange $missing 0 9]"
+        note "  without a match: [lrange $extra 0 9]"
+        error "the guard netlist $::env(ECO_SYNTH) and the patched database differ in their registers"
+    }
+}
+
+# dead gates
+# A base gate whose outputs reach no pin or port any more is removed, then the gates that fed only
+# it. Registers stay, since each is a link of its scan chain.
+proc live_loads {net} {
+    if {[llength [$net getBTerms]]} {
+        return 1
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal] && ![is_diode [$iterm getInst]]} {
+            return 1
+        }
+    }
+    return 0
+}
+set removed {}
+set pending [lmap net [dict values $touched] {$net getFirstOutput}]
+while {[llength $pending]} {
+    set driver [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock] || $inst in $created || [is_physical $inst] || [dict exists $scan_twins [$master getName]]
+        || [lsearch -exact [dict values $scan_twins] [$master getName]] >= 0} continue
+    set dead 1
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [live_loads [$iterm getNet]]} {
+            set dead 0
+        }
+    }
+    if {!$dead} continue
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        if {[$iterm isOutputSignal]} {
+            foreach load [$net getITerms] {
+                if {[is_diode [$load getInst]]} {
+                    lappend removed [[$load getInst] getName]
+                    odb::dbInst_destroy [$load getInst]
+                }
+            }
+            dict set touched [$net getName] $net
+        } else {
+            lappend inputs $net
+        }
+    }
+    lappend removed [$inst getName]
+    odb::dbInst_destroy $inst
+    foreach net $inputs {
+        dict set touched [$net getName] $net
+        lappend pending [$net getFirstOutput]
+    }
+}
+foreach name [dict keys $touched] {
+    set net [dict get $touched $name]
+    if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+        dict unset touched $name
+        odb::dbNet_destroy $net
+    }
+}
+note "dead gates removed: [llength $removed] [lrange $removed 0 9]"
 
 # placement
 # A new cell starts near the drivers of the existing nets that it reads and, three times as
@@ -412,7 +652,6 @@ foreach inst $created {
     $inst setPlacementStatus PLACED
 }
 
-
 # legalize with every other cell locked, so that only new cells move
 foreach inst [$block getInsts] {
     if {$inst ni $created && [$inst getPlacementStatus] eq "PLACED"} {
@@ -442,78 +681,132 @@ foreach row $far {
 }
 
 # clock leaves
-# A new register joins the nearest leaf net of its reference register's tree that still has room.
-proc clock_root {net} {
-    while {1} {
-        if {[llength [$net getBTerms]]} {
-            return $net
+proc in_region {name} {
+    foreach pattern $::region_patterns {
+        if {[string match $pattern $name]} {
+            return 1
         }
-        set inst [[driver_of $net] getInst]
-        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-            return $net
-        }
-        set net [pin_net $inst A]
     }
+    return 0
 }
+# Each net of the tree with its depth in buffers from the root, and each leaf with its sinks and
+# the most that it may take. A leaf that also clocks a macro is left out, because the macros' taps
+# run ahead of the register tree.
 proc tree_leaves {root} {
+    set flops [concat [dict keys $::scan_twins] [dict values $::scan_twins]]
+    set depths {}
     set leaves {}
-    set pending [list $root]
+    set pending [list [list $root 0]]
     while {[llength $pending]} {
-        set net [lindex $pending 0]
+        lassign [lindex $pending 0] net depth
         set pending [lrange $pending 1 end]
+        dict set depths $net $depth
         set sinks 0
+        set registers_only 1
+        set limit $::leaf_limit
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} continue
             set inst [$iterm getInst]
             if {[is_diode $inst]} continue
+            set master [[$inst getMaster] getName]
             # the tree builder's dummy loads are buffers with an open output, and count as sinks
             set output "NULL"
-            if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            if {[string match sg13g2_buf_* $master]} {
                 set output [[pin_of $inst X] getNet]
             }
             if {$output ne "NULL"} {
-                lappend pending $output
-            } else {
-                incr sinks
+                lappend pending [list $output [expr {$depth + 1}]]
+                continue
+            }
+            incr sinks
+            if {$master ni $flops && ![string match sg13g2_buf_* $master]} {
+                set registers_only 0
+            }
+            if {[in_region [string map {\\ ""} [$inst getName]]]} {
+                set limit $::region_leaf_limit
             }
         }
-        if {$sinks > 0 && [$net getFirstOutput] ne "NULL"} {
-            dict set leaves $net $sinks
+        if {$sinks > 0 && $registers_only && [$net getFirstOutput] ne "NULL"} {
+            dict set leaves $net [list $sinks $limit $depth]
         }
     }
-    return $leaves
+    return [list $depths $leaves]
 }
+# A new register joins a leaf at its reference register's depth where one has room, the nearest
+# such leaf, so that its clock arrives with its neighbours'.
 set tree_cache {}
 set leaf_report {}
 dict for {inst reference} $registers {
-    set root [clock_root [pin_net $reference CLK]]
+    set reference_net [pin_net $reference CLK]
+    set root [buffer_root $reference_net]
     if {![dict exists $tree_cache $root]} {
         dict set tree_cache $root [tree_leaves $root]
     }
+    lassign [dict get $tree_cache $root] depths leaves
+    set reference_depth [dict get $depths $reference_net]
     lassign [$inst getLocation] x y
     set best ""
-    set best_distance 0
-    dict for {leaf sinks} [dict get $tree_cache $root] {
-        if {$sinks >= $leaf_limit} continue
+    set best_cost {}
+    dict for {leaf room} $leaves {
+        lassign $room sinks limit depth
+        if {$sinks >= $limit} continue
         lassign [[[driver_of $leaf] getInst] getLocation] lx ly
-        set distance [expr {abs($lx - $x) + abs($ly - $y)}]
-        if {$best eq "" || $distance < $best_distance} {
+        set cost [list [expr {abs($depth - $reference_depth)}] [expr {abs($lx - $x) + abs($ly - $y)}]]
+        if {$best eq "" || [lindex $cost 0] < [lindex $best_cost 0]
+            || ([lindex $cost 0] == [lindex $best_cost 0] && [lindex $cost 1] < [lindex $best_cost 1])} {
             set best $leaf
-            set best_distance $distance
+            set best_cost $cost
         }
     }
     if {$best eq ""} {
         error "no leaf of [$root getName] has room for [$inst getName]"
     }
     [pin_of $inst CLK] connect $best
-    dict set tree_cache $root $best [expr {[dict get $tree_cache $root $best] + 1}]
+    lassign [dict get $leaves $best] sinks limit depth
+    dict set leaves $best [list [incr sinks] $limit $depth]
+    dict set tree_cache $root [list $depths $leaves]
     dict set touched [$best getName] $best
-    lappend leaf_report [list [$inst getName] [$best getName] [dict get $tree_cache $root $best] [microns $best_distance]]
+    lappend leaf_report [list [$inst getName] [$best getName] $sinks $limit $depth $reference_depth [microns [lindex $best_cost 1]]]
 }
 note "clock leaves joined:"
 foreach row $leaf_report {
-    lassign $row flop leaf sinks distance
-    note [format "  %-40s %-48s %d sinks, driver %.1f um away" [string map {\\ ""} $flop] $leaf $sinks $distance]
+    lassign $row flop leaf sinks limit depth reference_depth distance
+    note [format "  %-40s %-48s %d of %d sinks, depth %d (reference %d), driver %.1f um away" \
+              [string map {\\ ""} $flop] $leaf $sinks $limit $depth $reference_depth $distance]
+}
+
+# reset and scan enable
+# A new register takes its reset and scan enable from the nearest net of its reference register's
+# buffer tree that drives fewer than 8 pins, the kit's fanout limit.
+note "reset and scan enable nets joined:"
+set tree_cache {}
+foreach pin {RESET_B SCE} {
+    dict for {inst reference} $registers {
+        set root [buffer_root [pin_net $reference $pin]]
+        if {![dict exists $tree_cache $root]} {
+            dict set tree_cache $root [tree_nets $root]
+        }
+        lassign [$inst getLocation] x y
+        set best ""
+        set best_distance 0
+        dict for {net loads} [dict get $tree_cache $root] {
+            if {$loads >= $fanout_limit} continue
+            lassign [[[driver_of $net] getInst] getLocation] dx dy
+            set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $net
+                set best_distance $distance
+            }
+        }
+        if {$best eq ""} {
+            error "no net of [$root getName] has room for [$inst getName]/$pin"
+        }
+        [pin_of $inst $pin] connect $best
+        dict set tree_cache $root $best [expr {[dict get $tree_cache $root $best] + 1}]
+        dict set touched [$best getName] $best
+        note [format "  %-40s %-8s %-44s %d pins, driver %.1f um away" [string map {\\ ""} [$inst getName]] $pin \
+                  [$best getName] [dict get $tree_cache $root $best] [microns $best_distance]]
+    }
 }
 
 # scan chains
@@ -522,6 +815,7 @@ set groups {}
 dict for {inst reference} $registers {
     dict lappend groups $reference $inst
 }
+set chain_inserts {}
 note "scan insertions:"
 dict for {reference members} $groups {
     set members [lsort -command {apply {{a b} {
@@ -535,42 +829,58 @@ dict for {reference members} $groups {
     }
     [pin_of $reference SCD] disconnect
     [pin_of $reference SCD] connect $scan_in
+    dict set chain_inserts [string map {\\ ""} [$reference getName]] [lmap inst $members {string map {\\ ""} [$inst getName]}]
     note "  [llength $members] registers ahead of [string map {\\ ""} [$reference getName]]"
 }
 
 global_connect
 
 # counts
-set added [llength $created]
-set resized 0
-set moved 0
-set moved_names {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $snapshot $name]} continue
-    lassign [dict get $snapshot $name] master x y orient
-    if {[[$inst getMaster] getName] ne $master} {
-        incr resized
+proc count_changes {} {
+    set counts {added 0 resized 0 moved 0 removed 0}
+    set moved_names {}
+    foreach inst [$::block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $::snapshot $name]} {
+            if {![string match sg13g2_fill_* [[$inst getMaster] getName]]} {
+                dict incr counts added
+            }
+            continue
+        }
+        lassign [dict get $::snapshot $name] master x y orient
+        if {[[$inst getMaster] getName] ne $master} {
+            dict incr counts resized
+        }
+        lassign [$inst getLocation] now_x now_y
+        if {$now_x != $x || $now_y != $y || [$inst getOrient] ne $orient} {
+            dict incr counts moved
+            lappend moved_names $name
+        }
     }
-    lassign [$inst getLocation] now_x now_y
-    if {$now_x != $x || $now_y != $y || [$inst getOrient] ne $orient} {
-        incr moved
-        lappend moved_names $name
+    foreach name [dict keys $::snapshot] {
+        if {[$::block findInst $name] eq "NULL"} {
+            dict incr counts removed
+        }
     }
+    if {[llength $moved_names]} {
+        note "moved: [lrange $moved_names 0 19]"
+    }
+    return $counts
 }
-foreach name [dict keys $snapshot] {
-    if {[$block findInst $name] eq "NULL"} {
-        error "instance $name disappeared"
+proc note_counts {counts} {
+    dict with counts {
+        set total [expr {$added + $resized + $moved}]
+        note "cells added $added, resized $resized, moved $moved: $total of the $::cell_limit allowed; removed $removed"
     }
+    return $total
 }
-set total [expr {$added + $resized + $moved}]
+if {[dict get [count_changes] removed] != [llength $removed]} {
+    error "base cells disappeared beyond the dead gates"
+}
 note "existing nets touched: [dict size $touched]"
-note "cells added $added, resized $resized, moved $moved: $total of the $cell_limit allowed"
-if {$moved} {
-    note "moved: [lrange $moved_names 0 19]"
-}
+set total [note_counts [count_changes]]
 
-# routing
+# global routing
 # The touched nets lose their wires and are routed again with the new nets.
 foreach net [dict values $touched] {
     set wire [$net getWire]
@@ -580,24 +890,144 @@ foreach net [dict values $touched] {
 }
 global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
 
-# timing after the change, as before it
-estimate_parasitics -placement
-report_corners eco_after
-set guard_pins [get_pins -of_objects [get_nets eco_error_valid_pass]]
-set new_inputs [get_pins [lmap inst [dict keys $registers] {format %s/D [string map {\\ ""} [$inst getName]]}]]
-if {[llength $new_inputs] != [dict size $registers]} {
-    error "the timer finds [llength $new_inputs] of the [dict size $registers] new registers"
+# timing of the new logic
+proc report_new_logic {} {
+    set guard_pins [get_pins -of_objects [get_nets eco_error_valid_pass]]
+    set new_inputs [get_pins [lmap inst [dict keys $::registers] {format %s/D [string map {\\ ""} [$inst getName]]}]]
+    if {[llength $new_inputs] != [dict size $::registers]} {
+        error "the timer finds [llength $new_inputs] of the [dict size $::registers] new registers"
+    }
+    sta::redirect_file_begin $::report_dir/eco_timing.txt
+    report_checks -path_delay max -through $guard_pins -format full_clock_expanded -digits 3
+    report_checks -path_delay max -to $new_inputs -group_path_count 5 -digits 3
+    report_checks -path_delay min -to $new_inputs -group_path_count 5 -digits 3
+    sta::redirect_file_end
 }
-sta::redirect_file_begin $report_dir/eco_timing.txt
-report_checks -path_delay max -through $guard_pins -format full_clock_expanded -digits 3
-report_checks -path_delay max -to $new_inputs -group_path_count 5 -digits 3
-report_checks -path_delay min -to $new_inputs -group_path_count 5 -digits 3
-sta::redirect_file_end
 
-write_db $eco_dir/eco_route.odb
-write_verilog $eco_dir/eco_route.v
+if {$stage eq "dry_run"} {
+    estimate_parasitics -placement
+    report_corners eco_after
+    report_new_logic
+    write_db $out_dir/eco_route.odb
+    write_verilog $out_dir/eco_route.v
+    close $report
+    if {$total > $cell_limit} {
+        error "the patch takes $total cells, over the limit of $cell_limit"
+    }
+    exit
+}
+
+# Base cells are locked whenever cells are legalized, so that only new cells and diodes move.
+proc lock_base {status} {
+    foreach inst [$::block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $::snapshot $name] && [lindex [dict get $::snapshot $name] 4] eq "PLACED"} {
+            $inst setPlacementStatus $status
+        }
+    }
+}
+
+proc router_markers {report} {
+    set channel [open $report]
+    set count [regexp -all -line {^\s*violation type:} [read $channel]]
+    close $channel
+    return $count
+}
+
+# detailed routing
+# Only the nets without wires are routed: the new nets and those whose pins changed.
+set unrouted 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
+        incr unrouted
+    }
+}
+note "nets to route: $unrouted"
+filler_placement $fill_cells
+global_connect
+check_placement
+set drc_report $report_dir/eco_route_drc.rpt
+detailed_route -output_drc $drc_report -verbose 1
+note "router markers after detailed routing: [router_markers $drc_report]"
+
+# antennas on the detailed routes
+for {set round 1} {$round <= 3} {incr round} {
+    if {![check_antennas -report_file $report_dir/eco_antennas_$round.rpt]} break
+    remove_fillers
+    lock_base LOCKED
+    repair_antennas sg13g2_antennanp -ratio_margin 10
+    lock_base PLACED
+    filler_placement $fill_cells
+    global_connect
+    detailed_route -output_drc $drc_report -verbose 1
+    note "antenna round $round: router markers [router_markers $drc_report]"
+}
+set antenna_nets [check_antennas -report_file $report_dir/eco_antennas.rpt]
+set markers [router_markers $drc_report]
+note "antenna repair rounds: [expr {$round - 1}], nets over their ratio after them: $antenna_nets"
+note "router markers after the last pass: $markers"
+check_placement
+set total [note_counts [count_changes]]
+
+# outputs
+# written before extraction, which drops the router's patch wires
+write_db $out_dir/7_route.odb
+write_def $out_dir/7_route.def
+write_verilog $out_dir/7_route.v
+
+# chain list: the base's with the new registers ahead of their references
+set channel [open $::env(ECO_CHAINS)]
+set lines [split [string trimright [read $channel] \n] \n]
+close $channel
+set chains {}
+set header ""
+foreach line $lines {
+    if {[regexp {^chain } $line]} {
+        set header $line
+        dict set chains $header {}
+        continue
+    }
+    set name [string trim $line]
+    if {[dict exists $chain_inserts $name]} {
+        foreach member [dict get $chain_inserts $name] {
+            dict lappend chains $header $member
+        }
+        dict unset chain_inserts $name
+    }
+    dict lappend chains $header $name
+}
+if {[dict size $chain_inserts]} {
+    error "no chain of $::env(ECO_CHAINS) holds [dict keys $chain_inserts]"
+}
+set channel [open $out_dir/scan_chains.txt w]
+dict for {header members} $chains {
+    puts $channel [regsub {length \d+} $header "length [llength $members]"]
+    foreach member $members {
+        puts $channel "  $member"
+    }
+}
+close $channel
+
+# extracted parasitics, as the flow's final stage writes them
+foreach {layer ohms} $via_ohms {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+define_process_corner -ext_model_index 0 extracted
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $out_dir/7_route.spef
+foreach {corner scale} {slow slow fast fast typical typ} {
+    exec sed -e "s/^\\*C_UNIT 1 PF/*C_UNIT [dict get $corner_cap_scale $scale] PF/" $out_dir/7_route.spef \
+        > $out_dir/7_route_$corner.spef
+    read_spef -corner $corner $out_dir/7_route_$corner.spef
+}
+read_constraints $sdc_func
+report_corners eco_after
+report_new_logic
 close $report
 
 if {$total > $cell_limit} {
-    error "the patch takes $total cells, over the limit of $cell_limit"
+    error "the change takes $total cells, over the limit of $cell_limit"
+}
+if {$markers > 0 || $antenna_nets > 0} {
+    error "$markers router markers and $antenna_nets antenna nets are left"
 }

@@ -1,7 +1,8 @@
 yosys -import
 source flow/config.tcl
 set eco_dir [expr {[info exists ::env(ECO_BUILD)] ? $::env(ECO_BUILD) : "build/eco"}]
-file mkdir $eco_dir
+set out_dir [expr {[info exists ::env(ECO_OUT)] ? $::env(ECO_OUT) : $eco_dir}]
+file mkdir $out_dir
 
 read_liberty -lib $cell_lib
 read_slang --top eco_logic --compat=vcs eco/eco_logic.sv $eco_dir/rtl/loop_guard.sv
@@ -25,7 +26,7 @@ techmap -map flow/enable_map.v
 dfflibmap -liberty $cell_lib {*}$dont_use_args
 opt -purge
 
-set constraint_file $eco_dir/abc.constr
+set constraint_file $out_dir/abc.constr
 set channel [open $constraint_file w]
 puts $channel "set_driving_cell sg13g2_buf_4"
 puts $channel "set_load 6.0"
@@ -34,16 +35,16 @@ abc -liberty $cell_lib {*}$dont_use_args -D $clock_period_ps -constr $constraint
 opt_clean -purge
 
 # abc buffers a flop output that is also a port; the buffer is dropped, since every cell counts
-set channel [open $eco_dir/buffer_map.v w]
+set channel [open $out_dir/buffer_map.v w]
 puts $channel "module sg13g2_buf_1 (input A, output X); assign X = A; endmodule"
 close $channel
-techmap -map $eco_dir/buffer_map.v
+techmap -map $out_dir/buffer_map.v
 opt_clean -purge
 splitnets -ports
 hilomap -hicell {*}$tie_high -locell {*}$tie_low
 opt_clean -purge
 
-tee -o $eco_dir/eco_logic_check.txt check
+tee -o $out_dir/eco_logic_check.txt check
 check -assert -mapped
-tee -o $eco_dir/eco_logic_stat.txt stat -liberty $cell_lib
-write_verilog -noattr -noexpr -nohex -nodec $eco_dir/eco_logic.v
+tee -o $out_dir/eco_logic_stat.txt stat -liberty $cell_lib
+write_verilog -noattr -noexpr -nohex -nodec $out_dir/eco_logic.v

@@ -1,0 +1,35 @@
+import argparse
+import json
+import os
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--eco-build", default="build/eco")
+parser.add_argument("--out", default="build/eco/design_eco.json")
+# runs of the bench that signoff takes, twelve at most; the rest go to the extra bench
+parser.add_argument("--runs", nargs="+", required=True)
+args = parser.parse_args()
+
+design = json.load(open("design.json"))
+copy = lambda path: os.path.join(args.eco_build, path)
+
+design["files"] = [copy(os.path.join("rtl", os.path.basename(path))) for path in design["files"]]
+design["files"].append(copy("rtl/loop_guard.sv"))
+design["bench"]["files"] = [copy(path) for path in design["bench"]["files"]]
+design["bench"]["data"] = design["bench"]["data"] + [copy("cases")]
+
+plusargs = []
+for run in args.runs:
+    test, _, cases = run.partition(":")
+    plusargs.append(f"+test={test}" + (f" +cases={cases}" if cases else ""))
+if len(plusargs) > 12:
+    raise SystemExit(f"{len(plusargs)} bench runs, twelve at most")
+design["bench"]["plusargs"] = plusargs
+design["spec"] = "doc/guard.rst"
+design["model"] = copy("model/saintes_model.py")
+
+for path in design["files"] + design["bench"]["files"] + [design["model"]]:
+    if not os.path.isfile(path):
+        raise SystemExit(f"{path} not found")
+with open(args.out, "w") as out:
+    json.dump(design, out, indent=2)
+    out.write("\n")
