@@ -245,7 +245,7 @@ Read unscaled, the flow's slow-corner slack on clk_fab was 0.45 ns better than s
 Routing
 -------
 
-Routing runs in four stages, each with its own database. ``flow/global_route.tcl`` routes signals
+Routing runs in five stages, each with its own database. ``flow/global_route.tcl`` routes signals
 on Metal2 to Metal5 and clocks on Metal4 and Metal5, with Metal1 for pin access only. It derates
 Metal2 by 0.65, Metal3 by 0.5 and Metal4 and Metal5 by 0.15, since a crowded Metal2 slows detailed
 routing most, and gives the most critical fifth of the nets the upper layers first with their
@@ -269,6 +269,14 @@ and pin swaps, and hold, with unchanged cells locked while the new and resized o
 legalized. Only the nets whose pins changed lose their routes and are routed again, in detail,
 with the same antenna rounds. A first round of this kind on run r07's database had the router
 redo the whole block (494,923 violations after its first pass).
+
+``flow/skew_eco.tcl`` takes the endpoints that still fail setup after that round. Their paths are
+long in logic and start at registers clocked later than their ends, and sizing has already been
+tried on them. Each such endpoint register gets ``sg13g2_dlygate4sd1_1`` cells ahead of its clock
+pin, one at a time, until its slack reaches 0.05 ns, as long as the paths that it launches keep
+0.35 ns of setup slack. Sizing, hold repair with a 0.05 ns margin, legalization with the unchanged
+cells locked and the routing of the changed nets follow, as in the post-route round. Only the
+register's own leaf net loses its route.
 
 ``flow/route_final.tcl`` writes ``7_route.odb``, ``7_route.def`` and ``7_route.v`` before it
 extracts, then extracts, writes ``7_route.spef`` and a copy a corner with the sign-off's
