@@ -272,8 +272,10 @@ pins, found by query from register and port names:
 - the data input of the hold mux of ``point_dc_q[0]``, for the invalid mark
 - the settings handshake's load enable, widened at its driver so that a change
   of the field alone starts a transfer, and the acquisition copy's enable
-- the write select and ``ahb_hwdata[29:24]`` of the ``LOOP_CTRL`` field, and
-  the D pins of ``hrdata_q[29:24]`` for its read value
+- the write select and ``ahb_hwdata[29:24]`` of the ``LOOP_CTRL`` field, the
+  D pins of ``hrdata_q[29:24]`` for its read value, and the register file's
+  phase, which synthesis recodes one-hot (a read is taken when none of
+  ``phase_q[3:1]`` is set)
 - in the FIFO writer, every use of ``overflow_q`` except its own hold, and
   the D pins of bits 30 and 29 of the four record buffer slots
 
@@ -301,7 +303,8 @@ Nothing is written there and nothing of the base is rebuilt. The outputs go to
    load are removed with their diodes.
 #. A net that would drive more than 8 pins (the kit's fanout limit) moves
    patch loads onto buffered copies of the same signal that have room, or
-   behind a new ``sg13g2_buf_2``.
+   behind a new ``sg13g2_buf_2``. A new register's output counts the scan
+   link that it will drive.
 #. New cells start near the nets that they read and drive, and
    ``detailed_placement`` legalizes them with every base cell LOCKED. The
    base cells are PLACED again afterwards, so no base cell moves.
@@ -316,10 +319,10 @@ Nothing is written there and nothing of the base is rebuilt. The outputs go to
    routing (``global_route -start_incremental`` before the edits,
    ``-end_incremental`` after them) routes those nets and the new ones on
    the flow's layers (clock nets on Metal4 and Metal5), and
-   ``detailed_route`` then routes only nets without wires. Up to three
-   antenna rounds follow, in which diodes are placed with the base cells
-   locked and their nets routed again. Fill and ``global_connect`` come
-   before each detailed route.
+   ``detailed_route`` then routes only nets without wires. Up to five
+   antenna rounds follow, in which diodes are placed with every other cell
+   locked and routed. Fill and ``global_connect`` come before each
+   detailed route.
 #. ``7_route.odb``, ``7_route.def`` and ``7_route.v`` are written before
    extraction, which drops the router's patch wires. The chain list
    ``scan_chains.txt`` is the base's with the new registers inserted. The

@@ -228,8 +228,13 @@ for {set b 0} {$b < 6} {incr b} {
     dict set reads hwdata\[$b\] [port_signal ahb_hwdata\[[expr {24 + $b}]\]]
     dict set takes hrdata_next\[$b\] [list hrdata_base\[$b\] [list [pin_of [inst_of u_regs.hrdata_q\[[expr {24 + $b}]\]_reg] D]]]
 }
-for {set b 0} {$b < 2} {incr b} {
-    dict set reads regs_phase\[$b\] [pin_net [inst_of u_regs.phase_q\[$b\]_reg] Q]
+# Synthesis recodes the register file's transfer phase one-hot. A read is taken in the RTL's default
+# branch, which the netlist selects when none of the bits of the other three phases (phase_q[3:1]) is
+# set, so the patch reads those bits. Read from the RTL's two-bit code, the field agreed in every
+# reachable state, but the equivalence check leaves the state free and found the read data different
+# (trial on run r12's block).
+for {set b 0} {$b < 3} {incr b} {
+    dict set reads regs_phase\[$b\] [pin_net [inst_of u_regs.phase_q\[[expr {$b + 1}]\]_reg] Q]
 }
 foreach {port ahb} {hsel ahb_hsel htrans ahb_htrans[1] hready ahb_hready hwrite ahb_hwrite} {
     dict set reads $port [port_signal $ahb]
@@ -441,7 +446,14 @@ dict for {name net} $patch_nets {
             lappend loads $iterm
         }
     }
-    if {[llength $loads] <= $fanout_limit} continue
+    # a new register's output also feeds the next link of its scan chain, stitched later
+    set count [llength $loads]
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [dict exists $registers [$driver getInst]]} {
+        incr count
+    }
+    if {$count <= $fanout_limit} continue
+    set pins $count
     set movable {}
     foreach iterm $loads {
         if {[$iterm getInst] in $created} {
@@ -449,7 +461,6 @@ dict for {name net} $patch_nets {
         }
     }
     # first onto other nets of the same buffer tree that have room, its buffered copies included
-    set count [llength $loads]
     set tree [tree_nets [buffer_root $net]]
     dict unset tree $net
     while {$count > $fanout_limit && [llength $movable]} {
@@ -489,7 +500,7 @@ dict for {name net} $patch_nets {
         }
         lappend created $buffer
     }
-    note "  [string map {\\ ""} $name]: [llength $loads] pins, $moved patch loads behind buffers"
+    note "  [string map {\\ ""} $name]: $pins pins, $moved patch loads behind buffers"
 }
 note "fanout buffers added: $fanout_buffers"
 
@@ -917,16 +928,6 @@ if {$stage eq "dry_run"} {
     exit
 }
 
-# Base cells are locked whenever cells are legalized, so that only new cells and diodes move.
-proc lock_base {status} {
-    foreach inst [$::block getInsts] {
-        set name [$inst getName]
-        if {[dict exists $::snapshot $name] && [lindex [dict get $::snapshot $name] 4] eq "PLACED"} {
-            $inst setPlacementStatus $status
-        }
-    }
-}
-
 proc router_markers {report} {
     set channel [open $report]
     set count [regexp -all -line {^\s*violation type:} [read $channel]]
@@ -951,12 +952,22 @@ detailed_route -output_drc $drc_report -verbose 1
 note "router markers after detailed routing: [router_markers $drc_report]"
 
 # antennas on the detailed routes
-for {set round 1} {$round <= 3} {incr round} {
+# Every placed cell is locked while diodes are placed, so that only the diodes move. Up to five
+# rounds are run, because on run r12's block one rerouted net needed a diode in each of three.
+for {set round 1} {$round <= 5} {incr round} {
     if {![check_antennas -report_file $report_dir/eco_antennas_$round.rpt]} break
     remove_fillers
-    lock_base LOCKED
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
     repair_antennas sg13g2_antennanp -ratio_margin 10
-    lock_base PLACED
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
     filler_placement $fill_cells
     global_connect
     detailed_route -output_drc $drc_report -verbose 1

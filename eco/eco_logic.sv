@@ -8,7 +8,7 @@ module eco_logic (
   // register file
   input  logic [5:0]  hwdata,
   input  logic        write_loop_ctrl,
-  input  logic [1:0]  regs_phase,
+  input  logic [2:0]  regs_phase,
   input  logic        hsel,
   input  logic        htrans,
   input  logic        hready,
@@ -64,8 +64,7 @@ module eco_logic (
   end
 
   // bits 29:24 of a LOOP_CTRL read are 0 in the base netlist, so the field is ORed in
-  assign read_loop_ctrl = (regs_phase == 2'd0) && hsel && htrans && hready && !hwrite && (hsize == 3'd2)
-                          && (haddr == 12'h008);
+  assign read_loop_ctrl = (regs_phase == 3'd0) && hsel && htrans && hready && !hwrite && (hsize == 3'd2) && (haddr == 12'h008);
   assign hrdata_next = hrdata_base | ({6{read_loop_ctrl}} & guard_threshold_next);
 
   // settings handshake: the field joins the compare that starts a transfer, and its held copy and
