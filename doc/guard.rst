@@ -308,10 +308,11 @@ Nothing is written there and nothing of the base is rebuilt. The outputs go to
 #. New cells start near the nets that they read and drive, and
    ``detailed_placement`` legalizes them with every base cell LOCKED. The
    base cells are PLACED again afterwards, so no base cell moves.
-#. Each new register joins the nearest leaf of its reference register's
-   clock tree that drives fewer than 8 sinks, or fewer than 6 where the leaf
-   clocks the loop (``u_loop``) or the register file (``u_regs``). No clock
-   cell is added, moved or resized. Reset and scan enable come from the
+#. Each new register joins a leaf of its reference register's clock tree at
+   the reference's depth in buffers, the nearest one that clocks registers
+   only (the macros' taps run ahead of the register tree) and drives fewer
+   than 8 sinks, or fewer than 6 where it clocks the loop (``u_loop``) or
+   the register file (``u_regs``). No clock cell is added, moved or resized. Reset and scan enable come from the
    nearest net of the reference register's buffer tree with fewer than 8
    loads, and the register goes into the reference's scan chain just ahead
    of it.
@@ -321,7 +322,7 @@ Nothing is written there and nothing of the base is rebuilt. The outputs go to
    the flow's layers (clock nets on Metal4 and Metal5), and
    ``detailed_route`` then routes only nets without wires. Up to five
    antenna rounds follow, in which diodes are placed with every other cell
-   locked and routed. Fill and ``global_connect`` come before each
+   locked and then routed. Fill and ``global_connect`` come before each
    detailed route.
 #. ``7_route.odb``, ``7_route.def`` and ``7_route.v`` are written before
    extraction, which drops the router's patch wires. The chain list
