@@ -145,7 +145,7 @@ The configuration was run on the trial's outputs with the folders as variables::
 A first run with ``--only lock,design,size,structure,frozen,goals,placement,macros,grid,routing,antenna``
 took 7 min 7 s. The whole run was stopped after 44 min, while the DRC decks were still running, to
 free the threads for the checks below, so ``drc``, ``rtl``, ``record`` and ``goals`` have no result
-from it. ``gatesim`` and ``mutants`` were then run alone on the same outputs.
+from it. ``gatesim``, ``mutants`` and ``goals`` were then run with ``--only`` on the same outputs.
 
 .. list-table::
    :header-rows: 1
@@ -158,9 +158,10 @@ from it. ``gatesim`` and ``mutants`` were then run alone on the same outputs.
    * - frozen
      - pass: ports, pins, pin order, outline, clock tree and TopMetal1 unchanged; ``clock_tree: frozen.except
        allows 30 changes``, the 30 new registers
-   * - cells_added, cells_resized, cells_moved (goals)
-     - 220, 0, 0, within 250 (the quick run; its ``goals`` failed only on the bench figure, which
-       that run does not measure); ``nets_rerouted`` 484, ``cells_removed`` 0
+   * - goals
+     - pass, 6 of 6 (``--only bench,frozen,placement,goals``, 2 min 33 s): ``cells_added`` 220,
+       ``cells_resized`` 0, ``cells_moved`` 0 and their sum 220, within 250; throughput 57.504 M
+       points/s; die area within its goal. ``nets_rerouted`` 484, ``cells_removed`` 0
    * - routing, macros
      - pass (quick run): 0 markers, no open or short, 4.855 m of wire
    * - gatesim
