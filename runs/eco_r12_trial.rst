@@ -145,7 +145,8 @@ The configuration was run on the trial's outputs with the folders as variables::
 A first run with ``--only lock,design,size,structure,frozen,goals,placement,macros,grid,routing,antenna``
 took 7 min 7 s. The whole run was stopped after 44 min, while the DRC decks were still running, to
 free the threads for the checks below, so ``drc``, ``rtl``, ``record`` and ``goals`` have no result
-from it. ``gatesim``, ``mutants`` and ``goals`` were then run with ``--only`` on the same outputs.
+from it. ``gatesim``, ``mutants``, ``goals`` and ``rtl`` were then run with ``--only`` on the same
+outputs.
 
 .. list-table::
    :header-rows: 1
@@ -182,7 +183,10 @@ from it. ``gatesim``, ``mutants`` and ``goals`` were then run with ``--only`` on
      - fail: run r12's 12 input-stage clock pins at 235 ps of slew at typical
    * - mutants
      - pass: 96.7% of all mutants and 95.0% of control mutants caught (alone, 18 min)
-   * - drc, rtl, record
+   * - rtl
+     - pass, 6 of 6 (alone, 2 min): outputs, 9,604 register next states, clocks, resets and macro
+       inputs proved equal to the guard RTL
+   * - drc, record
      - not run to the end
 
 Slack, electrical (except the new fanout miss) and clocks fail on run r12's own misses, which its
@@ -220,7 +224,7 @@ Open
 ----
 
 - A full ``make eco`` with the three fixes, and the whole sign-off on its outputs, including the
-  DRC decks and the ``rtl`` check, which no run here completed.
+  DRC decks, which no run here completed.
 - The trial's outputs keep the antenna violation on ``net159``, so ``make eco`` stopped on its
   own check and its last steps were run by hand. A fourth round cleared it in a separate session.
 - The guard's 11 registers hang on clock leaves 226 to 304 um away, because no leaf nearer to them
