@@ -202,7 +202,9 @@ directly on a trunk net, which also feeds leaf buffers hundreds of microns away,
 its own, because such registers saw 332 ps of clock slew at typical in run r08. A register more
 than 200 um from the buffer that drives it gets a buffer at the centre of the far registers within
 100 um of it. Run r12's tree hung the input stage's index registers 750 to 890 um from their
-buffers, with 235 ps of clock slew at typical against the specification's 150 ps.
+buffers, with 235 ps of clock slew at typical against the specification's 150 ps. Clock gates are
+left out of this step: in run r14 it put a buffer in front of the register file's write gate, 550
+um from its driver, and after routing that gate's branch came 0.8 ns late.
 
 The tree builder balances the gated branches against the free ones only coarsely. Each clock gate
 therefore gets ``sg13g2_dlygate4sd1_1`` cells in front of its clock pin, one at a time, until the

@@ -86,7 +86,8 @@ split_clock_fanout 8
 # The tree builder hung the input stage's index registers 750 to 890 um from the buffers that drive
 # them (run r12, u_input.sample_index), which gave 235 ps of clock slew at typical against 150. A
 # register more than 200 um from its driver gets a buffer at the centre of the far registers within
-# 100 um of it.
+# 100 um of it. Clock gates are left out: in run r14 such a buffer in front of the register file's
+# write gate read 0.9 ns after routing, and the gate's branch came 0.8 ns late.
 proc isolate_far_clock_sinks {reach span} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster sg13g2_buf_8]
@@ -100,7 +101,8 @@ proc isolate_far_clock_sinks {reach span} {
         lassign [[$driver getInst] getLocation] dx dy
         set far {}
         foreach iterm [$net getITerms] {
-            if {[[$iterm getMTerm] getName] ne "CLK" || [[[$iterm getInst] getMaster] isBlock]} continue
+            set master [[$iterm getInst] getMaster]
+            if {[[$iterm getMTerm] getName] ne "CLK" || [$master isBlock] || [$master getName] eq "sg13g2_slgcp_1"} continue
             lassign [[$iterm getInst] getLocation] x y
             if {abs($x - $dx) + abs($y - $dy) > $reach} {
                 lappend far [list $iterm $x $y]
