@@ -47,6 +47,11 @@ Restructurings
      - +0.189 ns
      - +0.373 ns
      - -0.290 ns (``u_loop.distance_q[30]``)
+   * - same RTL, routed in run r15 (commits ``4a43cf4`` to ``cfd620b``)
+     - 40,110 cycles, 14,020 grid events, 0 mismatches
+     - +0.223 ns
+     - +0.378 ns
+     - -0.224 ns (``u_loop.distance_q[30]``); +0.021 ns at sign-off
 
 The slacks come from ``scripts/loop_slack.tcl`` on run r05's detailed placement at the slow
 corner (ideal clocks, placement parasitics, 5% derates, 0.3 ns uncertainty): the ``D`` register's
@@ -56,5 +61,7 @@ slack of the loop is not measured yet.
 
 The routed figures come from the same script on run r12's final database (``LOOP_STAGE=7_route``),
 which then reads the flow's slow-corner extraction with the capacitance scaled as sign-off scales
-it and propagated clocks, with the kit's slow Liberty. The worst loop register is the pairing
+it and propagated clocks, with the kit's slow Liberty. The kit's Liberty reads about 0.2 to 0.4 ns
+pessimistic against the platform's, which sign-off uses: on run r15's database the script gives
+-0.224 ns at ``u_loop.distance_q[30]`` and sign-off +0.021 ns at the same register. The worst loop register is the pairing
 distance, which is not on the recurrence; its path starts at the sweep-limit select.

@@ -38,3 +38,9 @@ r12_clean_signoff,RTL 003a901 TAPS 3,global route,-0.993,-0.013,,0.061,0,,,,crit
 r12_clean_signoff,RTL 003a901 TAPS 3,detail route,-3.301,-0.770,-71.8,-0.059,0,0,,,extracted with sign-off's scale and Liberty; lane 5 booth encoder nets at 2.7 ns of slew
 r12_clean_signoff,RTL 003a901 TAPS 3,post-route round,-1.532,-0.451,-14.7,0.027,0,0,1219148,55.8,50 cells added and 63 resized; 353 nets routed again; 0 router and antenna violations
 r12_clean_signoff,RTL 003a901 TAPS 3,sign-off,-1.532,-0.450,,0.027,,0,1219148,55.8,SIGNOFF FAIL: routing and drc failed only on stale r09 rows; open slack clocks electrical; LVS DRC IR port skew (0.207 ns) pass
+r14_clean_signoff,RTL 003a901 TAPS 3,detailed placement,-0.400,0.102,-2.602,,,,1128680,53.9,repair to 1.0 ns slew with test_mode and scan_en released; clean clone of 4a43cf4
+r14_clean_signoff,RTL 003a901 TAPS 3,global route,-0.937,-0.013,,0.062,0,,,,33 far-register clock buffers; one in front of the register file's write gate
+r14_clean_signoff,RTL 003a901 TAPS 3,detail route,-2.572,-0.607,-28.3,-0.267,0,0,,,extracted with sign-off's scale and Liberty; 744 pins over the 1.0 ns repair limit
+r14_clean_signoff,RTL 003a901 TAPS 3,post-route round,-0.212,0.061,-0.362,0.017,0,0,,,balance cells behind the gates (c209574); 288 cells added and 225 resized; 1376 nets routed again; 0 router and antenna violations
+r14_clean_signoff,RTL 003a901 TAPS 3,sign-off,-0.212,0.060,,0.019,,0,1240393,56.2,SIGNOFF OPEN: open slack (2 endpoints) clocks (clk_fab port skew 0.617 ns) electrical (macro pins); DRC LVS IR pass
+r15_skew_signoff,RTL 003a901 TAPS 3,useful-skew stage,0.021,0.061,0,0.050,0,0,,,4 clock delay cells on u_writer.gap_count_q[30:31] and 27 hold cells; 60 nets routed again (cfd620b)
