@@ -9,8 +9,8 @@ pins, clock tree, macros and power grid. The base revision has no mode-hop
 guard, and the guard revision is the base database with the change order of
 :doc:`guard` applied as an ECO.
 
-The supply and clock figures below come from the routed database of run r12
-(``runs/r12_clean_signoff.rst``) and the rest of the layout figures from run
+The supply and clock figures below come from the routed database of run r15
+(``runs/r14_clean_signoff.rst``) and the rest of the layout figures from run
 r09 (``runs/r09_clean_signoff.rst``). Neither run is signed off, and every
 figure will be taken again from the final run of each revision.
 
@@ -169,8 +169,8 @@ power straps and rings as for its signals.
 
 The specification's limit of 3% static drop applies to each rail from the
 chip's supply to the cells, so it is shared between the chip and the block.
-Fed at its TopMetal1 pins, the block's own drop is 0.13% (1.5 mV) at the
-sign-off workload of 141 mW (run r12), so the chip's grid may drop up to
+Fed at its TopMetal1 pins, the block's own drop is 0.135% (1.6 mV) at the
+sign-off workload of 143.1 mW (run r15), so the chip's grid may drop up to
 2.87% of the supply at the block's straps.
 
 Clocks
@@ -184,7 +184,7 @@ against each other either. Both run at 40 ns in scan shift.
 Each clock enters the block at its own edge (``clk_acq`` west, ``clk_fab``
 east) and drives its own tree. The table gives the late arrival at the
 register clock pins from the block's clock pin, with extracted wires and the
-functional SDC's derates, from the project's clock report of run r12. The
+functional SDC's derates, from the project's clock report of run r15. The
 mean is the insertion delay, and the skew is the largest less the smallest
 arrival. The macros' clock pins are tapped 0.2 to 0.8 ns ahead of the
 registers.
@@ -199,34 +199,34 @@ registers.
      - Macro clock pins, mean (ns)
    * - ``clk_acq``
      - slow
-     - 2.330 / 2.543 / 3.061
-     - 0.732
-     - 1.706
+     - 2.338 / 2.553 / 3.142
+     - 0.804
+     - 1.731
    * - ``clk_acq``
      - typical
-     - 1.551 / 1.702 / 2.151
-     - 0.600
-     - 1.156
+     - 1.564 / 1.711 / 2.231
+     - 0.667
+     - 1.172
    * - ``clk_acq``
      - fast
-     - 1.093 / 1.212 / 1.605
-     - 0.512
-     - 0.837
+     - 1.109 / 1.222 / 1.685
+     - 0.575
+     - 0.846
    * - ``clk_fab``
      - slow
-     - 1.960 / 2.053 / 2.476
-     - 0.515
-     - 1.562
+     - 2.141 / 2.234 / 2.843
+     - 0.703
+     - 1.742
    * - ``clk_fab``
      - typical
-     - 1.266 / 1.351 / 1.689
-     - 0.423
-     - 1.033
+     - 1.378 / 1.478 / 2.012
+     - 0.634
+     - 1.178
    * - ``clk_fab``
      - fast
-     - 0.857 / 0.940 / 1.228
-     - 0.371
-     - 0.729
+     - 0.931 / 1.041 / 1.514
+     - 0.583
+     - 0.853
 
 The chip's tree must allow for this insertion delay where its own registers
 exchange data with the block. The timing models carry it, so the chip's tree
