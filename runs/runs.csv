@@ -44,3 +44,4 @@ r14_clean_signoff,RTL 003a901 TAPS 3,detail route,-2.572,-0.607,-28.3,-0.267,0,0
 r14_clean_signoff,RTL 003a901 TAPS 3,post-route round,-0.212,0.061,-0.362,0.017,0,0,,,balance cells behind the gates (c209574); 288 cells added and 225 resized; 1376 nets routed again; 0 router and antenna violations
 r14_clean_signoff,RTL 003a901 TAPS 3,sign-off,-0.212,0.060,,0.019,,0,1240393,56.2,SIGNOFF OPEN: open slack (2 endpoints) clocks (clk_fab port skew 0.617 ns) electrical (macro pins); DRC LVS IR pass
 r15_skew_signoff,RTL 003a901 TAPS 3,useful-skew stage,0.021,0.061,0,0.050,0,0,,,4 clock delay cells on u_writer.gap_count_q[30:31] and 27 hold cells; 60 nets routed again (cfd620b)
+r15_skew_signoff,RTL 003a901 TAPS 3,sign-off,0.021,0.060,,0.051,,0,1240946,56.2,SIGNOFF OPEN: 27 passed; open clocks (clk_fab port skew 0.617 ns) electrical (macro pins only); slack DRC LVS IR pass
