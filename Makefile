@@ -34,21 +34,25 @@ ci-early: ci-flow
 
 ci: model-test unit loop-closure ci-bench ci-early
 
-# both revisions: the whole sign-off on the routed block and the project's own checks, then the change
-# order on that block, its sign-off and the own checks on the guard revision
-SIGNOFF_CORES ?= 8
+# both revisions: each one's views, its whole sign-off and the project's own checks. The guard revision
+# is the change order on the base revision's routed block and needs only that block, so that
+# make -j2 signoff runs it beside the base revision's sign-off.
+SIGNOFF_CORES ?= 6
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, to be committed
 SIGNOFF_FLAGS ?=
+# the base revision is signed off with the release bars, on which nothing may be open
+SIGNOFF_BASE_FLAGS ?= --release
 OWN_CHECKS := scan-shift four-state check-topmetal2 clock-report clock-path-slew
 ECO_CONFIG := signoff/saintes_acq_eco.toml
 GUARD_BUILD := build/eco_route
 GUARD_CHECKS := ROUTE_ODB=$(GUARD_BUILD)/7_route.odb FINAL_GDS=$(GUARD_BUILD)/8_final.gds \
   SCAN_CHAINS=$(GUARD_BUILD)/scan_chains.txt CHECKS_BUILD=build/checks_guard
 
-# own checks with the given variables; a failing one must be listed in signoff/pending
+# own checks, $(1) the variables and $(2) the revision's view check; a failing one must be listed in
+# signoff/pending
 define own_checks
 	@failed=""; \
-	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check $(1) || failed="$$failed $$check"; done; \
+	for check in $(OWN_CHECKS) $(2); do $(MAKE) --no-print-directory $$check $(1) || failed="$$failed $$check"; done; \
 	for check in $$failed; do \
 	    grep -q "^$$check " signoff/pending || { echo "own check $$check failed and is not in signoff/pending"; exit 1; }; \
 	    echo "own check $$check failed and is listed in signoff/pending"; \
@@ -60,14 +64,16 @@ signoff_verdict = $(PYTHON) -c 'import json, sys; verdict = json.load(open("buil
 signoff: signoff-base signoff-guard
 
 signoff-base: gds check-floorplan
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || true
-	$(call own_checks,)
+	$(MAKE) --no-print-directory views-base
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_BASE_FLAGS) $(SIGNOFF_FLAGS) || true
+	$(call own_checks,,views-check-base)
 	$(call signoff_verdict,saintes_acq)
 
-signoff-guard: signoff-base
+signoff-guard: gds
 	$(MAKE) --no-print-directory eco ECO_BASE=$(FLOW_BUILD) ECO_OUT=$(GUARD_BUILD)
+	$(MAKE) --no-print-directory views-guard
 	$(SIGNOFF) run $(ECO_CONFIG) -D base=$(FLOW_BUILD) -D eco=$(GUARD_BUILD) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || true
-	$(call own_checks,$(GUARD_CHECKS))
+	$(call own_checks,$(GUARD_CHECKS),views-check-guard)
 	$(call signoff_verdict,saintes_acq_eco)
 
 clean:

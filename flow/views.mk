@@ -20,8 +20,14 @@ VIEWS_REVISIONS := $(foreach revision,base guard,$(if $(wildcard $(VIEWS_SOURCE_
 views_files = $(addprefix $(1)/saintes_acq,.gds .lef .v .pg.v $(foreach corner,$(VIEWS_CORNERS),_$(corner).lib _$(corner).spef) \
   $(foreach mode,$(VIEWS_MODES),_$(mode).sdc))
 
-.PHONY: FORCE views views-check views-check-broken $(addprefix views-check-,base guard)
+.PHONY: FORCE views views-base views-guard views-commit views-check views-check-broken $(addprefix views-check-,base guard)
 FORCE:
+
+# The views that are committed under views/REVISION and compared by the sign-off's rebuilt check with
+# the ones just built: the abstract, the timing models and the constraints. The GDS, netlists and
+# parasitics are rebuilt by make and not committed.
+VIEWS_COMMITTED := saintes_acq.lef $(foreach corner,$(VIEWS_CORNERS),saintes_acq_$(corner).lib) \
+  $(foreach mode,$(VIEWS_MODES),saintes_acq_$(mode).sdc)
 
 # run a step with its log and time, and show the log's end when it fails
 define views_step
@@ -71,6 +77,19 @@ views: $(foreach revision,$(VIEWS_REVISIONS),$(call views_files,$(VIEWS_BUILD)/$
 	  case " $(VIEWS_REVISIONS) " in *" $$revision "*) cat $(VIEWS_BUILD)/$$revision/logs/*.time | sed "s/^/views: $$revision /";; \
 	  *) echo "views: $$revision has no routed database, no views written";; esac; \
 	done
+
+# one revision's views, which must have a routed database
+views-base views-guard: views-%:
+	@test -n "$(filter $*,$(VIEWS_REVISIONS))" || { echo "views: $* has no routed database in $(VIEWS_SOURCE_$*)"; exit 1; }
+	@$(MAKE) --no-print-directory $(call views_files,$(VIEWS_BUILD)/$*)
+
+# copies the built views of both revisions to views/, to be committed
+views-commit: views-base views-guard
+	@for revision in base guard; do \
+	  mkdir -p views/$$revision; \
+	  for file in $(VIEWS_COMMITTED); do cp $(VIEWS_BUILD)/$$revision/$$file views/$$revision/$$file; done; \
+	done
+	@echo "views-commit: $(words $(VIEWS_COMMITTED)) views of each revision copied to views/base and views/guard"
 
 # Every check runs even when an earlier one fails, and a step that stops without a verdict fails too.
 # The model check of the fast corner compares with the slow corner's figures, so the corners run in that order.
