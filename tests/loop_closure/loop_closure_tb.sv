@@ -194,6 +194,10 @@ module loop_closure_tb;
         settings.kp = data[4:0];
         settings.ki = data[12:8];
         settings.k = data[23:16];
+`ifdef GUARD_THRESHOLD
+        // a bad input for the guard revision's comparison: the guard on
+        settings.guard_threshold = `GUARD_THRESHOLD;
+`endif
       end
       12'h00C: settings.d_init = data[27:0];
       12'h010: settings.t_init = data[25:0];
@@ -223,6 +227,17 @@ module loop_closure_tb;
     mismatches++;
   endtask
 
+  // The guard revision's point items carry the guard's invalid mark in bit 0 of the position (guard
+  // specification, the patch), which must read 0 with the guard off where the base revision has the
+  // position's own bit; everything else must be equal.
+  function automatic grid_item_t expected_item(grid_item_t reference);
+    grid_item_t expected = reference;
+`ifdef GUARD_REVISION
+    if (reference.kind == ITEM_POINT) expected.value[0] = 1'b0;
+`endif
+    return expected;
+  endfunction
+
   always_ff @(posedge clk) begin
     if (rst_n) begin
       compared <= compared + 1;
@@ -230,7 +245,7 @@ module loop_closure_tb;
         events <= events + 1;
       end
       if (item_valid[0] !== item_valid[1]) report("item_valid", 128'(item_valid[0]), 128'(item_valid[1]));
-      if (item_valid[0] && item[0] !== item[1]) report("item", 128'(item[0]), 128'(item[1]));
+      if (item_valid[0] && item[0] !== expected_item(item[1])) report("item", 128'(item[0]), 128'(expected_item(item[1])));
       if (sweep_accept[0] !== sweep_accept[1]) report("sweep_accept", 128'(sweep_accept[0]), 128'(sweep_accept[1]));
       if (line_sample_valid[0] !== line_sample_valid[1]) report("line_sample_valid", 128'(line_sample_valid[0]), 128'(line_sample_valid[1]));
       if (line_sample_valid[0] && line_sample_grid[0] !== line_sample_grid[1]) report("line_sample_grid", 128'(line_sample_grid[0]), 128'(line_sample_grid[1]));
@@ -243,7 +258,7 @@ module loop_closure_tb;
       if (period[0] !== period[1]) report("period", 128'(period[0]), 128'(period[1]));
       if (skipped_sweeps[0] !== skipped_sweeps[1]) report("skipped_sweeps", 128'(skipped_sweeps[0]), 128'(skipped_sweeps[1]));
       if (release_valid[0] !== release_valid[1]) report("release_valid", 128'(release_valid[0]), 128'(release_valid[1]));
-      if (release_valid[0] && release_item[0] !== release_item[1]) report("release_item", 128'(release_item[0]), 128'(release_item[1]));
+      if (release_valid[0] && release_item[0] !== expected_item(release_item[1])) report("release_item", 128'(release_item[0]), 128'(expected_item(release_item[1])));
     end
   end
 
