@@ -21,7 +21,7 @@ ECO_SIGNOFF_RUNS := workload backpressure sweep_lengths mid_sweep corrections k1
 ECO_OPENROAD = openroad -no_init -threads $(ECO_THREADS) -exit
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
-.PHONY: eco-rtl eco-cases eco-bench eco-bench-mutants eco-dry-run eco eco-compare eco-compare-broken eco-scan-shift
+.PHONY: eco-rtl eco-cases eco-bench eco-bench-mutants eco-dry-run eco eco-route eco-compare eco-compare-broken eco-scan-shift
 
 # patched copies of the RTL, the bench and the model, and the design file that names them; the
 # frozen sources stay as they are
@@ -79,10 +79,23 @@ endef
 
 # the change order on the base revision's routed database: the guard revision's netlist, the patch
 # inserted, placed and routed, the chain list, the GDS, then the frozen macros and straps compared and
-# every chain shifted
+# every chain shifted. The stage runs again only when the content of its inputs changes: the base's
+# routed database, extraction and chain list, and the scripts, RTL and constraints that it reads.
+ECO_STAMP_FILES = $(sort $(wildcard eco/*.tcl eco/*.py eco/*.patch eco/*.sv eco/rtl/*.sv flow/*.tcl flow/*.py flow/*.v \
+  rtl/*.sv constraints/*.sdc) eco/eco.mk)
+ECO_INPUTS := $(ECO_OUT).inputs.sha256
 eco: eco-cases
 	@for file in $(ECO_BASE)/7_route.odb $(ECO_BASE)/7_route.spef $(ECO_BASE)/scan_chains.txt; do \
 	  test -f $$file || { echo "eco: $$file not found"; exit 1; }; done
+	@{ for file in 7_route.odb 7_route.spef scan_chains.txt; do \
+	    echo "$$(sha256sum < $(ECO_BASE)/$$file | cut -c1-64)  base/$$file"; done; sha256sum $(ECO_STAMP_FILES); } > $(ECO_INPUTS)
+	@if test -f $(ECO_OUT)/8_final.gds && cmp -s $(ECO_INPUTS) $(ECO_OUT)/inputs.sha256; then \
+	  echo "eco: inputs unchanged since $(ECO_OUT) was built, stage kept"; \
+	else $(MAKE) --no-print-directory eco-route; fi
+	@cat $(ECO_OUT)/reports/eco_route.txt $(ECO_OUT)/reports/eco_after_corners.txt
+	@$(MAKE) --no-print-directory eco-compare eco-scan-shift
+
+eco-route:
 	rm -rf $(ECO_OUT)
 	mkdir -p $(ECO_OUT)/logs
 	$(call eco_step,1_synth,env RTL_FILES="$(ECO_RTL_FILES)" FLOW_BUILD=$(ECO_OUT) TMPDIR=/tmp yosys -c flow/synth.tcl)
@@ -91,8 +104,7 @@ eco: eco-cases
 	  ECO_BASE_SPEF=$(ECO_BASE)/7_route.spef ECO_CHAINS=$(ECO_BASE)/scan_chains.txt ECO_SYNTH=$(ECO_OUT)/1_synth.v \
 	  FLOW_THREADS=$(ECO_THREADS) $(ECO_OPENROAD) eco/eco.tcl)
 	$(call eco_step,8_gds,$(KLAYOUT_PYTHON) flow/gds.py $(ECO_OUT)/7_route.def $(ECO_OUT)/8_final.gds saintes_acq)
-	@cat $(ECO_OUT)/reports/eco_route.txt $(ECO_OUT)/reports/eco_after_corners.txt
-	@$(MAKE) --no-print-directory eco-compare eco-scan-shift
+	cp $(ECO_INPUTS) $(ECO_OUT)/inputs.sha256
 
 # macro places and Metal5 straps of the base and the guard revision
 ECO_COMPARE = $(ECO_OUT)/compare
