@@ -331,8 +331,21 @@ Nothing is written there and nothing of the base is rebuilt. The outputs go to
 #. Wires are destroyed only on nets whose pins changed. Incremental global
    routing (``global_route -start_incremental`` before the edits,
    ``-end_incremental`` after them) routes those nets and the new ones on
-   the flow's layers (clock nets on Metal4 and Metal5), and
-   ``detailed_route`` then routes only nets without wires. Up to five
+   the flow's layers (clock nets on Metal4 and Metal5).
+#. The new cells are sized again for setup on parasitics from the global
+   routes, every base cell dont_touch. Placement estimates run straight
+   through the memory macros: on run r18's block an inverter of the new
+   read decode sat above lane 3's sample bank and the NOR4 that it feeds
+   below it, placement gave that net 67 fF, extraction 215 fF, and the
+   path to ``hrdata_q[28]`` failed sign-off by 0.390 ns. The global route
+   goes round the macro (188 fF). A net driven by a new cell that still
+   has more than 0.6 ns of slew on the global routes after sizing gets an
+   ``sg13g2_buf_4`` next to its driver, worst slew first while the count
+   stays 8 cells under the limit, since a NOR4 or an O21AI has no larger
+   size; the buffers are sized with the other new cells, legalized, and
+   their nets routed globally. The report lists the slow nets before and
+   after.
+#. ``detailed_route`` then routes only nets without wires. Up to five
    antenna rounds follow, in which diodes are placed with every other cell
    locked and then routed. Fill and ``global_connect`` come before each
    detailed route.
