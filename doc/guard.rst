@@ -349,8 +349,23 @@ Nothing is written there and nothing of the base is rebuilt. The outputs go to
    antenna rounds follow, in which diodes are placed with every other cell
    locked and then routed. Fill and ``global_connect`` come before each
    detailed route.
+#. The block is extracted (``eco_routed.spef``) and timed at the slow
+   corner. Detailed routing reroutes base nets beside the new cells, and the
+   new loads slow the base nets that they read: on run r18's block, with the
+   new cells already sized and buffered on the global routes, the change
+   left ``hrdata_q[8]`` at -0.077 ns (``ahb_haddr[4]``'s input buffer with a
+   third load and two nets of the read mux rerouted longer) and
+   ``gap_count_q[30]`` at -0.024 ns. When the slow corner fails,
+   ``repair_timing`` repairs setup with a margin of 0.05 ns by sizing and
+   buffering, base cells included and the hold delay cells kept; each
+   change counts against the limit (resized, added, or moved when
+   legalization moves it). The changed cells are legalized with every
+   other cell locked, their nets lose their wires and are routed again
+   globally and in detail, with the antenna rounds. The routes are first
+   copied back by net id from the database written before extraction,
+   which drops the router's patch wires.
 #. ``7_route.odb``, ``7_route.def`` and ``7_route.v`` are written before
-   extraction, which drops the router's patch wires. The chain list
+   the final extraction. The chain list
    ``scan_chains.txt`` is the base's with the new registers inserted. The
    extraction gives ``7_route.spef`` and its slow, fast and typical copies,
    and the reports compare slack before and after.
