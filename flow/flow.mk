@@ -39,7 +39,7 @@ $(eval $(call flow_stamp,5_3_detail_place,$(FLOW_STAMPS)/5_2_scan_stitch.sha256 
 $(eval $(call flow_stamp,6_cts,$(FLOW_STAMPS)/5_3_detail_place.sha256 flow/clock_tree.tcl flow/clock_balance.tcl flow/legalize.tcl flow/corners.tcl flow/report.tcl))
 $(eval $(call flow_stamp,7_1_global_route,$(FLOW_STAMPS)/6_cts.sha256 flow/global_route.tcl flow/macro_pins.tcl flow/legalize.tcl flow/corners.tcl flow/report.tcl))
 $(eval $(call flow_stamp,7_2_detail_route,$(FLOW_STAMPS)/7_1_global_route.sha256 flow/detail_route.tcl flow/legalize.tcl))
-$(eval $(call flow_stamp,7_route,$(FLOW_STAMPS)/7_4_skew.sha256 flow/route_final.tcl flow/corners.tcl flow/signoff_corners.tcl flow/report.tcl))
+$(eval $(call flow_stamp,7_route,$(FLOW_STAMPS)/7_5_repair.sha256 flow/route_final.tcl flow/corners.tcl flow/signoff_corners.tcl flow/report.tcl))
 $(eval $(call flow_stamp,8_gds,$(FLOW_STAMPS)/7_route.sha256 flow/gds.py))
 
 $(FLOW_BUILD)/1_synth.v: $(FLOW_STAMPS)/1_synth.sha256
@@ -81,7 +81,7 @@ $(FLOW_BUILD)/7_2_detail_route.odb: $(FLOW_STAMPS)/7_2_detail_route.sha256 | $(F
 -include flow/post_route.mk
 
 # slack and antennas on extracted parasitics, and the final database, DEF and netlist
-$(FLOW_BUILD)/7_route.odb: $(FLOW_STAMPS)/7_route.sha256 | $(FLOW_BUILD)/7_4_skew.odb
+$(FLOW_BUILD)/7_route.odb: $(FLOW_STAMPS)/7_route.sha256 | $(FLOW_BUILD)/7_5_repair.odb
 	$(call flow_stage,7_route,$(OPENROAD_RUN) flow/route_final.tcl)
 	@cat $(FLOW_BUILD)/reports/7_route_corners.txt
 

@@ -14,3 +14,10 @@ $(eval $(call flow_stamp,7_4_skew,$(FLOW_STAMPS)/7_3_post_route.sha256 flow/skew
 $(FLOW_BUILD)/7_4_skew.odb: $(FLOW_STAMPS)/7_4_skew.sha256 | $(FLOW_BUILD)/7_3_post_route.odb
 	$(call flow_stage,7_4_skew,$(OPENROAD_RUN) flow/skew_eco.tcl)
 	@cat $(FLOW_BUILD)/reports/7_4_skew.txt
+
+$(eval $(call flow_stamp,7_5_repair,$(FLOW_STAMPS)/7_4_skew.sha256 flow/last_repair.tcl flow/signoff_corners.tcl flow/legalize.tcl flow/report.tcl))
+
+# the last setup violations after routing, repaired on the routed database (unchanged when there are none)
+$(FLOW_BUILD)/7_5_repair.odb: $(FLOW_STAMPS)/7_5_repair.sha256 | $(FLOW_BUILD)/7_4_skew.odb
+	$(call flow_stage,7_5_repair,$(OPENROAD_RUN) flow/last_repair.tcl)
+	@cat $(FLOW_BUILD)/reports/7_5_repair.txt

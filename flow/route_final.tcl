@@ -3,7 +3,7 @@ source flow/signoff_corners.tcl
 source flow/load.tcl
 source flow/report.tcl
 set ::clock_tree_built 1
-load_stage 7_4_skew
+load_stage 7_5_repair
 
 # names
 # A backslash that escapes no bracket breaks the SPEF reader (STA-1670). The clock tree stage built

@@ -1,0 +1,190 @@
+source flow/config.tcl
+source flow/signoff_corners.tcl
+source flow/load.tcl
+source flow/report.tcl
+source flow/legalize.tcl
+set ::clock_tree_built 1
+load_stage 7_4_skew
+set_dont_use $place_dont_use
+set_wire_rc -signal -layers {Metal2 Metal3 Metal4}
+set_wire_rc -clock -layers {Metal4 Metal5}
+set block [ord::get_db_block]
+
+# The last violations, repaired on the routed database.
+# The useful-skew stage repairs on its own extraction and then routes the changed nets again, which
+# moves other paths: run r19's block left it with every endpoint positive and then, routed, with
+# u_regs.hrdata_q[8] at -0.003 ns behind an O21AI (which has no larger size) driving 65 fF at the
+# slow corner. This stage extracts the block again and, only when a setup slack at the slow corner
+# is under the margin, repairs those paths by sizing and buffering with a margin of 0.05 ns, keeps
+# the hold delay cells, legalizes the changed cells with every other cell locked, and routes their
+# nets again. Clock cells are not touched (the repair leaves clock nets alone). Without a violation
+# the database passes through unchanged.
+set repair_margin 0.05
+
+# the same extraction as the useful-skew stage
+proc extract_corners {name} {
+    foreach {layer ohms} $::via_ohms {
+        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    }
+    extract_parasitics -ext_model_file $::rcx_rules
+    write_spef $::build_dir/$name.spef
+    set channel [open $::build_dir/$name.spef]
+    set nominal [read $channel]
+    close $channel
+    foreach {corner scale} {slow 1.12 fast 0.88 typical 1} {
+        set channel [open $::build_dir/${name}_$corner.spef w]
+        puts -nonewline $channel [regsub {\*C_UNIT 1 PF} $nominal "*C_UNIT $scale PF"]
+        close $channel
+    }
+    read_corners $name
+}
+proc read_corners {name} {
+    foreach corner {slow fast typical} {
+        read_spef -corner $corner $::build_dir/${name}_$corner.spef
+    }
+    read_constraints $::sdc_func
+}
+define_process_corner -ext_model_index 0 extracted
+extract_corners 7_5_extracted
+
+# routes as the router wrote them, copied back by net id (extraction drops the patch wires)
+set pristine [odb::dbDatabase_create]
+odb::read_db $pristine $build_dir/7_4_skew.odb
+set pristine_block [[$pristine getChip] getBlock]
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set source [[odb::dbNet_getNet $pristine_block [$net getId]] getWire]
+    if {$source eq "NULL" || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    [odb::dbWire_create $net] append $source
+}
+odb::dbDatabase_destroy $pristine
+
+proc worst {corner clock delay} {
+    set paths [find_timing_paths -path_delay $delay -to [get_clocks $clock] -scenes $corner -group_path_count 1 -sort_by_slack]
+    return [expr {[llength $paths] ? [sta::time_sta_ui [[lindex $paths 0] slack]] : "nan"}]
+}
+proc figures {label} {
+    set lines {}
+    foreach corner {slow fast typical} {
+        foreach clock {clk_acq clk_fab} {
+            foreach {check delay} {setup max hold min} {
+                lappend lines [format "%-7s %-8s %-8s %-6s %8.3f" $label $corner $clock $check [worst $corner $clock $delay]]
+            }
+        }
+    }
+    return $lines
+}
+set summary [list "stage    corner   clock    check     worst ns"]
+lappend summary {*}[figures before]
+set worst_setup [tcl::mathfunc::min [worst slow clk_acq max] [worst slow clk_fab max]]
+lappend summary [format "worst setup slack at the slow corner %.3f ns, margin %.3f ns" $worst_setup $repair_margin]
+
+set changed {}
+if {$worst_setup < $repair_margin} {
+    remove_fillers
+    # buffering needs an estimate for the nets that it makes; the extraction is read again over it
+    estimate_parasitics -placement
+    read_corners 7_5_extracted
+    set before {}
+    set held_delays {}
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+        # hold delay cells keep their delay
+        if {[string match sg13g2_dlygate* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+            $inst setDoNotTouch 1
+            lappend held_delays $inst
+        }
+    }
+    set connections {}
+    foreach net [$block getNets] {
+        dict set connections [$net getName] [lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]]
+    }
+    set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
+    foreach {layer adjustment} {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15} {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+    global_route -start_incremental
+    repair_timing -setup -setup_margin $repair_margin -repair_tns 100 -max_passes 20 \
+        -skip_buffer_removal -skip_gate_cloning -skip_pin_swap
+    foreach inst $held_delays {
+        $inst setDoNotTouch 0
+    }
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name]} {
+            lappend changed $inst
+            lappend summary "added $name [[$inst getMaster] getName]"
+        } elseif {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+            lappend changed $inst
+            lappend summary "sized $name [lindex [dict get $before $name] 0] to [[$inst getMaster] getName]"
+        }
+    }
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {$inst ni $changed && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    join_fences
+    detailed_placement -max_displacement {500 100}
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement
+    set touched {}
+    foreach inst $changed {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+    foreach net [$block getNets] {
+        set name [$net getName]
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set pins [lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]]
+        if {![dict exists $connections $name] || [dict get $connections $name] ne $pins} {
+            dict set touched $name $net
+        }
+    }
+    set destroyed 0
+    dict for {name net} $touched {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr destroyed
+        }
+    }
+    lappend summary "cells changed [llength $changed], routes removed $destroyed"
+    global_route -end_incremental -congestion_report_file $report_dir/7_5_congestion.rpt
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
+    check_placement
+    detailed_route -output_drc $report_dir/7_5_route_drc.rpt -verbose 1
+    for {set round 1} {$round <= 3} {incr round} {
+        if {![check_antennas -report_file $report_dir/7_5_antennas_$round.rpt]} break
+        remove_fillers
+        repair_antennas sg13g2_antennanp -ratio_margin 10
+        filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+        global_connect
+        detailed_route -output_drc $report_dir/7_5_route_drc.rpt -verbose 1
+    }
+    set antenna_nets [check_antennas -report_file $report_dir/7_5_antennas.rpt]
+    set channel [open $report_dir/7_5_route_drc.rpt]
+    set router_violations [regexp -all -line {^\s*violation type:} [read $channel]]
+    close $channel
+    lappend summary "router violations $router_violations, antenna nets $antenna_nets"
+    save_stage 7_5_repair
+    # figures after, on a new extraction, written after the database since it drops the patch wires
+    extract_corners 7_5_repair
+    lappend summary {*}[figures after]
+} else {
+    lappend summary "no repair needed; database unchanged"
+    save_stage 7_5_repair
+}
+set channel [open $report_dir/7_5_repair.txt w]
+puts $channel [join $summary \n]
+close $channel
+puts [join $summary \n]
