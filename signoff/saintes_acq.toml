@@ -69,3 +69,17 @@ reason = "reset pins, asserted asynchronously and released through a two-flop sy
 what = "unread_input"
 names = ["ahb_haddr[12]", "ahb_haddr[13]", "ahb_haddr[14]", "ahb_haddr[15]", "ahb_haddr[16]", "ahb_haddr[17]", "ahb_haddr[18]", "ahb_haddr[19]", "ahb_haddr[20]", "ahb_haddr[21]", "ahb_haddr[22]", "ahb_haddr[23]", "ahb_haddr[24]", "ahb_haddr[25]", "ahb_haddr[26]", "ahb_haddr[27]", "ahb_haddr[28]", "ahb_haddr[29]", "ahb_haddr[30]", "ahb_haddr[31]", "ahb_hburst", "ahb_hprot", "ahb_hmastlock", "ahb_htrans[0]"]
 reason = "the slave decodes a 4 KiB window, takes every transfer as single, and needs only the NONSEQ or SEQ bit of htrans; the fabric decoder uses the upper address bits"
+
+# hand-off views committed under views/base (make views-commit), each compared with the one that
+# make views-base has just built from the routed block
+[[rebuilt]]
+committed = "views/base/saintes_acq.lef"
+built = "build/views/base/saintes_acq.lef"
+
+[[rebuilt]]
+committed = "views/base/*.lib"
+built = "build/views/base/*.lib"
+
+[[rebuilt]]
+committed = "views/base/*.sdc"
+built = "build/views/base/*.sdc"
