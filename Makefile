@@ -40,7 +40,9 @@ ci: model-test unit loop-closure loop-closure-guard ci-bench ci-early
 SIGNOFF_CORES ?= 6
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, to be committed
 SIGNOFF_FLAGS ?=
-# the base revision is signed off with the release bars, on which nothing may be open
+# The base revision is signed off with the release bars, on which nothing may be open and the figures
+# must lie within 2% of runs/signoff.csv. A release run cannot record, so the base's figures are
+# recorded with SIGNOFF_BASE_FLAGS= SIGNOFF_FLAGS=--record.
 SIGNOFF_BASE_FLAGS ?= --release
 OWN_CHECKS := scan-shift four-state check-topmetal2 clock-report clock-path-slew
 ECO_CONFIG := signoff/saintes_acq_eco.toml
