@@ -38,6 +38,20 @@ figure = "cells_changed"
 value = "cells_added + cells_resized + cells_moved"
 max = 250
 
+# hand-off views of the guard revision committed under views/guard (make views-commit), each
+# compared with the one that make views-guard has just built from the guard's routed block
+[[rebuilt]]
+committed = "views/guard/saintes_acq.lef"
+built = "build/views/guard/saintes_acq.lef"
+
+[[rebuilt]]
+committed = "views/guard/*.lib"
+built = "build/views/guard/*.lib"
+
+[[rebuilt]]
+committed = "views/guard/*.sdc"
+built = "build/views/guard/*.sdc"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/saintes_acq_func.sdc"]
