@@ -9,8 +9,8 @@ pins, clock tree, macros and power grid. The base revision has no mode-hop
 guard, and the guard revision is the base database with the change order of
 :doc:`guard` applied as an ECO.
 
-The supply and clock figures below come from the routed database of run r18
-(``runs/r16_clean_signoff.rst``), the base revision's signed-off database, and
+The supply and clock figures below come from the routed database of run r19
+(``runs/r19_release.rst``), the base revision's signed-off database of release 1.0, and
 the rest of the layout figures from run r09 (``runs/r09_clean_signoff.rst``),
 which is not signed off and will be replaced by the final run's figures.
 
@@ -25,6 +25,14 @@ these folders. A revision without a routed database is skipped with a note,
 and ``make views`` fails when neither has one. The views follow the content
 of the database, the GDS and the scripts in ``flow/views/``, and they are
 written again only when that changes.
+
+Release 1.0 commits the abstract, the three timing models and the two SDC
+files of each revision under ``views/base`` and ``views/guard`` (``make
+views-commit``), built from run r19's databases. The sign-off's ``rebuilt``
+check compares them with the views just built by ``make views-base`` and
+``make views-guard``. The two revisions' abstracts are equal. The GDS, the
+netlists and the SPEF files are large and are rebuilt by ``make views``
+rather than committed.
 
 .. list-table::
    :header-rows: 1
@@ -169,8 +177,8 @@ power straps and rings as for its signals.
 
 The specification's limit of 3% static drop applies to each rail from the
 chip's supply to the cells, so it is shared between the chip and the block.
-Fed at its TopMetal1 pins, the block's own drop is 0.132% (1.6 mV) at the
-sign-off workload of 142.1 mW (run r18), so the chip's grid may drop up to
+Fed at its TopMetal1 pins, the block's own drop is 0.131% (1.6 mV) at the
+sign-off workload of 142.1 mW (run r19), so the chip's grid may drop up to
 2.87% of the supply at the block's straps.
 
 Clocks
@@ -184,7 +192,7 @@ against each other either. Both run at 40 ns in scan shift.
 Each clock enters the block at its own edge (``clk_acq`` west, ``clk_fab``
 east) and drives its own tree. The table gives the late arrival at the
 register clock pins from the block's clock pin, with extracted wires and the
-functional SDC's derates, from the project's clock report of run r18. The
+functional SDC's derates, from the project's clock report of run r19. The
 mean is the insertion delay, and the skew is the largest less the smallest
 arrival. The macros' clock pins are tapped 0.2 to 0.8 ns ahead of the
 registers.
@@ -199,34 +207,34 @@ registers.
      - Macro clock pins, mean (ns)
    * - ``clk_acq``
      - slow
-     - 2.407 / 2.615 / 3.358
-     - 0.951
-     - 1.807
+     - 2.401 / 2.584 / 3.341
+     - 0.940
+     - 1.757
    * - ``clk_acq``
      - typical
-     - 1.597 / 1.746 / 2.211
-     - 0.614
-     - 1.218
+     - 1.583 / 1.713 / 2.182
+     - 0.599
+     - 1.171
    * - ``clk_acq``
      - fast
-     - 1.126 / 1.243 / 1.557
-     - 0.431
-     - 0.878
+     - 1.105 / 1.211 / 1.522
+     - 0.417
+     - 0.834
    * - ``clk_fab``
      - slow
-     - 2.036 / 2.153 / 2.491
-     - 0.454
-     - 1.635
+     - 1.912 / 2.010 / 2.476
+     - 0.564
+     - 1.551
    * - ``clk_fab``
      - typical
-     - 1.343 / 1.419 / 1.736
-     - 0.392
-     - 1.097
+     - 1.241 / 1.325 / 1.747
+     - 0.506
+     - 1.044
    * - ``clk_fab``
      - fast
-     - 0.944 / 0.995 / 1.281
-     - 0.338
-     - 0.789
+     - 0.844 / 0.925 / 1.307
+     - 0.463
+     - 0.750
 
 The chip's tree must allow for this insertion delay where its own registers
 exchange data with the block. The timing models carry it, so the chip's tree

@@ -293,6 +293,16 @@ pin, one at a time, until its slack reaches 0.05 ns, as long as the paths that i
 cells locked and the routing of the changed nets follow, as in the post-route round. Only the
 register's own leaf net loses its route.
 
+``flow/last_repair.tcl`` (stage 7_5) repairs the last setup violations on the routed database.
+Routing the useful-skew stage's changed nets again moves other paths: run r19 left that stage with
+every endpoint positive on its own extraction and then, routed, with ``u_regs.hrdata_q[8]`` at
+-0.003 ns behind an O21AI that has no larger size. The stage extracts again and, only when a setup
+slack at the slow corner is under 0.05 ns, repairs by sizing and buffering with a 0.05 ns margin,
+keeping the hold delay cells, legalizes the changed cells with every other cell locked and routes
+their nets again with the antenna rounds; clock nets are left alone. Otherwise it passes the
+database through. In run r19 it sized one cell (``ahb_haddr[2]``'s input buffer) and clk_fab went
+from -0.003 ns to +0.104 ns.
+
 ``flow/route_final.tcl`` writes ``7_route.odb``, ``7_route.def`` and ``7_route.v`` before it
 extracts, then extracts, writes ``7_route.spef`` and a copy a corner with the sign-off's
 capacitance scale, reads the mode SDC again on them, reports slack at the slow and fast corners

@@ -1076,6 +1076,21 @@ added to the shared SDC. It fails in both modes, in 3 to 4 minutes::
    func: limit 0.150 ns, 14819 clock network pins, worst 0.735 ns at clkbuf_regs_0_clk_acq/A, 554 over
    shift: limit 0.150 ns, 14819 clock network pins, worst 0.735 ns at clkbuf_regs_0_clk_acq/A, 554 over
 
+Loop closure of the guard revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make loop-closure-guard`` builds the loop closure bench (``tests/loop_closure``) on the guard
+revision's loop units (the patched copies that ``make eco-rtl`` writes) with ``GUARD_REVISION``
+defined, and compares them cycle by cycle with the same base reference on the same case. The bench
+sets the settings from their reset value, whose guard threshold is 0, and the case's register
+writes leave that field alone, so the guard is off. Bit 0 of a point's position carries the guard's
+invalid mark in the guard revision (:doc:`guard`) and must read 0 there; every other bit of every
+compared signal must be equal. On the guard revision's RTL: 40,110 cycles, 14,020 grid events,
+0 mismatches. Built with ``LOOP_GUARD_DEFINES=-DGUARD_THRESHOLD=1``, which sets the threshold to
+1/64 sample on the case's ``LOOP_CTRL`` write, it fails with 185,499 mismatches; at 32 (half a
+sample) the guard never trips on this case and the run passes. CI runs it beside the base's loop
+closure test.
+
 Not covered
 ~~~~~~~~~~~
 

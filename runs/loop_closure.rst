@@ -57,6 +57,18 @@ Restructurings
      - +0.462 ns
      - +0.476 ns
      - +0.055 ns (``u_loop.distance_q[29]``), as at sign-off
+   * - same RTL, release 1.0 base revision, run r19 (commit ``e592dd4``)
+     - 40,110 cycles, 14,020 grid events, 0 mismatches
+     - +0.462 ns
+     - +0.503 ns
+     - +0.054 ns (``u_loop.distance_q[29]``)
+   * - guard revision, run r19's change order (``make loop-closure-guard`` on the guard RTL with
+       the threshold at 0; ``make loop-slack`` on its routed database)
+     - 40,110 cycles, 14,020 grid events, 0 mismatches (point position bit 0 read as the invalid
+       mark, 0); with the threshold at 1/64 sample, 185,499 mismatches, as it must
+     - +0.407 ns
+     - +0.114 ns (the guard gates the correction strobe)
+     - +0.082 ns (``u_loop.distance_q[29]``), 881 loop registers
 
 The slacks come from ``scripts/loop_slack.tcl`` on run r05's detailed placement at the slow
 corner (ideal clocks, placement parasitics, 5% derates, 0.3 ns uncertainty): the ``D`` register's
