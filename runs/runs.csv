@@ -49,3 +49,4 @@ r16_clean_signoff,RTL 003a901 TAPS 3,sign-off,0.013,0.092,,0.045,0,0,1238658,56.
 r17_skew_pins,RTL 003a901 TAPS 3,useful-skew stage,-0.004,0.083,-0.004,0.045,0,0,,,22 memory pin buffers in the useful-skew stage (39fff1e); u_loop.distance_q[31] at -0.004 ns; stopped before sign-off
 r18_clean_signoff,RTL 003a901 TAPS 3,sign-off,0.040,0.080,,0.045,0,0,1238943,56.2,SIGNOFF PASS: 29 passed; own checks pass; make signoff at 1c8077d on run r16's stages up to the post-route round
 r19_release_base,RTL 003a901 TAPS 3,sign-off,0.050,0.104,,0.043,0,0,1239618,56.2,SIGNOFF PASS with the release bars: 31 passed; own and view checks pass; build from an empty folder at b7bd3e6 fast-forwarded to e592dd4; last-repair stage sized 1 cell (clk_fab -0.003 to +0.104)
+r19_release_guard,guard RTL on r19 base,change order and sign-off,0.082,0.069,,0.040,0,0,1243900,56.3,SIGNOFF PASS saintes_acq_eco: 31 passed; frozen 7 of 7; 234 added 5 resized 2 moved (241 of 250); own and view checks pass; clk_acq figure from the stage's extraction

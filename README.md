@@ -8,78 +8,87 @@ lines, and streams grid points and axis records to the DMA engine as 128-bit bea
 configures it over AHB-Lite on the 100 MHz fabric clock. It is one flat block in IHP SG13G2 with
 eleven SRAM macros, built with its own Yosys and OpenROAD scripts.
 
-![Routed block of run r18](runs/r18_layout.png)
+![Routed base revision, run r19](runs/r19_layout.png)
 
-The base revision is **signed off**: run r18 ends in `SIGNOFF PASS saintes_acq: 29 passed`, in
-both modes at every corner, and the project's own checks pass on the same database
-(runs/r16_clean_signoff.rst). Run r16 built the block from synthesis in a fresh clone of commit
-`b2f9d9b` with `make signoff SIGNOFF_FLAGS=--record` at eight threads. Run r18 is the same command in
-a fresh clone of commit `1c8077d`, whose build folder started as a copy of run r16's: every stage up
-to the post-route round had the same input content at `1c8077d`, so `make` kept those stages and
-rebuilt the useful-skew stage, the final stage, the GDS, the sign-off and the own checks. The guard
-revision (the change order, doc/guard.rst) is **not signed off**: applied to run r18's database it
-misses setup by 0.390 ns on the register file's read data. The RTL is frozen (doc/spec.rst, RTL
-freeze and outline, lists the two changes made since).
+**Release 1.0** (doc/release.rst): both revisions are signed off from run r19, built in one clone
+whose build folder started empty (runs/r19_release.rst).
+
+- The **base revision** ends in `SIGNOFF PASS saintes_acq: 31 passed` with the release bars
+  (`signoff run signoff/saintes_acq.toml --release`), in both modes at every corner, with the
+  committed views equal to the ones just built, and the project's own checks and view checks pass
+  on the same database. Commit `e592dd4`.
+- The **guard revision** (the change order of doc/guard.rst, applied by `make eco` to the base's
+  routed database) ends in `SIGNOFF PASS saintes_acq_eco: 31 passed`, in both modes at every corner, the guard
+  bench's four cases and the base cases included, the frozen check passing (7 of 7) and the
+  change counted at 241 of the 250 cells allowed; the own checks and view checks pass on its
+  database (scan shift through all 8 chains, with 30 more registers, four-state, TopMetal2, clock
+  report, clock-path slew, views 26 of 26). Commit `6934df5` (the stage itself from commit `1303973`).
+
+How r19 was run, plainly: the clone started at commit `b7bd3e6` and was fast-forwarded to each new
+commit before the step that needed it (the last-repair stage, the committed views, the change
+order stage's fixes); the content stamps of every stage from synthesis to the useful-skew stage
+stayed the same, so those stages were built once, from the empty folder. The two revisions' steps
+ran as `make signoff-base` and then `make signoff-guard`, the two parts of `make -j2 signoff`; a
+single `make -j2 signoff` in a fresh clone of the final commit has not been run. The RTL is
+frozen (doc/spec.rst, RTL freeze and outline).
 
 ## Targets and results
 
-Figures come from run r18 unless the row names another. Timing is at the slow corner (1.08 V,
-125 C) with 5% derates and 0.3 ns setup uncertainty, from `signoff`'s own extraction.
+Figures come from run r19. Timing is at the slow corner (1.08 V, 125 C) with 5% derates and 0.3 ns
+setup uncertainty, from `signoff`'s own extraction, unless the row says otherwise.
 
-| Target | Specification | Result | Run |
+| Target | Specification | Base revision (commit `e592dd4`) | Guard revision (commit `6934df5`) |
 |---|---|---|---|
-| clk_acq period | 8.695 ns | met, worst setup slack +0.040 ns (`u_resampler.valid_delay[7]` to `u_writer.gap_count_q[30]`); the flow's own figure is the same | r18 |
-| clk_fab period | 10.0 ns | met, worst setup slack +0.080 ns (`ahb_hwdata[9]` to `u_regs.hrdata_q[9]`) | r18 |
-| Hold, every corner | 0 or better | met in both modes: +0.045 ns at fast, +0.091 ns at typical, +0.146 ns at slow | r18 |
-| Shift mode | 8 ns bound on the resets | met, +0.388 ns (`rst_fab_n` to `u_settings.held_q[138]`); recovery and removal met | r18 |
-| Loop recurrence | one cycle | met with 0.462 ns to spare after routing; correction path +0.476 ns, worst loop register +0.055 ns (own script, platform Liberty) | r18, runs/loop_closure.rst |
-| Correction latency | 12 cycles at most | 8 cycles | doc/spec.rst |
-| Throughput | 57.5 M points/s or more | 57.504 M points/s (`bench_throughput_mpoints_per_s`) | bench, every commit |
-| Cells | 64,000 ceiling, estimate 32,000 | 42,797 logic cells without ABC buffers and ties (134% of the estimate), 50,642 synthesized, 58,816 placed and routed without fill | r18 |
-| `TAPS` | 3 to 5, nearest the estimate | 3 | `runs/s01_taps_choice.rst` |
-| Starting utilization, aspect | 52%, 1.6:1 | 52.1% after scan replacement; core 2,770.56 x 1,731.24 um, die 2,790.72 x 1,753.92 um (4,894,700 um2, goal 4,895,000 at most); 56.2% after routing | r18, doc/physical.rst |
-| Routing layers | signals Metal1 to Metal5 | Metal2 to Metal5 (clocks on Metal4 and Metal5), no overflow, 0 router violations, 4.82 m of wire | r18 |
-| Antennas | none | none | r18 |
-| Port-register skew | within 0.5 ns of the mean (macros) | clk_acq 0.240 ns, clk_fab 0.342 ns at slow | r18 |
-| Clock-pin slew | 150 ps at typical | met, 69 ps at worst | r18 |
-| Register clock skew | (no limit) | clk_acq 0.951 ns, clk_fab 0.454 ns at slow (own clock report) | r18 |
-| Slew, capacitance | Liberty and SDC limits | met at every pin; memory pins at worst 0.585 ns against 0.595 (slow) and 51.0 fF against 64 | r18 |
-| Static IR drop | 3% per rail | 0.132% (supplies on the TopMetal1 pins) at 142.1 mW | r18 |
-| DRC, LVS | clean | no DRC marker (density not checked by sign-off), LVS passes | r18 |
-| Change order | 250 cells at most, signed off | 218 added, 0 resized, 0 moved on run r18's database (41 antenna diodes beside them, which sign-off does not count); frozen check passes; **setup fails, -0.390 ns** (`ahb_haddr[3]` to `u_regs.hrdata_q[28]`, 8 endpoints) | r18 guard, runs/r16_clean_signoff.rst |
-| Coverage | 90% of lines and branches | 97.95% of lines, 96.33% of branches, no exclusions | r18 |
+| clk_acq period | 8.695 ns | met, worst setup +0.050 ns (`u_resampler.g_lane[5].u_lane.current_sum[15]`) | met, +0.082 ns (the change order stage's extraction) |
+| clk_fab period | 10.0 ns | met, +0.104 ns (the flow's extraction; sign-off reports the worst over both clocks) | met; sign-off's worst over both clocks +0.069 ns (`ahb_hwdata[2]` to `u_regs.hrdata_q[2]`), the stage's own figure +0.065 ns |
+| Hold, every corner | 0 or better | met in both modes: +0.043 ns fast, +0.090 ns typical, +0.158 ns slow | met in both modes: +0.040 ns fast, +0.090 ns typical, +0.158 ns slow |
+| Shift mode | 8 ns bound on the resets, 40 ns shift clock | met: recovery +0.531 ns (`rst_fab_n` to `u_settings.held_q[138]`), setup +1.035 ns | met: recovery +0.529 ns, setup +1.038 ns |
+| Loop recurrence | one cycle | +0.462 ns; correction +0.503 ns; worst loop register +0.054 ns (own script, platform Liberty) | +0.407 ns; correction +0.114 ns (the guard gates the correction strobe); worst loop register +0.082 ns |
+| Loop behaviour | matches the reference | loop closure test: 40,110 cycles, 0 mismatches | 0 mismatches with the guard off (threshold 0); 185,499 with it at 1/64 sample, as it must |
+| Correction latency | 12 cycles at most | 8 cycles (doc/spec.rst) | 8 cycles |
+| Throughput | 57.5 M points/s or more | 57.504 M points/s | 57.504 M points/s; the guard cases `guard_hop`, `guard_release`, `guard_start` and `guard_off` pass |
+| Cells | 64,000 ceiling, estimate 32,000 | 42,797 logic cells without ABC buffers and ties (134% of the estimate), 50,642 synthesized, 58,862 placed without fill | 42,741 logic cells, 50,580 synthesized (the guard netlist), 59,102 placed without fill |
+| Change order | 250 cells added, resized or moved | (not applicable) | 234 added, 5 resized, 2 moved: 241 of 250 (6 antenna diodes beside them, which sign-off does not count) |
+| `TAPS` | 3 to 5, nearest the estimate | 3 (`runs/s01_taps_choice.rst`) | same |
+| Starting utilization, aspect | 52%, 1.6:1 | 52.1% after scan replacement; die 2,790.72 x 1,753.92 um (4,894,700 um2, goal 4,895,000 at most); 56.2% after routing | same outline |
+| Routing | signals Metal1 to Metal5, no antenna | Metal2 to Metal5, 4.82 m of wire, 0 router violations, no antenna violation | 4.86 m of wire, 0 router violations, 0 opens, 0 shorts, no antenna violation |
+| Port-register skew | 0.5 ns | clk_acq 0.254 ns, clk_fab 0.474 ns | clk_acq 0.254 ns, clk_fab 0.469 ns (`u_regs.guard_threshold_q[3]`) |
+| Clock-pin slew | 150 ps at typical | 68.6 ps | 95.5 ps (`u_loop.u_guard.reference_q[6]`) |
+| Slew, capacitance | Liberty and SDC limits | met; memory pins at worst 0.550 ns against 0.595 and 50.6 fF against 64 | met; memory pins as the base's |
+| Static IR drop | 3% per rail | 0.131% at 142.1 mW | 0.131% at 142.3 mW |
+| DRC, LVS | clean | 0 DRC markers (main deck; density and the kit's extra rules not run by sign-off), LVS pass | 0 DRC markers with the kit's extra rules (862 rules), LVS pass |
+| Frozen (guard) | clock tree, macros, ports, pins, outline, grid | (not applicable) | frozen check 7 of 7 (the 30 new registers are the listed clock-tree exceptions); 11 macros and 7,603 Metal5 strap shapes unchanged (`eco-compare`) |
+| Coverage | 90% of lines and branches | 97.95% of lines, 96.33% of branches, no exclusions | 97.99% of lines, 96.42% of branches, no exclusions |
+| Hand-off views | GDS, LEF, Liberty x3, netlists, SPEF x3, SDC per mode | built by `make views`; LEF, Liberty and SDC committed in `views/base`, compared by `rebuilt` (6 of 6); view checks 26 of 26 | same views in `views/guard` (abstract equal to the base's), compared by `rebuilt` (6 of 6); view checks 26 of 26 |
 
 ## Sign-off state
 
-`signoff` (the machine's sign-off command) is a tool this project needs; its configuration is
-`signoff/saintes_acq.toml`, which includes the specification's limits
-`signoff/saintes_acq.limits.toml`. The block is flat, so flat timing across a hierarchy does not
-apply. `signoff/pending` is empty. Results of run r18 on the routed block in both modes at every
-corner:
+`signoff` (the machine's sign-off command) is a tool this project needs; its configurations are
+`signoff/saintes_acq.toml` (base) and `signoff/saintes_acq_eco.toml` (guard), which include the
+specification's limits `signoff/saintes_acq.limits.toml` unchanged. `signoff/pending` is empty.
+The block is flat, so the hierarchy levels do not apply; the base configuration lists no fault of
+its own (the general ones are signoff's).
 
-Verdict: `SIGNOFF PASS saintes_acq: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`.
+Base revision, run r19, with the release bars: `SIGNOFF PASS saintes_acq: 31 passed; not
+applicable: frozen, levels, faults`. The base's figures in `runs/signoff.csv` come from run r19's
+record run of the same database (a release run cannot record).
 
-| Check | Result in run r18 |
-|---|---|
-| lock, design, size, bench (16 items), structure, coverage, mutants, gatesim (24 of 24), equiv, rtl | pass |
-| crossings, placement, macros, grid, corners, parasitics, sdc, constrained, exceptions, slack (39 of 39) | pass |
-| antenna, routing, power, ir, lvs, drc, goals, clocks (16 of 16), electrical (19 of 19) | pass |
-| frozen, rebuilt, levels, faults | not applicable: nothing frozen in the base revision, no view committed yet, no hardened block, no fault run listed |
-| record | run with `--record`; `runs/signoff.csv` holds its figures |
+Guard revision, run r19: `SIGNOFF PASS saintes_acq_eco: 31 passed; not applicable: levels, faults, record`
+(run with `--record`, so its figures were written to `runs/signoff.csv` rather than compared).
+Sign-off's DRC ran 862 rules on the guard revision, the kit's extra rules among them, against 590 on
+the base in its release run, which leaves the extra rules out at this size.
 
-The project's own checks (`make own-checks`, doc/verification.rst) ran on the same database:
-every scan chain shifts at its listed length (8 chains), no control output is unknown after
-reset in the four-state simulation, the GDS holds no shape on TopMetal2, the clock report gives
-skew and insertion delay per clock and corner, and the SDC sets no clock-path transition, so the
-clock-path slew check has nothing to measure.
+The project's own checks (`make own-checks`, doc/verification.rst) ran on each revision's database:
+every scan chain shifts at its listed length (8 chains), no control output is unknown after reset
+in the four-state simulation, the GDS holds no shape on TopMetal2, the clock report gives skew and
+insertion delay per clock and corner, the clock-path slew check finds no clock-path transition in
+the SDC, and the view checks read each view back.
 
-Still open: the guard revision's sign-off (setup on the register file's read data, above), its
-loop record and the hand-off views of both revisions with their `[[rebuilt]]` entries, and release
-1.0. `make signoff` now runs the base revision (`signoff-base`) and then the change order and its
-sign-off (`signoff-guard`); that combined target has not yet been run end to end, and run r18's
-figures come from the base part as described above. Known weaknesses: mutant 104 of the control
-set survives (a bank read enable stuck at 1), and the sign-off's equivalence check compares outputs
-with `scan_en` at 0 only, so the scan outputs rest on the project's own scan shift check.
+Known weaknesses (also in doc/release.rst): thin margins (base setup +0.050 ns, hold +0.043 ns,
+clk_fab port skew 0.474 ns against 0.5); the flow does not repeat bit for bit from synthesis
+(runs r16 and r19 differ from the detailed placement on, with the same inputs); mutant 104 of the
+control set survives (a bank read enable stuck at 1); the sign-off's equivalence check compares
+outputs with `scan_en` at 0 only, so the scan outputs rest on the project's own scan shift check.
 
 ## Layout of the repository
 
@@ -95,6 +104,7 @@ with `scan_en` at 0 only, so the scan outputs rest on the project's own scan shi
 | `eco/` | the change order (mode-hop guard): RTL, model and bench patches, ECO script and dry run |
 | `signoff/` | sign-off configuration, limits and open items |
 | `doc/` | specification, interface, guard, physical design, verification, integration notes, design review |
+| `views/` | the committed hand-off views of both revisions (generated, `make views-commit`) |
 | `runs/` | run table, run records and layout pictures |
 
 ## Use
@@ -103,18 +113,21 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the model checks, the unit benches, the loop closure test, `signoff run --only
+It runs the model checks, the unit benches, the loop closure tests of both revisions, `signoff run --only
 lock,design,bench,coverage,mutants`, the flow through global placement and scan stitching with the
 floorplan check, and `signoff run --early` on the placed database.
-`make route` builds the flow to the routed database (detailed routing, the post-route round and the
-useful-skew stage), `make gds` streams it, and `make signoff` rebuilds everything from synthesis to
-GDS, runs the whole sign-off and then the project's own checks, then applies the change order and
-signs off the guard revision (run r16 on 15 shared cores: 1 h 29 min to the detailed routes, 23 min
-for the post-route round, 12 to 20 min for the useful-skew stage and about 60 min for sign-off).
-`make views` writes the hand-off views of each revision that has a routed database and `make
-views-check` reads them back. `make eco ECO_BASE=<base build folder>` applies the change order to a
-routed base database (doc/guard.rst), and `make eco-bench` and `make eco-dry-run` run its bench and
-dry run.
+`make route` builds the flow to the routed database (detailed routing, the post-route round, the
+useful-skew stage and the last-repair stage), `make gds` streams it, and `make -j2 signoff` builds
+and signs off both revisions: the base revision from synthesis to GDS, its views, its sign-off
+with the release bars, its own checks and view checks; beside its sign-off, the change order on
+its routed database, the guard revision's views, sign-off and own checks (run r19: about 2 h 40
+min for the base flow at eight threads on 15 shared cores, 22 min for the base sign-off at six
+cores). `make views` writes the hand-off views of each revision that has a routed database, `make
+views-check` reads them back, and `make views-commit` copies the committed ones to `views/`. `make
+eco ECO_BASE=<base build folder>` applies the change order to a routed base database
+(doc/guard.rst); `make eco-bench` and `make eco-dry-run` run its bench and dry run; `make
+loop-closure-guard` runs the loop closure test on the guard revision's loop, and `make loop-slack
+LOOP_DB_DIR=<folder>` times either revision's routed loop.
 
 Tools used as installed: Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout,
 Python 3 with numpy and pytest, the IHP SG13G2 kit in `$PDK_ROOT`, and `signoff`.
