@@ -441,4 +441,8 @@ and pins equal the base revision's. Its netlists, SPEF and timing models
 differ, and its new registers join existing clock leaves and scan chains,
 so chains grow by the registers that the guard adds. Its views and chain
 list come from the guard revision's own routed database in
-``build/eco_route``, and its figures from that run, not from run r09.
+``build/eco_route``. In release 1.0 (run r19) the guard revision's clock
+report gives clk_acq 7,121 register pins, mean 2.584 ns and skew 0.947 ns at
+slow, and clk_fab 2,286 pins, mean 2.013 ns and skew 0.560 ns, within a few
+picoseconds of the base's table above; its scan chains 1, 3 and 6 are longer
+by 17, 1 and 12 registers.
