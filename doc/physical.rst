@@ -318,6 +318,50 @@ and the antennas left. The post-route and final stages time the standard cells w
 platform's Liberty, as sign-off does (``flow/signoff_corners.tcl``). The earlier stages use the
 kit's, which read about 0.4 ns pessimistic on run r09's block.
 
+Antennas in a strict reading
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The router's antenna check (``check_antennas``) and the sign-off's DRC pass both revisions. The
+kit's antenna deck counts a gate as protected when a diode of more than 0.16 um2 is anywhere on its
+net, even one that only a higher metal joins. ``make antenna-strict`` runs a copy of the kit's deck,
+written at run time with four edits, that counts a diode only where it is joined at or below the
+layer being checked, and ``scripts/antenna_strict.py`` groups its markers by gate. It exits
+non-zero on any marker and is not part of ``make signoff`` (about 30 min a GDS, single-threaded).
+
+On run r20b's GDS of both revisions (equal to run r20's by digest) it found the same 30 markers on
+three gates, all on rule Ant.b (cumulative metal area over gate area, limit 200):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate (um)
+     - First layer over
+     - Worst ratio
+     - Where
+   * - (2083.70, 202.16)
+     - Metal2
+     - 213.1
+     - inside bank 2's macro (``g_lane[2].u_sample_bank.u_macro``), 48 um under its pin
+       ``A_ADDR[2]``, the nearest input pin in x
+   * - (639.35, 1518.13)
+     - Metal3
+     - 201.4
+     - inside the axis bank's macro (``u_axis_bank.u_macro``), 14 um from its pin ``A_DIN[22]``,
+       the nearest input pin in x
+   * - (1386.19, 1385.93)
+     - Metal4
+     - 200.3
+     - the scan input ``SCD`` of ``u_resampler.u_coef.g_pair[3].first_copy[21]_reg``
+
+The router reads the technology LEF's rule, which counts the driver's diffusion from 0.16 um2 as
+protection (``ANTENNACUMDIFFAREARATIO``), and the macro LEF's gate area for each memory input, and
+it repairs with a margin of 10%. The strict reading counts neither. The two memory gates lie in the
+macros' own layout, whose internal Metal2 and Metal3 the deck adds to the routes'. ``signoff help
+closing`` says, for this kit, that ratios up to 220 against the limit of 200 found by this strict
+copy may stand; all three are below 220. They are listed as open and were not repaired: a diode
+beside each of the three inputs, placed by the last-repair stage, would remove them, and that
+change was not made in this release.
+
 Layout
 ------
 

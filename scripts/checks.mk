@@ -126,3 +126,21 @@ LAYOUT_PICTURE ?= build/layout.png
 .PHONY: layout-picture
 layout-picture:
 	$(TOOL_ENV) $(KLAYOUT_PYTHON) scripts/layout_picture.py $(FLOW_BUILD)/7_route.def $(LAYOUT_PICTURE)
+
+# The strict antenna probe (not part of make signoff: it takes about 30 min a GDS). The kit's antenna
+# deck counts a gate as protected when a diode is anywhere on its net, even one that only a higher
+# metal joins. The copy written here at run time counts a diode only where it is joined at or below
+# the layer being checked. scripts/antenna_strict.py groups the markers by gate and exits non-zero
+# on any marker; doc/physical.rst (Antennas) lists what it found.
+ANTENNA_DECKS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+.PHONY: antenna-strict
+antenna-strict:
+	$(call checks_need,$(FINAL_GDS) $(ANTENNA_DECKS)/antenna.drc)
+	@mkdir -p $(CHECKS_BUILD)/antenna_strict
+	@sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $(ANTENNA_DECKS)/antenna.drc > $(CHECKS_BUILD)/antenna_strict/strict.drc
+	@test $$(diff $(ANTENNA_DECKS)/antenna.drc $(CHECKS_BUILD)/antenna_strict/strict.drc | grep -c '^>') -eq 4 \
+	  || { echo "antenna-strict: the kit's deck no longer matches the four edits"; exit 1; }
+	@$(call checks_step,$(CHECKS_BUILD)/antenna_strict/klayout.log,$(TOOL_ENV) klayout -b -r $(CHECKS_BUILD)/antenna_strict/strict.drc \
+	  -rd input=$(FINAL_GDS) -rd topcell=saintes_acq -rd report=$(CHECKS_BUILD)/antenna_strict/antenna.lyrdb)
+	$(KLAYOUT_PYTHON) scripts/antenna_strict.py $(CHECKS_BUILD)/antenna_strict/antenna.lyrdb $(CHECKS_BUILD)/antenna_strict.txt
