@@ -328,8 +328,9 @@ written at run time with four edits, that counts a diode only where it is joined
 layer being checked, and ``scripts/antenna_strict.py`` groups its markers by gate. It exits
 non-zero on any marker and is not part of ``make signoff`` (about 30 min a GDS, single-threaded).
 
-On run r20b's GDS of both revisions (equal to run r20's by digest) it found the same 30 markers on
-three gates, all on rule Ant.b (cumulative metal area over gate area, limit 200):
+``make antenna-strict`` on run r21's base GDS (25 min), and the same deck on run r20b's GDS of
+both revisions (equal to run r21's by digest), found the same 30 markers on three gates, all on
+rule Ant.b (cumulative metal area over gate area, limit 200):
 
 .. list-table::
    :header-rows: 1

@@ -43,6 +43,12 @@ Runs r20 and r20b built the block from empty folders side by side and gave equal
 stages, byte-equal views and an equal change order database (``runs/r20_release.rst``,
 ``runs/digests/``). The committed views and the figures in ``runs/signoff.csv`` come from r20.
 
+Run r21 is the release run: a fresh clone of ``5eaf165`` beside the project's folder with an empty
+build folder, which ran ``make -j2 signoff`` once with the default flags, without any
+fast-forward, and exited 0 after 4 h 05 min (``runs/r21_release.rst``). Its digests equal r20's at
+all 15 stages and for the change order database, and the views that it built equal the committed
+ones byte for byte.
+
 .. list-table::
    :header-rows: 1
    :widths: 18 22 60
@@ -51,24 +57,33 @@ stages, byte-equal views and an equal change order database (``runs/r20_release.
      - Run and commit
      - Sign-off
    * - base
+     - r21, ``5eaf165``
+     - ``SIGNOFF PASS saintes_acq: 31 passed; not applicable: frozen, levels, faults`` with the
+       release bars (``lock`` 2 of 2, ``rebuilt`` 6 of 6, ``record`` 16 of 16), the own checks and
+       the view checks (26 of 26) passing
+   * - guard
+     - r21, ``5eaf165``
+     - the change order stage made 234 of the 250 changes allowed; ``SIGNOFF PASS
+       saintes_acq_eco: 32 passed; not applicable: levels, faults`` with the release bars
+       (``lock``, ``rebuilt`` 6 of 6, ``record`` 17 of 17, frozen 7 of 7, goals 6 of 6), the own
+       checks and the view checks (26 of 26) passing
+   * - base
      - r20, ``635761f``
      - ``--record``: ``SIGNOFF FAIL saintes_acq (not signed off): 28 passed; failed: rebuilt``,
        against release 1.0's views, which were then replaced with r20's (``be4a508``)
    * - base
      - r20b, ``be4a508``
      - ``SIGNOFF PASS saintes_acq: 30 passed`` with the release bars against r20's views and
-       figures (``rebuilt`` 6 of 6, ``record`` 16 of 16), the own checks and the view checks
-       passing
+       figures (fast-forwarded clone, outside the project's folder, so ``lock`` not applicable)
    * - guard
      - r20, ``635761f``
-     - the change order stage made 234 of the 250 changes allowed; ``--record``:
-       ``SIGNOFF FAIL saintes_acq_eco (not signed off): 29 passed; failed: rebuilt``, against
-       release 1.0's guard views, which were then replaced with r20's (``8aaa39f``)
+     - ``--record``: ``SIGNOFF FAIL saintes_acq_eco (not signed off): 29 passed; failed:
+       rebuilt``, against release 1.0's guard views, which were then replaced with r20's
+       (``8aaa39f``)
    * - guard
      - r20b, ``8aaa39f``
      - ``SIGNOFF PASS saintes_acq_eco: 31 passed`` with the release bars against r20's views and
-       figures (``rebuilt`` 6 of 6, ``record`` 17 of 17, frozen 7 of 7), the own checks and the
-       view checks passing
+       figures (fast-forwarded clone)
 
 Contents
 --------
@@ -97,22 +112,24 @@ Building it
 
 builds the base revision from synthesis, its views, its sign-off with the release bars and the own
 checks, and beside the base's sign-off the change order, the guard revision's views, its sign-off
-with the release bars and its own checks. In run r20 the base flow took 3 h 27 min at eight
-threads on 15 cores shared with a second build, the change order stage about 60 min at four
-threads, and each sign-off with the kit's extra DRC rules about 60 min at six cores.
+with the release bars and its own checks. In run r21, on an otherwise idle 15-core machine, it
+took 4 h 05 min: the base flow 2 h 35 min at eight threads, the change order stage 56 min at four
+threads beside the base's sign-off, and each release sign-off 21 to 23 min at six cores.
 
 Open items
 ----------
 
-- One ``make -j2 signoff`` in a fresh clone of the final commit with an empty build folder has not
-  been run. Runs r20 and r20b were fast-forwarded once, to the last-repair fix, after their first
-  15 stages, and their sign-off runs followed as ``runs/r20_release.rst`` lists.
 - Thin margins: setup +0.064 ns (held there by the useful-skew stage's target), hold at the fast
   corner +0.048 ns (guard +0.046 ns), and the worst memory input at 0.562 ns against 0.595 ns.
+- The strict antenna probe (``make antenna-strict``, not part of sign-off) finds three gates at
+  cumulative ratios of 213.1, 201.4 and 200.3 against the kit's 200 on both revisions: two inside
+  memory macros and one scan input (:doc:`physical`, Antennas in a strict reading). The kit's
+  deck, the router's check and the sign-off pass them. They were not repaired.
 - The guard revision's change takes 234 of the 250 cells allowed, so a further change on this
   database has little room.
 - Survivor 0 of the mutant set stays: no input reaches it, and ``make queue-invariant`` asserts the
   invariant that makes it unreachable.
 - The sign-off's equivalence check compares outputs with ``scan_en`` at 0 only; the scan outputs
   rest on the project's own scan shift check.
-- Density is not checked by sign-off.
+- Density is not checked by sign-off, and a release sign-off runs the kit's main DRC deck only;
+  the kit's extra rules ran clean in run r20's ``--record`` sign-off of the same databases.

@@ -25,8 +25,9 @@ Stage reruns of run r19 (doc/physical.rst, Repeatable builds) shared the cores a
    ``runs/signoff.csv``. r20b was fast-forwarded to it and ran ``make signoff-guard``, the guard
    half with the release bars, against them.
 
-No single ``make -j2 signoff`` from a fresh clone of the final commit has been run. The digests
-show that a fresh build gives the same databases as r20 and r20b.
+No single ``make -j2 signoff`` from a fresh clone was run in r20 or r20b. Run r21
+(``runs/r21_release.rst``) is that run, at commit ``5eaf165``: both revisions end in ``SIGNOFF
+PASS``, and its digests equal r20's at every stage.
 
 Base revision
 -------------

@@ -54,3 +54,5 @@ r20_base_record,RTL 003a901 TAPS 3,sign-off,0.064,0.194,,0.048,0,0,1237533,56.2,
 r20b_base_release,RTL 003a901 TAPS 3,sign-off,0.064,0.194,,0.048,0,0,1237533,56.2,SIGNOFF PASS with the release bars at be4a508: 30 passed (rebuilt 6 of 6 and record 16 of 16 against r20's views and figures); second build from an empty folder with digests equal to r20's at every stage; own and view checks pass
 r20_guard_record,guard RTL on r20 base,change order and sign-off,0.064,,,0.046,0,0,1241777,56.3,SIGNOFF FAIL with --record at 635761f: 29 passed; failed: rebuilt (against release 1.0's guard views); frozen 7 of 7; 233 added 1 resized (234 of 250); r20b made the same change order database
 r20b_guard_release,guard RTL on r20b base,sign-off,0.064,,,0.046,0,0,1241777,56.3,SIGNOFF PASS saintes_acq_eco with the release bars at 8aaa39f: 31 passed (rebuilt 6 of 6 and record 17 of 17 against r20's views and figures); change order database equal to r20's
+r21_base_release,RTL 003a901 TAPS 3,sign-off,0.064,0.194,,0.048,0,0,1237533,56.2,SIGNOFF PASS with the release bars: 31 passed (lock 2 of 2; rebuilt 6 of 6; record 16 of 16); one make -j2 signoff in a fresh clone of 5eaf165 with an empty build folder; digests equal to r20's at all 15 stages; own and view checks pass
+r21_guard_release,guard RTL on r21 base,change order and sign-off,0.064,,,0.046,0,0,1241777,56.3,SIGNOFF PASS saintes_acq_eco with the release bars: 32 passed (rebuilt 6 of 6; record 17 of 17; frozen 7 of 7); 233 added 1 resized (234 of 250); change order database equal to r20's; same make run as r21_base_release

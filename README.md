@@ -8,7 +8,7 @@ lines, and streams grid points and axis records to the DMA engine as 128-bit bea
 configures it over AHB-Lite on the 100 MHz fabric clock. It is one flat block in IHP SG13G2 with
 eleven SRAM macros, built with its own Yosys and OpenROAD scripts.
 
-![Routed base revision, run r20, with each unit's registers coloured and the SRAM macros named](runs/r20_layout.png)
+![Routed base revision of run r20, with each unit's registers coloured and the SRAM macros named; run r21's database gives this picture byte for byte](runs/r20_layout.png)
 
 **Release 1.0.1** (doc/release.rst) makes the block rebuild from a clean checkout. The views of
 release 1.0 described run r19's database, which no committed file rebuilds: the floorplan ordered
@@ -19,43 +19,41 @@ builds). Two builds from empty folders, runs r20 and r20b, gave equal digests at
 from the netlist to the GDS, byte-equal views and an equal change order database
 (`runs/r20_release.rst`, `runs/digests/`).
 
-State at this commit, all from runs r20 and r20b (flow at commit `635761f`):
+State at this commit: **both revisions are signed off by one clean-checkout run, r21**
+(`runs/r21_release.rst`). r21 is a fresh clone of commit `5eaf165` beside the project's folder,
+with an empty build folder, that ran `make -j2 signoff` once, with the default flags and without
+any fast-forward, and exited 0 after 4 h 05 min:
 
-- **Base revision: `SIGNOFF PASS saintes_acq: 30 passed`** with the release bars, on run r20b's
-  database against r20's committed views and figures (commit `be4a508`): `rebuilt` 6 of 6 with 0
-  differing Liberty entries, `record` 16 of 16, and the own checks and view checks (26 of 26)
-  passing. `lock` is not applicable in a clone outside the project's folder and passes in it.
-  r20's own sign-off with `--record` had passed every check but `rebuilt`, which then compared
-  against release 1.0's views.
-- **Guard revision: `SIGNOFF PASS saintes_acq_eco: 31 passed`** with the release bars on r20b.
-  The change order on r20's base: 233 cells added and 1 resized, 234 of the 250
-  allowed. r20's sign-off with `--record` passed every check but `rebuilt`, which compared against
-  release 1.0's guard views: `SIGNOFF FAIL saintes_acq_eco (not signed off): 29 passed; failed:
-  rebuilt`, with frozen 7 of 7, the guard bench, DRC with the kit's extra rules (862 rules, 0
-  markers) and LVS passing. Its views and figures were then committed (commit `8aaa39f`), and on
-  r20b's change order database with the release bars against them it ends in **`SIGNOFF PASS
-  saintes_acq_eco: 31 passed`** (`rebuilt` 6 of 6 with 0 differing Liberty entries, `record` 17 of
-  17, frozen 7 of 7, the main DRC deck with 590 rules clean), the own checks and view checks (26
-  of 26) passing on its database.
-- **Not done:** one `make -j2 signoff` in a fresh clone of the final commit with an empty build
-  folder. r20 and r20b were fast-forwarded to the last-repair fix after their first 15 stages, and
-  r20b again to the commits that hold r20's views before each of its two release-bar sign-off runs
-  (`runs/r20_release.rst`). The digests show that a fresh build gives the same databases, but
-  that single run has not been made.
+- **Base revision: `SIGNOFF PASS saintes_acq: 31 passed; not applicable: frozen, levels,
+  faults`** with the release bars, `lock` 2 of 2, `rebuilt` 6 of 6, `record` 16 of 16; own checks
+  and view checks (26 of 26) passing.
+- **Guard revision: `SIGNOFF PASS saintes_acq_eco: 32 passed; not applicable: levels, faults`**
+  with the release bars, `lock`, `rebuilt` 6 of 6, `record` 17 of 17, frozen 7 of 7, goals 6 of 6;
+  the change order made 233 cells and resized 1 (234 of 250); own checks and view checks (26 of
+  26) passing.
+- r21's digests equal run r20's at all 15 stages and for the change order database and its GDS,
+  and the views that it built equal the committed ones (taken from run r20) byte for byte.
+- Commits after `5eaf165` add run records, documentation and the strict antenna probe; none of
+  them changes a file that `make -j2 signoff` reads.
+- **Open:** the strict antenna probe (`make antenna-strict`, not part of sign-off) finds three
+  gates at cumulative ratios of 200.3 to 213.1 against the kit's 200 on both revisions
+  (doc/physical.rst, Antennas in a strict reading); they were not repaired. The weaknesses below
+  stay.
 
 ## Targets and results
 
-Figures come from run r20's sign-off runs (`--record`, commit `635761f`); r20b's release-bar run
-of the base gave the same figures. Timing is at the slow corner (1.08 V, 125 C) with 5% derates
+Figures come from run r21's release-bar sign-off runs (commit `5eaf165`), which equal run r20's
+(`--record`, commit `635761f`) but for the guard's branch coverage, which a release run counts
+from the design's own bench alone. Timing is at the slow corner (1.08 V, 125 C) with 5% derates
 and 0.3 ns setup uncertainty, from `signoff`'s own extraction, unless the row says otherwise.
 
-| Target | Specification | Base revision (run r20) | Guard revision (run r20) |
+| Target | Specification | Base revision (run r21) | Guard revision (run r21) |
 |---|---|---|---|
 | clk_acq period | 8.695 ns | met, worst setup +0.064 ns (`u_resampler.g_lane[5].u_lane.current_sum[15]`) | met, +0.064 ns (the same path) |
-| clk_fab period | 10.0 ns | met, +0.194 ns (the flow's extraction; sign-off reports the worst over both clocks) | met (sign-off's worst over both clocks is the clk_acq path) |
+| clk_fab period | 10.0 ns | met, +0.194 ns (run r21's final stage, on the flow's extraction; sign-off reports the worst over both clocks) | met (sign-off's worst over both clocks is the clk_acq path) |
 | Hold, every corner | 0 or better | met in both modes: +0.048 ns fast, +0.091 ns typical, +0.159 ns slow | met in both modes: +0.046 ns fast, +0.091 ns typical, +0.159 ns slow |
 | Shift mode | 8 ns bound on the resets, 40 ns shift clock | met: recovery +0.492 ns (`rst_fab_n` to `u_settings.held_q[138]`), setup +1.038 ns | met: recovery +0.474 ns, setup +1.040 ns |
-| Loop recurrence | one cycle | +0.500 ns; correction +0.476 ns; worst loop register +0.116 ns (`make loop-slack`, platform Liberty) | r20's change order: +0.425 ns; correction +0.379 ns; worst loop register +0.151 ns |
+| Loop recurrence | one cycle | +0.500 ns; correction +0.476 ns; worst loop register +0.116 ns (`make loop-slack` on run r20, whose database r21's equals by digest; platform Liberty) | r20's change order: +0.425 ns; correction +0.379 ns; worst loop register +0.151 ns |
 | Loop behaviour | matches the reference | loop closure test: 40,110 cycles, 0 mismatches (RTL unchanged) | 0 mismatches with the guard off (threshold 0); 185,499 with it at 1/64 sample, as it must |
 | Correction latency | 12 cycles at most | 8 cycles (doc/spec.rst) | 8 cycles |
 | Throughput | 57.5 M points/s or more | 57.504 M points/s | 57.504 M points/s; the guard cases `guard_hop`, `guard_release` and `guard_start` pass in sign-off's bench |
@@ -65,12 +63,12 @@ and 0.3 ns setup uncertainty, from `signoff`'s own extraction, unless the row sa
 | Routing | signals Metal1 to Metal5, no antenna | Metal2 to Metal5, 4.80 m of wire, 0 router violations, 0 opens, 0 shorts, no antenna violation | 4.84 m of wire, 0 router violations, 0 opens, 0 shorts, no antenna violation |
 | Port-register skew | 0.5 ns | clk_acq 0.199 ns, clk_fab 0.214 ns | clk_acq 0.198 ns, clk_fab 0.217 ns |
 | Clock-pin slew | 150 ps at typical | 68.6 ps | 102.8 ps (`u_loop.u_guard.reference_q[3]`) |
-| Slew, capacitance | Liberty and SDC limits | met; memory pins at worst 0.562 ns against 0.595 and 43.3 fF against 64 | met; memory pins at worst 0.564 ns |
+| Slew, capacitance | Liberty and SDC limits | met; memory pins at worst 0.562 ns against 0.595 (run r21's final stage and sign-off) and 43.3 fF against 64 | met; memory pins at worst 0.564 ns |
 | Static IR drop | 3% per rail | 0.131% (VSS), 0.118% (VDD) at 142.0 mW | 0.131% at 142.2 mW |
-| DRC, LVS | clean | 0 DRC markers with the kit's extra rules (862 rules), LVS pass | 0 DRC markers with the kit's extra rules (862 rules), LVS pass |
-| Coverage | 90% of lines and branches | 97.95% of lines, 96.33% of branches, no exclusions | 97.99% of lines, 96.42% of branches, no exclusions |
+| DRC, LVS | clean | r21, release run: 0 DRC markers from the kit's main deck (590 rules), LVS pass; run r20 with `--record`: 0 markers with the kit's extra rules (862 rules) | the same: 590 rules clean in r21, 862 rules clean in r20 |
+| Coverage | 90% of lines and branches | 97.95% of lines, 96.33% of branches, no exclusions | 97.99% of lines, 96.22% of branches (own bench), no exclusions |
 | Mutants | caught or answered | control set 20 of 20 caught (the bank read check now catches `u_axis_bank.read_enable` stuck at 1); survivor 0 of the full set is unreachable and answered by the queue invariant (doc/verification.rst) | as the base |
-| Hand-off views | GDS, LEF, Liberty x3, netlists, SPEF x3, SDC per mode | LEF, Liberty and SDC of r20 committed in `views/base`; r20b built the same files byte for byte (`rebuilt` 6 of 6) | the same views of r20's change order in `views/guard` (abstract equal to the base's); r20b built the same files byte for byte |
+| Hand-off views | GDS, LEF, Liberty x3, netlists, SPEF x3, SDC per mode | LEF, Liberty and SDC of run r20 committed in `views/base`; r20b and r21 built the same files byte for byte (`rebuilt` 6 of 6) | the same views of r20's change order in `views/guard` (abstract equal to the base's); r20b and r21 built the same files byte for byte |
 
 ## Sign-off state
 
@@ -83,14 +81,16 @@ its own (the general ones are signoff's). `make signoff` now fails unless both r
 
 The project's own checks (`make own-checks`, doc/verification.rst) check the scan chains, the
 four-state reset, TopMetal2, the clock report and the clock-path slew on each revision's database.
-On r20 they ran for the guard revision's scan shift (8 chains, pass) as part of `make eco`. The
+In run r21 they all passed on both revisions, and the view checks gave 26 of 26 on each. The
 event queue's invariant (`make queue-invariant`) and the digest comparison (`make digest-check`)
 run in CI.
 
 Known weaknesses (also in doc/release.rst): hold at the fast corner (+0.048 ns base, +0.046 ns
 guard) and setup (+0.064 ns) are thin; the worst memory input is at 94% of its slew limit; the sign-off's equivalence check
 compares outputs with `scan_en` at 0 only, so the scan outputs rest on the project's own scan
-shift check; survivor 0 of the mutants stays, since no input reaches it.
+shift check; survivor 0 of the mutants stays, since no input reaches it; the strict antenna probe
+finds three gates at cumulative ratios of 200.3 to 213.1 against 200 (doc/physical.rst, Antennas
+in a strict reading).
 
 ## Layout of the repository
 
@@ -124,9 +124,12 @@ on that database with one cell moved (`make digest-check`).
 useful-skew stage and the last-repair stage), `make gds` streams it, and `make -j2 signoff` builds
 and signs off both revisions: the base revision from synthesis to GDS, its views, its sign-off
 with the release bars, its own checks and view checks; beside its sign-off, the change order on
-its routed database, the guard revision's views, sign-off and own checks (run r20: 3 h 27 min for
-the base flow at eight threads on 15 cores shared with a second build, about 60 min for the change
-order stage and about 60 min for each sign-off with the kit's extra DRC rules). Every stage writes
+its routed database, the guard revision's views, sign-off and own checks (run r21, in a fresh
+clone on an otherwise idle 15-core machine: 4 h 05 min in all, of which 2 h 35 min for the base
+flow at eight threads, 56 min for the change order stage at four threads beside the base's
+sign-off, and 21 to 23 min for each release sign-off; a `--record` sign-off, which runs the kit's
+extra DRC rules, took about 60 min in run r20). `make antenna-strict` runs the strict antenna
+probe on `FINAL_GDS` (25 min). Every stage writes
 a digest of its database to `build/flow/digests/`, and `make digest-compare DIGEST_A=<build
 folder> DIGEST_B=<build folder>` names the first stage and the objects in which two builds
 differ. `make views` writes the hand-off views of each revision that has a routed database, `make
