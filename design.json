@@ -21,6 +21,7 @@
     "rtl/pass_through.sv",
     "rtl/register_file.sv",
     "rtl/resampler.sv",
+    "rtl/revision_tie.sv",
     "rtl/rst_sync.sv",
     "rtl/saintes_acq.sv",
     "rtl/settings_bridge.sv",

@@ -224,7 +224,7 @@ acquisition copy equals the registers.
      - ``ID``
      - RO
      - 0x5341_0001
-     - identification
+     - 31:8 identification (0x5341_00), 7:0 ``REVISION`` (see below)
    * - 0x004
      - ``CTRL``
      - RW
@@ -322,6 +322,29 @@ count in ``DROPS`` changes between two status copies (a reset that clears a
 count sets nothing), ``RATE_LIMIT`` and ``PAIR_MISS`` when the status flag
 rises. A write of 1 clears a bit; a set in the same cycle wins. ``irq`` is
 ``IRQ_STATUS & IRQ_ENABLE`` reduced by OR, from a register.
+
+``ID`` bits 7:0, ``REVISION``, tell the delivered revisions apart. Each bit
+comes from a tie-cell pair of its own, so a revision made with metal and vias
+only can change it (:doc:`physical`, "Spare cells and the revision field").
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - ``ID``
+     - Differs from the base revision in
+   * - base (``saintes_acq``)
+     - 0x5341_0001
+     -
+   * - guard (``saintes_acq_eco``)
+     - 0x5341_0002
+     - the mode-hop guard (:doc:`guard`)
+   * - metal (``saintes_acq_metal``)
+     - 0x5341_0003
+     - ``IRQ_STATUS`` and ``IRQ_ENABLE`` bit 6, ``LOCK_LOST`` (:doc:`metal`)
+
+In the base and guard revisions ``IRQ_STATUS`` and ``IRQ_ENABLE`` bit 6 is
+unused and reads 0.
 
 Responses
 ~~~~~~~~~

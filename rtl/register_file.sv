@@ -32,7 +32,10 @@ module register_file
   output logic           irq
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h5341_0001;
+  // ID: the fixed part, and the revision in bits 7:0 from one tie-cell pair a bit, which a change in
+  // metal and vias can reconnect (base revision 0x01)
+  localparam logic [23:0] ID_FIXED = 24'h5341_00;
+  localparam logic [7:0]  ID_REVISION = 8'h01;
 
   localparam logic [3:0] REG_ID = 4'd0;
   localparam logic [3:0] REG_CTRL = 4'd1;
@@ -287,13 +290,19 @@ module register_file
 
   assign irq = irq_q;
 
+  logic [7:0] id_revision;
+
+  for (genvar bit_index = 0; bit_index < 8; bit_index++) begin : g_revision
+    revision_tie #(.VALUE(ID_REVISION[bit_index])) u_tie (.value(id_revision[bit_index]));
+  end
+
   // read data, taken after this cycle's write so that a read right behind a write sees it
   logic [31:0] read_value;
 
   always_comb begin
     read_value = '0;
     case (offset[5:2])
-      REG_ID:           read_value = ID_VALUE;
+      REG_ID:           read_value = {ID_FIXED, id_revision};
       REG_CTRL:         read_value = {30'd0, ctrl_next};
       REG_LOOP_CTRL:    read_value = {8'd0, k_next, 3'd0, ki_next, 3'd0, kp_next};
       REG_D_INIT:       read_value = {4'd0, d_init_next};
