@@ -62,7 +62,19 @@
      if ($signed(correction_shifted) > $signed({{16{1'b0}}, CORRECTION_MAX})) begin
 --- a/rtl/register_file.sv
 +++ b/rtl/register_file.sv
-@@ -109,6 +109,7 @@
+@@ -33,9 +33,9 @@
+ );
+ 
+   // ID: the fixed part, and the revision in bits 7:0 from one tie-cell pair a bit, which a change in
+-  // metal and vias can reconnect (base revision 0x01)
++  // metal and vias can reconnect (guard revision 0x02)
+   localparam logic [23:0] ID_FIXED = 24'h5341_00;
+-  localparam logic [7:0]  ID_REVISION = 8'h01;
++  localparam logic [7:0]  ID_REVISION = 8'h02;
+ 
+   localparam logic [3:0] REG_ID = 4'd0;
+   localparam logic [3:0] REG_CTRL = 4'd1;
+@@ -112,6 +112,7 @@
    logic [4:0]  kp_q;
    logic [4:0]  ki_q;
    logic [7:0]  k_q;
@@ -70,7 +82,7 @@
    logic [27:0] d_init_q;
    logic [25:0] t_init_q;
    logic [11:0] ref_offset_q;
-@@ -124,6 +125,7 @@
+@@ -127,6 +128,7 @@
    logic [4:0]  kp_next;
    logic [4:0]  ki_next;
    logic [7:0]  k_next;
@@ -78,7 +90,7 @@
    logic [27:0] d_init_next;
    logic [25:0] t_init_next;
    logic [11:0] ref_offset_next;
-@@ -161,6 +163,7 @@
+@@ -164,6 +166,7 @@
    assign kp_next = write_loop_ctrl ? ahb_hwdata[4:0] : kp_q;
    assign ki_next = write_loop_ctrl ? ahb_hwdata[12:8] : ki_q;
    assign k_next = write_loop_ctrl ? ahb_hwdata[23:16] : k_q;
@@ -86,7 +98,7 @@
    assign d_init_next = write_d_init ? ahb_hwdata[27:0] : d_init_q;
    assign t_init_next = write_t_init ? ahb_hwdata[25:0] : t_init_q;
    assign ref_offset_next = write_ref_offset ? ahb_hwdata[11:0] : ref_offset_q;
-@@ -194,6 +197,7 @@
+@@ -197,6 +200,7 @@
        kp_q <= reset_value.kp;
        ki_q <= reset_value.ki;
        k_q <= reset_value.k;
@@ -94,7 +106,7 @@
        d_init_q <= reset_value.d_init;
        t_init_q <= reset_value.t_init;
        ref_offset_q <= reset_value.ref_offset;
-@@ -208,6 +212,7 @@
+@@ -211,6 +215,7 @@
        kp_q <= kp_next;
        ki_q <= ki_next;
        k_q <= k_next;
@@ -102,7 +114,7 @@
        d_init_q <= d_init_next;
        t_init_q <= t_init_next;
        ref_offset_q <= ref_offset_next;
-@@ -227,7 +232,7 @@
+@@ -230,7 +235,7 @@
      settings.kp = kp_q;
      settings.ki = ki_q;
      settings.k = k_q;
@@ -111,9 +123,9 @@
      settings.d_init = d_init_q;
      settings.t_init = t_init_q;
      settings.ref_offset = ref_offset_q;
-@@ -295,7 +300,7 @@
+@@ -304,7 +309,7 @@
      case (offset[5:2])
-       REG_ID:           read_value = ID_VALUE;
+       REG_ID:           read_value = {ID_FIXED, id_revision};
        REG_CTRL:         read_value = {30'd0, ctrl_next};
 -      REG_LOOP_CTRL:    read_value = {8'd0, k_next, 3'd0, ki_next, 3'd0, kp_next};
 +      REG_LOOP_CTRL:    read_value = {2'd0, guard_threshold_next, k_next, 3'd0, ki_next, 3'd0, kp_next};
@@ -130,7 +142,7 @@
    localparam int BUFFER_DEPTH = 4;
  
    // read pointers from the drain
-@@ -83,6 +84,7 @@
+@@ -98,6 +99,7 @@
    logic [31:0]  sweep_points_q;
    logic         overflow_q;
    logic         gap_open_q;
@@ -138,7 +150,7 @@
    logic [31:0]  gap_first_q;
    logic [31:0]  gap_count_q;
    logic [11:0]  gap_sweep_q;
-@@ -114,6 +116,12 @@
+@@ -129,6 +131,12 @@
    assign is_start = result_valid && (result_item.kind == ITEM_START);
    assign is_end = result_valid && (result_item.kind == ITEM_END);
  
@@ -151,7 +163,7 @@
    // fill levels
    logic [10:0]       sample_level;
    logic              sample_full;
-@@ -152,7 +160,7 @@
+@@ -167,7 +175,7 @@
    // a gap record needs an empty buffer and a further slot to reserve for the next gap,
    // otherwise the point joins the open gap, which keeps one slot reserved at all times
    assign gap_ready = buffer_empty && (spare >= 10'sd1);
@@ -160,7 +172,7 @@
    assign point_drop = is_point && !point_write;
    assign gap_with_point = point_write && gap_open_q;
    assign gap_at_end = is_end && gap_open_q;
-@@ -172,7 +180,8 @@
+@@ -187,7 +195,8 @@
    logic [127:0] first_record;
    logic [127:0] second_record;
  
@@ -170,7 +182,7 @@
    assign start_record = {points_written_q, 6'd0, result_item.value[25:0], 32'd0, RECORD_START, result_item.sweep, 16'd0};
    assign end_record = {points_written_q, sweep_points_q, result_item.grid, RECORD_END, result_item.sweep, 16'd0};
    assign line_entry = {points_written_q, line_q.centroid, line_q.width, 8'd0, line_q.grid, RECORD_LINE, line_q.sweep, line_q.number};
-@@ -304,6 +313,7 @@
+@@ -319,6 +328,7 @@
        sweep_points_q <= '0;
        overflow_q <= 1'b0;
        gap_open_q <= 1'b0;
@@ -178,7 +190,7 @@
        gap_first_q <= '0;
        gap_count_q <= '0;
        gap_sweep_q <= '0;
-@@ -324,6 +334,9 @@
+@@ -339,6 +349,9 @@
  
        if (point_drop || is_drop) begin
          gap_open_q <= 1'b1;
@@ -188,7 +200,7 @@
          if (gap_open_q) begin
            gap_count_q <= gap_count_q + drop_amount;
          end else begin
-@@ -333,6 +346,7 @@
+@@ -348,6 +361,7 @@
          end
        end else if (gap_with_point || gap_at_end) begin
          gap_open_q <= 1'b0;

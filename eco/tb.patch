@@ -1,6 +1,15 @@
 --- a/tb/saintes_acq_tb.sv
 +++ b/tb/saintes_acq_tb.sv
-@@ -46,6 +46,7 @@
+@@ -32,7 +32,7 @@
+   localparam logic [11:0] COEF_WINDOW      = 12'h100;
+   localparam logic [11:0] LINE_WINDOW      = 12'h400;
+ 
+-  localparam logic [31:0] ID_VALUE = 32'h5341_0001;
++  localparam logic [31:0] ID_VALUE = 32'h5341_0002;
+ 
+   // inputs change a little after the rising edge, so that no edge sees them change
+   localparam real DRIVE_DELAY_NS = 0.5;
+@@ -51,6 +51,7 @@
    localparam int REC_LINE  = 2;
    localparam int REC_GAP   = 3;
    localparam int REC_END   = 4;
@@ -8,7 +17,7 @@
  
    // ports
    logic          clk_acq = 1'b0;
-@@ -124,6 +125,7 @@
+@@ -129,6 +130,7 @@
    string test_name;
    string case_name;
    string case_dir;
@@ -16,7 +25,7 @@
    int    seed;
    real   acq_period;
    real   fab_period;
-@@ -173,7 +175,7 @@
+@@ -179,7 +181,7 @@
      int sweep_number;
      logic [127:0] record;
  
@@ -25,7 +34,7 @@
      for (int i = 0; i < 8; i++)
        meta[i] = 32'hFFFF_FFFF;
      $readmemh({case_dir, "meta.hex"}, meta);
-@@ -220,7 +222,7 @@
+@@ -226,7 +228,7 @@
      model_sweeps = 0;
      for (int r = 0; r < record_count; r++) begin
        record = exp_records[r];
@@ -34,7 +43,7 @@
          $fatal(1, "BENCH FAIL %s: records.hex line %0d has type %0d", test_name, r, record_type(record));
        if (record_type(record) == REC_START) begin
          if (model_sweeps == MAX_SWEEPS)
-@@ -369,7 +371,7 @@
+@@ -371,7 +373,7 @@
    function automatic logic [31:0] rw_mask(logic [11:0] offset);
      case (offset)
        REG_CTRL:         return 32'h0000_0003;
@@ -43,7 +52,7 @@
        REG_D_INIT:       return 32'h0FFF_FFFF;
        REG_T_INIT:       return 32'h03FF_FFFF;
        REG_REF_OFFSET:   return 32'h0000_0FFF;
-@@ -989,7 +991,7 @@
+@@ -1107,7 +1109,7 @@
                  fail($sformatf("%s: %h, expected record %0d of the model %h", beat_text(b), seen,
                                 first_record + record_index, expected));
              end
@@ -52,7 +61,7 @@
                while (point_index < point_end
                       && exp_points[point_index][159:128] - expected[63:32] < expected[95:64])
                  point_index++;
-@@ -1172,12 +1174,12 @@
+@@ -1291,12 +1293,12 @@
          if (record[15:0] < 16'd64)
            line_rows_sent[record[5:0]] = 1'b1;
        end
@@ -67,7 +76,7 @@
            check_hysteresis(record);
          grid = record[63:32] + record[95:64];
          gap_total += record[95:64];
-@@ -2070,6 +2072,8 @@
+@@ -2557,6 +2559,8 @@
        test_name = "workload";
      if (!$value$plusargs("case=%s", case_name))
        case_name = test_name == "registers" || test_name == "resets" ? "short" : test_name;
