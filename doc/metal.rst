@@ -60,17 +60,27 @@ reset of either domain clears or refills sets nothing.
 - ``ANCHORED`` is 1 in this cycle's copy, and
 - the sweep number is the same in both copies.
 
-The sweep number advances by one at a time, and the two copies compared are
-one cycle apart, so bit 0 of the sweep number decides "the same": the
-implementation keeps that bit only.
+Consecutive copies are one status handshake apart, five or six acquisition
+clocks, and sweeps are accepted at least 64 acquisition clocks apart, so the
+sweep number changes at most once between two copies. Bit 0 therefore decides
+"the same", and the implementation keeps that bit only.
 
-The conditions make the bit mean a loss of lock in the middle of a sweep. At
-the normal end of a sweep (the grid index reaches ``SWEEP_POINTS``, or the
-sweep ends at ``sweep_start``), on a restart by ``sweep_start``, and when
-``ACQ_EN`` is cleared, ``LOCKED`` falls together with ``ANCHORED`` or with a
-new sweep number, so nothing is set. A reset of either domain sets nothing:
-the fabric reset clears the bit and its enable, and the acquisition reset
-clears ``LOCKED`` and ``ANCHORED`` together and refills the copy.
+The conditions make the bit mean a loss of lock in the middle of a sweep.
+``LOCKED`` is ``ANCHORED`` with the lock count at ``LOCK_COUNT``, so at the
+normal end of a sweep (the grid index reaches ``SWEEP_POINTS``, or the sweep
+ends at ``sweep_start``), on a restart by ``sweep_start``, and when ``ACQ_EN``
+is cleared, ``LOCKED`` and ``ANCHORED`` fall in the same acquisition clock and
+nothing is set. On a restart ``ANCHORED`` can be 0 for fewer clocks than the
+copy spacing, so two copies can show a locked, anchored sweep N followed by an
+unlocked, anchored sweep N + 1. The sweep number keeps that from setting the
+bit. A reset of either domain sets nothing: the fabric reset clears the bit and
+its enable, and the acquisition reset clears ``LOCKED`` and ``ANCHORED``
+together and refills the copy.
+
+A loss is seen only when ``LOCKED`` stays 1 and then 0 long enough to reach a
+copy each. With ``LOCK_COUNT`` at 0 ``LOCKED`` follows ``ANCHORED`` and the bit
+is never set, and raising ``LOCK_COUNT`` above the lock count in mid-sweep
+takes ``LOCKED`` to 0 and sets the bit.
 
 A write of 1 to ``IRQ_STATUS`` bit 6 clears the bit; a set in the same cycle
 wins, as for bits 0 to 5. A read of ``IRQ_STATUS`` or ``IRQ_ENABLE`` returns
@@ -102,5 +112,7 @@ Four ``clk_fab`` registers, each reset by the fabric reset:
    * - ``LOCK_LOST`` enable
      - the written bit 6 on a write to ``IRQ_ENABLE``, else unchanged
 
-In the routed base these are four of the spare flops beside the register
-file, each one's reset pin moved from its tie to the fabric reset net.
+All four are clocked by the ungated ``clk_fab``, since in the routed base they
+are four of the spare flops beside the register file, which sit on ungated
+clock leaves. Each one's reset pin is moved from its tie to the fabric reset
+net.

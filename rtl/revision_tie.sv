@@ -2,7 +2,7 @@
 // Both cells are always present; the bit's value is which of the two outputs the read logic is
 // connected to. Synthesis sees the cells as black boxes, so it cannot fold the constant into the read
 // multiplexer, and a change made with metal and vias only can move the connection from one cell's
-// output to the other's (doc/physical.rst, "Spare cells and the revision field").
+// output to the other's (Physical design, "Spare cells and the revision field").
 module revision_tie #(
   parameter bit VALUE = 1'b0
 ) (
