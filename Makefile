@@ -33,6 +33,9 @@ ci-bench:
 -include tests/loop_closure/loop_closure.mk
 -include scripts/checks.mk
 -include eco/eco.mk
+-include eco/metal/metal.mk
+-include eco/metal/bench.mk
+-include eco/metal/route.mk
 -include flow/views.mk
 
 ci-early: ci-flow

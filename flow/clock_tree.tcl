@@ -270,9 +270,10 @@ join_fences
 detailed_placement -max_displacement {500 100}
 estimate_parasitics -placement
 repair_design_rules -slew_margin 5 -cap_margin 5
+# No mirroring pass here: the next stage's legalization puts every cell back in its row's orientation,
+# and the pass flipped one register differently on another host (doc/physical.rst, "Repeatable builds").
 join_fences
 detailed_placement -max_displacement {500 100}
-optimize_mirroring
 check_placement -verbose
 
 report_corners 6_cts

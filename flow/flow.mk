@@ -48,7 +48,8 @@ $(eval $(call flow_stamp,2_floorplan,$(FLOW_STAMPS)/1_synth.sha256 flow/floorpla
 $(eval $(call flow_stamp,3_scan,$(FLOW_STAMPS)/2_floorplan.sha256 flow/scan_replace.tcl))
 $(eval $(call flow_stamp,4_pdn,$(FLOW_STAMPS)/3_scan.sha256 flow/pdn.tcl))
 $(eval $(call flow_stamp,5_1_global_place,$(FLOW_STAMPS)/4_pdn.sha256 flow/global_place.tcl flow/report.tcl))
-$(eval $(call flow_stamp,5_2_scan_stitch,$(FLOW_STAMPS)/5_1_global_place.sha256 flow/scan_stitch.tcl flow/report.tcl))
+$(eval $(call flow_stamp,5_1_spares,$(FLOW_STAMPS)/5_1_global_place.sha256 flow/spares.tcl flow/spare_report.tcl flow/clock_domain.tcl flow/report.tcl))
+$(eval $(call flow_stamp,5_2_scan_stitch,$(FLOW_STAMPS)/5_1_spares.sha256 flow/scan_stitch.tcl flow/clock_domain.tcl flow/report.tcl))
 $(eval $(call flow_stamp,5_3_detail_place,$(FLOW_STAMPS)/5_2_scan_stitch.sha256 flow/detail_place.tcl flow/report.tcl))
 $(eval $(call flow_stamp,6_cts,$(FLOW_STAMPS)/5_3_detail_place.sha256 flow/clock_tree.tcl flow/clock_balance.tcl flow/legalize.tcl flow/corners.tcl flow/report.tcl))
 $(eval $(call flow_stamp,7_1_global_route,$(FLOW_STAMPS)/6_cts.sha256 flow/global_route.tcl flow/macro_pins.tcl flow/legalize.tcl flow/corners.tcl flow/report.tcl))
@@ -78,7 +79,13 @@ $(FLOW_BUILD)/5_1_global_place.odb: $(FLOW_STAMPS)/5_1_global_place.sha256 | $(F
 	$(call flow_digest,5_1_global_place)
 	@cat $(FLOW_BUILD)/reports/5_1_global_place_summary.txt
 
-$(FLOW_BUILD)/5_2_scan_stitch.odb: $(FLOW_STAMPS)/5_2_scan_stitch.sha256 | $(FLOW_BUILD)/5_1_global_place.odb
+# spare-cell clusters on the placed block, ahead of scan stitching and the clock tree
+$(FLOW_BUILD)/5_1_spares.odb: $(FLOW_STAMPS)/5_1_spares.sha256 | $(FLOW_BUILD)/5_1_global_place.odb
+	$(call flow_stage,5_1_spares,$(OPENROAD_RUN) flow/spares.tcl)
+	$(call flow_digest,5_1_spares)
+	@cat $(FLOW_BUILD)/reports/5_1_spares.txt
+
+$(FLOW_BUILD)/5_2_scan_stitch.odb: $(FLOW_STAMPS)/5_2_scan_stitch.sha256 | $(FLOW_BUILD)/5_1_spares.odb
 	$(call flow_stage,5_2_scan_stitch,$(OPENROAD_RUN) flow/scan_stitch.tcl)
 	$(call flow_digest,5_2_scan_stitch)
 	@cat $(FLOW_BUILD)/reports/5_2_scan_stitch_summary.txt
@@ -116,11 +123,12 @@ $(FLOW_BUILD)/8_final.gds: $(FLOW_STAMPS)/8_gds.sha256 | $(FLOW_BUILD)/7_route.o
 	$(call flow_stage,8_gds,$(TOOL_ENV) $(KLAYOUT_PYTHON) flow/gds.py $(FLOW_BUILD)/7_route.def $@ saintes_acq)
 	@echo "all $$(sha256sum < $@ | cut -c1-64) gds" > $(FLOW_DIGESTS)/8_gds.digest.sum
 
-.PHONY: FORCE synth floorplan scan pdn place cts global-route detail-route route gds ci-flow check-floorplan signoff-early flow-clean
+.PHONY: FORCE synth floorplan scan pdn spares place cts global-route detail-route route gds ci-flow check-floorplan signoff-early flow-clean
 synth: $(FLOW_BUILD)/1_synth.v
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
 scan: $(FLOW_BUILD)/3_scan.odb
 pdn: $(FLOW_BUILD)/4_pdn.odb
+spares: $(FLOW_BUILD)/5_1_spares.odb
 place: $(FLOW_BUILD)/5_3_detail_place.odb
 cts: $(FLOW_BUILD)/6_cts.odb
 global-route: $(FLOW_BUILD)/7_1_global_route.odb
@@ -139,7 +147,7 @@ signoff-early: $(FLOW_BUILD)/5_3_detail_place.odb
 	signoff run signoff/saintes_acq.toml --early $(FLOW_BUILD)/5_3_detail_place.odb
 
 # compare two build folders' digests stage by stage; fails at the first stage that differs
-DIGEST_STAGES := 1_synth 2_floorplan 3_scan 4_pdn 5_1_global_place 5_2_scan_stitch 5_3_detail_place 6_cts \
+DIGEST_STAGES := 1_synth 2_floorplan 3_scan 4_pdn 5_1_global_place 5_1_spares 5_2_scan_stitch 5_3_detail_place 6_cts \
   7_1_global_route 7_2_detail_route 7_3_post_route 7_4_skew 7_5_repair 7_route 8_gds
 .PHONY: digest-compare digest-check
 digest-compare:

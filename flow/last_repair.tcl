@@ -121,8 +121,28 @@ set slow_pins [slow_memory_pins [expr {0.95 * $pin_slew_limit}]]
 lappend summary [worst_memory_pin]
 lappend summary "memory pin groups over 95% of the limit [dict size $slow_pins]"
 
+# Gates that the kit's antenna deck passes but a stricter reading, which counts a diode only where it
+# joins at or below the layer being checked, finds over the ratio of 200 (make antenna-strict on run
+# r21's GDS). Each gets a diode beside its pin.
+set strict_antenna_pins {
+    {g_lane[2].u_sample_bank.u_macro} {A_ADDR[2]}
+    u_axis_bank.u_macro {A_DIN[22]}
+    {u_resampler.u_coef.g_pair[3].first_copy[21]_reg} SCD
+}
+set diode_pins {}
+foreach {inst_name pin_name} $strict_antenna_pins {
+    set inst [$block findInst $inst_name]
+    set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm $pin_name]}]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        lappend summary "strict antenna pin $inst_name/$pin_name not found"
+        continue
+    }
+    lappend diode_pins $iterm
+}
+lappend summary "strict antenna pins to get a diode [llength $diode_pins]"
+
 set changed {}
-if {$worst_setup < $repair_margin || [dict size $slow_pins]} {
+if {$worst_setup < $repair_margin || [dict size $slow_pins] || [llength $diode_pins]} {
     remove_fillers
     # buffering needs an estimate for the nets that it makes; the extraction is read again over it
     estimate_parasitics -placement
@@ -181,6 +201,24 @@ if {$worst_setup < $repair_margin || [dict size $slow_pins]} {
         incr pin_buffers
     }
     lappend summary "memory pin buffers $pin_buffers"
+
+    set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+    set diodes 0
+    foreach iterm $diode_pins {
+        set inst [$iterm getInst]
+        lassign [$iterm getAvgXY] found px py
+        if {[[$inst getMaster] isBlock]} {
+            lassign [macro_edge_point $inst $px $py [dbu 2.0]] px py
+        }
+        set diode [odb::dbInst_create $block $diode_master strict_diode_$diodes]
+        $diode setLocation [expr {$px - [$diode_master getWidth] / 2}] [expr {$py - [$diode_master getHeight] / 2}]
+        $diode setPlacementStatus PLACED
+        [$diode findITerm A] connect [$iterm getNet]
+        [$diode findITerm VDD] connect [$block findNet VDD]
+        [$diode findITerm VSS] connect [$block findNet VSS]
+        lappend summary "strict antenna diode strict_diode_$diodes on [$inst getName]/[[$iterm getMTerm] getName]"
+        incr diodes
+    }
 
     if {$worst_setup < $repair_margin} {
         repair_timing -setup -setup_margin $repair_margin -repair_tns 100 -max_passes 20 \

@@ -1,33 +1,11 @@
 source flow/load.tcl
 source flow/report.tcl
-load_stage 5_1_global_place
+source flow/clock_domain.tcl
+load_stage 5_1_spares
 set block [ord::get_db_block]
 set_dont_use $place_dont_use
 set_wire_rc -signal -layers {Metal2 Metal3 Metal4}
 set_wire_rc -clock -layers {Metal4 Metal5}
-
-# clock domain of each scan flop, traced back through gates and buffers to its port
-proc clock_port {net} {
-    while {$net ne "NULL"} {
-        if {[llength [$net getBTerms]]} {
-            return [[lindex [$net getBTerms] 0] getName]
-        }
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} {
-            return ""
-        }
-        set inst [$driver getInst]
-        set input [$inst findITerm CLK]
-        if {$input eq "NULL"} {
-            set input [$inst findITerm A]
-        }
-        if {$input eq "NULL"} {
-            return ""
-        }
-        set net [$input getNet]
-    }
-    return ""
-}
 
 set synchronizers {}
 set channel [open $build_dir/synchronizers.txt]

@@ -399,6 +399,17 @@ module register_file
     end
   end
 
+  // Read strobes of IRQ_STATUS and IRQ_ENABLE, kept as nets for a later change in metal: the full read
+  // decode would take about 20 spare gates, and its path from the AHB inputs to hrdata_q is the block's
+  // read path.
+  (* keep *) logic read_irq_status;
+  (* keep *) logic read_irq_enable;
+
+  assign read_irq_status = (phase_q == PHASE_IDLE) && address_valid && !access_error && is_register && !ahb_hwrite
+                           && (offset[5:2] == REG_IRQ_STATUS);
+  assign read_irq_enable = (phase_q == PHASE_IDLE) && address_valid && !access_error && is_register && !ahb_hwrite
+                           && (offset[5:2] == REG_IRQ_ENABLE);
+
   assign ahb_hrdata = hrdata_q;
   assign ahb_hreadyout = hreadyout_q;
   assign ahb_hresp = hresp_q;

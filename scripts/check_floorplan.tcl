@@ -376,6 +376,100 @@ foreach inst [$block getInsts] {
 check chains [expr {$chain_count == 8 && ![llength $chain_errors] && $unchained == 0 && $scan_flops > 0}] \
     "$chain_count chains, $scan_flops scan flops, $unchained unchained, [llength $chain_errors] faults [lrange $chain_errors 0 2]"
 
+# spare cells
+proc gated_clock {net} {
+    while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return 1
+        }
+        set inst [$driver getInst]
+        if {[string match *lgcp* [[$inst getMaster] getName]]} {
+            return 1
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return [expr {$net eq "NULL"}]
+}
+proc tied {iterm kind} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    set driver [$net getFirstOutput]
+    return [expr {$driver ne "NULL" && [string match sg13g2_tie$kind [[[$driver getInst] getMaster] getName]]}]
+}
+set spare_clusters {}
+set spare_flops 0
+set spare_gates 0
+set spare_faults {}
+set spare_area 0.0
+set other_area 0.0
+foreach inst [$block getInsts] {
+    set name [string map {\\ ""} [$inst getName]]
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    if {![string match spare_* $name]} {
+        set other_area [expr {$other_area + [area $master]}]
+        continue
+    }
+    set spare_area [expr {$spare_area + [area $master]}]
+    dict set spare_clusters [regsub {^(spare_\d+)_.*} $name {\1}] 1
+    if {[string match sg13g2_sdf* [$master getName]]} {
+        incr spare_flops
+        if {[gated_clock [[$inst findITerm CLK] getNet]]} {
+            lappend spare_faults "$name not on an ungated clock"
+        }
+        if {![tied [$inst findITerm D] lo] || ![tied [$inst findITerm RESET_B] hi]} {
+            lappend spare_faults "$name: D not tied low or reset not tied inactive"
+        }
+        continue
+    }
+    if {![$inst isDoNotTouch]} {
+        lappend spare_faults "$name is not dont_touch"
+    }
+    if {![string match sg13g2_tie* [$master getName]] && ![string match sg13g2_antenna* [$master getName]]} {
+        incr spare_gates
+    }
+}
+set cluster_count [dict size $spare_clusters]
+set share [expr {100 * $spare_area / max(1.0, $other_area)}]
+check spare_clusters [expr {$cluster_count >= 25 && $cluster_count <= 50 && $spare_flops == 4 * $cluster_count && $share >= 1.0 && $share <= 3.0}] \
+    [format "%d clusters (25 to 50), %d flops, %d gates, %.0f um2 or %.2f%% of the other standard cells (1 to 3)" \
+        $cluster_count $spare_flops $spare_gates $spare_area $share]
+check spare_cells [expr {![llength $spare_faults]}] "[llength $spare_faults] faults [lrange $spare_faults 0 2]"
+
+set overloaded {}
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_tie* [[$inst getMaster] getName]]} continue
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] > 9} {
+            lappend overloaded [$inst getName]
+        }
+    }
+}
+check tie_fanout [expr {![llength $overloaded]}] "[llength $overloaded] ties drive more than 8 pins [lrange $overloaded 0 2]"
+
+# spare gates within reach of the read data and interrupt registers
+foreach target {u_regs.hrdata_q\[6\]_reg u_regs.irq_q_reg} {
+    set register [$block findInst $target]
+    if {$register eq "NULL"} {
+        check "spare_reach $target" 0 "register not found"
+        continue
+    }
+    lassign [$register getLocation] tx ty
+    set near 0
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![string match spare_* [$inst getName]] || [string match sg13g2_tie* $master] || [string match sg13g2_antenna* $master]} continue
+        lassign [$inst getLocation] x y
+        if {hypot($x - $tx, $y - $ty) <= 150 * $unit} {
+            incr near
+        }
+    }
+    check "spare_reach [string map {\\ ""} $target]" [expr {$near >= 40}] "$near spare gates and flops within 150 um (at least 40)"
+}
+
 set channel [open $report_dir/check_floorplan.txt w]
 puts $channel "database $placed"
 puts $channel [join $results \n]
