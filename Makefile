@@ -2,7 +2,7 @@ SIGNOFF ?= signoff
 PYTHON ?= python3
 CONFIG := signoff/saintes_acq.toml
 
-.PHONY: all cases model-test unit bench queue-invariant ci-bench ci-early ci signoff signoff-base signoff-guard clean
+.PHONY: all cases model-test unit bench queue-invariant ci-bench ci-early ci signoff signoff-base signoff-guard signoff-metal clean
 
 all: place
 
@@ -43,22 +43,26 @@ ci-early: ci-flow
 
 ci: model-test unit loop-closure loop-closure-guard queue-invariant ci-bench ci-early digest-check
 
-# both revisions: each one's views, its whole sign-off and the project's own checks. The guard revision
-# is the change order on the base revision's routed block and needs only that block, so that
-# make -j2 signoff runs it beside the base revision's sign-off.
+# the three revisions: each one's views, its whole sign-off and the project's own checks. The guard and
+# metal revisions are changes on the base revision's routed block and need only that block, so that
+# make -j2 signoff runs them beside the base revision's sign-off.
 SIGNOFF_CORES ?= 6
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, to be committed
 SIGNOFF_FLAGS ?=
-# Both revisions are signed off with the release bars, on which nothing may be open and the figures
+# Every revision is signed off with the release bars, on which nothing may be open and the figures
 # must lie within 2% of runs/signoff.csv. A release run cannot record, so the figures are recorded
-# with SIGNOFF_BASE_FLAGS= SIGNOFF_GUARD_FLAGS= SIGNOFF_FLAGS=--record.
+# with SIGNOFF_BASE_FLAGS= SIGNOFF_GUARD_FLAGS= SIGNOFF_METAL_FLAGS= SIGNOFF_FLAGS=--record.
 SIGNOFF_BASE_FLAGS ?= --release
 SIGNOFF_GUARD_FLAGS ?= --release
+SIGNOFF_METAL_FLAGS ?= --release
 OWN_CHECKS := scan-shift four-state check-topmetal2 clock-report clock-path-slew
 ECO_CONFIG := signoff/saintes_acq_eco.toml
 GUARD_BUILD := build/eco_route
 GUARD_CHECKS := ROUTE_ODB=$(GUARD_BUILD)/7_route.odb FINAL_GDS=$(GUARD_BUILD)/8_final.gds \
   SCAN_CHAINS=$(GUARD_BUILD)/scan_chains.txt CHECKS_BUILD=build/checks_guard
+METAL_CONFIG := signoff/saintes_acq_metal.toml
+METAL_CHECKS := ROUTE_ODB=$(METAL_ROUTE)/7_route.odb FINAL_GDS=$(METAL_ROUTE)/8_final.gds \
+  SCAN_CHAINS=$(METAL_ROUTE)/scan_chains.txt CHECKS_BUILD=build/checks_metal
 
 # own checks, $(1) the variables and $(2) the revision's view check; a failing one must be listed in
 # signoff/pending
@@ -73,7 +77,7 @@ endef
 signoff_verdict = $(PYTHON) -c 'import json, sys; verdict = json.load(open("build/signoff/$(1)/report.json"))["verdict"]; \
   print("signoff verdict $(1):", verdict); sys.exit(verdict != "PASS")'
 
-signoff: signoff-base signoff-guard
+signoff: signoff-base signoff-guard signoff-metal
 
 signoff-base: gds check-floorplan
 	$(MAKE) --no-print-directory views-base
@@ -87,6 +91,13 @@ signoff-guard: gds
 	$(SIGNOFF) run $(ECO_CONFIG) -D base=$(FLOW_BUILD) -D eco=$(GUARD_BUILD) -j $(SIGNOFF_CORES) $(SIGNOFF_GUARD_FLAGS) $(SIGNOFF_FLAGS) || true
 	$(call own_checks,$(GUARD_CHECKS),views-check-guard)
 	$(call signoff_verdict,saintes_acq_eco)
+
+signoff-metal: gds
+	$(MAKE) --no-print-directory metal METAL_BASE=$(FLOW_BUILD) METAL_ROUTE=$(METAL_ROUTE)
+	$(MAKE) --no-print-directory views-metal
+	$(SIGNOFF) run $(METAL_CONFIG) -D base=$(FLOW_BUILD) -D metal=$(METAL_ROUTE) -j $(SIGNOFF_CORES) $(SIGNOFF_METAL_FLAGS) $(SIGNOFF_FLAGS) || true
+	$(call own_checks,$(METAL_CHECKS),views-check-metal)
+	$(call signoff_verdict,saintes_acq_metal)
 
 clean:
 	rm -rf build/flow build/signoff

@@ -116,3 +116,96 @@ All four are clocked by the ungated ``clk_fab``, since in the routed base they
 are four of the spare flops beside the register file, which sit on ungated
 clock leaves. Each one's reset pin is moved from its tie to the fabric reset
 net.
+
+Implementation
+--------------
+
+The change is kept in ``eco/metal/`` and applied by make to copies, as the
+guard revision's is (:doc:`guard`, Implementation):
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``rtl.patch``
+     - the register file of this document: ``ID_REVISION`` 0x03, the four
+       registers, the set and clear terms, bit 6 of both reads and of ``irq``
+   * - ``model.patch``
+     - the same change in the reference model
+   * - ``tb.patch``, ``metal_cases.py``, ``mutants/``
+     - the bench runs of Verification below, their generated cases and the
+       bad variants that they must catch
+   * - ``metal_logic.sv``
+     - the change as logic between nets of the base: its inputs are register
+       outputs, AHB inputs and the base's kept read strobes, its outputs the
+       D pins of the four spare flops, of ``hrdata_q[6]`` and of ``irq_q``
+   * - ``metal_synth.tcl``
+     - maps ``metal_logic.sv`` with abc on the spare clusters' gate kinds only
+   * - ``metal.tcl``
+     - the routed stage
+   * - ``metal.mk``, ``bench.mk``, ``route.mk``
+     - the make targets
+
+``make metal-rtl`` writes the patched copies and ``build/metal/design_metal.json``,
+the design file that the sign-off reads.
+
+Read strobes
+~~~~~~~~~~~~
+
+The base revision keeps two nets for this change, ``u_regs.read_irq_status``
+and ``u_regs.read_irq_enable``, which are 1 in a cycle in which a read of
+``IRQ_STATUS`` or ``IRQ_ENABLE`` is taken (the register file idle, a valid
+and aligned 32-bit read of that offset). They drive nothing in the base. A
+dry run of the change on the first placed base with spares, without them,
+mapped the read decode of the 21 AHB and phase nets together with the rest
+into 47 spare gates from 11 clusters, and the read path to ``hrdata_q[6]``
+went from +0.746 to -0.007 ns on placement estimates (``runs/metal_dry_run.rst``).
+With the strobes the change maps to 23 gates.
+
+Routed stage
+~~~~~~~~~~~~
+
+``make metal METAL_BASE=DIR METAL_ROUTE=DIR`` applies the change to the base
+revision's routed database in ``METAL_BASE`` (default ``build/flow``), which
+must hold ``7_route.odb`` and ``scan_chains.txt``. Nothing is written there.
+The steps are:
+
+#. The metal revision's RTL (the patched copies) is synthesized by the flow's
+   own script into ``1_synth.v``, the netlist that the sign-off's equivalence
+   check compares with.
+#. ``metal_synth.tcl`` maps ``metal_logic.sv`` on the spare gate kinds
+   (NAND2, NOR2, AND2, OR2, XOR2, MUX2, AOI21, OAI21 and the inverter).
+#. ``metal.tcl`` reads the routed base and finds every net that the change
+   reads by the pin that drives it. The four registers are the free
+   ``clk_fab`` spare flops nearest to ``hrdata_q[6]`` and ``irq_q``. The gates
+   are taken in order of how many of their connections are already placed,
+   each from the free spare of its kind nearest to those connections. A
+   spare's inputs leave their ties for the change's nets, and the D pins of
+   ``hrdata_q[6]`` and ``irq_q`` move to the OR terms, whose other input is
+   the net that drove them. Each used flop's ``RESET_B`` leaves its tie for
+   the fabric reset net of ``irq_q``, or for a spare ``buf_4`` driven from it
+   where that net's driver would exceed eight loads.
+#. Only the nets whose pins changed, the ties' nets among them, lose their
+   wires and are routed again (incremental global routing, then detailed
+   routing). A changed net that fails the router's antenna check takes the
+   free spare diode nearest to each of its inputs and is routed again, up to
+   three rounds. No cell is added, removed, moved or resized, fill included:
+   the stage compares every instance with its start and stops otherwise.
+#. The block is extracted as the flow's final stage extracts it, the
+   change's endpoints and each clock's worst slack are reported at the
+   sign-off corners, and ``7_route.odb``, DEF, netlist and GDS are written to
+   ``METAL_ROUTE`` (default ``build/metal_route``).
+
+Sign-off
+~~~~~~~~
+
+``signoff/saintes_acq_metal.toml`` includes the specification's limits
+unchanged. Its ``[frozen]`` section compares the metal revision with the
+base's routed database and keeps the base layers (every cell, fill included,
+in its place), the placement, the clock tree, ports, pins, pin order, outline
+and the TopMetal1 grid, with goals of 0 on cells added, removed, resized and
+moved. ``make signoff-metal`` builds the stage, the revision's views, runs the
+sign-off with the release bars and the project's own checks on the revision's
+layout: scan shift through every chain (the used spare flops among them),
+four-state, TopMetal2, the clock report, clock-path slew and the view checks.

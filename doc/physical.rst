@@ -465,6 +465,24 @@ GDS again, and their digests were again equal at all 15 stages. The change order
 each stage's hashes. The flow took 3 h 27 min in r20 from synthesis to the GDS, sharing the cores
 with r20b and with the experiments above (detailed routing 61 min, the post-route round 36 min).
 
+Another host
+~~~~~~~~~~~~
+
+A rebuild of release 1.0.1 (commit ``00bd949``) on another host of the same kind gave digests equal
+to run r21's at every stage but the clock tree's (``6_cts``), where one component differed:
+``u_pt.stage2_q[129]_reg`` stood at the same place in orientation FN instead of N. Nets, pins and
+every other section were equal, and from global routing on every stage was equal again. The
+orientation came from ``optimize_mirroring``, the last step of ``flow/clock_tree.tcl``. Its choice
+for that register is not a tie by half-perimeter wire length (on r21's database FN reads 1.5 um
+shorter over the register's six nets, and that host chose it), so the pass's result depends on
+something that differs between the hosts. The next stage's legalization puts every cell back in its
+row's orientation: run r21's tree stage held 7,192 FN and 7,241 S cells and its global-routing stage
+none. The mirroring pass therefore gained nothing after the tree stage and only carried the host's
+choice into it. It was removed from the end of the tree stage, so that the spare cells, which that
+stage sees first, cannot carry such a difference on. The mirroring pass of the detailed-placement
+stage, which the same stage's later legalization undoes, is kept, since the repairs in between read
+its pin positions; its result has been equal on every host so far.
+
 Shift-mode budgets
 ------------------
 

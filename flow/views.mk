@@ -3,8 +3,10 @@ VIEWS_THREADS ?= 4
 # folders that hold each revision's 7_route.odb and 8_final.gds
 VIEWS_BASE ?= $(or $(FLOW_BUILD),build/flow)
 VIEWS_GUARD ?= build/eco_route
+VIEWS_METAL ?= build/metal_route
 VIEWS_SOURCE_base = $(VIEWS_BASE)
 VIEWS_SOURCE_guard = $(VIEWS_GUARD)
+VIEWS_SOURCE_metal = $(VIEWS_METAL)
 VIEWS_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEWS_MODES := func shift
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
@@ -14,13 +16,13 @@ VIEWS_STA = sta -no_init -no_splash -threads $(VIEWS_THREADS) -exit
 VIEWS_SCRIPTS := $(filter-out flow/views/check_%,$(wildcard flow/views/*.tcl)) flow/config.tcl flow/load.tcl $(wildcard constraints/*.sdc)
 
 # the revisions that have a routed database
-VIEWS_REVISIONS := $(foreach revision,base guard,$(if $(wildcard $(VIEWS_SOURCE_$(revision))/7_route.odb),$(revision)))
+VIEWS_REVISIONS := $(foreach revision,base guard metal,$(if $(wildcard $(VIEWS_SOURCE_$(revision))/7_route.odb),$(revision)))
 
 # every view of a revision folder
 views_files = $(addprefix $(1)/saintes_acq,.gds .lef .v .pg.v $(foreach corner,$(VIEWS_CORNERS),_$(corner).lib _$(corner).spef) \
   $(foreach mode,$(VIEWS_MODES),_$(mode).sdc))
 
-.PHONY: FORCE views views-base views-guard views-commit views-check views-check-broken $(addprefix views-check-,base guard)
+.PHONY: FORCE views views-base views-guard views-metal views-commit views-check views-check-broken $(addprefix views-check-,base guard metal)
 FORCE:
 
 # The views that are committed under views/REVISION and compared by the sign-off's rebuilt check with
@@ -72,24 +74,24 @@ endef
 $(foreach revision,$(VIEWS_REVISIONS),$(eval $(call views_revision,$(revision),$(VIEWS_SOURCE_$(revision)))))
 
 views: $(foreach revision,$(VIEWS_REVISIONS),$(call views_files,$(VIEWS_BUILD)/$(revision)))
-	@test -n "$(VIEWS_REVISIONS)" || { echo "views: no routed database in $(VIEWS_BASE) or $(VIEWS_GUARD)"; exit 1; }
-	@for revision in base guard; do \
+	@test -n "$(VIEWS_REVISIONS)" || { echo "views: no routed database in $(VIEWS_BASE), $(VIEWS_GUARD) or $(VIEWS_METAL)"; exit 1; }
+	@for revision in base guard metal; do \
 	  case " $(VIEWS_REVISIONS) " in *" $$revision "*) cat $(VIEWS_BUILD)/$$revision/logs/*.time | sed "s/^/views: $$revision /";; \
 	  *) echo "views: $$revision has no routed database, no views written";; esac; \
 	done
 
 # one revision's views, which must have a routed database
-views-base views-guard: views-%:
+views-base views-guard views-metal: views-%:
 	@test -n "$(filter $*,$(VIEWS_REVISIONS))" || { echo "views: $* has no routed database in $(VIEWS_SOURCE_$*)"; exit 1; }
 	@$(MAKE) --no-print-directory $(call views_files,$(VIEWS_BUILD)/$*)
 
-# copies the built views of both revisions to views/, to be committed
-views-commit: views-base views-guard
-	@for revision in base guard; do \
+# copies the built views of the three revisions to views/, to be committed
+views-commit: views-base views-guard views-metal
+	@for revision in base guard metal; do \
 	  mkdir -p views/$$revision; \
 	  for file in $(VIEWS_COMMITTED); do cp $(VIEWS_BUILD)/$$revision/$$file views/$$revision/$$file; done; \
 	done
-	@echo "views-commit: $(words $(VIEWS_COMMITTED)) views of each revision copied to views/base and views/guard"
+	@echo "views-commit: $(words $(VIEWS_COMMITTED)) views of each revision copied to views/base, views/guard and views/metal"
 
 # Every check runs even when an earlier one fails, and a step that stops without a verdict fails too.
 # The model check of the fast corner compares with the slow corner's figures, so the corners run in that order.
@@ -116,13 +118,16 @@ define views_check
 endef
 
 views-check: $(addprefix views-check-,$(VIEWS_REVISIONS))
-	@test -n "$(VIEWS_REVISIONS)" || { echo "views-check: no routed database in $(VIEWS_BASE) or $(VIEWS_GUARD)"; exit 1; }
+	@test -n "$(VIEWS_REVISIONS)" || { echo "views-check: no routed database in $(VIEWS_BASE), $(VIEWS_GUARD) or $(VIEWS_METAL)"; exit 1; }
 
 views-check-base:
 	$(call views_check,$(VIEWS_BUILD)/base)
 
 views-check-guard:
 	$(call views_check,$(VIEWS_BUILD)/guard)
+
+views-check-metal:
+	$(call views_check,$(VIEWS_BUILD)/metal)
 
 # A copy of the base views with one fault in each kind of view. It must fail.
 VIEWS_BROKEN := $(VIEWS_BUILD)/broken
