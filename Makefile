@@ -41,7 +41,7 @@ ci-bench:
 ci-early: ci-flow
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_BUILD)/5_2_scan_stitch.odb --out build/signoff/ci_early
 
-ci: model-test unit loop-closure loop-closure-guard queue-invariant ci-bench ci-early digest-check
+ci: model-test unit loop-closure loop-closure-guard metal-model-test metal-bench metal-bench-mutants queue-invariant ci-bench ci-early digest-check
 
 # the three revisions: each one's views, its whole sign-off and the project's own checks. The guard and
 # metal revisions are changes on the base revision's routed block and need only that block, so that

@@ -14,6 +14,8 @@ copy = lambda path: os.path.join(args.metal_build, path)
 
 design["files"] = [copy(os.path.join("rtl", os.path.basename(path))) for path in design["files"]]
 design["bench"]["files"] = [copy(path) for path in design["bench"]["files"]]
+# every case folder of this bench carries the spans of LOCKED (lock.hex) that eco/metal/metal_cases.py writes
+design["bench"]["data"] = [copy("cases")]
 
 if args.runs:
     plusargs = []

@@ -2,8 +2,10 @@ METAL_BUILD := build/metal
 METAL_PYTHON ?= $(TOOL_ENV) python3
 # the commit whose sources are patched, empty for the work tree
 METAL_RTL_REV ?=
-# bench runs for the design file, empty for the base revision's runs
-METAL_SIGNOFF_RUNS ?=
+# the runs that signoff takes from the metal revision's bench, twelve at most, each on the metal cases;
+# nonlinear_lines, valid_gaps, reset_transfers and four lock runs run as its extra bench
+METAL_SIGNOFF_RUNS ?= $(addsuffix :build/metal/cases/,workload backpressure sweep_lengths mid_sweep corrections \
+  k1_step registers resets reservations lock_lost lock_sweep_end lock_restart)
 
 .PHONY: metal-rtl metal-model-test
 

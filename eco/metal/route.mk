@@ -39,12 +39,12 @@ define metal_step
 endef
 
 # The stage runs again only when the content of its inputs changes: the base's routed database and
-# chain list, and the scripts, patches and constraints that it reads.
-METAL_STAMP_FILES = $(sort $(wildcard eco/metal/*.tcl eco/metal/*.py eco/metal/*.patch eco/metal/*.sv eco/metal/*.mk \
-  flow/*.tcl flow/*.py rtl/*.sv constraints/*.sdc))
+# chain list, and the scripts, RTL patch and constraints that it reads (the bench files are not among them).
+METAL_STAMP_FILES = $(sort $(addprefix eco/metal/,metal.tcl metal_synth.tcl metal_logic.sv netlist_tcl.py route.mk \
+  rtl.patch metal.mk) $(wildcard flow/*.tcl flow/*.py rtl/*.sv constraints/*.sdc))
 METAL_INPUTS := $(METAL_ROUTE).inputs.sha256
 METAL_RTL_FILES = $(addprefix $(METAL_BUILD)/rtl/,$(notdir $(FLOW_RTL)))
-metal: metal-rtl
+metal: metal-cases
 	@for file in $(METAL_BASE)/7_route.odb $(METAL_BASE)/scan_chains.txt; do \
 	  test -f $$file || { echo "metal: $$file not found"; exit 1; }; done
 	@{ for file in 7_route.odb scan_chains.txt; do \
