@@ -1,0 +1,57 @@
+Metal revision dry runs
+=======================
+
+The loss-of-lock change (Loss-of-lock interrupt, Implementation) is tried on the base with spares
+before the base is released. Each dry run is ``make metal-dry-run METAL_DRY_DB=...``, which maps the
+change on the spare gate kinds, takes the spares and connects them on a copy in memory, and times
+the change's endpoints on placement estimates, or ``make metal`` on a routed base.
+
+Dry run D1: placed base, full read decode
+-----------------------------------------
+
+Database: the base's ``5_1_spares.odb`` built from commit ``c4cfef5`` (the ID tie pairs, no read
+strobes) with the spare stage of commit ``ca8b1e3`` as first written: 44 clusters, 16 of them fine.
+Timing is on placement estimates ahead of the clock tree, with ideal clocks. The change's read
+decode took the 21 AHB and phase nets and mapped, with the rest, to 47 gates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - NAND2
+     - NOR2
+     - INV
+     - AOI21
+     - OAI21
+     - OR2
+     - AND2
+     - MUX2
+   * - gates
+     - 13
+     - 14
+     - 9
+     - 3
+     - 3
+     - 3
+     - 1
+     - 1
+
+A cluster holds two of each, so the NAND2s and NOR2s came from 11 clusters (spare_20 to spare_43),
+and the four flops, taken nearest to the middle of ``hrdata_q[6]``, ``irq_q`` and the status copy's
+``LOCKED``, stood 330 to 350 um from ``irq_q``. The fabric reset leaf of ``irq_q`` had 7 loads, so
+a spare ``buf_4`` would drive the four flops' resets.
+
+.. code-block:: text
+
+   before  u_regs.hrdata_q[6]_reg/D   setup 0.746  hold 0.248
+   after   u_regs.hrdata_q[6]_reg/D   setup -0.007 hold 0.476
+   before  u_regs.irq_q_reg/D         setup 7.899  hold 0.579
+   after   u_regs.irq_q_reg/D         setup 7.127  hold 0.441
+
+The read path to ``hrdata_q[6]``, the block's AHB read path, lost its whole margin before a clock
+tree or a route. A change in metal cannot size or buffer, so the base was changed as the plan
+allows: two kept nets, ``u_regs.read_irq_status`` and ``u_regs.read_irq_enable``, carry the read
+strobes of ``IRQ_STATUS`` and ``IRQ_ENABLE`` (commit ``ca8b1e3``), the change maps to 23 gates (4
+AOI21, 6 NAND2, 3 NOR2, 4 INV, 3 OR2, 2 OAI21, 1 MUX2), and the flops are taken nearest to
+``hrdata_q[6]`` and ``irq_q``. The zones of the spare grid were narrowed at the same time to the
+read registers, the AHB port cells and the middle half of the loop's registers.
