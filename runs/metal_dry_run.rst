@@ -10,7 +10,7 @@ Dry run D1: placed base, full read decode
 -----------------------------------------
 
 Database: the base's ``5_1_spares.odb`` built from commit ``c4cfef5`` (the ID tie pairs, no read
-strobes) with the spare stage of commit ``ca8b1e3`` as first written: 44 clusters, 16 of them fine.
+strobes) with the spare stage of commit ``ca8b1e3``: 44 clusters, 16 of them fine.
 Timing is on placement estimates ahead of the clock tree, with ideal clocks. The change's read
 decode took the 21 AHB and phase nets and mapped, with the rest, to 47 gates:
 
@@ -53,5 +53,4 @@ tree or a route. A change in metal cannot size or buffer, so the base was change
 allows: two kept nets, ``u_regs.read_irq_status`` and ``u_regs.read_irq_enable``, carry the read
 strobes of ``IRQ_STATUS`` and ``IRQ_ENABLE`` (commit ``ca8b1e3``), the change maps to 23 gates (4
 AOI21, 6 NAND2, 3 NOR2, 4 INV, 3 OR2, 2 OAI21, 1 MUX2), and the flops are taken nearest to
-``hrdata_q[6]`` and ``irq_q``. The zones of the spare grid were narrowed at the same time to the
-read registers, the AHB port cells and the middle half of the loop's registers.
+``hrdata_q[6]`` and ``irq_q``.
