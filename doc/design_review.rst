@@ -165,3 +165,72 @@ Second review
        reservations, else skipped and counted; gap and end slots are
        reserved.
      - ``reservations``
+
+Release 1.1 (spare cells and a metal-only change)
+-------------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 30 30 18
+
+   * - Case
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - S1
+     - high
+     - ``LOCK_LOST`` set whenever ``LOCKED`` falls between two status copies
+       is set at the end of every locked sweep (at its ``SWEEP_POINTS``
+       limit ``LOCKED`` falls with ``ANCHORED``), on a restart and when
+       ``ACQ_EN`` is cleared.
+     - The bit is set only when ``LOCKED`` falls while ``ANCHORED`` is 1 in
+       the new copy and the sweep number is unchanged, with one more flop
+       for bit 0 of the previous sweep number.
+     - metal revision's ``lock_lost``, ``lock_sweep_end``, ``lock_restart``,
+       ``lock_restart_slow_fabric``, ``lock_acq_en``, ``lock_resets``, and
+       the bad variants ``no_anchored`` and ``no_sweep_number``
+   * - S2
+     - high
+     - The change needs more gates than one cluster beside the register
+       file holds, and a read strobe for 0x030 and 0x034 alone reads about
+       21 AHB and phase nets. Gates from far clusters slow the AHB read path,
+       and a change in metal cannot size or buffer.
+     - Clusters about 100 um apart over the read registers, the AHB ports
+       and the loop. The dry run on the placed base mapped the change to 47
+       gates from 11 clusters and took ``hrdata_q[6]`` from +0.746 to
+       -0.007 ns, so the base keeps the two read strobes as nets and the
+       change maps to 23 gates.
+     - dry runs in ``runs/metal_dry_run.rst``, and the metal revision's
+       sign-off
+   * - S3
+     - high
+     - Two diodes per cluster cannot repair the rerouted AHB nets; the guard
+       revision's change needed 26 diodes on seven such nets.
+     - Clusters in the zones carry eight diodes each. The metal stage
+       repairs a failing changed net with the nearest free spare diode and
+       routes it again, never with a new cell.
+     - the metal stage's antenna rounds, the sign-off's antenna and DRC
+       checks of the metal revision
+   * - S4
+     - medium
+     - The guard revision's change order does not touch ``ID``, and its
+       patches use the ``REG_ID`` line as context, which the tie pairs
+       change.
+     - The guard's RTL and bench patches are revised, and its change order
+       moves the read pins of ``ID`` bits 0 and 1 to the other cell of their
+       tie pairs (0x01 to 0x02 changes both bits), adding no cell.
+     - the guard revision's ``registers`` and ``resets`` runs (ID
+       0x5341_0002), its sign-off with ``frozen`` and the 250-cell goal
+   * - S5
+     - medium
+     - A used spare flop keeps its reset tied inactive, so a fabric reset
+       leaves ``LOCK_LOST`` and its enable at 1 and ``irq`` unknown; one tie
+       pair per cluster would drive about 25 pins.
+     - The change moves each used flop's ``RESET_B`` to the fabric reset
+       net, through a spare ``buf_4`` where that net's driver would exceed
+       eight loads. Each cluster has as many ties as keep every one at eight
+       pins or fewer.
+     - metal revision's ``lock_resets`` and the bad variant ``no_reset``,
+       its four-state check, ``electrical`` in its sign-off, and the
+       floorplan check's ``tie_fanout``
