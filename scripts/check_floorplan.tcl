@@ -451,7 +451,7 @@ foreach inst [$block getInsts] {
 check tie_fanout [expr {![llength $overloaded]}] "[llength $overloaded] ties drive more than 8 pins [lrange $overloaded 0 2]"
 
 # spare gates within reach of the read data and interrupt registers
-foreach target {u_regs.hrdata_q\[6\]_reg u_regs.irq_q_reg} {
+foreach target {{u_regs.hrdata_q\[6\]_reg} u_regs.irq_q_reg} {
     set register [$block findInst $target]
     if {$register eq "NULL"} {
         check "spare_reach $target" 0 "register not found"
