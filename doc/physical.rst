@@ -189,6 +189,85 @@ Each stage of ``flow/flow.mk`` depends on a stamp that lists the sha256 of its s
 settings and the stamp of the stage before it. A stage reruns when that content changes, not
 when a file is only touched.
 
+Spare cells and the revision field
+----------------------------------
+
+The base revision carries spare cells in clusters, so that a later fix can be made with metal and
+vias only. ``flow/spares.tcl`` places them after global placement and before scan stitching and the
+clock tree (stage ``5_1_spares``), so that legalization and the tree see them. A cluster holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Each
+     - Connections
+   * - ``sg13g2_sdfrbpq_1``
+     - 4
+     - ``CLK`` on the port's clock net of the domain around it, ahead of every clock gate; ``D``
+       tied low, ``RESET_B`` tied high, ``SCE`` on the scan enable of the nearest register, and
+       stitched into that domain's chains
+   * - NAND2, NOR2, AND2, OR2, XOR2, MUX2, AOI21, OAI21, inverter (all x1), ``sg13g2_buf_4``
+     - 2
+     - every input tied low, output open
+   * - ``sg13g2_antennanp``
+     - 8 in the zones, 2 elsewhere
+     - tied low
+   * - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - as needed
+     - at most eight pins each, the kit's fanout limit
+
+The domain around a cluster is the one that most of its 16 nearest registers belong to. Gates, ties
+and diodes are ``dont_touch``, so that repair neither removes nor sizes them. The flops stay free,
+because a ``dont_touch`` flop stops the tree builder, and they count in the skew and clock-pin slew
+figures like any other sink.
+
+Clusters stand on a grid of 300 um over the core and of 100 um over three zones where late changes
+land: the read data and interrupt registers of the register file (``hrdata_q``, ``irq_q``), the
+cells on the AHB ports (the middle half of them) and the middle half of the loop's registers, each
+zone widened by 50 um. A grid point is dropped when a cluster there would come within 25 um of a
+macro, a halo or soft blockage, a fence or the core's edge. The stage finds every one of these by
+query. ``reports/5_1_spares.txt`` gives the spare cells by kind, their area, the utilization before
+and after, and the spares within 150 um of ``hrdata_q[6]`` and ``irq_q``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run r22 (commit ``ca8b1e3``)
+     - Figure
+   * - clusters (on the 300 um grid, in the zones)
+     - 39 (28, 11)
+   * - spare cells (flops, gates, diodes, ties)
+     - 1,364 (156, 780, 144, 284)
+   * - spare area
+     - 20,818 um2, 1.85% of the other standard cells
+   * - utilization at global placement, without and with spares
+     - 53.80%, 54.23%
+   * - spare gates within 150 um of ``hrdata_q[6]``, of ``irq_q``
+     - 80, 73 (and 16, 14 flops)
+
+The plan's estimate of about 35 clusters and 1% of the cell area counted fewer ties: a cluster's
+42 gate inputs, four ``D`` pins and its diodes take six or seven ``tielo`` cells at eight pins each,
+which with the flops' scan area gives about 530 um2 a cluster. The spare cells are counted apart from
+the logic cells: they are added after synthesis and do not belong to the function's estimate. The
+floorplan check (``make check-floorplan``) counts the clusters and their share of the area, requires
+every spare gate, tie and diode to be ``dont_touch`` and every spare flop on an ungated clock with
+its ``D`` and reset tied, every tie at eight pins or fewer, and at least 40 spare gates and flops
+within 150 um of ``hrdata_q[6]`` and of ``irq_q``; its chain check covers the spare flops with every
+other register. On the placed block without spares the cluster and reach checks fail.
+
+``ID`` bits 7:0 hold the revision (Registers in :doc:`interface`). Each bit comes from its own pair
+of ``sg13g2_tiehi`` and ``sg13g2_tielo`` cells in ``rtl/revision_tie.sv``, which synthesis sees as
+black boxes, so the constant is not folded into the read logic: the bit's one read pin sits on the
+output of one cell of its pair (``u_regs.g_revision[k].u_tie``). A revision made in metal moves that
+pin to the other cell. The floorplan's tie sharing leaves these pairs alone, since their loads are
+gates.
+
+The register file also keeps two nets for the metal revision, ``u_regs.read_irq_status`` and
+``u_regs.read_irq_enable``, the read strobes of ``IRQ_STATUS`` and ``IRQ_ENABLE``. They drive
+nothing in the base. Without them the metal revision's read decode took 47 spare gates and the AHB
+read path's whole margin (:doc:`metal`, Read strobes).
+
 Clock tree
 ----------
 
