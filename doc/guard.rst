@@ -206,11 +206,13 @@ frozen sources still build the base revision's database.
    * - ``eco/rtl/loop_guard.sv``
      - the guard, one module instantiated in ``tracking_loop``
    * - ``eco/rtl.patch``
-     - the field in ``register_file``, the guard's connections in
-       ``tracking_loop``, the type 5 span in ``fifo_writer``
+     - the field in ``register_file`` and its revision 0x02 in ``ID``, the
+       guard's connections in ``tracking_loop``, the type 5 span in
+       ``fifo_writer``
    * - ``eco/model.patch``, ``eco/tb.patch``
-     - the guard in the reference model, type 5 records and the field's mask
-       in the testbench, and ``+cases=DIR`` to read cases from another folder
+     - the guard in the reference model, type 5 records, the field's mask
+       and ``ID`` 0x5341_0002 in the testbench, and ``+cases=DIR`` to read
+       cases from another folder
    * - ``eco/guard_cases.py``, ``eco/bench.sh``, ``eco/mutants/``
      - the guard's cases, the bench runner and the bad variants
    * - ``eco/eco_logic.sv``, ``eco/eco_synth.tcl``
@@ -281,6 +283,16 @@ pins, found by query from register and port names:
 
 An AHB input is read behind its input buffer. Where hold repair has put delay
 cells between the port and that buffer, they are passed over.
+
+The guard revision reads ``ID`` 0x5341_0002. Going from the base's 0x01
+changes bits 0 and 1, so the change order moves the one read pin of bit 0
+from the ``tiehi`` to the ``tielo`` of its pair and that of bit 1 the other
+way (``u_regs.g_revision[k].u_tie``, Physical design). No cell is added, and
+the four tie nets are routed again with the patch's nets. The base's spare
+cells (``spare_*``) are kept for the metal revision: the change order holds
+them ``dont_touch`` for the whole stage, leaves them out of the register
+match and of the sweep of dead gates, and stops if any of them differs from
+the base before the outputs are written.
 
 Routed stage
 ------------
