@@ -144,3 +144,12 @@ antenna-strict:
 	@$(call checks_step,$(CHECKS_BUILD)/antenna_strict/klayout.log,$(TOOL_ENV) klayout -b -r $(CHECKS_BUILD)/antenna_strict/strict.drc \
 	  -rd input=$(FINAL_GDS) -rd topcell=saintes_acq -rd report=$(CHECKS_BUILD)/antenna_strict/antenna.lyrdb)
 	$(KLAYOUT_PYTHON) scripts/antenna_strict.py $(CHECKS_BUILD)/antenna_strict/antenna.lyrdb $(CHECKS_BUILD)/antenna_strict.txt
+
+# instances by kind, the spare cells apart from the logic cells, and the spares by kind
+.PHONY: cell-report
+cell-report:
+	$(call checks_need,$(ROUTE_ODB))
+	@mkdir -p $(CHECKS_BUILD)
+	@ROUTE_ODB=$(ROUTE_ODB) REPORT=$(CHECKS_BUILD)/cell_report.txt $(CHECKS_OPENROAD) scripts/cell_report.tcl \
+	  > $(CHECKS_BUILD)/cell_report.log 2>&1 || { tail -20 $(CHECKS_BUILD)/cell_report.log; exit 1; }
+	@cat $(CHECKS_BUILD)/cell_report.txt

@@ -292,6 +292,12 @@ proc endpoint_slacks {label} {
     return $lines
 }
 if {$stage eq "route"} {
+    # the base's own extraction, scaled to each corner by its final stage
+    set base_dir [file dirname $::env(METAL_BASE_DB)]
+    foreach corner {slow fast typical} {
+        read_spef -corner $corner $base_dir/7_route_$corner.spef
+    }
+    read_constraints $sdc_func
     set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
     foreach {layer adjustment} {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15} {
         set_global_routing_layer_adjustment $layer $adjustment
@@ -474,7 +480,7 @@ set diodes_used 0
 for {set round 1} {$round <= 3} {incr round} {
     set failing {}
     foreach net [concat [dict values $touched]] {
-        if {[ant::check_net_violation [$net getName]]} {
+        if {[check_antennas -net [$net getName]] > 0} {
             lappend failing $net
         }
     }
