@@ -19,8 +19,10 @@ detailed_placement -max_displacement {500 100}
 # Metal1 carries the rails and pin access only. Metal2 is held back most, since crowding it slows
 # detailed routing most. Clock nets keep to Metal4 and Metal5, the layers that the tree was built and
 # balanced for: on Metal2 to Metal5 the registers' clock arrivals spread over 1.2 ns after routing (run r09).
+# Metal5 keeps 90% of its tracks: at 85% run r22 ended with an overflow of 39 on Metal5, all in the
+# middle gap between the bank stacks (capacity 22, usage 23), where the leaf and macro clock nets cross.
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
-foreach {layer adjustment} {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15} {
+foreach {layer adjustment} {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.1} {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 # The most critical fifth of the nets get the upper layers first, with their resistance weighed: on

@@ -162,7 +162,7 @@ if {$worst_setup < $repair_margin || [dict size $slow_pins] || [llength $diode_p
         dict set connections [$net getName] [lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]]
     }
     set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
-    foreach {layer adjustment} {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15} {
+    foreach {layer adjustment} {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.1} {
         set_global_routing_layer_adjustment $layer $adjustment
     }
     global_route -start_incremental

@@ -121,7 +121,7 @@ foreach net [$block getNets] {
 
 # incremental routing of the changed nets
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
-foreach {layer adjustment} {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15} {
+foreach {layer adjustment} {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.1} {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental

@@ -299,7 +299,7 @@ if {$stage eq "route"} {
     }
     read_constraints $sdc_func
     set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
-    foreach {layer adjustment} {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15} {
+    foreach {layer adjustment} {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.1} {
         set_global_routing_layer_adjustment $layer $adjustment
     }
     global_route -start_incremental
