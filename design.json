@@ -18,6 +18,7 @@
     "rtl/input_stage.sv",
     "rtl/interp_lane.sv",
     "rtl/line_finder.sv",
+    "rtl/metal_hook.sv",
     "rtl/pass_through.sv",
     "rtl/register_file.sv",
     "rtl/resampler.sv",

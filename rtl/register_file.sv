@@ -265,6 +265,9 @@ module register_file
   assign irq_status_next = (irq_status_q & ~irq_clear) | irq_set;
 
   logic irq_q;
+  logic irq_next;
+
+  metal_hook u_irq_hook (.a(|(irq_status_q & irq_enable_q)), .y(irq_next));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -284,7 +287,7 @@ module register_file
       dropped_lines_seen_q <= status.dropped_lines;
       skipped_sweeps_seen_q <= status.skipped_sweeps;
       irq_status_q <= irq_status_next;
-      irq_q <= |(irq_status_q & irq_enable_q);
+      irq_q <= irq_next;
     end
   end
 
@@ -329,7 +332,6 @@ module register_file
       phase_q <= PHASE_IDLE;
       hreadyout_q <= 1'b0;
       hresp_q <= 1'b0;
-      hrdata_q <= '0;
       write_pending_q <= 1'b0;
       write_index_q <= '0;
       window_write_q <= 1'b0;
@@ -365,14 +367,12 @@ module register_file
             phase_q <= PHASE_ERROR;
           end else if (table_request_done) begin
             hreadyout_q <= 1'b1;
-            hrdata_q <= window_write_q ? 32'd0 : table_request_data;
             phase_q <= PHASE_IDLE;
           end
         end
         default: begin
           hresp_q <= 1'b0;
           hreadyout_q <= 1'b1;
-          hrdata_q <= '0;
           if (address_valid) begin
             if (access_error) begin
               hresp_q <= 1'b1;
@@ -382,8 +382,6 @@ module register_file
               if (ahb_hwrite) begin
                 write_pending_q <= 1'b1;
                 write_index_q <= offset[5:2];
-              end else begin
-                hrdata_q <= read_value;
               end
             end else begin
               hreadyout_q <= 1'b0;
@@ -400,8 +398,7 @@ module register_file
   end
 
   // Read strobes of IRQ_STATUS and IRQ_ENABLE, kept as nets for a later change in metal: the full read
-  // decode would take about 20 spare gates, and its path from the AHB inputs to hrdata_q is the block's
-  // read path.
+  // decode would take about 20 spare gates on the block's read path from the AHB inputs to hrdata_q.
   (* keep *) logic read_irq_status;
   (* keep *) logic read_irq_enable;
 
@@ -409,6 +406,37 @@ module register_file
                            && (offset[5:2] == REG_IRQ_STATUS);
   assign read_irq_enable = (phase_q == PHASE_IDLE) && address_valid && !access_error && is_register && !ahb_hwrite
                            && (offset[5:2] == REG_IRQ_ENABLE);
+
+  // read data
+  // Bit 6 passes a kept OR whose other input is tied low, so that a later change in metal can add a
+  // read term without a gate on the read path.
+  logic [31:0] hrdata_next;
+  logic        hrdata_6_next;
+
+  always_comb begin
+    hrdata_next = hrdata_q;
+    case (phase_q)
+      PHASE_ERROR, PHASE_WINDOW_DATA: ;
+      PHASE_WINDOW_WAIT: begin
+        if (acq_ready && table_request_done) begin
+          hrdata_next = window_write_q ? 32'd0 : table_request_data;
+        end
+      end
+      default: begin
+        hrdata_next = (address_valid && !access_error && is_register && !ahb_hwrite) ? read_value : 32'd0;
+      end
+    endcase
+  end
+
+  metal_hook u_hrdata_hook (.a(hrdata_next[6]), .y(hrdata_6_next));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hrdata_q <= '0;
+    end else begin
+      hrdata_q <= {hrdata_next[31:7], hrdata_6_next, hrdata_next[5:0]};
+    end
+  end
 
   assign ahb_hrdata = hrdata_q;
   assign ahb_hreadyout = hreadyout_q;

@@ -170,6 +170,18 @@ proc kept_net {name} {
     return $net
 }
 
+# the tied input of a kept OR ahead of a register
+proc hook_input {hook} {
+    set cell [inst_of $hook.u_or]
+    set input [pin_of $cell B]
+    set tie [[[$input getNet] getFirstOutput] getInst]
+    if {[$tie getName] ne "$hook.u_low"} {
+        error "$hook.u_or/B is not on its own tie"
+    }
+    $cell setDoNotTouch 0
+    return $input
+}
+
 # what each port of the change reads or drives in the base
 # Field positions in the status copy follow status_t: sweep_number[0] is bit 58, locked bit 72 and
 # anchored bit 73.
@@ -182,9 +194,7 @@ set reads [dict create \
     write_pending [pin_net [inst_of u_regs.write_pending_q_reg] Q] \
     hwdata_6 [port_signal {ahb_hwdata[6]}] \
     read_irq_status [kept_net u_regs.read_irq_status] \
-    read_irq_enable [kept_net u_regs.read_irq_enable] \
-    hrdata_6_base [pin_net $hrdata_flop D] \
-    irq_base [pin_net $irq_flop D]]
+    read_irq_enable [kept_net u_regs.read_irq_enable]]
 for {set b 0} {$b < 4} {incr b} {
     dict set reads write_index\[$b\] [pin_net [inst_of "u_regs.write_index_q\\\[$b\\\]_reg"] Q]
 }
@@ -196,8 +206,8 @@ dict for {name inst} $registers {
     dict set reads $name [pin_net $inst Q]
 }
 set drives [dict create \
-    hrdata_6_next [pin_of $hrdata_flop D] \
-    irq_next [pin_of $irq_flop D]]
+    hrdata_6_term [hook_input u_regs.u_hrdata_hook] \
+    irq_term [hook_input u_regs.u_irq_hook]]
 dict for {name inst} $registers {
     dict set drives ${name}_next [pin_of $inst D]
 }

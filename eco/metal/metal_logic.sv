@@ -14,12 +14,10 @@ module metal_logic (
   // register reads
   input  logic        read_irq_status,
   input  logic        read_irq_enable,
-  input  logic        hrdata_6_base,
-  output logic        hrdata_6_next,
+  output logic        hrdata_6_term,
 
   // interrupt
-  input  logic        irq_base,
-  output logic        irq_next,
+  output logic        irq_term,
 
   // the change's registers
   input  logic        locked_previous,
@@ -47,10 +45,8 @@ module metal_logic (
   assign write_enable = write_pending && (write_index == 4'd13);
   assign lock_lost_enable_next = write_enable ? hwdata_6 : lock_lost_enable;
 
-  // bit 6 of an IRQ_STATUS or IRQ_ENABLE read is 0 in the base netlist, so the new bit is ORed in behind
-  // the base's kept read strobes
-  assign hrdata_6_next = hrdata_6_base || (read_irq_status && lock_lost_next) || (read_irq_enable && lock_lost_enable_next);
-
-  assign irq_next = irq_base || (lock_lost && lock_lost_enable);
+  // the base's kept ORs ahead of hrdata_q[6] and irq_q take these terms on their tied inputs
+  assign hrdata_6_term = (read_irq_status && lock_lost_next) || (read_irq_enable && lock_lost_enable_next);
+  assign irq_term = lock_lost && lock_lost_enable;
 
 endmodule

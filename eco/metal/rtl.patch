@@ -9,7 +9,7 @@
  
    localparam logic [3:0] REG_ID = 4'd0;
    localparam logic [3:0] REG_CTRL = 4'd1;
-@@ -264,6 +264,38 @@
+@@ -264,10 +264,42 @@
    assign irq_clear = write_irq_status ? ahb_hwdata[5:0] : 6'd0;
    assign irq_status_next = (irq_status_q & ~irq_clear) | irq_set;
  
@@ -46,18 +46,14 @@
 +  end
 +
    logic irq_q;
+   logic irq_next;
+ 
+-  metal_hook u_irq_hook (.a(|(irq_status_q & irq_enable_q)), .y(irq_next));
++  metal_hook u_irq_hook (.a(|(irq_status_q & irq_enable_q) | (lock_lost_q & lock_lost_enable_q)), .y(irq_next));
  
    always_ff @(posedge clk or negedge rst_n) begin
-@@ -284,7 +316,7 @@
-       dropped_lines_seen_q <= status.dropped_lines;
-       skipped_sweeps_seen_q <= status.skipped_sweeps;
-       irq_status_q <= irq_status_next;
--      irq_q <= |(irq_status_q & irq_enable_q);
-+      irq_q <= |(irq_status_q & irq_enable_q) | (lock_lost_q & lock_lost_enable_q);
-     end
-   end
- 
-@@ -315,8 +347,8 @@
+     if (!rst_n) begin
+@@ -318,8 +350,8 @@
                                        status.locked, status.anchored, status.sweep_active, acq_ready};
        REG_PERIOD:       read_value = {6'd0, status.period};
        REG_DROPS:        read_value = {status.skipped_sweeps, status.dropped_lines, status.dropped_points};

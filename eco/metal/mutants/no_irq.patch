@@ -1,11 +1,11 @@
 --- a/rtl/register_file.sv
 +++ b/rtl/register_file.sv
-@@ -316,7 +316,7 @@
-       dropped_lines_seen_q <= status.dropped_lines;
-       skipped_sweeps_seen_q <= status.skipped_sweeps;
-       irq_status_q <= irq_status_next;
--      irq_q <= |(irq_status_q & irq_enable_q) | (lock_lost_q & lock_lost_enable_q);
-+      irq_q <= |(irq_status_q & irq_enable_q);
-     end
-   end
+@@ -299,7 +299,7 @@
+   logic irq_q;
+   logic irq_next;
  
+-  metal_hook u_irq_hook (.a(|(irq_status_q & irq_enable_q) | (lock_lost_q & lock_lost_enable_q)), .y(irq_next));
++  metal_hook u_irq_hook (.a(|(irq_status_q & irq_enable_q)), .y(irq_next));
+ 
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
