@@ -54,3 +54,27 @@ allows: two kept nets, ``u_regs.read_irq_status`` and ``u_regs.read_irq_enable``
 strobes of ``IRQ_STATUS`` and ``IRQ_ENABLE`` (commit ``ca8b1e3``), the change maps to 23 gates (4
 AOI21, 6 NAND2, 3 NOR2, 4 INV, 3 OR2, 2 OAI21, 1 MUX2), and the flops are taken nearest to
 ``hrdata_q[6]`` and ``irq_q``.
+
+Dry run D2: base after the clock tree, with the read strobes
+------------------------------------------------------------
+
+Database: run r22's ``6_cts.odb`` (commit ``ca8b1e3``: 39 clusters, 11 of them in the zones, the
+kept read strobes). The change mapped to 23 gates (6 NAND2, 4 AOI21, 4 INV, 3 NOR2, 3 OR2, 2
+OAI21, 1 MUX2) from six clusters, with its four flops 25 to 61 um from ``irq_q``. The fabric reset
+leaf of ``irq_q`` had 8 loads, so a spare ``buf_4`` would drive the four resets. Timing is on
+placement estimates with the built tree:
+
+.. code-block:: text
+
+   before  u_regs.hrdata_q[6]_reg/D   setup 0.318  hold 0.290
+   after   u_regs.hrdata_q[6]_reg/D   setup -0.799 hold 0.515
+   before  u_regs.irq_q_reg/D         setup 7.632  hold 0.325
+   after   u_regs.irq_q_reg/D         setup 7.234  hold 0.367
+
+The worst path after the change is the base's own read path from ``ahb_haddr[4]``, which now ends
+in the change's OR, built as an AOI21 and a NAND2 from two clusters with 0.53 ns of slew at the D
+pin. The OR itself costs 0.86 ns, because spare x1 gates drive the wires between the clusters and a
+change in metal cannot size them. The base was changed again, as the plan allows: a kept OR2 ahead
+of ``hrdata_q[6]`` and one ahead of ``irq_q``, each with its second input on a ``tielo`` of its own
+(``rtl/metal_hook.sv``, commit ``4f5734a``), so that the base's flow places and sizes the OR on the
+read path and the change only drives the tied input. The change then maps to 21 gates.
