@@ -138,8 +138,9 @@ guard revision's is (:doc:`guard`, Implementation):
        bad variants that they must catch
    * - ``metal_logic.sv``
      - the change as logic between nets of the base: its inputs are register
-       outputs, AHB inputs and the base's kept read strobes, its outputs the
-       D pins of the four spare flops, of ``hrdata_q[6]`` and of ``irq_q``
+       outputs, ``ahb_hwdata[6]`` and the base's kept read strobes, its
+       outputs the D pins of the four spare flops and the tied inputs of the
+       kept ORs ahead of ``hrdata_q[6]`` and ``irq_q``
    * - ``metal_synth.tcl``
      - maps ``metal_logic.sv`` with abc on the spare clusters' gate kinds only
    * - ``metal.tcl``
@@ -150,18 +151,32 @@ guard revision's is (:doc:`guard`, Implementation):
 ``make metal-rtl`` writes the patched copies and ``build/metal/design_metal.json``,
 the design file that the sign-off reads.
 
-Read strobes
-~~~~~~~~~~~~
+Hooks in the base
+~~~~~~~~~~~~~~~~~
 
-The base revision keeps two nets for this change, ``u_regs.read_irq_status``
-and ``u_regs.read_irq_enable``, which are 1 in a cycle in which a read of
-``IRQ_STATUS`` or ``IRQ_ENABLE`` is taken (the register file idle, a valid
-and aligned 32-bit read of that offset). They drive nothing in the base. A
-dry run of the change on the first placed base with spares, without them,
-mapped the read decode of the 21 AHB and phase nets together with the rest
-into 47 spare gates from 11 clusters, and the read path to ``hrdata_q[6]``
-went from +0.746 to -0.007 ns on placement estimates (``runs/metal_dry_run.rst``).
-With the strobes the change maps to 23 gates.
+The base revision keeps four things for this change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hook
+     - In the base
+   * - ``u_regs.read_irq_status``, ``u_regs.read_irq_enable``
+     - nets that are 1 in a cycle in which a read of ``IRQ_STATUS`` or
+       ``IRQ_ENABLE`` is taken (the register file idle, a valid and aligned
+       32-bit read of that offset); they drive nothing
+   * - ``u_regs.u_hrdata_hook``, ``u_regs.u_irq_hook``
+     - an ``sg13g2_or2_1`` ahead of the D pin of ``hrdata_q[6]`` and of
+       ``irq_q``, whose input ``B`` is on a ``sg13g2_tielo`` of its own
+
+Two dry runs on the base set them (``runs/metal_dry_run.rst``). Without the
+strobes, the read decode of 21 AHB and phase nets took the change to 47
+spare gates from 11 clusters, and ``hrdata_q[6]`` went from +0.746 to -0.007
+ns on the placed base. With the strobes the change took 23 gates, but its OR
+at the D pin of ``hrdata_q[6]``, two spare x1 gates in two clusters, took the
+read path from +0.318 to -0.799 ns after the clock tree. With the kept ORs,
+which the base's flow places and sizes on the read path, the change drives
+only their tied inputs and maps to 21 gates.
 
 Routed stage
 ~~~~~~~~~~~~
@@ -181,9 +196,8 @@ The steps are:
    ``clk_fab`` spare flops nearest to ``hrdata_q[6]`` and ``irq_q``. The gates
    are taken in order of how many of their connections are already placed,
    each from the free spare of its kind nearest to those connections. A
-   spare's inputs leave their ties for the change's nets, and the D pins of
-   ``hrdata_q[6]`` and ``irq_q`` move to the OR terms, whose other input is
-   the net that drove them. Each used flop's ``RESET_B`` leaves its tie for
+   spare's inputs leave their ties for the change's nets, and the tied inputs
+   of the two kept ORs move to the change's terms. Each used flop's ``RESET_B`` leaves its tie for
    the fabric reset net of ``irq_q``, or for a spare ``buf_4`` driven from it
    where that net's driver would exceed eight loads.
 #. Only the nets whose pins changed, the ties' nets among them, lose their

@@ -263,10 +263,12 @@ output of one cell of its pair (``u_regs.g_revision[k].u_tie``). A revision made
 pin to the other cell. The floorplan's tie sharing leaves these pairs alone, since their loads are
 gates.
 
-The register file also keeps two nets for the metal revision, ``u_regs.read_irq_status`` and
-``u_regs.read_irq_enable``, the read strobes of ``IRQ_STATUS`` and ``IRQ_ENABLE``. They drive
-nothing in the base. Without them the metal revision's read decode took 47 spare gates and the AHB
-read path's whole margin (:doc:`metal`, Read strobes).
+The register file also keeps hooks for the metal revision: two nets, ``u_regs.read_irq_status`` and
+``u_regs.read_irq_enable``, the read strobes of ``IRQ_STATUS`` and ``IRQ_ENABLE``, which drive
+nothing, and an ``sg13g2_or2_1`` ahead of ``hrdata_q[6]`` and of ``irq_q`` with its second input on
+a ``tielo`` of its own (``rtl/metal_hook.sv``). Without them the metal revision's read decode took
+47 spare gates and the AHB read path's whole margin, and its OR at the read register cost 0.86 ns
+(:doc:`metal`, Hooks in the base).
 
 Clock tree
 ----------
