@@ -130,6 +130,46 @@ dict for {name box} $zones {
         }
     }
 }
+# The kept ORs ahead of hrdata_q[6] and irq_q, where a change in metal ends, each get the free site
+# nearest to them: run r23's placement put hrdata_q[6] and its OR in the middle gap between the bank
+# stacks, 850 um west of the other read registers, where no cluster fits.
+foreach hook {u_regs.u_hrdata_hook.u_or u_regs.u_irq_hook.u_or} {
+    set inst [$block findInst $hook]
+    if {$inst eq "NULL"} {
+        error "no instance $hook"
+    }
+    lassign [$inst getLocation] hx hy
+    set step [dbu 10]
+    set found ""
+    for {set ring 0} {$ring <= 30 && $found eq ""} {incr ring} {
+        set candidates {}
+        for {set i -$ring} {$i <= $ring} {incr i} {
+            foreach {dx dy} [list $i -$ring $i $ring -$ring $i $ring $i] {
+                lappend candidates [list [expr {hypot($dx, $dy)}] [expr {$hx + $dx * $step}] [expr {$hy + $dy * $step}]]
+            }
+        }
+        foreach candidate [lsort -real -index 0 $candidates] {
+            lassign $candidate distance x y
+            if {[free_site $x $y]} {
+                set found [list $x $y]
+                break
+            }
+        }
+    }
+    if {$found eq ""} {
+        error "no free site within 300 um of $hook"
+    }
+    set near 0
+    foreach site $sites {
+        if {abs([lindex $site 0] - [lindex $found 0]) < [dbu $fine_pitch] / 2 && abs([lindex $site 1] - [lindex $found 1]) < [dbu $fine_pitch] / 2} {
+            set near 1
+        }
+    }
+    if {!$near} {
+        lappend sites [list {*}$found fine]
+    }
+}
+
 set pitch [dbu $coarse_pitch]
 for {set y [expr {[$core yMin] + $pitch / 2}]} {$y < [$core yMax]} {incr y $pitch} {
     for {set x [expr {[$core xMin] + $pitch / 2}]} {$x < [$core xMax]} {incr x $pitch} {

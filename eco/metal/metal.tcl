@@ -446,6 +446,13 @@ proc check_cells {} {
         error "the change added, moved or resized $changed cells and removed $missing"
     }
 }
+# a bad input for the check: one used spare moved by a site, which must stop the stage
+if {[info exists ::env(METAL_BREAK)] && $::env(METAL_BREAK) ne ""} {
+    set moved [lindex [dict values $assigned] 0]
+    lassign [$moved getLocation] x y
+    $moved setLocation [expr {$x + [[$moved getMaster] getWidth]}] $y
+    note "moved [$moved getName] by its width for the check's bad input"
+}
 check_cells
 
 proc write_timing {label} {

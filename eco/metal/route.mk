@@ -8,7 +8,7 @@ METAL_OPENROAD = $(TOOL_ENV) openroad -no_init -threads $(METAL_THREADS) -exit
 METAL_DRY_DB ?= $(METAL_BASE)/7_route.odb
 METAL_DRY ?= build/metal_dry
 
-.PHONY: metal metal-map metal-dry-run metal-route
+.PHONY: metal metal-map metal-dry-run metal-dry-run-broken metal-route
 
 # the change mapped with the spare clusters' gate kinds, as a Tcl list for the stage
 define metal_map
@@ -30,6 +30,18 @@ metal-dry-run:
 	env METAL_OUT=$(METAL_DRY) METAL_STAGE=dry METAL_BASE_DB=$(METAL_DRY_DB) FLOW_THREADS=$(METAL_THREADS) \
 	  $(METAL_OPENROAD) eco/metal/metal.tcl > $(METAL_DRY)/metal_dry.log 2>&1 || { tail -30 $(METAL_DRY)/metal_dry.log; exit 1; }
 	@cat $(METAL_DRY)/reports/metal_dry.txt
+
+# the same with one used spare moved by a site, which the stage's cell check must refuse
+metal-dry-run-broken:
+	@test -f $(METAL_DRY_DB) || { echo "metal-dry-run-broken: no database $(METAL_DRY_DB)"; exit 1; }
+	rm -rf $(METAL_DRY)_broken
+	$(call metal_map,$(METAL_DRY)_broken)
+	@if env METAL_OUT=$(METAL_DRY)_broken METAL_STAGE=dry METAL_BREAK=1 METAL_BASE_DB=$(METAL_DRY_DB) FLOW_THREADS=$(METAL_THREADS) \
+	  $(METAL_OPENROAD) eco/metal/metal.tcl > $(METAL_DRY)_broken/metal_dry.log 2>&1; then \
+	  echo "metal-dry-run-broken: a moved spare went unseen"; exit 1; fi
+	@grep "the change added, moved or resized" $(METAL_DRY)_broken/metal_dry.log \
+	  || { echo "metal-dry-run-broken: the stage stopped for another reason"; tail -5 $(METAL_DRY)_broken/metal_dry.log; exit 1; }
+	@echo "metal-dry-run-broken: the cell check refused the moved spare"
 
 # run one step of the stage with its log and time
 define metal_step
