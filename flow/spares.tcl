@@ -130,10 +130,10 @@ dict for {name box} $zones {
         }
     }
 }
-# The kept ORs ahead of hrdata_q[6] and irq_q, where a change in metal ends, each get the free site
-# nearest to them: run r23's placement put hrdata_q[6] and its OR in the middle gap between the bank
+# The kept hooks ahead of hrdata_q[6] and irq_q, where a change in metal ends, each get the free site
+# nearest to them: run r23's placement put hrdata_q[6] and its hook in the middle gap between the bank
 # stacks, 850 um west of the other read registers, where no cluster fits.
-foreach hook {u_regs.u_hrdata_hook.u_or u_regs.u_irq_hook.u_or} {
+foreach hook {u_regs.u_hrdata_hook.u_aoi u_regs.u_irq_hook.u_or} {
     set inst [$block findInst $hook]
     if {$inst eq "NULL"} {
         error "no instance $hook"

@@ -397,8 +397,7 @@ module register_file
     end
   end
 
-  // Read strobes of IRQ_STATUS and IRQ_ENABLE, kept as nets for a later change in metal: the full read
-  // decode would take about 20 spare gates on the block's read path from the AHB inputs to hrdata_q.
+  // read strobes of IRQ_STATUS and IRQ_ENABLE, kept as nets for the read data's AND-OR below
   (* keep *) logic read_irq_status;
   (* keep *) logic read_irq_enable;
 
@@ -408,8 +407,8 @@ module register_file
                            && (offset[5:2] == REG_IRQ_ENABLE);
 
   // read data
-  // Bit 6 passes a kept OR whose other input is tied low, so that a later change in metal can add a
-  // read term without a gate on the read path.
+  // Bit 6 passes a kept AND-OR with the read strobes of IRQ_STATUS and IRQ_ENABLE, whose other inputs
+  // are tied low, so that a later change in metal can add their bit 6 without a gate on the read path.
   logic [31:0] hrdata_next;
   logic        hrdata_6_next;
 
@@ -428,7 +427,12 @@ module register_file
     endcase
   end
 
-  metal_hook u_hrdata_hook (.a(hrdata_next[6]), .y(hrdata_6_next));
+  metal_read_hook u_hrdata_hook (
+    .a        (hrdata_next[6]),
+    .select_0 (read_irq_status),
+    .select_1 (read_irq_enable),
+    .y        (hrdata_6_next)
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -141,14 +141,13 @@ proc take_nearest {master x y} {
     return $best
 }
 
-# the change's registers: the four clk_fab spare flops nearest to the read data and interrupt registers
+# the change's registers: the four clk_fab spare flops nearest to the kept AND-OR ahead of hrdata_q[6]
+# The read values end on the register file's read path, while the interrupt term has most of a cycle
+# to spare, so the registers and the gates between them stand by the read path's hook.
 set hrdata_flop [inst_of {u_regs.hrdata_q\[6\]_reg}]
 set irq_flop [inst_of u_regs.irq_q_reg]
 set status_flop [inst_of {u_status.status_q\[72\]_reg}]
-lassign [$hrdata_flop getLocation] hx hy
-lassign [$irq_flop getLocation] ix iy
-set center_x [expr {($hx + $ix) / 2}]
-set center_y [expr {($hy + $iy) / 2}]
+lassign [[inst_of u_regs.u_hrdata_hook.u_aoi] getLocation] center_x center_y
 set fabric_flops {}
 foreach inst [dict get $free sg13g2_sdfrbpq_1] {
     if {[clock_port [pin_net $inst CLK]] eq "clk_fab"} {
@@ -161,24 +160,15 @@ foreach name {locked_previous sweep_previous lock_lost lock_lost_enable} {
     dict set registers $name [take_nearest sg13g2_sdfrbpq_1 $center_x $center_y]
 }
 
-# a net that the base keeps for this change, with its driver
-proc kept_net {name} {
-    set net [$::block findNet $name]
-    if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
-        error "the base has no driven net $name"
+# a tied input of a kept hook ahead of a register
+proc hook_input {cell pin tie} {
+    set inst [inst_of $cell]
+    set input [pin_of $inst $pin]
+    set driver [[$input getNet] getFirstOutput]
+    if {$driver eq "NULL" || [[$driver getInst] getName] ne $tie} {
+        error "$cell/$pin is not on its own tie $tie"
     }
-    return $net
-}
-
-# the tied input of a kept OR ahead of a register
-proc hook_input {hook} {
-    set cell [inst_of $hook.u_or]
-    set input [pin_of $cell B]
-    set tie [[[$input getNet] getFirstOutput] getInst]
-    if {[$tie getName] ne "$hook.u_low"} {
-        error "$hook.u_or/B is not on its own tie"
-    }
-    $cell setDoNotTouch 0
+    $inst setDoNotTouch 0
     return $input
 }
 
@@ -192,9 +182,7 @@ set reads [dict create \
     anchored [pin_net [inst_of {u_status.status_q\[73\]_reg}] Q] \
     sweep_number_0 [pin_net [inst_of {u_status.status_q\[58\]_reg}] Q] \
     write_pending [pin_net [inst_of u_regs.write_pending_q_reg] Q] \
-    hwdata_6 [port_signal {ahb_hwdata[6]}] \
-    read_irq_status [kept_net u_regs.read_irq_status] \
-    read_irq_enable [kept_net u_regs.read_irq_enable]]
+    hwdata_6 [port_signal {ahb_hwdata[6]}]]
 for {set b 0} {$b < 4} {incr b} {
     dict set reads write_index\[$b\] [pin_net [inst_of "u_regs.write_index_q\\\[$b\\\]_reg"] Q]
 }
@@ -206,8 +194,9 @@ dict for {name inst} $registers {
     dict set reads $name [pin_net $inst Q]
 }
 set drives [dict create \
-    hrdata_6_term [hook_input u_regs.u_hrdata_hook] \
-    irq_term [hook_input u_regs.u_irq_hook]]
+    read_status_6 [hook_input u_regs.u_hrdata_hook.u_aoi A2 u_regs.u_hrdata_hook.u_low_0] \
+    read_enable_6 [hook_input u_regs.u_hrdata_hook.u_aoi B2 u_regs.u_hrdata_hook.u_low_1] \
+    irq_term [hook_input u_regs.u_irq_hook.u_or B u_regs.u_irq_hook.u_low]]
 dict for {name inst} $registers {
     dict set drives ${name}_next [pin_of $inst D]
 }

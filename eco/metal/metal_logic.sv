@@ -12,9 +12,8 @@ module metal_logic (
   input  logic        hwdata_6,
 
   // register reads
-  input  logic        read_irq_status,
-  input  logic        read_irq_enable,
-  output logic        hrdata_6_term,
+  output logic        read_status_6,
+  output logic        read_enable_6,
 
   // interrupt
   output logic        irq_term,
@@ -45,8 +44,10 @@ module metal_logic (
   assign write_enable = write_pending && (write_index == 4'd13);
   assign lock_lost_enable_next = write_enable ? hwdata_6 : lock_lost_enable;
 
-  // the base's kept ORs ahead of hrdata_q[6] and irq_q take these terms on their tied inputs
-  assign hrdata_6_term = (read_irq_status && lock_lost_next) || (read_irq_enable && lock_lost_enable_next);
+  // the base's kept AND-OR ahead of hrdata_q[6] takes the read values of bit 6 on its tied inputs, and
+  // its kept OR ahead of irq_q the interrupt term
+  assign read_status_6 = lock_lost_next;
+  assign read_enable_6 = lock_lost_enable_next;
   assign irq_term = lock_lost && lock_lost_enable;
 
 endmodule
