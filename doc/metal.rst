@@ -138,9 +138,9 @@ guard revision's is (:doc:`guard`, Implementation):
        bad variants that they must catch
    * - ``metal_logic.sv``
      - the change as logic between nets of the base: its inputs are register
-       outputs, ``ahb_hwdata[6]`` and the base's kept read strobes, its
-       outputs the D pins of the four spare flops and the tied inputs of the
-       kept ORs ahead of ``hrdata_q[6]`` and ``irq_q``
+       outputs and ``ahb_hwdata[6]``, its outputs the D pins of the four
+       spare flops and the tied inputs of the hooks ahead of ``hrdata_q[6]``
+       and ``irq_q``
    * - ``metal_synth.tcl``
      - maps ``metal_logic.sv`` with abc on the spare clusters' gate kinds only
    * - ``metal.tcl``
@@ -154,7 +154,7 @@ the design file that the sign-off reads.
 Hooks in the base
 ~~~~~~~~~~~~~~~~~
 
-The base revision keeps four things for this change:
+The base revision keeps three hooks for this change (``rtl/metal_hook.sv``):
 
 .. list-table::
    :header-rows: 1
@@ -164,19 +164,26 @@ The base revision keeps four things for this change:
    * - ``u_regs.read_irq_status``, ``u_regs.read_irq_enable``
      - nets that are 1 in a cycle in which a read of ``IRQ_STATUS`` or
        ``IRQ_ENABLE`` is taken (the register file idle, a valid and aligned
-       32-bit read of that offset); they drive nothing
-   * - ``u_regs.u_hrdata_hook``, ``u_regs.u_irq_hook``
-     - an ``sg13g2_or2_1`` ahead of the D pin of ``hrdata_q[6]`` and of
-       ``irq_q``, whose input ``B`` is on a ``sg13g2_tielo`` of its own
+       32-bit read of that offset)
+   * - ``u_regs.u_hrdata_hook``
+     - ahead of the D pin of ``hrdata_q[6]``, an ``sg13g2_a221oi_1`` and an
+       inverter that give bit 6's read value ORed with each strobe ANDed
+       with an input on a ``sg13g2_tielo`` of its own (``A2`` and ``B2``)
+   * - ``u_regs.u_irq_hook``
+     - ahead of the D pin of ``irq_q``, an ``sg13g2_or2_1`` whose input
+       ``B`` is on a ``sg13g2_tielo`` of its own
 
-Two dry runs on the base set them (``runs/metal_dry_run.rst``). Without the
-strobes, the read decode of 21 AHB and phase nets took the change to 47
+Three dry runs on the base set them (``runs/metal_dry_run.rst``). Without
+the strobes, the read decode of 21 AHB and phase nets took the change to 47
 spare gates from 11 clusters, and ``hrdata_q[6]`` went from +0.746 to -0.007
-ns on the placed base. With the strobes the change took 23 gates, but its OR
-at the D pin of ``hrdata_q[6]``, two spare x1 gates in two clusters, took the
-read path from +0.318 to -0.799 ns after the clock tree. With the kept ORs,
-which the base's flow places and sizes on the read path, the change drives
-only their tied inputs and maps to 21 gates.
+ns on the placed base. With the strobes, the change's OR at the D pin, two
+spare x1 gates in two clusters, took the read path from +0.318 to -0.799 ns
+after the clock tree. With a kept OR there, the strobes' own drivers, which
+drove nothing in the base and so were never sized, took it from +1.163 to
+-0.755 ns. With the AND-OR the strobes stay inside the base's cells, which
+its flow places and sizes, and the change drives only the two tied inputs
+with ``LOCK_LOST`` and its enable after this cycle's write. It maps to 16
+gates.
 
 Routed stage
 ~~~~~~~~~~~~
@@ -193,11 +200,13 @@ The steps are:
    (NAND2, NOR2, AND2, OR2, XOR2, MUX2, AOI21, OAI21 and the inverter).
 #. ``metal.tcl`` reads the routed base and finds every net that the change
    reads by the pin that drives it. The four registers are the free
-   ``clk_fab`` spare flops nearest to ``hrdata_q[6]`` and ``irq_q``. The gates
+   ``clk_fab`` spare flops nearest to the hook ahead of ``hrdata_q[6]``,
+   since the read values end on the read path and the interrupt term has
+   most of a cycle to spare. The gates
    are taken in order of how many of their connections are already placed,
    each from the free spare of its kind nearest to those connections. A
    spare's inputs leave their ties for the change's nets, and the tied inputs
-   of the two kept ORs move to the change's terms. Each used flop's ``RESET_B`` leaves its tie for
+   of the two hooks move to the change's terms. Each used flop's ``RESET_B`` leaves its tie for
    the fabric reset net of ``irq_q``, or for a spare ``buf_4`` driven from it
    where that net's driver would exceed eight loads.
 #. Only the nets whose pins changed, the ties' nets among them, lose their

@@ -225,7 +225,7 @@ figures like any other sink.
 Clusters stand on a grid of 300 um over the core and of 100 um over three zones where late changes
 land: the read data and interrupt registers of the register file (``hrdata_q``, ``irq_q``), the
 cells on the AHB ports (the middle half of them) and the middle half of the loop's registers, each
-zone widened by 50 um. A grid point is dropped when a cluster there would come within 25 um of a
+zone widened by 50 um. The two hooks below each get a cluster at the free site nearest to them. A grid point is dropped when a cluster there would come within 25 um of a
 macro, a halo or soft blockage, a fence or the core's edge. The stage finds every one of these by
 query. ``reports/5_1_spares.txt`` gives the spare cells by kind, their area, the utilization before
 and after, and the spares within 150 um of ``hrdata_q[6]`` and ``irq_q``.
@@ -263,11 +263,11 @@ output of one cell of its pair (``u_regs.g_revision[k].u_tie``). A revision made
 pin to the other cell. The floorplan's tie sharing leaves these pairs alone, since their loads are
 gates.
 
-The register file also keeps hooks for the metal revision: two nets, ``u_regs.read_irq_status`` and
-``u_regs.read_irq_enable``, the read strobes of ``IRQ_STATUS`` and ``IRQ_ENABLE``, which drive
-nothing, and an ``sg13g2_or2_1`` ahead of ``hrdata_q[6]`` and of ``irq_q`` with its second input on
-a ``tielo`` of its own (``rtl/metal_hook.sv``). Without them the metal revision's read decode took
-47 spare gates and the AHB read path's whole margin, and its OR at the read register cost 0.86 ns
+The register file also keeps hooks for the metal revision (``rtl/metal_hook.sv``): the read strobes
+of ``IRQ_STATUS`` and ``IRQ_ENABLE`` as nets, a kept AND-OR ahead of ``hrdata_q[6]`` that takes both
+strobes, each ANDed with a tied-low input, and a kept OR with a tied-low input ahead of ``irq_q``.
+The spare stage gives each of the two hooks a cluster at the free site nearest to it. Without the
+hooks the metal revision's read decode took 47 spare gates and the AHB read path's whole margin
 (:doc:`metal`, Hooks in the base).
 
 Clock tree

@@ -78,3 +78,35 @@ change in metal cannot size them. The base was changed again, as the plan allows
 of ``hrdata_q[6]`` and one ahead of ``irq_q``, each with its second input on a ``tielo`` of its own
 (``rtl/metal_hook.sv``, commit ``4f5734a``), so that the base's flow places and sizes the OR on the
 read path and the change only drives the tied input. The change then maps to 21 gates.
+
+Dry run D3: placed base with the kept ORs
+-----------------------------------------
+
+Database: the spare stage run on run r23's first global placement (the read
+strobes and a kept OR with a tied input ahead of ``hrdata_q[6]`` and ``irq_q``). That placement put
+``hrdata_q[6]`` and its OR in the middle gap between the bank stacks, 850 um west of the other read
+registers, so the spare stage gives each hook a cluster at the free site nearest to it (commit
+``c15590b``). The change mapped to 21 gates. Timing on placement estimates with ideal clocks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flops taken nearest to
+     - ``hrdata_q[6]`` setup before
+     - after
+   * - the middle of ``hrdata_q[6]`` and ``irq_q``
+     - +1.163 ns
+     - -4.124 ns
+   * - the OR ahead of ``hrdata_q[6]``
+     - +1.163 ns
+     - -0.755 ns
+
+With the flops beside the read hook the worst path runs from ``ahb_haddr[3]`` through the base's
+decode to the kept read strobe ``read_irq_status``, whose driver, a NOR3 of size 1 that drove
+nothing in the base, now drives a wire to a spare NAND2 (1.65 ns of slew, 1.56 ns), and on through
+an OAI21 to the OR. The strobe's driver is the base's, sized for no load, and the change cannot size
+it. The base was changed once more: the hook ahead of ``hrdata_q[6]`` is a kept AND-OR
+(``sg13g2_a221oi_1`` and an inverter) that takes the two strobes itself, each ANDed with an input on
+a ``tielo`` of its own (commit ``8a02782``). The base's flow then loads, places and sizes the strobes
+like any read path, and the change drives only the two tied inputs with bit 6's read values. It
+maps to 16 gates.
