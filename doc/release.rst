@@ -1,3 +1,55 @@
+Release 1.1 (in preparation)
+============================
+
+Release 1.1 of ``saintes_acq`` adds what a block needs for fixes after tape-out and proves it with
+one: spare cells in the base revision, a revision field in ``ID`` that metal and vias can change,
+and a third revision made with metal and vias only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - Revision
+     - ``ID``
+     - What it is
+   * - base (``saintes_acq``)
+     - 0x5341_0001
+     - the frozen RTL with the tie pairs of ``ID`` and the hooks for the metal change, built from
+       synthesis with spare clusters (:doc:`physical`, Spare cells and the revision field)
+   * - guard (``saintes_acq_eco``)
+     - 0x5341_0002
+     - the change order of :doc:`guard` on the base's routed database, unchanged in function, with
+       the read pins of ``ID`` bits 0 and 1 moved within their tie pairs
+   * - metal (``saintes_acq_metal``)
+     - 0x5341_0003
+     - the loss-of-lock interrupt of :doc:`metal`, made from the base's spares on its routed
+       database with metal and vias only
+
+Changes from release 1.0.1
+--------------------------
+
+- ``ID`` bits 7:0 come from one ``tiehi``/``tielo`` pair a bit, which synthesis cannot fold.
+- The spare stage places 39 to 47 clusters after global placement, and the floorplan check covers
+  them. The cell report (``make cell-report``) counts them apart from the logic cells.
+- The register file keeps three hooks for the metal change (the IRQ read strobes, a kept AND-OR
+  ahead of ``hrdata_q[6]`` and a kept OR ahead of ``irq_q``), each set by a dry run of the change
+  (``runs/metal_dry_run.rst``).
+- The clock tree stage no longer mirrors cells at its end. Its choice differed on another host and
+  the next stage undid it (:doc:`physical`, Repeatable builds).
+- The last-repair stage puts a diode beside the three gates that the strict antenna probe found
+  in release 1.0.1.
+- Global routing keeps 90% of Metal5's tracks instead of 85%.
+- ``make signoff`` builds the guard and metal revisions on the base's routed database and fails
+  unless all three end in ``SIGNOFF PASS``. CI runs the metal revision's model, bench and bad
+  variants.
+
+State
+-----
+
+No revision of release 1.1 is signed off yet. The base with its final hooks (run r23) was being
+built when this was written; the guard and metal stages have not run on it. Release 1.0.1 below,
+commit ``00bd949``, stays the signed-off release and builds from that commit.
+
 Release 1.0.1
 =============
 

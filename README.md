@@ -10,37 +10,30 @@ eleven SRAM macros, built with its own Yosys and OpenROAD scripts.
 
 ![Routed base revision of run r20, with each unit's registers coloured and the SRAM macros named; run r21's database gives this picture byte for byte](runs/r20_layout.png)
 
-**Release 1.0.1** (doc/release.rst) makes the block rebuild from a clean checkout. The views of
-release 1.0 described run r19's database, which no committed file rebuilds: the floorplan ordered
-the pass-through fences' members by object address, so detailed placement, and everything after
-it, changed from run to run. The fences are now ordered by name, every tool runs in one fixed
-environment, and every stage writes a digest of its database (doc/physical.rst, Repeatable
-builds). Two builds from empty folders, runs r20 and r20b, gave equal digests at all 15 stages
-from the netlist to the GDS, byte-equal views and an equal change order database
-(`runs/r20_release.rst`, `runs/digests/`).
+**Release 1.1 is in preparation** (doc/release.rst). It adds spare-cell clusters to the base
+revision, a revision field in `ID` that metal can change, hooks for a metal-only change, and a
+third revision, `saintes_acq_metal`, that adds a loss-of-lock interrupt with metal and vias only
+(doc/metal.rst). The guard revision is rebuilt on the new base and reads `ID` 0x5341_0002.
 
-State at this commit: **both revisions are signed off by one clean-checkout run, r21**
-(`runs/r21_release.rst`). r21 is a fresh clone of commit `5eaf165` beside the project's folder,
-with an empty build folder, that ran `make -j2 signoff` once, with the default flags and without
-any fast-forward, and exited 0 after 4 h 05 min:
+State at this commit: **nothing of release 1.1 is signed off yet.** The base is being rebuilt with
+the spares and hooks (run r23); the tables below still describe **release 1.0.1 (commit
+`00bd949`), the last signed-off release**, whose figures come from run r21. What has landed for
+1.1, and what is open, is listed under "Release 1.1" below.
 
-- **Base revision: `SIGNOFF PASS saintes_acq: 31 passed; not applicable: frozen, levels,
-  faults`** with the release bars, `lock` 2 of 2, `rebuilt` 6 of 6, `record` 16 of 16; own checks
-  and view checks (26 of 26) passing.
-- **Guard revision: `SIGNOFF PASS saintes_acq_eco: 32 passed; not applicable: levels, faults`**
-  with the release bars, `lock`, `rebuilt` 6 of 6, `record` 17 of 17, frozen 7 of 7, goals 6 of 6;
-  the change order made 233 cells and resized 1 (234 of 250); own checks and view checks (26 of
-  26) passing.
-- r21's digests equal run r20's at all 15 stages and for the change order database and its GDS,
-  and the views that it built equal the committed ones (taken from run r20) byte for byte.
-- Commits after `5eaf165` add run records, documentation and the strict antenna probe; none of
-  them changes a file that `make -j2 signoff` reads.
-- **Open:** the strict antenna probe (`make antenna-strict`, not part of sign-off) finds three
-  gates at cumulative ratios of 200.3 to 213.1 against the kit's 200 on both revisions
-  (doc/physical.rst, Antennas in a strict reading); they were not repaired. The weaknesses below
-  stay.
+## Release 1.1
 
-## Targets and results
+| Item | State at this commit |
+|---|---|
+| `ID` revision field from one tie-cell pair a bit (`rtl/revision_tie.sv`) | in the RTL; the base bench reads 0x5341_0001 |
+| Spare clusters (`flow/spares.tcl`, stage `5_1_spares`) | in the flow; run r22: 39 clusters, 1,364 cells, 1.85% of the cell area, utilization 53.80% to 54.23% at global placement; the floorplan check's spare items pass on r22 and fail on a block without spares |
+| Hooks for the metal change (`rtl/metal_hook.sv`): IRQ read strobes, a kept AND-OR ahead of `hrdata_q[6]`, a kept OR ahead of `irq_q` | in the RTL, set by three dry runs of the change (`runs/metal_dry_run.rst`) |
+| Metal revision: specification, RTL and model patches, bench (19 runs, 8 bad variants caught), stage script, sign-off configuration | landed; the routed stage has not run on a routed base with the hooks |
+| Guard revision on the new base (`ID` 0x5341_0002, spares left alone) | patches and change order revised; bench 16 runs pass; not run on a routed new base |
+| Tree stage's host-dependent mirroring (doc/physical.rst, Repeatable builds) | cause found, pass removed from the tree stage |
+| Diodes at the three strict-antenna gates (last-repair stage) | in the flow; the probe has not run on a new base |
+| Base, guard and metal revisions signed off with the release bars | **open** |
+
+## Targets and results (release 1.0.1)
 
 Figures come from run r21's release-bar sign-off runs (commit `5eaf165`), which equal run r20's
 (`--record`, commit `635761f`) but for the guard's branch coverage, which a release run counts
@@ -73,11 +66,15 @@ and 0.3 ns setup uncertainty, from `signoff`'s own extraction, unless the row sa
 ## Sign-off state
 
 `signoff` (the machine's sign-off command) is a tool this project needs; its configurations are
-`signoff/saintes_acq.toml` (base) and `signoff/saintes_acq_eco.toml` (guard), which include the
-specification's limits `signoff/saintes_acq.limits.toml` unchanged. `signoff/pending` is empty.
-The block is flat, so the hierarchy levels do not apply; the base configuration lists no fault of
-its own (the general ones are signoff's). `make signoff` now fails unless both revisions end in
-`SIGNOFF PASS`, and both are signed off with the release bars.
+`signoff/saintes_acq.toml` (base), `signoff/saintes_acq_eco.toml` (guard) and
+`signoff/saintes_acq_metal.toml` (metal), which include the specification's limits
+`signoff/saintes_acq.limits.toml` unchanged. `signoff/pending` is empty. The block is flat, so the
+hierarchy levels do not apply; the base configuration lists no fault of its own (the general ones
+are signoff's). `make signoff` fails unless all three revisions end in `SIGNOFF PASS`, each with
+the release bars. At this commit only the metal revision's function checks have run:
+`signoff run signoff/saintes_acq_metal.toml --only lock,design,bench,coverage,mutants` passed
+(bench 16 of 16, 98.0% of lines, 96.2% of branches, mutants 2 of 2 items with the same survivor 0
+as the base), on the RTL before its hooks were changed to their final form.
 
 The project's own checks (`make own-checks`, doc/verification.rst) check the scan chains, the
 four-state reset, TopMetal2, the clock report and the clock-path slew on each revision's database.
