@@ -454,7 +454,7 @@ check tie_fanout [expr {![llength $overloaded]}] "[llength $overloaded] ties dri
 foreach target {{u_regs.hrdata_q\[6\]_reg} u_regs.irq_q_reg} {
     set register [$block findInst $target]
     if {$register eq "NULL"} {
-        check "spare_reach $target" 0 "register not found"
+        check "spare_reach_[regsub -all {[^A-Za-z0-9]+} [string map {\\ ""} $target] _]" 0 "register not found"
         continue
     }
     lassign [$register getLocation] tx ty
@@ -467,7 +467,8 @@ foreach target {{u_regs.hrdata_q\[6\]_reg} u_regs.irq_q_reg} {
             incr near
         }
     }
-    check "spare_reach [string map {\\ ""} $target]" [expr {$near >= 40}] "$near spare gates and flops within 150 um (at least 40)"
+    check "spare_reach_[regsub -all {[^A-Za-z0-9]+} [string map {\\ ""} $target] _]" [expr {$near >= 40}] \
+        "$near spare gates and flops within 150 um of [string map {\\ ""} $target] (at least 40)"
 }
 
 set channel [open $report_dir/check_floorplan.txt w]
