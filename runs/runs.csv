@@ -56,3 +56,5 @@ r20_guard_record,guard RTL on r20 base,change order and sign-off,0.064,,,0.046,0
 r20b_guard_release,guard RTL on r20b base,sign-off,0.064,,,0.046,0,0,1241777,56.3,SIGNOFF PASS saintes_acq_eco with the release bars at 8aaa39f: 31 passed (rebuilt 6 of 6 and record 17 of 17 against r20's views and figures); change order database equal to r20's
 r21_base_release,RTL 003a901 TAPS 3,sign-off,0.064,0.194,,0.048,0,0,1237533,56.2,SIGNOFF PASS with the release bars: 31 passed (lock 2 of 2; rebuilt 6 of 6; record 16 of 16); one make -j2 signoff in a fresh clone of 5eaf165 with an empty build folder; digests equal to r20's at all 15 stages; own and view checks pass
 r21_guard_release,guard RTL on r21 base,change order and sign-off,0.064,,,0.046,0,0,1241777,56.3,SIGNOFF PASS saintes_acq_eco with the release bars: 32 passed (rebuilt 6 of 6; record 17 of 17; frozen 7 of 7); 233 added 1 resized (234 of 250); change order database equal to r20's; same make run as r21_base_release
+r22_base_spares,RTL ca8b1e3 (ID tie pairs and IRQ read strobes),global route,-1.520,0.053,,0.050,39,,1148056,54.3,first base with spare clusters (39); tree stage clk_acq -1.520 ns (u_loop.limit_next_q to distance_q); global routing stopped with an overflow of 39 on Metal5 in the middle gap between the bank stacks (GRT-0116)
+r22b_base_spares,RTL ca8b1e3,global route,-2.085,-0.011,,0.109,0,,,,r22 from its tree stage with Metal5 at 90% of its tracks: no overflow; clk_acq -2.085 ns after repair on global routes (r21: -1.103)
