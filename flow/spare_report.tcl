@@ -60,7 +60,7 @@ proc report_spares {file} {
         [expr {100 * ($logic_area + $macro_area) / $core_area}] \
         [expr {100 * ($logic_area + $spare_area + $macro_area) / $core_area}]]
     puts $channel "registers counted for reach: [llength $targets] (u_regs.hrdata_q and irq_q)"
-    foreach name {{u_regs.hrdata_q\[6\]_reg} u_regs.irq_q_reg} {
+    foreach name {{u_regs.hrdata_q\[6\]_reg} u_regs.irq_q_reg u_regs.u_hrdata_hook.u_aoi u_regs.u_irq_hook.u_or} {
         set target [$block findInst $name]
         if {$target eq "NULL"} {
             puts $channel "$name not found"

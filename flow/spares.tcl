@@ -130,9 +130,10 @@ dict for {name box} $zones {
         }
     }
 }
-# The kept hooks ahead of hrdata_q[6] and irq_q, where a change in metal ends, each get the free site
-# nearest to them: run r23's placement put hrdata_q[6] and its hook in the middle gap between the bank
-# stacks, 850 um west of the other read registers, where no cluster fits.
+# The kept hooks ahead of hrdata_q[6] and irq_q, where a change in metal ends, each get a zone of
+# their own, 200 um square, and a cluster at the free site nearest to them: run r23's placement put
+# hrdata_q[6] in the middle gap between the bank stacks and its hook 300 um south of it, both outside
+# the other zones.
 foreach hook {u_regs.u_hrdata_hook.u_aoi u_regs.u_irq_hook.u_or} {
     set inst [$block findInst $hook]
     if {$inst eq "NULL"} {
@@ -159,15 +160,28 @@ foreach hook {u_regs.u_hrdata_hook.u_aoi u_regs.u_irq_hook.u_or} {
     if {$found eq ""} {
         error "no free site within 300 um of $hook"
     }
-    set near 0
-    foreach site $sites {
-        if {abs([lindex $site 0] - [lindex $found 0]) < [dbu $fine_pitch] / 2 && abs([lindex $site 1] - [lindex $found 1]) < [dbu $fine_pitch] / 2} {
-            set near 1
+    set hook_sites [list $found]
+    foreach {dx dy} {-1 -1 1 -1 -1 1 1 1} {
+        set x [expr {$hx + $dx * [dbu $fine_pitch] / 2}]
+        set y [expr {$hy + $dy * [dbu $fine_pitch] / 2}]
+        if {[free_site $x $y]} {
+            lappend hook_sites [list $x $y]
         }
     }
-    if {!$near} {
-        lappend sites [list {*}$found fine]
+    foreach candidate $hook_sites {
+        set near 0
+        foreach site $sites {
+            if {abs([lindex $site 0] - [lindex $candidate 0]) < [dbu $fine_pitch] / 2 &&
+                abs([lindex $site 1] - [lindex $candidate 1]) < [dbu $fine_pitch] / 2} {
+                set near 1
+            }
+        }
+        if {!$near} {
+            lappend sites [list {*}$candidate fine]
+        }
     }
+    dict set zones $hook [list [expr {$hx - [dbu $fine_pitch]}] [expr {$hy - [dbu $fine_pitch]}] \
+        [expr {$hx + [dbu $fine_pitch]}] [expr {$hy + [dbu $fine_pitch]}]]
 }
 
 set pitch [dbu $coarse_pitch]

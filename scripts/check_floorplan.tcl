@@ -450,8 +450,9 @@ foreach inst [$block getInsts] {
 }
 check tie_fanout [expr {![llength $overloaded]}] "[llength $overloaded] ties drive more than 8 pins [lrange $overloaded 0 2]"
 
-# spare gates within reach of the read data and interrupt registers
-foreach target {{u_regs.hrdata_q\[6\]_reg} u_regs.irq_q_reg} {
+# spare gates within reach of the hooks ahead of the read data and interrupt registers, where a change
+# in metal ends
+foreach target {u_regs.u_hrdata_hook.u_aoi u_regs.u_irq_hook.u_or} {
     set register [$block findInst $target]
     if {$register eq "NULL"} {
         check "spare_reach_[regsub -all {[^A-Za-z0-9]+} [string map {\\ ""} $target] _]" 0 "register not found"
