@@ -228,23 +228,23 @@ cells on the AHB ports (the middle half of them) and the middle half of the loop
 zone widened by 50 um. The two hooks below each get a cluster at the free site nearest to them. A grid point is dropped when a cluster there would come within 25 um of a
 macro, a halo or soft blockage, a fence or the core's edge. The stage finds every one of these by
 query. ``reports/5_1_spares.txt`` gives the spare cells by kind, their area, the utilization before
-and after, and the spares within 150 um of ``hrdata_q[6]`` and ``irq_q``.
+and after, and the spares within 150 um of ``hrdata_q[6]``, ``irq_q`` and the hooks below.
 
 .. list-table::
    :header-rows: 1
 
-   * - Run r22 (commit ``ca8b1e3``)
+   * - Run r23 (commit ``acf4d17``)
      - Figure
    * - clusters (on the 300 um grid, in the zones)
-     - 39 (28, 11)
+     - 47 (28, 19)
    * - spare cells (flops, gates, diodes, ties)
-     - 1,364 (156, 780, 144, 284)
+     - 1,684 (188, 940, 208, 348)
    * - spare area
-     - 20,818 um2, 1.85% of the other standard cells
+     - 25,318 um2, 2.25% of the other standard cells
    * - utilization at global placement, without and with spares
-     - 53.80%, 54.23%
-   * - spare gates within 150 um of ``hrdata_q[6]``, of ``irq_q``
-     - 80, 73 (and 16, 14 flops)
+     - 53.84%, 54.37%
+   * - spare gates and flops within 150 um of the read hook, of the interrupt hook
+     - 72, 130
 
 The plan's estimate of about 35 clusters and 1% of the cell area counted fewer ties: a cluster's
 42 gate inputs, four ``D`` pins and its diodes take six or seven ``tielo`` cells at eight pins each,
@@ -253,8 +253,8 @@ the logic cells: they are added after synthesis and do not belong to the functio
 floorplan check (``make check-floorplan``) counts the clusters and their share of the area, requires
 every spare gate, tie and diode to be ``dont_touch`` and every spare flop on an ungated clock with
 its ``D`` and reset tied, every tie at eight pins or fewer, and at least 40 spare gates and flops
-within 150 um of ``hrdata_q[6]`` and of ``irq_q``; its chain check covers the spare flops with every
-other register. On the placed block without spares the cluster and reach checks fail.
+within 150 um of each hook below; its chain check covers the spare flops with every other register.
+On run r23's placed block without spares the cluster and reach checks fail.
 
 ``ID`` bits 7:0 hold the revision (Registers in :doc:`interface`). Each bit comes from its own pair
 of ``sg13g2_tiehi`` and ``sg13g2_tielo`` cells in ``rtl/revision_tie.sv``, which synthesis sees as
