@@ -12,7 +12,7 @@ models=(
 rtl=(
   rtl/saintes_pkg.sv rtl/rst_sync.sv rtl/sync2.sv rtl/clock_gate.sv rtl/sram_2p_bank.sv
   rtl/gray_to_binary.sv rtl/settings_bridge.sv rtl/status_bridge.sv rtl/table_bridge.sv
-  rtl/fifo_writer.sv rtl/skid_buffer.sv rtl/drain.sv rtl/register_file.sv
+  rtl/fifo_writer.sv rtl/skid_buffer.sv rtl/drain.sv rtl/register_file.sv rtl/revision_tie.sv rtl/metal_hook.sv
 )
 build=build/unit
 mkdir -p "$build"
