@@ -25,9 +25,9 @@ the spares and hooks (run r23); the tables below still describe **release 1.0.1 
 | Item | State at this commit |
 |---|---|
 | `ID` revision field from one tie-cell pair a bit (`rtl/revision_tie.sv`) | in the RTL; the base bench reads 0x5341_0001 |
-| Spare clusters (`flow/spares.tcl`, stage `5_1_spares`) | in the flow; run r22: 39 clusters, 1,364 cells, 1.85% of the cell area, utilization 53.80% to 54.23% at global placement; the floorplan check's spare items pass on r22 and fail on a block without spares |
-| Hooks for the metal change (`rtl/metal_hook.sv`): IRQ read strobes, a kept AND-OR ahead of `hrdata_q[6]`, a kept OR ahead of `irq_q` | in the RTL, set by three dry runs of the change (`runs/metal_dry_run.rst`) |
-| Metal revision: specification, RTL and model patches, bench (19 runs, 8 bad variants caught), stage script, sign-off configuration | landed; the routed stage has not run on a routed base with the hooks |
+| Spare clusters (`flow/spares.tcl`, stage `5_1_spares`) | in the flow; run r23: 47 clusters, 1,684 cells, 2.25% of the cell area, utilization 53.84% to 54.37% at global placement; the floorplan check passes on r23 and its spare items fail on r23's block without spares |
+| Hooks for the metal change (`rtl/metal_hook.sv`): IRQ read strobes, a kept AND-OR ahead of `hrdata_q[6]`, a kept OR ahead of `irq_q` | in the RTL, set by three dry runs of the change (`runs/metal_dry_run.rst`); the change now maps to 16 spare gates |
+| Metal revision: specification, RTL and model patches, bench (19 runs, 8 bad variants caught), stage script, sign-off configuration | landed; `signoff --only lock,design,bench,coverage,mutants` passes on its RTL (16 of 16 bench items, 98.0% lines, 96.2% branches); the routed stage has not run on a routed base |
 | Guard revision on the new base (`ID` 0x5341_0002, spares left alone) | patches and change order revised; bench 16 runs pass; not run on a routed new base |
 | Tree stage's host-dependent mirroring (doc/physical.rst, Repeatable builds) | cause found, pass removed from the tree stage |
 | Diodes at the three strict-antenna gates (last-repair stage) | in the flow; the probe has not run on a new base |
@@ -72,9 +72,9 @@ and 0.3 ns setup uncertainty, from `signoff`'s own extraction, unless the row sa
 hierarchy levels do not apply; the base configuration lists no fault of its own (the general ones
 are signoff's). `make signoff` fails unless all three revisions end in `SIGNOFF PASS`, each with
 the release bars. At this commit only the metal revision's function checks have run:
-`signoff run signoff/saintes_acq_metal.toml --only lock,design,bench,coverage,mutants` passed
-(bench 16 of 16, 98.0% of lines, 96.2% of branches, mutants 2 of 2 items with the same survivor 0
-as the base), on the RTL before its hooks were changed to their final form.
+`signoff run signoff/saintes_acq_metal.toml --only lock,design,bench,coverage,mutants` passed on
+this commit's RTL (bench 16 of 16, 98.0% of lines, 96.2% of branches, mutants 2 of 2 items with the
+same survivor 0 as the base).
 
 The project's own checks (`make own-checks`, doc/verification.rst) check the scan chains, the
 four-state reset, TopMetal2, the clock report and the clock-path slew on each revision's database.
