@@ -197,10 +197,14 @@ Release 1.1 (spare cells and a metal-only change)
        21 AHB and phase nets. Gates from far clusters slow the AHB read path,
        and a change in metal cannot size or buffer.
      - Clusters about 100 um apart over the read registers, the AHB ports
-       and the loop. The dry run on the placed base mapped the change to 47
-       gates from 11 clusters and took ``hrdata_q[6]`` from +0.746 to
-       -0.007 ns, so the base keeps the two read strobes as nets and the
-       change maps to 23 gates.
+       and the loop, and around each hook. Three dry runs set the hooks
+       that the base keeps: the full read decode took 47 gates and
+       ``hrdata_q[6]`` from +0.746 to -0.007 ns; with kept read strobes
+       the change's OR at the D pin cost 0.86 ns; with a kept OR there the
+       strobes' unsized drivers cost the rest. The base now keeps the read
+       strobes inside a kept AND-OR ahead of ``hrdata_q[6]`` and a kept OR
+       ahead of ``irq_q``, each with tied inputs, and the change maps to 16
+       gates.
      - dry runs in ``runs/metal_dry_run.rst``, and the metal revision's
        sign-off
    * - S3
