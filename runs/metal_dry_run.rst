@@ -110,3 +110,41 @@ it. The base was changed once more: the hook ahead of ``hrdata_q[6]`` is a kept 
 a ``tielo`` of its own (commit ``8a02782``). The base's flow then loads, places and sizes the strobes
 like any read path, and the change drives only the two tied inputs with bit 6's read values. It
 maps to 16 gates.
+
+Dry run D4: globally routed base with the AND-OR
+------------------------------------------------
+
+Database: run r23's ``7_1_global_route.odb`` (commit ``acf4d17``, RTL of ``8a02782``): 47 clusters,
+the read hook's own among them. Timing on placement estimates with the built clock tree. The change
+took 21 spares: 16 gates (5 NAND2, 3 AND2, 3 OAI21, 1 each of OR2, NOR2, INV, AOI21 and MUX2), the
+four flops of one ``clk_fab`` cluster beside the read hook, and one ``buf_4`` for their resets,
+since the fabric reset leaf of ``irq_q`` already had 8 loads. 17 nets were made and 49 nets changed
+pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoint
+     - Setup before
+     - after
+     - Hold before
+     - after
+   * - ``u_regs.hrdata_q[6]_reg/D``
+     - +1.104
+     - +0.981
+     - +0.206
+     - +0.206
+   * - ``u_regs.irq_q_reg/D``
+     - +7.204
+     - +7.204
+     - +0.357
+     - +0.358
+   * - the four flops' D pins
+     - (tied)
+     - +3.217 to +8.774
+     - (tied)
+     - +0.226 to +0.335
+
+The change costs the read path 0.12 ns, and every endpoint keeps its margin. The routed dry run,
+with rerouting, antenna repair and extraction at the sign-off corners, follows on r23's routed
+database.
