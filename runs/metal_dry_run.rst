@@ -148,3 +148,28 @@ pins.
 The change costs the read path 0.12 ns, and every endpoint keeps its margin. The routed dry run,
 with rerouting, antenna repair and extraction at the sign-off corners, follows on r23's routed
 database.
+
+Stage trial T1: routed stage on r23's detailed route
+----------------------------------------------------
+
+The routed stage (``eco/metal/metal.tcl`` with ``METAL_STAGE=route``, four threads) ran on run r23's
+``7_2_detail_route.odb``, the routed base ahead of its post-route repairs, to try the stage before
+the final base exists. That database has no extraction of its own, so the before figures are on
+placement estimates and the after figures on the stage's extraction. It took 1,567 s, most of it in
+the detailed router, which reached 0 violations. No changed net failed the antenna check, so no
+spare diode was used, and the stage's cell check found every instance as it was.
+
+.. code-block:: text
+
+   spares used: 1 mux2_1, 3 and2_1, 3 o21ai_1, 1 or2_1, 5 nand2_1, 1 nor2_1, 1 inv_1, 1 a21oi_1, 1 buf_4, 4 sdfrbpq_1
+   nets created 17, nets whose pins changed 49
+   router violations 0, antenna nets 0
+   after   u_regs.hrdata_q[6]_reg/D   setup -0.198 hold 0.439
+   after   u_regs.irq_q_reg/D         setup 7.237 hold 0.519
+   after   spare_23_flop_*/D          setup +3.086 to +8.740, hold +0.211 to +0.314
+
+The worst path to ``hrdata_q[6]`` is the base's own read path from ``ahb_haddr[4]``: the base
+placed the read hook's AND-OR 300 um from its inverter and flop, and a ``buf_2`` drives 211 fF
+between them. The change's inputs to the hook are not on that path. At this stage the base itself
+reads -1.107 ns on clk_acq and -0.358 ns on clk_fab, before its post-route repairs, so the trial
+judges the stage's mechanics, not the timing; the dry run on the final base does that.

@@ -291,12 +291,18 @@ proc endpoint_slacks {label} {
     return $lines
 }
 if {$stage eq "route"} {
-    # the base's own extraction, scaled to each corner by its final stage
+    # the base's own extraction, scaled to each corner by its final stage; a routed database from an
+    # earlier stage has none and is timed on placement estimates instead
     set base_dir [file dirname $::env(METAL_BASE_DB)]
-    foreach corner {slow fast typical} {
-        read_spef -corner $corner $base_dir/7_route_$corner.spef
+    if {[file exists $base_dir/7_route_slow.spef] && [file tail $::env(METAL_BASE_DB)] eq "7_route.odb"} {
+        foreach corner {slow fast typical} {
+            read_spef -corner $corner $base_dir/7_route_$corner.spef
+        }
+        read_constraints $sdc_func
+    } else {
+        estimate_parasitics -placement
+        note "before figures on placement estimates: no extraction of [file tail $::env(METAL_BASE_DB)]"
     }
-    read_constraints $sdc_func
     set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
     foreach {layer adjustment} {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.1} {
         set_global_routing_layer_adjustment $layer $adjustment
