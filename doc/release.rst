@@ -46,9 +46,12 @@ Changes from release 1.0.1
 State
 -----
 
-No revision of release 1.1 is signed off yet. The base with its final hooks (run r23) was being
-built when this was written; the guard and metal stages have not run on it. Release 1.0.1 below,
-commit ``00bd949``, stays the signed-off release and builds from that commit.
+No revision of release 1.1 is signed off yet. The base with its final hooks (run r23,
+``runs/r22_r23_spares.rst``) had reached its post-route round when this was written, at clk_acq
+-1.534 ns after the repair on global routes against run r21's -1.103 ns. The metal change was
+dry-run on r23's global route and its routed stage tried on r23's detailed route
+(``runs/metal_dry_run.rst``); the guard change order has not run on a new base. Release 1.0.1
+below, commit ``00bd949``, stays the signed-off release and builds from that commit.
 
 Release 1.0.1
 =============

@@ -59,4 +59,11 @@ own. The floorplan check passes on its placed block, and ``signoff run --early``
      - -0.884
      - +0.013
 
-The worst clk_acq path of r23 is again ``u_loop.limit_next_q`` to ``u_loop.distance_q[31]``.
+The worst clk_acq path of r23 is again ``u_loop.limit_next_q`` to ``u_loop.distance_q[31]``: the
+sweep limit's register, through the select of the three pairing differences, into a chain of about
+35 NAND3, AOI and OAI gates that ends at the distance register, some 40 gates in all. The first
+global route ended without overflow after 18 extra iterations (Metal5 15.6% used), and the repair
+on global routes left clk_acq at -1.534 ns (r21: -1.103 ns) and clk_fab positive. Detailed routing
+took 3,248 s and ended with 0 violations. The post-route round, the useful-skew stage and the
+last-repair stage were still running when this record was written, so r23 has no final figures
+here. Run r21 gained 1.17 ns on clk_acq in those stages.

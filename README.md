@@ -15,10 +15,11 @@ revision, a revision field in `ID` that metal can change, hooks for a metal-only
 third revision, `saintes_acq_metal`, that adds a loss-of-lock interrupt with metal and vias only
 (doc/metal.rst). The guard revision is rebuilt on the new base and reads `ID` 0x5341_0002.
 
-State at this commit: **nothing of release 1.1 is signed off yet.** The base is being rebuilt with
-the spares and hooks (run r23); the tables below still describe **release 1.0.1 (commit
-`00bd949`), the last signed-off release**, whose figures come from run r21. What has landed for
-1.1, and what is open, is listed under "Release 1.1" below.
+State at this commit: **nothing of release 1.1 is signed off yet.** Run r23 (commit `acf4d17`,
+`runs/r22_r23_spares.rst`) was building the base with the final spares and hooks and had reached
+the post-route round; its figures so far are in the run record. The tables below under "Targets and
+results" still describe **release 1.0.1 (commit `00bd949`), the last signed-off release**, whose
+figures come from run r21. What has landed for 1.1, and what is open, is listed here:
 
 ## Release 1.1
 
@@ -27,10 +28,11 @@ the spares and hooks (run r23); the tables below still describe **release 1.0.1 
 | `ID` revision field from one tie-cell pair a bit (`rtl/revision_tie.sv`) | in the RTL; the base bench reads 0x5341_0001 |
 | Spare clusters (`flow/spares.tcl`, stage `5_1_spares`) | in the flow; run r23: 47 clusters, 1,684 cells, 2.25% of the cell area, utilization 53.84% to 54.37% at global placement; the floorplan check passes on r23 and its spare items fail on r23's block without spares |
 | Hooks for the metal change (`rtl/metal_hook.sv`): IRQ read strobes, a kept AND-OR ahead of `hrdata_q[6]`, a kept OR ahead of `irq_q` | in the RTL, set by three dry runs of the change (`runs/metal_dry_run.rst`); the change now maps to 16 spare gates |
-| Metal revision: specification, RTL and model patches, bench (19 runs, 8 bad variants caught), stage script, sign-off configuration | landed; `signoff --only lock,design,bench,coverage,mutants` passes on its RTL (16 of 16 bench items, 98.0% lines, 96.2% branches); the routed stage has not run on a routed base |
+| Metal revision: specification, RTL and model patches, bench (19 runs, 8 bad variants caught), stage script, sign-off configuration | landed; `signoff --only lock,design,bench,coverage,mutants` passes on its RTL (16 of 16 bench items, 98.0% lines, 96.2% branches); dry run D4 on r23's global route: 21 spares, `hrdata_q[6]` +1.104 to +0.981 ns; trial T1 of the routed stage on r23's detailed route: 0 router violations, no antenna failure, no cell changed (`runs/metal_dry_run.rst`); the routed dry run on the final base and the metal sign-off are open |
 | Guard revision on the new base (`ID` 0x5341_0002, spares left alone) | patches and change order revised; bench 16 runs pass; not run on a routed new base |
 | Tree stage's host-dependent mirroring (doc/physical.rst, Repeatable builds) | cause found, pass removed from the tree stage |
 | Diodes at the three strict-antenna gates (last-repair stage) | in the flow; the probe has not run on a new base |
+| Base timing with the spares | **open**: run r23 read clk_acq -0.884 ns after the tree and -1.534 ns after repair on global routes (r21: -0.219 and -1.103 ns), on `u_loop.limit_next_q` to `u_loop.distance_q[31]`, a path of about 40 gates; its post-route stages had not ended |
 | Base, guard and metal revisions signed off with the release bars | **open** |
 
 ## Targets and results (release 1.0.1)
@@ -112,16 +114,20 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the model checks, the unit benches, the loop closure tests of both revisions, the event
+It runs the model checks, the unit benches, the loop closure tests of the base and guard revisions,
+the metal revision's model check, bench and bad variants, the event
 queue's invariant over the bench's runs and on a bad copy (`make queue-invariant`), `signoff run
 --only lock,design,bench,coverage,mutants`, the flow through global placement and scan stitching
 with the floorplan check, `signoff run --early` on the placed database, and the digest comparison
 on that database with one cell moved (`make digest-check`).
 `make route` builds the flow to the routed database (detailed routing, the post-route round, the
 useful-skew stage and the last-repair stage), `make gds` streams it, and `make -j2 signoff` builds
-and signs off both revisions: the base revision from synthesis to GDS, its views, its sign-off
-with the release bars, its own checks and view checks; beside its sign-off, the change order on
-its routed database, the guard revision's views, sign-off and own checks (run r21, in a fresh
+and signs off the three revisions: the base revision from synthesis to GDS, its views, its sign-off
+with the release bars, its own checks and view checks; beside its sign-off, the change order and
+the metal change on its routed database, and each one's views, sign-off and own checks. `make
+metal` and `make metal-dry-run` run the metal change's routed stage and dry run (doc/metal.rst),
+and `make cell-report` counts a routed block's cells by kind, spares apart (release 1.0.1's two
+revisions took, in run r21, in a fresh
 clone on an otherwise idle 15-core machine: 4 h 05 min in all, of which 2 h 35 min for the base
 flow at eight threads, 56 min for the change order stage at four threads beside the base's
 sign-off, and 21 to 23 min for each release sign-off; a `--record` sign-off, which runs the kit's
