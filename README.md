@@ -124,14 +124,14 @@ on that database with one cell moved (`make digest-check`).
 useful-skew stage and the last-repair stage), `make gds` streams it, and `make -j2 signoff` builds
 and signs off the three revisions: the base revision from synthesis to GDS, its views, its sign-off
 with the release bars, its own checks and view checks; beside its sign-off, the change order and
-the metal change on its routed database, and each one's views, sign-off and own checks. `make
-metal` and `make metal-dry-run` run the metal change's routed stage and dry run (doc/metal.rst),
-and `make cell-report` counts a routed block's cells by kind, spares apart (release 1.0.1's two
-revisions took, in run r21, in a fresh
-clone on an otherwise idle 15-core machine: 4 h 05 min in all, of which 2 h 35 min for the base
-flow at eight threads, 56 min for the change order stage at four threads beside the base's
-sign-off, and 21 to 23 min for each release sign-off; a `--record` sign-off, which runs the kit's
-extra DRC rules, took about 60 min in run r20). `make antenna-strict` runs the strict antenna
+the metal change on its routed database, and each one's views, sign-off and own checks. For
+release 1.0.1's two revisions this took 4 h 05 min in run r21, in a fresh clone on an otherwise
+idle 15-core machine: 2 h 35 min for the base flow at eight threads, 56 min for the change order
+stage at four threads beside the base's sign-off, and 21 to 23 min for each release sign-off; a
+`--record` sign-off, which runs the kit's extra DRC rules, took about 60 min in run r20. The metal
+stage's routed step took 26 min at four threads in trial T1. `make metal` and `make
+metal-dry-run` run the metal change's routed stage and dry run (doc/metal.rst), and `make
+cell-report` counts a routed block's cells by kind, spares apart. `make antenna-strict` runs the strict antenna
 probe on `FINAL_GDS` (25 min). Every stage writes
 a digest of its database to `build/flow/digests/`, and `make digest-compare DIGEST_A=<build
 folder> DIGEST_B=<build folder>` names the first stage and the objects in which two builds
