@@ -102,10 +102,10 @@ in a strict reading).
 | `constraints/` | SDC for the functional and scan-shift modes |
 | `flow/` | synthesis, floorplan, scan, power grid, placement, clock tree, routing and GDS scripts |
 | `scripts/` | floorplan and scan target check, own sign-off checks, loop slack report, layout picture |
-| `eco/` | the change order (mode-hop guard): RTL, model and bench patches, ECO script and dry run |
+| `eco/` | the change order (mode-hop guard): RTL, model and bench patches, ECO script and dry run; `eco/metal/` the metal revision's patches, bench, mapping and routed stage |
 | `signoff/` | sign-off configuration, limits and open items |
-| `doc/` | specification, interface, guard, physical design, verification, integration notes, design review |
-| `views/` | the committed hand-off views of both revisions (generated, `make views-commit`) |
+| `doc/` | specification, interface, guard, metal revision, physical design, verification, integration notes, design review, release notes |
+| `views/` | the committed hand-off views of release 1.0.1's base and guard revisions (generated, `make views-commit`); the metal revision's are not made yet |
 | `runs/` | run table, run records and layout pictures |
 
 ## Use
