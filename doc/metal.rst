@@ -117,6 +117,46 @@ are four of the spare flops beside the register file, which sit on ungated
 clock leaves. Each one's reset pin is moved from its tie to the fabric reset
 net.
 
+Verification
+------------
+
+The reference model of the metal revision records every change of ``ANCHORED``, ``LOCKED`` and the
+sweep number, and lists each fall of ``LOCKED`` in mid-sweep. ``eco/metal/metal_cases.py`` copies
+the base cases with the spans of ``LOCKED`` that the model gives (``lock.hex``) and writes three
+cases of its own. The bench (``make metal-bench``, about a minute) runs the twelve base runs on
+those cases, where five base cases lose lock in mid-sweep and must set the bit, and seven runs of
+its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Checks
+   * - ``lock_lost``
+     - a loss with only bit 6 enabled sets the bit within 24 acquisition cycles and raises ``irq``;
+       a later loss with every other source enabled and bit 6 disabled leaves ``irq`` low
+   * - ``lock_clear``
+     - a write of 1 to bit 6 in every fabric cycle across each loss: the set wins for one cycle
+   * - ``lock_sweep_end``
+     - four locked sweeps that end at ``SWEEP_POINTS`` set nothing
+   * - ``lock_restart``, ``lock_restart_slow_fabric``
+     - 60 restarts of a locked sweep, anchored at the earliest cycle allowed, set nothing; the
+       second run has ``clk_fab`` at 15 ns, where the short unanchored gap always falls between
+       two copies
+   * - ``lock_acq_en``
+     - ``ACQ_EN`` cleared in each locked sweep sets nothing
+   * - ``lock_resets``
+     - each reset alone and both together at their minimum length inside a locked span: nothing
+       set, and the fabric reset returns the bit and its enable from 1 to 0
+
+``make metal-bench-mutants`` runs eight bad variants of the change, each on the run that must
+catch it: ``no_anchored`` (``lock_sweep_end``), ``no_sweep_number``
+(``lock_restart_slow_fabric``), ``clear_wins`` (``lock_clear``), ``no_reset`` (``lock_resets``),
+``no_irq``, ``no_enable`` and ``rising_lock`` (``lock_lost``) and ``base_id`` (``registers``).
+All eight are caught. At 10 ns the restart cases catch ``no_sweep_number`` with some seeds only,
+which is why the 15 ns run exists. Raising ``LOCK_COUNT`` in mid-sweep and a ``LOCK_COUNT`` of 0
+are not tested.
+
 Implementation
 --------------
 
@@ -134,7 +174,7 @@ guard revision's is (:doc:`guard`, Implementation):
    * - ``model.patch``
      - the same change in the reference model
    * - ``tb.patch``, ``metal_cases.py``, ``mutants/``
-     - the bench runs of Verification below, their generated cases and the
+     - the bench runs of Verification above, their generated cases and the
        bad variants that they must catch
    * - ``metal_logic.sv``
      - the change as logic between nets of the base: its inputs are register
