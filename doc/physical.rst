@@ -440,9 +440,11 @@ protection (``ANTENNACUMDIFFAREARATIO``), and the macro LEF's gate area for each
 it repairs with a margin of 10%. The strict reading counts neither. The two memory gates lie in the
 macros' own layout, whose internal Metal2 and Metal3 the deck adds to the routes'. ``signoff help
 closing`` says, for this kit, that ratios up to 220 against the limit of 200 found by this strict
-copy may stand; all three are below 220. They are listed as open and were not repaired: a diode
-beside each of the three inputs, placed by the last-repair stage, would remove them, and that
-change was not made in this release.
+copy may stand; all three are below 220. Release 1.0.1 left them. From release 1.1 the last-repair
+stage puts an ``sg13g2_antennanp`` beside each of the three pins, found by name
+(``strict_antenna_pins`` in ``flow/last_repair.tcl``), and lists a pin that it does not find. A
+rebuilt base places and routes differently, so the probe must run again on its GDS; it has not yet
+run on a base of release 1.1.
 
 Layout
 ------
