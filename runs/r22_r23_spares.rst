@@ -64,6 +64,30 @@ sweep limit's register, through the select of the three pairing differences, int
 35 NAND3, AOI and OAI gates that ends at the distance register, some 40 gates in all. The first
 global route ended without overflow after 18 extra iterations (Metal5 15.6% used), and the repair
 on global routes left clk_acq at -1.534 ns (r21: -1.103 ns) and clk_fab positive. Detailed routing
-took 3,248 s and ended with 0 violations. The post-route round, the useful-skew stage and the
-last-repair stage were still running when this record was written, so r23 has no final figures
-here. Run r21 gained 1.17 ns on clk_acq in those stages.
+took 3,248 s and ended with 0 violations. The post-route round, on its own extraction at the slow
+corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - After the post-route round
+     - r21
+     - r23
+   * - clk_acq setup (failing endpoints)
+     - -0.415 ns (9)
+     - -0.546 ns (7)
+   * - clk_fab setup
+     - +0.208 ns
+     - +0.170 ns
+   * - hold, slow and fast
+     - +0.159, +0.050 ns
+     - +0.111, +0.035 ns
+   * - cells added, resized
+     - 
+     - 118, 165
+   * - router violations, antenna nets
+     - 0, 0
+     - 0, 0
+
+Run r21's useful-skew and last-repair stages took its clk_acq from -0.415 to +0.064 ns. Those
+stages of r23 were still running when this record was written, so r23 has no final figures here.
