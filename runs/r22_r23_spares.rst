@@ -89,5 +89,19 @@ corner:
      - 0, 0
      - 0, 0
 
-Run r21's useful-skew and last-repair stages took its clk_acq from -0.415 to +0.064 ns. Those
-stages of r23 were still running when this record was written, so r23 has no final figures here.
+The useful-skew stage then took r23 to positive slack at every corner, on its own extraction:
+
+.. code-block:: text
+
+   after   slow     clk_acq  setup     0.036
+   after   slow     clk_acq  hold      0.131
+   after   slow     clk_fab  setup     0.150
+   after   slow     clk_fab  hold      0.256
+   after   fast     clk_acq  hold      0.052
+   after   fast     clk_fab  hold      0.056
+   memory pin buffers 29
+   router violations 0, antenna nets 0
+
+Run r21's useful-skew stage had reached +0.064 ns. The last-repair stage of r23 (which repairs
+under a margin of 0.05 ns and puts the strict-antenna diodes in), its final stage, GDS and sign-off
+were still running when this record was written, so r23 has no sign-off figures here.

@@ -32,7 +32,7 @@ figures come from run r21. What has landed for 1.1, and what is open, is listed 
 | Guard revision on the new base (`ID` 0x5341_0002, spares left alone) | patches and change order revised; bench 16 runs pass; not run on a routed new base |
 | Tree stage's host-dependent mirroring (doc/physical.rst, Repeatable builds) | cause found, pass removed from the tree stage |
 | Diodes at the three strict-antenna gates (last-repair stage) | in the flow; the probe has not run on a new base |
-| Base timing with the spares | **open**: run r23 read clk_acq -0.884 ns after the tree, -1.534 ns after repair on global routes and -0.546 ns after the post-route round (r21: -0.219, -1.103 and -0.415 ns, then +0.064 ns at its end), on `u_loop.limit_next_q` to `u_loop.distance_q[31]`, a path of about 40 gates; its useful-skew and last-repair stages had not ended |
+| Base timing with the spares | **open** until sign-off: run r23 read clk_acq -0.884 ns after the tree, -1.534 ns after repair on global routes and -0.546 ns after the post-route round (r21: -0.219, -1.103 and -0.415 ns, then +0.064 ns at its end), on `u_loop.limit_next_q` to `u_loop.distance_q[31]`, a path of about 40 gates; and +0.036 ns after the useful-skew stage (clk_fab +0.150 ns, hold at fast +0.052 ns); its last-repair stage, GDS and sign-off had not ended |
 | Base, guard and metal revisions signed off with the release bars | **open** |
 
 ## Targets and results (release 1.0.1)
