@@ -47,8 +47,9 @@ State
 -----
 
 No revision of release 1.1 is signed off yet. The base with its final hooks (run r23,
-``runs/r22_r23_spares.rst``) had reached its post-route round when this was written, at clk_acq
--1.534 ns after the repair on global routes against run r21's -1.103 ns. The metal change was
+``runs/r22_r23_spares.rst``) had passed its useful-skew stage when this was written, with every
+corner positive on the flow's extraction (clk_acq +0.036 ns, clk_fab +0.150 ns, hold at fast
++0.052 ns); its last-repair stage, GDS and sign-off had not ended. The metal change was
 dry-run on r23's global route and its routed stage tried on r23's detailed route
 (``runs/metal_dry_run.rst``); the guard change order has not run on a new base. Release 1.0.1
 below, commit ``00bd949``, stays the signed-off release and builds from that commit.

@@ -16,8 +16,8 @@ third revision, `saintes_acq_metal`, that adds a loss-of-lock interrupt with met
 (doc/metal.rst). The guard revision is rebuilt on the new base and reads `ID` 0x5341_0002.
 
 State at this commit: **nothing of release 1.1 is signed off yet.** Run r23 (commit `acf4d17`,
-`runs/r22_r23_spares.rst`) was building the base with the final spares and hooks and had reached
-the post-route round; its figures so far are in the run record. The tables below under "Targets and
+`runs/r22_r23_spares.rst`) was building the base with the final spares and hooks and had passed
+its useful-skew stage with every corner positive; its figures so far are in the run record. The tables below under "Targets and
 results" still describe **release 1.0.1 (commit `00bd949`), the last signed-off release**, whose
 figures come from run r21. What has landed for 1.1, and what is open, is listed here:
 
