@@ -33,6 +33,7 @@ units = [
     ("drain", ("u_drain.",), "#1f77b4"),
     ("register file and bridges", ("u_regs.", "u_settings.", "u_status.", "u_tables."), "#9467bd"),
     ("pass-through", ("u_pt.",), "#8c564b"),
+    ("spare cells", ("spare_",), "#000000"),
     ("logic and buffers", ("",), "#c8c8c8"),
 ]
 picture = db.Layout()
@@ -55,6 +56,7 @@ def write(layer, text, x, y, height):
     canvas.shapes(layer).insert(glyphs.moved(int(x), int(y)))
 
 # macro names, from the instance name without its last level
+clusters = {}
 macro_names = {"u_axis_bank": "axis bank", "u_coef_table": "coefficient table", "u_line_table": "line table"}
 for inst in top.each_inst():
     box = inst.bbox()
@@ -69,15 +71,25 @@ for inst in top.each_inst():
         write(label_layer, label, box.left + box.width() * 0.05, box.center().y - height / 2, height)
         continue
     name = str(inst.property(1) or "").replace("\\", "")
+    if name.startswith("spare_"):
+        cluster = name.split("_")[1]
+        clusters[cluster] = clusters.get(cluster, db.Box()) + box
     for index, (label, prefixes, color) in enumerate(units):
         if name.startswith(prefixes):
             canvas.shapes(unit_layers[index]).insert(box)
             break
 
+# each spare cluster framed, since its cells are too small to see at the picture's scale
+cluster_layer = picture.layer(5, 0)
+margin = die.width() * 0.008
+for box in clusters.values():
+    canvas.shapes(cluster_layer).insert(box.enlarged(int(margin), int(margin)))
+
 # legend to the right of the die: a swatch and a name for each colour
 swatch = die.height() * 0.04
 legend_x = die.right + die.width() * 0.04
 entries = [(macro_layer, "SRAM macro")] + [(layer, label) for layer, (label, prefixes, color) in zip(unit_layers, units)]
+entries.append((cluster_layer, f"spare cluster ({len(clusters)})"))
 for row, (layer, label) in enumerate(entries):
     y = die.top - (row + 1) * swatch * 1.6
     canvas.shapes(layer).insert(db.Box(int(legend_x), int(y), int(legend_x + swatch), int(y + swatch)))
@@ -91,18 +103,20 @@ index = view.create_layout(True)
 view.cellview(index).layout().assign(picture)
 view.select_cell(view.cellview(index).layout().cell_by_name("placement"), index)
 
-def add_layer(layer, fill, frame, dither):
+def add_layer(layer, fill, frame, dither, width=1):
     node = lay.LayerPropertiesNode()
     node.source = f"{picture.get_info(layer).layer}/0@{index + 1}"
     node.fill_color = int(fill[1:], 16)
     node.frame_color = int(frame[1:], 16)
     node.dither_pattern = dither
+    node.width = width
     view.insert_layer(view.end_layers(), node)
 
 add_layer(outline_layer, "#ffffff", "#000000", 1)
 add_layer(macro_layer, "#404040", "#000000", 0)
 for layer, (label, prefixes, color) in zip(unit_layers, units):
     add_layer(layer, color, color, 0)
+add_layer(cluster_layer, "#000000", "#000000", 1, 2)
 add_layer(label_layer, "#ffffff", "#ffffff", 0)
 add_layer(text_layer, "#000000", "#000000", 0)
 view.max_hier()
