@@ -167,13 +167,22 @@ if {$worst_setup < $repair_margin || [dict size $slow_pins] || [llength $diode_p
     }
     global_route -start_incremental
 
-    # one buffer for each group, at the macro edge beside the group's pins
+    # Timing is repaired first, on the extraction as read. The memory pin buffers and diodes below are
+    # made by hand, and a repair after them stops at once (EST-0104, inconsistent parasitics state:
+    # run r24), since the estimator holds the nets that they changed as invalid.
+    if {$worst_setup < $repair_margin} {
+        repair_timing -setup -setup_margin $repair_margin -repair_tns 100 -max_passes 20 \
+            -skip_buffer_removal -skip_gate_cloning -skip_pin_swap
+    }
+
+    # one buffer for each group, at the macro edge beside the group's pins; the net is the pins' net
+    # after the repair
     set pin_master [[ord::get_db] findMaster sg13g2_buf_2]
     set pin_buffers 0
     dict for {key pins} $slow_pins {
         lassign $key inst_name net_name
         set inst [$block findInst $inst_name]
-        set net [$block findNet $net_name]
+        set net [[lindex $pins 0 0] getNet]
         set xs {}
         set ys {}
         foreach pin $pins {
@@ -220,10 +229,6 @@ if {$worst_setup < $repair_margin || [dict size $slow_pins] || [llength $diode_p
         incr diodes
     }
 
-    if {$worst_setup < $repair_margin} {
-        repair_timing -setup -setup_margin $repair_margin -repair_tns 100 -max_passes 20 \
-            -skip_buffer_removal -skip_gate_cloning -skip_pin_swap
-    }
     foreach inst $held_delays {
         $inst setDoNotTouch 0
     }
