@@ -1,18 +1,18 @@
 name,figure,value
 saintes_acq,bench_throughput_mpoints_per_s,57.504
-saintes_acq,cell_area_um2,1.23753e+06
+saintes_acq,cell_area_um2,1.26303e+06
 saintes_acq,core_area_um2,4.7965e+06
 saintes_acq,die_area_um2,4.8947e+06
-saintes_acq,excepted_endpoints,13174
+saintes_acq,excepted_endpoints,13188
 saintes_acq,exceptions,10
-saintes_acq,hold_slack_ns,0.047534
+saintes_acq,hold_slack_ns,0.04947
 saintes_acq,max_delays_ns,8
 saintes_acq,period_ns,8.695
-saintes_acq,power_mw,142.012
-saintes_acq,setup_slack_ns,0.063897
-saintes_acq,synth_cells,50642
-saintes_acq,timed_endpoints,50857
-saintes_acq,wire_length_um,4.80136e+06
+saintes_acq,power_mw,143.153
+saintes_acq,setup_slack_ns,0.036155
+saintes_acq,synth_cells,50627
+saintes_acq,timed_endpoints,51240
+saintes_acq,wire_length_um,4.80026e+06
 saintes_acq_eco,bench_throughput_mpoints_per_s,57.504
 saintes_acq_eco,cell_area_um2,1.24178e+06
 saintes_acq_eco,cells_changed,234

@@ -142,7 +142,7 @@ antenna-strict:
 	@test $$(diff $(ANTENNA_DECKS)/antenna.drc $(CHECKS_BUILD)/antenna_strict/strict.drc | grep -c '^>') -eq 4 \
 	  || { echo "antenna-strict: the kit's deck no longer matches the four edits"; exit 1; }
 	@$(call checks_step,$(CHECKS_BUILD)/antenna_strict/klayout.log,$(TOOL_ENV) klayout -b -r $(CHECKS_BUILD)/antenna_strict/strict.drc \
-	  -rd input=$(FINAL_GDS) -rd topcell=saintes_acq -rd report=$(CHECKS_BUILD)/antenna_strict/antenna.lyrdb)
+	  -rd input=$(abspath $(FINAL_GDS)) -rd topcell=saintes_acq -rd report=$(abspath $(CHECKS_BUILD))/antenna_strict/antenna.lyrdb)
 	$(KLAYOUT_PYTHON) scripts/antenna_strict.py $(CHECKS_BUILD)/antenna_strict/antenna.lyrdb $(CHECKS_BUILD)/antenna_strict.txt
 
 # instances by kind, the spare cells apart from the logic cells, and the spares by kind
