@@ -170,7 +170,10 @@ guard revision's is (:doc:`guard`, Implementation):
      - Content
    * - ``rtl.patch``
      - the register file of this document: ``ID_REVISION`` 0x03, the four
-       registers, the set and clear terms, bit 6 of both reads and of ``irq``
+       registers, the set and clear terms, bit 6 of both reads and of ``irq``;
+       bit 6 of the two reads enters through the kept AND-OR's tied inputs
+       (``metal_read_hook`` gains two inputs), as the change wires it, and
+       not through the read multiplexer (Read path below)
    * - ``model.patch``
      - the same change in the reference model
    * - ``tb.patch``, ``metal_cases.py``, ``mutants/``
@@ -225,6 +228,22 @@ its flow places and sizes, and the change drives only the two tied inputs
 with ``LOCK_LOST`` and its enable after this cycle's write. It maps to 16
 gates.
 
+Read path
+~~~~~~~~~
+
+The read strobes decode the register file's transfer phase as its idle value,
+while the read multiplexer takes a read in its default branch, which is any
+phase but the other three. Synthesis codes the phase one-hot, so the two differ
+in states that the register file never reaches (two phase bits set, or none).
+The first sign-off of the metal revision (run r24) took bit 6 of both reads
+through the read multiplexer in the RTL, and its equivalence check found
+``hrdata_q[6]``'s next state different from the routed change, which takes it
+through the strobes, from such a state. The RTL patch therefore wires the two
+read values into the kept AND-OR's tied inputs, as the change does, and leaves
+the read multiplexer's bit 6 as the base has it. In every reachable state the
+two forms read the same; the bench runs and bad variants of Verification above
+were run again on the patched RTL and gave the same results.
+
 Routed stage
 ~~~~~~~~~~~~
 
@@ -246,9 +265,17 @@ The steps are:
    are taken in order of how many of their connections are already placed,
    each from the free spare of its kind nearest to those connections. A
    spare's inputs leave their ties for the change's nets, and the tied inputs
-   of the two hooks move to the change's terms. Each used flop's ``RESET_B`` leaves its tie for
+   of the two hooks move to the change's terms. The read pins of ``ID`` bit 1
+   move from its tie pair's low output to its high output, so that ``ID``
+   reads 0x5341_0003. A base net that the change reads and that would then
+   drive more than eight pins, the kit's fanout limit, keeps its base loads,
+   and a spare ``buf_4`` beside the change's gates drives theirs (run r24:
+   ``u_regs.write_index_q[2]`` and an input buffer of the AHB bus, which
+   already drove eight). Each used flop's ``RESET_B`` leaves its tie for
    the fabric reset net of ``irq_q``, or for a spare ``buf_4`` driven from it
-   where that net's driver would exceed eight loads.
+   where that net's driver would exceed eight loads. Spare flops that the
+   base's repair sized up (four ``sg13g2_sdfrbpq_2`` in run r24, on long scan
+   hops) are not taken.
 #. Only the nets whose pins changed, the ties' nets among them, lose their
    wires and are routed again (incremental global routing, then detailed
    routing). A changed net that fails the router's antenna check takes the

@@ -358,30 +358,111 @@ dict for {bit targets} $bit_targets {
     }
 }
 
-# Each used flop leaves its reset tie for the fabric reset, which resets the register file. Where the
-# reset net's driver would exceed the kit's fanout of eight, a spare buffer beside the flops drives them.
-set reset_net [pin_net $irq_flop RESET_B]
-set reset_loads [llength [lmap iterm [$reset_net getITerms] {if {[$iterm isOutputSignal]} continue; set iterm}]]
-set reset_pins [lmap {name inst} $registers {pin_of $inst RESET_B}]
-if {$reset_loads + [llength $reset_pins] > 8} {
-    set xs [lmap iterm $reset_pins {lindex [location $iterm] 0}]
-    set ys [lmap iterm $reset_pins {lindex [location $iterm] 1}]
-    set buffer [take_nearest sg13g2_buf_4 [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
-    set branch [new_net reset_branch]
-    [pin_of $buffer A] disconnect
-    [pin_of $buffer A] connect $reset_net
-    [pin_of $buffer X] connect $branch
-    set reset_target $branch
-    note "fabric reset: [$reset_net getName] has $reset_loads loads, so spare buffer [$buffer getName] drives the change's flops"
-    dict set assigned reset_buffer $buffer
-} else {
-    set reset_target $reset_net
-    note "fabric reset: [$reset_net getName] has $reset_loads loads and takes the change's flops"
+# revision field
+# ID bits 7:0 read 0x03 in this revision and 0x01 in the base, so bit 1's read pins move from its tie
+# pair's low output to its high output. Both cells of every pair stay, for later revisions.
+set revision_prefix {u_regs.g_revision\[1\].u_tie}
+set revision_low [pin_net [inst_of $revision_prefix.u_low] L_LO]
+set revision_high [pin_net [inst_of $revision_prefix.u_high] L_HI]
+proc read_pins {net} {
+    return [lmap iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] || [string match sg13g2_antennanp [[[$iterm getInst] getMaster] getName]]} continue
+        set iterm
+    }]
 }
-foreach iterm $reset_pins {
+set revision_pins [read_pins $revision_low]
+if {![llength $revision_pins] || [llength [read_pins $revision_high]]} {
+    error "revision bit 1 does not read its tie pair's low output alone"
+}
+foreach iterm $revision_pins {
     $iterm disconnect
-    $iterm connect $reset_target
+    $iterm connect $revision_high
 }
+note "revision field: bit 1's [llength $revision_pins] read pins from [$revision_low getName] to [$revision_high getName]"
+
+# Each used flop leaves its reset tie for the fabric reset net of irq_q, which resets the register file.
+set reset_net [pin_net $irq_flop RESET_B]
+foreach {name inst} $registers {
+    [pin_of $inst RESET_B] disconnect
+    [pin_of $inst RESET_B] connect $reset_net
+}
+
+# Fanout of the nets that the change reads
+# A base net that would drive more than eight pins, the kit's fanout limit, once the change's gates or
+# flops read it (run r24's first metal stage: u_regs.write_index_q[2] and the fabric reset leaf of
+# irq_q, each at 9 in the sign-off's electrical check) gets a spare buffer beside the change's loads,
+# which drives them. A net that already drove eight pins would then drive nine, with the buffer, so its
+# base loads nearest to the buffer move to the buffer too, as many as that takes. Antenna diodes count
+# as capacitance and not as fanout, as in the sign-off.
+proc fanout_of {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] || [string match sg13g2_antennanp [[[$iterm getInst] getMaster] getName]]} continue
+        incr count
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT"} {
+            incr count
+        }
+    }
+    return $count
+}
+set change_insts [concat [dict values $assigned] [dict values $registers]]
+set read_nets [dict create [$reset_net getName] $reset_net]
+dict for {bit net} $bit_net {
+    dict set read_nets [$net getName] $net
+}
+set fanout_buffers 0
+dict for {name net} $read_nets {
+    set fanout [fanout_of $net]
+    if {$fanout <= 8} continue
+    set change_loads {}
+    set base_loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] || [string match sg13g2_antennanp [[[$iterm getInst] getMaster] getName]]} continue
+        if {[$iterm getInst] in $change_insts} {
+            lappend change_loads $iterm
+        } else {
+            lappend base_loads $iterm
+        }
+    }
+    if {![llength $change_loads]} {
+        error "[$net getName] drives $fanout pins without the change"
+    }
+    set xs [lmap iterm $change_loads {lindex [location $iterm] 0}]
+    set ys [lmap iterm $change_loads {lindex [location $iterm] 1}]
+    set buffer [take_nearest sg13g2_buf_4 [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+    lassign [$buffer getLocation] bx by
+    set moved $change_loads
+    # base loads by distance to the buffer
+    set by_distance [lsort -integer -index 0 [lmap iterm $base_loads {
+        lassign [location $iterm] px py
+        list [expr {abs($px - $bx) + abs($py - $by)}] $iterm
+    }]]
+    set extra [expr {[llength $base_loads] + 1 - 8}]
+    set moved_base {}
+    for {set i 0} {$i < $extra} {incr i} {
+        set iterm [lindex $by_distance $i 1]
+        lappend moved $iterm
+        lappend moved_base "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"
+    }
+    if {[llength $moved] > 8} {
+        error "spare buffer for [$net getName] would drive [llength $moved] pins"
+    }
+    set branch [new_net fanout_branch_$fanout_buffers]
+    [pin_of $buffer A] disconnect
+    [pin_of $buffer A] connect $net
+    [pin_of $buffer X] connect $branch
+    foreach iterm $moved {
+        $iterm disconnect
+        $iterm connect $branch
+    }
+    dict set assigned fanout_buffer_$fanout_buffers $buffer
+    lappend change_insts $buffer
+    note "fanout: [string map {\\ {}} [$net getName]] would drive $fanout pins; spare buffer [$buffer getName] drives the change's [llength $change_loads][expr {[llength $moved_base] ? " and [join $moved_base {, }]" : ""}]"
+    incr fanout_buffers
+}
+note "spare buffers for fanout $fanout_buffers"
 
 # what was used
 set channel [open $report_dir/metal_spares.txt w]
@@ -413,6 +494,11 @@ foreach net [$block getNets] {
     }
 }
 note "nets created $created, nets whose pins changed [dict size $touched]"
+dict for {name net} $touched {
+    if {[$net getFirstOutput] ne "NULL" && [fanout_of $net] > 8} {
+        error "[$net getName] drives [fanout_of $net] pins after the change, over the kit's fanout of eight"
+    }
+}
 set channel [open $report_dir/metal_nets.txt w]
 puts $channel [join [lsort [dict keys $touched]] \n]
 close $channel

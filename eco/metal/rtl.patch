@@ -53,14 +53,43 @@
  
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
-@@ -318,8 +350,8 @@
-                                       status.locked, status.anchored, status.sweep_active, acq_ready};
-       REG_PERIOD:       read_value = {6'd0, status.period};
-       REG_DROPS:        read_value = {status.skipped_sweeps, status.dropped_lines, status.dropped_points};
--      REG_IRQ_STATUS:   read_value = {26'd0, irq_status_next};
--      REG_IRQ_ENABLE:   read_value = {26'd0, irq_enable_next};
-+      REG_IRQ_STATUS:   read_value = {25'd0, lock_lost_next, irq_status_next};
-+      REG_IRQ_ENABLE:   read_value = {25'd0, lock_lost_enable_next, irq_enable_next};
-       default:          read_value = '0;
+@@ -427,10 +459,16 @@
      endcase
    end
+ 
++  // Bit 6 of IRQ_STATUS and IRQ_ENABLE, LOCK_LOST and its enable, is read through the kept AND-OR
++  // with the read strobes, as the metal change wires it, and not through read_value. The strobes
++  // decode the transfer phase as its idle value, and the read mux's default branch as none of the
++  // other three, which synthesis's one-hot code tells apart in unreachable states.
+   metal_read_hook u_hrdata_hook (
+     .a        (hrdata_next[6]),
+     .select_0 (read_irq_status),
+     .select_1 (read_irq_enable),
++    .value_0  (lock_lost_next),
++    .value_1  (lock_lost_enable_next),
+     .y        (hrdata_6_next)
+   );
+ 
+--- a/rtl/metal_hook.sv
++++ b/rtl/metal_hook.sv
+@@ -20,6 +20,8 @@
+   input  logic a,
+   input  logic select_0,
+   input  logic select_1,
++  input  logic value_0,
++  input  logic value_1,
+   output logic y
+ );
+ 
+@@ -27,9 +29,10 @@
+   logic low_1;
+   logic y_n;
+ 
++  // the metal revision: the two read values take the tied inputs, and the tie cells stay in place
+   (* keep *) sg13g2_tielo u_low_0 (.L_LO(low_0));
+   (* keep *) sg13g2_tielo u_low_1 (.L_LO(low_1));
+-  (* keep *) sg13g2_a221oi_1 u_aoi (.A1(select_0), .A2(low_0), .B1(select_1), .B2(low_1), .C1(a), .Y(y_n));
++  (* keep *) sg13g2_a221oi_1 u_aoi (.A1(select_0), .A2(value_0), .B1(select_1), .B2(value_1), .C1(a), .Y(y_n));
+   (* keep *) sg13g2_inv_1 u_inv (.A(y_n), .Y(y));
+ 
+ endmodule
