@@ -256,6 +256,15 @@ its ``D`` and reset tied, every tie at eight pins or fewer, and at least 40 spar
 within 150 um of each hook below; its chain check covers the spare flops with every other register.
 On run r23's placed block without spares the cluster and reach checks fail.
 
+The spare flops stay free of ``dont_touch``, since a ``dont_touch`` flop stops the clock tree
+builder, so the design-rule repair after scan stitching may size them: in run r24 it took four of
+the 188 to ``sg13g2_sdfrbpq_2``, each on a long scan hop. They remain spares; the metal stage takes
+only x1 flops. The routed block of run r24 (``make cell-report``) holds the same 1,684 spare cells
+(25,325 um2, 2.05% of the other standard cells after the tree and repairs; utilization 56.18%
+without the spares and 56.71% with them). No spare lies within 150 um of ``hrdata_q[6]`` itself,
+which the placer put in the middle gap between the bank stacks; its hook, which the change drives,
+has 72 within 150 um.
+
 ``ID`` bits 7:0 hold the revision (Registers in :doc:`interface`). Each bit comes from its own pair
 of ``sg13g2_tiehi`` and ``sg13g2_tielo`` cells in ``rtl/revision_tie.sv``, which synthesis sees as
 black boxes, so the constant is not folded into the read logic: the bit's one read pin sits on the
@@ -381,7 +390,11 @@ every endpoint positive on its own extraction and then, routed, with ``u_regs.hr
 slack at the slow corner is under 0.05 ns, repairs by sizing and buffering with a 0.05 ns margin,
 keeping the hold delay cells, legalizes the changed cells with every other cell locked and routes
 their nets again with the antenna rounds; clock nets are left alone. In run r19 it sized one cell
-(``ahb_haddr[2]``'s input buffer) and clk_fab went from -0.003 ns to +0.104 ns.
+(``ahb_haddr[2]``'s input buffer) and clk_fab went from -0.003 ns to +0.104 ns. The repair runs
+before the stage's hand-made cells (memory pin buffers and strict-antenna diodes): made first,
+they leave nets that the estimator holds as invalid, and in run r24 the repair then stopped at
+once (``EST-0104``). In run r24 the repair found nothing to gain on the worst path
+(``u_loop.distance_q[31]``, +0.036 ns).
 
 The same stage checks the memory inputs on its extraction. The useful-skew stage buffers the
 memory pins within 15% of their 0.595 ns slew limit before it routes its changed nets again, and a
@@ -443,8 +456,30 @@ closing`` says, for this kit, that ratios up to 220 against the limit of 200 fou
 copy may stand; all three are below 220. Release 1.0.1 left them. From release 1.1 the last-repair
 stage puts an ``sg13g2_antennanp`` beside each of the three pins, found by name
 (``strict_antenna_pins`` in ``flow/last_repair.tcl``), and lists a pin that it does not find. A
-rebuilt base places and routes differently, so the probe must run again on its GDS; it has not yet
-run on a base of release 1.1.
+rebuilt base places and routes differently, so the probe must run again on its GDS.
+
+On run r24's base GDS (release 1.1's base, 17 min) the probe found 18 markers on three other gates,
+again all on rule Ant.b; the three gates above are not among them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate (um)
+     - First layer over
+     - Worst ratio
+     - Where
+   * - (50.85, 82.94)
+     - Metal2
+     - 203.0
+     - inside the line table's macro (``u_line_table.u_macro``)
+   * - (10.70, 972.05), (10.70, 974.01)
+     - Metal5
+     - 200.1
+     - the hold delay cell ``hold28996`` on the input ``adc_data[65]``, at the west edge
+
+All are under 220. A base that is built again will place and route differently, so the pins that
+the last-repair stage protects by name follow the probe's result on the previous build; these
+three were not added for r24, whose base was already signed off when the probe ended.
 
 Layout
 ------
