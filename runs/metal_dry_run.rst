@@ -173,3 +173,29 @@ placed the read hook's AND-OR 300 um from its inverter and flop, and a ``buf_2``
 between them. The change's inputs to the hook are not on that path. At this stage the base itself
 reads -1.107 ns on clk_acq and -0.358 ns on clk_fab, before its post-route repairs, so the trial
 judges the stage's mechanics, not the timing; the dry run on the final base does that.
+
+The routed stage on the final base (run r24)
+--------------------------------------------
+
+The stage ran on run r24's routed base (``build/flow/7_route.odb``, its final database, with its
+own extraction for the before figures) as ``make metal``, at four threads in 15 min. The third of
+its three runs (``runs/r24_record.rst``, Metal revision) is the metal revision of run r24:
+
+.. code-block:: text
+
+   revision field: bit 1's 1 read pins from u_regs.g_revision\[1\].u_tie.low to u_regs.g_revision\[1\].u_tie.high
+   fanout: net20033 would drive 12 pins; spare buffer spare_23_buf_4_1 drives the change's 4 and u_regs.irq_q_reg/RESET_B
+   fanout: u_regs.write_index_q[2] would drive 9 pins; spare buffer spare_22_buf_4_1 drives the change's 1 and _44276_/A
+   spares used: 1 mux2_1, 3 and2_1, 3 o21ai_1, 1 or2_1, 5 nand2_1, 1 nor2_1, 1 inv_1, 1 a21oi_1, 2 buf_4, 4 sdfrbpq_1
+   nets created 18, nets whose pins changed 53
+   antenna round 1: 0 of the changed nets fail
+   router violations 0, antenna nets 0
+   before  u_regs.hrdata_q[6]_reg/D   setup 0.544 hold 0.616
+   after   u_regs.hrdata_q[6]_reg/D   setup 0.440 hold 0.445
+   after   u_regs.irq_q_reg/D         setup 7.030 hold 0.517
+   after   spare_23_flop_*/D          setup +3.012 to +8.761, hold +0.207 to +0.318
+   worst clk_acq setup 0.035 ns, hold 0.052 ns; worst clk_fab setup 0.144 ns, hold 0.056 ns
+
+The figures are on the stage's extraction, each the worst over the three corners. The change costs the read path 0.10 ns, the nets it reroutes pass the router's antenna
+check without a diode, and each clock's worst slack stays within 0.006 ns of the base's
+(clk_acq +0.036, clk_fab +0.150 ns).

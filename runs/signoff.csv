@@ -14,17 +14,17 @@ saintes_acq,synth_cells,50627
 saintes_acq,timed_endpoints,51240
 saintes_acq,wire_length_um,4.80026e+06
 saintes_acq_eco,bench_throughput_mpoints_per_s,57.504
-saintes_acq_eco,cell_area_um2,1.24178e+06
-saintes_acq_eco,cells_changed,234
+saintes_acq_eco,cell_area_um2,1.26741e+06
+saintes_acq_eco,cells_changed,232
 saintes_acq_eco,core_area_um2,4.7965e+06
 saintes_acq_eco,die_area_um2,4.8947e+06
-saintes_acq_eco,excepted_endpoints,13258
+saintes_acq_eco,excepted_endpoints,13272
 saintes_acq_eco,exceptions,10
-saintes_acq_eco,hold_slack_ns,0.046158
+saintes_acq_eco,hold_slack_ns,0.049422
 saintes_acq_eco,max_delays_ns,8
 saintes_acq_eco,period_ns,8.695
-saintes_acq_eco,power_mw,142.205
-saintes_acq_eco,setup_slack_ns,0.063834
-saintes_acq_eco,synth_cells,50580
-saintes_acq_eco,timed_endpoints,51037
-saintes_acq_eco,wire_length_um,4.83628e+06
+saintes_acq_eco,power_mw,143.315
+saintes_acq_eco,setup_slack_ns,-0.020884
+saintes_acq_eco,synth_cells,50962
+saintes_acq_eco,timed_endpoints,51420
+saintes_acq_eco,wire_length_um,4.83513e+06
