@@ -37,8 +37,10 @@ Changes from release 1.0.1
 - The clock tree stage no longer mirrors cells at its end. Its choice differed on another host and
   the next stage undid it (:doc:`physical`, Repeatable builds).
 - The last-repair stage puts a diode beside the three gates that the strict antenna probe found
-  in release 1.0.1.
+  in release 1.0.1, and repairs timing before it makes those diodes and its memory pin buffers.
 - Global routing keeps 90% of Metal5's tracks instead of 85%.
+- The guard's change order finds the loop control strobe and the hold muxes in the forms that the
+  new base's netlist has (run r24).
 - ``make signoff`` builds the guard and metal revisions on the base's routed database and fails
   unless all three end in ``SIGNOFF PASS``. CI runs the metal revision's model, bench and bad
   variants.
@@ -46,13 +48,25 @@ Changes from release 1.0.1
 State
 -----
 
-No revision of release 1.1 is signed off yet. The base with its final hooks (run r23,
-``runs/r22_r23_spares.rst``) had passed its useful-skew stage when this was written, with every
-corner positive on the flow's extraction (clk_acq +0.036 ns, clk_fab +0.150 ns, hold at fast
-+0.052 ns); its last-repair stage, GDS and sign-off had not ended. The metal change was
-dry-run on r23's global route and its routed stage tried on r23's detailed route
-(``runs/metal_dry_run.rst``); the guard change order has not run on a new base. Release 1.0.1
-below, commit ``00bd949``, stays the signed-off release and builds from that commit.
+Release 1.1 is not signed off. Run r24 (``runs/r24_record.rst``) built the base from an empty
+folder and signed off each revision with ``--record``, without the release bars:
+
+- base: ``SIGNOFF PASS`` (30 passed), setup +0.036 ns, hold +0.049 ns at fast, 143.15 mW; own
+  checks and 26 of 26 view checks pass;
+- metal: ``SIGNOFF FAIL`` on power and ir alone: the configuration named its power workload as a
+  run name followed by plusargs, which signoff does not read, so neither check could run. Every
+  other check passed (29), ``frozen`` 8 of 8 with 0 cells added, removed, resized or moved among
+  them, setup +0.035 ns and hold +0.050 ns; own checks and 26 of 26 view checks pass. With the
+  workload given as the run's plusargs, ``signoff run --only power,ir`` passes (143.14 mW, 0.127%
+  drop);
+- guard: ``SIGNOFF FAIL`` on slack alone, -0.021 ns on the base's loop path
+  ``u_loop.limit_next_q`` to ``u_loop.distance_q[31]``, which the change order does not touch but
+  whose routes and clock arrivals move by 0.057 ns in all around it; every other check passes.
+
+Open for the release: the guard's setup on that path, whose cause is the base's thin margin
+there (+0.036 ns against release 1.0.1's +0.064 ns); then the one clean-checkout ``make -j2
+signoff`` of the final commit with the release bars. Release 1.0.1 below, commit ``00bd949``,
+stays the signed-off release and builds from that commit.
 
 Release 1.0.1
 =============

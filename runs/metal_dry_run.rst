@@ -191,11 +191,11 @@ its three runs (``runs/r24_record.rst``, Metal revision) is the metal revision o
    antenna round 1: 0 of the changed nets fail
    router violations 0, antenna nets 0
    before  u_regs.hrdata_q[6]_reg/D   setup 0.544 hold 0.616
-   after   u_regs.hrdata_q[6]_reg/D   setup 0.440 hold 0.445
-   after   u_regs.irq_q_reg/D         setup 7.030 hold 0.517
-   after   spare_23_flop_*/D          setup +3.012 to +8.761, hold +0.207 to +0.318
-   worst clk_acq setup 0.035 ns, hold 0.052 ns; worst clk_fab setup 0.144 ns, hold 0.056 ns
+   after   u_regs.hrdata_q[6]_reg/D   setup 0.444 hold 0.441
+   after   u_regs.irq_q_reg/D         setup 7.029 hold 0.538
+   after   spare_23_flop_*/D          setup +3.030 to +8.762, hold +0.207 to +0.335
+   worst clk_acq setup 0.035 ns, hold 0.052 ns; worst clk_fab setup 0.141 ns, hold 0.056 ns
 
 The figures are on the stage's extraction, each the worst over the three corners. The change costs the read path 0.10 ns, the nets it reroutes pass the router's antenna
-check without a diode, and each clock's worst slack stays within 0.006 ns of the base's
+check without a diode, and each clock's worst slack stays within 0.009 ns of the base's
 (clk_acq +0.036, clk_fab +0.150 ns).

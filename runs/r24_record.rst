@@ -130,5 +130,16 @@ The metal stage ran three times on r24's base:
    path): 1 MUX2, 3 AND2, 3 OAI21, 1 OR2, 5 NAND2, 1 NOR2, 1 inverter, 1 AOI21, 2 BUF4 and 4 flops
    of the spares, 18 nets created and 53 whose pins changed, 0 antenna failures, 0 router
    violations, no cell added, removed, moved or resized. ``hrdata_q[6]`` went from +0.544 to
-   +0.440 ns of setup slack on the flow's extraction; the worst slack of each clock stayed within
-   0.006 ns of the base's. 15 min at four threads.
+   +0.444 ns of setup slack on the flow's extraction; the worst slack of each clock stayed within
+   0.009 ns of the base's. 15 min at four threads.
+
+``make signoff-metal`` with ``--record`` on the third run: **SIGNOFF FAIL** on power and ir alone;
+29 passed, ``frozen`` 8 of 8 (base layers, placement, clock tree, ports, pins, pin order, outline,
+with 0 cells added, removed, resized or moved), equiv (the read path as doc/metal.rst, Read path,
+gives it), gatesim, bench and slack among them: setup +0.035 ns, hold +0.050 ns. Its own checks
+passed (scan shift through all eight chains, four-state, TopMetal2, clock report, clock-path slew)
+and the view checks gave 26 of 26. Power and ir could not run: the configuration gave the power
+workload as ``test=workload +cases=build/metal/cases/``, a run's name followed by plusargs, which
+signoff reads as neither. With the run's own plusargs (``+test=workload
++cases=build/metal/cases/``), ``signoff run --only power,ir`` passed: 143.14 mW on the metal
+cases' workload and a static drop of 0.127%.

@@ -28,3 +28,16 @@ saintes_acq_eco,setup_slack_ns,-0.020884
 saintes_acq_eco,synth_cells,50962
 saintes_acq_eco,timed_endpoints,51420
 saintes_acq_eco,wire_length_um,4.83513e+06
+saintes_acq_metal,bench_throughput_mpoints_per_s,57.504
+saintes_acq_metal,cell_area_um2,1.26303e+06
+saintes_acq_metal,core_area_um2,4.7965e+06
+saintes_acq_metal,die_area_um2,4.8947e+06
+saintes_acq_metal,excepted_endpoints,13196
+saintes_acq_metal,exceptions,10
+saintes_acq_metal,hold_slack_ns,0.0495
+saintes_acq_metal,max_delays_ns,8
+saintes_acq_metal,period_ns,8.695
+saintes_acq_metal,setup_slack_ns,0.034942
+saintes_acq_metal,synth_cells,50611
+saintes_acq_metal,timed_endpoints,51256
+saintes_acq_metal,wire_length_um,4.80535e+06

@@ -69,7 +69,7 @@ stage = "layout"
 reason = "scan chains are stitched by placement after synthesis; the spare flops that the change uses are already in them"
 
 [power]
-workload = "test=workload +cases=build/metal/cases/"
+workload = "+test=workload +cases=build/metal/cases/"
 
 # runs that the design file's twelve leave out
 [[extra_bench]]

@@ -1,0 +1,66 @@
+create_clock -name clk_acq -period 8.695 [get_ports clk_acq]
+create_clock -name clk_fab -period 10.0 [get_ports clk_fab]
+
+# functional mode
+# scan and the test overrides of clock gates, reset bypass and macro enables are off in this mode
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+set_propagated_clock [all_clocks]
+
+set_clock_uncertainty -setup 0.3 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# port drive and load
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+set_load 0.020 [all_inputs]
+
+# crossings between clk_acq and clk_fab
+# The clocks are asynchronous, so every crossing is bounded instead of timed.
+# The bound stays below the faster period so that a Gray pointer changes one bit at a time at the receiver.
+set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_acq] -to [get_clocks clk_fab]
+set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_fab] -to [get_clocks clk_acq]
+# hold has no meaning between unrelated clocks; the synchronizers take the metastability
+set_false_path -hold -from [get_clocks clk_acq] -to [get_clocks clk_fab]
+set_false_path -hold -from [get_clocks clk_fab] -to [get_clocks clk_acq]
+
+# resets
+# rst_acq_n and rst_fab_n are asserted asynchronously and released through synchronizers in both domains.
+# The bound keeps the port-to-synchronizer wire shorter than one clk_acq period.
+set_max_delay 8.0 -ignore_clock_latency -from [get_ports {rst_acq_n rst_fab_n}]
+# the release is resynchronized, so a hold check from the port has nothing to protect
+set_false_path -hold -from [get_ports {rst_acq_n rst_fab_n}]
+
+# west ports on clk_acq
+# clk_acq budgets count from u_resampler.u_delay.ring[1333]_reg/CLK, the register nearest the mean arrival of clk_acq over every corner
+set_input_delay -clock clk_acq -reference_pin [get_pins {u_resampler.u_delay.ring[1333]_reg/CLK}] -max 3.5 [get_ports {adc_data* adc_valid sweep_start}]
+set_input_delay -clock clk_acq -reference_pin [get_pins {u_resampler.u_delay.ring[1333]_reg/CLK}] -min 0.0 [get_ports {adc_data* adc_valid sweep_start}]
+# scan ports idle in this mode and carry the budgets of their side
+set_input_delay -clock clk_acq -reference_pin [get_pins {u_resampler.u_delay.ring[1333]_reg/CLK}] -max 3.5 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
+set_input_delay -clock clk_acq -reference_pin [get_pins {u_resampler.u_delay.ring[1333]_reg/CLK}] -min 0.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
+set_output_delay -clock clk_acq -reference_pin [get_pins {u_resampler.u_delay.ring[1333]_reg/CLK}] -max 4.5 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
+set_output_delay -clock clk_acq -reference_pin [get_pins {u_resampler.u_delay.ring[1333]_reg/CLK}] -min 0.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
+
+# east ports on clk_fab
+# clk_fab budgets count from u_drain.sample_capture_q[176]_reg/CLK, the register nearest the mean arrival of clk_fab over every corner
+set_input_delay -clock clk_fab -reference_pin [get_pins {u_drain.sample_capture_q[176]_reg/CLK}] -max 4.0 [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hburst* ahb_hprot* ahb_hmastlock ahb_hready ahb_hwdata* drain_ready}]
+set_input_delay -clock clk_fab -reference_pin [get_pins {u_drain.sample_capture_q[176]_reg/CLK}] -min 0.0 [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hburst* ahb_hprot* ahb_hmastlock ahb_hready ahb_hwdata* drain_ready}]
+set_output_delay -clock clk_fab -reference_pin [get_pins {u_drain.sample_capture_q[176]_reg/CLK}] -max 4.5 [get_ports {ahb_hrdata* ahb_hreadyout ahb_hresp drain_data* drain_kind drain_valid irq}]
+set_output_delay -clock clk_fab -reference_pin [get_pins {u_drain.sample_capture_q[176]_reg/CLK}] -min 0.0 [get_ports {ahb_hrdata* ahb_hreadyout ahb_hresp drain_data* drain_kind drain_valid irq}]
+set_input_delay -clock clk_fab -reference_pin [get_pins {u_drain.sample_capture_q[176]_reg/CLK}] -max 4.0 [get_ports {scan_in[6] scan_in[7]}]
+set_input_delay -clock clk_fab -reference_pin [get_pins {u_drain.sample_capture_q[176]_reg/CLK}] -min 0.0 [get_ports {scan_in[6] scan_in[7]}]
+set_output_delay -clock clk_fab -reference_pin [get_pins {u_drain.sample_capture_q[176]_reg/CLK}] -max 4.5 [get_ports {scan_out[6] scan_out[7]}]
+set_output_delay -clock clk_fab -reference_pin [get_pins {u_drain.sample_capture_q[176]_reg/CLK}] -min 0.0 [get_ports {scan_out[6] scan_out[7]}]
+
+# pass-through bus on clk_fab
+set_input_delay -clock clk_fab -reference_pin [get_pins {u_drain.sample_capture_q[176]_reg/CLK}] -max 5.0 [get_ports pt_in*]
+set_input_delay -clock clk_fab -reference_pin [get_pins {u_drain.sample_capture_q[176]_reg/CLK}] -min 0.0 [get_ports pt_in*]
+set_output_delay -clock clk_fab -reference_pin [get_pins {u_drain.sample_capture_q[176]_reg/CLK}] -max 5.0 [get_ports pt_out*]
+set_output_delay -clock clk_fab -reference_pin [get_pins {u_drain.sample_capture_q[176]_reg/CLK}] -min 0.0 [get_ports pt_out*]

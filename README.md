@@ -8,32 +8,47 @@ lines, and streams grid points and axis records to the DMA engine as 128-bit bea
 configures it over AHB-Lite on the 100 MHz fabric clock. It is one flat block in IHP SG13G2 with
 eleven SRAM macros, built with its own Yosys and OpenROAD scripts.
 
-![Routed base revision of run r20, with each unit's registers coloured and the SRAM macros named; run r21's database gives this picture byte for byte](runs/r20_layout.png)
+![Routed base revision of run r24 (release 1.1's base), with each unit's registers coloured, the SRAM macros named and the 47 spare clusters framed](runs/r24_layout.png)
 
 **Release 1.1 is in preparation** (doc/release.rst). It adds spare-cell clusters to the base
 revision, a revision field in `ID` that metal can change, hooks for a metal-only change, and a
 third revision, `saintes_acq_metal`, that adds a loss-of-lock interrupt with metal and vias only
 (doc/metal.rst). The guard revision is rebuilt on the new base and reads `ID` 0x5341_0002.
 
-State at this commit: **nothing of release 1.1 is signed off yet.** Run r23 (commit `acf4d17`,
-`runs/r22_r23_spares.rst`) was building the base with the final spares and hooks and had passed
-its useful-skew stage with every corner positive; its figures so far are in the run record. The tables below under "Targets and
-results" still describe **release 1.0.1 (commit `00bd949`), the last signed-off release**, whose
-figures come from run r21. What has landed for 1.1, and what is open, is listed here:
+State at this commit: **release 1.1 is not signed off.** Run r24 (`runs/r24_record.rst`) built
+the base from an empty folder (flow at commits `610e98d` and `0c37b04`, the guard and metal stages
+at `b905a70`) and ran a `--record` sign-off of each revision, without the release bars:
+
+| Revision | Run r24 `--record` sign-off | Setup (slow) | Hold (fast) | Power |
+|---|---|---|---|---|
+| base `saintes_acq` | **SIGNOFF PASS**, 30 passed; own checks pass, view checks 26 of 26 | +0.036 ns | +0.049 ns | 143.15 mW |
+| guard `saintes_acq_eco` | **SIGNOFF FAIL** on slack alone (30 passed): -0.021 ns on the base's loop path `u_loop.limit_next_q` to `distance_q[31]` (2 endpoints); 232 of 250 cells changed; own checks pass, view checks 26 of 26 | -0.021 ns | +0.049 ns | 143.32 mW |
+| metal `saintes_acq_metal` | **SIGNOFF FAIL** on power and ir alone (29 passed, `frozen` 8 of 8 with 0 cells added, removed, resized or moved, equiv, gatesim and bench among them): both could not run, since the configuration named the power workload in a form that signoff does not read; with that fixed, `signoff run --only power,ir` passes (143.14 mW, 0.127% drop); own checks pass, view checks 26 of 26 | +0.035 ns | +0.050 ns | 143.14 mW |
+
+No release-bar run of release 1.1 has been made: the guard revision fails, and the one clean-checkout
+`make -j2 signoff` that releases 1.1 waits for it. The tables under "Targets and results" still
+describe **release 1.0.1 (commit `00bd949`), the last signed-off release**, whose figures come from
+run r21.
 
 ## Release 1.1
 
 | Item | State at this commit |
 |---|---|
-| `ID` revision field from one tie-cell pair a bit (`rtl/revision_tie.sv`) | in the RTL; the base bench reads 0x5341_0001 |
-| Spare clusters (`flow/spares.tcl`, stage `5_1_spares`) | in the flow; run r23: 47 clusters, 1,684 cells, 2.25% of the cell area, utilization 53.84% to 54.37% at global placement; the floorplan check passes on r23 and its spare items fail on r23's block without spares |
-| Hooks for the metal change (`rtl/metal_hook.sv`): IRQ read strobes, a kept AND-OR ahead of `hrdata_q[6]`, a kept OR ahead of `irq_q` | in the RTL, set by three dry runs of the change (`runs/metal_dry_run.rst`); the change now maps to 16 spare gates |
-| Metal revision: specification, RTL and model patches, bench (19 runs, 8 bad variants caught), stage script, sign-off configuration | landed; `signoff --only lock,design,bench,coverage,mutants` passes on its RTL (16 of 16 bench items, 98.0% lines, 96.2% branches); dry run D4 on r23's global route: 21 spares, `hrdata_q[6]` +1.104 to +0.981 ns; trial T1 of the routed stage on r23's detailed route: 0 router violations, no antenna failure, no cell changed (`runs/metal_dry_run.rst`); the routed dry run on the final base and the metal sign-off are open |
-| Guard revision on the new base (`ID` 0x5341_0002, spares left alone) | patches and change order revised; bench 16 runs pass; not run on a routed new base |
-| Tree stage's host-dependent mirroring (doc/physical.rst, Repeatable builds) | cause found, pass removed from the tree stage |
-| Diodes at the three strict-antenna gates (last-repair stage) | in the flow; the probe has not run on a new base |
-| Base timing with the spares | **open** until sign-off: run r23 read clk_acq -0.884 ns after the tree, -1.534 ns after repair on global routes and -0.546 ns after the post-route round (r21: -0.219, -1.103 and -0.415 ns, then +0.064 ns at its end), on `u_loop.limit_next_q` to `u_loop.distance_q[31]`, a path of about 40 gates; and +0.036 ns after the useful-skew stage (clk_fab +0.150 ns, hold at fast +0.052 ns); its last-repair stage, GDS and sign-off had not ended |
+| `ID` revision field from one tie-cell pair a bit (`rtl/revision_tie.sv`) | in the RTL; the base bench reads 0x5341_0001; run r24's guard and metal stages move the read pins of bits 0 and 1, and of bit 1, within their pairs |
+| Spare clusters (`flow/spares.tcl`, stage `5_1_spares`) | run r24: 47 clusters, 1,684 cells, 25,325 um2 (2.05% of the other cells' area on the routed block); the floorplan check passes; four spare flops sized to x2 by the scan repair |
+| Hooks for the metal change (`rtl/metal_hook.sv`) | in the RTL, set by three dry runs (`runs/metal_dry_run.rst`) |
+| Metal revision: specification, patches, bench (19 runs, 8 bad variants caught), stage, sign-off configuration | run r24: the stage uses 22 spares (18 gates, 4 flops) and no new cell; first `--record` sign-off fails only on power and ir, a configuration error fixed at this commit (table above) |
+| Guard revision on the new base (`ID` 0x5341_0002, spares left alone) | run r24: change order 231 added and 1 resized (232 of 250), spares unchanged, `frozen` 7 of 7; **open**: setup -0.021 ns on the base's loop path (below) |
+| Tree stage's host-dependent mirroring | cause found, pass removed from the tree stage (doc/physical.rst, Repeatable builds) |
+| Diodes at the three strict-antenna gates of release 1.0.1 (last-repair stage) | in the flow; on run r24's base GDS the probe finds three other gates at 200.1 to 203.0 against 200 (all under 220; doc/physical.rst, Antennas in a strict reading) |
+| Base timing with the spares | run r24: +0.036 ns at the slow corner (r21: +0.064 ns), on `u_loop.limit_next_q` to `u_loop.distance_q[31]`, a path of about 40 gates that no repair in the flow improves |
 | Base, guard and metal revisions signed off with the release bars | **open** |
+
+Why the guard revision fails: its change order leaves the loop path's cells alone, but the routes
+around them change. On the guard's extraction the capture clock of `distance_q[31]` arrives
+0.023 ns earlier, the launch clock 0.007 ns later and the data 0.028 ns later than on the base's,
+which had +0.036 ns of margin. The stage's repair finds no move on that path. The base's margin on
+this path is what the guard lacks; run r24's record gives the analysis.
 
 ## Targets and results (release 1.0.1)
 
@@ -73,23 +88,24 @@ and 0.3 ns setup uncertainty, from `signoff`'s own extraction, unless the row sa
 `signoff/saintes_acq.limits.toml` unchanged. `signoff/pending` is empty. The block is flat, so the
 hierarchy levels do not apply; the base configuration lists no fault of its own (the general ones
 are signoff's). `make signoff` fails unless all three revisions end in `SIGNOFF PASS`, each with
-the release bars. At this commit only the metal revision's function checks have run:
-`signoff run signoff/saintes_acq_metal.toml --only lock,design,bench,coverage,mutants` passed on
-this commit's RTL (bench 16 of 16, 98.0% of lines, 96.2% of branches, mutants 2 of 2 items with the
-same survivor 0 as the base).
+the release bars. At this commit the three revisions' latest sign-offs are run r24's `--record`
+runs in the table at the top; their figures are in `runs/signoff.csv` and their views in
+`views/base`, `views/guard` and `views/metal`.
 
 The project's own checks (`make own-checks`, doc/verification.rst) check the scan chains, the
 four-state reset, TopMetal2, the clock report and the clock-path slew on each revision's database.
-In run r21 they all passed on both revisions, and the view checks gave 26 of 26 on each. The
+In run r24 they all passed on the three revisions, and the view checks gave 26 of 26 on each. The
 event queue's invariant (`make queue-invariant`) and the digest comparison (`make digest-check`)
 run in CI.
 
-Known weaknesses (also in doc/release.rst): hold at the fast corner (+0.048 ns base, +0.046 ns
-guard) and setup (+0.064 ns) are thin; the worst memory input is at 94% of its slew limit; the sign-off's equivalence check
-compares outputs with `scan_en` at 0 only, so the scan outputs rest on the project's own scan
-shift check; survivor 0 of the mutants stays, since no input reaches it; the strict antenna probe
-finds three gates at cumulative ratios of 200.3 to 213.1 against 200 (doc/physical.rst, Antennas
-in a strict reading).
+Known weaknesses (also in doc/release.rst): in release 1.1's base (run r24) setup at the slow
+corner is +0.036 ns on a loop path of about 40 gates, and the guard revision built on it misses
+by 0.021 ns there; hold at the fast corner is +0.049 ns; the sign-off's equivalence check compares
+outputs with `scan_en` at 0 only, so the scan outputs rest on the project's own scan shift check;
+survivor 0 of the mutants stays, since no input reaches it; the strict antenna probe finds three
+gates at cumulative ratios of 200.1 to 203.0 against 200 on run r24's base GDS (doc/physical.rst,
+Antennas in a strict reading); the metal bench does not test raising `LOCK_COUNT` in mid-sweep or
+a `LOCK_COUNT` of 0.
 
 ## Layout of the repository
 
@@ -105,7 +121,7 @@ in a strict reading).
 | `eco/` | the change order (mode-hop guard): RTL, model and bench patches, ECO script and dry run; `eco/metal/` the metal revision's patches, bench, mapping and routed stage |
 | `signoff/` | sign-off configuration, limits and open items |
 | `doc/` | specification, interface, guard, metal revision, physical design, verification, integration notes, design review, release notes |
-| `views/` | the committed hand-off views of release 1.0.1's base and guard revisions (generated, `make views-commit`); the metal revision's are not made yet |
+| `views/` | the committed hand-off views (LEF, Liberty at three corners, SDC of both modes) of run r24's base, guard and metal revisions (generated, `make views-commit`) |
 | `runs/` | run table, run records and layout pictures |
 
 ## Use
@@ -128,11 +144,12 @@ the metal change on its routed database, and each one's views, sign-off and own 
 release 1.0.1's two revisions this took 4 h 05 min in run r21, in a fresh clone on an otherwise
 idle 15-core machine: 2 h 35 min for the base flow at eight threads, 56 min for the change order
 stage at four threads beside the base's sign-off, and 21 to 23 min for each release sign-off; a
-`--record` sign-off, which runs the kit's extra DRC rules, took about 60 min in run r20. The metal
-stage's routed step took 26 min at four threads in trial T1. `make metal` and `make
+`--record` sign-off, which runs the kit's extra DRC rules, took about 60 min in run r20. In run
+r24 (release 1.1) the base flow took about 1 h 45 min at eight threads, and the metal stage 15 min
+at four threads. `make metal` and `make
 metal-dry-run` run the metal change's routed stage and dry run (doc/metal.rst), and `make
 cell-report` counts a routed block's cells by kind, spares apart. `make antenna-strict` runs the strict antenna
-probe on `FINAL_GDS` (25 min). Every stage writes
+probe on `FINAL_GDS` (17 to 25 min). Every stage writes
 a digest of its database to `build/flow/digests/`, and `make digest-compare DIGEST_A=<build
 folder> DIGEST_B=<build folder>` names the first stage and the objects in which two builds
 differ. `make views` writes the hand-off views of each revision that has a routed database, `make
