@@ -113,6 +113,12 @@ kept one (``_53038_``, AND3 x1 to x2) for +0.010 ns; repair with pin swaps or bu
 read extraction stopped in OpenROAD (signal 11). The guard revision is therefore open: its
 margin on this path comes from the base, whose +0.036 ns is 0.028 ns under run r21's.
 
+A trial for the base (not committed): the useful-skew stage on a copy of r24's post-route database,
+with up to five delay cells at an endpoint instead of three. ``distance_q[31]`` took a fourth
+(-0.178, +0.001, then +0.180 ns on the stage's extraction before routing), 18 cells in all against
+16. After its routing the stage read clk_acq setup +0.057 ns (r24: +0.036 ns), but clk_acq hold at
+the fast corner +0.037 ns (r24: +0.052 ns), so the trade is not yet a clear gain.
+
 Metal revision
 --------------
 
