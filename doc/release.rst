@@ -53,12 +53,10 @@ folder and signed off each revision with ``--record``, without the release bars:
 
 - base: ``SIGNOFF PASS`` (30 passed), setup +0.036 ns, hold +0.049 ns at fast, 143.15 mW; own
   checks and 26 of 26 view checks pass;
-- metal: ``SIGNOFF FAIL`` on power and ir alone: the configuration named its power workload as a
-  run name followed by plusargs, which signoff does not read, so neither check could run. Every
-  other check passed (29), ``frozen`` 8 of 8 with 0 cells added, removed, resized or moved among
-  them, setup +0.035 ns and hold +0.050 ns; own checks and 26 of 26 view checks pass. With the
-  workload given as the run's plusargs, ``signoff run --only power,ir`` passes (143.14 mW, 0.127%
-  drop);
+- metal: ``SIGNOFF PASS`` (31 passed), ``frozen`` 8 of 8 with 0 cells added, removed, resized or
+  moved, setup +0.035 ns, hold +0.050 ns, 143.14 mW; own checks and 26 of 26 view checks pass. A
+  first run failed power and ir alone, since the configuration named the power workload as a run
+  name followed by plusargs, which signoff does not read; it now gives the run's plusargs;
 - guard: ``SIGNOFF FAIL`` on slack alone, -0.021 ns on the base's loop path
   ``u_loop.limit_next_q`` to ``u_loop.distance_q[31]``, which the change order does not touch but
   whose routes and clock arrivals move by 0.057 ns in all around it; every other check passes.

@@ -149,3 +149,7 @@ workload as ``test=workload +cases=build/metal/cases/``, a run's name followed b
 signoff reads as neither. With the run's own plusargs (``+test=workload
 +cases=build/metal/cases/``), ``signoff run --only power,ir`` passed: 143.14 mW on the metal
 cases' workload and a static drop of 0.127%.
+
+The full ``make signoff-metal`` with ``--record`` then ran again at the fixed configuration:
+**SIGNOFF PASS saintes_acq_metal: 31 passed** (not applicable: levels, faults, record), setup
++0.035 ns, hold +0.050 ns, 143.14 mW; own checks passed and the view checks gave 26 of 26.

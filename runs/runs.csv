@@ -60,4 +60,4 @@ r22_base_spares,RTL ca8b1e3 (ID tie pairs and IRQ read strobes),global route,-1.
 r22b_base_spares,RTL ca8b1e3,global route,-2.085,-0.011,,0.109,0,,,,r22 from its tree stage with Metal5 at 90% of its tracks: no overflow; clk_acq -2.085 ns after repair on global routes (r21: -1.103)
 r24_base_record,RTL 8a02782 with the hooks,sign-off,0.036,0.150,,0.049,0,0,1263030,56.7,SIGNOFF PASS with --record (30 passed) at 0c37b04 (stages to the useful-skew stage at 610e98d); built from an empty folder; own checks and 26 of 26 view checks pass; last-repair stage fixed for EST-0104; strict antenna probe: 3 gates at 200.1 to 203.0
 r24_guard_record,guard RTL on r24 base,change order and sign-off,-0.021,,,0.049,0,0,1267410,,SIGNOFF FAIL with --record at b905a70 on slack alone (30 passed): u_loop.limit_next_q to distance_q[31] on the base's path; 231 added 1 resized (232 of 250); spares unchanged; own and view checks pass
-r24_metal_record,metal RTL on r24 base,metal stage and sign-off,0.035,,,0.050,0,0,1263030,,SIGNOFF FAIL with --record at b905a70 on power and ir alone (29 passed; frozen 8 of 8; 0 cells added removed resized or moved): power workload misnamed in the configuration; --only power and ir pass after the fix (143.14 mW); 22 spares used
+r24_metal_record,metal RTL on r24 base,metal stage and sign-off,0.035,,,0.050,0,0,1263030,,SIGNOFF PASS with --record at a559102 (31 passed; frozen 8 of 8; 0 cells added removed resized or moved; own and view checks pass); a first run at b905a70 failed power and ir alone on a misnamed workload; 22 spares used

@@ -37,6 +37,7 @@ saintes_acq_metal,exceptions,10
 saintes_acq_metal,hold_slack_ns,0.0495
 saintes_acq_metal,max_delays_ns,8
 saintes_acq_metal,period_ns,8.695
+saintes_acq_metal,power_mw,143.144
 saintes_acq_metal,setup_slack_ns,0.034942
 saintes_acq_metal,synth_cells,50611
 saintes_acq_metal,timed_endpoints,51256

@@ -23,7 +23,7 @@ at `b905a70`) and ran a `--record` sign-off of each revision, without the releas
 |---|---|---|---|---|
 | base `saintes_acq` | **SIGNOFF PASS**, 30 passed; own checks pass, view checks 26 of 26 | +0.036 ns | +0.049 ns | 143.15 mW |
 | guard `saintes_acq_eco` | **SIGNOFF FAIL** on slack alone (30 passed): -0.021 ns on the base's loop path `u_loop.limit_next_q` to `distance_q[31]` (2 endpoints); 232 of 250 cells changed; own checks pass, view checks 26 of 26 | -0.021 ns | +0.049 ns | 143.32 mW |
-| metal `saintes_acq_metal` | **SIGNOFF FAIL** on power and ir alone (29 passed, `frozen` 8 of 8 with 0 cells added, removed, resized or moved, equiv, gatesim and bench among them): both could not run, since the configuration named the power workload in a form that signoff does not read; with that fixed, `signoff run --only power,ir` passes (143.14 mW, 0.127% drop); own checks pass, view checks 26 of 26 | +0.035 ns | +0.050 ns | 143.14 mW |
+| metal `saintes_acq_metal` | **SIGNOFF PASS**, 31 passed, `frozen` 8 of 8 with 0 cells added, removed, resized or moved; own checks pass, view checks 26 of 26 (a first run failed power and ir only, on a workload named in a form signoff does not read; fixed and run again) | +0.035 ns | +0.050 ns | 143.14 mW |
 
 No release-bar run of release 1.1 has been made: the guard revision fails, and the one clean-checkout
 `make -j2 signoff` that releases 1.1 waits for it. The tables under "Targets and results" still
@@ -37,7 +37,7 @@ run r21.
 | `ID` revision field from one tie-cell pair a bit (`rtl/revision_tie.sv`) | in the RTL; the base bench reads 0x5341_0001; run r24's guard and metal stages move the read pins of bits 0 and 1, and of bit 1, within their pairs |
 | Spare clusters (`flow/spares.tcl`, stage `5_1_spares`) | run r24: 47 clusters, 1,684 cells, 25,325 um2 (2.05% of the other cells' area on the routed block); the floorplan check passes; four spare flops sized to x2 by the scan repair |
 | Hooks for the metal change (`rtl/metal_hook.sv`) | in the RTL, set by three dry runs (`runs/metal_dry_run.rst`) |
-| Metal revision: specification, patches, bench (19 runs, 8 bad variants caught), stage, sign-off configuration | run r24: the stage uses 22 spares (18 gates, 4 flops) and no new cell; first `--record` sign-off fails only on power and ir, a configuration error fixed at this commit (table above) |
+| Metal revision: specification, patches, bench (19 runs, 8 bad variants caught), stage, sign-off configuration | run r24: the stage uses 22 spares (18 gates, 4 flops) and no new cell; `--record` sign-off passes (table above) |
 | Guard revision on the new base (`ID` 0x5341_0002, spares left alone) | run r24: change order 231 added and 1 resized (232 of 250), spares unchanged, `frozen` 7 of 7; **open**: setup -0.021 ns on the base's loop path (below) |
 | Tree stage's host-dependent mirroring | cause found, pass removed from the tree stage (doc/physical.rst, Repeatable builds) |
 | Diodes at the three strict-antenna gates of release 1.0.1 (last-repair stage) | in the flow; on run r24's base GDS the probe finds three other gates at 200.1 to 203.0 against 200 (all under 220; doc/physical.rst, Antennas in a strict reading) |
