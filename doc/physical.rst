@@ -137,7 +137,32 @@ Synthesis
 
 Every flop of the kit has an asynchronous reset and none has an enable. ``flow/synth.tcl`` maps
 each register enable to an ``sg13g2_mux2_1`` ahead of abc, because abc otherwise builds most of
-them from two gates. The logic is then mapped with abc's own delay script at the clk_acq period.
+them from two gates. The logic is then mapped with abc's own delay script to 6.0 ns, which leaves
+the clk_acq period room for clock-to-output, setup, uncertainty and wires.
+
+Under that target abc recovers area on long carry and borrow chains until they ripple, and its
+delay model, without wires, still passes them. Two cones are therefore mapped first, each on its
+own, with abc's SOP balancing (``if -g``) ahead of the mapping and a tighter target:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cone (to the D pins of)
+     - Target
+     - Slack on the netlist alone, before and after (run r25)
+   * - ``u_loop.distance_q``, the crossing distance
+     - 3.0 ns
+     - 1.254 ns, 3.025 ns
+   * - ``u_resampler.g_lane*.u_lane.result``, each lane's final add
+     - 5.0 ns
+     - 0.893 ns, 2.381 ns
+
+The distance's select comes from the sweep limit (``limit_next_q`` through ``end_now``, ``flush``
+and ``paired_arrival``) and rode a 32-bit borrow chain. That path limited clk_acq in every build
+up to run r24, which closed it at +0.036 ns in the base. In run r24's guard revision the routes of
+the change beside it took 0.057 ns from it and the revision missed setup by 0.021 ns. The slack
+figures above are from a static timing run on the synthesized netlist at the slow corner with
+ideal clocks. The two cones cost 1,217 logic cells.
 Each synthesis reports its logic cells without abc's buffers and the tie cells against the
 32,000-cell estimate in ``build/flow/reports/synth_cells.txt``.
 
@@ -156,6 +181,10 @@ Each synthesis reports its logic cells without abc's buffers and the tie cells a
      - 42,785
      - 134%
      - 1.040 mm2
+   * - as r05, with the two delay cones (run r25)
+     - 43,964
+     - 137%
+     - 1.045 mm2
 
 Synthesis gives each constant pin its own tie cell: the ``RESET_B`` of the flops that the RTL
 does not reset and the test, enable and delay inputs of the macros (5,912 in run r05). The

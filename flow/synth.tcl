@@ -90,6 +90,33 @@ close $channel
 # The target leaves room for clock-to-output, setup, uncertainty, derate and wires; at the full period abc
 # recovered area on the prefix adders until they were ripple chains again (run r10).
 set abc_target_ps 6000
+# Two cones are mapped first, each on its own, with a delay-oriented restructuring (abc's if -g, SOP
+# balancing) ahead of the mapping and a tighter target. Under the design's target abc rebuilt both as
+# ripple chains, which its wireless delay model passed and the routed block did not:
+#  - u_loop.distance_q, the loop's crossing distance: the select from the sweep limit (limit_next_q,
+#    end_now, flush, paired_arrival) rode a 32-bit borrow chain. It limited clk_acq in every build; run
+#    r24 closed it at +0.036 ns in the base, and the guard revision, whose routes beside it moved its
+#    clocks, at -0.021 ns.
+#  - u_resampler.g_lane*.u_lane.result, each lane's carry-propagate add: +0.068 ns in run r24's base.
+# On the netlist alone (slow corner, ideal clocks, no wires) the trials for run r25 gave the distance
+# 1.254 to 3.025 ns of slack and the lanes' result 0.893 to 2.381 ns, for 1,217 more logic cells.
+# Each cone ends at its registers' D pins and stops at flops; abc maps only the generic gates in it.
+set cone_targets {
+    u_loop.distance_q*_reg 3000
+    u_resampler.g_lane*.u_lane.result*_reg 5000
+}
+foreach {registers target_ps} $cone_targets {
+    set script_file $build_dir/abc_cone_$target_ps.script
+    set channel [open $script_file w]
+    puts $channel [join [list strash dc2 {if -g} strash {dch -f} "map -D $target_ps" buffer \
+        "upsize -D $target_ps" "dnsize -D $target_ps" {stime -p}] \n]
+    close $channel
+    select -set cone c:$registers {%ci:+[D]} {%ci*:-sg13g2_dfrbpq_1}
+    # an empty cone (a renamed register) fails the synthesis rather than map nothing
+    select -assert-min 1 c:$registers
+    select -assert-min 100 @cone {t:$_*_} %i
+    abc -liberty $cell_lib {*}$dont_use_args -D $target_ps -constr $constraint_file -script $script_file @cone
+}
 abc -liberty $cell_lib {*}$dont_use_args -D $abc_target_ps -constr $constraint_file
 splitnets
 opt_clean -purge
