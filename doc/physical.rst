@@ -156,13 +156,18 @@ own, with abc's SOP balancing (``if -g``) ahead of the mapping and a tighter tar
    * - ``u_resampler.g_lane*.u_lane.result``, each lane's final add
      - 5.0 ns
      - 0.893 ns, 2.381 ns
+   * - ``u_writer.gap_count_q``, the gap count's add
+     - 5.0 ns
+     - 0.739 ns, 2.509 ns
 
 The distance's select comes from the sweep limit (``limit_next_q`` through ``end_now``, ``flush``
 and ``paired_arrival``) and rode a 32-bit borrow chain. That path limited clk_acq in every build
 up to run r24, which closed it at +0.036 ns in the base. In run r24's guard revision the routes of
-the change beside it took 0.057 ns from it and the revision missed setup by 0.021 ns. The slack
-figures above are from a static timing run on the synthesized netlist at the slow corner with
-ideal clocks. The two cones cost 1,217 logic cells.
+the change beside it took 0.057 ns from it and the revision missed setup by 0.021 ns. With the
+first two cones alone, the gap count became the worst clk_acq path after the tree (-0.377 ns), and
+in run r18 the guard's routes had taken it to -0.024 ns. The slack figures above are from a static
+timing run on the synthesized netlist at the slow corner with ideal clocks. The three cones cost
+1,321 logic cells.
 Each synthesis reports its logic cells without abc's buffers and the tie cells against the
 32,000-cell estimate in ``build/flow/reports/synth_cells.txt``.
 
@@ -181,9 +186,9 @@ Each synthesis reports its logic cells without abc's buffers and the tie cells a
      - 42,785
      - 134%
      - 1.040 mm2
-   * - as r05, with the two delay cones (run r25)
-     - 43,964
-     - 137%
+   * - as r05, with the three delay cones (run r25)
+     - 44,068
+     - 138%
      - 1.045 mm2
 
 Synthesis gives each constant pin its own tie cell: the ``RESET_B`` of the flops that the RTL
@@ -396,7 +401,10 @@ scaled as sign-off scales it, and copies every route back from an untouched copy
 because extraction rewrites the wires and drops the router's patches. It then balances the clock
 gates' branches again against the extracted tree, repairs slew and capacitance, setup by sizing
 and pin swaps, and hold, with unchanged cells locked while the new and resized ones are
-legalized. Only the nets whose pins changed lose their routes and are routed again, in detail,
+legalized. Setup is repaired to 0.1 ns here and in the two stages after it (``route_setup_margin``
+in ``flow/config.tcl``), so that a change order routed beside a path leaves it positive. In run
+r24 the guard revision's routes took 0.057 ns from a base path closed at +0.036 ns, while the
+stages repaired to 0 and 0.05 ns. Only the nets whose pins changed lose their routes and are routed again, in detail,
 with the same antenna rounds. A first round of this kind on run r07's database had the router
 redo the whole block (494,923 violations after its first pass).
 
@@ -408,7 +416,7 @@ Nearly failing endpoints are included, because routing the changed nets again mo
 20 ps (run r17). Their paths are long in logic and start at registers clocked later than their
 ends, and sizing has already been tried on them. Each such endpoint register gets ``sg13g2_dlygate4sd1_1`` cells ahead of its clock
 pin, one at a time, until its slack reaches 0.05 ns, as long as the paths that it launches keep
-0.35 ns of setup slack. Sizing, hold repair with a 0.05 ns margin, legalization with the unchanged
+0.35 ns of setup slack. Sizing to the post-route margin, hold repair with a 0.05 ns margin, legalization with the unchanged
 cells locked and the routing of the changed nets follow, as in the post-route round. Only the
 register's own leaf net loses its route.
 
@@ -416,7 +424,7 @@ register's own leaf net loses its route.
 Routing the useful-skew stage's changed nets again moves other paths: run r19 left that stage with
 every endpoint positive on its own extraction and then, routed, with ``u_regs.hrdata_q[8]`` at
 -0.003 ns behind an O21AI that has no larger size. The stage extracts again and, only when a setup
-slack at the slow corner is under 0.05 ns, repairs by sizing and buffering with a 0.05 ns margin,
+slack at the slow corner is under the post-route margin, repairs by sizing and buffering to it,
 keeping the hold delay cells, legalizes the changed cells with every other cell locked and routes
 their nets again with the antenna rounds; clock nets are left alone. In run r19 it sized one cell
 (``ahb_haddr[2]``'s input buffer) and clk_fab went from -0.003 ns to +0.104 ns. The repair runs

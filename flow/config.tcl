@@ -81,3 +81,9 @@ set min_route_layer Metal2
 set max_route_layer Metal5
 set layer_adjustments {Metal2 0.5 Metal3 0.4 Metal4 0.2 Metal5 0.2}
 set place_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*}
+
+# routing repair
+# The stages after detailed routing repair setup to 0.1 ns, so that a change order routed beside a
+# path leaves it positive: in run r24 the guard revision's routes took 0.057 ns from a base path
+# that the base had closed at +0.036 ns.
+set route_setup_margin 0.1

@@ -15,11 +15,11 @@ set block [ord::get_db_block]
 # moves other paths: run r19's block left it with every endpoint positive and then, routed, with
 # u_regs.hrdata_q[8] at -0.003 ns behind an O21AI (which has no larger size) driving 65 fF at the
 # slow corner. This stage extracts the block again and, only when a setup slack at the slow corner
-# is under the margin, repairs those paths by sizing and buffering with a margin of 0.05 ns, keeps
+# is under the flow's post-route margin, repairs those paths by sizing and buffering to it, keeps
 # the hold delay cells, legalizes the changed cells with every other cell locked, and routes their
 # nets again. Clock cells are not touched (the repair leaves clock nets alone). Without a violation
 # the database passes through unchanged.
-set repair_margin 0.05
+set repair_margin $route_setup_margin
 
 # the same extraction as the useful-skew stage
 proc extract_corners {name} {

@@ -145,7 +145,7 @@ repair_design_rules -slew_margin 5 -cap_margin 5
 unset_dont_use $design_rule_dont_use
 # Setup is repaired by sizing and pin swaps only. Buffering strings rebuffer chains, which cannot be
 # removed under incremental global routing (GRT-0703).
-repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes 50 -skip_buffering -skip_buffer_removal -skip_gate_cloning
+repair_timing -setup -setup_margin $::route_setup_margin -repair_tns 100 -max_passes 50 -skip_buffering -skip_buffer_removal -skip_gate_cloning
 repair_timing -hold -hold_margin 0.05
 
 # Unchanged cells are locked while the new and resized ones are legalized, so that only those move.

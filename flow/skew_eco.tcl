@@ -215,7 +215,7 @@ puts "clock delay cells for useful skew: $skewed"
 
 # repair on extracted parasitics
 # Setup is repaired by sizing and pin swaps only, as in the post-route round, then hold.
-repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes 50 -skip_buffering -skip_buffer_removal -skip_gate_cloning
+repair_timing -setup -setup_margin $::route_setup_margin -repair_tns 100 -max_passes 50 -skip_buffering -skip_buffer_removal -skip_gate_cloning
 repair_timing -hold -hold_margin 0.05
 
 # Unchanged cells are locked while the new and resized ones are legalized, so that only those move.

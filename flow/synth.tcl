@@ -98,12 +98,17 @@ set abc_target_ps 6000
 #    r24 closed it at +0.036 ns in the base, and the guard revision, whose routes beside it moved its
 #    clocks, at -0.021 ns.
 #  - u_resampler.g_lane*.u_lane.result, each lane's carry-propagate add: +0.068 ns in run r24's base.
+#  - u_writer.gap_count_q, the gap count's 32-bit add: with the two cones above it became the worst
+#    clk_acq path after the tree (-0.377 ns in run r25's first build), and the guard revision's routes
+#    beside it had taken it to -0.024 ns in run r18.
 # On the netlist alone (slow corner, ideal clocks, no wires) the trials for run r25 gave the distance
-# 1.254 to 3.025 ns of slack and the lanes' result 0.893 to 2.381 ns, for 1,217 more logic cells.
+# 1.254 to 3.025 ns of slack, the lanes' result 0.893 to 2.381 ns and the gap count 0.739 to
+# 2.509 ns, for 1,321 more logic cells.
 # Each cone ends at its registers' D pins and stops at flops; abc maps only the generic gates in it.
 set cone_targets {
     u_loop.distance_q*_reg 3000
     u_resampler.g_lane*.u_lane.result*_reg 5000
+    u_writer.gap_count_q*_reg 5000
 }
 foreach {registers target_ps} $cone_targets {
     set script_file $build_dir/abc_cone_$target_ps.script
