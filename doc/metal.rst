@@ -122,9 +122,9 @@ Verification
 
 The reference model of the metal revision records every change of ``ANCHORED``, ``LOCKED`` and the
 sweep number, and lists each fall of ``LOCKED`` in mid-sweep. ``eco/metal/metal_cases.py`` copies
-the base cases with the spans of ``LOCKED`` that the model gives (``lock.hex``) and writes three
+the base cases with the spans of ``LOCKED`` that the model gives (``lock.hex``) and writes five
 cases of its own. The bench (``make metal-bench``, about a minute) runs the twelve base runs on
-those cases, where five base cases lose lock in mid-sweep and must set the bit, and seven runs of
+those cases, where five base cases lose lock in mid-sweep and must set the bit, and nine runs of
 its own:
 
 .. list-table::
@@ -148,14 +148,34 @@ its own:
    * - ``lock_resets``
      - each reset alone and both together at their minimum length inside a locked span: nothing
        set, and the fabric reset returns the bit and its enable from 1 to 0
+   * - ``lock_count_raise``
+     - one locked sweep with ``K`` at 64, so that the lock count rises once in 128 cycles, and four
+       ``LOCK_CTRL`` writes between its updates (``lock_writes.hex``): ``LOCK_COUNT`` raised above
+       the count, lowered, set equal to it and raised one above it. After each raise ``LOCKED``
+       reads 0 within 64 acquisition cycles with ``ANCHORED`` at 1 and the sweep number unchanged,
+       and the bit is then set. ``irq`` rises for the first raise, with only bit 6 enabled, and
+       stays low for the second, with every other source enabled. The other two writes set nothing.
+   * - ``lock_count_zero``
+     - ``LOCK_COUNT`` at 0 over 13 sweeps: two end at ``SWEEP_POINTS``, ten are restarted,
+       ``ACQ_EN`` is cleared in the middle of the last, and four phase steps clear the lock count.
+       ``STATUS`` is read all through the pass. ``LOCKED`` must equal ``ANCHORED`` in every read and
+       agree with the model away from its changes, the bit stays 0, and ``irq`` stays low with only
+       bit 6 enabled.
 
-``make metal-bench-mutants`` runs eight bad variants of the change, each on the run that must
-catch it: ``no_anchored`` (``lock_sweep_end``), ``no_sweep_number``
-(``lock_restart_slow_fabric``), ``clear_wins`` (``lock_clear``), ``no_reset`` (``lock_resets``),
-``no_irq``, ``no_enable`` and ``rising_lock`` (``lock_lost``) and ``base_id`` (``registers``).
-All eight are caught. At 10 ns the restart cases catch ``no_sweep_number`` with some seeds only,
-which is why the 15 ns run exists. Raising ``LOCK_COUNT`` in mid-sweep and a ``LOCK_COUNT`` of 0
-are not tested.
+``make metal-bench-mutants`` runs ten bad variants, each on the run that must catch it:
+``no_anchored`` (``lock_sweep_end``), ``no_sweep_number`` (``lock_restart_slow_fabric``),
+``clear_wins`` (``lock_clear``), ``no_reset`` (``lock_resets``), ``no_irq``, ``no_enable`` and
+``rising_lock`` (``lock_lost``), ``base_id`` (``registers``), ``count_at_take``
+(``lock_count_raise``) and ``zero_count_as_one`` (``lock_count_zero``). All ten are caught. At
+10 ns the restart cases catch ``no_sweep_number`` with some seeds only, which is why the 15 ns run
+exists.
+
+The first eight alter the change itself. A raise reaches the change as an ordinary fall of
+``LOCKED``, and with ``LOCK_COUNT`` at 0 the change sees ``LOCKED`` equal to ``ANCHORED``, so what
+the two ``LOCK_COUNT`` runs add is a check of ``LOCKED`` itself. The last two variants therefore
+alter the loop's lock compare: ``count_at_take`` latches ``LOCK_COUNT`` at the take, as ``K`` is
+latched, and ``zero_count_as_one`` reads a ``LOCK_COUNT`` of 0 as 1, as ``K`` and ``LINE_WIDTH``
+are read. Both pass every other run of the bench.
 
 Implementation
 --------------

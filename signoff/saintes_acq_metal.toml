@@ -75,7 +75,7 @@ workload = "+test=workload +cases=build/metal/cases/"
 [[extra_bench]]
 top = "saintes_acq_tb"
 files = ["build/metal/tb/saintes_acq_tb.sv"]
-plusargs = ["+test=nonlinear_lines +cases=build/metal/cases/", "+test=valid_gaps +cases=build/metal/cases/", "+test=reset_transfers +cases=build/metal/cases/", "+test=lock_clear +cases=build/metal/cases/", "+test=lock_restart_slow_fabric +cases=build/metal/cases/", "+test=lock_acq_en +cases=build/metal/cases/", "+test=lock_resets +cases=build/metal/cases/"]
+plusargs = ["+test=nonlinear_lines +cases=build/metal/cases/", "+test=valid_gaps +cases=build/metal/cases/", "+test=reset_transfers +cases=build/metal/cases/", "+test=lock_clear +cases=build/metal/cases/", "+test=lock_restart_slow_fabric +cases=build/metal/cases/", "+test=lock_acq_en +cases=build/metal/cases/", "+test=lock_resets +cases=build/metal/cases/", "+test=lock_count_raise +cases=build/metal/cases/", "+test=lock_count_zero +cases=build/metal/cases/"]
 
 # scan ports in functional mode take the budgets of their side
 [[timing.port]]

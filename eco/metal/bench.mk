@@ -3,10 +3,12 @@ METAL_PYTHON ?= $(TOOL_ENV) python3
 METAL_CASES = $(METAL_BUILD)/cases/
 METAL_BASE_TESTS := workload nonlinear_lines backpressure sweep_lengths mid_sweep corrections k1_step valid_gaps \
                     registers resets reservations reset_transfers
-METAL_LOCK_TESTS := lock_lost lock_clear lock_sweep_end lock_restart lock_restart_slow_fabric lock_acq_en lock_resets
+METAL_LOCK_TESTS := lock_lost lock_clear lock_sweep_end lock_restart lock_restart_slow_fabric lock_acq_en lock_resets \
+                    lock_count_raise lock_count_zero
 # each bad variant of the change and the run that must catch it
 METAL_MUTANTS := no_anchored:lock_sweep_end no_sweep_number:lock_restart_slow_fabric clear_wins:lock_clear \
-                 no_reset:lock_resets no_irq:lock_lost no_enable:lock_lost rising_lock:lock_lost base_id:registers
+                 no_reset:lock_resets no_irq:lock_lost no_enable:lock_lost rising_lock:lock_lost base_id:registers \
+                 count_at_take:lock_count_raise zero_count_as_one:lock_count_zero
 # mutant builds side by side; each Verilator build takes four threads
 METAL_MUTANT_JOBS ?= 4
 

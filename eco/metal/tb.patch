@@ -288,7 +288,7 @@
      wait_acq_ready();
      repeat (32) @(posedge clk_fab);
      clear_stream_totals();
-@@ -2537,6 +2584,353 @@
+@@ -2537,6 +2584,585 @@
      call(PROC_FINAL_STATUS, 1'b1);
    endtask
  
@@ -298,6 +298,8 @@
 +  localparam int JOB_SWEEP_END = 3;
 +  localparam int JOB_RESTART   = 4;
 +  localparam int JOB_ACQ_EN    = 5;
++  localparam int JOB_RAISE     = 6;
++  localparam int JOB_ZERO      = 7;
 +
 +  // LOCK_LOST is due within 24 clk_acq cycles of the model's loss of lock: a status copy every 5 to 8
 +  // cycles, both synchronizers and the register take about 8, and the rest is margin
@@ -548,6 +550,8 @@
 +        JOB_SWEEP_END: job_sweep_end();
 +        JOB_RESTART:   job_restart();
 +        JOB_ACQ_EN:    job_acq_en();
++        JOB_RAISE:     job_raise();
++        JOB_ZERO:      job_zero();
 +        default:       fail($sformatf("lock job %0d", lock_job));
 +      endcase
 +      lock_job = 0;
@@ -565,8 +569,11 @@
 +      JOB_LOST:      need_spans(END_LOSS, 2, "losses of lock");
 +      JOB_CLEAR:     need_spans(END_LOSS, 1, "losses of lock");
 +      JOB_SWEEP_END: need_spans(END_SWEEP, 1, "locked sweeps ended at SWEEP_POINTS");
++      JOB_RAISE:     need_spans(END_LOSS, 2, "losses of lock");
 +      default:       need_spans(END_RESTART, 1, "restarts of a locked sweep");
 +    endcase
++    if (job == JOB_RAISE)
++      load_count_writes();
 +    call(PROC_CONFIGURE, 1'b1);
 +    reg_write(REG_IRQ_ENABLE, irq_enable);
 +    stim_started = 1'b0;
@@ -576,12 +583,19 @@
 +    call(PROC_FINAL_STATUS, 1'b1);
 +  endtask
 +
-+  task automatic run_lock_acq_en();
-+    need_spans(END_SWEEP, 1, "locked sweeps");
-+    lock_ctrl = 32'd0;
++  function automatic logic [31:0] case_ctrl_value();
++    logic [31:0] value;
++
++    value = 32'd0;
 +    for (int i = 0; i < reg_count; i++)
 +      if (reg_writes[i][43:32] == REG_CTRL)
-+        lock_ctrl = reg_writes[i][31:0];
++        value = reg_writes[i][31:0];
++    return value;
++  endfunction
++
++  task automatic run_lock_acq_en();
++    need_spans(END_SWEEP, 1, "locked sweeps");
++    lock_ctrl = case_ctrl_value();
 +    call(PROC_CONFIGURE, 1'b1);
 +    stim_started = 1'b0;
 +    lock_job = JOB_ACQ_EN;
@@ -639,10 +653,228 @@
 +    call(PROC_FINAL_STATUS, 1'b1);
 +  endtask
 +
++  // LOCK_CTRL writes in mid-sweep (lock_writes.hex): the model cycle in which the bench writes, the
++  // value, and LOCKED before and after the write
++  localparam int MAX_COUNT_WRITES = 16;
++  // LOCKED follows a LOCK_CTRL write within this many clk_acq cycles, and the case keeps every lock count
++  // update out of that window
++  localparam int SETTLE_CYCLES = 64;
++
++  logic [31:0] count_file [0:4*MAX_COUNT_WRITES];
++  int          count_writes;
++  int          count_cycle [0:MAX_COUNT_WRITES-1];
++  logic [31:0] count_value [0:MAX_COUNT_WRITES-1];
++  logic        count_before[0:MAX_COUNT_WRITES-1];
++  logic        count_after [0:MAX_COUNT_WRITES-1];
++
++  task automatic load_count_writes();
++    for (int i = 0; i <= 4 * MAX_COUNT_WRITES; i++)
++      count_file[i] = '1;
++    $readmemh({case_dir, "lock_writes.hex"}, count_file);
++    count_writes = int'(count_file[0]);
++    if (count_file[0] === '1 || count_writes == 0 || count_writes > MAX_COUNT_WRITES)
++      $fatal(1, "BENCH FAIL %s: lock_writes.hex of case %s is missing or empty", test_name, case_name);
++    for (int w = 0; w < count_writes; w++) begin
++      if (count_file[4 + 4 * w] === '1)
++        $fatal(1, "BENCH FAIL %s: lock_writes.hex of case %s has fewer writes than it says", test_name, case_name);
++      count_cycle[w] = int'(count_file[1 + 4 * w]);
++      count_value[w] = count_file[2 + 4 * w];
++      count_before[w] = count_file[3 + 4 * w][0];
++      count_after[w] = count_file[4 + 4 * w][0];
++    end
++  endtask
++
++  // LOCK_COUNT raised above the lock count, lowered and set equal to it in one locked sweep. The first
++  // loss is seen with only LOCK_LOST enabled, the second with every other source enabled instead.
++  task automatic job_raise();
++    logic [31:0] status_before;
++    logic [31:0] status;
++    logic [31:0] data;
++    logic [31:0] pending;
++    int resp;
++    int losses;
++    bit falls;
++    bit enabled;
++    real write_ns;
++    real settle_ns;
++    string what;
++
++    losses = 0;
++    for (int w = 0; w < count_writes; w++) begin
++      falls = count_before[w] && !count_after[w];
++      enabled = !(falls && losses % 2 == 1);
++      if (enabled) begin
++        reg_write(REG_IRQ_ENABLE, 32'h40);
++      end else begin
++        reg_read(REG_IRQ_STATUS, pending, resp);
++        reg_write(REG_IRQ_ENABLE, 32'h3F & ~pending);
++      end
++      what = $sformatf("LOCK_COUNT %0d written in model cycle %0d", count_value[w][11:8], count_cycle[w]);
++
++      wait_until_ns(cycle_ns(count_cycle[w]));
++      reg_read(REG_STATUS, status_before, resp);
++      if (status_before[3:2] !== {count_before[w], 1'b1})
++        fail($sformatf("STATUS 0x%08h before %s: LOCKED %b ANCHORED %b, expected %b 1", status_before, what,
++                       status_before[3], status_before[2], count_before[w]));
++      check_lock_lost(1'b0, $sformatf("before %s", what));
++      watch_irq();
++      write_ns = $realtime;
++      reg_write(REG_LOCK_CTRL, count_value[w]);
++      settle_ns = write_ns + real'(SETTLE_CYCLES) * acq_period;
++
++      if (falls) begin
++        losses++;
++        do
++          reg_read(REG_STATUS, status, resp);
++        while (status[3] === 1'b1 && status[2] === 1'b1 && $realtime < settle_ns);
++        if (status[3] !== 1'b0) begin
++          fail($sformatf("STATUS 0x%08h %0d cycles after %s: LOCKED %b ANCHORED %b, expected LOCKED 0", status,
++                         SETTLE_CYCLES, what, status[3], status[2]));
++        end else if (status[2] !== 1'b1 || status[27:16] !== status_before[27:16]) begin
++          fail($sformatf("LOCKED fell after %s with ANCHORED %b and sweep number %0d, expected 1 and %0d", what,
++                         status[2], status[27:16], status_before[27:16]));
++        end else begin
++          $display("%s: LOCKED read 0 %0.1f ns after the write", what, $realtime - write_ns);
++          reg_read(REG_IRQ_STATUS, data, resp);
++          if (data[6] !== 1'b1)
++            fail($sformatf("IRQ_STATUS 0x%02h after LOCKED fell in mid-sweep at %s: LOCK_LOST not set", data, what));
++        end
++        repeat (4) @(posedge clk_fab);
++        irq_watch = 1'b0;
++        if (irq_high_cycles != 0)
++          $display("%s: irq rose %0.1f ns after the write", what, irq_first_high_ns - write_ns);
++        if (enabled && irq_high_cycles == 0)
++          fail($sformatf("irq stays low after %s with only LOCK_LOST enabled", what));
++        else if (!enabled && irq_high_cycles != 0)
++          fail($sformatf("irq high at %0.3f ns after %s with LOCK_LOST disabled", irq_first_high_ns, what));
++        reg_write(REG_IRQ_STATUS, 32'h40);
++        check_lock_lost(1'b0, "after its clear");
++      end else begin
++        // LOCKED may change once, to its new value, and sets nothing
++        while ($realtime < settle_ns) begin
++          reg_read(REG_STATUS, status, resp);
++          if (status[2] !== 1'b1 || (status[3] !== count_before[w] && status[3] !== count_after[w])) begin
++            fail($sformatf("STATUS 0x%08h after %s: LOCKED %b ANCHORED %b", status, what, status[3], status[2]));
++            break;
++          end
++        end
++        reg_read(REG_STATUS, status, resp);
++        if (status[3:2] !== {count_after[w], 1'b1})
++          fail($sformatf("STATUS 0x%08h %0d cycles after %s: LOCKED %b ANCHORED %b, expected %b 1", status,
++                         SETTLE_CYCLES, what, status[3], status[2], count_after[w]));
++        check_lock_lost(1'b0, $sformatf("after %s", what));
++        $display("%s: LOCKED %b, nothing set", what, status[3]);
++        irq_watch = 1'b0;
++        if (irq_high_cycles != 0)
++          fail($sformatf("irq high at %0.3f ns after %s, which sets nothing", irq_first_high_ns, what));
++      end
++    end
++    reg_write(REG_IRQ_ENABLE, 32'h7F);
++    lock_final = 0;
++  endtask
++
++  // LOCKED and ANCHORED as the model gives them in model cycle `cycle`, or -1 within SPAN_GUARD cycles
++  // of a change, where the status copy may show either
++  localparam int SPAN_GUARD = 40;
++
++  function automatic int model_lock_status(int cycle);
++    for (int s = 0; s < lock_spans; s++)
++      if (cycle >= span_first[s] - SPAN_GUARD && cycle < span_end[s] + SPAN_GUARD)
++        return cycle >= span_first[s] + SPAN_GUARD && cycle < span_end[s] - SPAN_GUARD ? 3 : -1;
++    return 0;
++  endfunction
++
++  // With LOCK_COUNT at 0, STATUS is read all through the pass: LOCKED equals ANCHORED in every read and
++  // LOCK_LOST stays 0. ACQ_EN is cleared in the middle of the last locked sweep.
++  task automatic job_zero();
++    logic [31:0] status;
++    logic [31:0] data;
++    int resp;
++    int s;
++    int cycle;
++    int expected;
++    int reads;
++    int anchored_reads;
++    int unequal;
++    int off_model;
++    int lost;
++    bit cleared;
++    real clear_ns;
++
++    for (int n = 0; nth_span(END_SWEEP, n) >= 0; n++)
++      s = nth_span(END_SWEEP, n);
++    clear_ns = cycle_ns((span_first[s] + span_end[s]) / 2);
++    reads = 0;
++    anchored_reads = 0;
++    unequal = 0;
++    off_model = 0;
++    lost = 0;
++    cleared = 1'b0;
++    watch_irq();
++    while (stim_running) begin
++      if (!cleared && $realtime >= clear_ns) begin
++        stream_call(REQ_FREE);
++        reg_write(REG_CTRL, lock_ctrl & 32'hFFFF_FFFE);
++        repeat (60) @(posedge clk_acq);
++        check_lock_status(2'b00, "60 cycles after ACQ_EN was cleared");
++        reg_write(REG_CTRL, lock_ctrl);
++        cleared = 1'b1;
++      end
++
++      cycle = int'($floor(($realtime - stim_start_ns + DRIVE_DELAY_NS) / acq_period)) - 1;
++      reg_read(REG_STATUS, status, resp);
++      reads++;
++      anchored_reads += int'(status[2] === 1'b1);
++      expected = cleared ? -1 : model_lock_status(cycle);
++      if (status[3] !== status[2]) begin
++        if (unequal == 0)
++          fail($sformatf("STATUS 0x%08h near model cycle %0d: LOCKED %b ANCHORED %b with LOCK_COUNT 0", status, cycle,
++                         status[3], status[2]));
++        unequal++;
++      end else if (expected >= 0 && status[3:2] !== 2'(expected)) begin
++        if (off_model == 0)
++          fail($sformatf("STATUS 0x%08h near model cycle %0d: LOCKED %b ANCHORED %b, the model gives %b %b", status,
++                         cycle, status[3], status[2], expected[1], expected[0]));
++        off_model++;
++      end
++
++      reg_read(REG_IRQ_STATUS, data, resp);
++      if (data[6] !== 1'b0) begin
++        if (lost == 0)
++          fail($sformatf("IRQ_STATUS 0x%02h near model cycle %0d: LOCK_LOST set with LOCK_COUNT 0", data, cycle));
++        lost++;
++      end
++    end
++    irq_watch = 1'b0;
++    if (irq_high_cycles != 0)
++      fail($sformatf("irq high for %0d cycles from %0.3f ns with only LOCK_LOST enabled and LOCK_COUNT 0",
++                     irq_high_cycles, irq_first_high_ns));
++    if (!cleared)
++      fail("the stimulus ended before ACQ_EN was cleared");
++    $display("%0d STATUS reads with LOCK_COUNT 0, %0d of them anchored: %0d with LOCKED unlike ANCHORED, %0d unlike the model",
++             reads, anchored_reads, unequal, off_model);
++    $display("%0d IRQ_STATUS reads with LOCK_LOST set", lost);
++  endtask
++
++  task automatic run_lock_zero();
++    need_spans(END_SWEEP, 2, "locked sweeps ended at SWEEP_POINTS");
++    need_spans(END_RESTART, 1, "restarts of a locked sweep");
++    lock_ctrl = case_ctrl_value();
++    call(PROC_CONFIGURE, 1'b1);
++    reg_write(REG_IRQ_ENABLE, 32'h40);
++    stim_started = 1'b0;
++    lock_job = JOB_ZERO;
++    start_stimulus();
++    wait (lock_job == 0);
++    wait (!stim_running);
++    wait_drain_quiet(1000, 400000);
++    call(PROC_FINAL_STATUS, 1'b1);
++  endtask
++
    // watchdog
    real watchdog_ns;
    int  reset_cycles;
-@@ -2557,11 +2951,25 @@
+@@ -2557,11 +3183,25 @@
        test_name = "workload";
      if (!$value$plusargs("case=%s", case_name))
        case_name = test_name == "registers" || test_name == "resets" ? "short" : test_name;
@@ -668,7 +900,7 @@
      for (int i = 0; i < test_name.len(); i++)
        seed = seed * 31 + int'(test_name[i]);
      void'($urandom(seed));
-@@ -2586,7 +2994,7 @@
+@@ -2586,7 +3226,7 @@
      reset_cycles = 8;
      void'($value$plusargs("reset_cycles=%d", reset_cycles));
      reset_min_ns = real'(reset_cycles) * (acq_period > fab_period ? acq_period : fab_period);
@@ -677,7 +909,7 @@
        drain_policy = 0;
      if (test_name == "backpressure")
        ready_percent = 40;
-@@ -2629,6 +3037,18 @@
+@@ -2629,6 +3269,22 @@
      end else if (test_name == "mid_sweep") begin
        run_data(1'b0);
        run_second_case("stall");
@@ -693,6 +925,10 @@
 +      run_lock_acq_en();
 +    end else if (test_name == "lock_resets") begin
 +      run_lock_resets();
++    end else if (test_name == "lock_count_raise") begin
++      run_lock(JOB_RAISE, 32'h40);
++    end else if (test_name == "lock_count_zero") begin
++      run_lock_zero();
      end else begin
        run_data(1'b0);
      end
