@@ -344,6 +344,12 @@ beside the macro. The macros are thus clocked before the registers, which covers
 were single buffers beside the macros, hung on trunk nets with up to 1,800 um of wire, and they
 delayed the registers below those trunks by 0.3 ns on average.
 
+The tree builder can place a cell outside the core. Before the first legalization after the tree,
+each such cell is moved into the core and, where it then lies in a macro's halo, to the halo's
+nearest edge. Run r25's tree put five leaf buffers and a dummy load 3.7 um below the core, under
+the line table's halo, 120 um from the first free row, and legalization, which reaches 100 um
+vertically, stopped on the dummy load (``DPL-0036``).
+
 Once the tree stands, the stage sets ``clock_tree_built`` and reads the mode SDC again, so that
 the port budgets count from the mean arrival at the registers. Slew and capacitance are repaired,
 then setup and hold with the slow and fast corners loaded (``flow/corners.tcl``), with a hold

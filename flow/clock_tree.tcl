@@ -245,6 +245,7 @@ foreach entry $macro_clock_pins {
     $iterm connect $feed
     puts [format "macro tap %s from %s, %.0f um, %d buffers" $name [$driver getName] [microns $distance] $stages]
 }
+pull_into_core
 join_fences
 detailed_placement -max_displacement {500 100}
 estimate_parasitics -placement
