@@ -439,6 +439,20 @@ they leave nets that the estimator holds as invalid, and in run r24 the repair t
 once (``EST-0104``). In run r24 the repair found nothing to gain on the worst path
 (``u_loop.distance_q[31]``, +0.036 ns).
 
+The stage judges each memory input at every corner against that corner's limit (0.5952 ns slow,
+0.476 ns typical, 0.38 ns fast), and gives a pin buffer to each group of pins over 95% of it at
+any corner, tie nets included. The limit falls faster than the slew: in run r25 eight byte-mask
+pins of bank 1 on one shared tie cell read 0.538 ns at the slow corner, 90% of its limit, and
+0.445 ns at the fast corner against 0.38 ns, which failed sign-off's ``electrical`` check. The
+stage had judged the slow corner alone and left tie nets out.
+
+The read hook's strobe inputs (``u_regs.u_hrdata_hook.u_aoi``, A1 and B1) sit beside inputs held
+by tie cells, so no timing of the base sees the paths that the metal change turns on, and the
+repairs leave small buffers there. The stage sizes every buffer of x2 or less within three cells
+ahead of those pins, and between the hook and its register, to ``sg13g2_buf_4``. In run r25 two
+``sg13g2_buf_1`` there drove 148 fF and 116 fF of wire, and the metal revision's stage left
+``hrdata_q[6]`` at -0.043 ns.
+
 The same stage checks the memory inputs on its extraction. The useful-skew stage buffers the
 memory pins within 15% of their 0.595 ns slew limit before it routes its changed nets again, and a
 net that it changed can come out slower. In run r20 it gave ``A_BM[16]`` of bank 5 its own buffer,

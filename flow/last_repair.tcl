@@ -79,9 +79,31 @@ proc figures {label} {
 # The useful-skew stage buffers memory inputs on its own extraction and then routes its changed nets
 # again, and a net that it changed can come out slower: run r20 left six byte-mask pins of bank 5, on
 # the net that had lost A_BM[16] to a pin buffer, at 0.609 ns against 0.595 ns. Here each group of
-# pins on one net over 95% of the limit gets one buffer at the macro edge.
+# pins on one net over 95% of the limit gets one buffer at the macro edge. The memories' limit is
+# lower at the faster corners, and the slew falls less than the limit: in run r25 eight byte-mask
+# pins of bank 1 on one shared tie cell read 0.538 ns at the slow corner (90% of its limit) and
+# 0.445 ns at the fast one, against 0.38 ns. Each pin is therefore judged at every corner against
+# that corner's limit.
 source flow/macro_pins.tcl
-set pin_slew_limit 0.5952
+set pin_slew_limits {slow 0.5952 typical 0.476 fast 0.38}
+proc pin_slew_ratio {pin_name} {
+    set worst {0.0 ""}
+    foreach {corner limit} $::pin_slew_limits {
+        array unset keys
+        array set keys [list -scenes $corner]
+        set scenes [sta::parse_scenes_or_all keys]
+        foreach vertex [[get_pins $pin_name] vertices] {
+            foreach edge {rise fall} {
+                set slew [$vertex slew_scenes_string $edge $scenes max 0 4]
+                set ratio [expr {$slew / $limit}]
+                if {$ratio > [lindex $worst 0]} {
+                    set worst [list $ratio $corner $slew]
+                }
+            }
+        }
+    }
+    return $worst
+}
 proc slow_memory_pins {limit} {
     set groups [dict create]
     foreach inst [[ord::get_db_block] getInsts] {
@@ -90,12 +112,12 @@ proc slow_memory_pins {limit} {
             set net [$iterm getNet]
             if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || ![$iterm isInputSignal]} continue
             if {[[$iterm getMTerm] getSigType] eq "CLOCK"} continue
-            set driver [$net getFirstOutput]
-            if {$driver eq "NULL" || [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} continue
+            # tie nets count too: a shared tie cell drives up to eight macro pins over its wire
+            if {[$net getFirstOutput] eq "NULL"} continue
             set pin_name "[string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]"
-            set slew [get_property [get_pins $pin_name] slew_max]
-            if {$slew >= $limit} {
-                dict lappend groups [list [$inst getName] [$net getName]] [list $iterm $pin_name $slew]
+            set ratio [lindex [pin_slew_ratio $pin_name] 0]
+            if {$ratio >= $limit} {
+                dict lappend groups [list [$inst getName] [$net getName]] [list $iterm $pin_name $ratio]
             }
         }
     }
@@ -103,21 +125,25 @@ proc slow_memory_pins {limit} {
 }
 proc worst_memory_pin {} {
     set worst {"" 0.0}
-    dict for {key pins} [slow_memory_pins 0.45] {
+    dict for {key pins} [slow_memory_pins 0.75] {
         foreach pin $pins {
             if {[lindex $pin 2] > [lindex $worst 1]} {
                 set worst [lrange $pin 1 2]
             }
         }
     }
-    return [format "worst memory input slew at the slow corner %.3f ns (%s), limit %.3f ns" [lindex $worst 1] [lindex $worst 0] $::pin_slew_limit]
+    if {[lindex $worst 0] eq ""} {
+        return "worst memory input slew under 75% of its limit at every corner"
+    }
+    lassign [pin_slew_ratio [lindex $worst 0]] ratio corner slew
+    return [format "worst memory input slew %.3f ns at the %s corner (%s), %.0f%% of its limit" $slew $corner [lindex $worst 0] [expr {100 * $ratio}]]
 }
 
 set summary [list "stage    corner   clock    check     worst ns"]
 lappend summary {*}[figures before]
 set worst_setup [tcl::mathfunc::min [worst slow clk_acq max] [worst slow clk_fab max]]
 lappend summary [format "worst setup slack at the slow corner %.3f ns, margin %.3f ns" $worst_setup $repair_margin]
-set slow_pins [slow_memory_pins [expr {0.95 * $pin_slew_limit}]]
+set slow_pins [slow_memory_pins 0.95]
 lappend summary [worst_memory_pin]
 lappend summary "memory pin groups over 95% of the limit [dict size $slow_pins]"
 
@@ -141,8 +167,68 @@ foreach {inst_name pin_name} $strict_antenna_pins {
 }
 lappend summary "strict antenna pins to get a diode [llength $diode_pins]"
 
+# The read hooks' strobe inputs are held by tie cells until a metal change moves their partners, so
+# no timing of the base sees the paths that such a change turns on, and the repairs leave small
+# buffers there. In run r25 two buf_1 on them drove 148 fF and 116 fF, and the metal revision missed
+# setup at hrdata_q[6] by 0.043 ns. Every buffer of x2 or less within three cells ahead of a tied
+# strobe pin, or between the hook and its register, is sized to x4.
+proc tied_partner {inst pin} {
+    set net [[$inst findITerm $pin] getNet]
+    if {$net eq "NULL"} { return 0 }
+    set driver [$net getFirstOutput]
+    return [expr {$driver ne "NULL" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]}]
+}
+proc hook_buffers {} {
+    set found {}
+    foreach hook [instances_matching *_hook.u_aoi] {
+        set frontier {}
+        foreach {pin partner} {A1 A2 B1 B2} {
+            if {[tied_partner $hook $partner]} {
+                lappend frontier [[$hook findITerm $pin] getNet]
+            }
+        }
+        for {set level 0} {$level < 3} {incr level} {
+            set next {}
+            foreach net $frontier {
+                set driver [$net getFirstOutput]
+                if {$driver eq "NULL"} continue
+                set inst [$driver getInst]
+                if {[$inst isBlock] || [string match sg13g2_*df* [[$inst getMaster] getName]]} continue
+                if {[regexp {^sg13g2_buf_[12]$} [[$inst getMaster] getName]] && $inst ni $found} {
+                    lappend found $inst
+                }
+                foreach iterm [$inst getITerms] {
+                    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                        lappend next [$iterm getNet]
+                    }
+                }
+            }
+            set frontier $next
+        }
+        set net [[$hook findITerm Y] getNet]
+        for {set level 0} {$level < 4 && $net ne "NULL"} {incr level} {
+            set follow "NULL"
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                if {[regexp {^sg13g2_buf_[12]$} $master] && $inst ni $found} {
+                    lappend found $inst
+                }
+                if {[string match sg13g2_buf_* $master] || [string match *_hook.u_inv [$inst getName]]} {
+                    set follow [[$inst findITerm [expr {[string match *_hook.u_inv [$inst getName]] ? "Y" : "X"}]] getNet]
+                }
+            }
+            set net $follow
+        }
+    }
+    return $found
+}
+set hook_sizes [lsearch -all -inline -not [hook_buffers] {}]
+lappend summary "hook path buffers to size [llength $hook_sizes]"
+
 set changed {}
-if {$worst_setup < $repair_margin || [dict size $slow_pins] || [llength $diode_pins]} {
+if {$worst_setup < $repair_margin || [dict size $slow_pins] || [llength $diode_pins] || [llength $hook_sizes]} {
     remove_fillers
     # buffering needs an estimate for the nets that it makes; the extraction is read again over it
     estimate_parasitics -placement
@@ -175,6 +261,12 @@ if {$worst_setup < $repair_margin || [dict size $slow_pins] || [llength $diode_p
             -skip_buffer_removal -skip_gate_cloning -skip_pin_swap
     }
 
+    set hook_master [[ord::get_db] findMaster sg13g2_buf_4]
+    foreach inst $hook_sizes {
+        if {[$inst isDoNotTouch]} continue
+        $inst swapMaster $hook_master
+    }
+
     # one buffer for each group, at the macro edge beside the group's pins; the net is the pins' net
     # after the repair
     set pin_master [[ord::get_db] findMaster sg13g2_buf_2]
@@ -201,7 +293,7 @@ if {$worst_setup < $repair_margin || [dict size $slow_pins] || [llength $diode_p
         foreach pin $pins {
             [lindex $pin 0] disconnect
             [lindex $pin 0] connect $branch
-            lappend summary [format "%s: slew %.3f ns, buffer %s" [lindex $pin 1] [lindex $pin 2] $name]
+            lappend summary [format "%s: %.0f%% of its slew limit, buffer %s" [lindex $pin 1] [expr {100 * [lindex $pin 2]}] $name]
         }
         [$buffer findITerm A] connect $net
         [$buffer findITerm X] connect $branch
