@@ -332,7 +332,10 @@ Nothing is written there and nothing of the base is rebuilt. The outputs go to
    the reference's depth in buffers, the nearest one that clocks registers
    only (the macros' taps run ahead of the register tree) and drives fewer
    than 8 sinks, or fewer than 6 where it clocks the loop (``u_loop``) or
-   the register file (``u_regs``). No clock cell is added, moved or resized. Reset and scan enable come from the
+   the register file (``u_regs``), and fewer than 8 pins in all, buffers
+   that it feeds included. In run r25 a net with three register buffers and
+   a dummy load counted one sink, took six new registers and drove 10 pins.
+   No clock cell is added, moved or resized. Reset and scan enable come from the
    nearest net of the reference register's buffer tree with fewer than 8
    loads, and the register goes into the reference's scan chain just ahead
    of it.

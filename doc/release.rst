@@ -44,27 +44,38 @@ Changes from release 1.0.1
 - ``make signoff`` builds the guard and metal revisions on the base's routed database and fails
   unless all three end in ``SIGNOFF PASS``. CI runs the metal revision's model, bench and bad
   variants.
+- Synthesis maps three cones first, each with abc's SOP balancing and a tighter target: the loop's
+  crossing distance, each lane's result and the writer's gap count. Each was a ripple chain that
+  abc's wireless model passed, and the distance had limited clk_acq in every build; in run r24 the
+  guard revision's routes beside it took it to -0.021 ns (:doc:`physical`, Synthesis).
+- The stages after detailed routing repair setup to 0.1 ns instead of 0 and 0.05 ns, so that a
+  change order routed beside a path leaves it positive.
+- The clock tree stage moves cells that the tree builder places outside the core into it before
+  legalization.
+- The last-repair stage judges memory inputs at every corner against that corner's limit, tie nets
+  included, and sizes the buffers on the read hook's strobe and output paths, which the hook's
+  ties hide from every timing of the base, to x4.
+- The metal revision's bench has two more runs (``LOCK_COUNT`` raised in mid-sweep, and
+  ``LOCK_COUNT`` at 0) and ten bad variants (:doc:`metal`, Verification).
 
 State
 -----
 
-Release 1.1 is not signed off. Run r24 (``runs/r24_record.rst``) built the base from an empty
-folder and signed off each revision with ``--record``, without the release bars:
+Release 1.1 is not signed off. Run r25 (``runs/r25_record.rst``) rebuilt the base from synthesis
+with the margins above and signed off each revision with ``--record``, without the release bars:
 
-- base: ``SIGNOFF PASS`` (30 passed), setup +0.036 ns, hold +0.049 ns at fast, 143.15 mW; own
+- base: ``SIGNOFF PASS`` (30 passed), setup +0.104 ns, hold +0.043 ns at fast, 143.64 mW; own
   checks and 26 of 26 view checks pass;
 - metal: ``SIGNOFF PASS`` (31 passed), ``frozen`` 8 of 8 with 0 cells added, removed, resized or
-  moved, setup +0.035 ns, hold +0.050 ns, 143.14 mW; own checks and 26 of 26 view checks pass. A
-  first run failed power and ir alone, since the configuration named the power workload as a run
-  name followed by plusargs, which signoff does not read; it now gives the run's plusargs;
-- guard: ``SIGNOFF FAIL`` on slack alone, -0.021 ns on the base's loop path
-  ``u_loop.limit_next_q`` to ``u_loop.distance_q[31]``, which the change order does not touch but
-  whose routes and clock arrivals move by 0.057 ns in all around it; every other check passes.
+  moved, setup +0.104 ns, hold +0.043 ns, 143.63 mW; own checks and 26 of 26 view checks pass;
+- guard, first stage: ``SIGNOFF FAIL`` on ``electrical`` alone, setup +0.093 ns, 238 of 250 cells
+  changed. The change order joined six new registers to a clock net that also feeds three register
+  buffers and a dummy load, which it had counted as one sink, and the net drove 10 pins against the
+  fanout limit of 8. The change order now counts every pin (commit ``a835dff``).
 
-Open for the release: the guard's setup on that path, whose cause is the base's thin margin
-there (+0.036 ns against release 1.0.1's +0.064 ns); then the one clean-checkout ``make -j2
-signoff`` of the final commit with the release bars. Release 1.0.1 below, commit ``00bd949``,
-stays the signed-off release and builds from that commit.
+Open for the release: the one clean-checkout ``make -j2 signoff`` of the final commit with the
+release bars. Release 1.0.1 below, commit ``00bd949``, stays the signed-off release and builds
+from that commit.
 
 Release 1.0.1
 =============

@@ -8,47 +8,41 @@ lines, and streams grid points and axis records to the DMA engine as 128-bit bea
 configures it over AHB-Lite on the 100 MHz fabric clock. It is one flat block in IHP SG13G2 with
 eleven SRAM macros, built with its own Yosys and OpenROAD scripts.
 
-![Routed base revision of run r24 (release 1.1's base), with each unit's registers coloured, the SRAM macros named and the 47 spare clusters framed](runs/r24_layout.png)
+![Routed base revision of run r25 (release 1.1's base), with each unit's registers coloured, the SRAM macros named and the 48 spare clusters framed](runs/r25_layout.png)
 
 **Release 1.1 is in preparation** (doc/release.rst). It adds spare-cell clusters to the base
 revision, a revision field in `ID` that metal can change, hooks for a metal-only change, and a
 third revision, `saintes_acq_metal`, that adds a loss-of-lock interrupt with metal and vias only
 (doc/metal.rst). The guard revision is rebuilt on the new base and reads `ID` 0x5341_0002.
 
-State at this commit: **release 1.1 is not signed off.** Run r24 (`runs/r24_record.rst`) built
-the base from an empty folder (flow at commits `610e98d` and `0c37b04`, the guard and metal stages
-at `b905a70`) and ran a `--record` sign-off of each revision, without the release bars:
+State at this commit: **release 1.1 is not signed off.** Run r25 (`runs/r25_record.rst`) rebuilt
+the base from synthesis with margin for the change orders (flow at commits `7cf1c6c` and
+`d2ce07f`), ran the metal stage at `d2ce07f` and the guard change order at `a835dff`, and signed
+off each revision with `--record`, without the release bars:
 
-| Revision | Run r24 `--record` sign-off | Setup (slow) | Hold (fast) | Power |
+| Revision | Run r25 `--record` sign-off | Setup (slow) | Hold (fast) | Power |
 |---|---|---|---|---|
-| base `saintes_acq` | **SIGNOFF PASS**, 30 passed; own checks pass, view checks 26 of 26 | +0.036 ns | +0.049 ns | 143.15 mW |
-| guard `saintes_acq_eco` | **SIGNOFF FAIL** on slack alone (30 passed): -0.021 ns on the base's loop path `u_loop.limit_next_q` to `distance_q[31]` (2 endpoints); 232 of 250 cells changed; own checks pass, view checks 26 of 26 | -0.021 ns | +0.049 ns | 143.32 mW |
-| metal `saintes_acq_metal` | **SIGNOFF PASS**, 31 passed, `frozen` 8 of 8 with 0 cells added, removed, resized or moved; own checks pass, view checks 26 of 26 (a first run failed power and ir only, on a workload named in a form signoff does not read; fixed and run again) | +0.035 ns | +0.050 ns | 143.14 mW |
+| base `saintes_acq` | **SIGNOFF PASS**, 30 passed; own checks pass, view checks 26 of 26 | +0.104 ns | +0.043 ns | 143.64 mW |
+| guard `saintes_acq_eco` | first stage at `d2ce07f`: **SIGNOFF FAIL** on `electrical` alone (30 passed): clock leaf `clkbuf_leaf_713_clk_acq_regs` drives 10 pins against 8, since the change order counted a leaf's sinks and not the buffers it feeds; fixed at `a835dff`, and the stage and its sign-off are to run again | +0.093 ns | +0.043 ns | 143.81 mW |
+| metal `saintes_acq_metal` | **SIGNOFF PASS**, 31 passed, `frozen` 8 of 8 with 0 cells added, removed, resized or moved; own checks pass, view checks 26 of 26 | +0.104 ns | +0.043 ns | 143.63 mW |
 
-No release-bar run of release 1.1 has been made: the guard revision fails, and the one clean-checkout
-`make -j2 signoff` that releases 1.1 waits for it. The tables under "Targets and results" still
-describe **release 1.0.1 (commit `00bd949`), the last signed-off release**, whose figures come from
-run r21.
+No release-bar run of release 1.1 has been made. The one clean-checkout `make -j2 signoff` that
+releases 1.1 is still to run. The tables under "Targets and results" still describe **release
+1.0.1 (commit `00bd949`), the last signed-off release**, whose figures come from run r21.
 
 ## Release 1.1
 
 | Item | State at this commit |
 |---|---|
-| `ID` revision field from one tie-cell pair a bit (`rtl/revision_tie.sv`) | in the RTL; the base bench reads 0x5341_0001; run r24's guard and metal stages move the read pins of bits 0 and 1, and of bit 1, within their pairs |
-| Spare clusters (`flow/spares.tcl`, stage `5_1_spares`) | run r24: 47 clusters, 1,684 cells, 25,325 um2 (2.05% of the other cells' area on the routed block); the floorplan check passes; four spare flops sized to x2 by the scan repair |
-| Hooks for the metal change (`rtl/metal_hook.sv`) | in the RTL, set by three dry runs (`runs/metal_dry_run.rst`) |
-| Metal revision: specification, patches, bench (19 runs, 8 bad variants caught), stage, sign-off configuration | run r24: the stage uses 22 spares (18 gates, 4 flops) and no new cell; `--record` sign-off passes (table above) |
-| Guard revision on the new base (`ID` 0x5341_0002, spares left alone) | run r24: change order 231 added and 1 resized (232 of 250), spares unchanged, `frozen` 7 of 7; **open**: setup -0.021 ns on the base's loop path (below) |
+| `ID` revision field from one tie-cell pair a bit (`rtl/revision_tie.sv`) | in the RTL; the base bench reads 0x5341_0001; the guard and metal stages move the read pins of bits 0 and 1, and of bit 1, within their pairs |
+| Spare clusters (`flow/spares.tcl`, stage `5_1_spares`) | run r25: 48 clusters, 1,731 cells, 25,926 um2 (2.10% of the other cells' area on the routed block); the floorplan check passes; three spare flops sized to x2 by the scan repair |
+| Hooks for the metal change (`rtl/metal_hook.sv`) | in the RTL, set by three dry runs (`runs/metal_dry_run.rst`); the last-repair stage sizes the buffers on the read hook's paths, which its ties hide from the base's timing |
+| Metal revision: specification, patches, bench (21 runs, 10 bad variants caught), stage, sign-off configuration | run r25: the stage uses 22 spares (16 gates, 2 buffers, 4 flops) and 13 spare diodes, and no new cell; `hrdata_q[6]` +0.858 ns after the change; `--record` sign-off passes (table above) |
+| Guard revision on the new base (`ID` 0x5341_0002, spares left alone) | run r25, first stage: change order 235 added, 2 resized and 1 moved (238 of 250), spares unchanged; setup +0.093 ns; **open**: fanout 10 on one clock leaf (above) |
+| Base margin for change orders | run r25: three delay cones in synthesis and a post-route setup margin of 0.1 ns; base setup +0.104 ns at the slow corner (r24: +0.036 ns on the loop path `u_loop.distance_q[31]`, which the guard's routes took to -0.021 ns) |
 | Tree stage's host-dependent mirroring | cause found, pass removed from the tree stage (doc/physical.rst, Repeatable builds) |
-| Diodes at the three strict-antenna gates of release 1.0.1 (last-repair stage) | in the flow; on run r24's base GDS the probe finds three other gates at 200.1 to 203.0 against 200 (all under 220; doc/physical.rst, Antennas in a strict reading) |
-| Base timing with the spares | run r24: +0.036 ns at the slow corner (r21: +0.064 ns), on `u_loop.limit_next_q` to `u_loop.distance_q[31]`, a path of about 40 gates that no repair in the flow improves |
-| Base, guard and metal revisions signed off with the release bars | **open** |
-
-Why the guard revision fails: its change order leaves the loop path's cells alone, but the routes
-around them change. On the guard's extraction the capture clock of `distance_q[31]` arrives
-0.023 ns earlier, the launch clock 0.007 ns later and the data 0.028 ns later than on the base's,
-which had +0.036 ns of margin. The stage's repair finds no move on that path. The base's margin on
-this path is what the guard lacks; run r24's record gives the analysis.
+| Diodes at the strict-antenna gates (last-repair stage) | in the flow for release 1.0.1's three gates; on run r25's base GDS the probe finds seven other gates at 200.4 to 217.4 against 200 (all under 220; `runs/r25_record.rst`) |
+| Base, guard and metal revisions signed off with the release bars | **open**: the clean-checkout release run |
 
 ## Targets and results (release 1.0.1)
 
@@ -88,24 +82,23 @@ and 0.3 ns setup uncertainty, from `signoff`'s own extraction, unless the row sa
 `signoff/saintes_acq.limits.toml` unchanged. `signoff/pending` is empty. The block is flat, so the
 hierarchy levels do not apply; the base configuration lists no fault of its own (the general ones
 are signoff's). `make signoff` fails unless all three revisions end in `SIGNOFF PASS`, each with
-the release bars. At this commit the three revisions' latest sign-offs are run r24's `--record`
+the release bars. At this commit the three revisions' latest sign-offs are run r25's `--record`
 runs in the table at the top; their figures are in `runs/signoff.csv` and their views in
 `views/base`, `views/guard` and `views/metal`.
 
 The project's own checks (`make own-checks`, doc/verification.rst) check the scan chains, the
 four-state reset, TopMetal2, the clock report and the clock-path slew on each revision's database.
-In run r24 they all passed on the three revisions, and the view checks gave 26 of 26 on each. The
+In run r25 they all passed on the base and metal revisions, and the view checks gave 26 of 26 on
+each. The
 event queue's invariant (`make queue-invariant`) and the digest comparison (`make digest-check`)
 run in CI.
 
-Known weaknesses (also in doc/release.rst): in release 1.1's base (run r24) setup at the slow
-corner is +0.036 ns on a loop path of about 40 gates, and the guard revision built on it misses
-by 0.021 ns there; hold at the fast corner is +0.049 ns; the sign-off's equivalence check compares
-outputs with `scan_en` at 0 only, so the scan outputs rest on the project's own scan shift check;
-survivor 0 of the mutants stays, since no input reaches it; the strict antenna probe finds three
-gates at cumulative ratios of 200.1 to 203.0 against 200 on run r24's base GDS (doc/physical.rst,
-Antennas in a strict reading); the metal bench does not test raising `LOCK_COUNT` in mid-sweep or
-a `LOCK_COUNT` of 0.
+Known weaknesses (also in doc/release.rst): in release 1.1's base (run r25) hold at the fast
+corner is +0.043 ns; the sign-off's equivalence check compares outputs with `scan_en` at 0 only,
+so the scan outputs rest on the project's own scan shift check; survivor 0 of the mutants stays,
+since no input reaches it; the strict antenna probe finds seven gates at cumulative ratios of
+200.4 to 217.4 against 200 on run r25's base GDS (`runs/r25_record.rst`); the synthesized logic
+is 138% of the 32,000-cell estimate (44,068 cells).
 
 ## Layout of the repository
 
@@ -121,7 +114,7 @@ a `LOCK_COUNT` of 0.
 | `eco/` | the change order (mode-hop guard): RTL, model and bench patches, ECO script and dry run; `eco/metal/` the metal revision's patches, bench, mapping and routed stage |
 | `signoff/` | sign-off configuration, limits and open items |
 | `doc/` | specification, interface, guard, metal revision, physical design, verification, integration notes, design review, release notes |
-| `views/` | the committed hand-off views (LEF, Liberty at three corners, SDC of both modes) of run r24's base, guard and metal revisions (generated, `make views-commit`) |
+| `views/` | the committed hand-off views (LEF, Liberty at three corners, SDC of both modes) of run r25's base, guard and metal revisions (generated, `make views-commit`) |
 | `runs/` | run table, run records and layout pictures |
 
 ## Use
@@ -145,8 +138,8 @@ release 1.0.1's two revisions this took 4 h 05 min in run r21, in a fresh clone 
 idle 15-core machine: 2 h 35 min for the base flow at eight threads, 56 min for the change order
 stage at four threads beside the base's sign-off, and 21 to 23 min for each release sign-off; a
 `--record` sign-off, which runs the kit's extra DRC rules, took about 60 min in run r20. In run
-r24 (release 1.1) the base flow took about 1 h 45 min at eight threads, and the metal stage 15 min
-at four threads. `make metal` and `make
+r25 (release 1.1) the base flow took about 1 h 15 min at eight threads, the metal stage 18 min
+and the change order stage 30 min at four threads. `make metal` and `make
 metal-dry-run` run the metal change's routed stage and dry run (doc/metal.rst), and `make
 cell-report` counts a routed block's cells by kind, spares apart. `make antenna-strict` runs the strict antenna
 probe on `FINAL_GDS` (17 to 25 min). Every stage writes
