@@ -29,7 +29,7 @@ Changes from release 1.0.1
 --------------------------
 
 - ``ID`` bits 7:0 come from one ``tiehi``/``tielo`` pair a bit, which synthesis cannot fold.
-- The spare stage places 39 to 47 clusters after global placement, and the floorplan check covers
+- The spare stage places 39 to 48 clusters after global placement, and the floorplan check covers
   them. The cell report (``make cell-report``) counts them apart from the logic cells.
 - The register file keeps three hooks for the metal change (the IRQ read strobes, a kept AND-OR
   ahead of ``hrdata_q[6]`` and a kept OR ahead of ``irq_q``), each set by a dry run of the change

@@ -199,3 +199,37 @@ its three runs (``runs/r24_record.rst``, Metal revision) is the metal revision o
 The figures are on the stage's extraction, each the worst over the three corners. The change costs the read path 0.10 ns, the nets it reroutes pass the router's antenna
 check without a diode, and each clock's worst slack stays within 0.009 ns of the base's
 (clk_acq +0.036, clk_fab +0.150 ns).
+
+The routed stage on run r25's base
+----------------------------------
+
+Run r25 rebuilt the base (``runs/r25_record.rst``). On its third build the stage, unchanged,
+moved the read path past its margin:
+
+.. code-block:: text
+
+   before  u_regs.hrdata_q[6]_reg/D   setup 0.484 hold 0.707
+   after   u_regs.hrdata_q[6]_reg/D   setup -0.043 hold 0.522
+
+The worst path after the change runs from ``ahb_haddr[7]`` through the IRQ_STATUS read strobe
+into the hook's A1 pin, all of it base cells. With the hook's A2 on its tie, that path is constant
+in the base, so no timing of the base had seen it, and two ``sg13g2_buf_1`` on it drove 148 fF and
+116 fF (0.79 ns and 0.58 ns). The base was changed, not the stage: the last-repair stage now sizes
+the buffers on the hook's strobe and output paths to x4 (commit ``d2ce07f``). On the final base
+the stage gives:
+
+.. code-block:: text
+
+   fanout: net19080 would drive 12 pins; spare buffer spare_23_buf_4_0 drives the change's 4 and u_regs.hrdata_q[0]_reg/RESET_B
+   fanout: u_regs.write_index_q[2] would drive 9 pins; spare buffer spare_24_buf_4_0 drives the change's 1 and _45583_/A
+   spares used: 1 mux2_1, 3 and2_1, 3 o21ai_1, 1 or2_1, 5 nand2_1, 1 nor2_1, 1 inv_1, 1 a21oi_1, 2 buf_4, 4 sdfrbpq_1
+   nets created 18, nets whose pins changed 54
+   spare diodes used 13
+   router violations 0, antenna nets 0
+   before  u_regs.hrdata_q[6]_reg/D   setup 0.878 hold 0.604
+   after   u_regs.hrdata_q[6]_reg/D   setup 0.858 hold 0.428
+   after   u_regs.irq_q_reg/D         setup 7.396 hold 0.414
+   worst clk_acq setup 0.104 ns, hold 0.040 ns; worst clk_fab setup 0.110 ns, hold 0.052 ns
+
+The change costs the read path 0.020 ns. Two nets needed diodes in the first antenna round, which
+the stage took from the spare clusters (13 in all, on the fanout branch and the reset net).

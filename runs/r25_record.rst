@@ -146,3 +146,15 @@ Ant.b and first over the limit on Metal3, at cumulative ratios of 217.4, 205.1, 
 200.4 (two) against 200; all are under 220. The nearest input pins are bank 5's ``A_BIST_DIN[8]``
 and ``A_BIST_DIN[2]`` (one shared tie net), ``_78844_/A0`` (a mux2 on ``u_queue.release_item[7]``),
 bank 6's ``A_DIN[18]``, and ``_80863_/A0`` and ``A1``. They were not repaired.
+
+Metal revision
+--------------
+
+``make metal`` ran the stage on the final base at four threads in 18 min; its report is in
+``runs/metal_dry_run.rst`` (The routed stage on run r25's base). It uses 22 spares (16 gates, two
+buffers and four flops) and 13 spare diodes, reroutes 54 nets and leaves 0 router violations.
+``make signoff-metal`` with ``--record``: ``SIGNOFF PASS saintes_acq_metal: 31 passed``; not
+applicable: levels, faults, record. ``frozen`` passed 8 of 8 with 0 cells added, removed, resized
+or moved. Setup +0.104 ns, hold +0.043 ns at the fast corner, 143.63 mW. Its own checks passed and
+the view checks gave 26 of 26. The bench behind it has 21 runs and 10 bad variants
+(``LOCK_COUNT`` raised in mid-sweep and ``LOCK_COUNT`` at 0 are new).

@@ -61,3 +61,8 @@ r22b_base_spares,RTL ca8b1e3,global route,-2.085,-0.011,,0.109,0,,,,r22 from its
 r24_base_record,RTL 8a02782 with the hooks,sign-off,0.036,0.150,,0.049,0,0,1263030,56.7,SIGNOFF PASS with --record (30 passed) at 0c37b04 (stages to the useful-skew stage at 610e98d); built from an empty folder; own checks and 26 of 26 view checks pass; last-repair stage fixed for EST-0104; strict antenna probe: 3 gates at 200.1 to 203.0
 r24_guard_record,guard RTL on r24 base,change order and sign-off,-0.021,,,0.049,0,0,1267410,,SIGNOFF FAIL with --record at b905a70 on slack alone (30 passed): u_loop.limit_next_q to distance_q[31] on the base's path; 231 added 1 resized (232 of 250); spares unchanged; own and view checks pass
 r24_metal_record,metal RTL on r24 base,metal stage and sign-off,0.035,,,0.050,0,0,1263030,,SIGNOFF PASS with --record at a559102 (31 passed; frozen 8 of 8; 0 cells added removed resized or moved; own and view checks pass); a first run at b905a70 failed power and ir alone on a misnamed workload; 22 spares used
+r25_tree_two_cones,RTL 8a02782 with the loop and lane delay cones,clock tree,-0.377,0.077,,0.050,,,,,stopped after the tree stage: the writer's gap count became the worst path; third cone and post-route margin of 0.1 ns added
+r25_tree_stop,RTL 8a02782 with three delay cones,clock tree,,,,,,,,,stopped at the tree stage's legalization (DPL-0036): a dummy load 3.7 um below the core under the line table's halo; cells outside the core now pulled in
+r25_base_record,RTL 8a02782 with three delay cones,sign-off,0.104,0.110,,0.043,0,0,1262430,56.7,SIGNOFF PASS with --record (30 passed) at d2ce07f (stages to the useful-skew stage at 7cf1c6c); own checks and 26 of 26 view checks pass; a first base failed electrical on bank 1 byte-mask pins on a shared tie at the fast corner; strict antenna probe: 7 gates at 200.4 to 217.4
+r25_metal_record,metal RTL on r25 base,metal stage and sign-off,0.104,,,0.043,0,0,1262430,,SIGNOFF PASS with --record at d2ce07f (31 passed; frozen 8 of 8; 0 cells added removed resized or moved; own and view checks pass); 22 spares and 13 spare diodes; hrdata_q[6] +0.858 ns after the change (-0.043 ns before the last repair sized the hook's buffers)
+r25_guard_first,guard RTL on r25 base,change order and sign-off,0.093,,,0.043,0,0,1266800,,SIGNOFF FAIL with --record at d2ce07f on electrical alone (30 passed): clkbuf_leaf_713_clk_acq_regs drives 10 pins against 8; 235 added 2 resized 1 moved (238 of 250); change order's leaf count fixed at a835dff
