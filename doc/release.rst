@@ -68,10 +68,12 @@ with the margins above and signed off each revision with ``--record``, without t
   checks and 26 of 26 view checks pass;
 - metal: ``SIGNOFF PASS`` (31 passed), ``frozen`` 8 of 8 with 0 cells added, removed, resized or
   moved, setup +0.104 ns, hold +0.043 ns, 143.63 mW; own checks and 26 of 26 view checks pass;
-- guard, first stage: ``SIGNOFF FAIL`` on ``electrical`` alone, setup +0.093 ns, 238 of 250 cells
-  changed. The change order joined six new registers to a clock net that also feeds three register
-  buffers and a dummy load, which it had counted as one sink, and the net drove 10 pins against the
-  fanout limit of 8. The change order now counts every pin (commit ``a835dff``).
+- guard: ``SIGNOFF PASS`` (31 passed), 236 cells added, 2 resized and 1 moved (239 of 250), the
+  spares unchanged, setup +0.093 ns, hold +0.043 ns, 143.83 mW; own checks and 26 of 26 view
+  checks pass. A first stage failed ``electrical`` alone: the change order joined six new
+  registers to a clock net that also feeds three register buffers and a dummy load, which it had
+  counted as one sink, and the net drove 10 pins against the fanout limit of 8. The change order
+  now counts every pin (commit ``a835dff``).
 
 Open for the release: the one clean-checkout ``make -j2 signoff`` of the final commit with the
 release bars. Release 1.0.1 below, commit ``00bd949``, stays the signed-off release and builds

@@ -158,3 +158,30 @@ applicable: levels, faults, record. ``frozen`` passed 8 of 8 with 0 cells added,
 or moved. Setup +0.104 ns, hold +0.043 ns at the fast corner, 143.63 mW. Its own checks passed and
 the view checks gave 26 of 26. The bench behind it has 21 runs and 10 bad variants
 (``LOCK_COUNT`` raised in mid-sweep and ``LOCK_COUNT`` at 0 are new).
+
+Guard revision
+--------------
+
+The first change order stage ran at ``d2ce07f``: 235 cells added, 2 resized and 1 moved (238 of
+250), the spares unchanged, setup +0.093 ns on sign-off's extraction. Its ``--record`` sign-off
+failed ``electrical`` alone: ``clkbuf_leaf_713_clk_acq_regs`` drove 10 pins against 8. That net
+feeds three register buffers and a dummy load; the change order counted the dummy load as its one
+sink and joined six new registers to it. Commit ``a835dff`` counts every pin of a leaf within the
+fanout limit, and the stage ran again there (30 min at four threads):
+
+.. code-block:: text
+
+   cells added 236, resized 2, moved 1: 239 of the 250 allowed; removed 0; antenna diodes added 24
+   spare cells unchanged: 1731
+   slow setup slack clk_acq 0.093 ns, clk_fab 0.106 ns; fast hold slack clk_acq 0.041 ns
+
+``make signoff-guard`` with ``--record``: ``SIGNOFF PASS saintes_acq_eco: 31 passed``; not
+applicable: levels, faults, record. ``frozen`` 7 of 7, setup +0.093 ns (the base's +0.104 ns less
+0.011 ns, at ``u_writer.dropped_points_q[4]``), hold +0.043 ns at the fast corner, 143.83 mW.
+The loop path that failed in run r24 is not among the sign-off report's worst endpoints.
+
+Not done
+--------
+
+No release-bar sign-off and no clean-checkout ``make -j2 signoff`` were run on this build. The
+second and third builds were compared by digest up to detailed placement only.

@@ -66,3 +66,4 @@ r25_tree_stop,RTL 8a02782 with three delay cones,clock tree,,,,,,,,,stopped at t
 r25_base_record,RTL 8a02782 with three delay cones,sign-off,0.104,0.110,,0.043,0,0,1262430,56.7,SIGNOFF PASS with --record (30 passed) at d2ce07f (stages to the useful-skew stage at 7cf1c6c); own checks and 26 of 26 view checks pass; a first base failed electrical on bank 1 byte-mask pins on a shared tie at the fast corner; strict antenna probe: 7 gates at 200.4 to 217.4
 r25_metal_record,metal RTL on r25 base,metal stage and sign-off,0.104,,,0.043,0,0,1262430,,SIGNOFF PASS with --record at d2ce07f (31 passed; frozen 8 of 8; 0 cells added removed resized or moved; own and view checks pass); 22 spares and 13 spare diodes; hrdata_q[6] +0.858 ns after the change (-0.043 ns before the last repair sized the hook's buffers)
 r25_guard_first,guard RTL on r25 base,change order and sign-off,0.093,,,0.043,0,0,1266800,,SIGNOFF FAIL with --record at d2ce07f on electrical alone (30 passed): clkbuf_leaf_713_clk_acq_regs drives 10 pins against 8; 235 added 2 resized 1 moved (238 of 250); change order's leaf count fixed at a835dff
+r25_guard_record,guard RTL on r25 base,change order and sign-off,0.093,,,0.043,0,0,1266800,,SIGNOFF PASS with --record at a835dff (31 passed; frozen 7 of 7; 236 added 2 resized 1 moved: 239 of 250; spares unchanged; own and view checks pass)

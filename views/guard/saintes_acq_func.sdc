@@ -39,28 +39,28 @@ set_max_delay 8.0 -ignore_clock_latency -from [get_ports {rst_acq_n rst_fab_n}]
 set_false_path -hold -from [get_ports {rst_acq_n rst_fab_n}]
 
 # west ports on clk_acq
-# clk_acq budgets count from u_resampler.u_delay.ring[1333]_reg/CLK, the register nearest the mean arrival of clk_acq over every corner
-set_input_delay -clock clk_acq -reference_pin [get_pins {u_resampler.u_delay.ring[1333]_reg/CLK}] -max 3.5 [get_ports {adc_data* adc_valid sweep_start}]
-set_input_delay -clock clk_acq -reference_pin [get_pins {u_resampler.u_delay.ring[1333]_reg/CLK}] -min 0.0 [get_ports {adc_data* adc_valid sweep_start}]
+# clk_acq budgets count from u_writer.dropped_points_q[2]_reg/CLK, the register nearest the mean arrival of clk_acq over every corner
+set_input_delay -clock clk_acq -reference_pin [get_pins {u_writer.dropped_points_q[2]_reg/CLK}] -max 3.5 [get_ports {adc_data* adc_valid sweep_start}]
+set_input_delay -clock clk_acq -reference_pin [get_pins {u_writer.dropped_points_q[2]_reg/CLK}] -min 0.0 [get_ports {adc_data* adc_valid sweep_start}]
 # scan ports idle in this mode and carry the budgets of their side
-set_input_delay -clock clk_acq -reference_pin [get_pins {u_resampler.u_delay.ring[1333]_reg/CLK}] -max 3.5 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
-set_input_delay -clock clk_acq -reference_pin [get_pins {u_resampler.u_delay.ring[1333]_reg/CLK}] -min 0.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
-set_output_delay -clock clk_acq -reference_pin [get_pins {u_resampler.u_delay.ring[1333]_reg/CLK}] -max 4.5 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
-set_output_delay -clock clk_acq -reference_pin [get_pins {u_resampler.u_delay.ring[1333]_reg/CLK}] -min 0.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
+set_input_delay -clock clk_acq -reference_pin [get_pins {u_writer.dropped_points_q[2]_reg/CLK}] -max 3.5 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
+set_input_delay -clock clk_acq -reference_pin [get_pins {u_writer.dropped_points_q[2]_reg/CLK}] -min 0.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
+set_output_delay -clock clk_acq -reference_pin [get_pins {u_writer.dropped_points_q[2]_reg/CLK}] -max 4.5 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
+set_output_delay -clock clk_acq -reference_pin [get_pins {u_writer.dropped_points_q[2]_reg/CLK}] -min 0.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
 
 # east ports on clk_fab
-# clk_fab budgets count from u_drain.axis_read_addr_q[6]_reg/CLK, the register nearest the mean arrival of clk_fab over every corner
-set_input_delay -clock clk_fab -reference_pin [get_pins {u_drain.axis_read_addr_q[6]_reg/CLK}] -max 4.0 [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hburst* ahb_hprot* ahb_hmastlock ahb_hready ahb_hwdata* drain_ready}]
-set_input_delay -clock clk_fab -reference_pin [get_pins {u_drain.axis_read_addr_q[6]_reg/CLK}] -min 0.0 [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hburst* ahb_hprot* ahb_hmastlock ahb_hready ahb_hwdata* drain_ready}]
-set_output_delay -clock clk_fab -reference_pin [get_pins {u_drain.axis_read_addr_q[6]_reg/CLK}] -max 4.5 [get_ports {ahb_hrdata* ahb_hreadyout ahb_hresp drain_data* drain_kind drain_valid irq}]
-set_output_delay -clock clk_fab -reference_pin [get_pins {u_drain.axis_read_addr_q[6]_reg/CLK}] -min 0.0 [get_ports {ahb_hrdata* ahb_hreadyout ahb_hresp drain_data* drain_kind drain_valid irq}]
-set_input_delay -clock clk_fab -reference_pin [get_pins {u_drain.axis_read_addr_q[6]_reg/CLK}] -max 4.0 [get_ports {scan_in[6] scan_in[7]}]
-set_input_delay -clock clk_fab -reference_pin [get_pins {u_drain.axis_read_addr_q[6]_reg/CLK}] -min 0.0 [get_ports {scan_in[6] scan_in[7]}]
-set_output_delay -clock clk_fab -reference_pin [get_pins {u_drain.axis_read_addr_q[6]_reg/CLK}] -max 4.5 [get_ports {scan_out[6] scan_out[7]}]
-set_output_delay -clock clk_fab -reference_pin [get_pins {u_drain.axis_read_addr_q[6]_reg/CLK}] -min 0.0 [get_ports {scan_out[6] scan_out[7]}]
+# clk_fab budgets count from u_settings.held_q[27]_reg/CLK, the register nearest the mean arrival of clk_fab over every corner
+set_input_delay -clock clk_fab -reference_pin [get_pins {u_settings.held_q[27]_reg/CLK}] -max 4.0 [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hburst* ahb_hprot* ahb_hmastlock ahb_hready ahb_hwdata* drain_ready}]
+set_input_delay -clock clk_fab -reference_pin [get_pins {u_settings.held_q[27]_reg/CLK}] -min 0.0 [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hburst* ahb_hprot* ahb_hmastlock ahb_hready ahb_hwdata* drain_ready}]
+set_output_delay -clock clk_fab -reference_pin [get_pins {u_settings.held_q[27]_reg/CLK}] -max 4.5 [get_ports {ahb_hrdata* ahb_hreadyout ahb_hresp drain_data* drain_kind drain_valid irq}]
+set_output_delay -clock clk_fab -reference_pin [get_pins {u_settings.held_q[27]_reg/CLK}] -min 0.0 [get_ports {ahb_hrdata* ahb_hreadyout ahb_hresp drain_data* drain_kind drain_valid irq}]
+set_input_delay -clock clk_fab -reference_pin [get_pins {u_settings.held_q[27]_reg/CLK}] -max 4.0 [get_ports {scan_in[6] scan_in[7]}]
+set_input_delay -clock clk_fab -reference_pin [get_pins {u_settings.held_q[27]_reg/CLK}] -min 0.0 [get_ports {scan_in[6] scan_in[7]}]
+set_output_delay -clock clk_fab -reference_pin [get_pins {u_settings.held_q[27]_reg/CLK}] -max 4.5 [get_ports {scan_out[6] scan_out[7]}]
+set_output_delay -clock clk_fab -reference_pin [get_pins {u_settings.held_q[27]_reg/CLK}] -min 0.0 [get_ports {scan_out[6] scan_out[7]}]
 
 # pass-through bus on clk_fab
-set_input_delay -clock clk_fab -reference_pin [get_pins {u_drain.axis_read_addr_q[6]_reg/CLK}] -max 5.0 [get_ports pt_in*]
-set_input_delay -clock clk_fab -reference_pin [get_pins {u_drain.axis_read_addr_q[6]_reg/CLK}] -min 0.0 [get_ports pt_in*]
-set_output_delay -clock clk_fab -reference_pin [get_pins {u_drain.axis_read_addr_q[6]_reg/CLK}] -max 5.0 [get_ports pt_out*]
-set_output_delay -clock clk_fab -reference_pin [get_pins {u_drain.axis_read_addr_q[6]_reg/CLK}] -min 0.0 [get_ports pt_out*]
+set_input_delay -clock clk_fab -reference_pin [get_pins {u_settings.held_q[27]_reg/CLK}] -max 5.0 [get_ports pt_in*]
+set_input_delay -clock clk_fab -reference_pin [get_pins {u_settings.held_q[27]_reg/CLK}] -min 0.0 [get_ports pt_in*]
+set_output_delay -clock clk_fab -reference_pin [get_pins {u_settings.held_q[27]_reg/CLK}] -max 5.0 [get_ports pt_out*]
+set_output_delay -clock clk_fab -reference_pin [get_pins {u_settings.held_q[27]_reg/CLK}] -min 0.0 [get_ports pt_out*]

@@ -23,7 +23,7 @@ off each revision with `--record`, without the release bars:
 | Revision | Run r25 `--record` sign-off | Setup (slow) | Hold (fast) | Power |
 |---|---|---|---|---|
 | base `saintes_acq` | **SIGNOFF PASS**, 30 passed; own checks pass, view checks 26 of 26 | +0.104 ns | +0.043 ns | 143.64 mW |
-| guard `saintes_acq_eco` | first stage at `d2ce07f`: **SIGNOFF FAIL** on `electrical` alone (30 passed): clock leaf `clkbuf_leaf_713_clk_acq_regs` drives 10 pins against 8, since the change order counted a leaf's sinks and not the buffers it feeds; fixed at `a835dff`, and the stage and its sign-off are to run again | +0.093 ns | +0.043 ns | 143.81 mW |
+| guard `saintes_acq_eco` | **SIGNOFF PASS**, 31 passed; 236 added, 2 resized and 1 moved (239 of 250), spares unchanged; own checks pass, view checks 26 of 26. A first stage at `d2ce07f` failed `electrical` alone: a clock leaf drove 10 pins against 8, since the change order counted a leaf's sinks and not the buffers it feeds (fixed at `a835dff`) | +0.093 ns | +0.043 ns | 143.83 mW |
 | metal `saintes_acq_metal` | **SIGNOFF PASS**, 31 passed, `frozen` 8 of 8 with 0 cells added, removed, resized or moved; own checks pass, view checks 26 of 26 | +0.104 ns | +0.043 ns | 143.63 mW |
 
 No release-bar run of release 1.1 has been made. The one clean-checkout `make -j2 signoff` that
@@ -38,7 +38,7 @@ releases 1.1 is still to run. The tables under "Targets and results" still descr
 | Spare clusters (`flow/spares.tcl`, stage `5_1_spares`) | run r25: 48 clusters, 1,731 cells, 25,926 um2 (2.10% of the other cells' area on the routed block); the floorplan check passes; three spare flops sized to x2 by the scan repair |
 | Hooks for the metal change (`rtl/metal_hook.sv`) | in the RTL, set by three dry runs (`runs/metal_dry_run.rst`); the last-repair stage sizes the buffers on the read hook's paths, which its ties hide from the base's timing |
 | Metal revision: specification, patches, bench (21 runs, 10 bad variants caught), stage, sign-off configuration | run r25: the stage uses 22 spares (16 gates, 2 buffers, 4 flops) and 13 spare diodes, and no new cell; `hrdata_q[6]` +0.858 ns after the change; `--record` sign-off passes (table above) |
-| Guard revision on the new base (`ID` 0x5341_0002, spares left alone) | run r25, first stage: change order 235 added, 2 resized and 1 moved (238 of 250), spares unchanged; setup +0.093 ns; **open**: fanout 10 on one clock leaf (above) |
+| Guard revision on the new base (`ID` 0x5341_0002, spares left alone) | run r25: change order 236 added, 2 resized and 1 moved (239 of 250), spares unchanged, `frozen` 7 of 7, setup +0.093 ns; `--record` sign-off passes (table above) |
 | Base margin for change orders | run r25: three delay cones in synthesis and a post-route setup margin of 0.1 ns; base setup +0.104 ns at the slow corner (r24: +0.036 ns on the loop path `u_loop.distance_q[31]`, which the guard's routes took to -0.021 ns) |
 | Tree stage's host-dependent mirroring | cause found, pass removed from the tree stage (doc/physical.rst, Repeatable builds) |
 | Diodes at the strict-antenna gates (last-repair stage) | in the flow for release 1.0.1's three gates; on run r25's base GDS the probe finds seven other gates at 200.4 to 217.4 against 200 (all under 220; `runs/r25_record.rst`) |
@@ -88,8 +88,7 @@ runs in the table at the top; their figures are in `runs/signoff.csv` and their 
 
 The project's own checks (`make own-checks`, doc/verification.rst) check the scan chains, the
 four-state reset, TopMetal2, the clock report and the clock-path slew on each revision's database.
-In run r25 they all passed on the base and metal revisions, and the view checks gave 26 of 26 on
-each. The
+In run r25 they all passed on the three revisions, and the view checks gave 26 of 26 on each. The
 event queue's invariant (`make queue-invariant`) and the digest comparison (`make digest-check`)
 run in CI.
 
