@@ -67,3 +67,6 @@ r25_base_record,RTL 8a02782 with three delay cones,sign-off,0.104,0.110,,0.043,0
 r25_metal_record,metal RTL on r25 base,metal stage and sign-off,0.104,,,0.043,0,0,1262430,,SIGNOFF PASS with --record at d2ce07f (31 passed; frozen 8 of 8; 0 cells added removed resized or moved; own and view checks pass); 22 spares and 13 spare diodes; hrdata_q[6] +0.858 ns after the change (-0.043 ns before the last repair sized the hook's buffers)
 r25_guard_first,guard RTL on r25 base,change order and sign-off,0.093,,,0.043,0,0,1266800,,SIGNOFF FAIL with --record at d2ce07f on electrical alone (30 passed): clkbuf_leaf_713_clk_acq_regs drives 10 pins against 8; 235 added 2 resized 1 moved (238 of 250); change order's leaf count fixed at a835dff
 r25_guard_record,guard RTL on r25 base,change order and sign-off,0.093,,,0.043,0,0,1266800,,SIGNOFF PASS with --record at a835dff (31 passed; frozen 7 of 7; 236 added 2 resized 1 moved: 239 of 250; spares unchanged; own and view checks pass)
+r26_base_release,RTL 8a02782 with three delay cones,sign-off,0.104,0.110,,0.043,0,0,1262427,56.7,SIGNOFF PASS with the release bars: 31 passed (lock 2 of 2; rebuilt 6 of 6; record 16 of 16); one make -j2 signoff in a fresh clone of 5fc34ec with an empty build folder (1 h 57 min for all three revisions); digests equal to r25's at all 16 stages; own checks and 26 of 26 view checks pass
+r26_guard_release,guard RTL on r26 base,change order and sign-off,0.093,,,0.043,0,0,1266816,56.8,SIGNOFF PASS saintes_acq_eco with the release bars: 32 passed (rebuilt 6 of 6; record 17 of 17; frozen 7 of 7; goals 6 of 6); 236 added 2 resized 1 moved (239 of 250); spares unchanged; database and GDS digests equal to r25's; own checks and 26 of 26 view checks pass; same make run as r26_base_release
+r26_metal_release,metal RTL on r26 base,metal stage and sign-off,0.104,,,0.043,0,0,1262427,56.7,SIGNOFF PASS saintes_acq_metal with the release bars: 32 passed (rebuilt 6 of 6; record 16 of 16; frozen 8 of 8; goals 6 of 6 with 0 cells added removed resized or moved); 22 spares and 13 spare diodes; database and GDS digests equal to r25's; own checks and 26 of 26 view checks pass; same make run as r26_base_release
