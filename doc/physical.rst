@@ -267,18 +267,20 @@ and after, and the spares within 150 um of ``hrdata_q[6]``, ``irq_q`` and the ho
 .. list-table::
    :header-rows: 1
 
-   * - Run r23 (commit ``acf4d17``)
+   * - Release 1.1 (run r26)
      - Figure
-   * - clusters (on the 300 um grid, in the zones)
-     - 47 (28, 19)
+   * - clusters
+     - 48
    * - spare cells (flops, gates, diodes, ties)
-     - 1,684 (188, 940, 208, 348)
+     - 1,731 (192, 960, 222, 357)
    * - spare area
-     - 25,318 um2, 2.25% of the other standard cells
+     - 25,921 um2, 2.31% of the other standard cells
    * - utilization at global placement, without and with spares
-     - 53.84%, 54.37%
+     - 53.78%, 54.32%
    * - spare gates and flops within 150 um of the read hook, of the interrupt hook
-     - 72, 130
+     - 72, 164
+   * - spare gates and flops within 150 um of ``hrdata_q[6]``
+     - 110
 
 The plan's estimate of about 35 clusters and 1% of the cell area counted fewer ties: a cluster's
 42 gate inputs, four ``D`` pins and its diodes take six or seven ``tielo`` cells at eight pins each,
@@ -293,11 +295,10 @@ On run r23's placed block without spares the cluster and reach checks fail.
 The spare flops stay free of ``dont_touch``, since a ``dont_touch`` flop stops the clock tree
 builder, so the design-rule repair after scan stitching may size them: in run r24 it took four of
 the 188 to ``sg13g2_sdfrbpq_2``, each on a long scan hop. They remain spares; the metal stage takes
-only x1 flops. The routed block of run r24 (``make cell-report``) holds the same 1,684 spare cells
-(25,325 um2, 2.05% of the other standard cells after the tree and repairs; utilization 56.18%
-without the spares and 56.71% with them). No spare lies within 150 um of ``hrdata_q[6]`` itself,
-which the placer put in the middle gap between the bank stacks; its hook, which the change drives,
-has 72 within 150 um.
+only x1 flops. In release 1.1 it sized three of the 192. The routed block of release 1.1 (``make cell-report`` on
+run r25, whose database r26 rebuilt equal by digest) holds the same 1,731 spare cells (25,926 um2,
+2.10% of the other standard cells after the tree and repairs; utilization 56.15% without the
+spares and 56.69% with them).
 
 ``ID`` bits 7:0 hold the revision (Registers in :doc:`interface`). Each bit comes from its own pair
 of ``sg13g2_tiehi`` and ``sg13g2_tielo`` cells in ``rtl/revision_tie.sv``, which synthesis sees as
@@ -657,6 +658,16 @@ choice into it. It was removed from the end of the tree stage, so that the spare
 stage sees first, cannot carry such a difference on. The mirroring pass of the detailed-placement
 stage, which the same stage's later legalization undoes, is kept, since the repairs in between read
 its pin positions; its result has been equal on every host so far.
+
+Release 1.1
+~~~~~~~~~~~
+
+Run r26, the release run of release 1.1, built commit ``5fc34ec`` in a fresh clone with an empty
+build folder on the same host as run r25, whose base stages were built at commits ``7cf1c6c`` and
+``d2ce07f`` with the same stage inputs. The two builds' digests are equal at all 16 stages, the
+spare stage included, and the guard's and metal revision's routed databases and GDS files are
+equal too (``runs/digests/r25_flow.txt``, ``r26_guard.txt`` and ``r26_metal.txt``). No rebuild of
+release 1.1 on another host has been made.
 
 Shift-mode budgets
 ------------------

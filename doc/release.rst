@@ -1,5 +1,5 @@
-Release 1.1 (in preparation)
-============================
+Release 1.1
+===========
 
 Release 1.1 of ``saintes_acq`` adds what a block needs for fixes after tape-out and proves it with
 one: spare cells in the base revision, a revision field in ``ID`` that metal and vias can change,
@@ -58,26 +58,127 @@ Changes from release 1.0.1
 - The metal revision's bench has two more runs (``LOCK_COUNT`` raised in mid-sweep, and
   ``LOCK_COUNT`` at 0) and ten bad variants (:doc:`metal`, Verification).
 
-State
------
+Builds
+------
 
-Release 1.1 is not signed off. Run r25 (``runs/r25_record.rst``) rebuilt the base from synthesis
-with the margins above and signed off each revision with ``--record``, without the release bars:
+Run r25 built the base from synthesis, the guard and metal revisions on its routed database, each
+revision's views, and a ``--record`` sign-off of each (``runs/r25_record.rst``). The committed
+views in ``views/base``, ``views/guard`` and ``views/metal`` and the figures in
+``runs/signoff.csv`` come from r25.
 
-- base: ``SIGNOFF PASS`` (30 passed), setup +0.104 ns, hold +0.043 ns at fast, 143.64 mW; own
-  checks and 26 of 26 view checks pass;
-- metal: ``SIGNOFF PASS`` (31 passed), ``frozen`` 8 of 8 with 0 cells added, removed, resized or
-  moved, setup +0.104 ns, hold +0.043 ns, 143.63 mW; own checks and 26 of 26 view checks pass;
-- guard: ``SIGNOFF PASS`` (31 passed), 236 cells added, 2 resized and 1 moved (239 of 250), the
-  spares unchanged, setup +0.093 ns, hold +0.043 ns, 143.83 mW; own checks and 26 of 26 view
-  checks pass. A first stage failed ``electrical`` alone: the change order joined six new
-  registers to a clock net that also feeds three register buffers and a dummy load, which it had
-  counted as one sink, and the net drove 10 pins against the fanout limit of 8. The change order
-  now counts every pin (commit ``a835dff``).
+Run r26 is the release run: a fresh clone of ``5fc34ec`` beside the project's folder with an empty
+build folder, which ran ``make -j2 signoff`` once with the default flags, without any
+fast-forward, and exited 0 after 1 h 57 min (``runs/r26_release.rst``). Its digests equal r25's at
+all 16 stages, and its guard and metal databases and GDS files equal r25's. The views that it built
+equal the committed ones, and every recorded figure lies within the release bar's 2%.
 
-Open for the release: the one clean-checkout ``make -j2 signoff`` of the final commit with the
-release bars. Release 1.0.1 below, commit ``00bd949``, stays the signed-off release and builds
-from that commit.
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Revision
+     - Run and commit
+     - Sign-off
+   * - base
+     - r26, ``5fc34ec``
+     - ``SIGNOFF PASS saintes_acq: 31 passed; not applicable: frozen, levels, faults`` with the
+       release bars (``lock`` 2 of 2, ``rebuilt`` 6 of 6, ``record`` 16 of 16), the own checks and
+       the view checks (26 of 26) passing
+   * - guard
+     - r26, ``5fc34ec``
+     - the change order stage made 239 of the 250 changes allowed (236 added, 2 resized, 1 moved),
+       the spares unchanged; ``SIGNOFF PASS saintes_acq_eco: 32 passed; not applicable: levels,
+       faults`` with the release bars (``rebuilt`` 6 of 6, ``record`` 17 of 17, ``frozen`` 7 of 7,
+       goals 6 of 6), the own checks and the view checks (26 of 26) passing
+   * - metal
+     - r26, ``5fc34ec``
+     - the metal stage used 22 spares and 13 spare diodes and rerouted 54 nets; ``SIGNOFF PASS
+       saintes_acq_metal: 32 passed; not applicable: levels, faults`` with the release bars
+       (``rebuilt`` 6 of 6, ``record`` 16 of 16, ``frozen`` 8 of 8 with the base layers and
+       placement unchanged, goals 6 of 6 with 0 cells added, removed, resized or moved), the own
+       checks and the view checks (26 of 26) passing
+   * - base, metal
+     - r25, ``d2ce07f``
+     - ``--record``: ``SIGNOFF PASS``, 30 and 31 passed
+   * - guard
+     - r25, ``d2ce07f``
+     - ``--record``: ``SIGNOFF FAIL`` on ``electrical`` alone (a clock leaf at 10 pins against 8);
+       the change order's leaf count was fixed at ``a835dff``
+   * - guard
+     - r25, ``a835dff``
+     - ``--record``: ``SIGNOFF PASS``, 31 passed
+
+Figures of run r26 (sign-off's, slow corner unless named):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - Guard
+     - Metal
+   * - setup
+     - +0.104 ns
+     - +0.093 ns
+     - +0.104 ns
+   * - hold, fast corner
+     - +0.043 ns
+     - +0.043 ns
+     - +0.043 ns
+   * - power (typical, workload)
+     - 143.6 mW
+     - 143.8 mW
+     - 143.6 mW
+   * - static IR drop
+     - 0.205%
+     - 0.205%
+     - 0.205%
+   * - wire
+     - 4.81 m
+     - 4.84 m
+     - 4.81 m
+   * - lines, branches covered
+     - 97.97%, 96.41%
+     - 98.01%, 96.30%
+     - 97.99%, 96.25%
+
+Contents
+--------
+
+- RTL (``rtl/``), the reference model (``model/``), the top-level bench (``tb/``) and the unit,
+  loop closure and queue invariant tests (``tests/``).
+- The flow (``flow/``), with the spare stage after global placement. ``make gds`` rebuilds the
+  base revision from synthesis.
+- The change order (``eco/``) and the metal change (``eco/metal/``): RTL, model and bench patches
+  and their stages, ``make eco`` and ``make metal``.
+- The hand-off views of the three revisions in ``views/base``, ``views/guard`` and
+  ``views/metal`` (:doc:`integration`).
+- Sign-off configurations ``signoff/saintes_acq.toml``, ``signoff/saintes_acq_eco.toml`` and
+  ``signoff/saintes_acq_metal.toml``, each including the specification's limits
+  ``signoff/saintes_acq.limits.toml`` unchanged. ``signoff/pending`` is empty.
+
+Open items
+----------
+
+- Thin margins: hold at the fast corner +0.043 ns on all three revisions, setup +0.093 ns on the
+  guard revision, and the worst memory input at 0.560 ns against 0.595 ns.
+- The strict antenna probe (``make antenna-strict``, not part of sign-off) finds seven gates at
+  cumulative ratios of 200.4 to 217.4 against the kit's 200 on the base GDS (run r25, which r26
+  rebuilt equal by digest), all under 220. The last-repair stage's diodes sit at release 1.0.1's
+  three gates, two of which are not in this netlist. They were not repaired.
+- Synthesized logic is 138% of the 32,000-cell estimate (44,068 logic cells); the three delay cones
+  added 1,321.
+- The guard revision's change takes 239 of the 250 cells allowed, so a further change on that
+  database has little room.
+- Survivor 0 of the mutant set stays: no input reaches it, and ``make queue-invariant`` asserts the
+  invariant that makes it unreachable.
+- The sign-off's equivalence check compares outputs with ``scan_en`` at 0 only; the scan outputs
+  rest on the project's own scan shift check.
+- Density is not checked by sign-off, and a release sign-off runs the kit's main DRC deck only;
+  the kit's extra rules ran clean in run r25's ``--record`` sign-offs of the same databases.
+- Release 1.1 has been built on one host only.
+
+Release 1.0.1 (commit ``00bd949``) is the previous release and builds from that commit.
 
 Release 1.0.1
 =============
