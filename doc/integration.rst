@@ -4,35 +4,61 @@ Integration notes
 ``saintes_acq`` is a flat hard block of 2,790.72 x 1,753.92 um in IHP SG13G2.
 Its signal pins lie on the die edges on Metal2 and Metal3 as :doc:`interface`
 places them, its supplies are the TopMetal1 straps, and TopMetal2 above it is
-left to the chip. It is delivered in two revisions with the same outline,
-pins, clock tree, macros and power grid. The base revision has no mode-hop
-guard, and the guard revision is the base database with the change order of
-:doc:`guard` applied as an ECO.
+left to the chip. Release 1.1 delivers it in three revisions with the same
+outline, pins, clock tree, macros and power grid. The guard and metal
+revisions are both made on the base revision's routed database, and neither
+contains the other's change.
 
-The supply and clock figures below come from the routed database of run r20
-(``runs/r20_release.rst``), the base revision's database of release 1.0.1, and
-the rest of the layout figures from run r09 (``runs/r09_clean_signoff.rst``),
-which is not signed off and will be replaced by the final run's figures.
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 20 44
+
+   * - Revision
+     - ``ID``
+     - Routed database
+     - Contents
+   * - base (``saintes_acq``)
+     - 0x5341_0001
+     - ``build/flow``
+     - the frozen RTL with spare cells, without the mode-hop guard
+   * - guard (``saintes_acq_eco``)
+     - 0x5341_0002
+     - ``build/eco_route``
+     - the change order of :doc:`guard`, applied to the base as an ECO
+   * - metal (``saintes_acq_metal``)
+     - 0x5341_0003
+     - ``build/metal_route``
+     - the loss-of-lock interrupt of :doc:`metal`, made from the base's
+       spare cells with metal and vias only
+
+The figures below come from run r26, the sign-off run of release 1.1, which
+built all three revisions with ``make -j2 signoff`` from a clean checkout of
+commit ``5fc34ec`` and passed sign-off with the release bars on each. Where
+run r26 gave no such output, the figure was measured on run r25's databases
+and views, whose stage digests equal run r26's (Run r26: release 1.1 from one
+clean checkout), and the text says so.
 
 Views
 -----
 
 ``make views`` writes the hand-off views of each revision that has a routed
-database: the base revision from ``$(FLOW_BUILD)`` into ``build/views/base``
-and the guard revision from ``build/eco_route`` into ``build/views/guard``.
-The make variables ``VIEWS_BASE``, ``VIEWS_GUARD`` and ``VIEWS_BUILD`` move
-these folders. A revision without a routed database is skipped with a note,
-and ``make views`` fails when neither has one. The views follow the content
+database: the base revision from ``$(FLOW_BUILD)`` into ``build/views/base``,
+the guard revision from ``build/eco_route`` into ``build/views/guard`` and the
+metal revision from ``build/metal_route`` into ``build/views/metal``. The make
+variables ``VIEWS_BASE``, ``VIEWS_GUARD``, ``VIEWS_METAL`` and ``VIEWS_BUILD``
+move these folders. A revision without a routed database is skipped, and
+``make views`` fails when none has one. The views follow the content
 of the database, the GDS and the scripts in ``flow/views/``, and they are
 written again only when that changes.
 
-Release 1.0.1 commits the abstract, the three timing models and the two SDC
-files of each revision under ``views/base`` and ``views/guard`` (``make
-views-commit``), built from run r20's databases. The sign-off's ``rebuilt``
-check compares them with the views just built by ``make views-base`` and
-``make views-guard``. The two revisions' abstracts are equal. The GDS, the
-netlists and the SPEF files are large and are rebuilt by ``make views``
-rather than committed.
+Release 1.1 commits the abstract, the three timing models and the two SDC
+files of each revision under ``views/base``, ``views/guard`` and
+``views/metal`` (``make views-commit``), built from run r25's databases. The
+sign-off's ``rebuilt`` check compares them with the views just built by
+``make views-base``, ``make views-guard`` and ``make views-metal``, and in
+run r26 all six files of each revision were equal. The three revisions'
+abstracts are equal byte for byte. The GDS, the netlists and the SPEF files
+are large and are rebuilt by ``make views`` rather than committed.
 
 .. list-table::
    :header-rows: 1
@@ -74,8 +100,8 @@ with them and with the via resistances of sign-off (``rcx_rules`` and
 ``via_ohms`` in ``flow/config.tcl``), which gives the typical SPEF. Sign-off
 derives its slow and fast parasitics from that one extraction by scaling the
 capacitance unit by 1.12 and 0.88, with the resistance unchanged, and the
-views do the same. On run r09 the three files equal sign-off's own, line for
-line below the date.
+views do the same. In run r26 the three files of each revision equal
+sign-off's own in every line but the date.
 
 Each timing model is written by ``write_timing_model`` in an OpenROAD
 session that loads only its own corner's Liberty (cells and macros) and
@@ -93,12 +119,32 @@ read on the routed database with every corner and its parasitics loaded. The
 files that it sources from ``constraints/`` are copied in, the helper that
 sign-off supplies is dropped, and each port budget names the register whose
 clock pin it counts from (``-reference_pin``). That register is the one
-nearest the mean clock arrival over all three corners. On run r09 they are
-``u_crossing.u_divider.divisor_q[12]_reg/CLK`` for ``clk_acq`` and
-``u_settings.held_q[42]_reg/CLK`` for ``clk_fab``. Sign-off reads the mode's
-SDC in one session for each corner and so may pick another register at each
-corner (on run r09, ``u_line.line_record[47]_reg`` for ``clk_acq`` at the
-slow corner), which moves the budgets by the difference of the two arrivals.
+nearest the mean clock arrival over all three corners, so it can differ
+between revisions, and the SDC files of the three revisions differ in these
+names only. In run r26 they are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Revision
+     - ``clk_acq``
+     - ``clk_fab``
+   * - base
+     - ``u_writer.dropped_points_q[2]_reg/CLK``
+     - ``u_pt.stage2_q[140]_reg/CLK``
+   * - guard
+     - ``u_writer.dropped_points_q[2]_reg/CLK``
+     - ``u_settings.held_q[27]_reg/CLK``
+   * - metal
+     - ``u_writer.line_pending_q_reg/CLK``
+     - ``u_settings.held_q[27]_reg/CLK``
+
+Sign-off reads the mode's SDC in one session for each corner and so may pick
+another register at each corner (on the base in run r26,
+``u_input.sample_data[61]_reg`` for ``clk_acq`` and ``u_drain.beat_q[0]_reg``
+for ``clk_fab`` at the slow corner), which moves the budgets by the
+difference of the two arrivals.
 
 Checks
 ~~~~~~
@@ -148,16 +194,20 @@ in the functional SDC, and the fast model is replaced by the slow one under
 the fast library's name, which is what a session with both corners loaded
 gives.
 
-On run r09's database, ``make views`` took 444 s on 4 threads (abstract and
-netlists 14 s, parasitics 37 s, the SDC sessions 135 s and 129 s, each model
-41 to 45 s). ``make views-check`` passed all 26 items in 100 s, and ``make views-check-broken`` failed 6 items, one for
-each fault and one more for the GDS that could not be read::
+In run r26, at the default four threads, the steps of ``make views`` took
+on each revision: abstract and netlists 6 s, parasitics 20 to 21 s, each SDC
+session 43 to 46 s and each model 13 to 15 s. ``make views-check`` passed all
+26 items on each revision. ``make views-check-broken`` is not part of
+sign-off and did not run in run r26. On run r25's base views it failed 6
+items in 43 s, one for each fault and one more for the GDS that could not be
+read::
 
    FAIL exists: .../broken/saintes_acq.gds not found
+   FAIL gds: Unable to open file: .../broken//saintes_acq.gds (errno=2) in Layout.read
    FAIL lef/pins: 709 signal pins for 710 ports; missing: irq
    FAIL sdc/func: ... Warning 366: saintes_acq_func.sdc line 55, port 'irq_out' not found.
-   FAIL spef/typ_1p20V_25C: ... Error: 1670 ... line 1271079, syntax error
-   FAIL clock_to_output/fast_against_slow: latest output 4.450 ns at fast, 4.450 ns at slow; ...
+   FAIL spef/typ_1p20V_25C: ... Error: 1670 ... line 1278647, syntax error
+   FAIL clock_to_output/fast_against_slow: latest output 4.085 ns at fast, 4.085 ns at slow; ...
 
 Supplies and TopMetal2
 ----------------------
@@ -168,7 +218,7 @@ of the block, 100.8 um apart for each net. ``VSS`` has 28 straps from x =
 alternate every 50.4 um. The chip's grid joins them from TopMetal2 with
 TopVia2 wherever it crosses them. The block draws nothing on TopMetal2,
 which the project's own check ``check-topmetal2`` confirms (no shape on
-layer 134 in the GDS of run r09).
+layer 134 in the GDS of any of the three revisions in run r26).
 
 The chip's TopMetal2 over the block must meet the kit's rule TM2.bR: two
 TopMetal2 lines that run side by side for more than 50 um, where one of them
@@ -177,9 +227,11 @@ power straps and rings as for its signals.
 
 The specification's limit of 3% static drop applies to each rail from the
 chip's supply to the cells, so it is shared between the chip and the block.
-Fed at its TopMetal1 pins, the block's own drop is 0.131% (1.6 mV) at the
-sign-off workload of 142.0 mW (run r20), so the chip's grid may drop up to
-2.87% of the supply at the block's straps.
+Fed at its TopMetal1 pins, the block's own drop in run r26 is 0.205%
+(2.46 mV) on ``VDD`` and 0.156% (1.87 mV) on ``VSS`` at the sign-off workload
+of 143.6 mW, so the chip's grid may drop up to 2.79% of the supply at the
+block's straps. The guard and metal revisions' sign-offs give the same drops,
+at 143.8 mW and 143.6 mW.
 
 Clocks
 ------
@@ -192,10 +244,12 @@ against each other either. Both run at 40 ns in scan shift.
 Each clock enters the block at its own edge (``clk_acq`` west, ``clk_fab``
 east) and drives its own tree. The table gives the late arrival at the
 register clock pins from the block's clock pin, with extracted wires and the
-functional SDC's derates, from the project's clock report of run r20. The
-mean is the insertion delay, and the skew is the largest less the smallest
-arrival. The macros' clock pins are tapped 0.2 to 0.8 ns ahead of the
-registers.
+functional SDC's derates, from the project's clock report of the base
+revision in run r26. The mean is the insertion delay, and the skew is the
+largest less the smallest arrival. The tree has 7,227 register clock pins on
+``clk_acq`` and 2,342 on ``clk_fab``, and 11 and 9 macro clock pins. The
+macros' clock pins are tapped 0.25 to 0.79 ns ahead of the registers (mean
+against mean).
 
 .. list-table::
    :header-rows: 1
@@ -207,34 +261,34 @@ registers.
      - Macro clock pins, mean (ns)
    * - ``clk_acq``
      - slow
-     - 2.373 / 2.581 / 3.368
-     - 0.995
-     - 1.792
+     - 2.233 / 2.462 / 2.797
+     - 0.564
+     - 1.668
    * - ``clk_acq``
      - typical
-     - 1.567 / 1.712 / 2.202
-     - 0.635
-     - 1.196
+     - 1.479 / 1.639 / 1.852
+     - 0.372
+     - 1.120
    * - ``clk_acq``
      - fast
-     - 1.099 / 1.209 / 1.536
-     - 0.438
-     - 0.852
+     - 1.036 / 1.161 / 1.316
+     - 0.279
+     - 0.801
    * - ``clk_fab``
      - slow
-     - 1.913 / 1.982 / 2.334
-     - 0.421
-     - 1.481
+     - 1.980 / 2.172 / 2.457
+     - 0.477
+     - 1.581
    * - ``clk_fab``
      - typical
-     - 1.234 / 1.301 / 1.573
-     - 0.339
-     - 0.977
+     - 1.303 / 1.426 / 1.638
+     - 0.335
+     - 1.049
    * - ``clk_fab``
      - fast
-     - 0.838 / 0.904 / 1.131
-     - 0.293
-     - 0.687
+     - 0.911 / 0.996 / 1.181
+     - 0.270
+     - 0.744
 
 The chip's tree must allow for this insertion delay where its own registers
 exchange data with the block. The timing models carry it, so the chip's tree
@@ -279,12 +333,15 @@ an input. The pass-through bus has exactly two ``clk_fab`` cycles of
 latency.
 
 The timing models give what the ports need at the block's clock pins. The
-table gives the worst setup and hold of each group of inputs and the range
-of clock-to-output at 20 fF with propagated clocks, from the views of run
-r09. At the slow corner run r09 misses setup on six paths from
-``ahb_haddr[4]`` to the read data register (``u_regs.hrdata_q``, worst
--0.238 ns against the 4.0 ns budget), so the AHB-Lite setup figure is still
-above what the budget allows. No other port path misses in sign-off.
+table gives the worst setup and hold of each group of inputs and the range of
+clock-to-output at 20 fF with propagated clocks, from the earliest early
+arrival to the latest late arrival. All are counted from the clock edge at the
+block's clock pin. They were measured with OpenSTA on run r26's base models,
+each linked under a top that wires every port. ``ahb_haddr[31:12]``,
+``ahb_hburst``, ``ahb_hprot``, ``ahb_hmastlock`` and ``ahb_htrans[0]`` reach
+no register and have no arc. The guard revision's models give the same
+figures within 0.03 ns and the metal revision's within 0.001 ns. No port
+path misses its budget in run r26's sign-off of any revision.
 
 .. list-table::
    :header-rows: 1
@@ -294,29 +351,29 @@ above what the budget allows. No other port path misses in sign-off.
      - Hold, slow / fast (ns)
      - Clock to output, slow / fast (ns)
    * - ``adc_data``, ``adc_valid``, ``sweep_start``
-     - 0.945 / 0.262
-     - 1.665 / 0.756
+     - 0.836 / 0.259
+     - 1.809 / 0.787
      -
    * - AHB-Lite inputs, ``drain_ready``
-     - 3.496 / 1.156
-     - 1.450 / 0.674
+     - 3.464 / 1.232
+     - 0.901 / 0.488
      -
    * - ``pt_in``
-     - -0.268 / -0.205
-     - 0.994 / 0.466
+     - 0.173 / -0.042
+     - 0.675 / 0.347
      -
    * - ``ahb_hrdata``, ``ahb_hreadyout``, ``ahb_hresp``
      -
      -
-     - 2.709 to 2.892 / 1.168 to 1.244
+     - 2.447 to 2.768 / 1.092 to 1.213
    * - ``drain_data``, ``drain_kind``, ``drain_valid``, ``irq``
      -
      -
-     - 2.651 to 3.184 / 1.144 to 1.308
+     - 2.380 to 2.786 / 1.051 to 1.208
    * - ``pt_out``
      -
      -
-     - 2.677 to 3.446 / 1.137 to 1.402
+     - 2.117 to 2.758 / 0.939 to 1.134
 
 The resets are asynchronous inputs. Their paths to the synchronizers are
 bounded to 8.0 ns, and the models give their release a setup arc only.
@@ -385,33 +442,38 @@ the block, with minimum delays of 0.
      - Clock
      - Ports
      - Side
-     - Length (run r09)
-   * - 0
+     - Length (run r26, base)
+   * - 0, 2, 4
      - ``clk_acq``
-     - ``scan_in[0]``, ``scan_out[0]``
+     - ``scan_in[0]``, ``scan_in[2]``, ``scan_in[4]`` and the same
+       ``scan_out``
      - west
-     - 1,180
-   * - 1 to 5
+     - 1,204 each
+   * - 1, 3, 5
      - ``clk_acq``
-     - ``scan_in[5:1]``, ``scan_out[5:1]``
+     - ``scan_in[1]``, ``scan_in[3]``, ``scan_in[5]`` and the same
+       ``scan_out``
      - west
-     - 1,181 each
+     - 1,205 each
    * - 6, 7
      - ``clk_fab``
      - ``scan_in[7:6]``, ``scan_out[7:6]``
      - east
-     - 1,137 each
+     - 1,171 each
 
-The order of each chain, from ``scan_in`` to ``scan_out``, is written by the
-flow to ``scan_chains.txt`` beside the routed database. In the functional
-mode ``test_mode`` and ``scan_en`` must be held at 0, and the scan ports then
-carry the budgets of their side.
+The chains include the base's spare flops (:doc:`physical`, "Spare cells and
+the revision field"). The order of each chain, from ``scan_in`` to
+``scan_out``, is written by the flow to ``scan_chains.txt`` beside the routed
+database. In run r26 the project's scan shift check shifted every chain of
+each revision at its listed length. In the functional mode ``test_mode`` and
+``scan_en`` must be held at 0, and the scan ports then carry the budgets of
+their side.
 
 Guard revision
 --------------
 
-The guard revision adds the mode-hop guard of :doc:`guard`. Its only
-change at the ports and registers is the field ``GUARD_THRESHOLD``:
+The guard revision adds the mode-hop guard of :doc:`guard`. Its changes at
+the ports and registers are the field ``GUARD_THRESHOLD`` and the revision:
 
 .. list-table::
    :header-rows: 1
@@ -428,22 +490,86 @@ change at the ports and registers is the field ``GUARD_THRESHOLD``:
      - RW
      - 0
      - threshold in 1/64 sample; 0 disables the guard
+   * - ``ID`` (0x000)
+     - 7:0
+     - ``REVISION``
+     - RO
+     - 0x02
+     - the guard revision; ``ID`` reads 0x5341_0002
 
-The field reads 0 in the base revision. With it at 0 the guard revision
-behaves exactly as the base revision, so the same software runs on both.
-With the guard in use, the axis records may also carry invalid spans (record
-type 5, with the gap record's layout) in place of gaps, and the invalid
-points count as dropped points.
+The field reads 0 in the base and metal revisions. With it at 0 the guard
+revision behaves exactly as the base revision apart from ``ID``, so the same
+software runs on both. With the guard in use, the axis records may also carry
+invalid spans (record type 5, with the gap record's layout) in place of gaps,
+and the invalid points count as dropped points.
 
 The change order keeps the clock tree, the macros, the ports and the power
 grid frozen, so the guard revision's abstract, GDS outline, supply straps
-and pins equal the base revision's. Its netlists, SPEF and timing models
-differ, and its new registers join existing clock leaves and scan chains,
-so chains grow by the registers that the guard adds. Its views and chain
-list come from the guard revision's own routed database in
-``build/eco_route``. In run r20 the guard revision's scan chains 1, 3 and 6
-are longer than the base's by 17, 1 and 12 registers, and all 8 shift at
-their listed lengths. Its clock report was not run on r20. In release 1.0
-(run r19) it gave clk_acq 7,121 register pins, mean 2.584 ns and skew
-0.947 ns at slow, and clk_fab 2,286 pins, mean 2.013 ns and skew 0.560 ns,
-within a few picoseconds of that run's base.
+and pins equal the base revision's. Its netlists, SPEF, timing models and
+SDC files differ, and its new registers join existing clock leaves and scan
+chains, so chains grow by the registers that the guard adds. Its views and
+chain list come from the guard revision's own routed database in
+``build/eco_route``. In run r26 the guard revision's scan chains 2, 3 and 6
+are longer than the base's by 17, 1 and 12 registers (1,221, 1,206 and 1,183),
+and its clock report gives 7,245 ``clk_acq`` and 2,354 ``clk_fab`` register
+clock pins, 18 and 12 more than the base. Its mean arrivals are within 1 ps
+of the base's at every corner and its other clock figures within 6 ps.
+
+Metal revision
+--------------
+
+The metal revision adds the loss-of-lock interrupt of :doc:`metal`. It does
+not contain the mode-hop guard. Its changes at the ports and registers are
+bit 6 of two registers and the revision:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Bits
+     - Field
+     - Access
+     - Reset
+     - Meaning
+   * - ``IRQ_STATUS`` (0x030)
+     - 6
+     - ``LOCK_LOST``
+     - W1C
+     - 0
+     - the loop lost lock in mid-sweep
+   * - ``IRQ_ENABLE`` (0x034)
+     - 6
+     - ``LOCK_LOST``
+     - RW
+     - 0
+     - enables ``LOCK_LOST`` onto ``irq``
+   * - ``ID`` (0x000)
+     - 7:0
+     - ``REVISION``
+     - RO
+     - 0x03
+     - the metal revision; ``ID`` reads 0x5341_0003
+
+Bit 6 of both registers reads 0 in the base and guard revisions. With
+``IRQ_ENABLE`` bit 6 at 0, ``irq`` behaves as in the base revision, although
+``IRQ_STATUS`` bit 6 can still read 1 after a loss of lock.
+
+The revision is made on the base's routed database with metal and vias only,
+and no cell is added, removed, moved or resized, fill included. Its abstract,
+GDS outline, supply straps, pins and clock tree therefore equal the base
+revision's. In run r26 its abstract equals the base's byte for byte, and its
+clock report gives the base's register clock pin counts with every figure
+within 1 ps of the base's. Its netlists, SPEF and timing models differ, and
+its SDC files differ in the reference registers only. Its sign-off in run
+r26 compared it with the base's routed database and found every cell, fill
+included, in its place with its size, and the clock tree, ports, pins,
+outline and TopMetal1 grid unchanged.
+
+The four registers of the change are spare ``sg13g2_sdfrbpq_1`` flops of the
+base, which sit on ungated ``clk_fab`` leaves and were stitched into the
+base's chains by its flow. The change moves their ``D`` and ``RESET_B`` pins
+off their ties and leaves their scan connections alone, so the metal
+revision's chain list is the base's. In run r26 they are
+``spare_23_flop_0`` to ``spare_23_flop_3`` in chain 6, and the metal
+revision's ``scan_chains.txt`` equals the base's line for line. Its views
+come from its own routed database in ``build/metal_route``.
