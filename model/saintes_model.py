@@ -360,6 +360,7 @@ class Acquisition:
         self.in_flight = collections.deque()
         self.queue = collections.deque()
         self.last_release = -2
+        self.behind_drop = None
         self.stream = []
         self.line_records = []
         self.run_weights = None
@@ -407,16 +408,30 @@ class Acquisition:
         self.write_stream()
         return self.result
 
-    # event queue
+    # event queue, which also holds the drop of the points skipped at the anchor
     def release(self, cycle):
-        if not self.queue or cycle < self.last_release + 2:
-            return
-        head = self.queue[0]
-        last_tap = head.base + self.taps - 2
-        if last_tap < len(self.sample_lines) and self.sample_lines[last_tap] <= cycle:
-            head.released = cycle
-            self.last_release = cycle
-            self.queue.popleft()
+        if self.queue and cycle >= self.last_release + 2:
+            head = self.queue[0]
+            last_tap = head.base + self.taps - 2
+            if head.base < 0 or last_tap < len(self.sample_lines) and self.sample_lines[last_tap] <= cycle:
+                head.released = cycle
+                self.last_release = cycle
+                self.queue.popleft()
+
+        # the point issued with the end of the skips follows their drop one cycle later
+        if self.behind_drop is not None:
+            self.enqueue(*self.behind_drop)
+            self.behind_drop = None
+
+    def enqueue(self, item, event):
+        if len(self.queue) == QUEUE_DEPTH:
+            self.stats["queue_drop"] += 1
+            item.kind = "drop"
+            item.event = None
+        else:
+            self.queue.append(event)
+            points = sum(1 for e in self.queue if e.base >= 0)
+            self.stats["queue_peak"] = max(self.stats["queue_peak"], points)
 
     # sweep control
     def start_sweep(self, cycle, line, v):
@@ -533,12 +548,18 @@ class Acquisition:
         sweep = self.sweep
         outcome, position, self.d = recurrence(dc, self.t, v, self.n, self.state == "skipping")
         assert -D_LIMIT <= self.d < D_LIMIT, "D out of range"
+        skips_end = False
         if outcome == "skip":
             self.stream.append(Item("drop", cycle, sweep.number, self.g))
             sweep.skipped += 1
             self.g += 1
         else:
+            skips_end = self.state == "skipping" and sweep.skipped > 0
             self.state = "running"
+        if skips_end:
+            if len(self.queue) == QUEUE_DEPTH:
+                self.stats["queue_drop_held"] += 1
+            self.queue.append(Event(cycle, sweep.number, 0, 0, -1))
         if outcome == "event":
             event = Event(cycle, sweep.number, self.g, position, self.n + (dc >> FRAC))
             self.result.events.append(event)
@@ -549,13 +570,12 @@ class Acquisition:
             sweep.last_period = self.t
             if self.g % self.k == 0 and self.g:
                 self.issued.append((self.g, position, self.csum + c, cycle))
-            if len(self.queue) == QUEUE_DEPTH:
-                self.stats["queue_drop"] += 1
-                self.stream.append(Item("drop", cycle, sweep.number, self.g))
+            item = Item("point", cycle, sweep.number, self.g, event)
+            self.stream.append(item)
+            if skips_end:
+                self.behind_drop = (item, event)
             else:
-                self.queue.append(event)
-                self.stats["queue_peak"] = max(self.stats["queue_peak"], len(self.queue))
-                self.stream.append(Item("point", cycle, sweep.number, self.g, event))
+                self.enqueue(item, event)
             self.g += 1
         self.csum += c
         self.t = t_next

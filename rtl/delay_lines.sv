@@ -15,27 +15,45 @@ module delay_lines #(
   output logic [PORTS-1:0][CHANNELS*SAMPLE_BITS-1:0]      taps
 );
 
-  localparam int DEPTH = 16;
+  localparam int DEPTH = 19;
   localparam int ADDRESS_BITS = $clog2(DEPTH);
 
-  // ring addressed by sample index
-  // a released point's oldest tap is at most 12 samples old and is read three cycles later, so 16 entries hold it
+  // ring in the order of arrival, the next sample written at write_address
+  // A point can wait nine cycles in a full queue after its item and have its oldest tap read four
+  // cycles after its release, so with one sample a cycle that tap is 15 samples older than the
+  // newest one plus its own distance behind N. 19 entries cover a point up to three samples behind N.
   logic [CHANNELS*SAMPLE_BITS-1:0] ring [DEPTH];
   logic [ADDRESS_BITS-1:0]         write_address;
-
-  assign write_address = sample_index[ADDRESS_BITS-1:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int entry = 0; entry < DEPTH; entry++) begin
         ring[entry] <= '0;
       end
+      write_address <= '0;
       ring_count <= '0;
     end else if (sample_valid) begin
       ring[write_address] <= sample_data;
+      write_address <= (write_address == ADDRESS_BITS'(DEPTH - 1)) ? '0 : write_address + 1'b1;
       ring_count <= sample_index + 16'd1;
     end
   end
+
+  // place of the oldest tap, found from its distance to the next sample, which lies within the ring
+  logic [ADDRESS_BITS-1:0] oldest_distance;
+  logic [ADDRESS_BITS:0]   oldest_difference;
+  logic [ADDRESS_BITS-1:0] oldest_address;
+
+  assign oldest_distance = ADDRESS_BITS'(ring_count - read_base + 16'd1);
+  assign oldest_difference = {1'b0, write_address} - {1'b0, oldest_distance};
+  assign oldest_address = oldest_difference[ADDRESS_BITS] ? ADDRESS_BITS'(oldest_difference + (ADDRESS_BITS + 1)'(DEPTH))
+                                                          : oldest_difference[ADDRESS_BITS-1:0];
+
+  function automatic logic [ADDRESS_BITS-1:0] ring_step(input logic [ADDRESS_BITS-1:0] address, input int step);
+    logic [ADDRESS_BITS:0] sum;
+    sum = {1'b0, address} + (ADDRESS_BITS + 1)'(step);
+    return (sum >= (ADDRESS_BITS + 1)'(DEPTH)) ? ADDRESS_BITS'(sum - (ADDRESS_BITS + 1)'(DEPTH)) : sum[ADDRESS_BITS-1:0];
+  endfunction
 
   // read addresses, one copy for each lane pair, first half of the taps then the second
   logic        read_second;
@@ -53,10 +71,14 @@ module delay_lines #(
     end
   end
 
-  // no tap overwritten when the first half is read
+  // the first half of the taps has been written and none of them overwritten when it is read
+  logic [15:0] tap_distance;
+
+  assign tap_distance = ring_count - oldest_tap;
+
   always_ff @(posedge clk) begin
     if (read_second) begin
-      assert (16'(ring_count - oldest_tap) <= 16'(DEPTH))
+      assert ((tap_distance >= 16'(PORTS)) && (tap_distance <= 16'(DEPTH)))
         else $error("delay lines: sample %0d read after %0d samples were written", oldest_tap, ring_count);
     end
   end
@@ -72,9 +94,9 @@ module delay_lines #(
       end else begin
         for (int port = 0; port < PORTS; port++) begin
           if (read_start) begin
-            read_address[port] <= ADDRESS_BITS'(read_base - 16'd1 + 16'(port));
+            read_address[port] <= ring_step(oldest_address, port);
           end else if (read_second) begin
-            read_address[port] <= read_address[port] + ADDRESS_BITS'(PORTS);
+            read_address[port] <= ring_step(read_address[port], PORTS);
           end
         end
       end

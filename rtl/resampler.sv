@@ -38,16 +38,28 @@ module resampler
   // copies and first taps in 4, second taps in 5, sum in 6
   localparam int LATENCY = 7;
 
+  // A release in the cycle after an item's release carries the count of events dropped behind
+  // that item. It takes no lane slot and leaves as a drop in the cycle after the item's result.
   logic release_point;
+  logic item_release;
+  logic gap_release;
 
   assign release_point = release_valid & (release_item.kind == ITEM_POINT);
 
   // items in flight, each register held for two cycles because releases are two cycles apart
-  logic [LATENCY:1] valid_delay;
-  grid_item_t       first_item;
-  grid_item_t       second_item;
-  grid_item_t       third_item;
-  logic             read_start;
+  logic [LATENCY:1]    valid_delay;
+  grid_item_t          first_item;
+  grid_item_t          second_item;
+  grid_item_t          third_item;
+  logic [GAP_BITS-1:0] first_gap;
+  logic [GAP_BITS-1:0] second_gap;
+  logic [GAP_BITS-1:0] third_gap;
+  logic [GAP_BITS-1:0] result_gap;
+  logic                gap_valid;
+  logic                read_start;
+
+  assign item_release = release_valid & !valid_delay[1];
+  assign gap_release = release_valid & valid_delay[1];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -56,24 +68,43 @@ module resampler
       second_item <= '0;
       third_item <= '0;
       result_item <= '0;
+      first_gap <= '0;
+      second_gap <= '0;
+      third_gap <= '0;
+      result_gap <= '0;
+      gap_valid <= 1'b0;
     end else begin
-      valid_delay <= {valid_delay[LATENCY-1:1], release_valid};
-      if (release_valid) begin
+      valid_delay <= {valid_delay[LATENCY-1:1], item_release};
+      if (item_release) begin
         first_item <= release_item;
+        first_gap <= '0;
+      end else if (gap_release) begin
+        first_gap <= release_item.value[GAP_BITS-1:0];
       end
       if (valid_delay[2]) begin
         second_item <= first_item;
+        second_gap <= first_gap;
       end
       if (valid_delay[4]) begin
         third_item <= second_item;
+        third_gap <= second_gap;
       end
       if (valid_delay[6]) begin
         result_item <= third_item;
+        result_gap <= third_gap;
+      end
+
+      // the drop starts after a point's index or at index 0 after a start, and joins a drop before it
+      gap_valid <= valid_delay[LATENCY] && (result_gap != '0);
+      if (valid_delay[LATENCY] && (result_gap != '0)) begin
+        result_item.kind <= ITEM_DROP;
+        result_item.grid <= result_item.grid + {31'd0, result_item.kind == ITEM_POINT};
+        result_item.value <= 34'(result_gap);
       end
     end
   end
 
-  assign result_valid = valid_delay[LATENCY];
+  assign result_valid = valid_delay[LATENCY] | gap_valid;
   assign read_start = valid_delay[2] & (first_item.kind == ITEM_POINT);
 
   // sample delay lines

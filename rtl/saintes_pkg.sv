@@ -4,6 +4,9 @@ package saintes_pkg;
   localparam int SAMPLE_BITS = 12;
   localparam int RESULT_BITS = 16;
 
+  // width of the count of events dropped behind one queue entry
+  localparam int GAP_BITS = 3;
+
   // settings written on clk_fab, copied to clk_acq
   typedef struct packed {
     logic        acq_en;

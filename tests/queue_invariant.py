@@ -19,7 +19,9 @@ MODELS = [
 ]
 ASSERTION = "items_behind_waiting_point"
 
-# the bad copy holds every point back for twelve more samples, so the queue overflows behind it
+# the bad copy holds every point back for twelve more samples, so the queue fills behind it, and the
+# mid_sweep run brings records to the full queue
+BROKEN_RUN = "+test=mid_sweep"
 BROKEN = ("event_queue.sv",
           "  assign last_tap = head.value[33:18] + 16'(TAPS - 2);",
           "  assign last_tap = head.value[33:18] + 16'(TAPS + 10);")
@@ -76,7 +78,7 @@ def main():
     binary, design = build(rtl, out)
 
     period = design["clocks"][0]["period_ns"]
-    runs = design["bench"]["plusargs"][:1] if args.broken else design["bench"]["plusargs"]
+    runs = [BROKEN_RUN] if args.broken else design["bench"]["plusargs"]
     verdicts = []
     for plusargs in runs:
         name = plusargs.lstrip("+").replace("=", "_").replace(" +", ",")

@@ -81,14 +81,24 @@ module queue_checker
       if (item_valid) begin
         expected.push_back(item);
       end
-      release_previous <= release_valid;
+      release_previous <= release_valid && !release_previous;
       ring_previous <= ring_count;
 
-      if (release_valid) begin
-        releases++;
-        if (release_previous) begin
+      // a release right after another counts the events dropped behind the item released first
+      if (release_valid && release_previous) begin
+        if ((release_item.kind != ITEM_DROP) || (release_item.value == 34'd0)) begin
           fail("two releases in consecutive cycles");
         end
+        for (longint i = 0; i < release_item.value; i++) begin
+          if ((expected.size() == 0) || (expected[0].kind != ITEM_POINT)) begin
+            fail($sformatf("a count of %0d dropped events finds no point", release_item.value));
+            break;
+          end
+          points_dropped++;
+          void'(expected.pop_front());
+        end
+      end else if (release_valid) begin
+        releases++;
         if (expected.size() == 0) begin
           fail("release without an item");
         end else if (release_item.kind == ITEM_POINT) begin
@@ -103,9 +113,19 @@ module queue_checker
           points_released++;
           void'(expected.pop_front());
         end else if (release_item.kind == ITEM_DROP) begin
+          // a drop in a release slot is the loop's own, or a point that waited for its last tap
+          // while an item was held back
           if ((expected[0].kind == ITEM_DROP) && (expected[0] == release_item)) begin
             void'(expected.pop_front());
+          end else if ((release_item.value != 34'd1) || (expected[0].kind != ITEM_POINT)) begin
+            fail($sformatf("dropped events %0d+%0d take a release slot", release_item.grid, release_item.value));
+            consume_drop(release_item);
           end else begin
+            logic [15:0] margin;
+            margin = ring_previous - (expected[0].value[33:18] + 16'(TAPS - 2));
+            if (!margin[15] && (margin != 16'd0)) begin
+              fail($sformatf("point %0d released as a drop with its taps received", expected[0].grid));
+            end
             consume_drop(release_item);
           end
         end else begin

@@ -11,7 +11,8 @@ module queue_stress
 
   // items in the pattern the loop produces: start, an optional drop, points at
   // least one cycle apart with pairs in consecutive cycles, end; an item other
-  // than a point never follows another item in the next cycle
+  // than a point never follows another item in the next cycle, and each point
+  // belongs to its own sample, which has been received
   typedef enum int {
     STRESS_IDLE,
     STRESS_DROP,
@@ -30,6 +31,7 @@ module queue_stress
   logic        room;
   logic        last_point;
   int          stall_left;
+  int          point_percent;
 
   assign room = !last_item;
 
@@ -47,6 +49,7 @@ module queue_stress
       last_point <= 1'b0;
       ring_count <= '0;
       stall_left <= 0;
+      point_percent <= 50;
     end else begin
       item_valid <= 1'b0;
       last_item <= 1'b0;
@@ -77,6 +80,7 @@ module queue_stress
               last_item <= 1'b1;
               grid <= '0;
               points_left <= $urandom_range(40);
+              point_percent <= $urandom_range(30, 90);
               state <= ($urandom_range(1) == 0) ? STRESS_DROP : STRESS_POINTS;
               wait_cycles <= 1 + $urandom_range(4);
             end
@@ -98,8 +102,8 @@ module queue_stress
           STRESS_POINTS: begin
             if (points_left == 0) begin
               state <= STRESS_END;
-            end else if (!last_point || ($urandom_range(3) == 0)) begin
-              if ($urandom_range(2) == 0) begin
+            end else if ((ring_count > sample) && (!last_point || ($urandom_range(1) == 0))) begin
+              if ($urandom_range(99) < point_percent) begin
                 item_valid <= 1'b1;
                 item.kind <= ITEM_POINT;
                 item.sweep <= sweep;
@@ -109,9 +113,7 @@ module queue_stress
                 points_left <= points_left - 1;
                 last_item <= 1'b1;
                 last_point <= 1'b1;
-                if (ring_count + 16'd2 >= sample) begin
-                  sample <= sample + 16'd2;
-                end
+                sample <= sample + 16'd1;
               end
             end
           end

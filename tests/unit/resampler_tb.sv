@@ -13,6 +13,8 @@ module resampler_tb
   localparam int HALF = 1 << (SHIFT - 1);
   localparam int RECORDS = 64;
   localparam int DIRECTED_CASES = 10;
+  // samples between a released point's base and the newest sample that the delay lines can hold
+  localparam int WINDOW = 15;
 
   localparam int MODE_IDLE = 0;
   localparam int MODE_LOAD = 1;
@@ -185,6 +187,7 @@ module resampler_tb
   grid_item_t  record_item [RECORDS];
   int          record_cycle [RECORDS];
   logic [127:0] record_data [RECORDS];
+  logic        record_gap [RECORDS];
   int          record_head = 0;
   int          record_tail = 0;
 
@@ -197,6 +200,7 @@ module resampler_tb
   int          since_release = 8;
   logic        last_point = 1'b0;
   int          last_record = 0;
+  logic        gap_released = 1'b0;
 
   logic        request_open = 1'b0;
   logic        request_busy = 1'b0;
@@ -231,6 +235,7 @@ module resampler_tb
   int          reads_checked = 0;
   int          oldest_taps = 0;
   int          unsaturated = 0;
+  int          gaps_checked = 0;
 
   task automatic fail(input string message);
     errors++;
@@ -271,6 +276,7 @@ module resampler_tb
     logic grant;
     logic fresh;
     logic release_now;
+    logic gap_now;
     logic request_now;
     logic [15:0] base;
     longint accumulator;
@@ -292,6 +298,7 @@ module resampler_tb
       coef_request_valid <= 1'b0;
       access_expected <= 1'b0;
       last_point <= 1'b0;
+      gap_released <= 1'b0;
       previous_data <= '0;
       previous_item <= '0;
       cycle <= cycle + 1;
@@ -367,6 +374,9 @@ module resampler_tb
           end
           items_checked++;
           item = record_item[record_head % RECORDS];
+          if (record_gap[record_head % RECORDS]) begin
+            gaps_checked++;
+          end
           if (item.kind == ITEM_POINT) begin
             points_checked++;
             if (result_data !== record_data[record_head % RECORDS]) begin
@@ -396,17 +406,27 @@ module resampler_tb
       point = release_valid && release_item.kind == ITEM_POINT;
       if (point) begin
         base = release_item.value[33:18];
-        if (16'(ring_count - base) > 16'd12 || 16'(ring_count - base) < 16'(TAPS - 1)) begin
+        if (16'(ring_count - base) > 16'(WINDOW) || 16'(ring_count - base) < 16'(TAPS - 1)) begin
           fail("bench released a point outside the window of the delay lines");
         end
-        if (16'(ring_count - base) == 16'd12) begin
+        if (16'(ring_count - base) == 16'(WINDOW)) begin
           oldest_taps++;
         end
       end
+      // a count of dropped events leaves as a drop that continues the item released before it
       if (release_valid) begin
-        record_item[record_tail % RECORDS] = release_item;
         record_cycle[record_tail % RECORDS] = cycle;
         record_data[record_tail % RECORDS] = '0;
+        record_gap[record_tail % RECORDS] = gap_released;
+        if (gap_released) begin
+          item = record_item[(record_tail - 1) % RECORDS];
+          item.grid = item.grid + ((item.kind == ITEM_POINT) ? 32'd1 : 32'd0);
+          item.kind = ITEM_DROP;
+          item.value = 34'(release_item.value[GAP_BITS-1:0]);
+          record_item[record_tail % RECORDS] = item;
+        end else begin
+          record_item[record_tail % RECORDS] = release_item;
+        end
         record_tail <= record_tail + 1;
       end
       last_point <= point;
@@ -433,6 +453,7 @@ module resampler_tb
 
       // stimulus for the next cycle
       release_now = 1'b0;
+      gap_now = 1'b0;
       request_now = 1'b0;
       sample_valid <= 1'b0;
       release_valid <= 1'b0;
@@ -490,16 +511,22 @@ module resampler_tb
             next_index <= next_index + 1;
           end
           written = next_index - first_index;
-          lowest = next_index - 12;
+          lowest = next_index - WINDOW;
           highest = next_index + 1 - TAPS;
-          if (since_release >= 2 && (mode == MODE_BACK_TO_BACK || ($random(seed) & 3) == 0)) begin
+          if (since_release == 1 && ($random(seed) & 3) == 0) begin
+            gap_now = 1'b1;
+            release_item.kind <= ITEM_DROP;
+            release_item.sweep <= 12'($random(seed));
+            release_item.grid <= $random(seed);
+            release_item.value <= 34'(1 + pick((1 << GAP_BITS) - 1));
+          end else if (since_release >= 2 && (mode == MODE_BACK_TO_BACK || ($random(seed) & 3) == 0)) begin
             if (($random(seed) & 7) == 0) begin
               release_now = 1'b1;
               release_item.kind <= item_kind_t'(1 + pick(3));
               release_item.sweep <= 12'($random(seed));
               release_item.grid <= $random(seed);
               release_item.value <= {$random(seed), $random(seed)};
-            end else if (written >= 13) begin
+            end else if (written >= WINDOW + 1) begin
               release_now = 1'b1;
               release_item.kind <= ITEM_POINT;
               release_item.sweep <= 12'($random(seed));
@@ -525,6 +552,10 @@ module resampler_tb
         end
       endcase
 
+      gap_released <= gap_now;
+      if (gap_now) begin
+        release_valid <= 1'b1;
+      end
       if (release_now) begin
         release_valid <= 1'b1;
         if (since_release == 2) begin
@@ -587,8 +618,8 @@ module resampler_tb
     run_stage(MODE_RANDOM, 1000);
 
     $display("points %0d, items %0d, software reads %0d, collisions %0d, back-to-back %0d", points_checked, items_checked, reads_checked, collisions, back_to_back);
-    $display("lane results unsaturated %0d, saturated high %0d, low %0d, rounding at one half %0d, taps 12 samples old %0d", unsaturated, saturated_high, saturated_low, rounded_half, oldest_taps);
-    if (unsaturated < saturated_high + saturated_low || saturated_high == 0 || saturated_low == 0 || rounded_half == 0 || collisions == 0 || back_to_back == 0 || oldest_taps == 0 || reads_checked < 128) begin
+    $display("lane results unsaturated %0d, saturated high %0d, low %0d, rounding at one half %0d, taps %0d samples old %0d, drops %0d", unsaturated, saturated_high, saturated_low, rounded_half, WINDOW, oldest_taps, gaps_checked);
+    if (unsaturated < saturated_high + saturated_low || saturated_high == 0 || saturated_low == 0 || rounded_half == 0 || collisions == 0 || back_to_back == 0 || oldest_taps == 0 || gaps_checked == 0 || reads_checked < 128) begin
       fail("a planned case was not reached");
     end
     if (record_head != record_tail) begin
