@@ -145,9 +145,10 @@ them out for the lanes.
 A correction that takes effect in a cycle without a valid sample is added to
 ``D`` all the same, so no correction is lost. Corrections that land in
 consecutive cycles without a valid sample add up, so ``Dc`` can fall below
--0.5 in that case. The delay lines keep 16 samples, which covers a grid
-point up to three samples behind ``N``, and an assertion in the delay lines
-flags a tap that was overwritten before it was read.
+-0.5 in that case. The delay lines keep 19 samples, which covers a grid
+point up to three samples behind ``N`` after its longest wait in the event
+queue (see Event queue and lanes), and an assertion in the delay lines
+flags a tap that was read before it was written or after it was overwritten.
 
 ``T`` changes at the end of the cycle in which its update takes effect, so
 that cycle's ``D`` update uses the
@@ -265,10 +266,34 @@ during a sweep ends the sweep. No grid event is issued for an ended sweep.
 Event queue and lanes
 ---------------------
 
-Grid events enter a queue of four entries. The head is released to the lanes
-when its last tap, sample ``m + TAPS - 2``, has been received and at least
-two cycles have passed since the previous release. An event that finds the
-queue full is dropped and reported as a gap.
+Grid events enter a queue of four entries, in order with the sweep's start
+and end items and the drop of the points skipped at the anchor, which take
+an entry each. The head is released to the lanes when its last tap, sample
+``m + TAPS - 2``, has been received (an item other than a grid event needs
+no sample) and at least two cycles have passed since the previous release.
+
+An event that finds the queue full, with no release in the same cycle, is
+dropped and reported as a gap. It takes no entry and no release slot. The
+queue counts the events dropped behind each entry and sends the count in the
+cycle after that entry's release, and the lanes pass it on as a drop in the
+cycle after the entry's result, so the gap reaches the record writer in
+order with the points. The count holds up to seven events, more than can
+gather behind one entry, because drops gather only between two releases and
+every event comes from a sample that has already been received. An
+assertion in the queue flags an overflow. An item other than a grid event
+that finds the queue full is held and written at the next release. An event
+that arrives while it is held is dropped as well, and a head that waits for
+its last tap meanwhile is released as a drop.
+
+A grid event that enters a full queue leaves the loop in the cycle after its
+own and waits four release slots, so it is released at most nine cycles
+after its cycle, and its oldest tap, sample ``m - 1``, is read four cycles
+later. With a sample in every cycle, the newest sample written by then is
+``N + 14``, so a point three samples behind ``N`` needs 19 samples in the
+delay lines. The drop of the skipped points delays the first point of a sweep
+by one cycle, and that point is never behind ``N``. The reference model
+leaves the start and end items out of the queue, which matters only when the
+queue is full at a sweep's start or end.
 
 Each of the eight lanes computes, for the event's phase ``p = P[17:12]`` and
 base sample ``m``:

@@ -493,9 +493,10 @@ The assertion ``items_behind_waiting_point`` (``tests/queue_invariant.sv``)
 checks this invariant in every cycle. The bench may not reach inside the
 design, so ``tests/queue_invariant.py`` binds the assertion into the event
 queue of the RTL and plays the bench's twelve runs, which all pass. With
-``--broken`` it plays the ``workload`` run on a copy of the RTL under
-``build/`` in which every point waits twelve more samples for its taps, and
-the assertion fails at 21.11 us.
+``--broken`` it plays the ``mid_sweep`` run on a copy of the RTL under
+``build/`` in which every point waits twelve more samples for its taps, so
+that items other than points find the queue full, and the assertion
+fails at 121.32 us.
 
 Resets of minimum length
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -79,7 +79,7 @@
          self.rate_limit = False
          self.pair_miss = False
          self.limit = False
-@@ -438,6 +456,7 @@
+@@ -453,6 +471,7 @@
          self.g = 0
          self.crossing_count = 0
          self.lock_count = 0
@@ -87,7 +87,7 @@
          self.pairs.clear()
          self.listed = False
          self.retained = False
-@@ -454,6 +473,7 @@
+@@ -469,6 +488,7 @@
          self.limit = False
          self.in_flight.clear()
          self.run_weights = None
@@ -95,7 +95,7 @@
  
      # crossing in its cycle 5: anchor or pairing
      def arrive(self, cycle, crossing):
-@@ -509,6 +529,43 @@
+@@ -524,6 +544,43 @@
          e = pair_error(crossing.position, self.settings.d_init, predicted, self.csum, csum_issue)
          return loop_update(e, self.settings.kp, self.settings.ki, self.t)[0]
  
@@ -139,7 +139,7 @@
      # tracking loop, a paired crossing acting in its cycle 8
      def track(self, cycle, v):
          settings = self.settings
-@@ -517,16 +574,19 @@
+@@ -532,16 +589,19 @@
          if self.in_flight and self.in_flight[0][0] == cycle:
              _, crossing, predicted, csum_issue = self.in_flight.popleft()
              e = pair_error(crossing.position, settings.d_init, predicted, self.csum, csum_issue)
@@ -169,16 +169,16 @@
          self.step(cycle, self.d + c, c, t_next, v)
  
      def step(self, cycle, dc, c, t_next, v):
-@@ -540,7 +600,7 @@
-         else:
-             self.state = "running"
+@@ -561,7 +621,7 @@
+                 self.stats["queue_drop_held"] += 1
+             self.queue.append(Event(cycle, sweep.number, 0, 0, -1))
          if outcome == "event":
 -            event = Event(cycle, sweep.number, self.g, position, self.n + (dc >> FRAC))
 +            event = Event(cycle, sweep.number, self.g, position, self.n + (dc >> FRAC), invalid=self.guard_tripped)
              self.result.events.append(event)
              sweep.issued += 1
              if sweep.first_sample < 0:
-@@ -614,13 +674,17 @@
+@@ -634,13 +694,17 @@
                  self.stats["points_waiting"] = sum(1 for i in behind if i.kind == "point")
                  self.stats["items_behind_waiting"] = sum(1 for i in behind if i.kind != "point")
                  break

@@ -19,9 +19,9 @@ module delay_lines #(
   localparam int ADDRESS_BITS = $clog2(DEPTH);
 
   // ring in the order of arrival, the next sample written at write_address
-  // A point can wait nine cycles in a full queue after its item and have its oldest tap read four
-  // cycles after its release, so with one sample a cycle that tap is 15 samples older than the
-  // newest one plus its own distance behind N. 19 entries cover a point up to three samples behind N.
+  // A point can wait nine cycles in a full queue and has its oldest tap read four cycles after
+  // its release, when that tap is 15 samples older than the newest sample plus the point's own
+  // distance behind N, so 19 entries cover a point up to three samples behind N.
   logic [CHANNELS*SAMPLE_BITS-1:0] ring [DEPTH];
   logic [ADDRESS_BITS-1:0]         write_address;
 
