@@ -82,6 +82,7 @@ module tracking_loop
   logic [31:0]        crossing_q;
   logic [3:0]         lock_count_q;
   logic               rate_limit_q;
+  logic [25:0]        start_t_init_q;
   logic               pair_miss_q;
   logic [11:0]        sweep_number_q;
   logic               sweep_seen_q;
@@ -160,7 +161,7 @@ module tracking_loop
     end else begin
       item.kind = ITEM_START;
       item.sweep = start_number;
-      item.value = {8'd0, settings.t_init};
+      item.value = {8'd0, start_t_init_q};
     end
   end
 
@@ -567,14 +568,16 @@ module tracking_loop
     end
   end
 
-  // rate limit and lock
+  // rate limit, lock, and T_INIT as the take loaded it for the start record
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rate_limit_q <= 1'b0;
       lock_count_q <= '0;
+      start_t_init_q <= '0;
     end else if (take) begin
       rate_limit_q <= settings.t_init < PERIOD_MIN;
       lock_count_q <= '0;
+      start_t_init_q <= settings.t_init;
     end else if (period_update) begin
       if (period_low) begin
         rate_limit_q <= 1'b1;
@@ -593,7 +596,8 @@ module tracking_loop
   assign line_sample_sweep = sweep_number_q;
   assign line_search = running && settings.line_en;
   assign sweep_active = active;
-  assign anchored = (phase_q == PHASE_SKIP) || (phase_q == PHASE_RUN);
+  // an end in the anchor's own cycle acts first, so that cycle does not show the sweep anchored
+  assign anchored = (phase_q == PHASE_RUN) || ((phase_q == PHASE_SKIP) && !(grid_zero_q && end_now));
   assign locked = anchored && (lock_count_q >= settings.lock_count);
   assign rate_limit = rate_limit_q;
   assign pair_miss = pair_miss_q;
