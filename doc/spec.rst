@@ -341,7 +341,11 @@ A point is dropped when the sample FIFO is full, when the event queue is
 full, or when it is skipped at the anchor. Once the FIFO has been full,
 points keep being dropped until it holds 512 points or fewer. Consecutive
 drops form one open gap, kept as the first grid index and a count. When the
-next point is written, the gap record is queued first. A sweep's end closes
+next point is written, the gap record is queued first, behind the records that
+the record writer still holds. It may queue behind at most two records, and
+behind others only once until the writer's buffer has run empty, so that an
+end record with its gap and the next start record always fit. A point that
+finds the writer busier than that joins the open gap. A sweep's end closes
 its open gap before the end record.
 
 Axis FIFO and reservations

@@ -150,7 +150,7 @@
    logic [31:0]  gap_first_q;
    logic [31:0]  gap_count_q;
    logic [11:0]  gap_sweep_q;
-@@ -129,6 +131,12 @@
+@@ -130,6 +132,12 @@
    assign is_start = result_valid && (result_item.kind == ITEM_START);
    assign is_end = result_valid && (result_item.kind == ITEM_END);
  
@@ -163,16 +163,16 @@
    // fill levels
    logic [10:0]       sample_level;
    logic              sample_full;
-@@ -167,7 +175,7 @@
-   // a gap record needs an empty buffer and a further slot to reserve for the next gap,
-   // otherwise the point joins the open gap, which keeps one slot reserved at all times
-   assign gap_ready = buffer_empty && (spare >= 10'sd1);
+@@ -170,7 +178,7 @@
+   // slot to reserve for the next gap, otherwise the point joins the open gap, which keeps one slot
+   // reserved at all times
+   assign gap_ready = (buffer_empty || ((buffer_count_q <= 3'd2) && !gap_queued_q)) && (spare >= 10'sd1);
 -  assign point_write = is_point && !sample_full && !overflow_q && (!gap_open_q || gap_ready);
 +  assign point_write = is_point && !sample_full && !overflow_q && !point_invalid && (!gap_open_q || gap_ready);
    assign point_drop = is_point && !point_write;
    assign gap_with_point = point_write && gap_open_q;
    assign gap_at_end = is_end && gap_open_q;
-@@ -187,7 +195,8 @@
+@@ -190,7 +198,8 @@
    logic [127:0] first_record;
    logic [127:0] second_record;
  
@@ -182,7 +182,7 @@
    assign start_record = {points_written_q, 6'd0, result_item.value[25:0], 32'd0, RECORD_START, result_item.sweep, 16'd0};
    assign end_record = {points_written_q, sweep_points_q, result_item.grid, RECORD_END, result_item.sweep, 16'd0};
    assign line_entry = {points_written_q, line_q.centroid, line_q.width, 8'd0, line_q.grid, RECORD_LINE, line_q.sweep, line_q.number};
-@@ -319,6 +328,7 @@
+@@ -328,6 +337,7 @@
        sweep_points_q <= '0;
        overflow_q <= 1'b0;
        gap_open_q <= 1'b0;
@@ -190,7 +190,7 @@
        gap_first_q <= '0;
        gap_count_q <= '0;
        gap_sweep_q <= '0;
-@@ -339,6 +349,9 @@
+@@ -348,6 +358,9 @@
  
        if (point_drop || is_drop) begin
          gap_open_q <= 1'b1;
@@ -200,7 +200,7 @@
          if (gap_open_q) begin
            gap_count_q <= gap_count_q + drop_amount;
          end else begin
-@@ -348,6 +361,7 @@
+@@ -357,6 +370,7 @@
          end
        end else if (gap_with_point || gap_at_end) begin
          gap_open_q <= 1'b0;

@@ -106,6 +106,7 @@ module fifo_writer
   logic         start_pending_q;
   logic         start_buffered_q;
   logic         sweep_slots_ok_q;
+  logic         gap_queued_q;
   logic         line_pending_q;
   line_record_t line_q;
   logic [15:0]  dropped_points_q;
@@ -164,9 +165,11 @@ module fifo_writer
   logic line_refused;
   logic line_overrun;
 
-  // a gap record needs an empty buffer and a further slot to reserve for the next gap,
-  // otherwise the point joins the open gap, which keeps one slot reserved at all times
-  assign gap_ready = buffer_empty && (spare >= 10'sd1);
+  // a gap record queues behind at most two records, and behind others only once until the buffer
+  // runs empty, so that an end with its gap and the next start still fit; it also needs a further
+  // slot to reserve for the next gap, otherwise the point joins the open gap, which keeps one slot
+  // reserved at all times
+  assign gap_ready = (buffer_empty || ((buffer_count_q <= 3'd2) && !gap_queued_q)) && (spare >= 10'sd1);
   assign point_write = is_point && !sample_full && !overflow_q && (!gap_open_q || gap_ready);
   assign point_drop = is_point && !point_write;
   assign gap_with_point = point_write && gap_open_q;
@@ -251,6 +254,7 @@ module fifo_writer
       word_q <= '0;
       axis_write_pointer_q <= '0;
       record_tail_q <= '0;
+      gap_queued_q <= 1'b0;
     end else begin
       buffer_tail_q <= buffer_tail_q + {1'b0, push_first} + {1'b0, push_second};
       record_tail_q <= record_tail_q + {7'd0, push_first} + {7'd0, push_second};
@@ -261,6 +265,11 @@ module fifo_writer
       if (head_done) begin
         buffer_head_q <= buffer_head_q + 2'd1;
         axis_write_pointer_q <= axis_write_pointer_q + 8'd1;
+      end
+      if (gap_with_point && !buffer_empty) begin
+        gap_queued_q <= 1'b1;
+      end else if (buffer_empty) begin
+        gap_queued_q <= 1'b0;
       end
     end
   end
@@ -291,7 +300,7 @@ module fifo_writer
   assign spare_next = 10'sd128 - $signed({2'b00, record_tail_next - axis_read_pointer_q}) - $signed({7'd0, reserved_next});
 
   // a new sweep also waits until the start record of the previous one has left the buffer,
-  // which bounds the buffer at one gap or line record plus gap, end and start
+  // which with the gap rule above keeps the buffer within its four records
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reserved_q <= '0;
