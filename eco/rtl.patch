@@ -134,7 +134,7 @@
        REG_REF_OFFSET:   read_value = {20'd0, ref_offset_next};
 --- a/rtl/fifo_writer.sv
 +++ b/rtl/fifo_writer.sv
-@@ -38,6 +38,7 @@
+@@ -40,6 +40,7 @@
    localparam logic [3:0] RECORD_LINE = 4'd2;
    localparam logic [3:0] RECORD_GAP = 4'd3;
    localparam logic [3:0] RECORD_END = 4'd4;
@@ -142,7 +142,7 @@
    localparam int BUFFER_DEPTH = 4;
  
    // read pointers from the drain
-@@ -98,6 +99,7 @@
+@@ -100,6 +101,7 @@
    logic [31:0]  sweep_points_q;
    logic         overflow_q;
    logic         gap_open_q;
@@ -150,7 +150,7 @@
    logic [31:0]  gap_first_q;
    logic [31:0]  gap_count_q;
    logic [11:0]  gap_sweep_q;
-@@ -130,6 +132,12 @@
+@@ -134,6 +136,12 @@
    assign is_start = result_valid && (result_item.kind == ITEM_START);
    assign is_end = result_valid && (result_item.kind == ITEM_END);
  
@@ -163,7 +163,7 @@
    // fill levels
    logic [10:0]       sample_level;
    logic              sample_full;
-@@ -170,7 +178,7 @@
+@@ -175,7 +183,7 @@
    // slot to reserve for the next gap, otherwise the point joins the open gap, which keeps one slot
    // reserved at all times
    assign gap_ready = (buffer_empty || ((buffer_count_q <= 3'd2) && !gap_queued_q)) && (spare >= 10'sd1);
@@ -172,7 +172,7 @@
    assign point_drop = is_point && !point_write;
    assign gap_with_point = point_write && gap_open_q;
    assign gap_at_end = is_end && gap_open_q;
-@@ -190,7 +198,8 @@
+@@ -196,7 +204,8 @@
    logic [127:0] first_record;
    logic [127:0] second_record;
  
@@ -181,8 +181,8 @@
 +                       gap_sweep_q, 16'd0};
    assign start_record = {points_written_q, 6'd0, result_item.value[25:0], 32'd0, RECORD_START, result_item.sweep, 16'd0};
    assign end_record = {points_written_q, sweep_points_q, result_item.grid, RECORD_END, result_item.sweep, 16'd0};
-   assign line_entry = {points_written_q, line_q.centroid, line_q.width, 8'd0, line_q.grid, RECORD_LINE, line_q.sweep, line_q.number};
-@@ -328,6 +337,7 @@
+   assign line_entry = {points_written_q, line_q.centroid, line_q.width, 8'd0, line_q.grid, RECORD_LINE, line_q.sweep, line_number};
+@@ -334,6 +343,7 @@
        sweep_points_q <= '0;
        overflow_q <= 1'b0;
        gap_open_q <= 1'b0;
@@ -190,7 +190,7 @@
        gap_first_q <= '0;
        gap_count_q <= '0;
        gap_sweep_q <= '0;
-@@ -348,6 +358,9 @@
+@@ -354,6 +364,9 @@
  
        if (point_drop || is_drop) begin
          gap_open_q <= 1'b1;
@@ -200,7 +200,7 @@
          if (gap_open_q) begin
            gap_count_q <= gap_count_q + drop_amount;
          end else begin
-@@ -357,6 +370,7 @@
+@@ -363,6 +376,7 @@
          end
        end else if (gap_with_point || gap_at_end) begin
          gap_open_q <= 1'b0;

@@ -12,6 +12,8 @@ module fifo_writer
   input  logic                   line_valid,
   input  line_record_t           line_record,
   input  logic                   line_drop,
+  output logic                   line_written,
+  output line_record_t           written_line,
   input  logic                   sweep_accept,
   output logic                   sweep_slots_ok,
 
@@ -109,6 +111,8 @@ module fifo_writer
   logic         gap_queued_q;
   logic         line_pending_q;
   line_record_t line_q;
+  logic [15:0]  line_count_q;
+  logic [11:0]  count_sweep_q;
   logic [15:0]  dropped_points_q;
   logic [7:0]   dropped_lines_q;
 
@@ -164,6 +168,7 @@ module fifo_writer
   logic line_push;
   logic line_refused;
   logic line_overrun;
+  logic [15:0] line_number;
 
   // a gap record queues behind at most two records, and behind others only once until the buffer
   // runs empty, so that an end with its gap and the next start still fit; it also needs a further
@@ -179,6 +184,7 @@ module fifo_writer
   assign line_push = line_try && (spare >= 10'sd1);
   assign line_refused = line_try && !line_push;
   assign line_overrun = line_valid && line_pending_q && !line_try;
+  assign line_number = (line_q.sweep == count_sweep_q) ? line_count_q : 16'd0;
 
   // records to queue, at most two in one cycle
   logic [127:0] gap_record;
@@ -193,7 +199,7 @@ module fifo_writer
   assign gap_record = {points_written_q, gap_count_q, gap_first_q, RECORD_GAP, gap_sweep_q, 16'd0};
   assign start_record = {points_written_q, 6'd0, result_item.value[25:0], 32'd0, RECORD_START, result_item.sweep, 16'd0};
   assign end_record = {points_written_q, sweep_points_q, result_item.grid, RECORD_END, result_item.sweep, 16'd0};
-  assign line_entry = {points_written_q, line_q.centroid, line_q.width, 8'd0, line_q.grid, RECORD_LINE, line_q.sweep, line_q.number};
+  assign line_entry = {points_written_q, line_q.centroid, line_q.width, 8'd0, line_q.grid, RECORD_LINE, line_q.sweep, line_number};
 
   always_comb begin
     push_first = 1'b0;
@@ -361,11 +367,13 @@ module fifo_writer
     end
   end
 
-  // line records wait for an empty buffer
+  // line records wait for an empty buffer, and only a recorded line takes a number
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       line_pending_q <= 1'b0;
       line_q <= '0;
+      line_count_q <= '0;
+      count_sweep_q <= '0;
     end else begin
       if (line_valid && (!line_pending_q || line_try)) begin
         line_pending_q <= 1'b1;
@@ -373,8 +381,20 @@ module fifo_writer
       end else if (line_try) begin
         line_pending_q <= 1'b0;
       end
+      if (line_push) begin
+        line_count_q <= line_number + 16'd1;
+        count_sweep_q <= line_q.sweep;
+      end
     end
   end
+
+  // the line finder writes the table row of a recorded line
+  always_comb begin
+    written_line = line_q;
+    written_line.number = line_number;
+  end
+
+  assign line_written = line_push;
 
   // drop counts, cleared by the acquisition reset alone
   logic [32:0] points_sum;

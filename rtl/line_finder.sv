@@ -13,6 +13,8 @@ module line_finder
   output logic           line_valid,
   output line_record_t   line_record,
   output logic           line_drop,
+  input  logic           line_written,
+  input  line_record_t   written_line,
   input  logic           line_request_valid,
   input  table_request_t line_request,
   output logic           line_request_done,
@@ -202,34 +204,28 @@ module line_finder
     end
   end
 
-  // line record and numbering within the sweep
-  logic [15:0] line_count_q;
-  logic [11:0] count_sweep_q;
-  logic [15:0] line_number;
-  logic        table_write;
-
-  assign line_number = (divide_sweep_q == count_sweep_q) ? line_count_q : 16'd0;
-  assign table_write = divide_finish && (line_number[15:6] == 10'd0);
-
+  // line record, numbered by the FIFO writer when it is recorded
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       line_valid <= 1'b0;
       line_record <= '0;
-      line_count_q <= '0;
-      count_sweep_q <= '0;
     end else begin
       line_valid <= divide_finish;
       if (divide_finish) begin
         line_record.sweep <= divide_sweep_q;
-        line_record.number <= line_number;
         line_record.grid <= divide_grid_q;
         line_record.centroid <= quotient_next[15:0];
         line_record.width <= divide_width_q;
-        line_count_q <= line_number + 16'd1;
-        count_sweep_q <= divide_sweep_q;
       end
     end
   end
+
+  // table rows of recorded lines 0 to 63
+  logic [15:0] line_number;
+  logic        table_write;
+
+  assign line_number = written_line.number;
+  assign table_write = line_written && (line_number[15:6] == 10'd0);
 
   // software reads of the line table, one outstanding
   logic        request_pending_q;
@@ -300,7 +296,7 @@ module line_finder
   always_ff @(posedge clk) begin
     if (table_write) begin
       table_addr_q <= line_number[5:0];
-      table_wdata_q <= {quotient_next[15:0], divide_width_q, 8'd0, divide_grid_q};
+      table_wdata_q <= {written_line.centroid, written_line.width, 8'd0, written_line.grid};
     end else if (table_read) begin
       table_addr_q <= request_row_q;
     end

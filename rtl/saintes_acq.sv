@@ -248,6 +248,8 @@ module saintes_acq #(
   logic         line_valid;
   line_record_t line_record;
   logic         line_drop;
+  logic         line_written;
+  line_record_t written_line;
   logic         line_table_en;
   logic         line_table_we;
   logic [5:0]   line_table_addr;
@@ -268,6 +270,8 @@ module saintes_acq #(
     .line_valid         (line_valid),
     .line_record        (line_record),
     .line_drop          (line_drop),
+    .line_written       (line_written),
+    .written_line       (written_line),
     .line_request_valid (line_request_valid),
     .line_request       (line_request),
     .line_request_done  (line_request_done),
@@ -322,6 +326,8 @@ module saintes_acq #(
     .line_valid        (line_valid),
     .line_record       (line_record),
     .line_drop         (line_drop),
+    .line_written      (line_written),
+    .written_line      (written_line),
     .sweep_accept      (sweep_accept),
     .sweep_slots_ok    (sweep_slots_ok),
     .sample_write_en   (sample_write_en),
