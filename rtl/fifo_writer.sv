@@ -12,6 +12,8 @@ module fifo_writer
   input  logic                   line_valid,
   input  line_record_t           line_record,
   input  logic                   line_drop,
+  output logic                   line_written,
+  output line_record_t           written_line,
   input  logic                   sweep_accept,
   output logic                   sweep_slots_ok,
 
@@ -106,8 +108,11 @@ module fifo_writer
   logic         start_pending_q;
   logic         start_buffered_q;
   logic         sweep_slots_ok_q;
+  logic         gap_queued_q;
   logic         line_pending_q;
   line_record_t line_q;
+  logic [15:0]  line_count_q;
+  logic [11:0]  count_sweep_q;
   logic [15:0]  dropped_points_q;
   logic [7:0]   dropped_lines_q;
 
@@ -163,10 +168,13 @@ module fifo_writer
   logic line_push;
   logic line_refused;
   logic line_overrun;
+  logic [15:0] line_number;
 
-  // a gap record needs an empty buffer and a further slot to reserve for the next gap,
-  // otherwise the point joins the open gap, which keeps one slot reserved at all times
-  assign gap_ready = buffer_empty && (spare >= 10'sd1);
+  // a gap record queues behind at most two records, and behind others only once until the buffer
+  // runs empty, so that an end with its gap and the next start still fit; it also needs a further
+  // slot to reserve for the next gap, otherwise the point joins the open gap, which keeps one slot
+  // reserved at all times
+  assign gap_ready = (buffer_empty || ((buffer_count_q <= 3'd2) && !gap_queued_q)) && (spare >= 10'sd1);
   assign point_write = is_point && !sample_full && !overflow_q && (!gap_open_q || gap_ready);
   assign point_drop = is_point && !point_write;
   assign gap_with_point = point_write && gap_open_q;
@@ -176,6 +184,7 @@ module fifo_writer
   assign line_push = line_try && (spare >= 10'sd1);
   assign line_refused = line_try && !line_push;
   assign line_overrun = line_valid && line_pending_q && !line_try;
+  assign line_number = (line_q.sweep == count_sweep_q) ? line_count_q : 16'd0;
 
   // records to queue, at most two in one cycle
   logic [127:0] gap_record;
@@ -190,7 +199,7 @@ module fifo_writer
   assign gap_record = {points_written_q, gap_count_q, gap_first_q, RECORD_GAP, gap_sweep_q, 16'd0};
   assign start_record = {points_written_q, 6'd0, result_item.value[25:0], 32'd0, RECORD_START, result_item.sweep, 16'd0};
   assign end_record = {points_written_q, sweep_points_q, result_item.grid, RECORD_END, result_item.sweep, 16'd0};
-  assign line_entry = {points_written_q, line_q.centroid, line_q.width, 8'd0, line_q.grid, RECORD_LINE, line_q.sweep, line_q.number};
+  assign line_entry = {points_written_q, line_q.centroid, line_q.width, 8'd0, line_q.grid, RECORD_LINE, line_q.sweep, line_number};
 
   always_comb begin
     push_first = 1'b0;
@@ -251,6 +260,7 @@ module fifo_writer
       word_q <= '0;
       axis_write_pointer_q <= '0;
       record_tail_q <= '0;
+      gap_queued_q <= 1'b0;
     end else begin
       buffer_tail_q <= buffer_tail_q + {1'b0, push_first} + {1'b0, push_second};
       record_tail_q <= record_tail_q + {7'd0, push_first} + {7'd0, push_second};
@@ -261,6 +271,11 @@ module fifo_writer
       if (head_done) begin
         buffer_head_q <= buffer_head_q + 2'd1;
         axis_write_pointer_q <= axis_write_pointer_q + 8'd1;
+      end
+      if (gap_with_point && !buffer_empty) begin
+        gap_queued_q <= 1'b1;
+      end else if (buffer_empty) begin
+        gap_queued_q <= 1'b0;
       end
     end
   end
@@ -291,7 +306,7 @@ module fifo_writer
   assign spare_next = 10'sd128 - $signed({2'b00, record_tail_next - axis_read_pointer_q}) - $signed({7'd0, reserved_next});
 
   // a new sweep also waits until the start record of the previous one has left the buffer,
-  // which bounds the buffer at one gap or line record plus gap, end and start
+  // which with the gap rule above keeps the buffer within its four records
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reserved_q <= '0;
@@ -352,11 +367,13 @@ module fifo_writer
     end
   end
 
-  // line records wait for an empty buffer
+  // line records wait for an empty buffer, and only a recorded line takes a number
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       line_pending_q <= 1'b0;
       line_q <= '0;
+      line_count_q <= '0;
+      count_sweep_q <= '0;
     end else begin
       if (line_valid && (!line_pending_q || line_try)) begin
         line_pending_q <= 1'b1;
@@ -364,8 +381,20 @@ module fifo_writer
       end else if (line_try) begin
         line_pending_q <= 1'b0;
       end
+      if (line_push) begin
+        line_count_q <= line_number + 16'd1;
+        count_sweep_q <= line_q.sweep;
+      end
     end
   end
+
+  // the line finder writes the table row of a recorded line
+  always_comb begin
+    written_line = line_q;
+    written_line.number = line_number;
+  end
+
+  assign line_written = line_push;
 
   // drop counts, cleared by the acquisition reset alone
   logic [32:0] points_sum;
