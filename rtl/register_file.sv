@@ -325,12 +325,10 @@ module register_file
   end
 
   // transfer control
-  // hreadyout is low during reset and rises in the first cycle after the synchronized release,
-  // so a transfer started right after the reset pin rises waits instead of being lost.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       phase_q <= PHASE_IDLE;
-      hreadyout_q <= 1'b0;
+      hreadyout_q <= 1'b1;
       hresp_q <= 1'b0;
       write_pending_q <= 1'b0;
       write_index_q <= '0;

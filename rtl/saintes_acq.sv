@@ -44,6 +44,9 @@ module saintes_acq #(
   import saintes_pkg::*;
 
   // resets
+  // The pins clear the kept registers of their own domain at once. Everything else sees both pins
+  // through a synchronizer that also delays the assertion, so it is cleared just after an edge of
+  // its own clock and never between the edges of the registers that it feeds.
   logic acq_rst_n;
   logic acq_any_rst_n;
   logic fab_rst_n;
@@ -59,7 +62,9 @@ module saintes_acq #(
     .rst_n_out (acq_rst_n)
   );
 
-  rst_sync u_rst_acq_any (
+  rst_sync #(
+    .SYNC_ASSERT (1'b1)
+  ) u_rst_acq_any (
     .clk       (clk_acq),
     .rst_n_in  (both_rst_n),
     .test_mode (test_mode),
@@ -73,7 +78,9 @@ module saintes_acq #(
     .rst_n_out (fab_rst_n)
   );
 
-  rst_sync u_rst_fab_any (
+  rst_sync #(
+    .SYNC_ASSERT (1'b1)
+  ) u_rst_fab_any (
     .clk       (clk_fab),
     .rst_n_in  (both_rst_n),
     .test_mode (test_mode),

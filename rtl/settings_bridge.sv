@@ -36,19 +36,26 @@ module settings_bridge
   // the first transfer after reset is sent even when the registers hold their reset values
   always_ff @(posedge fab_clk or negedge fab_rst_n) begin
     if (!fab_rst_n) begin
-      held_q <= SETTINGS_RESET;
       request_q <= 1'b0;
       sent_q <= 1'b0;
       delivered_q <= 1'b0;
     end else begin
       if (!busy && changed) begin
-        held_q <= settings_fab;
         request_q <= !request_q;
         sent_q <= 1'b1;
       end
       if (sent_q && !busy) begin
         delivered_q <= 1'b1;
       end
+    end
+  end
+
+  // held data
+  // The copy has no reset and is not loaded during one, so a reset of either side never
+  // changes it while the other side may be taking it.
+  always_ff @(posedge fab_clk) begin
+    if (fab_rst_n && !busy && changed) begin
+      held_q <= settings_fab;
     end
   end
 

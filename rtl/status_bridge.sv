@@ -28,11 +28,16 @@ module status_bridge
 
   always_ff @(posedge acq_clk or negedge acq_rst_n) begin
     if (!acq_rst_n) begin
-      held_q <= '0;
       request_q <= 1'b0;
     end else if (request_q == acknowledge_acq) begin
-      held_q <= status_acq;
       request_q <= !request_q;
+    end
+  end
+
+  // held data, without a reset and not loaded during one, as in the settings handshake
+  always_ff @(posedge acq_clk) begin
+    if (acq_rst_n && (request_q == acknowledge_acq)) begin
+      held_q <= status_acq;
     end
   end
 

@@ -46,8 +46,6 @@ module table_bridge
 
   always_ff @(posedge fab_clk or negedge fab_rst_n) begin
     if (!fab_rst_n) begin
-      held_q <= '0;
-      held_line_q <= 1'b0;
       request_q <= 1'b0;
       pending_q <= 1'b0;
       done_q <= 1'b0;
@@ -55,8 +53,6 @@ module table_bridge
     end else begin
       done_q <= 1'b0;
       if (request_valid && !pending_q) begin
-        held_q <= request;
-        held_line_q <= request_line;
         request_q <= !request_q;
         pending_q <= 1'b1;
       end else if (pending_q && !busy) begin
@@ -64,6 +60,14 @@ module table_bridge
         done_q <= 1'b1;
         data_q <= response_q;
       end
+    end
+  end
+
+  // held data, without a reset and not loaded during one, as in the settings handshake
+  always_ff @(posedge fab_clk) begin
+    if (fab_rst_n && request_valid && !pending_q) begin
+      held_q <= request;
+      held_line_q <= request_line;
     end
   end
 
@@ -97,7 +101,6 @@ module table_bridge
       active_line_q <= 1'b0;
       active_q <= 1'b0;
       acknowledge_q <= 1'b0;
-      response_q <= '0;
     end else if (!active_q) begin
       if (request_acq != acknowledge_q) begin
         active_request_q <= held_q;
@@ -105,9 +108,14 @@ module table_bridge
         active_q <= 1'b1;
       end
     end else if (unit_done) begin
-      response_q <= unit_data;
       acknowledge_q <= !acknowledge_q;
       active_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge acq_clk) begin
+    if (acq_rst_n && active_q && unit_done) begin
+      response_q <= unit_data;
     end
   end
 

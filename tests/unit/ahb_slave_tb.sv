@@ -167,15 +167,21 @@ module ahb_slave_tb;
 
   initial begin
     repeat (4) @(posedge clk_fab);
-    check(!hreadyout && !hresp, "slave offers hreadyout during reset");
+    check(hreadyout && !hresp, "idle slave not ready with OKAY during reset");
     @(negedge clk_fab);
     rst_n = 1'b1;
     acq_rst_n = 1'b1;
 
-    // a transfer in the first cycle after the reset waits for the slave
+    // the bus stays idle for two edges after the release, and the slave with it
     $display("test first cycle");
+    repeat (2) begin
+      @(posedge clk_fab);
+      #1;
+      check(hreadyout && !hresp, "idle slave not ready with OKAY after the release");
+    end
     read_word(12'h000);
-    check(read_data == 32'h5341_0001 && !response, $sformatf("first read after reset returns %h", read_data));
+    check(read_data == 32'h5341_0001 && wait_states == 0 && !response,
+          $sformatf("first read after the hold-off returns %h after %0d wait states", read_data, wait_states));
 
     // windows answer ERROR until the settings have been delivered
     $display("test not ready");

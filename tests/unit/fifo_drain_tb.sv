@@ -22,9 +22,9 @@ module fifo_drain_tb;
   assign both_rst_n = rst_acq_n & rst_fab_n;
 
   rst_sync u_rst_acq (.clk(clk_acq), .rst_n_in(rst_acq_n), .test_mode(test_mode), .rst_n_out(acq_rst_n));
-  rst_sync u_rst_acq_any (.clk(clk_acq), .rst_n_in(both_rst_n), .test_mode(test_mode), .rst_n_out(acq_any_rst_n));
+  rst_sync #(.SYNC_ASSERT(1'b1)) u_rst_acq_any (.clk(clk_acq), .rst_n_in(both_rst_n), .test_mode(test_mode), .rst_n_out(acq_any_rst_n));
   rst_sync u_rst_fab (.clk(clk_fab), .rst_n_in(rst_fab_n), .test_mode(test_mode), .rst_n_out(fab_rst_n));
-  rst_sync u_rst_fab_any (.clk(clk_fab), .rst_n_in(both_rst_n), .test_mode(test_mode), .rst_n_out(fab_any_rst_n));
+  rst_sync #(.SYNC_ASSERT(1'b1)) u_rst_fab_any (.clk(clk_fab), .rst_n_in(both_rst_n), .test_mode(test_mode), .rst_n_out(fab_any_rst_n));
 
   // writer inputs
   logic         result_valid = 1'b0;
