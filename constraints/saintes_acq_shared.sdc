@@ -26,8 +26,10 @@ set_false_path -hold -from [get_clocks clk_acq] -to [get_clocks clk_fab]
 set_false_path -hold -from [get_clocks clk_fab] -to [get_clocks clk_acq]
 
 # resets
-# rst_acq_n and rst_fab_n are asserted asynchronously and released through synchronizers in both domains.
-# The bound keeps the port-to-synchronizer wire shorter than one clk_acq period.
+# rst_acq_n and rst_fab_n clear their own domain's kept registers asynchronously and are released
+# through synchronizers. The logic that either pin clears samples both pins in synchronizers of its own
+# domain, assertion included. The bound keeps the port-to-synchronizer wire shorter than one clk_acq period.
 set_max_delay 8.0 -ignore_clock_latency -from [get_ports {rst_acq_n rst_fab_n}]
-# the release is resynchronized, so a hold check from the port has nothing to protect
+# every edge of the pins that reaches logic through a clock is resynchronized, so a hold check from the
+# port has nothing to protect
 set_false_path -hold -from [get_ports {rst_acq_n rst_fab_n}]

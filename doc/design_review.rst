@@ -133,9 +133,11 @@ Second review
      - An acquisition reset asserted near a clock edge moved the coefficient
        table's address and enable inside its hold window, and the table was
        never reloaded.
-     - Every macro input is driven by flip-flops cleared synchronously, so a
-       reset never moves a macro pin between clock edges, and the tables keep
-       their contents.
+     - Every macro input is driven by flip-flops cleared synchronously, and
+       their reset and that of the requests feeding them is asserted through
+       a synchronizer on ``clk_acq``. They all change at one edge, so a reset
+       never moves a macro pin between clock edges nor writes a row, and the
+       tables keep their contents.
      - ``resets`` (sweep after ``rst_acq_n`` without reloading the table)
    * - S3
      - medium

@@ -382,11 +382,17 @@ Resets
 ------
 
 ``rst_acq_n`` and ``rst_fab_n`` are active low. Each may be asserted at any
-time, alone or with the other, and is released through a two-flop
-synchronizer in its own domain and also synchronized into the other domain.
-The minimum assertion is 8 cycles of ``clk_acq`` and 8 cycles of
-``clk_fab`` (80 ns at the functional periods), with both clocks running. A
-domain accepts a transfer in the first cycle after its reset is released.
+time, alone or with the other. A pin clears the registers that it alone resets
+as soon as it falls (the drop counts for ``rst_acq_n``, the registers, the AHB
+slave and ``drain_valid`` for ``rst_fab_n``). The rest of both domains sees
+each pin through two-flop synchronizers, assertion included, and is cleared
+at the second or third edge of its own clock. Both pins are released through
+two-flop synchronizers. The minimum assertion is 8 cycles of ``clk_acq`` and
+8 cycles of ``clk_fab`` (80 ns at the functional periods), with both clocks
+running. ``ahb_hreadyout`` is high with OKAY during ``rst_fab_n``, and the AHB
+slave takes address phases from the third rising edge of ``clk_fab`` after
+``rst_fab_n`` rises, counted from the first edge at least 1 ns after the rise.
+The fabric must keep the slave idle until then.
 
 .. list-table::
    :header-rows: 1

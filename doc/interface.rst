@@ -364,9 +364,24 @@ Responses
    * - line window write, unmapped offset, ``ahb_hsize`` other than 2,
        ``ahb_haddr[1:0]`` not 0
      - ERROR, two cycles
+   * - access in its data phase when ``rst_fab_n`` falls
+     - ``ahb_hreadyout`` rises at once and the access ends OKAY with
+       ``ahb_hrdata`` 0. A register write is not done. A coefficient window
+       write may have been done if it had already reached ``clk_acq``.
+   * - access whose address phase is at a rising edge of ``clk_fab`` while
+       ``rst_fab_n`` is low, or after it rises but before the edge given below
+     - OKAY, no wait state, ``ahb_hrdata`` 0; the access is not done
 
-``ahb_htrans`` IDLE and BUSY get OKAY with no wait state. ``ahb_hburst``,
-``ahb_hprot`` and ``ahb_hmastlock`` are ignored.
+``ahb_htrans`` IDLE and BUSY get OKAY with no wait state in every cycle,
+during a reset too. ``ahb_hburst``, ``ahb_hprot`` and ``ahb_hmastlock`` are
+ignored.
+
+``ahb_hreadyout`` is high and ``ahb_hresp`` OKAY while ``rst_fab_n`` is low.
+The slave is released by a two-flop synchronizer and takes address phases
+from the third rising edge of ``clk_fab`` after ``rst_fab_n`` rises, counted
+from the first edge at least 1 ns after the rise. The master must not start a
+transfer to the block before that edge. Every transfer from that edge on is
+done as described above.
 
 Shared resources
 ----------------
@@ -398,7 +413,7 @@ Shared resources
      - the beat is held until transferred, then no beat until the release is
        seen
    * - ``rst_fab_n`` during any access
-     - the slave returns to idle; the access is lost
+     - the access ends as given under Responses
    * - a settings write while the handshake is busy
      - the newer value is sent when the handshake is free; the acquisition
        domain only ever sees register values that software wrote

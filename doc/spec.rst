@@ -393,7 +393,7 @@ cycle in which a read is enabled costs power. The read enables of the eight
 sample banks are asserted together, once for each point, and the read enable
 of the axis bank four times for each record, once for each word. They are
 asserted in no other cycle, and never in test mode. A point or record that
-was read before a reset and not yet offered is discarded with the FIFOs'
+is not yet offered when a reset reaches the drain is discarded with the FIFOs'
 contents.
 
 Coefficient and line tables
@@ -406,18 +406,33 @@ access then takes the next free cycle, at most two cycles later. The line
 table holds the first 64 lines of the current sweep, row = line number, and
 is read by software. The line finder's write wins over a software read in the
 same way. The tables keep their contents through either reset: every macro
-input is driven by flip-flops that are cleared synchronously, so a reset never
-changes a macro input between clock edges.
+input is driven by flip-flops that are cleared synchronously by the
+acquisition domain's shared reset, whose assertion is synchronized to
+``clk_acq`` (see Resets). The requests and flags that feed those flip-flops
+are cleared by the same reset, so they all change at one edge and a reset never
+writes a row.
 
 Resets
 ------
 
-``rst_acq_n`` and ``rst_fab_n`` are active low. Each is asserted
-asynchronously and released through a two-flop synchronizer in its own
-domain, and each is also synchronized into the other domain. The minimum
-reset pulse is 8 cycles of ``clk_acq`` and 8 cycles of ``clk_fab`` (80 ns at
-the functional periods), which covers a two-flop synchronization in each
-direction and one handshake.
+``rst_acq_n`` and ``rst_fab_n`` are active low and may be asserted at any
+time. Each pin clears the registers that it alone resets as soon as it falls:
+``rst_acq_n`` the dropped point and line counts, ``rst_fab_n`` the register
+file and the drain's output register. It releases them through a two-flop
+synchronizer in its own domain. The rest of each domain is cleared by either
+pin through a two-flop synchronizer on that domain's clock, which delays the
+assertion as well as the release. That logic is therefore cleared just after
+the second or third clock edge after a pin falls and released at the second
+edge after the last pin rises, so a register that one pin keeps never loads
+from logic that was cleared between its edges.
+
+The held copies of the settings, status and table handshakes have no reset and
+are not loaded while their side is in reset. A reset thus never changes a copy
+that the other side may be taking, and the other side's shared logic is
+cleared before a toggle or pointer step caused by the reset has passed its
+synchronizer. The minimum reset pulse is 8 cycles of ``clk_acq`` and 8 cycles
+of ``clk_fab`` (80 ns at the functional periods), which covers a two-flop
+synchronization in each direction and one handshake.
 
 .. list-table::
    :header-rows: 1
@@ -427,7 +442,8 @@ direction and one handshake.
      - Fabric domain
    * - ``rst_acq_n`` alone
      - all state cleared: loop, sweep, line finder, delay lines, FIFO write
-       pointers, setting copies; ADC input ignored while asserted
+       pointers, setting copies; ADC input ignored from the clear to the
+       release
      - FIFO read pointers cleared and the FIFOs' contents discarded; an
        offered beat is held until transferred, then ``drain_valid`` stays low
        until the acquisition domain's release has been seen; settings kept
@@ -443,7 +459,10 @@ direction and one handshake.
      - as above
 
 The pass-through registers have no reset. After the release of its own reset
-a domain accepts a transfer in the first cycle.
+a domain accepts a transfer in the first cycle. For the AHB-Lite slave this is
+an address phase at the third rising edge of ``clk_fab`` after ``rst_fab_n``
+rises. Until then, and during the reset, the slave drives ``ahb_hreadyout``
+high with OKAY (:doc:`interface`, Responses).
 
 Pass-through
 ------------

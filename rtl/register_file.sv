@@ -77,7 +77,8 @@ module register_file
   assign is_line = offset[11:9] == 3'd2;
   assign acq_field = (offset[5:2] == REG_STATUS) || (offset[5:2] == REG_PERIOD) || (offset[5:2] == REG_DROPS);
 
-  // the line window is read-only, and acquisition resources answer only once ACQ_READY is set
+  // the line window is read-only, acquisition resources answer only once ACQ_READY is set, and
+  // the registers take no write while they are in reset
   always_comb begin
     access_error = 1'b0;
     if (ahb_hsize != 3'd2 || ahb_haddr[1:0] != 2'd0) begin
@@ -89,6 +90,8 @@ module register_file
     end else if ((is_coef || is_line) && !acq_ready) begin
       access_error = 1'b1;
     end else if (is_register && acq_field && !ahb_hwrite && !acq_ready) begin
+      access_error = 1'b1;
+    end else if (is_register && ahb_hwrite && !rst_n) begin
       access_error = 1'b1;
     end
   end
@@ -324,9 +327,26 @@ module register_file
     endcase
   end
 
+  // transfer control reset
+  // The slave is cleared as rst_fab_n falls and runs again two edges later while the registers stay
+  // in reset, so that it answers every transfer in the cycles before and after their release.
+  logic reset_seen;
+  logic slave_rst_n;
+
+  rst_sync #(
+    .SYNC_ASSERT (1'b1)
+  ) u_reset_seen (
+    .clk       (clk),
+    .rst_n_in  (!rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (reset_seen)
+  );
+
+  assign slave_rst_n = test_mode ? rst_n : (rst_n | reset_seen);
+
   // transfer control
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge slave_rst_n) begin
+    if (!slave_rst_n) begin
       phase_q <= PHASE_IDLE;
       hreadyout_q <= 1'b1;
       hresp_q <= 1'b0;
@@ -369,6 +389,7 @@ module register_file
           end
         end
         default: begin
+          phase_q <= PHASE_IDLE;
           hresp_q <= 1'b0;
           hreadyout_q <= 1'b1;
           if (address_valid) begin
@@ -432,8 +453,8 @@ module register_file
     .y        (hrdata_6_next)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge slave_rst_n) begin
+    if (!slave_rst_n) begin
       hrdata_q <= '0;
     end else begin
       hrdata_q <= {hrdata_next[31:7], hrdata_6_next, hrdata_next[5:0]};

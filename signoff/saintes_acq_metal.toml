@@ -111,7 +111,7 @@ reason = "held stable from the toggle until its acknowledgement returns, and loa
 scheme = "reset"
 from = ["rst_acq_n", "rst_fab_n"]
 modes = ["func"]
-reason = "reset pins, asserted asynchronously and released through a two-flop synchronizer in each domain"
+reason = "reset pins, each released through a two-flop synchronizer in each domain; the kept registers of a pin's own domain are cleared asynchronously, the logic that either pin clears through synchronizers that delay the assertion as well"
 
 [[allow]]
 what = "unread_input"

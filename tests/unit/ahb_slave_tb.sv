@@ -172,16 +172,33 @@ module ahb_slave_tb;
     rst_n = 1'b1;
     acq_rst_n = 1'b1;
 
-    // the bus stays idle for two edges after the release, and the slave with it
+    // a read at the first edge after the release gets its data with no wait state, and a
+    // write at the second edge, while the registers are still in reset, gets ERROR
     $display("test first cycle");
-    repeat (2) begin
-      @(posedge clk_fab);
-      #1;
-      check(hreadyout && !hresp, "idle slave not ready with OKAY after the release");
-    end
-    read_word(12'h000);
-    check(read_data == 32'h5341_0001 && wait_states == 0 && !response,
-          $sformatf("first read after the hold-off returns %h after %0d wait states", read_data, wait_states));
+    hsel = 1'b1;
+    htrans = 2'b10;
+    hwrite = 1'b0;
+    haddr = 12'h000;
+    @(posedge clk_fab);
+    #1;
+    hwrite = 1'b1;
+    haddr = 12'h00c;
+    check(hreadyout && !hresp && hrdata == 32'h5341_0001, $sformatf("first read after reset returns %h", hrdata));
+    @(posedge clk_fab);
+    #1;
+    hsel = 1'b0;
+    htrans = 2'b00;
+    hwdata = 32'h0000_0001;
+    check(!hreadyout && hresp, "write while the registers are in reset not answered ERROR");
+    @(posedge clk_fab);
+    #1;
+    check(hreadyout && hresp, "write while the registers are in reset: ERROR has one cycle");
+    @(posedge clk_fab);
+    #1;
+    check(hreadyout && !hresp, "idle slave not ready with OKAY after the ERROR");
+    read_word(12'h00c);
+    check(read_data == 32'h0000_0000 && wait_states == 0 && !response,
+          $sformatf("D_INIT reads %h after a write refused in reset", read_data));
 
     // windows answer ERROR until the settings have been delivered
     $display("test not ready");
