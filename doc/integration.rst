@@ -389,10 +389,11 @@ each pin through two-flop synchronizers, assertion included, and is cleared
 at the second or third edge of its own clock. Both pins are released through
 two-flop synchronizers. The minimum assertion is 8 cycles of ``clk_acq`` and
 8 cycles of ``clk_fab`` (80 ns at the functional periods), with both clocks
-running. ``ahb_hreadyout`` is high with OKAY during ``rst_fab_n``, and the AHB
-slave takes address phases from the third rising edge of ``clk_fab`` after
-``rst_fab_n`` rises, counted from the first edge at least 1 ns after the rise.
-The fabric must keep the slave idle until then.
+running. ``ahb_hreadyout`` is high with OKAY during ``rst_fab_n`` while the
+bus is idle. The AHB-Lite slave accepts a transfer in the first cycle after
+``rst_fab_n`` rises, and answers a register write with ERROR until the
+registers are released at the second rising edge of ``clk_fab`` after the pin
+rises.
 
 .. list-table::
    :header-rows: 1

@@ -368,20 +368,24 @@ Responses
      - ``ahb_hreadyout`` rises at once and the access ends OKAY with
        ``ahb_hrdata`` 0. A register write is not done. A coefficient window
        write may have been done if it had already reached ``clk_acq``.
-   * - access whose address phase is at a rising edge of ``clk_fab`` while
-       ``rst_fab_n`` is low, or after it rises but before the edge given below
+   * - access whose address phase is at one of the first three rising edges
+       of ``clk_fab`` after ``rst_fab_n`` falls
      - OKAY, no wait state, ``ahb_hrdata`` 0; the access is not done
+   * - register write from then until the second rising edge of ``clk_fab``
+       after ``rst_fab_n`` rises
+     - ERROR, two cycles; the write is not done
 
 ``ahb_htrans`` IDLE and BUSY get OKAY with no wait state in every cycle,
 during a reset too. ``ahb_hburst``, ``ahb_hprot`` and ``ahb_hmastlock`` are
 ignored.
 
-``ahb_hreadyout`` is high and ``ahb_hresp`` OKAY while ``rst_fab_n`` is low.
-The slave is released by a two-flop synchronizer and takes address phases
-from the third rising edge of ``clk_fab`` after ``rst_fab_n`` rises, counted
-from the first edge at least 1 ns after the rise. The master must not start a
-transfer to the block before that edge. Every transfer from that edge on is
-done as described above.
+While ``rst_fab_n`` is low the slave drives ``ahb_hreadyout`` high with OKAY,
+except in the first cycle of an ERROR response to a transfer that the master
+starts during the reset. The registers are released at the second rising edge
+of ``clk_fab`` after ``rst_fab_n`` rises. Until then a register read returns
+the reset value and a write answers ERROR, so a transfer may start in the
+first cycle after the pin rises, and every register write from the third edge
+on is done.
 
 Shared resources
 ----------------

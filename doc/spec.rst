@@ -459,10 +459,11 @@ synchronization in each direction and one handshake.
      - as above
 
 The pass-through registers have no reset. After the release of its own reset
-a domain accepts a transfer in the first cycle. For the AHB-Lite slave this is
-an address phase at the third rising edge of ``clk_fab`` after ``rst_fab_n``
-rises. Until then, and during the reset, the slave drives ``ahb_hreadyout``
-high with OKAY (:doc:`interface`, Responses).
+a domain accepts a transfer in the first cycle. The AHB-Lite slave is held in
+reset only for the first two or three ``clk_fab`` cycles after ``rst_fab_n``
+falls, with ``ahb_hreadyout`` high and OKAY. It then answers transfers while
+the registers are still in reset, so it accepts one in the first cycle after
+the pin rises (:doc:`interface`, Responses).
 
 Pass-through
 ------------
