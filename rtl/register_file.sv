@@ -329,15 +329,15 @@ module register_file
 
   // transfer control reset
   // The slave is cleared as rst_fab_n falls and runs again two edges later while the registers stay
-  // in reset, so that it answers every transfer in the cycles before and after their release.
+  // in reset, so that it answers every transfer in the cycles before and after their release. The
+  // count of edges is cleared while the registers are out of reset, and held off in test mode so
+  // that scan can shift through it.
   logic reset_seen;
   logic slave_rst_n;
 
-  rst_sync #(
-    .SYNC_ASSERT (1'b1)
-  ) u_reset_seen (
+  rst_sync u_reset_seen (
     .clk       (clk),
-    .rst_n_in  (!rst_n),
+    .rst_n_in  (!rst_n | test_mode),
     .test_mode (test_mode),
     .rst_n_out (reset_seen)
   );
