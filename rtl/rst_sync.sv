@@ -28,7 +28,7 @@ module rst_sync #(
     end
   end
 
-  // scan drives the reset pins directly
+  // scan drives the reset pin directly
   assign rst_n_out = test_mode ? rst_n_in : stage2_q;
 
 endmodule
