@@ -426,10 +426,13 @@ the second or third clock edge after a pin falls and released at the second
 edge after the last pin rises, so a register that one pin keeps never loads
 from logic that was cleared between its edges.
 
-The held copies of the settings, status and table handshakes have no reset and
-are not loaded while their side is in reset. A reset thus never changes a copy
-that the other side may be taking, and the other side's shared logic is
-cleared before a toggle or pointer step caused by the reset has passed its
+The held copies of the settings, status and table handshakes have no reset.
+The status and table copies are not loaded while their side is in reset. The
+settings copy can change during a transfer only once a reset has cleared its
+toggle, at the third ``clk_fab`` edge after a pin falls or later, when the
+acquisition domain is already in reset. A reset thus never changes a copy that
+the other side may be taking, and the other side's shared logic is cleared
+before a toggle or pointer step caused by the reset has passed its
 synchronizer. The minimum reset pulse is 8 cycles of ``clk_acq`` and 8 cycles
 of ``clk_fab`` (80 ns at the functional periods), which covers a two-flop
 synchronization in each direction and one handshake.

@@ -51,10 +51,12 @@ module settings_bridge
   end
 
   // held data
-  // The copy has no reset and is not loaded during one, so a reset of either side never
-  // changes it while the other side may be taking it.
+  // The copy has no reset and loads on the toggle's enable. While a transfer is pending it can
+  // change only after a reset has cleared the toggle, at the third clk_fab edge after a pin falls
+  // or later, and the acquisition side's shared logic is in reset by then, since two clk_acq
+  // periods are shorter than two clk_fab periods.
   always_ff @(posedge fab_clk) begin
-    if (fab_rst_n && !busy && changed) begin
+    if (!busy && changed) begin
       held_q <= settings_fab;
     end
   end
