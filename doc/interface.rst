@@ -371,8 +371,8 @@ Responses
    * - access whose address phase is at one of the first three rising edges
        of ``clk_fab`` after ``rst_fab_n`` falls
      - OKAY, no wait state, ``ahb_hrdata`` 0; the access is not done
-   * - register write from then until the second rising edge of ``clk_fab``
-       after ``rst_fab_n`` rises
+   * - register write at a later edge, up to the second rising edge of
+       ``clk_fab`` after ``rst_fab_n`` rises
      - ERROR, two cycles; the write is not done
 
 ``ahb_htrans`` IDLE and BUSY get OKAY with no wait state in every cycle,
@@ -385,7 +385,8 @@ starts during the reset. The registers are released at the second rising edge
 of ``clk_fab`` after ``rst_fab_n`` rises. Until then a register read returns
 the reset value and a write answers ERROR, so a transfer may start in the
 first cycle after the pin rises, and every register write from the third edge
-on is done.
+on is done. Edges are counted here from the first one that comes at least 1 ns
+after the pin changes, which the reset synchronizers need to see the change.
 
 Shared resources
 ----------------
