@@ -364,9 +364,29 @@ Responses
    * - line window write, unmapped offset, ``ahb_hsize`` other than 2,
        ``ahb_haddr[1:0]`` not 0
      - ERROR, two cycles
+   * - access in its data phase when ``rst_fab_n`` falls
+     - ``ahb_hreadyout`` rises at once and the access ends OKAY with
+       ``ahb_hrdata`` 0. A register write is not done. A coefficient window
+       write may have been done if it had already reached ``clk_acq``.
+   * - access whose address phase is at one of the first three rising edges
+       of ``clk_fab`` after ``rst_fab_n`` falls
+     - OKAY, no wait state, ``ahb_hrdata`` 0; the access is not done
+   * - register write at a later edge, up to the second rising edge of
+       ``clk_fab`` after ``rst_fab_n`` rises
+     - ERROR, two cycles; the write is not done
 
-``ahb_htrans`` IDLE and BUSY get OKAY with no wait state. ``ahb_hburst``,
-``ahb_hprot`` and ``ahb_hmastlock`` are ignored.
+``ahb_htrans`` IDLE and BUSY get OKAY with no wait state in every cycle,
+during a reset too. ``ahb_hburst``, ``ahb_hprot`` and ``ahb_hmastlock`` are
+ignored.
+
+While ``rst_fab_n`` is low the slave drives ``ahb_hreadyout`` high with OKAY,
+except in the first cycle of an ERROR response to a transfer that the master
+starts during the reset. The registers are released at the second rising edge
+of ``clk_fab`` after ``rst_fab_n`` rises. Until then a register read returns
+the reset value and a write answers ERROR, so a transfer may start in the
+first cycle after the pin rises, and every register write from the third edge
+on is done. Edges are counted here from the first one that comes at least 1 ns
+after the pin changes, which the reset synchronizers need to see the change.
 
 Shared resources
 ----------------
@@ -398,7 +418,7 @@ Shared resources
      - the beat is held until transferred, then no beat until the release is
        seen
    * - ``rst_fab_n`` during any access
-     - the slave returns to idle; the access is lost
+     - the access ends as given under Responses
    * - a settings write while the handshake is busy
      - the newer value is sent when the handshake is free; the acquisition
        domain only ever sees register values that software wrote

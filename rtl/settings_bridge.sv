@@ -36,19 +36,28 @@ module settings_bridge
   // the first transfer after reset is sent even when the registers hold their reset values
   always_ff @(posedge fab_clk or negedge fab_rst_n) begin
     if (!fab_rst_n) begin
-      held_q <= SETTINGS_RESET;
       request_q <= 1'b0;
       sent_q <= 1'b0;
       delivered_q <= 1'b0;
     end else begin
       if (!busy && changed) begin
-        held_q <= settings_fab;
         request_q <= !request_q;
         sent_q <= 1'b1;
       end
       if (sent_q && !busy) begin
         delivered_q <= 1'b1;
       end
+    end
+  end
+
+  // held data
+  // The copy has no reset and loads on the toggle's enable. While a transfer is pending it can
+  // change only after a reset has cleared the toggle, at the third clk_fab edge after a pin falls
+  // or later, and the acquisition side's shared logic is in reset by then, since two clk_acq
+  // periods are shorter than two clk_fab periods.
+  always_ff @(posedge fab_clk) begin
+    if (!busy && changed) begin
+      held_q <= settings_fab;
     end
   end
 

@@ -167,15 +167,38 @@ module ahb_slave_tb;
 
   initial begin
     repeat (4) @(posedge clk_fab);
-    check(!hreadyout && !hresp, "slave offers hreadyout during reset");
+    check(hreadyout && !hresp, "idle slave not ready with OKAY during reset");
     @(negedge clk_fab);
     rst_n = 1'b1;
     acq_rst_n = 1'b1;
 
-    // a transfer in the first cycle after the reset waits for the slave
+    // a read at the first edge after the release gets its data with no wait state, and a
+    // write at the second edge, while the registers are still in reset, gets ERROR
     $display("test first cycle");
-    read_word(12'h000);
-    check(read_data == 32'h5341_0001 && !response, $sformatf("first read after reset returns %h", read_data));
+    hsel = 1'b1;
+    htrans = 2'b10;
+    hwrite = 1'b0;
+    haddr = 12'h000;
+    @(posedge clk_fab);
+    #1;
+    hwrite = 1'b1;
+    haddr = 12'h00c;
+    check(hreadyout && !hresp && hrdata == 32'h5341_0001, $sformatf("first read after reset returns %h", hrdata));
+    @(posedge clk_fab);
+    #1;
+    hsel = 1'b0;
+    htrans = 2'b00;
+    hwdata = 32'h0000_0001;
+    check(!hreadyout && hresp, "write while the registers are in reset not answered ERROR");
+    @(posedge clk_fab);
+    #1;
+    check(hreadyout && hresp, "write while the registers are in reset: ERROR has one cycle");
+    @(posedge clk_fab);
+    #1;
+    check(hreadyout && !hresp, "idle slave not ready with OKAY after the ERROR");
+    read_word(12'h00c);
+    check(read_data == 32'h0000_0000 && wait_states == 0 && !response,
+          $sformatf("D_INIT reads %h after a write refused in reset", read_data));
 
     // windows answer ERROR until the settings have been delivered
     $display("test not ready");
