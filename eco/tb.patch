@@ -9,7 +9,7 @@
  
    // inputs change a little after the rising edge, so that no edge sees them change
    localparam real DRIVE_DELAY_NS = 0.5;
-@@ -51,6 +51,7 @@
+@@ -54,6 +54,7 @@
    localparam int REC_LINE  = 2;
    localparam int REC_GAP   = 3;
    localparam int REC_END   = 4;
@@ -17,7 +17,7 @@
  
    // ports
    logic          clk_acq = 1'b0;
-@@ -129,6 +130,7 @@
+@@ -132,6 +133,7 @@
    string test_name;
    string case_name;
    string case_dir;
@@ -25,7 +25,7 @@
    int    seed;
    real   acq_period;
    real   fab_period;
-@@ -179,7 +181,7 @@
+@@ -184,7 +186,7 @@
      int sweep_number;
      logic [127:0] record;
  
@@ -34,7 +34,7 @@
      for (int i = 0; i < 8; i++)
        meta[i] = 32'hFFFF_FFFF;
      $readmemh({case_dir, "meta.hex"}, meta);
-@@ -226,7 +228,7 @@
+@@ -231,7 +233,7 @@
      model_sweeps = 0;
      for (int r = 0; r < record_count; r++) begin
        record = exp_records[r];
@@ -43,7 +43,7 @@
          $fatal(1, "BENCH FAIL %s: records.hex line %0d has type %0d", test_name, r, record_type(record));
        if (record_type(record) == REC_START) begin
          if (model_sweeps == MAX_SWEEPS)
-@@ -371,7 +373,7 @@
+@@ -376,7 +378,7 @@
    function automatic logic [31:0] rw_mask(logic [11:0] offset);
      case (offset)
        REG_CTRL:         return 32'h0000_0003;
@@ -52,7 +52,7 @@
        REG_D_INIT:       return 32'h0FFF_FFFF;
        REG_T_INIT:       return 32'h03FF_FFFF;
        REG_REF_OFFSET:   return 32'h0000_0FFF;
-@@ -1107,7 +1109,7 @@
+@@ -1125,7 +1127,7 @@
                  fail($sformatf("%s: %h, expected record %0d of the model %h", beat_text(b), seen,
                                 first_record + record_index, expected));
              end
@@ -61,22 +61,25 @@
                while (point_index < point_end
                       && exp_points[point_index][159:128] - expected[63:32] < expected[95:64])
                  point_index++;
-@@ -1291,12 +1293,12 @@
-         if (record[15:0] < 16'd64)
+@@ -1336,7 +1338,7 @@
            line_rows_sent[record[5:0]] = 1'b1;
+         check_line_number(record);
        end
 -      REC_GAP: begin
 +      REC_GAP, REC_INVALID: begin
          if (record[63:32] != grid)
            fail($sformatf("gap record from grid %0d where the next grid index is %0d", record[63:32], grid));
          if (record[95:64] == 32'd0 || record[15:0] != 16'd0)
-           fail($sformatf("gap record %h", record));
+@@ -1350,7 +1352,7 @@
+             fail($sformatf("gap of %0d points from grid %0d with the queue full, where only an event that finds it full is dropped",
+                            record[95:64], record[63:32]));
+         end
 -        if (run_lossy)
 +        if (run_lossy && kind == REC_GAP)
            check_hysteresis(record);
          grid = record[63:32] + record[95:64];
          gap_total += record[95:64];
-@@ -2557,6 +2559,8 @@
+@@ -3010,6 +3012,8 @@
        test_name = "workload";
      if (!$value$plusargs("case=%s", case_name))
        case_name = test_name == "registers" || test_name == "resets" ? "short" : test_name;

@@ -37,6 +37,9 @@ module saintes_acq_tb;
   // inputs change a little after the rising edge, so that no edge sees them change
   localparam real DRIVE_DELAY_NS = 0.5;
 
+  // the first clk_fab edge after rst_fab_n rises at which a master may start a transfer
+  localparam int FAB_FIRST_EDGE = 3;
+
   // transfer kinds and responses
   localparam int XFER_OURS  = 0;
   localparam int XFER_IDLE  = 1;
@@ -140,10 +143,12 @@ module saintes_acq_tb;
 
   // errors
   int errors;
+  int errors_shown;
 
   function automatic void fail(string message);
     errors++;
-    if (errors <= 40)
+    errors_shown++;
+    if (errors_shown <= 40)
       $display("BENCH FAIL %0.3f ns %s: %s", $realtime, test_name, message);
   endfunction
 
@@ -777,6 +782,8 @@ module saintes_acq_tb;
       if (offset != REG_STATUS && offset != REG_PERIOD && offset != REG_DROPS)
         add_xfer(XFER_OURS, 1'b0, offset, 32'd0, RESP_OKAY, 32'hFFFF_FFFF, reset_value(offset), 0, 0);
     end
+    if (first_cycle)
+      fab_hold_off();
     ahb_run(first_cycle);
     ahb_unlock();
   endtask
@@ -1041,7 +1048,18 @@ module saintes_acq_tb;
   bit           acq_reset_window;
   int           acq_reset_edges;
   logic [63:0]  line_rows_sent;
+  logic [63:0]  line_words [0:63];
   int           queue_dropped_count;
+
+  // rules of the bench's own scenarios and of the cases that are judged by rules
+  bit           run_queue;
+  int           queue_gap_points;
+  bit           scene_late_lines;
+  int           scene_skipped;
+  logic [31:0]  scene_t_init [0:4095];
+  logic [31:0]  scene_used [0:4095];
+  bit           scene_ended [0:4095];
+  bit           scene_anchored [0:4095];
 
   function automatic string beat_text(int index);
     return $sformatf("beat at %0.3f ns (sweep %0d, %s)", beat_time[index], sweep_dut,
@@ -1123,7 +1141,7 @@ module saintes_acq_tb;
             REC_LINE: begin
               found = 1'b0;
               for (int r = first_record; r < first_record + ms_rec_count[ms]; r++)
-                if (record_type(exp_records[r]) == REC_LINE && same_record(seen, exp_records[r])) begin
+                if (record_type(exp_records[r]) == REC_LINE && seen[95:32] == exp_records[r][95:32]) begin
                   found = 1'b1;
                   expected = exp_records[r];
                 end
@@ -1247,6 +1265,21 @@ module saintes_acq_tb;
 
   bit end_close;
 
+  // lines of a sweep are numbered from 0 in the order they are recorded
+  int line_next [0:4095];
+
+  function automatic void check_line_number(logic [127:0] record);
+    int sweep;
+
+    sweep = record_sweep(record);
+    if (record[15:0] != 16'(line_next[sweep]))
+      fail($sformatf("line record numbered %0d in sweep %0d after %0d recorded lines", record[15:0], sweep,
+                     line_next[sweep]));
+    line_next[sweep] = int'(record[15:0]) + 1;
+    if (record[15:0] < 16'd64)
+      line_words[record[5:0]] = record[95:32];
+  endfunction
+
   function automatic void take_record(logic [127:0] record);
     int kind;
 
@@ -1254,6 +1287,14 @@ module saintes_acq_tb;
     total_records++;
     if (record[127:96] != 32'(beats_sent))
       fail($sformatf("record type %0d stamped %0d after %0d sample beats", kind, record[127:96], beats_sent));
+
+    // the line record of a run that ended just before a take follows the next start record
+    if (kind == REC_LINE && scene_late_lines
+        && record_sweep(record) == (sweep_open ? (sweep_dut + 4095) % 4096 : prev_sweep_dut)) begin
+      line_records_seen++;
+      check_line_number(record);
+      return;
+    end
 
     if (kind == REC_START) begin
       if (!session_base_known) begin
@@ -1265,6 +1306,9 @@ module saintes_acq_tb;
       end
       if (record[15:0] != 16'd0 || record[63:32] != 32'd0)
         fail($sformatf("start record %h has non-zero fields", record));
+      line_next[record_sweep(record)] = 0;
+      scene_t_init[record_sweep(record)] = record[95:64];
+      scene_ended[record_sweep(record)] = 1'b0;
       sweep_open = 1'b1;
       sweep_dut = record_sweep(record);
       prev_sweep_dut = sweep_dut;
@@ -1290,12 +1334,22 @@ module saintes_acq_tb;
         line_records_seen++;
         if (record[15:0] < 16'd64)
           line_rows_sent[record[5:0]] = 1'b1;
+        check_line_number(record);
       end
       REC_GAP: begin
         if (record[63:32] != grid)
           fail($sformatf("gap record from grid %0d where the next grid index is %0d", record[63:32], grid));
         if (record[95:64] == 32'd0 || record[15:0] != 16'd0)
           fail($sformatf("gap record %h", record));
+        if (scene_skipped > 0 && (record[63:32] != 32'd0 || record[95:64] != 32'(scene_skipped)))
+          fail($sformatf("sweep %0d: gap record of %0d points from grid %0d, where the anchor skipped %0d from grid 0",
+                         sweep_dut, record[95:64], record[63:32], scene_skipped));
+        if (run_queue && record[63:32] != 32'd0) begin
+          queue_gap_points += int'(record[95:64]);
+          if (record[95:64] != 32'd1)
+            fail($sformatf("gap of %0d points from grid %0d with the queue full, where only an event that finds it full is dropped",
+                           record[95:64], record[63:32]));
+        end
         if (run_lossy)
           check_hysteresis(record);
         grid = record[63:32] + record[95:64];
@@ -1310,6 +1364,8 @@ module saintes_acq_tb;
                          record[95:64], sweep_points));
         if (record[15:0] != 16'd0)
           fail($sformatf("end record %h", record));
+        scene_used[sweep_dut] = record[63:32];
+        scene_ended[sweep_dut] = 1'b1;
         end_records++;
         end_close = 1'b1;
       end
@@ -1543,9 +1599,18 @@ module saintes_acq_tb;
     else
       acq_reset_edges = 0;
 
-    // AHB slave outputs while no transfer of this master is in its data phase
-    if (checks_on && rst_fab_n && !ahb_slave_active && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0))
-      fail($sformatf("idle AHB slave drives hreadyout %b hresp %b", ahb_hreadyout, ahb_hresp));
+    // AHB slave outputs while no transfer of this master is in its data phase, and during rst_fab_n;
+    // reported once for each reset
+    if (checks_on && (!rst_fab_n || !ahb_slave_active) && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)) begin
+      if (idle_reported == fab_reset_count || idle_reports == 8)
+        errors++;
+      else
+        fail($sformatf("idle AHB slave drives hreadyout %b hresp %b%s", ahb_hreadyout, ahb_hresp,
+                       rst_fab_n ? "" : " during rst_fab_n"));
+      if (idle_reported != fab_reset_count)
+        idle_reports += int'(idle_reports < 8);
+      idle_reported = fab_reset_count;
+    end
 
     // interrupt
     if (irq_enable_age < 1000)
@@ -1564,6 +1629,16 @@ module saintes_acq_tb;
 
   // resets
   real reset_length_ns;
+  int  idle_reported = -1;
+  int  idle_reports = 0;
+
+  // a transfer after rst_fab_n starts at the first edge that the interface allows
+  task automatic fab_hold_off();
+    if (FAB_FIRST_EDGE > 1) begin
+      repeat (FAB_FIRST_EDGE - 1) @(posedge clk_fab);
+      #(DRIVE_DELAY_NS);
+    end
+  endtask
 
   task automatic assert_resets(bit acq, bit fab, real length_ns);
     if (acq) begin
@@ -2028,8 +2103,10 @@ module saintes_acq_tb;
     wait (rst_acq_n && rst_fab_n);
     stim_stop_at = 0;
 
-    // an access in the first cycle after the reset ends
+    // an access in the first cycle after the reset ends, or at the first allowed edge after rst_fab_n
     ahb_lock();
+    if (fab)
+      fab_hold_off();
     xfer_count = 0;
     add_xfer(XFER_OURS, 1'b0, REG_ID, 0, RESP_OKAY, 32'hFFFF_FFFF, ID_VALUE, 0, 0);
     add_xfer(XFER_OURS, 1'b0, COEF_WINDOW, 0, RESP_ERROR, 0, 0, 0, 0);
@@ -2257,8 +2334,10 @@ module saintes_acq_tb;
     expect_empty = 1'b1;
     stim_probe = fab;
 
-    // an access in the first cycle after the reset ends
+    // an access in the first cycle after the reset ends, or at the first allowed edge after rst_fab_n
     ahb_lock();
+    if (fab)
+      fab_hold_off();
     xfer_count = 0;
     add_xfer(XFER_OURS, 1'b0, REG_ID, 0, RESP_OKAY, 32'hFFFF_FFFF, ID_VALUE, 0, 0);
     add_xfer(XFER_OURS, 1'b0, 12'(COEF_WINDOW + 8 * $urandom_range(63)), 0, RESP_ERROR, 0, 0, 0, 0);
@@ -2310,6 +2389,7 @@ module saintes_acq_tb;
   localparam int PROC_COEFFICIENTS = 7;
   localparam int PROC_LINE_WINDOW  = 8;
   localparam int PROC_TRIAL        = 9;
+  localparam int PROC_SCENE        = 10;
 
   int  proc_requests;
   int  proc_completions;
@@ -2350,6 +2430,7 @@ module saintes_acq_tb;
         PROC_COEFFICIENTS: check_coefficients(proc_count);
         PROC_LINE_WINDOW:  check_line_window();
         PROC_TRIAL:        reset_trial(proc_flag_a, proc_flag_b, proc_count / 64, proc_count % 64, proc_flag_c);
+        PROC_SCENE:        run_scene(proc_count);
         default:           fail($sformatf("procedure %0d", proc_command));
       endcase
       proc_completions++;
@@ -2391,6 +2472,374 @@ module saintes_acq_tb;
     end
   end
 
+  // stimulus of the bench's own scenarios: the interferometer a square wave of +-1000, so that every
+  // crossing lies half a sample before the sample that completes it, the gas cell at 1500 or at -500
+  // in a dip, and sweep_start at the listed cycles; every cycle holds a valid sample
+  localparam int SCENE_LINE_AT_TAKE    = 1;
+  localparam int SCENE_RECORDS_AT_TAKE = 2;
+  localparam int SCENE_T_INIT          = 3;
+  localparam int SCENE_ANCHOR_CYCLE    = 4;
+  localparam int SCENE_FABRIC_RESET    = 5;
+  localparam int SCENE_LINE_ROWS       = 6;
+
+  bit scene_on;
+  int scene_cycle;
+  int scene_wave_from;
+  int scene_wave_until;
+  bit scene_level;
+  int scene_dip_from;
+  int scene_dip_until;
+  int scene_pulses [$];
+
+  always @(posedge clk_acq) begin
+    logic [119:0] sample;
+
+    if (scene_on) begin
+      #(DRIVE_DELAY_NS);
+      scene_cycle++;
+      if (scene_cycle >= scene_wave_from && scene_cycle < scene_wave_until && (scene_cycle - scene_wave_from) % 8 == 0)
+        scene_level = !scene_level;
+      sample = random120();
+      sample[107:96] = scene_level ? 12'd1000 : -12'd1000;
+      sample[119:108] = scene_cycle >= scene_dip_from && scene_cycle < scene_dip_until ? -12'd500 : 12'd1500;
+      adc_data <= sample;
+      adc_valid <= 1'b1;
+      sweep_start <= scene_pulses.size() > 0 && scene_pulses[0] == scene_cycle;
+      while (scene_pulses.size() > 0 && scene_pulses[0] <= scene_cycle)
+        void'(scene_pulses.pop_front());
+    end
+  end
+
+  function automatic logic [31:0] samples_q18(real samples);
+    return 32'(longint'(samples * 262144.0)) & 32'h0FFF_FFFF;
+  endfunction
+
+  // settings of a scenario, with REF_OFFSET 0 and the drain always ready
+  task automatic scene_settings(logic [31:0] ctrl, logic [31:0] loop_ctrl, real t_init, real d_init,
+                                logic [31:0] line_ctrl, logic [31:0] sweep_points);
+    drain_policy = 0;
+    reg_write(REG_CTRL, ctrl);
+    reg_write(REG_LOOP_CTRL, loop_ctrl);
+    reg_write(REG_T_INIT, samples_q18(t_init));
+    reg_write(REG_D_INIT, samples_q18(d_init));
+    reg_write(REG_REF_OFFSET, 32'd0);
+    reg_write(REG_LINE_CTRL, line_ctrl);
+    reg_write(REG_SWEEP_POINTS, sweep_points);
+    wait_acq_ready();
+    repeat (40) @(posedge clk_fab);
+  endtask
+
+  // back-to-back STATUS reads; each copy that shows a sweep anchored is noted for that sweep
+  task automatic read_status_copies(int reads, int write_at = -1);
+    ahb_lock();
+    xfer_count = 0;
+    for (int i = 0; i < reads; i++)
+      if (i == write_at)
+        add_xfer(XFER_OURS, 1'b1, REG_CTRL, 32'h0, RESP_OKAY, 32'd0, 32'd0, 0, 0);
+      else
+        add_xfer(XFER_OURS, 1'b0, REG_STATUS, 32'd0, RESP_EITHER, 32'd0, 32'd0, 0, 0);
+    ahb_run();
+    for (int i = 0; i < reads; i++)
+      if (!xfer_aborted[i] && xfer_resp[i] == 0 && xfer_rdata[i][2:1] == 2'b11)
+        scene_anchored[xfer_rdata[i][27:16]] = 1'b1;
+    ahb_unlock();
+  endtask
+
+  // waits for the end record of the sweep that follows sweep `before`
+  task automatic wait_sweep_end(int last_number, output int sweep);
+    int waited;
+
+    sweep = (last_number + 1) % 4096;
+    waited = 0;
+    while (!(prev_sweep_dut == sweep && scene_ended[sweep]) && waited < 600) begin
+      @(posedge clk_fab);
+      waited++;
+    end
+    if (waited == 600)
+      fail($sformatf("sweep %0d has not ended", sweep));
+  endtask
+
+  // a line that ends 1 to 9 cycles before a take, whose record follows the new start record, while
+  // the new sweep skips seven points at its anchor
+  task automatic scene_line_at_take();
+    int pulse;
+
+    scene_settings(32'h3, 32'h0004_0402, 2.0, 0.0, 32'h0001_0000, 32'd0);
+    scene_skipped = 7;
+    scene_late_lines = 1'b1;
+    for (int trial = 0; trial < 18; trial++) begin
+      pulse = scene_cycle + 150 + 3 * (trial / 9);
+      scene_dip_from = pulse - (1 + trial % 9) - 4;
+      scene_dip_until = scene_dip_from + 5;
+      scene_pulses.push_back(pulse);
+      wait (scene_cycle >= pulse + 40);
+    end
+  endtask
+
+  // takes that end a sweep at T = 12 in 26 phases of its grid, the new sweep at T = 7.5 with one point
+  // skipped at its anchor
+  task automatic scene_records_at_take();
+    int first;
+    int second;
+
+    scene_settings(32'h1, 32'h00FF_0402, 12.0, 0.0, 32'h0004_0000, 32'd0);
+    scene_skipped = 1;
+    for (int phase = 0; phase < 26; phase++) begin
+      reg_write(REG_T_INIT, samples_q18(12.0));
+      repeat (40) @(posedge clk_fab);
+      first = scene_cycle + 10;
+      first += (scene_wave_from + 5 - first) % 8 + 8;
+      scene_pulses.push_back(first);
+      wait (scene_cycle >= first + 4);
+      reg_write(REG_T_INIT, samples_q18(7.5));
+      second = first + 70 + phase;
+      scene_pulses.push_back(second);
+      wait (scene_cycle >= second + 40);
+    end
+  endtask
+
+  // a T_INIT write that reaches the acquisition domain around a take, at K 255, so that PERIOD keeps
+  // the value that the take loaded
+  task automatic scene_t_init_at_take();
+    logic [31:0] period;
+    int resp;
+    int pulse;
+    int last_number;
+    int sweep;
+    int loaded_new;
+    real pulse_ns;
+    real write_ns;
+
+    scene_settings(32'h1, 32'h00FF_0402, 7.29, 0.0, 32'h0004_0000, 32'd6);
+    loaded_new = 0;
+    for (int trial = 0; trial < 48; trial++) begin
+      reg_write(REG_T_INIT, samples_q18(7.29));
+      repeat (30) @(posedge clk_fab);
+      last_number = prev_sweep_dut;
+      pulse = scene_cycle + 16;
+      pulse_ns = $realtime + 16.0 * acq_period;
+      scene_pulses.push_back(pulse);
+      write_ns = pulse_ns - 80.0 + 1.9 * real'(trial);
+      if (write_ns > $realtime)
+        #(write_ns - $realtime);
+      reg_write(REG_T_INIT, samples_q18(3.29));
+      wait_sweep_end(last_number, sweep);
+      reg_read(REG_PERIOD, period, resp);
+      if (period[25:0] == samples_q18(3.29))
+        loaded_new++;
+      if (period[25:0] != scene_t_init[sweep][25:0])
+        fail($sformatf("start record of sweep %0d carries T_INIT 0x%07h, its take loaded T = 0x%07h",
+                       sweep, scene_t_init[sweep][25:0], period[25:0]));
+    end
+    $display("T_INIT written around a take: %0d of 48 takes loaded the new value", loaded_new);
+  endtask
+
+  // a sweep ended in its anchor's cycle 8 by the next take or by ACQ_EN at 0, with STATUS read back to
+  // back; a copy that shows the sweep anchored requires a grid index used
+  task automatic scene_anchor_cycle();
+    int first;
+    int last_pulse;
+    int last_number;
+    int sweep;
+
+    scene_settings(32'h1, 32'h00FF_0402, 2.0, -1.5, 32'h0004_0000, 32'd0);
+    for (int i = 0; i < 4096; i++)
+      scene_anchored[i] = 1'b0;
+    last_pulse = -100;
+    for (int trial = 0; trial < 48; trial++) begin
+      scene_wave_until = scene_cycle + 4;
+      wait (scene_cycle >= scene_wave_until + 2);
+      last_number = prev_sweep_dut;
+      first = scene_cycle + 8 > last_pulse + 70 ? scene_cycle + 8 : last_pulse + 70;
+      last_pulse = first;
+      if (trial % 2 == 0) begin
+        // the next start is taken in the anchor's cycle 8
+        scene_wave_from = first + 60;
+        scene_wave_until = first + 220;
+        scene_pulses.push_back(first);
+        scene_pulses.push_back(first + 66);
+        last_pulse = first + 66;
+        wait (scene_cycle >= first + 50);
+        read_status_copies(48);
+      end else begin
+        // ACQ_EN falls around the anchor's cycle 8, the write moved by a cycle from trial to trial
+        scene_wave_from = first + 20;
+        scene_wave_until = first + 100;
+        scene_pulses.push_back(first);
+        wait (scene_cycle >= first + 12);
+        read_status_copies(48, trial / 2);
+        wait_sweep_end(last_number, sweep);
+        reg_write(REG_CTRL, 32'h1);
+        repeat (20) @(posedge clk_fab);
+      end
+    end
+    scene_wave_until = scene_cycle;
+    repeat (200) @(posedge clk_fab);
+    for (int i = 0; i < 4096; i++)
+      if (scene_anchored[i] && scene_ended[i] && scene_used[i] == 32'd0)
+        fail($sformatf("STATUS showed sweep %0d anchored, and its end record has 0 grid indices used", i));
+  endtask
+
+  // rst_fab_n alone, released 1 to 9 ns before a clk_fab edge, with IDLE and BUSY transfers in every
+  // cycle, and in the second half a window read in its data phase when the pin falls
+  task automatic fabric_reset_trial(int trial);
+    real fall_ns;
+    real rise_ns;
+    real edge_ns;
+    bit in_flight;
+    logic [31:0] d_init;
+
+    in_flight = trial >= 9;
+    ahb_lock();
+    @(posedge clk_fab);
+    #(DRIVE_DELAY_NS);
+    if (in_flight) begin
+      ahb_hsel <= 1'b1;
+      ahb_htrans <= 2'b10;
+      ahb_hwrite <= 1'b0;
+      ahb_hsize <= 3'd2;
+      ahb_haddr <= random_upper(12'(COEF_WINDOW + 8 * $urandom_range(63)));
+      ahb_slave_active = 1'b1;
+      @(posedge clk_fab);
+      #(DRIVE_DELAY_NS);
+    end
+    ahb_hsel <= 1'b1;
+    ahb_htrans <= trial % 2 ? 2'b01 : 2'b00;
+    fall_ns = $realtime + 2.0 + 0.5 * real'(trial % 4);
+
+    // the pin rises 1 to 9 ns before an edge
+    edge_ns = fab_phase + fab_period / 2.0;
+    edge_ns += fab_period * $ceil((fall_ns + reset_min_ns - edge_ns) / fab_period);
+    rise_ns = edge_ns - 1.0 - real'(trial % 9);
+    if (rise_ns < fall_ns + reset_min_ns)
+      rise_ns += fab_period;
+    #(fall_ns - $realtime);
+    fork
+      assert_resets(1'b0, 1'b1, rise_ns - fall_ns);
+    join_none
+
+    // an IDLE or BUSY transfer in every cycle until the first allowed edge; the read cut by the reset
+    // ends at the first edge, with OKAY and its data not judged
+    @(negedge clk_fab);
+    if (in_flight && (s_hreadyout !== 1'b1 || s_hresp !== 1'b0))
+      fail($sformatf("read in its data phase when rst_fab_n falls: hreadyout %b hresp %b in the reset",
+                     s_hreadyout, s_hresp));
+    ahb_slave_active = 1'b0;
+    wait (rst_fab_n === 1'b1);
+    fab_hold_off();
+
+    // from the first allowed edge every transfer is done
+    d_init = $urandom() & 32'h0FFF_FFFF;
+    xfer_count = 0;
+    add_xfer(XFER_OURS, 1'b0, REG_ID, 0, RESP_OKAY, 32'hFFFF_FFFF, ID_VALUE, 0, 0);
+    add_xfer(XFER_OURS, 1'b1, REG_D_INIT, d_init, RESP_OKAY, 0, 0, 0, 0);
+    add_xfer(XFER_OURS, 1'b0, REG_STATUS, 0, RESP_EITHER, 32'd0, 32'd0, 0, 0);
+    add_xfer(XFER_OURS, 1'b0, REG_D_INIT, 0, RESP_OKAY, 32'hFFFF_FFFF, d_init, 0, 0);
+    add_xfer(XFER_OURS, 1'b0, REG_LOOP_CTRL, 0, RESP_OKAY, 32'hFFFF_FFFF, reset_value(REG_LOOP_CTRL), 0, 0);
+    ahb_run(1'b1);
+    if (xfer_resp[2] == 0 && xfer_rdata[2][0] !== 1'b1)
+      fail($sformatf("STATUS read at edge %0d after rst_fab_n answers OKAY with ACQ_READY 0 (0x%08h)",
+                     FAB_FIRST_EDGE + 2, xfer_rdata[2]));
+    if (xfer_resp[1] == 0)
+      shadow_write(REG_D_INIT, d_init);
+    ahb_unlock();
+    wait_acq_ready();
+  endtask
+
+  // the line window against the lines recorded in the last sweep
+  task automatic check_recorded_rows();
+    for (int row = 0; row < 64; row++)
+      if (line_rows_sent[row]) begin
+        ahb_lock();
+        xfer_count = 0;
+        add_access(1'b0, 12'(LINE_WINDOW + 8 * row), 32'd0, RESP_OKAY, 32'hFFFF_FFFF, line_words[row][31:0]);
+        add_access(1'b0, 12'(LINE_WINDOW + 8 * row + 4), 32'd0, RESP_OKAY, 32'hFFFF_FFFF, line_words[row][63:32]);
+        ahb_run();
+        ahb_unlock();
+      end
+  endtask
+
+  task automatic run_scene(int scene);
+    scene_skipped = 0;
+    scene_late_lines = 1'b0;
+    if (scene != SCENE_FABRIC_RESET && scene != SCENE_LINE_ROWS) begin
+      scene_cycle = 0;
+      scene_wave_from = 0;
+      scene_wave_until = 1 << 30;
+      scene_dip_from = -1;
+      scene_dip_until = -1;
+      scene_on = 1'b1;
+    end
+    case (scene)
+      SCENE_LINE_AT_TAKE:    scene_line_at_take();
+      SCENE_RECORDS_AT_TAKE: scene_records_at_take();
+      SCENE_T_INIT:          scene_t_init_at_take();
+      SCENE_ANCHOR_CYCLE:    scene_anchor_cycle();
+      SCENE_FABRIC_RESET:    for (int trial = 0; trial < 18; trial++) fabric_reset_trial(trial);
+      SCENE_LINE_ROWS:       check_recorded_rows();
+      default:               fail($sformatf("scene %0d", scene));
+    endcase
+    repeat (200) @(posedge clk_fab);
+    scene_on = 1'b0;
+    scene_skipped = 0;
+    scene_late_lines = 1'b0;
+  endtask
+
+  // both resets, then a pass over a case whose exact stream the model cannot give, judged by rules:
+  // the queue kept full, or the drain held off for 6,000 cycles after the start
+  task automatic run_rule_case(string name, bit queue_full);
+    wait (!stim_running);
+    reset_length_ns = 8.0 * (acq_period > fab_period ? acq_period : fab_period);
+    call(PROC_RESET, 1'b1, 1'b1, 1'b0);
+    case_name = name;
+    load_case();
+    queue_dropped_count = 0;
+    acq_points_per_ns = point_count > 0 ? real'(point_count) / (real'(stim_cycles) * acq_period) : 0.0;
+    call(PROC_RESET_VALUES, 1'b0, 1'b0);
+    call(PROC_CONFIGURE, 1'b1);
+    clear_stream_totals();
+    line_rows_sent = '0;
+    run_queue = queue_full;
+    queue_gap_points = 0;
+    stream_call(REQ_SESSION, 1'b0, 1'b0, 1'b1);
+    drain_policy = queue_full ? 0 : 2;
+    if (!queue_full)
+      fork
+        begin
+          wait (stim_running && stim_line >= 20);
+          repeat (6000) @(posedge clk_fab);
+          drain_policy = 0;
+        end
+      join_none
+    call(PROC_PASS);
+    if (queue_full && queue_gap_points * 50 > total_points)
+      fail($sformatf("%0d of %0d points dropped with the queue full, about 1%% expected", queue_gap_points,
+                     total_points));
+    run_queue = 1'b0;
+    call(PROC_FINAL_STATUS, 1'b1);
+    if (!queue_full)
+      call(PROC_SCENE, .count(SCENE_LINE_ROWS));
+  endtask
+
+  // scenarios that follow a run's pass
+  task automatic run_extra();
+    if (test_name == "sweep_lengths" || test_name == "k1_step") begin
+      wait (!stim_running);
+      reset_length_ns = 8.0 * (acq_period > fab_period ? acq_period : fab_period);
+      call(PROC_RESET, 1'b1, 1'b1, 1'b0);
+      stream_call(REQ_FREE);
+    end
+    if (test_name == "sweep_lengths") begin
+      call(PROC_SCENE, .count(SCENE_LINE_AT_TAKE));
+      call(PROC_SCENE, .count(SCENE_RECORDS_AT_TAKE));
+    end else if (test_name == "k1_step") begin
+      call(PROC_SCENE, .count(SCENE_T_INIT));
+      call(PROC_SCENE, .count(SCENE_ANCHOR_CYCLE));
+    end else if (test_name == "backpressure") begin
+      run_rule_case("line_drops", 1'b0);
+    end
+  endtask
+
   // runs
   task automatic run_data(bit registers_too);
     if (registers_too)
@@ -2405,6 +2854,7 @@ module saintes_acq_tb;
     call(PROC_FINAL_STATUS, !run_skips || sweeps_done == model_sweeps);
     if (!run_lossy)
       call(PROC_LINE_WINDOW);
+    run_extra();
   endtask
 
   // both resets, then a pass over a second case
@@ -2432,6 +2882,7 @@ module saintes_acq_tb;
     figure = real'(total_points) / (real'(meta[5]) * acq_period) * 1000.0;
     $display("FIGURE throughput_mpoints_per_s %0.3f", figure);
     call(PROC_FINAL_STATUS, 1'b1);
+    run_rule_case("queue_full", 1'b1);
   endtask
 
   task automatic run_reservations();
@@ -2505,6 +2956,7 @@ module saintes_acq_tb;
     stream_call(REQ_SESSION, 1'b1, 1'b1, 1'b1);
     call(PROC_PASS);
     call(PROC_FINAL_STATUS, 1'b1);
+    call(PROC_SCENE, .count(SCENE_FABRIC_RESET));
   endtask
 
   // minimum-length resets in each cycle of a settings handshake, a status handshake and a FIFO
@@ -2553,6 +3005,7 @@ module saintes_acq_tb;
 
   initial begin
     errors = 0;
+    errors_shown = 0;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     if (!$value$plusargs("case=%s", case_name))

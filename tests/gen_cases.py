@@ -122,8 +122,9 @@ def gas_cell(timeline, dips, baseline=1500, noise=2):
 
 
 class Case:
-    def __init__(self, name, settings, timeline, taps, window=False, about="", refused=0):
+    def __init__(self, name, settings, timeline, taps, window=False, about="", refused=0, lossy=False):
         self.name = name
+        self.lossy = lossy
         self.settings = settings
         self.timeline = timeline
         self.taps = taps
@@ -164,6 +165,9 @@ class Case:
     def check_common(self):
         stats = self.result.stats
         self.check(len(self.stimulus) <= MAX_CYCLES, f"{len(self.stimulus)} cycles")
+        if self.lossy:
+            self.check_lossy()
+            return
         self.check(stats["queue_drop"] == 0, "an event found the queue full")
         self.check(stats["queue_peak"] <= 2, f"event queue reached {stats['queue_peak']}")
         self.check(stats["line_divider_drop"] == 0, "a line found the divider busy")
@@ -194,6 +198,15 @@ class Case:
             if kind == 1:
                 near = [c for c in stream if abs(c - cycle) < RECORD_MARGIN]
                 self.check(not near, f"line record at cycle {cycle} is close to a sweep record at {near}")
+
+    # a lossy case is judged by rules rather than by its exact stream, so the order of its records and
+    # the queue's timing need no margin
+    def check_lossy(self):
+        stats = self.result.stats
+        self.check(abs(self.settings.d_init) <= q18(D_INIT_LIMIT), "D_INIT outside -1.5 to 1.5 samples")
+        self.check(stats["start_on_event"] == 0, "a sweep_start met a grid event or skip")
+        self.check(stats["line_divider_drop"] == 0, "a line found the divider busy")
+        self.check(self.acquisition.skipped_sweeps == self.refused == 0, "a sweep_start was refused")
 
     def throughput(self):
         return len(self.result.points) / (self.result.window_samples * PERIOD_NS * 1e-3)
@@ -546,6 +559,57 @@ def case_stall(taps):
     return case
 
 
+def case_queue_full(taps):
+    # the laser sweeps 1% faster than the grid at T = 2.0, so T stays at 2.0 and the queue stays full.
+    # points.hex holds every issued point, taken from a queue without a limit, so that a point that the
+    # design writes is compared whichever events it drops
+    settings = linear_settings(line_en=0, sweep_points=0)
+    count = 4000
+    timeline = Timeline(count, 1313)
+    random_photodiodes(timeline)
+    gas_cell(timeline, [])
+    interferometer(timeline, np.full(count, 1.98), settings.k, offset=24.5, dc=settings.ref_offset, hold=40)
+    timeline.starts.append((20, 0))
+    timeline.tail = 40
+    depth = model.QUEUE_DEPTH
+    model.QUEUE_DEPTH = count
+    try:
+        case = Case("queue_full", settings, timeline, taps, lossy=True,
+                    about="grid events 1% faster than the lanes at T = 2.0, with the queue kept full")
+    finally:
+        model.QUEUE_DEPTH = depth
+    full = model.Acquisition(settings, case.table, taps)
+    full.run(case.stimulus)
+    drops = [item.grid for item in full.stream if item.kind == "drop" and item.grid >= 8]
+    issued = len(case.result.events)
+    case.check(case.result.flags & model.FLAG_RATE_LIMIT, "T is not held at 2.0")
+    case.check(full.stats["queue_drop"] == len(drops) and 0.005 * issued < len(drops) < 0.015 * issued,
+               f"{len(drops)} of {issued} events find the queue full")
+    case.check(all(b - a > 1 for a, b in zip(drops, drops[1:])), "two events in a row find the queue full")
+    return case
+
+
+def case_line_drops(taps):
+    # a line every 30 samples while the drain is held off for 6,000 clk_fab cycles after the start, so the
+    # axis FIFO fills and lines are dropped for want of a record slot
+    settings = linear_settings(line_width=0, sweep_points=0)
+    count = 10000
+    timeline = Timeline(count, 1414)
+    photodiodes(timeline)
+    gas_cell(timeline, [])
+    n = np.arange(count)
+    dip = (n >= 60) & (n < count - 100) & (n % 30 < 4)
+    timeline.channels[dip, 9] = 200 + 150 * (n[dip] % 30) + 5 * ((n[dip] // 30) % 40)
+    interferometer(timeline, np.full(count, 2.0), settings.k, offset=24.5, dc=settings.ref_offset, hold=40)
+    timeline.starts.append((20, 0))
+    timeline.tail = 40
+    case = Case("line_drops", settings, timeline, taps, lossy=True,
+                about="a line every 30 samples in one long sweep, for a drain held off after the start")
+    lines = [r for r in case.result.records if (r >> 28) & 0xF == model.RECORD_LINE]
+    case.check(len(lines) > 300, f"{len(lines)} lines")
+    return case
+
+
 def queued_behind(stream, index):
     # items that enter the queue after a point and before its release
     released = stream[index].event.released
@@ -572,6 +636,8 @@ def main(argv=None):
         "reservations": lambda: case_reservations(args.taps),
         "short": lambda: case_short(args.taps),
         "stall": lambda: case_stall(args.taps),
+        "queue_full": lambda: case_queue_full(args.taps),
+        "line_drops": lambda: case_line_drops(args.taps),
     }
     for name, build in builders.items():
         if args.only and name not in args.only:
