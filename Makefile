@@ -2,7 +2,7 @@ SIGNOFF ?= signoff
 PYTHON ?= python3
 CONFIG := signoff/saintes_acq.toml
 
-.PHONY: all cases model-test unit bench queue-invariant ci-bench ci-early ci signoff signoff-base signoff-guard signoff-metal clean
+.PHONY: all cases model-test unit bench queue-invariant reset-cones reset-cones-broken ci-bench ci-early ci signoff signoff-base signoff-guard signoff-metal clean
 
 all: place
 
@@ -26,6 +26,25 @@ queue-invariant:
 	$(PYTHON) tests/queue_invariant.py --out build/queue_invariant
 	$(PYTHON) tests/queue_invariant.py --broken --out build/queue_invariant_broken
 
+# no reset pin may reach a kept register or a table macro's input between clock edges, checked on the
+# generic netlist of the RTL; the RTL of commit 920ffe6, whose resets did, must fail it
+RESET_CONES_BUILD ?= build/reset_cones
+RESET_CONES_BAD_REV ?= 920ffe6
+reset-cones:
+	@mkdir -p $(RESET_CONES_BUILD)
+	RESET_CONES_RTL=rtl RESET_CONES_OUT=$(RESET_CONES_BUILD)/netlist.json yosys -q -c tests/reset_cones/synth.tcl \
+	  > $(RESET_CONES_BUILD)/synth.log 2>&1 || { tail -20 $(RESET_CONES_BUILD)/synth.log; exit 1; }
+	$(PYTHON) tests/reset_cones/check.py $(RESET_CONES_BUILD)/netlist.json
+
+reset-cones-broken:
+	@rm -rf $(RESET_CONES_BUILD)/bad && mkdir -p $(RESET_CONES_BUILD)/bad
+	git archive $(RESET_CONES_BAD_REV) rtl | tar -x -C $(RESET_CONES_BUILD)/bad
+	RESET_CONES_RTL=$(RESET_CONES_BUILD)/bad/rtl RESET_CONES_OUT=$(RESET_CONES_BUILD)/bad/netlist.json \
+	  yosys -q -c tests/reset_cones/synth.tcl > $(RESET_CONES_BUILD)/bad/synth.log 2>&1 \
+	  || { tail -20 $(RESET_CONES_BUILD)/bad/synth.log; exit 1; }
+	@if $(PYTHON) tests/reset_cones/check.py $(RESET_CONES_BUILD)/bad/netlist.json; then \
+	  echo "reset-cones-broken: the check passed on the RTL of $(RESET_CONES_BAD_REV)"; exit 1; fi
+
 ci-bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_bench
 
@@ -41,7 +60,7 @@ ci-bench:
 ci-early: ci-flow
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_BUILD)/5_2_scan_stitch.odb --out build/signoff/ci_early
 
-ci: model-test unit loop-closure loop-closure-guard metal-model-test metal-bench metal-bench-mutants queue-invariant ci-bench ci-early digest-check
+ci: model-test unit loop-closure loop-closure-guard metal-model-test metal-bench metal-bench-mutants queue-invariant reset-cones reset-cones-broken ci-bench ci-early digest-check
 
 # the three revisions: each one's views, its whole sign-off and the project's own checks. The guard and
 # metal revisions are changes on the base revision's routed block and need only that block, so that
