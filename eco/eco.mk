@@ -4,7 +4,7 @@ ECO_ROUTED ?= $(firstword $(wildcard $(or $(FLOW_BUILD),build/flow)/7_route.odb)
 ECO_THREADS := 4
 ECO_BASE_TESTS := workload nonlinear_lines backpressure sweep_lengths mid_sweep corrections k1_step valid_gaps \
                   registers resets reservations reset_transfers
-ECO_GUARD_TESTS := guard_hop guard_release guard_start guard_off
+ECO_GUARD_TESTS := guard_hop guard_release guard_start guard_off guard_line
 # each bad variant of the guard and the run that must catch it
 ECO_MUTANTS := no_reanchor:guard_hop no_lock:guard_start
 

@@ -99,6 +99,35 @@ def case_start(g, model, taps):
     return case
 
 
+def case_line(g, model, taps):
+    # hops of 0.6 samples, each release followed by a line record queued 3 to 7 cycles after the
+    # release crossing's cycle 8, while the span's first valid point waits for its taps; each span must
+    # count exactly its invalid points. The records lie closer together than the exact comparison
+    # allows, so the bench matches them by content
+    settings = g.linear_settings(kp=2, ki=5, k=4, t_init=g.q18(2.5), lock_tol=8, lock_count=6, line_width=1,
+                                 sweep_points=0, guard_threshold=16)
+    count = 7000
+    periods = np.full(count, 2.5)
+    steps = [(1200 + 1100 * i, 0.6 if i % 2 == 0 else -0.6) for i in range(5)]
+    probe = hop_timeline(g, settings, count, 904, steps, periods=periods)
+    case = g.Case("guard_line", settings, probe, taps, lossy=True)
+    releases = [entry[0] for entry in guard_log(case, ("release",))]
+    case.check(len(releases) == len(steps), f"{len(releases)} releases")
+    timeline = hop_timeline(g, settings, count, 904, steps, periods=periods)
+    for offset, release in zip(range(3, 8), releases):
+        end_sample = release + offset - model.DIVIDER_CYCLES - 2
+        timeline.channels[end_sample - 4:end_sample, 9] = 200
+    case = g.Case("guard_line", settings, timeline, taps, lossy=True,
+                  about="hops of 0.6 samples, each released while a line record is queued just after the release")
+    case.check([entry[0] for entry in guard_log(case, ("release",))] == releases, "the releases moved")
+    line_cycles = [cycle for cycle, kind in case.result.record_cycles if kind == 1]
+    case.check(line_cycles == [release + offset for offset, release in zip(range(3, 8), releases)],
+               f"line records at cycles {line_cycles}, releases at {releases}")
+    spans = records_of(case, model, model.RECORD_INVALID)
+    case.check([(span >> 64) & 0xFFFFFFFF for span in spans] == [16] * len(steps), "spans of 16 invalid points")
+    return case
+
+
 def case_off(g, model, base, taps):
     settings = g.linear_settings(line_en=0, sweep_points=0, guard_threshold=0)
     steps = [(3000, 0.6), (3020, 0.5), (6000, -0.45)]
@@ -126,6 +155,7 @@ def main(argv=None):
         lambda: case_release(g, model, args.taps),
         lambda: case_start(g, model, args.taps),
         lambda: case_off(g, model, base, args.taps),
+        lambda: case_line(g, model, args.taps),
     ]
     for build in builders:
         case = build()

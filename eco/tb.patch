@@ -61,7 +61,24 @@
                while (point_index < point_end
                       && exp_points[point_index][159:128] - expected[63:32] < expected[95:64])
                  point_index++;
-@@ -1336,7 +1338,7 @@
+@@ -1152,6 +1154,16 @@
+               expected = exp_records[first_record + ms_rec_count[ms] - 1];
+               found = record_type(expected) == REC_END && seen[63:32] == expected[63:32];
+             end
++            REC_INVALID: begin
++              found = 1'b0;
++              for (int r = first_record; r < first_record + ms_rec_count[ms]; r++)
++                if (record_type(exp_records[r]) == REC_INVALID && seen[95:32] == exp_records[r][95:32]) begin
++                  found = 1'b1;
++                  expected = exp_records[r];
++                end
++              if (!found)
++                expected = '0;
++            end
+             default: begin
+               expected = '0;
+             end
+@@ -1336,7 +1348,7 @@
            line_rows_sent[record[5:0]] = 1'b1;
          check_line_number(record);
        end
@@ -70,7 +87,7 @@
          if (record[63:32] != grid)
            fail($sformatf("gap record from grid %0d where the next grid index is %0d", record[63:32], grid));
          if (record[95:64] == 32'd0 || record[15:0] != 16'd0)
-@@ -1350,7 +1352,7 @@
+@@ -1350,7 +1362,7 @@
              fail($sformatf("gap of %0d points from grid %0d with the queue full, where only an event that finds it full is dropped",
                             record[95:64], record[63:32]));
          end
@@ -79,7 +96,7 @@
            check_hysteresis(record);
          grid = record[63:32] + record[95:64];
          gap_total += record[95:64];
-@@ -3010,6 +3012,8 @@
+@@ -3010,6 +3022,8 @@
        test_name = "workload";
      if (!$value$plusargs("case=%s", case_name))
        case_name = test_name == "registers" || test_name == "resets" ? "short" : test_name;
@@ -88,3 +105,12 @@
      if (!$value$plusargs("seed=%d", seed))
        seed = 1;
      acq_period = 8.695;
+@@ -3030,7 +3044,7 @@
+     traffic_phase = 0;
+     traffic_dip = 0;
+     traffic_since_dip = 0;
+-    run_lossy = test_name == "backpressure" || test_name == "reservations";
++    run_lossy = test_name == "backpressure" || test_name == "reservations" || test_name == "guard_line";
+     run_skips = test_name == "reservations";
+     run_resets = test_name == "resets";
+     run_transfers = test_name == "reset_transfers";
