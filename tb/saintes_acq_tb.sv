@@ -38,7 +38,7 @@ module saintes_acq_tb;
   localparam real DRIVE_DELAY_NS = 0.5;
 
   // the first clk_fab edge after rst_fab_n rises at which a master may start a transfer
-  localparam int FAB_FIRST_EDGE = 3;
+  localparam int FAB_FIRST_EDGE = 1;
 
   // transfer kinds and responses
   localparam int XFER_OURS  = 0;
@@ -2681,7 +2681,8 @@ module saintes_acq_tb;
   endtask
 
   // rst_fab_n alone, released 1 to 9 ns before a clk_fab edge, with IDLE and BUSY transfers in every
-  // cycle, and in the second half a window read in its data phase when the pin falls
+  // cycle or the bus on another slave, and in the second half a window read in its data phase when the
+  // pin falls
   task automatic fabric_reset_trial(int trial);
     real fall_ns;
     real rise_ns;
@@ -2703,8 +2704,11 @@ module saintes_acq_tb;
       @(posedge clk_fab);
       #(DRIVE_DELAY_NS);
     end
-    ahb_hsel <= 1'b1;
-    ahb_htrans <= trial % 2 ? 2'b01 : 2'b00;
+    // IDLE or BUSY to this slave, or another slave's data phase that drives hready high
+    ahb_hsel <= trial % 3 != 2;
+    ahb_htrans <= trial % 3 == 1 ? 2'b01 : 2'b00;
+    other_phase <= trial % 3 == 2;
+    other_ready <= 1'b1;
     fall_ns = $realtime + 2.0 + 0.5 * real'(trial % 4);
 
     // the pin rises 1 to 9 ns before an edge
@@ -2719,29 +2723,34 @@ module saintes_acq_tb;
     join_none
 
     // an IDLE or BUSY transfer in every cycle until the first allowed edge; the read cut by the reset
-    // ends at the first edge, with OKAY and its data not judged
+    // ends at the next edge, OKAY with data 0
     @(negedge clk_fab);
-    if (in_flight && (s_hreadyout !== 1'b1 || s_hresp !== 1'b0))
-      fail($sformatf("read in its data phase when rst_fab_n falls: hreadyout %b hresp %b in the reset",
-                     s_hreadyout, s_hresp));
+    if (in_flight && (s_hreadyout !== 1'b1 || s_hresp !== 1'b0 || s_hrdata !== 32'd0))
+      fail($sformatf("read in its data phase when rst_fab_n falls ends with hreadyout %b hresp %b hrdata 0x%08h",
+                     s_hreadyout, s_hresp, s_hrdata));
     ahb_slave_active = 1'b0;
     wait (rst_fab_n === 1'b1);
     fab_hold_off();
 
-    // from the first allowed edge every transfer is done
+    // from the first allowed edge no transfer is answered OKAY unless it is done: a write that answers
+    // OKAY reads back, one that answers ERROR leaves the reset value
     d_init = $urandom() & 32'h0FFF_FFFF;
     xfer_count = 0;
     add_xfer(XFER_OURS, 1'b0, REG_ID, 0, RESP_OKAY, 32'hFFFF_FFFF, ID_VALUE, 0, 0);
-    add_xfer(XFER_OURS, 1'b1, REG_D_INIT, d_init, RESP_OKAY, 0, 0, 0, 0);
+    add_xfer(XFER_OURS, 1'b1, REG_D_INIT, d_init, RESP_EITHER, 0, 0, 0, 0);
     add_xfer(XFER_OURS, 1'b0, REG_STATUS, 0, RESP_EITHER, 32'd0, 32'd0, 0, 0);
-    add_xfer(XFER_OURS, 1'b0, REG_D_INIT, 0, RESP_OKAY, 32'hFFFF_FFFF, d_init, 0, 0);
+    add_xfer(XFER_OURS, 1'b0, REG_D_INIT, 0, RESP_OKAY, 32'd0, 32'd0, 0, 0);
+    add_xfer(XFER_OURS, 1'b1, REG_D_INIT, ~d_init & 32'h0FFF_FFFF, RESP_OKAY, 0, 0, 0, 0);
+    add_xfer(XFER_OURS, 1'b0, REG_D_INIT, 0, RESP_OKAY, 32'hFFFF_FFFF, ~d_init & 32'h0FFF_FFFF, 0, 0);
     add_xfer(XFER_OURS, 1'b0, REG_LOOP_CTRL, 0, RESP_OKAY, 32'hFFFF_FFFF, reset_value(REG_LOOP_CTRL), 0, 0);
     ahb_run(1'b1);
     if (xfer_resp[2] == 0 && xfer_rdata[2][0] !== 1'b1)
-      fail($sformatf("STATUS read at edge %0d after rst_fab_n answers OKAY with ACQ_READY 0 (0x%08h)",
-                     FAB_FIRST_EDGE + 2, xfer_rdata[2]));
-    if (xfer_resp[1] == 0)
-      shadow_write(REG_D_INIT, d_init);
+      fail($sformatf("STATUS read after rst_fab_n answers OKAY with ACQ_READY 0 (0x%08h)", xfer_rdata[2]));
+    if (xfer_resp[1] >= 0 && xfer_resp[3] == 0 && xfer_rdata[3] !== (xfer_resp[1] == 0 ? d_init : 32'd0))
+      fail($sformatf("D_INIT write at edge %0d after rst_fab_n answered %s, D_INIT then reads 0x%08h",
+                     FAB_FIRST_EDGE + 1, xfer_resp[1] == 0 ? "OKAY" : "ERROR", xfer_rdata[3]));
+    if (xfer_resp[4] == 0)
+      shadow_write(REG_D_INIT, ~d_init & 32'h0FFF_FFFF);
     ahb_unlock();
     wait_acq_ready();
   endtask
