@@ -181,6 +181,13 @@ it is for.
      - The hops of ``guard_hop`` with ``G`` = 0. The generator checks that the
        model gives the base model's stream, and the bench compares the
        design with it.
+   * - ``guard_line``
+     - Five hops of 0.6 samples at ``T`` = 2.5 (``KP`` 2, ``KI`` 5,
+       ``LOCK_COUNT`` 6, ``G`` = 16), each release followed by a line record
+       queued 3 to 7 cycles after the release crossing's cycle 8. The records
+       lie too close together for an exact order, so the bench matches them
+       by content, and each type 5 record must count exactly its 16 invalid
+       points.
    * - base runs
      - The twelve runs of the base bench on the base cases with the field at
        0, and ``registers`` with the field in its read and write mask.

@@ -126,7 +126,10 @@ allowed ``D_INIT``, the avoided readings above, takes at least 64 cycles
 apart, the number of refused starts it intends (one in ``mid_sweep``, none
 elsewhere), at most two items queued behind a point that waits for its last
 tap (the model keeps records outside the event queue, so it cannot say what
-a fuller queue does), and its own purpose, and stops if one fails. Where a case needs an
+a fuller queue does), and its own purpose, and stops if one fails. The two cases
+of the last rows are judged by rules rather than by their exact stream, so
+the generator checks them only for ``D_INIT``, starts on grid events, refused
+starts and the line divider. Where a case needs an
 anchor long after a start, the interferometer stands still for a multiple of
 eight samples after the start, which keeps the later crossings on their
 grid.
@@ -236,6 +239,23 @@ grid.
        sweep 1 behind that point. When sampling resumes the point is written
        with the first new sample as its last tap, before both records, and
        sweep 1 anchors and runs to the end.
+   * - ``queue_full``
+     - 4,040
+     - 2,000
+     - 2
+     - The interferometer's fringe period is 15.84 samples at ``T`` = 2.0
+       with the reset loop settings, so the laser sweeps 1% faster than the
+       grid, ``T`` stays at 2.0 with ``RATE_LIMIT`` and the event queue
+       stays full. ``points.hex`` holds every issued point, from a model
+       whose queue has no limit, and the generator checks that the model
+       with four entries drops one event at a time, 0.5 to 1.5% of them.
+   * - ``line_drops``
+     - 10,040
+     - 4,981
+     - 330
+     - One long sweep with a line every 30 samples (4 samples below
+       ``LINE_LEVEL``, ``LINE_WIDTH`` 0), for a drain held off after the
+       start until the axis FIFO is full and lines are dropped.
 
 With ``D_INIT`` near 0, grid point 0 lies about 6.5 samples behind ``N`` in
 the anchor cycle, and at ``T`` = 2.0 the recurrence catches up one sample per
@@ -328,12 +348,18 @@ Checks
        sent. A beat outside a sweep, a start record before the previous end
        record, or a change of an offered beat before it is taken fails. In
        runs without overflow the stream must equal the model's exactly.
+       Line records of a sweep must be numbered 0, 1, 2 and so on in the
+       order in which they arrive, and runs with overflow match a line
+       record to the model's by its words 1 and 2 alone.
    * - ``ahb_hrdata``, ``ahb_hresp``, ``ahb_hreadyout``
      - Every access is checked for its response, its wait states (none for
        registers, at least one for window accesses) and its read data.
        ERROR must take exactly two cycles. The slave must show
        ``hreadyout`` 1 and ``hresp`` 0 whenever none of its transfers is in
-       its data phase, also while another slave holds ``hready`` low.
+       its data phase, also while another slave holds ``hready`` low, and in
+       every cycle while ``rst_fab_n`` is low. After ``rst_fab_n`` the bench
+       starts its transfers at the first ``clk_fab`` edge after the pin
+       rises, the first that the interface allows.
    * - ``irq``
      - Low while ``IRQ_ENABLE`` is 0, high within three cycles after an end
        record is taken with ``SWEEP_DONE`` enabled, and at the end of each
@@ -445,6 +471,65 @@ Runs
      - ``reservations``
      - ``drain_ready`` low for three quarters of the stimulus, so sweeps are
        skipped and lines dropped. No start, gap or end record may be lost.
+
+The runs below go on after the pass described above, with scenarios that the
+model cannot give exactly and that the bench judges by their rule. The
+scenarios of ``sweep_lengths`` and ``k1_step`` follow both resets and drive
+their own stimulus: a valid sample in every cycle, the interferometer a
+square wave of +-1000 with ``REF_OFFSET`` 0 (a crossing every 8 samples, half
+a sample before the sample that completes it, so an anchor with ``D_INIT`` 0
+puts ``Dc`` at -6.5), the gas cell at 1500 or -500, and ``drain_ready`` always
+1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - Scenarios and checks
+   * - ``workload``
+     - Both resets and a pass over ``queue_full``. Every point must equal the
+       model's at its grid index, so no tap may be read after it was
+       overwritten (the delay lines' own assertion stops the run otherwise),
+       every gap record after the anchor's must be of one point, and at
+       most 2% of the points may be dropped.
+   * - ``backpressure``
+     - Both resets and a pass over ``line_drops`` with ``drain_ready`` low
+       for 6,000 ``clk_fab`` cycles from the start, then always 1. Line
+       numbers must be contiguous, and rows 0 to 63 of the line window must
+       read as the line records of those numbers that were sent.
+   * - ``sweep_lengths``
+     - Reset loop settings, ``T_INIT`` 2.0, ``LINE_CTRL`` level 0 and width
+       1: 18 takes 150 cycles apart, each 1 to 9 cycles after a gas cell dip
+       of 5 samples, whose line record follows the new start record. Then
+       ``K`` 255 and 26 pairs of takes, the first at ``T_INIT`` 12.0, the
+       second at 7.5 and moved by one cycle from pair to pair over the old
+       grid. Every gap record must start at grid 0 and count exactly the
+       points that the anchor skips, 7 and then 1.
+   * - ``k1_step``
+     - ``K`` 255 and ``SWEEP_POINTS`` 6: 48 takes with ``T_INIT`` 7.29, each
+       with a write of 3.29 issued from 80 ns before the take to 10 ns after
+       it in steps of 1.9 ns. ``PERIOD`` after the sweep must equal the
+       ``T_INIT`` of its start record. Then ``D_INIT`` -1.5 and 48 sweeps
+       whose anchor crossing comes 60 samples after the take, ended in the
+       anchor's cycle 8 by the next take, or 20 samples after the take with
+       a ``CTRL`` write of 0 moved by one cycle from sweep to sweep, with
+       ``STATUS`` read back to back meanwhile. A sweep that a copy of
+       ``STATUS`` shows anchored must state at least one grid index used in
+       its end record.
+   * - ``resets``
+     - 18 resets of ``rst_fab_n`` alone of minimum length, each released 1 to
+       9 ns before a ``clk_fab`` edge, with IDLE or BUSY transfers to the
+       slave in every cycle or the bus on another slave with ``hready`` high,
+       and in the last 9 a window read in its data phase when the pin falls,
+       which must end at the next edge with OKAY and data 0. From the first
+       edge after the pin rises the bench reads ``ID``, writes ``D_INIT``,
+       reads ``STATUS`` and ``D_INIT``, writes and reads ``D_INIT`` again
+       and reads ``LOOP_CTRL``, with no wait state: ``ID`` must read
+       0x5341_0001, a ``STATUS`` read that answers OKAY must show
+       ``ACQ_READY``, the first write must either answer ERROR and leave
+       ``D_INIT`` at 0 or answer OKAY and read back, and the second must be
+       done.
 
 Each kind of check was seen to fail once on a wrong expectation: point
 data, record fields, stamps, gap first index, end record accounting, beat
@@ -691,6 +776,46 @@ the first eight cycles after its reset (``first_samples_lost``) passes every
 check, so the acquisition side's first cycle is checked only in that the
 case played from it gives the model's stream.
 
+Reset cones
+~~~~~~~~~~~
+
+A zero-delay simulation cannot place a falling reset inside a clock edge's
+window, so a register that one reset pin keeps is checked on the netlist
+instead. ``make reset-cones`` synthesizes the RTL to generic gates with Yosys
+(``tests/reset_cones/synth.tcl``, with ``test_mode`` and ``scan_en`` tied to 0
+by ``tests/reset_cones/functional_top.sv``), and
+``tests/reset_cones/check.py`` follows each reset pin through logic, latches,
+clock gates and the asynchronous clear and set pins of registers, which is
+what the pin changes before the next clock edge. It stops at a register's
+clocked pins and at the macros. The pin may reach none of the clocked pins
+(data, enable, synchronous clear, clock) of the registers below, unless it
+clears that register itself, and none of the table macros' input pins:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Registers
+     - Found by
+   * - Drain output register
+     - driving ``drain_data``, ``drain_kind`` and ``drain_valid``
+   * - Register file response
+     - driving ``ahb_hrdata``, ``ahb_hreadyout`` and ``ahb_hresp``, and
+       ``u_regs.phase_q``
+   * - ``IRQ_STATUS``
+     - ``u_regs.irq_status_q``
+   * - Kept drop counts
+     - ``u_writer.dropped_points_q`` and ``u_writer.dropped_lines_q``
+   * - Table macro inputs
+     - driving an input pin of ``RM_IHPSG13_1P_64x64_c2_bm_bist``, whose own
+       clear pins count as clocked pins here
+
+A name that matches no register stops the check. Synthesis takes about 25 s
+and the check 3 s. ``make reset-cones-broken`` runs it on the RTL of commit
+``920ffe6``, in which either pin reaches every group through the combined
+resets, and fails unless the check fails there (409 registers and pins
+reached). CI runs both.
+
 ``scan_out`` in a four-state simulator
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -765,14 +890,10 @@ Readings of the specification in the testbench
    * - ``DROPS`` after ``rst_fab_n`` alone
      - Dropped points and lines are kept, since the interface clears them
        only with the acquisition reset. Skipped sweeps read 0.
-   * - ``ahb_hreadyout`` after a reset pin rises
-     - Not stated. The slave holds ``ahb_hreadyout`` low during
-       ``rst_fab_n`` and at the first three ``clk_fab`` edges after the pin
-       rises, until its synchronized reset ends, so an access started in
-       the first cycle is taken at the fourth edge. The bench waits for it
-       and judges its response and data, but not the wait. The idle-slave
-       rule is not applied in those cycles, because the bench always has
-       its access pending there.
+   * - Line records in runs with overflow
+     - The model drops no line, so its numbers run on where the design drops
+       one. A line record is matched by its grid position, centroid and
+       width, and its number is judged by the numbering check.
    * - When settings written after a reset reach the acquisition domain
      - Not stated, and ``ACQ_READY`` stays 1 through later writes. The
        bench starts a case 32 ``clk_fab`` cycles after ``ACQ_READY`` reads 1
