@@ -2545,7 +2545,7 @@ module saintes_acq_tb;
     ahb_unlock();
   endtask
 
-  // waits for the end record of the sweep that follows sweep `before`
+  // waits for the end record of the sweep after sweep last_number
   task automatic wait_sweep_end(int last_number, output int sweep);
     int waited;
 
