@@ -358,8 +358,8 @@ Checks
        ``hreadyout`` 1 and ``hresp`` 0 whenever none of its transfers is in
        its data phase, also while another slave holds ``hready`` low, and in
        every cycle while ``rst_fab_n`` is low. After ``rst_fab_n`` the bench
-       starts its transfers at the first ``clk_fab`` edge after the pin
-       rises, the first that the interface allows.
+       starts its transfers at the first ``clk_fab`` edge at least 1 ns after
+       the pin rises, the first that the interface allows.
    * - ``irq``
      - Low while ``IRQ_ENABLE`` is 0, high within three cycles after an end
        record is taken with ``SWEEP_DONE`` enabled, and at the end of each
@@ -518,8 +518,8 @@ puts ``Dc`` at -6.5), the gas cell at 1500 or -500, and ``drain_ready`` always
        ``STATUS`` shows anchored must state at least one grid index used in
        its end record.
    * - ``resets``
-     - 18 resets of ``rst_fab_n`` alone of minimum length, each released 1 to
-       9 ns before a ``clk_fab`` edge, with IDLE or BUSY transfers to the
+     - 18 resets of ``rst_fab_n`` alone of minimum length, each released 1.2
+       to 9.2 ns before a ``clk_fab`` edge, with IDLE or BUSY transfers to the
        slave in every cycle or the bus on another slave with ``hready`` high,
        and in the last 9 a window read in its data phase when the pin falls,
        which must end at the next edge with OKAY and data 0. From the first

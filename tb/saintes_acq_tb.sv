@@ -1632,8 +1632,11 @@ module saintes_acq_tb;
   int  idle_reported = -1;
   int  idle_reports = 0;
 
-  // a transfer after rst_fab_n starts at the first edge that the interface allows
+  // a transfer after rst_fab_n starts at the first edge that the interface allows, counted from the
+  // first edge at least 1 ns after the pin rises
   task automatic fab_hold_off();
+    if ($realtime < fab_reset_released_ns + 1.05)
+      #(fab_reset_released_ns + 1.05 - $realtime);
     if (FAB_FIRST_EDGE > 1) begin
       repeat (FAB_FIRST_EDGE - 1) @(posedge clk_fab);
       #(DRIVE_DELAY_NS);
@@ -1697,6 +1700,7 @@ module saintes_acq_tb;
     join_none
     #(fab_release);
     rst_fab_n = 1'b1;
+    fab_reset_released_ns = $realtime;
     shadow_reset();
     begin_session(!run_lossy, !run_lossy, 1'b1);
   endtask
@@ -2680,7 +2684,7 @@ module saintes_acq_tb;
         fail($sformatf("STATUS showed sweep %0d anchored, and its end record has 0 grid indices used", i));
   endtask
 
-  // rst_fab_n alone, released 1 to 9 ns before a clk_fab edge, with IDLE and BUSY transfers in every
+  // rst_fab_n alone, released 1.2 to 9.2 ns before a clk_fab edge, with IDLE and BUSY transfers in every
   // cycle or the bus on another slave, and in the second half a window read in its data phase when the
   // pin falls
   task automatic fabric_reset_trial(int trial);
@@ -2711,10 +2715,10 @@ module saintes_acq_tb;
     other_ready <= 1'b1;
     fall_ns = $realtime + 2.0 + 0.5 * real'(trial % 4);
 
-    // the pin rises 1 to 9 ns before an edge
+    // the pin rises 1.2 to 9.2 ns before an edge, which is then the first that counts
     edge_ns = fab_phase + fab_period / 2.0;
     edge_ns += fab_period * $ceil((fall_ns + reset_min_ns - edge_ns) / fab_period);
-    rise_ns = edge_ns - 1.0 - real'(trial % 9);
+    rise_ns = edge_ns - 1.2 - real'(trial % 9);
     if (rise_ns < fall_ns + reset_min_ns)
       rise_ns += fab_period;
     #(fall_ns - $realtime);
