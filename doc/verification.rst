@@ -241,14 +241,13 @@ grid.
        sweep 1 anchors and runs to the end.
    * - ``queue_full``
      - 4,040
-     - 2,000
-     - 2
+     - 1,983
+     - 19
      - The interferometer's fringe period is 15.84 samples at ``T`` = 2.0
        with the reset loop settings, so the laser sweeps 1% faster than the
        grid, ``T`` stays at 2.0 with ``RATE_LIMIT`` and the event queue
-       stays full. ``points.hex`` holds every issued point, from a model
-       whose queue has no limit, and the generator checks that the model
-       with four entries drops one event at a time, 0.5 to 1.5% of them.
+       stays full. The generator checks that the model drops one event at a
+       time, 0.5 to 1.5% of them.
    * - ``line_drops``
      - 10,040
      - 4,981
@@ -490,9 +489,11 @@ puts ``Dc`` at -6.5), the gas cell at 1500 or -500, and ``drain_ready`` always
    * - ``workload``
      - Both resets and a pass over ``queue_full``. Every point must equal the
        model's at its grid index, so no tap may be read after it was
-       overwritten (the delay lines' own assertion stops the run otherwise),
-       every gap record after the anchor's must be of one point, and at
-       most 2% of the points may be dropped.
+       overwritten (the delay lines' own assertion stops the run otherwise).
+       A point at an index where the model drops the event is not compared,
+       since the model need not drop the same events. Every gap record after
+       the anchor's must be of one point, and at most 2% of the points may
+       be dropped.
    * - ``backpressure``
      - Both resets and a pass over ``line_drops`` with ``drain_ready`` low
        for 6,000 ``clk_fab`` cycles from the start, then always 1. Line

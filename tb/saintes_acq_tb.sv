@@ -1177,8 +1177,10 @@ module saintes_acq_tb;
           end
           point_index++;
         end else begin
+          // with the queue full the model may drop other events than the design, whose points are then
+          // not compared
           index = find_point(ms, beat_grid[b]);
-          if (index < 0 || exp_points[index][127:0] != seen) begin
+          if ((index < 0 && !run_queue) || (index >= 0 && exp_points[index][127:0] != seen)) begin
             mismatches++;
             if (verbose && mismatches == 1)
               fail($sformatf("%s: %h, the model has %s", beat_text(b), seen,

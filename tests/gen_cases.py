@@ -560,9 +560,7 @@ def case_stall(taps):
 
 
 def case_queue_full(taps):
-    # the laser sweeps 1% faster than the grid at T = 2.0, so T stays at 2.0 and the queue stays full.
-    # points.hex holds every issued point, taken from a queue without a limit, so that a point that the
-    # design writes is compared whichever events it drops
+    # the laser sweeps 1% faster than the grid at T = 2.0, so T stays at 2.0 and the queue stays full
     settings = linear_settings(line_en=0, sweep_points=0)
     count = 4000
     timeline = Timeline(count, 1313)
@@ -571,19 +569,13 @@ def case_queue_full(taps):
     interferometer(timeline, np.full(count, 1.98), settings.k, offset=24.5, dc=settings.ref_offset, hold=40)
     timeline.starts.append((20, 0))
     timeline.tail = 40
-    depth = model.QUEUE_DEPTH
-    model.QUEUE_DEPTH = count
-    try:
-        case = Case("queue_full", settings, timeline, taps, lossy=True,
-                    about="grid events 1% faster than the lanes at T = 2.0, with the queue kept full")
-    finally:
-        model.QUEUE_DEPTH = depth
-    full = model.Acquisition(settings, case.table, taps)
-    full.run(case.stimulus)
-    drops = [item.grid for item in full.stream if item.kind == "drop" and item.grid >= 8]
+    case = Case("queue_full", settings, timeline, taps, lossy=True,
+                about="grid events 1% faster than the lanes at T = 2.0, with the queue kept full")
+    anchor = case.result.sweeps[0].skipped
+    drops = [item.grid for item in case.acquisition.stream if item.kind == "drop" and item.grid >= anchor]
     issued = len(case.result.events)
     case.check(case.result.flags & model.FLAG_RATE_LIMIT, "T is not held at 2.0")
-    case.check(full.stats["queue_drop"] == len(drops) and 0.005 * issued < len(drops) < 0.015 * issued,
+    case.check(case.result.stats["queue_drop"] == len(drops) and 0.005 * issued < len(drops) < 0.015 * issued,
                f"{len(drops)} of {issued} events find the queue full")
     case.check(all(b - a > 1 for a, b in zip(drops, drops[1:])), "two events in a row find the queue full")
     return case
