@@ -532,6 +532,17 @@ puts ``Dc`` at -6.5), the gas cell at 1500 or -500, and ``drain_ready`` always
        ``D_INIT`` at 0 or answer OKAY and read back, and the second must be
        done.
 
+Every check of this table, the line numbering and the idle-slave rule
+during ``rst_fab_n`` was seen to fail on the RTL of commit ``920ffe6``, in
+the run named: the delay lines' assertion (``sample 599 read after 616
+samples were written``), and with it removed gaps of 53 points, in
+``workload``; line 229 or 230 recorded after line 126 in ``backpressure``;
+anchor gaps of 8 and 2 points in 2 of the 44 takes of ``sweep_lengths``; a
+start record with ``T_INIT`` 3.29 after a take that loaded 7.29 in 6 of 48
+takes, and 6 sweeps shown anchored with no grid index used, in ``k1_step``;
+``hreadyout`` low during ``rst_fab_n`` in every run, and ``ID`` read as 0
+with two wait states at the first edge in ``resets``.
+
 Each kind of check was seen to fail once on a wrong expectation: point
 data, record fields, stamps, gap first index, end record accounting, beat
 stability, sweep numbering, read data, response, wait states, the idle
