@@ -30,6 +30,12 @@
     line_record_t record;
   } model_line_t;
 
+  typedef struct {
+    longint      cycle;
+    logic [5:0]  row;
+    logic [63:0] data;
+  } model_row_t;
+
   localparam longint MASK16 = 64'hFFFF;
   localparam longint MASK34 = 64'h3_FFFF_FFFF;
   localparam longint PERIOD_LOW = 64'h80000;
@@ -75,16 +81,16 @@
   longint       l_first = 0;
   int           l_sweep = 0;
   longint       l_busy_until = -1;
-  int           l_count = 0;
-  int           l_count_sweep = 0;
   int           l_drops = 0;
   model_line_t  l_pending [$];
+  model_row_t   l_rows [$];
 
   int errors = 0;
   int checked_items = 0;
   int checked_points = 0;
   int checked_crossings = 0;
   int checked_lines = 0;
+  int checked_rows = 0;
   int checked_reads = 0;
   int checked_pairs = 0;
   int dut_line_drops = 0;
@@ -473,21 +479,45 @@
       end
       if ((l_pending.size() != 0) && (l_pending[0].cycle == t)) begin
         model_line_t line;
+        line_record_t seen;
         line = l_pending.pop_front();
-        line.record.number = (line.record.sweep == 12'(l_count_sweep)) ? 16'(l_count) : 16'd0;
-        l_count = line.record.number + 1;
-        l_count_sweep = line.record.sweep;
+        seen = line_record;
+        seen.number = '0;
         if (!line_valid) begin
           error("line missing");
-        end else if (line_record != line.record) begin
-          error($sformatf("line %0d/%0d/%0d/%h/%0d, model %0d/%0d/%0d/%h/%0d", line_record.sweep,
-                          line_record.number, line_record.grid, line_record.centroid, line_record.width,
-                          line.record.sweep, line.record.number, line.record.grid, line.record.centroid,
-                          line.record.width));
+        end else if (seen != line.record) begin
+          error($sformatf("line %0d/%0d/%h/%0d, model %0d/%0d/%h/%0d", line_record.sweep, line_record.grid,
+                          line_record.centroid, line_record.width, line.record.sweep, line.record.grid,
+                          line.record.centroid, line.record.width));
         end
         checked_lines++;
       end else if (line_valid) begin
         error("line without a model line");
+      end
+
+      // table rows, written in the cycle after the writer records lines 0 to 63
+      if (line_table_en && line_table_we) begin
+        if ((l_rows.size() == 0) || (l_rows[0].cycle != t)) begin
+          error($sformatf("line table write of row %0d without a recorded line", line_table_addr));
+        end else begin
+          model_row_t row;
+          row = l_rows.pop_front();
+          if ((line_table_addr != row.row) || (line_table_wdata != row.data)) begin
+            error($sformatf("line table write %0d/%h, model %0d/%h", line_table_addr, line_table_wdata, row.row,
+                            row.data));
+          end
+          checked_rows++;
+        end
+      end else if ((l_rows.size() != 0) && (l_rows[0].cycle == t)) begin
+        void'(l_rows.pop_front());
+        error("line table write missing");
+      end
+      if (line_written && (written_line.number < 64)) begin
+        model_row_t row;
+        row.cycle = t + 1;
+        row.row = written_line.number[5:0];
+        row.data = {written_line.centroid, written_line.width, 8'd0, written_line.grid};
+        l_rows.push_back(row);
       end
 
       // line table reads, checked against the macro contents at the access
@@ -515,12 +545,6 @@
         end
         checked_reads++;
       end
-      if (line_valid && (line_record.number < 64)) begin
-        if (!(line_table_en && line_table_we && (line_table_addr == line_record.number[5:0]) &&
-              (line_table_wdata == {line_record.centroid, line_record.width, 8'd0, line_record.grid}))) begin
-          error("line table write");
-        end
-      end
 
       model_crossing(t);
       model_loop(t);
@@ -541,12 +565,14 @@
     $display("crossings %0d, pairs %0d, items %0d, points %0d, lines %0d, line drops %0d, reads %0d, skipped sweeps %0d",
              checked_crossings, checked_pairs, checked_items, checked_points, checked_lines, l_drops, checked_reads,
              m_skipped);
+    $display("table rows %0d, lines refused by the writer %0d, dropped behind a held one %0d", checked_rows,
+             writer_refused, writer_overruns);
     $display("queue: releases %0d, points %0d, dropped %0d; stress: releases %0d, points %0d, dropped %0d",
              queue_releases, queue_points, queue_dropped, stress_releases, stress_points, stress_dropped);
     $display("stress queue: cycles with a held item %0d, waiting points released as drops %0d", stress_held,
              stress_converted);
     if ((checked_crossings == 0) || ((checked_pairs == 0) && (test != "limits") && (test != "offset")) || (checked_points == 0) || (checked_lines == 0) ||
-        (checked_reads == 0) || (stress_releases == 0)) begin
+        (checked_rows == 0) || (checked_reads == 0) || (stress_releases == 0)) begin
       $display("no activity in a checked unit");
       failed = 1;
     end

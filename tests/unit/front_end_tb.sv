@@ -124,6 +124,8 @@ module front_end_tb;
   logic         line_valid;
   line_record_t line_record;
   logic         line_drop;
+  logic         line_written = 1'b0;
+  line_record_t written_line = '0;
   logic         line_request_done;
   logic [31:0]  line_request_data;
   logic         line_table_en;
@@ -146,6 +148,8 @@ module front_end_tb;
     .line_valid         (line_valid),
     .line_record        (line_record),
     .line_drop          (line_drop),
+    .line_written       (line_written),
+    .written_line       (written_line),
     .line_request_valid (line_request_valid),
     .line_request       (line_request),
     .line_request_done  (line_request_done),
@@ -157,6 +161,66 @@ module front_end_tb;
     .line_table_wmask   (line_table_wmask),
     .line_table_rdata   (line_table_rdata)
   );
+
+  // the FIFO writer's side of the line handshake, by a pattern over the lines it holds: every
+  // fourth waits for the next line and is decided in its cycle, every seventh waits 150 cycles, so
+  // that a line arriving meanwhile is dropped, and the others wait one to seven cycles; every fifth
+  // line decided is refused as if no record slot were free
+  line_record_t writer_line;
+  logic         writer_holding = 1'b0;
+  logic         writer_decide;
+  int           writer_wait = 0;
+  int           writer_lines = 0;
+  int           writer_decided = 0;
+  int           writer_refused = 0;
+  int           writer_overruns = 0;
+  logic [15:0]  writer_count = '0;
+  logic [11:0]  writer_sweep = '0;
+
+  always @(negedge clk) begin
+    line_written = 1'b0;
+    writer_decide = 1'b0;
+    if (writer_holding) begin
+      if (writer_wait == 0) begin
+        writer_decide = line_valid;
+      end else if (writer_wait == 1) begin
+        writer_decide = 1'b1;
+      end else begin
+        writer_wait--;
+      end
+    end
+
+    if (writer_decide) begin
+      writer_holding = 1'b0;
+      if ((writer_decided % 5) == 3) begin
+        writer_refused++;
+      end else begin
+        written_line = writer_line;
+        written_line.number = (writer_line.sweep == writer_sweep) ? writer_count : 16'd0;
+        writer_count = written_line.number + 16'd1;
+        writer_sweep = writer_line.sweep;
+        line_written = 1'b1;
+      end
+      writer_decided++;
+    end
+
+    if (line_valid) begin
+      if (writer_holding) begin
+        writer_overruns++;
+      end else begin
+        writer_line = line_record;
+        writer_holding = 1'b1;
+        writer_lines++;
+        if ((writer_lines % 4) == 1) begin
+          writer_wait = 0;
+        end else if ((writer_lines % 7) == 5) begin
+          writer_wait = 150;
+        end else begin
+          writer_wait = 1 + (writer_lines * 3) % 7;
+        end
+      end
+    end
+  end
 
   // line table macro, data in the cycle after the access
   logic [63:0] table_memory [64];
