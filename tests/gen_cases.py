@@ -547,8 +547,10 @@ def case_stall(taps):
     timeline.tail = 40
     case = Case("stall", settings, timeline, taps,
                 about="samples stop while a point waits for its last tap, and a start in the pause")
+    # at T = 2.0 each point after the anchor's drop has the next point behind it, so only records count
     stream = case.acquisition.stream
-    waiting = [i for i, item in enumerate(stream) if item.kind == "point" and queued_behind(stream, i) > 0]
+    waiting = [i for i, item in enumerate(stream)
+               if item.kind == "point" and queued_behind(stream, i, records_only=True) > 0]
     case.check(len(waiting) == 1 and stream[waiting[0]].event.base == stop and stream[waiting[0]].sweep == 0,
                "the point of sample 800 does not wait with records behind it")
     index = waiting[0]
@@ -602,10 +604,11 @@ def case_line_drops(taps):
     return case
 
 
-def queued_behind(stream, index):
+def queued_behind(stream, index, records_only=False):
     # items that enter the queue after a point and before its release
     released = stream[index].event.released
-    return sum(1 for item in stream[index + 1:] if item.cycle < released)
+    return sum(1 for item in stream[index + 1:]
+               if item.cycle < released and not (records_only and item.kind == "point"))
 
 
 def main(argv=None):
