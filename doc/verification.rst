@@ -649,15 +649,17 @@ the status handshake repeats every 6 to 7 ``clk_acq`` cycles, and the writer
 sees a read pointer three ``clk_acq`` cycles after it changes. The first two
 figures were measured with a probe on the RTL outside the testbench.
 
-In the first ``clk_fab`` cycle after the last reset pin rises, the bench
+At the first ``clk_fab`` edge after the last reset pin rises, the bench
 starts three reads: ``ID`` (OKAY), a coefficient window word (ERROR) and
 ``LOOP_CTRL`` (its reset value, or the value written before the reset when
-``rst_acq_n`` was alone). In the first ``clk_acq`` cycle after the release
-the case's first stimulus line is applied, and the lines up to its sweep
-start follow. After ``rst_fab_n`` (alone or with ``rst_acq_n``) the bench
-also pulses ``sweep_start`` in every second cycle of those lines and while
-the case waits for its settings, and no such pulse may be taken, because the
-acquisition copies of the settings are at their reset values.
+``rst_acq_n`` was alone). After ``rst_fab_n`` this is the first edge at
+least 1 ns after the pin rises, as the interface counts edges. In the first
+``clk_acq`` cycle after the release the case's first stimulus line is
+applied, and the lines up to its sweep start follow. After ``rst_fab_n``
+(alone or with ``rst_acq_n``) the bench also pulses ``sweep_start`` in every
+second cycle of those lines and while the case waits for its settings, and
+no such pulse may be taken, because the acquisition copies of the settings
+are at their reset values.
 
 .. list-table:: Checks after each reset
    :header-rows: 1
