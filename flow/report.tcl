@@ -39,6 +39,10 @@ proc require_constrained {stage {ignored {}}} {
     foreach line [split [sta::redirect_string_end] \n] {
         if {[string trim $line] eq "" || [regexp {^Warning: There are \d+ unconstrained endpoints} $line]} continue
         if {$ignored ne "" && [string match $ignored [string trim $line]]} continue
+        # check_setup counts a pin that only a max-delay bound reaches (a reset pin into a synchronizer's
+        # first stage) as unconstrained, so a pin with a timed path stays out of the list
+        set pins [get_pins -quiet [string trim $line]]
+        if {[llength $pins] == 1 && [llength [find_timing_paths -to $pins -path_delay max]] > 0} continue
         lappend problems $line
     }
     set problems [join $problems \n]
