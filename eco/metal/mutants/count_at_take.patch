@@ -1,9 +1,9 @@
 --- a/rtl/tracking_loop.sv
 +++ b/rtl/tracking_loop.sv
-@@ -568,6 +568,16 @@
+@@ -569,6 +569,16 @@
    end
  
-   // rate limit and lock
+   // rate limit, lock, and T_INIT as the take loaded it for the start record
 +  logic [3:0] lock_needed_q;
 +
 +  always_ff @(posedge clk or negedge rst_n) begin
@@ -17,10 +17,10 @@
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
        rate_limit_q <= 1'b0;
-@@ -594,7 +604,7 @@
-   assign line_search = running && settings.line_en;
+@@ -598,7 +608,7 @@
    assign sweep_active = active;
-   assign anchored = (phase_q == PHASE_SKIP) || (phase_q == PHASE_RUN);
+   // an end in the anchor's own cycle acts first, so that cycle does not show the sweep anchored
+   assign anchored = (phase_q == PHASE_RUN) || ((phase_q == PHASE_SKIP) && !(grid_zero_q && end_now));
 -  assign locked = anchored && (lock_count_q >= settings.lock_count);
 +  assign locked = anchored && (lock_count_q >= lock_needed_q);
    assign rate_limit = rate_limit_q;
