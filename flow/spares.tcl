@@ -130,6 +130,38 @@ dict for {name box} $zones {
         }
     }
 }
+# A hook that global placement leaves where no cluster fits within 100 um (run r27 put the hrdata hook
+# in the 26 um channel between two sample banks) is moved, with the read register that it feeds, to the
+# middle of the register file's zone, so that its spares stay within reach; legalization settles both.
+proc site_within {x y radius} {
+    set step [dbu 10]
+    set rings [expr {int($radius / 10)}]
+    for {set i -$rings} {$i <= $rings} {incr i} {
+        for {set j -$rings} {$j <= $rings} {incr j} {
+            if {hypot($i, $j) <= $rings && [free_site [expr {$x + $i * $step}] [expr {$y + $j * $step}]]} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+lassign [dict get $zones register_file] zone_x0 zone_y0 zone_x1 zone_y1
+foreach {hook register} {u_regs.u_hrdata_hook.u_aoi {u_regs.hrdata_q\[6\]_reg} u_regs.u_irq_hook.u_or u_regs.irq_q_reg} {
+    set hook_inst [$block findInst $hook]
+    set register_inst [$block findInst $register]
+    if {$hook_inst eq "NULL" || $register_inst eq "NULL"} {
+        error "no instance $hook or $register"
+    }
+    lassign [$hook_inst getLocation] hx hy
+    if {[site_within $hx $hy 100.0]} continue
+    set x [expr {($zone_x0 + $zone_x1) / 2}]
+    set y [expr {($zone_y0 + $zone_y1) / 2}]
+    puts [format "hook %s moved from %.1f %.1f to %.1f %.1f um, with %s" $hook \
+        [microns $hx] [microns $hy] [microns $x] [microns $y] $register]
+    $hook_inst setLocation $x $y
+    $register_inst setLocation [expr {$x + [dbu 5]}] $y
+}
+
 # The kept hooks ahead of hrdata_q[6] and irq_q, where a change in metal ends, each get a zone of
 # their own, 200 um square, and a cluster at the free site nearest to them: run r23's placement put
 # hrdata_q[6] in the middle gap between the bank stacks and its hook 300 um south of it, both outside
