@@ -583,6 +583,31 @@ def case_queue_full(taps):
     return case
 
 
+def case_queue_overload(taps):
+    # the laser sweeps 2.5% faster than the grid at T = 2.0, and every take after the first ends a sweep
+    # while three or four of its points wait in the queue, so that its end and start records queue behind them
+    settings = linear_settings(line_en=0, sweep_points=0)
+    count = 4000
+    timeline = Timeline(count, 1515)
+    random_photodiodes(timeline)
+    gas_cell(timeline, [])
+    interferometer(timeline, np.full(count, 1.95), settings.k, offset=24.5, dc=settings.ref_offset, hold=40)
+    timeline.starts += [(20 + 650 * sweep, 0) for sweep in range(6)]
+    timeline.tail = 40
+    case = Case("queue_overload", settings, timeline, taps, lossy=True,
+                about="grid events 2.5% faster than the lanes at T = 2.0, with six takes while the queue is full")
+    events = case.result.events
+    drops = case.result.stats["queue_drop"]
+    case.check(case.result.flags & model.FLAG_RATE_LIMIT, "T is not held at 2.0")
+    case.check(len(case.result.sweeps) == 6 and all(sweep.issued > 300 for sweep in case.result.sweeps), "sweeps")
+    case.check(0.015 * len(events) < drops < 0.035 * len(events),
+               f"{drops} of {len(events)} events find the queue full")
+    for sweep in case.result.sweeps[1:]:
+        waiting = [e for e in events if e.cycle < sweep.start_cycle < e.released]
+        case.check(len(waiting) >= 3, f"{len(waiting)} points wait in the queue at the take of sweep {sweep.number}")
+    return case
+
+
 def case_line_drops(taps):
     # a line every 30 samples while the drain is held off for 6,000 clk_fab cycles after the start, so the
     # axis FIFO fills and lines are dropped for want of a record slot
@@ -633,6 +658,7 @@ def main(argv=None):
         "stall": lambda: case_stall(args.taps),
         "queue_full": lambda: case_queue_full(args.taps),
         "line_drops": lambda: case_line_drops(args.taps),
+        "queue_overload": lambda: case_queue_overload(args.taps),
     }
     for name, build in builders.items():
         if args.only and name not in args.only:
