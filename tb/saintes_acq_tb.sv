@@ -1177,10 +1177,8 @@ module saintes_acq_tb;
           end
           point_index++;
         end else begin
-          // with the queue full the model may drop other events than the design, whose points are then
-          // not compared
           index = find_point(ms, beat_grid[b]);
-          if ((index < 0 && !run_queue) || (index >= 0 && exp_points[index][127:0] != seen)) begin
+          if (index < 0 || exp_points[index][127:0] != seen) begin
             mismatches++;
             if (verbose && mismatches == 1)
               fail($sformatf("%s: %h, the model has %s", beat_text(b), seen,
@@ -1891,6 +1889,17 @@ module saintes_acq_tb;
             if (index >= 0)
               dropped++;
           end
+    return dropped;
+  endfunction
+
+  // points of the model's gap records other than the anchor's
+  function automatic int model_queue_gap_points();
+    int dropped;
+
+    dropped = 0;
+    for (int r = 0; r < record_count; r++)
+      if (record_type(exp_records[r]) == REC_GAP && exp_records[r][63:32] != 32'd0)
+        dropped += int'(exp_records[r][95:64]);
     return dropped;
   endfunction
 
@@ -2800,8 +2809,9 @@ module saintes_acq_tb;
     scene_late_lines = 1'b0;
   endtask
 
-  // both resets, then a pass over a case whose exact stream the model cannot give, judged by rules:
-  // the queue kept full, or the drain held off for 6,000 cycles after the start
+  // both resets, then a pass over a case judged also by rules: the queue kept full, whose stream is
+  // compared exactly, or the drain held off for 6,000 cycles after the start, whose exact stream the
+  // model cannot give
   task automatic run_rule_case(string name, bit queue_full);
     wait (!stim_running);
     reset_length_ns = 8.0 * (acq_period > fab_period ? acq_period : fab_period);
@@ -2816,7 +2826,7 @@ module saintes_acq_tb;
     line_rows_sent = '0;
     run_queue = queue_full;
     queue_gap_points = 0;
-    stream_call(REQ_SESSION, 1'b0, 1'b0, 1'b1);
+    stream_call(REQ_SESSION, queue_full, queue_full, 1'b1);
     drain_policy = queue_full ? 0 : 2;
     if (!queue_full)
       fork
@@ -2827,9 +2837,9 @@ module saintes_acq_tb;
         end
       join_none
     call(PROC_PASS);
-    if (queue_full && queue_gap_points * 50 > total_points)
-      fail($sformatf("%0d of %0d points dropped with the queue full, about 1%% expected", queue_gap_points,
-                     total_points));
+    if (queue_full && queue_gap_points != model_queue_gap_points())
+      fail($sformatf("%0d points dropped with the queue full, the model drops %0d", queue_gap_points,
+                     model_queue_gap_points()));
     run_queue = 1'b0;
     call(PROC_FINAL_STATUS, 1'b1);
     if (!queue_full)
@@ -2898,6 +2908,7 @@ module saintes_acq_tb;
     $display("FIGURE throughput_mpoints_per_s %0.3f", figure);
     call(PROC_FINAL_STATUS, 1'b1);
     run_rule_case("queue_full", 1'b1);
+    run_rule_case("queue_overload", 1'b1);
   endtask
 
   task automatic run_reservations();
