@@ -248,6 +248,15 @@ grid.
        grid, ``T`` stays at 2.0 with ``RATE_LIMIT`` and the event queue
        stays full. The generator checks that the model drops one event at a
        time, 0.5 to 1.5% of them.
+   * - ``queue_overload``
+     - 4,040
+     - 1,958
+     - 51
+     - As ``queue_full`` with a fringe period of 15.6 samples, so the laser
+       sweeps 2.5% faster than the grid, and six sweeps. Each take after the
+       first comes while three or four points of the running sweep wait in
+       the queue, so its end and start records queue behind them. The
+       generator checks that 1.5 to 3.5% of the events are dropped.
    * - ``line_drops``
      - 10,040
      - 4,981
@@ -487,13 +496,14 @@ puts ``Dc`` at -6.5), the gas cell at 1500 or -500, and ``drain_ready`` always
    * - Run
      - Scenarios and checks
    * - ``workload``
-     - Both resets and a pass over ``queue_full``. Every point must equal the
-       model's at its grid index, so no tap may be read after it was
+     - Both resets and a pass over ``queue_full``, then both resets and a
+       pass over ``queue_overload``. The model drops the same events as the
+       event queue, so each stream is compared exactly: every point at its
+       grid index, and every record with its stamp, which holds each gap
+       record's first index and count. No tap may be read after it was
        overwritten (the delay lines' own assertion stops the run otherwise).
-       A point at an index where the model drops the event is not compared,
-       since the model need not drop the same events. Every gap record after
-       the anchor's must be of one point, and at most 2% of the points may
-       be dropped.
+       Every gap record after the anchor's must be of one point, and the
+       points dropped must equal the model's.
    * - ``backpressure``
      - Both resets and a pass over ``line_drops`` with ``drain_ready`` low
        for 6,000 ``clk_fab`` cycles from the start, then always 1. Line
@@ -564,27 +574,38 @@ netlist failed it in every run, since the stitched chains drive ``scan_out``
 from their last registers. It now rejects only unknown values, which only a
 four-state simulator shows (see ``scan_out`` in a four-state simulator).
 
-Two changes that the sign-off mutant check draws are not shown at the ports.
+Three changes that the sign-off mutant check draws are not shown at the ports.
 The axis bank's read port enabled in every cycle reaches no output, because
 the drain loads its record register only from the reads that it enables and
 a read never changes what the bank holds. The specification limits the bank
 reads for the sake of power, and the bank read check catches the change in
 every run. The mutant check reports it caught by the ``registers`` run.
 
-The other change, a point released as a drop while it waits for its last
-tap (a changed drop count in ``event_queue``), survives, because no input
-reaches it. The drop needs four items behind the point in the queue. Items
-only follow such a point while no sample arrives, so only end and start
-records can, and the record writer accepts a new sweep only after the
-previous start record has reached it, which that start record cannot do
-while it waits behind the point. So at most three items follow it: the end
-record, one start record and the end record of that sweep. A second start in
-the pause is skipped instead. A copy of the ``stall`` case with eight starts
-80 cycles apart in a pause of 700 cycles was played on the RTL with the
-queue watched. Three items waited behind the point and none was released as
-a drop. The copy is not kept as a case, because the reference model takes
-every start in the pause (:doc:`spec`, Axis FIFO and reservations), so its
-stream cannot be compared.
+The other two lie in the event queue's path for an item other than a point
+(a start or end record, or the anchor's drop) that finds the queue full, and
+they survive because no input reaches that path. One changes the count of
+the drop as which a point that waits for its last tap is released while such
+an item is held back. The other also counts such an item as an event dropped
+behind the last entry. An item other than a point is never issued in the
+cycle after another item, so when it finds four entries, none was written in
+the cycle before and none was released in it. The head is then released at
+once unless it is a point that waits for its last tap, and the item is the
+fourth behind that point. A point's last tap is at most the sample after the
+one in whose cycle it is issued, and no point is issued until that sample
+arrives, so until then only items other than points follow the waiting
+point. A dropped event is counted behind the entry ahead of it and takes no
+entry. The record writer accepts a new sweep only after the previous start
+record has reached it, which that start record cannot do while it waits
+behind the point, and no anchor comes before a sample arrives. So at most
+three items follow the point: the end record, one start record and the end
+record of that sweep. A second start in the pause is skipped instead. A copy
+of the ``stall`` case with eight starts 80 cycles apart in a pause of 700
+cycles was played on the RTL with the queue watched. Three items waited
+behind the point and none was held back. The copy is not kept as a case,
+because the reference model takes every start in the pause (:doc:`spec`,
+Axis FIFO and reservations), so its stream cannot be compared. In the
+coverage check of the twelve runs, the branches that hold an item back are
+never taken.
 
 The assertion ``items_behind_waiting_point`` (``tests/queue_invariant.sv``)
 checks this invariant in every cycle. The bench may not reach inside the
@@ -593,7 +614,7 @@ queue of the RTL and plays the bench's twelve runs, which all pass. With
 ``--broken`` it plays the ``mid_sweep`` run on a copy of the RTL under
 ``build/`` in which every point waits twelve more samples for its taps, so
 that items other than points find the queue full, and the assertion
-fails at 121.32 us.
+fails at 133.19 us.
 
 Resets of minimum length
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -931,13 +952,13 @@ Coverage
 
 ``make ci-bench``, which CI runs, takes line and branch coverage of the RTL under the
 testbench's 12 runs with ``signoff``'s coverage check, against its bar of 90% of lines and 90%
-of branches. At commit ``65c3bd3`` the bench covered 97.95% of lines and 96.11% of branches, and
-with the ``reset_transfers`` run it covers 97.95% of lines and 96.33% of branches
-(``signoff run signoff/saintes_acq.toml --only bench,coverage,mutants``). The
+of branches. The bench covers 97.99% of lines and 96.62% of branches
+(``signoff run signoff/saintes_acq.toml --only design,bench,coverage,mutants``). The
 project excludes nothing. The command itself leaves out two points in constant functions or in
 code that constants switch off, as its note says. The same target also runs the mutants, of
-which 29 of 30 and, since the bank read check, 20 of 20 in control logic are caught. The
-survivor is discussed above.
+which 29 of 30 and 19 of 20 in control logic are caught. The two survivors, both in the event
+queue's path for an item held back, are discussed above. The twelve runs took 21.1 s of
+simulation in that command (``rtl_simulation_s``).
 
 Own sign-off scripts
 --------------------
