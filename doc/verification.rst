@@ -607,14 +607,16 @@ Axis FIFO and reservations), so its stream cannot be compared. In the
 coverage check of the twelve runs, the branches that hold an item back are
 never taken.
 
-The assertion ``items_behind_waiting_point`` (``tests/queue_invariant.sv``)
-checks this invariant in every cycle. The bench may not reach inside the
-design, so ``tests/queue_invariant.py`` binds the assertion into the event
-queue of the RTL and plays the bench's twelve runs, which all pass. With
-``--broken`` it plays the ``mid_sweep`` run on a copy of the RTL under
+Two assertions in ``tests/queue_invariant.sv`` check this in every cycle:
+``no_item_held_back`` (no item other than a point finds the queue full, the
+condition of both survivors) and ``items_behind_waiting_point`` (no item is
+held back behind a point that waits for its last tap). The bench may not
+reach inside the design, so ``tests/queue_invariant.py`` binds them into the
+event queue of the RTL and plays the bench's twelve runs, which all pass.
+With ``--broken`` it plays the ``mid_sweep`` run on a copy of the RTL under
 ``build/`` in which every point waits twelve more samples for its taps, so
-that items other than points find the queue full, and the assertion
-fails at 133.19 us.
+that items other than points find the queue full, and
+``no_item_held_back`` fails at 61.00 us.
 
 Resets of minimum length
 ~~~~~~~~~~~~~~~~~~~~~~~~

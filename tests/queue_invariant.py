@@ -17,7 +17,7 @@ MODELS = [
     KIT / "sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v",
     KIT / "sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v",
 ]
-ASSERTION = "items_behind_waiting_point"
+ASSERTIONS = ("no_item_held_back", "items_behind_waiting_point")
 
 # the bad copy holds every point back for twelve more samples, so the queue fills behind it, and the
 # mid_sweep run brings records to the full queue
@@ -47,7 +47,7 @@ def play(binary, plusargs, period, log):
         subprocess.run([str(binary), *plusargs.split(), f"+period_ns={period}"], cwd=ROOT, stdout=out,
                        stderr=subprocess.STDOUT, timeout=900)
     lines = log.read_text().splitlines()
-    failed = [line for line in lines if ASSERTION in line]
+    failed = [line for line in lines if any(name in line for name in ASSERTIONS)]
     if failed:
         return "assertion", failed[0]
     if any(line.startswith("BENCH FAIL") for line in lines):
@@ -89,7 +89,7 @@ def main():
             print(f"  {line}")
 
     if args.broken and verdicts != ["assertion"]:
-        sys.exit(f"queue_invariant: the bad copy did not fail {ASSERTION}")
+        sys.exit("queue_invariant: the bad copy did not fail the queue invariant")
     if not args.broken and any(verdict != "passes" for verdict in verdicts):
         sys.exit("queue_invariant: a run did not pass")
     print(f"queue_invariant: {len(verdicts)} runs, {'failed as expected' if args.broken else 'all passed'}")

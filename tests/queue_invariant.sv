@@ -4,7 +4,8 @@ module queue_invariant (
   input logic head_valid,
   input logic head_point,
   input logic taps_ready,
-  input logic tail_valid
+  input logic tail_valid,
+  input logic tail_load
 );
 
   // an item held back behind a point that waits for its last tap is the fourth behind it, and
@@ -12,6 +13,11 @@ module queue_invariant (
   items_behind_waiting_point: assert property (
     @(posedge clk) disable iff (!rst_n) !(head_valid && head_point && !taps_ready && tail_valid))
     else $error("an item is held back behind a point that waits for its last tap");
+
+  // no start, end or anchor drop ever finds the queue full, so the tail is never loaded
+  no_item_held_back: assert property (
+    @(posedge clk) disable iff (!rst_n) !tail_load)
+    else $error("an item other than a point finds the queue full and is held back");
 
 endmodule
 
@@ -21,5 +27,6 @@ bind event_queue queue_invariant u_invariant (
   .head_valid (head_valid),
   .head_point (head_point),
   .taps_ready (taps_ready),
-  .tail_valid (tail_valid_q)
+  .tail_valid (tail_valid_q),
+  .tail_load  (tail_load)
 );
