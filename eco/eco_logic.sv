@@ -34,7 +34,8 @@ module eco_logic (
   output logic        point_mark,
 
   // fifo writer
-  input  logic        result_valid,
+  input  logic        result_item_valid,
+  input  logic        result_gap_valid,
   input  logic [1:0]  result_kind,
   input  logic        result_mark,
   input  logic        gap_open,
@@ -117,7 +118,7 @@ module eco_logic (
   logic       gap_invalid_q;
   logic [3:0] retype;
 
-  assign is_point = result_valid && (result_kind == 2'd0);
+  assign is_point = (result_item_valid || result_gap_valid) && (result_kind == 2'd0);
   assign gap_push = gap_open && !gap_open_next;
   assign overflow_or_mark = overflow || result_mark;
 
