@@ -78,6 +78,9 @@ samples):
   clean count restarts at 0.
 - The fourth clean crossing in a row releases the guard.
 
+A crossing without a pairing entry is not judged: it leaves the clean count as
+it is, and sets ``PAIR_MISS`` as in the base revision.
+
 The trip crossing and every crossing while tripped are dropped: the
 correction, the period update, the lock count and ``RATE_LIMIT`` stay as they
 were, as for a crossing discarded at a take. The releasing crossing passes.

@@ -271,7 +271,8 @@ acquisition copy equals the registers.
      - RO
      - 0
      - 0 ``ACQ_READY``, 1 ``SWEEP_ACTIVE``, 2 ``ANCHORED``, 3 ``LOCKED``,
-       4 ``RATE_LIMIT``, 5 ``PAIR_MISS``, 27:16 sweep number
+       4 ``RATE_LIMIT``, 5 ``PAIR_MISS``, 27:16 number of the latest
+       accepted sweep, as in its records (0 before the first)
    * - 0x028
      - ``PERIOD``
      - RO
@@ -393,12 +394,14 @@ Shared resources
    * - a grid event and a full event queue
      - the point is dropped and joins the open gap
    * - ``rst_acq_n`` during a window access
-     - the access ends with ERROR
+     - the access ends with ERROR; a coefficient write may or may not have
+       been done, so software writes it again
    * - ``rst_acq_n`` while a beat is offered
      - the beat is held until transferred, then no beat until the release is
        seen
    * - ``rst_fab_n`` during any access
-     - the slave returns to idle; the access is lost
+     - the slave returns to idle; the access is lost, and a coefficient write
+       may or may not have been done, so software writes it again
    * - a settings write while the handshake is busy
      - the newer value is sent when the handshake is free; the acquisition
        domain only ever sees register values that software wrote

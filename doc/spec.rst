@@ -90,7 +90,9 @@ Crossing detector
 -----------------
 
 Channel 8 less the offset ``REF_OFFSET`` gives ``r[n] = x8[n] - REF_OFFSET``
-(13 bits, signed). The sign bit ``s[n]`` is 1 when ``r[n]`` is negative. A
+(13 bits, signed), formed with the ``REF_OFFSET`` in force when sample ``n``
+arrives, so a change of ``REF_OFFSET`` alone can complete a crossing. The sign
+bit ``s[n]`` is 1 when ``r[n]`` is negative. A
 crossing is completed by sample ``n`` when ``s[n]`` differs from the sign of
 the previous valid sample ``s[n-1]``. No crossing is found on the first valid
 sample after an acquisition reset.
@@ -261,6 +263,9 @@ that waits for its anchor. The limit is seen in the cycle after the one in
 which the count of used indices reaches it, and the count is compared as
 at or above ``SWEEP_POINTS``, so lowering ``SWEEP_POINTS`` below the count
 during a sweep ends the sweep. No grid event is issued for an ended sweep.
+A take, or a sweep end by ``ACQ_EN`` or ``SWEEP_POINTS``, acts first in its
+cycle: the ended sweep issues and skips no point in that cycle, and the line
+finder does not take that cycle's sample.
 
 Event queue and lanes
 ---------------------
@@ -386,7 +391,9 @@ The drain reads points and records on ``clk_fab`` and offers them as
 registered beats. A beat is transferred in a cycle in which ``drain_valid``
 and ``drain_ready`` are both 1. Once offered, a beat and its ``drain_kind``
 are held unchanged until it is transferred, also through an acquisition
-reset. ``drain_ready`` feeds only a two-entry skid buffer.
+reset. ``drain_ready`` feeds only a two-entry skid buffer. The drain holds up
+to six fetched beats, the offered one included, and the sample FIFO's 1,024
+points are counted from its fetches.
 
 The drain reads a bank only to fetch a beat that it will send, because every
 cycle in which a read is enabled costs power. The read enables of the eight
@@ -434,8 +441,9 @@ direction and one handshake.
        and sent again after release; window accesses and ``STATUS`` reads of
        acquisition fields end with an ERROR response meanwhile
    * - ``rst_fab_n`` alone
-     - FIFO write pointers cleared, the running sweep abandoned without an
-       end record, setting copies return to their reset values
+     - all state cleared as for ``rst_acq_n``, except the dropped-point and
+       dropped-line counts; the running sweep is abandoned without an end
+       record
      - registers to reset values, drain and AHB slave idle,
        ``drain_valid`` low
    * - both
