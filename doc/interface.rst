@@ -395,13 +395,13 @@ Shared resources
      - the point is dropped and joins the open gap
    * - ``rst_acq_n`` during a window access
      - the access ends with ERROR; a coefficient write may or may not have
-       been done, so software writes it again
+       been done, so software writes it again, as it does a coefficient write
+       that ``rst_fab_n`` meets
    * - ``rst_acq_n`` while a beat is offered
      - the beat is held until transferred, then no beat until the release is
        seen
    * - ``rst_fab_n`` during any access
-     - the slave returns to idle; the access is lost, and a coefficient write
-       may or may not have been done, so software writes it again
+     - the slave returns to idle; the access is lost
    * - a settings write while the handshake is busy
      - the newer value is sent when the handshake is free; the acquisition
        domain only ever sees register values that software wrote
