@@ -210,7 +210,9 @@ Registers are on ``clk_fab`` at word offsets of ``ahb_haddr[11:0]``;
 and aligned. Unused register bits read 0. Register accesses have no
 wait state. A write takes effect at the end of its data phase and is sent to
 the acquisition domain by the settings handshake, which repeats until the
-acquisition copy equals the registers.
+acquisition copy equals the registers. A write reaches the acquisition domain
+within 8 ``clk_acq`` plus 4 ``clk_fab`` cycles after its data phase, also when
+the handshake was busy with an earlier write.
 
 .. list-table::
    :header-rows: 1
@@ -309,7 +311,13 @@ acquisition copy equals the registers.
      - line ``r``: word 1 of its record at 0x400 + 8r, word 2 at 0x404 + 8r
 
 ``STATUS`` bits 1 to 5, ``PERIOD`` and ``DROPS`` are copies from the
-acquisition domain, renewed continuously by the status handshake. ``RATE_LIMIT``
+acquisition domain, renewed continuously by the status handshake. A change in
+the acquisition domain reaches ``STATUS``, ``PERIOD``, ``DROPS`` and the
+``IRQ_STATUS`` bits that follow them within 4 ``clk_acq`` plus 9 ``clk_fab``
+cycles, and a state that lasts less than that may not be seen. A skipped or
+dropped point is counted in ``DROPS`` when its drop reaches the FIFO writer,
+at most 19 ``clk_acq`` cycles after the skip or drop while a sample arrives in
+every cycle. ``RATE_LIMIT``
 and ``PAIR_MISS`` in ``STATUS`` are sticky from a sweep's start to the next.
 ``ACQ_READY`` is 1 when the fabric domain has seen the acquisition domain's
 reset released and the settings have been delivered since. It stays 1 through
@@ -317,8 +325,9 @@ later settings writes. While it is 0, reads of ``STATUS``, ``PERIOD`` and
 ``DROPS`` answer ERROR, so software polls ``STATUS`` until it answers OKAY.
 ``PERIOD`` reads 2.0 after a reset until the first sweep is taken.
 
-``IRQ_STATUS`` bits are set by: ``SWEEP_DONE`` when the drain transfers an
-end record, ``POINT_DROP``, ``LINE_DROP`` and ``SWEEP_SKIP`` when the matching
+``IRQ_STATUS`` bits are set by: ``SWEEP_DONE`` at the first ``clk_fab`` edge
+after the one at which the drain transfers an end record, ``POINT_DROP``,
+``LINE_DROP`` and ``SWEEP_SKIP`` when the matching
 count in ``DROPS`` changes between two status copies (a reset that clears a
 count sets nothing), ``RATE_LIMIT`` and ``PAIR_MISS`` when the status flag
 rises. A write of 1 clears a bit; a set in the same cycle wins. ``irq`` is
@@ -359,7 +368,8 @@ Responses
      - OKAY, no wait state; writes to RO registers are ignored
    * - coefficient window read or write, line window read
      - OKAY after wait states while the access crosses to ``clk_acq``
-       (typically 8 to 12 ``clk_fab`` cycles)
+       (at most 7 ``clk_fab`` plus 10 ``clk_acq`` cycles, 15 wait states at
+       the rated clocks)
    * - window access while ``ACQ_READY`` is 0
      - ERROR, two cycles
    * - line window write, unmapped offset, ``ahb_hsize`` other than 2,

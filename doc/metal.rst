@@ -60,9 +60,10 @@ reset of either domain clears or refills sets nothing.
 - ``ANCHORED`` is 1 in this cycle's copy, and
 - the sweep number is the same in both copies.
 
-Consecutive copies are one status handshake apart, five or six acquisition
-clocks, and sweeps are accepted at least 64 acquisition clocks apart, so the
-sweep number changes at most once between two copies. Bit 0 therefore decides
+Consecutive copies are one status handshake apart, five to eight acquisition
+clocks at the rated frequencies, and sweeps are accepted at least 60
+acquisition clocks apart, so the sweep number changes at most once between two
+copies. Bit 0 therefore decides
 "the same", and the implementation keeps that bit only.
 
 The conditions make the bit mean a loss of lock in the middle of a sweep.

@@ -36,7 +36,12 @@ Clocks and units
      - register file, AHB-Lite slave, FIFO read ports, drain, pass-through
 
 The clocks are asynchronous to each other. The design's throughput is one
-grid point per two acquisition clocks, 57.5 M points/s.
+grid point per two acquisition clocks, 57.5 M points/s. Each clock may run at
+up to its rated frequency. ``clk_fab`` must run at no less than a fourteenth
+of ``clk_acq``, so that a status handshake (at most 4 ``clk_acq`` plus 4
+``clk_fab`` cycles) stays within the 60 ``clk_acq`` cycles that at least
+separate two accepted sweeps, which the metal revision's ``LOCK_LOST`` relies
+on (:doc:`metal`).
 
 Positions are counted in samples. A sample index ``n`` is a 16-bit count of
 valid samples since the acquisition reset, which wraps. An absolute position
@@ -353,16 +358,20 @@ Axis FIFO and reservations
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The axis bank holds 128 records of four words. A sweep is accepted when its
-start record is issued, only if three record slots (start, gap, end) are
+start record is issued, which is at most 5 cycles after its take, once the
+running sweep's last items have been issued. Until then ``STATUS`` shows the
+previous sweep's number, and ``ACQ_EN`` seen at 0 skips and counts the new
+sweep. The sweep is accepted only if three record slots (start, gap, end) are
 free beyond those already reserved, the previous sweep's start record has
 reached the record writer, and ``ACQ_EN`` is still 1. Otherwise the whole
 sweep is skipped, issues no point or record, and increments the
 skipped-sweep count. An accepted sweep writes its start record, which
 carries ``T_INIT`` as written rather than the clamped ``T``, and reserves a
-gap slot and an end slot. When the gap slot is used,
-points stay dropped (and join the open gap) until another slot can be
-reserved. A line record needs a free slot beyond all reservations, otherwise
-it is dropped and counted. Sweep and gap records are therefore never lost.
+gap slot and an end slot, which it keeps for a gap still open at its end. A
+gap closed during the sweep needs a free slot beyond all reservations; without
+one, points stay dropped and join the open gap. A line record needs a free
+slot beyond all reservations, otherwise it is dropped and counted. Sweep and
+gap records are therefore never lost.
 
 The record writer buffers four records, which is why it waits for the
 previous start record. With samples arriving, the 64-cycle spacing of takes
@@ -410,8 +419,10 @@ The coefficient table holds 64 rows of 64 bits, one per phase. It is written
 and read by software through the coefficient window, 32 bits at a time. A
 lane read wins over a software access in the same cycle, and the software
 access then takes the next free cycle, at most two cycles later. The line
-table holds the first 64 lines of the current sweep, row = line number, and
-is read by software. The line finder's write wins over a software read in the
+table holds the latest line recorded under each number 0 to 63 (row = line
+number), and is read by software. Rows above the current sweep's line count
+keep an earlier sweep's lines. The line finder's write wins over a software
+read in the
 same way. The tables keep their contents through either reset: every macro
 input is driven by flip-flops that are cleared synchronously, so a reset never
 changes a macro input between clock edges.
