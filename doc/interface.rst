@@ -316,8 +316,8 @@ the acquisition domain reaches ``STATUS``, ``PERIOD``, ``DROPS`` and the
 ``IRQ_STATUS`` bits that follow them within 4 ``clk_acq`` plus 9 ``clk_fab``
 cycles, and a state that lasts less than that may not be seen. A skipped or
 dropped point is counted in ``DROPS`` when its drop reaches the FIFO writer,
-at most 19 ``clk_acq`` cycles after the skip or drop while a sample arrives in
-every cycle. ``RATE_LIMIT``
+at most 19 ``clk_acq`` cycles after the drop, or after the last skip at the
+anchor, while a sample arrives in every cycle. ``RATE_LIMIT``
 and ``PAIR_MISS`` in ``STATUS`` are sticky from a sweep's start to the next.
 ``ACQ_READY`` is 1 when the fabric domain has seen the acquisition domain's
 reset released and the settings have been delivered since. It stays 1 through
