@@ -38,10 +38,10 @@ Clocks and units
 The clocks are asynchronous to each other. The design's throughput is one
 grid point per two acquisition clocks, 57.5 M points/s. Each clock may run at
 up to its rated frequency. ``clk_fab`` must run at no less than a fourteenth
-of ``clk_acq``, so that a status handshake (at most 4 ``clk_acq`` plus 4
-``clk_fab`` cycles) stays within the 60 ``clk_acq`` cycles that at least
-separate two accepted sweeps, which the metal revision's ``LOCK_LOST`` relies
-on (:doc:`metal`).
+of ``clk_acq``. A status handshake, at most 4 ``clk_acq`` plus 4 ``clk_fab``
+cycles, then takes no more than the 60 ``clk_acq`` cycles by which two
+accepted sweeps are at least apart, which the metal revision's ``LOCK_LOST``
+relies on (:doc:`metal`).
 
 Positions are counted in samples. A sample index ``n`` is a 16-bit count of
 valid samples since the acquisition reset, which wraps. An absolute position
