@@ -36,7 +36,12 @@ Clocks and units
      - register file, AHB-Lite slave, FIFO read ports, drain, pass-through
 
 The clocks are asynchronous to each other. The design's throughput is one
-grid point per two acquisition clocks, 57.5 M points/s.
+grid point per two acquisition clocks, 57.5 M points/s. Each clock may run at
+up to its rated frequency. ``clk_fab`` must run at no less than a fourteenth
+of ``clk_acq``. A status handshake, at most 4 ``clk_acq`` plus 4 ``clk_fab``
+cycles, then takes no more than the 60 ``clk_acq`` cycles by which two
+accepted sweeps are at least apart, which the metal revision's ``LOCK_LOST``
+relies on (:doc:`metal`).
 
 Positions are counted in samples. A sample index ``n`` is a 16-bit count of
 valid samples since the acquisition reset, which wraps. An absolute position
@@ -90,7 +95,9 @@ Crossing detector
 -----------------
 
 Channel 8 less the offset ``REF_OFFSET`` gives ``r[n] = x8[n] - REF_OFFSET``
-(13 bits, signed). The sign bit ``s[n]`` is 1 when ``r[n]`` is negative. A
+(13 bits, signed), formed with the ``REF_OFFSET`` in force when sample ``n``
+arrives, so a change of ``REF_OFFSET`` alone can complete a crossing. The sign
+bit ``s[n]`` is 1 when ``r[n]`` is negative. A
 crossing is completed by sample ``n`` when ``s[n]`` differs from the sign of
 the previous valid sample ``s[n-1]``. No crossing is found on the first valid
 sample after an acquisition reset.
@@ -262,6 +269,9 @@ that waits for its anchor. The limit is seen in the cycle after the one in
 which the count of used indices reaches it, and the count is compared as
 at or above ``SWEEP_POINTS``, so lowering ``SWEEP_POINTS`` below the count
 during a sweep ends the sweep. No grid event is issued for an ended sweep.
+A take, or a sweep end by ``ACQ_EN`` or ``SWEEP_POINTS``, acts first in its
+cycle: the ended sweep issues and skips no point in that cycle, and the line
+finder does not take that cycle's sample.
 
 Event queue and lanes
 ---------------------
@@ -377,16 +387,20 @@ Axis FIFO and reservations
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The axis bank holds 128 records of four words. A sweep is accepted when its
-start record is issued, only if three record slots (start, gap, end) are
+start record is issued, which is at most 5 cycles after its take, once the
+running sweep's last items have been issued. Until then ``STATUS`` shows the
+previous sweep's number, and ``ACQ_EN`` seen at 0 skips and counts the new
+sweep. The sweep is accepted only if three record slots (start, gap, end) are
 free beyond those already reserved, the previous sweep's start record has
 reached the record writer, and ``ACQ_EN`` is still 1. Otherwise the whole
 sweep is skipped, issues no point or record, and increments the
 skipped-sweep count. An accepted sweep writes its start record, which
 carries ``T_INIT`` as written rather than the clamped ``T``, and reserves a
-gap slot and an end slot. When the gap slot is used,
-points stay dropped (and join the open gap) until another slot can be
-reserved. A line record needs a free slot beyond all reservations, otherwise
-it is dropped and counted. Sweep and gap records are therefore never lost.
+gap slot and an end slot, which it keeps for a gap still open at its end. A
+gap closed during the sweep needs a free slot beyond all reservations; without
+one, points stay dropped and join the open gap. A line record needs a free
+slot beyond all reservations, otherwise it is dropped and counted. Sweep and
+gap records are therefore never lost.
 
 The record writer buffers four records, which is why it waits for the
 previous start record. With samples arriving, the 64-cycle spacing of takes
@@ -415,7 +429,9 @@ The drain reads points and records on ``clk_fab`` and offers them as
 registered beats. A beat is transferred in a cycle in which ``drain_valid``
 and ``drain_ready`` are both 1. Once offered, a beat and its ``drain_kind``
 are held unchanged until it is transferred, also through an acquisition
-reset. ``drain_ready`` feeds only a two-entry skid buffer.
+reset. ``drain_ready`` feeds only a two-entry skid buffer. The drain holds up
+to six fetched beats, the offered one included, and the sample FIFO's 1,024
+points are counted from its fetches.
 
 The drain reads a bank only to fetch a beat that it will send, because every
 cycle in which a read is enabled costs power. The read enables of the eight
@@ -432,8 +448,10 @@ The coefficient table holds 64 rows of 64 bits, one per phase. It is written
 and read by software through the coefficient window, 32 bits at a time. A
 lane read wins over a software access in the same cycle, and the software
 access then takes the next free cycle, at most two cycles later. The line
-table holds the first 64 lines of the current sweep, row = line number, and
-is read by software. The line finder's write wins over a software read in the
+table holds the latest line recorded under each number 0 to 63 (row = line
+number), and is read by software. Rows above the current sweep's line count
+keep an earlier sweep's lines. The line finder's write wins over a software
+read in the
 same way. The tables keep their contents through either reset: every macro
 input is driven by flip-flops that are cleared synchronously by the
 acquisition domain's shared reset, whose assertion is synchronized to
@@ -482,8 +500,9 @@ synchronization in each direction and one handshake.
        and sent again after release; window accesses and ``STATUS`` reads of
        acquisition fields end with an ERROR response meanwhile
    * - ``rst_fab_n`` alone
-     - FIFO write pointers cleared, the running sweep abandoned without an
-       end record, setting copies return to their reset values
+     - all state cleared as for ``rst_acq_n``, except the dropped-point and
+       dropped-line counts; the running sweep is abandoned without an end
+       record
      - registers to reset values, drain and AHB slave idle,
        ``drain_valid`` low
    * - both
