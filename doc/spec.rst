@@ -37,8 +37,12 @@ Clocks and units
 
 The clocks are asynchronous to each other. The design's throughput is one
 grid point per two acquisition clocks, 57.5 M points/s. Each clock may run at
-up to its rated frequency. ``clk_fab`` must run at no less than a fourteenth
-of ``clk_acq``. A status handshake, at most 4 ``clk_acq`` plus 4 ``clk_fab``
+up to its rated frequency. At full rate the drain keeps up only while
+``clk_fab`` is at least five eighths of ``clk_acq`` (72 MHz at 115 MHz),
+since it passes at most four beats in five ``clk_fab`` cycles. ``clk_acq``
+must run faster than ``clk_fab``, so that after ``rst_fab_n`` falls the
+acquisition side is in reset before the settings copy that it takes can
+change. ``clk_fab`` must run at no less than a fourteenth of ``clk_acq``. A status handshake, at most 4 ``clk_acq`` plus 4 ``clk_fab``
 cycles, then takes no more than the 60 ``clk_acq`` cycles by which two
 accepted sweeps are at least apart, which the metal revision's ``LOCK_LOST``
 relies on (:doc:`metal`).
@@ -420,7 +424,10 @@ sends a record when its own count of points sent has reached the stamp
 the order in which they were queued. The stream of one sweep is therefore:
 its start record, its points with line and gap records between them at the
 places where they were queued, and its end record, which always follows the
-sweep's last point.
+sweep's last point. A line whose run ends less than 20 cycles before its
+sweep ends can be recorded after the sweep's end record, and after the next
+start record when a take ended the sweep. Its record carries its own sweep's
+number.
 
 Drain
 ~~~~~
