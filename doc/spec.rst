@@ -42,10 +42,11 @@ up to its rated frequency. At full rate the drain keeps up only while
 since it passes at most four beats in five ``clk_fab`` cycles. ``clk_acq``
 must run faster than ``clk_fab``, so that after ``rst_fab_n`` falls the
 acquisition side is in reset before the settings copy that it takes can
-change. ``clk_fab`` must run at no less than a fourteenth of ``clk_acq``. A status handshake, at most 4 ``clk_acq`` plus 4 ``clk_fab``
-cycles, then takes no more than the 60 ``clk_acq`` cycles by which two
-accepted sweeps are at least apart, which the metal revision's ``LOCK_LOST``
-relies on (:doc:`metal`).
+change. ``clk_fab`` must run at no less than a fourteenth of ``clk_acq``.
+A status handshake, at most 4 ``clk_acq`` plus 4 ``clk_fab`` cycles, then
+takes no more than the 60 ``clk_acq`` cycles by which two accepted sweeps are
+at least apart, which the metal revision's ``LOCK_LOST`` relies on
+(:doc:`metal`).
 
 Positions are counted in samples. A sample index ``n`` is a 16-bit count of
 valid samples since the acquisition reset, which wraps. An absolute position
