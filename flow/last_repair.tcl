@@ -336,7 +336,7 @@ if {$worst_setup < $repair_margin || [dict size $slow_pins] || [llength $diode_p
     }
     set locked {}
     foreach inst [$block getInsts] {
-        if {$inst ni $changed && [$inst getPlacementStatus] eq "PLACED"} {
+        if {$inst ni $changed && [$inst getPlacementStatus] eq "PLACED" && ![straddles_fence $inst]} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
         }

@@ -153,7 +153,7 @@ set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
-    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    if {[$inst getPlacementStatus] ne "PLACED" || [straddles_fence $inst]} continue
     $inst setPlacementStatus LOCKED
     lappend locked $inst
 }
