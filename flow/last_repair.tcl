@@ -3,6 +3,7 @@ source flow/signoff_corners.tcl
 source flow/load.tcl
 source flow/report.tcl
 source flow/legalize.tcl
+source flow/fences.tcl
 set ::clock_tree_built 1
 load_stage 7_4_skew
 set_dont_use $place_dont_use
