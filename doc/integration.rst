@@ -389,11 +389,12 @@ each pin through two-flop synchronizers, assertion included, and is cleared
 at the second or third edge of its own clock. Both pins are released through
 two-flop synchronizers. The minimum assertion is 8 cycles of ``clk_acq`` and
 8 cycles of ``clk_fab`` (80 ns at the functional periods), with both clocks
-running. ``ahb_hreadyout`` is high with OKAY during ``rst_fab_n`` while the
-bus is idle. The AHB-Lite slave accepts a transfer in the first cycle after
-``rst_fab_n`` rises, and answers a register write with ERROR until the
-registers are released at the second rising edge of ``clk_fab`` after the pin
-rises.
+running. The AHB-Lite slave is held in reset with the registers until the
+second rising edge of ``clk_fab`` after ``rst_fab_n`` rises, and drives
+``ahb_hreadyout`` high with OKAY meanwhile, also through a reset held from
+power-up. A transfer that it meets then is answered OKAY and not done, so the
+master starts its first transfer at the third rising edge of ``clk_fab`` after
+the pin rises.
 
 .. list-table::
    :header-rows: 1

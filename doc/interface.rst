@@ -379,25 +379,23 @@ Responses
      - ``ahb_hreadyout`` rises at once and the access ends OKAY with
        ``ahb_hrdata`` 0. A register write is not done. A coefficient window
        write may have been done if it had already reached ``clk_acq``.
-   * - access whose address phase is at one of the first three rising edges
-       of ``clk_fab`` after ``rst_fab_n`` falls
+   * - access whose address phase is at an edge of ``clk_fab`` while
+       ``rst_fab_n`` is low, or at one of the first two rising edges after it
+       rises
      - OKAY, no wait state, ``ahb_hrdata`` 0; the access is not done
-   * - register write at a later edge, up to the second rising edge of
-       ``clk_fab`` after ``rst_fab_n`` rises
-     - ERROR, two cycles; the write is not done
 
 ``ahb_htrans`` IDLE and BUSY get OKAY with no wait state in every cycle,
 during a reset too. ``ahb_hburst``, ``ahb_hprot`` and ``ahb_hmastlock`` are
 ignored.
 
-While ``rst_fab_n`` is low the slave drives ``ahb_hreadyout`` high with OKAY,
-except in the first cycle of an ERROR response to a transfer that the master
-starts during the reset. The registers are released at the second rising edge
-of ``clk_fab`` after ``rst_fab_n`` rises. Until then a register read returns
-the reset value and a write answers ERROR, so a transfer may start in the
-first cycle after the pin rises, and every register write from the third edge
-on is done. Edges are counted here from the first one that comes at least 1 ns
-after the pin changes, which the reset synchronizers need to see the change.
+The slave is held in reset with the registers, from the fall of ``rst_fab_n``
+to the second rising edge of ``clk_fab`` after it rises. Meanwhile it drives
+``ahb_hreadyout`` high with OKAY in every cycle, whatever state its
+flip-flops start in at power-up, and does no transfer. A master may start a
+transfer from the third rising edge of ``clk_fab`` after ``rst_fab_n`` rises,
+and every transfer from that edge on is done. Edges are counted here from the
+first one that comes at least 1 ns after the pin changes, which the reset
+synchronizers need to see the change.
 
 Shared resources
 ----------------

@@ -517,12 +517,12 @@ synchronization in each direction and one handshake.
      - as above
      - as above
 
-The pass-through registers have no reset. After the release of its own reset
-a domain accepts a transfer in the first cycle. The AHB-Lite slave is held in
-reset only for the first two or three ``clk_fab`` cycles after ``rst_fab_n``
-falls, with ``ahb_hreadyout`` high and OKAY. It then answers transfers while
-the registers are still in reset, so it accepts one in the first cycle after
-the pin rises (:doc:`interface`, Responses).
+The pass-through registers have no reset. A domain's reset is released at the
+second rising edge of its own clock after its pin rises, and from the next
+edge on the domain accepts a transfer in the first cycle. The AHB-Lite slave is
+held in reset with the registers, and drives ``ahb_hreadyout`` high with OKAY
+meanwhile; a transfer that it meets during the reset is not done
+(:doc:`interface`, Responses).
 
 Pass-through
 ------------

@@ -77,8 +77,7 @@ module register_file
   assign is_line = offset[11:9] == 3'd2;
   assign acq_field = (offset[5:2] == REG_STATUS) || (offset[5:2] == REG_PERIOD) || (offset[5:2] == REG_DROPS);
 
-  // the line window is read-only, acquisition resources answer only once ACQ_READY is set, and
-  // the registers take no write while they are in reset
+  // the line window is read-only, and acquisition resources answer only once ACQ_READY is set
   always_comb begin
     access_error = 1'b0;
     if (ahb_hsize != 3'd2 || ahb_haddr[1:0] != 2'd0) begin
@@ -90,8 +89,6 @@ module register_file
     end else if ((is_coef || is_line) && !acq_ready) begin
       access_error = 1'b1;
     end else if (is_register && acq_field && !ahb_hwrite && !acq_ready) begin
-      access_error = 1'b1;
-    end else if (is_register && ahb_hwrite && !rst_n) begin
       access_error = 1'b1;
     end
   end
@@ -328,21 +325,12 @@ module register_file
   end
 
   // transfer control reset
-  // The slave is cleared as rst_fab_n falls and runs again two edges later while the registers stay
-  // in reset, so that it answers every transfer in the cycles before and after their release. The
-  // count of edges is cleared while the registers are out of reset, and held off in test mode so
-  // that scan can shift through it.
-  logic reset_seen;
+  // The slave is held in reset with the registers, from the fall of rst_fab_n to the second
+  // rising edge of clk_fab after it rises, so that a reset held from power-up clears it whatever
+  // state its flip-flops start in. Meanwhile it drives ahb_hreadyout high with OKAY.
   logic slave_rst_n;
 
-  rst_sync u_reset_seen (
-    .clk       (clk),
-    .rst_n_in  (!rst_n | test_mode),
-    .test_mode (test_mode),
-    .rst_n_out (reset_seen)
-  );
-
-  assign slave_rst_n = test_mode ? rst_n : (rst_n | reset_seen);
+  assign slave_rst_n = rst_n;
 
   // transfer control
   always_ff @(posedge clk or negedge slave_rst_n) begin
