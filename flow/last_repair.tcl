@@ -257,9 +257,11 @@ if {$worst_setup < $repair_margin || [dict size $slow_pins] || [llength $diode_p
     # Timing is repaired first, on the extraction as read. The memory pin buffers and diodes below are
     # made by hand, and a repair after them stops at once (EST-0104, inconsistent parasitics state:
     # run r24), since the estimator holds the nets that they changed as invalid.
+    # The repair sizes cells only: buffering builds its trees from the incremental global routes, and
+    # in run r27 a net whose route reached one of its two pins stopped it (RSZ-0074).
     if {$worst_setup < $repair_margin} {
         repair_timing -setup -setup_margin $repair_margin -repair_tns 100 -max_passes 20 \
-            -skip_buffer_removal -skip_gate_cloning -skip_pin_swap
+            -skip_buffering -skip_buffer_removal -skip_gate_cloning -skip_pin_swap
     }
 
     set hook_master [[ord::get_db] findMaster sg13g2_buf_4]

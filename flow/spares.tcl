@@ -130,22 +130,32 @@ dict for {name box} $zones {
         }
     }
 }
-# A hook that global placement leaves where no cluster fits within 100 um (run r27 put the hrdata hook
-# in the 26 um channel between two sample banks) is moved, with the read register that it feeds, to the
-# middle of the register file's zone, so that its spares stay within reach; legalization settles both.
-proc site_within {x y radius} {
+# the free site nearest to a point, searched in rings 10 um apart up to 300 um; empty if none
+proc nearest_free_site {hx hy} {
     set step [dbu 10]
-    set rings [expr {int($radius / 10)}]
-    for {set i -$rings} {$i <= $rings} {incr i} {
-        for {set j -$rings} {$j <= $rings} {incr j} {
-            if {hypot($i, $j) <= $rings && [free_site [expr {$x + $i * $step}] [expr {$y + $j * $step}]]} {
-                return 1
+    for {set ring 0} {$ring <= 30} {incr ring} {
+        set candidates {}
+        for {set i -$ring} {$i <= $ring} {incr i} {
+            foreach {dx dy} [list $i -$ring $i $ring -$ring $i $ring $i] {
+                lappend candidates [list [expr {hypot($dx, $dy)}] [expr {$hx + $dx * $step}] [expr {$hy + $dy * $step}]]
+            }
+        }
+        foreach candidate [lsort -real -index 0 $candidates] {
+            lassign $candidate distance x y
+            if {[free_site $x $y]} {
+                return [list $x $y]
             }
         }
     }
-    return 0
+    return ""
 }
-lassign [dict get $zones register_file] zone_x0 zone_y0 zone_x1 zone_y1
+
+# A hook that global placement leaves where no cluster fits within 100 um (run r27 put the hrdata hook
+# in the 26 um channel between two sample banks) is moved, with the read register that it feeds, past
+# the free site nearest to it by 40 um in the same direction, into open rows where clusters fit around
+# it. The move is kept that short because the hook's inputs stay where global placement put them: run
+# r27 moved the hook to the middle of the register file's zone instead, and after detailed routing the
+# read data paths missed setup by up to 1.8 ns. Legalization settles both.
 foreach {hook register} {u_regs.u_hrdata_hook.u_aoi {u_regs.hrdata_q\[6\]_reg} u_regs.u_irq_hook.u_or u_regs.irq_q_reg} {
     set hook_inst [$block findInst $hook]
     set register_inst [$block findInst $register]
@@ -153,11 +163,18 @@ foreach {hook register} {u_regs.u_hrdata_hook.u_aoi {u_regs.hrdata_q\[6\]_reg} u
         error "no instance $hook or $register"
     }
     lassign [$hook_inst getLocation] hx hy
-    if {[site_within $hx $hy 100.0]} continue
-    set x [expr {($zone_x0 + $zone_x1) / 2}]
-    set y [expr {($zone_y0 + $zone_y1) / 2}]
-    puts [format "hook %s moved from %.1f %.1f to %.1f %.1f um, with %s" $hook \
-        [microns $hx] [microns $hy] [microns $x] [microns $y] $register]
+    set found [nearest_free_site $hx $hy]
+    if {$found eq ""} {
+        error "no free site within 300 um of $hook"
+    }
+    lassign $found fx fy
+    set distance [expr {hypot($fx - $hx, $fy - $hy)}]
+    if {$distance <= [dbu 100.0]} continue
+    set share [expr {($distance + [dbu 40.0]) / $distance}]
+    set x [expr {round($hx + ($fx - $hx) * $share)}]
+    set y [expr {round($hy + ($fy - $hy) * $share)}]
+    puts [format "hook %s moved from %.1f %.1f to %.1f %.1f um, 40 um past the free site at %.1f %.1f, with %s" \
+        $hook [microns $hx] [microns $hy] [microns $x] [microns $y] [microns $fx] [microns $fy] $register]
     $hook_inst setLocation $x $y
     $register_inst setLocation [expr {$x + [dbu 5]}] $y
 }
@@ -172,23 +189,7 @@ foreach hook {u_regs.u_hrdata_hook.u_aoi u_regs.u_irq_hook.u_or} {
         error "no instance $hook"
     }
     lassign [$inst getLocation] hx hy
-    set step [dbu 10]
-    set found ""
-    for {set ring 0} {$ring <= 30 && $found eq ""} {incr ring} {
-        set candidates {}
-        for {set i -$ring} {$i <= $ring} {incr i} {
-            foreach {dx dy} [list $i -$ring $i $ring -$ring $i $ring $i] {
-                lappend candidates [list [expr {hypot($dx, $dy)}] [expr {$hx + $dx * $step}] [expr {$hy + $dy * $step}]]
-            }
-        }
-        foreach candidate [lsort -real -index 0 $candidates] {
-            lassign $candidate distance x y
-            if {[free_site $x $y]} {
-                set found [list $x $y]
-                break
-            }
-        }
-    }
+    set found [nearest_free_site $hx $hy]
     if {$found eq ""} {
         error "no free site within 300 um of $hook"
     }
