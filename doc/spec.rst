@@ -350,9 +350,12 @@ The grid position of a sample is the grid index ``g`` in the cycle in which
 the recurrence handles it, that is the index of the next grid point to be
 issued. A line record gives the grid position of the run's first sample,
 the centroid and the width. The centroid is computed by a sequential divider,
-and the record follows 20 cycles after the cycle that ends the run. The
-divider stays busy until then, so a line that ends within 19 cycles after an
-accepted line is dropped and counted. Lines of a sweep are numbered from 0
+which stays busy for 20 cycles, so a line that ends within 19 cycles after an
+accepted line is dropped and counted. The record is queued at the first
+cycle, from the 20th after the cycle that ends the run, in which the record
+writer holds no other record and receives no item from the lanes; a line
+whose record comes due while an earlier one still waits is dropped and
+counted. Lines of a sweep are numbered from 0
 in the order they are recorded; a dropped line gets no number. Lines 0 to 63
 are also written to the line table (row = line number). The search starts
 with the sample handled in the anchor's cycle 8; earlier samples of the sweep
@@ -427,7 +430,7 @@ its start record, its points with line and gap records between them at the
 places where they were queued, and its end record, which always follows the
 sweep's last point. A line whose run ends less than 20 cycles before its
 sweep ends can be recorded after the sweep's end record, and after the next
-start record when a take ended the sweep. Its record carries its own sweep's
+start record, and points of the next sweep, when a take ended the sweep. Its record carries its own sweep's
 number.
 
 Drain
@@ -439,7 +442,9 @@ and ``drain_ready`` are both 1. Once offered, a beat and its ``drain_kind``
 are held unchanged until it is transferred, also through an acquisition
 reset. ``drain_ready`` feeds only a two-entry skid buffer. The drain holds up
 to six fetched beats, the offered one included, and the sample FIFO's 1,024
-points are counted from its fetches.
+points are counted from its fetches. It also fetches the next record ahead of
+those beats as soon as it is written, which frees that record's slot in the
+axis FIFO.
 
 The drain reads a bank only to fetch a beat that it will send, because every
 cycle in which a read is enabled costs power. The read enables of the eight
