@@ -17,13 +17,25 @@ rtl=(
 build=build/unit
 mkdir -p "$build"
 
+# the power-up bench takes the whole design, with every flip-flop started at 1
+design=($(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+
 status=0
-for bench in fifo_drain_tb ahb_slave_tb; do
+for bench in fifo_drain_tb ahb_slave_tb power_up_tb; do
+  files=("${rtl[@]}")
+  build_flags=()
+  run_flags=()
+  if [ "$bench" = power_up_tb ]; then
+    files=("${design[@]}" "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v"
+           "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v")
+    build_flags=(--x-initial unique)
+    run_flags=(+verilator+rand+reset+1)
+  fi
   verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-TIMESCALEMOD \
-    --top-module "$bench" -Mdir "$build/$bench" -o "$bench" \
-    "${rtl[@]}" "tests/unit/$bench.sv" "${models[@]}" > "$build/$bench.build.log" 2>&1 \
+    "${build_flags[@]}" --top-module "$bench" -Mdir "$build/$bench" -o "$bench" \
+    "${files[@]}" "tests/unit/$bench.sv" "${models[@]}" > "$build/$bench.build.log" 2>&1 \
     || { echo "$bench: build failed, see $build/$bench.build.log"; status=1; continue; }
-  "$build/$bench/$bench" > "$build/$bench.log" 2>&1 || true
+  "$build/$bench/$bench" "${run_flags[@]}" > "$build/$bench.log" 2>&1 || true
   if grep -q "^UNIT PASS" "$build/$bench.log" && ! grep -q "ERROR\|UNIT FAIL" "$build/$bench.log"; then
     echo "$bench: pass"
   else
