@@ -172,9 +172,9 @@ module ahb_slave_tb;
     rst_n = 1'b1;
     acq_rst_n = 1'b1;
 
-    // a read at the first edge after the release gets its data with no wait state, and a
-    // write at the second edge, while the registers are still in reset, gets ERROR
-    $display("test first cycle");
+    // accesses at the first two edges after the release get OKAY with no wait state and data 0 and
+    // are not done; one at the third edge is done
+    $display("test first cycles");
     hsel = 1'b1;
     htrans = 2'b10;
     hwrite = 1'b0;
@@ -183,22 +183,25 @@ module ahb_slave_tb;
     #1;
     hwrite = 1'b1;
     haddr = 12'h00c;
-    check(hreadyout && !hresp && hrdata == 32'h5341_0001, $sformatf("first read after reset returns %h", hrdata));
+    check(hreadyout && !hresp && hrdata == 32'h0000_0000, $sformatf("read at the first edge after reset: hreadyout %b hresp %b hrdata %h",
+          hreadyout, hresp, hrdata));
+    @(posedge clk_fab);
+    #1;
+    hwrite = 1'b0;
+    haddr = 12'h000;
+    hwdata = 32'h0000_0001;
+    check(hreadyout && !hresp, $sformatf("write at the second edge after reset: hreadyout %b hresp %b", hreadyout, hresp));
     @(posedge clk_fab);
     #1;
     hsel = 1'b0;
     htrans = 2'b00;
-    hwdata = 32'h0000_0001;
-    check(!hreadyout && hresp, "write while the registers are in reset not answered ERROR");
+    check(hreadyout && !hresp && hrdata == 32'h5341_0001, $sformatf("read at the third edge after reset returns %h", hrdata));
     @(posedge clk_fab);
     #1;
-    check(hreadyout && hresp, "write while the registers are in reset: ERROR has one cycle");
-    @(posedge clk_fab);
-    #1;
-    check(hreadyout && !hresp, "idle slave not ready with OKAY after the ERROR");
+    check(hreadyout && !hresp, "idle slave not ready with OKAY after the first read");
     read_word(12'h00c);
     check(read_data == 32'h0000_0000 && wait_states == 0 && !response,
-          $sformatf("D_INIT reads %h after a write refused in reset", read_data));
+          $sformatf("D_INIT reads %h after a write in reset", read_data));
 
     // windows answer ERROR until the settings have been delivered
     $display("test not ready");
