@@ -38,7 +38,7 @@ module saintes_acq_tb;
   localparam real DRIVE_DELAY_NS = 0.5;
 
   // the first clk_fab edge after rst_fab_n rises at which a master may start a transfer
-  localparam int FAB_FIRST_EDGE = 1;
+  localparam int FAB_FIRST_EDGE = 3;
 
   // transfer kinds and responses
   localparam int XFER_OURS  = 0;
@@ -1599,9 +1599,10 @@ module saintes_acq_tb;
     else
       acq_reset_edges = 0;
 
-    // AHB slave outputs while no transfer of this master is in its data phase, and during rst_fab_n;
-    // reported once for each reset
-    if (checks_on && (!rst_fab_n || !ahb_slave_active) && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)) begin
+    // AHB slave outputs while no transfer of this master is in its data phase, and during rst_fab_n from
+    // the power-up on; reported once for each reset
+    if ((checks_on || !rst_fab_n) && (!rst_fab_n || !ahb_slave_active)
+        && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)) begin
       if (idle_reported == fab_reset_count || idle_reports == 8)
         errors++;
       else
@@ -2747,23 +2748,19 @@ module saintes_acq_tb;
     wait (rst_fab_n === 1'b1);
     fab_hold_off();
 
-    // from the first allowed edge no transfer is answered OKAY unless it is done: a write that answers
-    // OKAY reads back, one that answers ERROR leaves the reset value
+    // from the first allowed edge every transfer is done
     d_init = $urandom() & 32'h0FFF_FFFF;
     xfer_count = 0;
     add_xfer(XFER_OURS, 1'b0, REG_ID, 0, RESP_OKAY, 32'hFFFF_FFFF, ID_VALUE, 0, 0);
-    add_xfer(XFER_OURS, 1'b1, REG_D_INIT, d_init, RESP_EITHER, 0, 0, 0, 0);
+    add_xfer(XFER_OURS, 1'b1, REG_D_INIT, d_init, RESP_OKAY, 0, 0, 0, 0);
     add_xfer(XFER_OURS, 1'b0, REG_STATUS, 0, RESP_EITHER, 32'd0, 32'd0, 0, 0);
-    add_xfer(XFER_OURS, 1'b0, REG_D_INIT, 0, RESP_OKAY, 32'd0, 32'd0, 0, 0);
+    add_xfer(XFER_OURS, 1'b0, REG_D_INIT, 0, RESP_OKAY, 32'hFFFF_FFFF, d_init, 0, 0);
     add_xfer(XFER_OURS, 1'b1, REG_D_INIT, ~d_init & 32'h0FFF_FFFF, RESP_OKAY, 0, 0, 0, 0);
     add_xfer(XFER_OURS, 1'b0, REG_D_INIT, 0, RESP_OKAY, 32'hFFFF_FFFF, ~d_init & 32'h0FFF_FFFF, 0, 0);
     add_xfer(XFER_OURS, 1'b0, REG_LOOP_CTRL, 0, RESP_OKAY, 32'hFFFF_FFFF, reset_value(REG_LOOP_CTRL), 0, 0);
     ahb_run(1'b1);
     if (xfer_resp[2] == 0 && xfer_rdata[2][0] !== 1'b1)
       fail($sformatf("STATUS read after rst_fab_n answers OKAY with ACQ_READY 0 (0x%08h)", xfer_rdata[2]));
-    if (xfer_resp[1] >= 0 && xfer_resp[3] == 0 && xfer_rdata[3] !== (xfer_resp[1] == 0 ? d_init : 32'd0))
-      fail($sformatf("D_INIT write at edge %0d after rst_fab_n answered %s, D_INIT then reads 0x%08h",
-                     FAB_FIRST_EDGE + 1, xfer_resp[1] == 0 ? "OKAY" : "ERROR", xfer_rdata[3]));
     if (xfer_resp[4] == 0)
       shadow_write(REG_D_INIT, ~d_init & 32'h0FFF_FFFF);
     ahb_unlock();
