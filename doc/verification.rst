@@ -364,10 +364,12 @@ Checks
        registers, at least one for window accesses) and its read data.
        ERROR must take exactly two cycles. The slave must show
        ``hreadyout`` 1 and ``hresp`` 0 whenever none of its transfers is in
-       its data phase, also while another slave holds ``hready`` low, and in
-       every cycle while ``rst_fab_n`` is low. After ``rst_fab_n`` the bench
-       starts its transfers at the first ``clk_fab`` edge at least 1 ns after
-       the pin rises, the first that the interface allows.
+       its data phase, also while another slave holds ``hready`` low, and at
+       every edge while ``rst_fab_n`` is low, from the power-up on. After
+       ``rst_fab_n`` the bench starts its first transfer at the third rising
+       edge of ``clk_fab`` after the pin rises, the first that the interface
+       allows, counting from the first edge at least 1 ns after the pin
+       rises, and that transfer must be done.
    * - ``irq``
      - Low while ``IRQ_ENABLE`` is 0, high within three cycles after an end
        record is taken with ``SWEEP_DONE`` enabled, and at the end of each
@@ -382,7 +384,7 @@ Checks
        are stitched. Only a four-state simulator can see an unknown value
        (see ``scan_out`` in a four-state simulator below).
    * - Registers
-     - Reset values in the first cycle after the reset ends. At the end of a
+     - Reset values at the first transfer after the reset. At the end of a
        pass, ``STATUS`` flags against the case's final flags, ``DROPS``
        against the dropped points that gap records account for (with or
        without the points skipped at an anchor), the dropped lines and the
@@ -464,16 +466,18 @@ Runs
        24 resets (acquisition, fabric, both in turn) asserted 1.37 ns later
        each time after a window read has started in mid-traffic. Both
        together, then a pass on the retained table. Each reset lasts 8 cycles
-       of the slower clock. In the first cycle after each reset a register
-       read must get OKAY, a window access ERROR, and ``drain_ready`` is high.
+       of the slower clock. At the first transfer after each reset a
+       register read must get OKAY, a window access ERROR, and
+       ``drain_ready`` is high.
        Window accesses must end with ERROR until ``STATUS.ACQ_READY`` reads 1,
        and the first start record after each reset must name sweep 0.
    * - ``reset_transfers``
      - ``short``
      - 72 resets of minimum length, each after random traffic and settings,
        in each cycle of a settings handshake, a status handshake and a FIFO
-       pointer step, with an access in the first cycle after each reset on
-       both sides and the checks described under Resets of minimum length.
+       pointer step, with an access at the first edge allowed after each
+       reset on both sides and the checks described under Resets of minimum
+       length.
        The last trial plays the whole case.
    * - ``reservations``
      - ``reservations``
@@ -533,14 +537,12 @@ puts ``Dc`` at -6.5), the gas cell at 1500 or -500, and ``drain_ready`` always
        to 9.2 ns before a ``clk_fab`` edge, with IDLE or BUSY transfers to the
        slave in every cycle or the bus on another slave with ``hready`` high,
        and in the last 9 a window read in its data phase when the pin falls,
-       which must end at the next edge with OKAY and data 0. From the first
+       which must end at the next edge with OKAY and data 0. From the third
        edge after the pin rises the bench reads ``ID``, writes ``D_INIT``,
        reads ``STATUS`` and ``D_INIT``, writes and reads ``D_INIT`` again
        and reads ``LOOP_CTRL``, with no wait state: ``ID`` must read
        0x5341_0001, a ``STATUS`` read that answers OKAY must show
-       ``ACQ_READY``, the first write must either answer ERROR and leave
-       ``D_INIT`` at 0 or answer OKAY and read back, and the second must be
-       done.
+       ``ACQ_READY``, and both writes must answer OKAY and read back.
 
 Every check of this table, the line numbering and the idle-slave rule
 during ``rst_fab_n`` was seen to fail on the RTL of commit ``920ffe6``, in
@@ -672,11 +674,10 @@ the status handshake repeats every 6 to 7 ``clk_acq`` cycles, and the writer
 sees a read pointer three ``clk_acq`` cycles after it changes. The first two
 figures were measured with a probe on the RTL outside the testbench.
 
-At the first ``clk_fab`` edge after the last reset pin rises, the bench
-starts three reads: ``ID`` (OKAY), a coefficient window word (ERROR) and
-``LOOP_CTRL`` (its reset value, or the value written before the reset when
-``rst_acq_n`` was alone). After ``rst_fab_n`` this is the first edge at
-least 1 ns after the pin rises, as the interface counts edges. In the first
+At the first ``clk_fab`` edge after ``rst_acq_n`` alone rises, or at the
+third after ``rst_fab_n`` rises, the bench starts three reads: ``ID`` (OKAY),
+a coefficient window word (ERROR) and ``LOOP_CTRL`` (its reset value, or the
+value written before the reset when ``rst_acq_n`` was alone). In the first
 ``clk_acq`` cycle after the release the case's first stimulus line is
 applied, and the lines up to its sweep start follow. After ``rst_fab_n``
 (alone or with ``rst_acq_n``) the bench also pulses ``sweep_start`` in every
@@ -813,6 +814,26 @@ and the sample index appears in no output. A copy whose input stage ignores
 the first eight cycles after its reset (``first_samples_lost``) passes every
 check, so the acquisition side's first cycle is checked only in that the
 case played from it gives the model's stream.
+
+Reset held from power-up
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tests/unit/power_up_tb.sv``, which ``make unit`` runs, checks the AHB-Lite
+slave through a reset held from power-up, whatever state its flip-flops start
+in. Verilator starts every flip-flop of the design at 1 (``--x-initial
+unique`` and ``+verilator+rand+reset+1``), so that ``ahb_hresp`` starts high.
+Both reset pins fall 0.1 ns later, because a zero-delay simulation clears a
+register only on the falling edge of its clear. The pins are held for 82 ns
+with both clocks at their rated periods and the bus idle (``ahb_hsel`` 1,
+IDLE, ``ahb_hready`` 1), and released 3 ns before a ``clk_fab`` edge.
+``ahb_hreadyout`` must be 1 with OKAY before each of the 51 rising edges of
+the run, and an ``ID`` read at the third edge after the release must return
+0x5341_0001 with no wait state. Assertions are held off until both resets
+have been released, because the delay lines' assertion is not qualified by
+the reset and would judge the acquisition side's power-up state. On the RTL
+of commit ``1e6774a``, whose slave left reset on an edge count that only the
+registers' release cleared, the run fails with ``ahb_hresp`` 1 before the
+first two edges.
 
 Reset cones
 ~~~~~~~~~~~
