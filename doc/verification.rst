@@ -752,11 +752,11 @@ itself is never written. The whole set takes about 8 minutes with 4 threads. The
    * - ``regs_cleared_by_acq``
      - register file reset by either reset
      - registers kept through ``rst_acq_n`` (``read 0x004 size 2: read
-       0x00000000, expected 0x00000003``), no sweep started after the reset,
-       and the idle-slave rule
+       0x00000000, expected 0x00000003``) and no sweep started after the
+       reset
    * - ``d_init_kept_by_fab``
      - ``D_INIT`` not cleared by a reset
-     - register reset values (``read 0x00c size 2: read 0x0ffd721f, expected
+     - register reset values (``read 0x00c size 2: read 0x00057a3e, expected
        0x00000000``)
    * - ``stale_status``
      - fabric side of the status handshake cleared by ``rst_fab_n`` only
@@ -768,10 +768,10 @@ itself is never written. The whole set takes about 8 minutes with 4 threads. The
        size 2: read 0x00000002, expected 0x00000000``)
    * - ``drops_cleared_by_fab``
      - drop counts cleared by ``rst_fab_n`` alone
-     - ``DROPS 0x00000000 after rst_fab_n alone, 0x00000007 before``
+     - ``DROPS 0x00000000 after rst_fab_n alone, 0x0000000a before``
    * - ``drops_kept_by_acq``
      - drop counts cleared by the ``rst_fab_n`` pin instead of ``rst_acq_n``
-     - ``DROPS 0x00000002 after an acquisition reset``
+     - ``DROPS 0x0000000a after an acquisition reset``
    * - ``sweep_not_abandoned``
      - tracking loop not cleared by ``rst_fab_n``
      - ``STATUS`` and ``PERIOD`` after the reset, sweep 0 after the reset
@@ -975,12 +975,12 @@ Coverage
 
 ``make ci-bench``, which CI runs, takes line and branch coverage of the RTL under the
 testbench's 12 runs with ``signoff``'s coverage check, against its bar of 90% of lines and 90%
-of branches. The bench covers 97.99% of lines and 96.62% of branches
+of branches. The bench covers 97.98% of lines and 96.79% of branches
 (``signoff run signoff/saintes_acq.toml --only design,bench,coverage,mutants``). The
 project excludes nothing. The command itself leaves out two points in constant functions or in
 code that constants switch off, as its note says. The same target also runs the mutants, of
 which 29 of 30 and 19 of 20 in control logic are caught. The two survivors, both in the event
-queue's path for an item held back, are discussed above. The twelve runs took 21.1 s of
+queue's path for an item held back, are discussed above. The twelve runs took 20.9 s of
 simulation in that command (``rtl_simulation_s``).
 
 Own sign-off scripts
