@@ -552,8 +552,8 @@ samples were written``), and with it removed gaps of 53 points, in
 anchor gaps of 8 and 2 points in 2 of the 44 takes of ``sweep_lengths``; a
 start record with ``T_INIT`` 3.29 after a take that loaded 7.29 in 6 of 48
 takes, and 6 sweeps shown anchored with no grid index used, in ``k1_step``;
-``hreadyout`` low during ``rst_fab_n`` in every run, and ``ID`` read as 0
-with two wait states at the first edge in ``resets``.
+``hreadyout`` low during ``rst_fab_n`` in every run, ``resets`` included
+with its first transfer at the third edge after the release (376 errors).
 
 Each kind of check was seen to fail once on a wrong expectation: point
 data, record fields, stamps, gap first index, end record accounting, beat
