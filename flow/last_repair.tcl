@@ -18,8 +18,8 @@ set block [ord::get_db_block]
 # slow corner. This stage extracts the block again and, only when a setup slack at the slow corner
 # is under the flow's post-route margin, repairs those paths by sizing and buffering to it, keeps
 # the hold delay cells, legalizes the changed cells with every other cell locked, and routes their
-# nets again. Clock cells are not touched (the repair leaves clock nets alone). Without a violation
-# the database passes through unchanged.
+# nets again. The repair leaves clock nets alone; only the port-register rule below sizes clock
+# buffers. Without a violation the database passes through unchanged.
 set repair_margin $route_setup_margin
 
 # the same extraction as the useful-skew stage
@@ -228,8 +228,181 @@ proc hook_buffers {} {
 set hook_sizes [lsearch -all -inline -not [hook_buffers] {}]
 lappend summary "hook path buffers to size [llength $hook_sizes]"
 
+# memory outputs near their capacitance limit
+# The memories' Liberty views allow 64 fF on every output pin, and no repair before this stage judges a
+# macro output on routed wires: run r28 left two of the coefficient table's read data nets,
+# A_DOUT[55] and A_DOUT[20], at 101 fF and 74 fF at the slow corner, and sign-off's electrical check
+# failed on them. Each memory output whose net carries more than 80% of that limit at any corner gets
+# a buffer at the macro edge beside the pin, which then drives the old net, so that the pin sees only
+# the short branch and the buffer's input.
+set memory_output_limit 0.064e-12
+proc loaded_memory_outputs {ratio} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || ![$iterm isOutputSignal]} continue
+            set pin_name "[string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]"
+            set sta_net [get_nets -of_objects [get_pins $pin_name]]
+            set worst 0.0
+            foreach corner {slow fast typical} {
+                set load [$sta_net capacitance [sta::find_scene $corner] max]
+                if {$load > $worst} {
+                    set worst $load
+                }
+            }
+            if {$worst > $ratio * $::memory_output_limit} {
+                lappend found [list $iterm $pin_name $worst]
+            }
+        }
+    }
+    return $found
+}
+set loaded_outputs [loaded_memory_outputs 0.8]
+lappend summary "memory outputs over 80% of their capacitance limit [llength $loaded_outputs]"
+foreach entry $loaded_outputs {
+    lappend summary [format "  %s %.1f fF" [lindex $entry 1] [expr {1e15 * [lindex $entry 2]}]]
+}
+
+# port registers' clock arrival
+# Sign-off holds the registers on port paths within 0.5 ns of their mean clock arrival at every
+# corner. In run r28 u_input.sample_data[96] came 0.544 ns after the mean at the slow corner: its
+# clock runs through a far-register buffer at the end of a 0.434 pF leaf net that a sg13g2_buf_8
+# drives (0.333 ns of slew there, 0.495 ns at the far buffer). A register is on a port path where
+# an input port reaches its D input, or its output reaches an output port, through buffers,
+# inverters and delay cells only. For each one over 90% of the bound, the buffer on its clock path
+# (up to four levels up) with the largest output slew at the slow corner is sized to sg13g2_buf_16:
+# on run r28's routed wires, before routing again, that moved the register 0.125 ns earlier.
+set port_skew_bound 0.5
+proc passes_through {inst} {
+    return [regexp {^sg13g2_(buf|inv|dlygate4sd[0-9]|dlygate4sd[0-9]_)} [[$inst getMaster] getName]]
+}
+proc clocked_register {inst} {
+    set master [$inst getMaster]
+    return [expr {![$master isBlock] && [$inst findITerm CLK] ne "NULL" && [$master getName] ne "sg13g2_slgcp_1"}]
+}
+proc port_registers {} {
+    set found {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+        if {[$bterm getIoType] eq "INPUT"} {
+            set frontier [list $net]
+            for {set level 0} {$level < 5 && [llength $frontier]} {incr level} {
+                set next {}
+                foreach n $frontier {
+                    foreach iterm [$n getITerms] {
+                        if {![$iterm isInputSignal]} continue
+                        set inst [$iterm getInst]
+                        if {[clocked_register $inst]} {
+                            if {[[$iterm getMTerm] getName] eq "D"} {
+                                dict set found [$inst getName] $inst
+                            }
+                        } elseif {[passes_through $inst]} {
+                            foreach out [$inst getITerms] {
+                                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                                    lappend next [$out getNet]
+                                }
+                            }
+                        }
+                    }
+                }
+                set frontier $next
+            }
+        } else {
+            set n $net
+            for {set level 0} {$level < 5 && $n ne "NULL"} {incr level} {
+                set driver [$n getFirstOutput]
+                if {$driver eq "NULL"} break
+                set inst [$driver getInst]
+                if {[clocked_register $inst]} {
+                    dict set found [$inst getName] $inst
+                    break
+                }
+                if {![passes_through $inst]} break
+                set n "NULL"
+                foreach in [$inst getITerms] {
+                    if {[$in isInputSignal] && [$in getNet] ne "NULL"} {
+                        set n [$in getNet]
+                    }
+                }
+            }
+        }
+    }
+    return [dict values $found]
+}
+# each port register's clock, clock pin and arrival at the slow corner, and each clock's mean
+proc port_arrivals {} {
+    set rows {}
+    set sums [dict create]
+    foreach inst [port_registers] {
+        set pin [get_pins "[string map {\\ {}} [$inst getName]]/CLK"]
+        set clocks [get_property $pin clocks]
+        if {[llength $clocks] != 1} continue
+        set clock [get_property $clocks full_name]
+        set arrival [get_property $pin arrival_max_rise]
+        lappend rows [list $inst $clock $arrival]
+        dict lappend sums $clock $arrival
+    }
+    set means [dict create]
+    dict for {clock values} $sums {
+        dict set means $clock [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    }
+    return [list $rows $means]
+}
+proc port_spread {label} {
+    lassign [port_arrivals] rows means
+    set lines {}
+    dict for {clock mean} $means {
+        set worst 0.0
+        set count 0
+        foreach row $rows {
+            if {[lindex $row 1] ne $clock} continue
+            incr count
+            set off [expr {abs([lindex $row 2] - $mean)}]
+            if {$off > $worst} {
+                set worst $off
+                set name [[lindex $row 0] getName]
+            }
+        }
+        lappend lines [format "%-7s port registers of %s %d, mean clock arrival at slow %.3f ns, furthest %.3f ns from it (%s)" \
+            $label $clock $count $mean $worst [string map {\\ {}} $name]]
+    }
+    return $lines
+}
+lappend summary {*}[port_spread before]
+set clock_sizes {}
+lassign [port_arrivals] port_rows port_means
+foreach row $port_rows {
+    lassign $row inst clock arrival
+    if {$arrival - [dict get $port_means $clock] <= 0.9 * $port_skew_bound} continue
+    set best ""
+    set best_slew 0.0
+    set net [[$inst findITerm CLK] getNet]
+    for {set level 0} {$level < 4 && $net ne "NULL"} {incr level} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} break
+        set buffer [$driver getInst]
+        set slew [get_property [get_pins "[string map {\\ {}} [$buffer getName]]/X"] slew_max]
+        if {$slew > $best_slew} {
+            set best $buffer
+            set best_slew $slew
+        }
+        set net [[$buffer findITerm A] getNet]
+    }
+    if {$best ne "" && [[$best getMaster] getName] ne "sg13g2_buf_16" && $best ni $clock_sizes} {
+        lappend clock_sizes $best
+        lappend summary [format "port register %s %.3f ns after the mean: clock buffer %s (%s, slew %.3f ns) to sg13g2_buf_16" \
+            [string map {\\ {}} [$inst getName]] [expr {$arrival - [dict get $port_means $clock]}] \
+            [$best getName] [[$best getMaster] getName] $best_slew]
+    }
+}
+lappend summary "clock buffers to size for port registers [llength $clock_sizes]"
+
 set changed {}
-if {$worst_setup < $repair_margin || [dict size $slow_pins] || [llength $diode_pins] || [llength $hook_sizes]} {
+if {$worst_setup < $repair_margin || [dict size $slow_pins] || [llength $diode_pins] || [llength $hook_sizes] ||
+    [llength $loaded_outputs] || [llength $clock_sizes]} {
     remove_fillers
     # buffering needs an estimate for the nets that it makes; the extraction is read again over it
     estimate_parasitics -placement
@@ -269,6 +442,36 @@ if {$worst_setup < $repair_margin || [dict size $slow_pins] || [llength $diode_p
         if {[$inst isDoNotTouch]} continue
         $inst swapMaster $hook_master
     }
+
+    set clock_master [[ord::get_db] findMaster sg13g2_buf_16]
+    foreach inst $clock_sizes {
+        $inst swapMaster $clock_master
+    }
+
+    # one buffer for each loaded memory output, at the macro edge beside the pin
+    set output_master [[ord::get_db] findMaster sg13g2_buf_4]
+    set output_buffers 0
+    foreach entry $loaded_outputs {
+        lassign $entry iterm pin_name load
+        set inst [$iterm getInst]
+        set net [$iterm getNet]
+        lassign [$iterm getAvgXY] found px py
+        lassign [macro_edge_point $inst $px $py [dbu 2.0]] bx by
+        set name lastout_$output_buffers
+        set buffer [odb::dbInst_create $block $output_master $name]
+        $buffer setLocation [expr {$bx - [$output_master getWidth] / 2}] [expr {$by - [$output_master getHeight] / 2}]
+        $buffer setPlacementStatus PLACED
+        set branch [odb::dbNet_create $block "${name}_net"]
+        $iterm disconnect
+        $iterm connect $branch
+        [$buffer findITerm A] connect $branch
+        [$buffer findITerm X] connect $net
+        [$buffer findITerm VDD] connect [$block findNet VDD]
+        [$buffer findITerm VSS] connect [$block findNet VSS]
+        lappend summary [format "%s: %.1f fF, buffer %s" $pin_name [expr {1e15 * $load}] $name]
+        incr output_buffers
+    }
+    lappend summary "memory output buffers $output_buffers"
 
     # one buffer for each group, at the macro edge beside the group's pins; the net is the pins' net
     # after the repair
@@ -398,6 +601,8 @@ if {$worst_setup < $repair_margin || [dict size $slow_pins] || [llength $diode_p
     extract_corners 7_5_repair
     lappend summary {*}[figures after]
     lappend summary [worst_memory_pin]
+    lappend summary "memory outputs over 80% of their capacitance limit after [llength [loaded_memory_outputs 0.8]]"
+    lappend summary {*}[port_spread after]
 } else {
     lappend summary "no repair needed; database unchanged"
     save_stage 7_5_repair
