@@ -399,10 +399,34 @@ foreach row $port_rows {
     }
 }
 lappend summary "clock buffers to size for port registers [llength $clock_sizes]"
+# The far-register buffers of the clock tree stage stand among the registers that they clock, at the
+# end of the long wire from their leaf driver. Sizing that driver alone took u_input.sample_data[96]
+# only 0.067 ns earlier after routing (run r29's first last repair: 0.512 ns from the mean at
+# sign-off), since the wire's own delay rose to 0.239 ns with 0.472 ns of slew at the far buffer. For
+# each port register over 90% of the bound whose clock pin a far-register buffer drives, that buffer
+# moves beside its driver and is sized to sg13g2_buf_16, so that it drives the long wire itself: on
+# the same database, routed and extracted again, the register came 0.220 ns earlier.
+set far_moves {}
+foreach row $port_rows {
+    lassign $row inst clock arrival
+    if {$arrival - [dict get $port_means $clock] <= 0.9 * $port_skew_bound} continue
+    set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set buffer [$driver getInst]
+    if {![string match clkfar_* [$buffer getName]] || $buffer in $far_moves} continue
+    set feed [[[$buffer findITerm A] getNet] getFirstOutput]
+    if {$feed eq "NULL"} continue
+    lappend far_moves $buffer
+    lassign [[$feed getInst] getLocation] fx fy
+    lassign [$buffer getLocation] bx by
+    lappend summary [format "port register %s: far-register buffer %s moves %.0f um to beside %s" \
+        [string map {\\ {}} [$inst getName]] [$buffer getName] [microns [expr {abs($bx - $fx) + abs($by - $fy)}]] [[$feed getInst] getName]]
+}
+lappend summary "far-register buffers to move for port registers [llength $far_moves]"
 
 set changed {}
 if {$worst_setup < $repair_margin || [dict size $slow_pins] || [llength $diode_pins] || [llength $hook_sizes] ||
-    [llength $loaded_outputs] || [llength $clock_sizes]} {
+    [llength $loaded_outputs] || [llength $clock_sizes] || [llength $far_moves]} {
     remove_fillers
     # buffering needs an estimate for the nets that it makes; the extraction is read again over it
     estimate_parasitics -placement
@@ -446,6 +470,15 @@ if {$worst_setup < $repair_margin || [dict size $slow_pins] || [llength $diode_p
     set clock_master [[ord::get_db] findMaster sg13g2_buf_16]
     foreach inst $clock_sizes {
         $inst swapMaster $clock_master
+    }
+    foreach inst $far_moves {
+        set feed [[[$inst findITerm A] getNet] getFirstOutput]
+        lassign [[$feed getInst] getLocation] fx fy
+        $inst setLocation [expr {$fx + [dbu 6.0]}] $fy
+        $inst setPlacementStatus PLACED
+        if {[[$inst getMaster] getName] ne "sg13g2_buf_16"} {
+            $inst swapMaster $clock_master
+        }
     }
 
     # one buffer for each loaded memory output, at the macro edge beside the pin
@@ -539,6 +572,12 @@ if {$worst_setup < $repair_margin || [dict size $slow_pins] || [llength $diode_p
             lappend changed $inst
             lappend summary "sized $name [lindex [dict get $before $name] 0] to [[$inst getMaster] getName]"
         }
+    }
+    foreach inst $far_moves {
+        if {$inst ni $changed} {
+            lappend changed $inst
+        }
+        lappend summary "moved [$inst getName] beside its driver"
     }
     set locked {}
     foreach inst [$block getInsts] {
