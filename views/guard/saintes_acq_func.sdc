@@ -32,35 +32,37 @@ set_false_path -hold -from [get_clocks clk_acq] -to [get_clocks clk_fab]
 set_false_path -hold -from [get_clocks clk_fab] -to [get_clocks clk_acq]
 
 # resets
-# rst_acq_n and rst_fab_n are asserted asynchronously and released through synchronizers in both domains.
-# The bound keeps the port-to-synchronizer wire shorter than one clk_acq period.
+# rst_acq_n and rst_fab_n clear their own domain's kept registers asynchronously and are released
+# through synchronizers. The logic that either pin clears samples both pins in synchronizers of its own
+# domain, assertion included. The bound keeps the port-to-synchronizer wire shorter than one clk_acq period.
 set_max_delay 8.0 -ignore_clock_latency -from [get_ports {rst_acq_n rst_fab_n}]
-# the release is resynchronized, so a hold check from the port has nothing to protect
+# every edge of the pins that reaches logic through a clock is resynchronized, so a hold check from the
+# port has nothing to protect
 set_false_path -hold -from [get_ports {rst_acq_n rst_fab_n}]
 
 # west ports on clk_acq
-# clk_acq budgets count from u_writer.dropped_points_q[2]_reg/CLK, the register nearest the mean arrival of clk_acq over every corner
-set_input_delay -clock clk_acq -reference_pin [get_pins {u_writer.dropped_points_q[2]_reg/CLK}] -max 3.5 [get_ports {adc_data* adc_valid sweep_start}]
-set_input_delay -clock clk_acq -reference_pin [get_pins {u_writer.dropped_points_q[2]_reg/CLK}] -min 0.0 [get_ports {adc_data* adc_valid sweep_start}]
+# clk_acq budgets count from u_resampler.g_lane[3].u_lane.previous_sum[17]_reg/CLK, the register nearest the mean arrival of clk_acq over every corner
+set_input_delay -clock clk_acq -reference_pin [get_pins {u_resampler.g_lane[3].u_lane.previous_sum[17]_reg/CLK}] -max 3.5 [get_ports {adc_data* adc_valid sweep_start}]
+set_input_delay -clock clk_acq -reference_pin [get_pins {u_resampler.g_lane[3].u_lane.previous_sum[17]_reg/CLK}] -min 0.0 [get_ports {adc_data* adc_valid sweep_start}]
 # scan ports idle in this mode and carry the budgets of their side
-set_input_delay -clock clk_acq -reference_pin [get_pins {u_writer.dropped_points_q[2]_reg/CLK}] -max 3.5 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
-set_input_delay -clock clk_acq -reference_pin [get_pins {u_writer.dropped_points_q[2]_reg/CLK}] -min 0.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
-set_output_delay -clock clk_acq -reference_pin [get_pins {u_writer.dropped_points_q[2]_reg/CLK}] -max 4.5 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
-set_output_delay -clock clk_acq -reference_pin [get_pins {u_writer.dropped_points_q[2]_reg/CLK}] -min 0.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
+set_input_delay -clock clk_acq -reference_pin [get_pins {u_resampler.g_lane[3].u_lane.previous_sum[17]_reg/CLK}] -max 3.5 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
+set_input_delay -clock clk_acq -reference_pin [get_pins {u_resampler.g_lane[3].u_lane.previous_sum[17]_reg/CLK}] -min 0.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
+set_output_delay -clock clk_acq -reference_pin [get_pins {u_resampler.g_lane[3].u_lane.previous_sum[17]_reg/CLK}] -max 4.5 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
+set_output_delay -clock clk_acq -reference_pin [get_pins {u_resampler.g_lane[3].u_lane.previous_sum[17]_reg/CLK}] -min 0.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
 
 # east ports on clk_fab
-# clk_fab budgets count from u_settings.held_q[27]_reg/CLK, the register nearest the mean arrival of clk_fab over every corner
-set_input_delay -clock clk_fab -reference_pin [get_pins {u_settings.held_q[27]_reg/CLK}] -max 4.0 [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hburst* ahb_hprot* ahb_hmastlock ahb_hready ahb_hwdata* drain_ready}]
-set_input_delay -clock clk_fab -reference_pin [get_pins {u_settings.held_q[27]_reg/CLK}] -min 0.0 [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hburst* ahb_hprot* ahb_hmastlock ahb_hready ahb_hwdata* drain_ready}]
-set_output_delay -clock clk_fab -reference_pin [get_pins {u_settings.held_q[27]_reg/CLK}] -max 4.5 [get_ports {ahb_hrdata* ahb_hreadyout ahb_hresp drain_data* drain_kind drain_valid irq}]
-set_output_delay -clock clk_fab -reference_pin [get_pins {u_settings.held_q[27]_reg/CLK}] -min 0.0 [get_ports {ahb_hrdata* ahb_hreadyout ahb_hresp drain_data* drain_kind drain_valid irq}]
-set_input_delay -clock clk_fab -reference_pin [get_pins {u_settings.held_q[27]_reg/CLK}] -max 4.0 [get_ports {scan_in[6] scan_in[7]}]
-set_input_delay -clock clk_fab -reference_pin [get_pins {u_settings.held_q[27]_reg/CLK}] -min 0.0 [get_ports {scan_in[6] scan_in[7]}]
-set_output_delay -clock clk_fab -reference_pin [get_pins {u_settings.held_q[27]_reg/CLK}] -max 4.5 [get_ports {scan_out[6] scan_out[7]}]
-set_output_delay -clock clk_fab -reference_pin [get_pins {u_settings.held_q[27]_reg/CLK}] -min 0.0 [get_ports {scan_out[6] scan_out[7]}]
+# clk_fab budgets count from u_tables.held_q[19]_reg/CLK, the register nearest the mean arrival of clk_fab over every corner
+set_input_delay -clock clk_fab -reference_pin [get_pins {u_tables.held_q[19]_reg/CLK}] -max 4.0 [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hburst* ahb_hprot* ahb_hmastlock ahb_hready ahb_hwdata* drain_ready}]
+set_input_delay -clock clk_fab -reference_pin [get_pins {u_tables.held_q[19]_reg/CLK}] -min 0.0 [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hburst* ahb_hprot* ahb_hmastlock ahb_hready ahb_hwdata* drain_ready}]
+set_output_delay -clock clk_fab -reference_pin [get_pins {u_tables.held_q[19]_reg/CLK}] -max 4.5 [get_ports {ahb_hrdata* ahb_hreadyout ahb_hresp drain_data* drain_kind drain_valid irq}]
+set_output_delay -clock clk_fab -reference_pin [get_pins {u_tables.held_q[19]_reg/CLK}] -min 0.0 [get_ports {ahb_hrdata* ahb_hreadyout ahb_hresp drain_data* drain_kind drain_valid irq}]
+set_input_delay -clock clk_fab -reference_pin [get_pins {u_tables.held_q[19]_reg/CLK}] -max 4.0 [get_ports {scan_in[6] scan_in[7]}]
+set_input_delay -clock clk_fab -reference_pin [get_pins {u_tables.held_q[19]_reg/CLK}] -min 0.0 [get_ports {scan_in[6] scan_in[7]}]
+set_output_delay -clock clk_fab -reference_pin [get_pins {u_tables.held_q[19]_reg/CLK}] -max 4.5 [get_ports {scan_out[6] scan_out[7]}]
+set_output_delay -clock clk_fab -reference_pin [get_pins {u_tables.held_q[19]_reg/CLK}] -min 0.0 [get_ports {scan_out[6] scan_out[7]}]
 
 # pass-through bus on clk_fab
-set_input_delay -clock clk_fab -reference_pin [get_pins {u_settings.held_q[27]_reg/CLK}] -max 5.0 [get_ports pt_in*]
-set_input_delay -clock clk_fab -reference_pin [get_pins {u_settings.held_q[27]_reg/CLK}] -min 0.0 [get_ports pt_in*]
-set_output_delay -clock clk_fab -reference_pin [get_pins {u_settings.held_q[27]_reg/CLK}] -max 5.0 [get_ports pt_out*]
-set_output_delay -clock clk_fab -reference_pin [get_pins {u_settings.held_q[27]_reg/CLK}] -min 0.0 [get_ports pt_out*]
+set_input_delay -clock clk_fab -reference_pin [get_pins {u_tables.held_q[19]_reg/CLK}] -max 5.0 [get_ports pt_in*]
+set_input_delay -clock clk_fab -reference_pin [get_pins {u_tables.held_q[19]_reg/CLK}] -min 0.0 [get_ports pt_in*]
+set_output_delay -clock clk_fab -reference_pin [get_pins {u_tables.held_q[19]_reg/CLK}] -max 5.0 [get_ports pt_out*]
+set_output_delay -clock clk_fab -reference_pin [get_pins {u_tables.held_q[19]_reg/CLK}] -min 0.0 [get_ports pt_out*]
