@@ -431,9 +431,11 @@ register's own leaf net loses its route.
 Routing the useful-skew stage's changed nets again moves other paths: run r19 left that stage with
 every endpoint positive on its own extraction and then, routed, with ``u_regs.hrdata_q[8]`` at
 -0.003 ns behind an O21AI that has no larger size. The stage extracts again and, only when a setup
-slack at the slow corner is under the post-route margin, repairs by sizing and buffering to it,
-keeping the hold delay cells, legalizes the changed cells with every other cell locked and routes
-their nets again with the antenna rounds; clock nets are left alone. In run r19 it sized one cell
+slack at the slow corner is under the post-route margin, repairs by sizing to it, keeping the
+hold delay cells, legalizes the changed cells with every other cell locked and routes their nets
+again with the antenna rounds. Buffering is left out because it builds its trees from the
+incremental global routes, and in run r27 a net whose route reached one of its two pins stopped it
+(``RSZ-0074``). In run r19 it sized one cell
 (``ahb_haddr[2]``'s input buffer) and clk_fab went from -0.003 ns to +0.104 ns. The repair runs
 before the stage's hand-made cells (memory pin buffers and strict-antenna diodes): made first,
 they leave nets that the estimator holds as invalid, and in run r24 the repair then stopped at
@@ -461,7 +463,25 @@ and the net that kept ``A_BM[17:22]`` was routed again to 0.609 ns at those six 
 sign-off failed. Every group of memory inputs on one net over 95% of the limit now gets one
 ``sg13g2_buf_2`` at the macro edge beside the group, legalized and routed with the other changes.
 With it, run r20's worst memory input is 0.562 ns (bank 3, ``A_DIN[1]``) and setup is unchanged.
-Without a violation or a slow memory pin the database passes through unchanged.
+
+The memories' outputs allow 64 fF, and no earlier stage judges them on routed wires. In run r28 the
+coefficient table's ``A_DOUT[55]`` and ``A_DOUT[20]`` drove 101.1 fF and 74.1 fF at the slow
+corner, which failed sign-off's ``electrical`` check. Each memory output whose net carries more
+than 80% of the limit at any corner now drives only a ``sg13g2_buf_4`` at the macro edge beside the
+pin (three in run r29).
+
+Sign-off holds the registers on port paths within 0.5 ns of their mean clock arrival. The tree
+stage gives registers more than 200 um from their leaf driver a far-register buffer of their own
+(``clkfar_*``), which stands among them at the end of the long wire. In run r28
+``u_input.sample_data[96]``'s far buffer stood 1,062 um from its driver, and the register's clock
+came 0.544 ns after the mean. For each port register over 90% of the bound (the stage counts a
+register whose D input an input port reaches, or whose output reaches an output port, through
+buffers, inverters and delay cells only), the stage sizes the buffer with the largest output
+slew on its clock path to ``sg13g2_buf_16``, and moves a far buffer that clocks it beside its leaf
+driver, sized the same, so that it drives the long wire itself. In run r29 that moved five far
+buffers and sized two leaf drivers, and the furthest port register of clk_acq went from 0.573 ns
+to 0.332 ns from the mean on the stage's own count. Sizing the driver alone had gained 0.067 ns.
+Without any of these cases the database passes through unchanged.
 
 ``flow/route_final.tcl`` writes ``7_route.odb``, ``7_route.def`` and ``7_route.v`` before it
 extracts, then extracts, writes ``7_route.spef`` and a copy a corner with the sign-off's

@@ -1,3 +1,137 @@
+Release 1.2
+===========
+
+Release 1.2 of ``saintes_acq`` repairs functional defects of release 1.1's RTL. The base revision
+is laid out again from synthesis, and the guard and metal revisions are rebuilt on its routed
+database with the same change order and metal change as before. The revisions, their ``ID``
+values and what each one is are those of release 1.1.
+
+Changes from release 1.1
+------------------------
+
+Each defect below was shown at the ports of release 1.1, and the bench has a check for each that
+fails on release 1.1's RTL (:doc:`verification`).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Defect
+     - Repair
+   * - Grid events slightly faster than the lanes kept the event queue full: taps were read after
+       they had been overwritten, and each dropped event took an entry and a release slot, so gaps
+       of about 50 points followed
+     - An event that finds the queue full is counted behind the entry ahead of it and takes no
+       entry or release slot. The delay lines keep 19 samples instead of 16 (:doc:`spec`, Event
+       queue and lanes).
+   * - A point that closed an open gap or invalid span was dropped while the record writer held
+       any record
+     - The gap record queues behind at most two buffered records (:doc:`spec`, Gaps), in the base
+       and the guard revision.
+   * - The AHB-Lite slave held ``ahb_hreadyout`` low during ``rst_fab_n`` and answered the first
+       transfers after the release OKAY without doing them
+     - The slave is held in reset with the registers and drives ``ahb_hreadyout`` high with OKAY
+       during the reset, also when the reset is held from power-up. IDLE and BUSY get OKAY with
+       no wait state in every cycle, and the first transfer after ``rst_fab_n`` starts at the
+       third rising edge of ``clk_fab`` after the pin rises (:doc:`interface`, Responses).
+   * - A line dropped for want of a record slot took a line number and a line-table row
+     - The FIFO writer numbers a line when it queues its record and then has the line finder
+       write the row.
+   * - The start record could carry another ``T_INIT`` than its take loaded
+     - The take keeps a copy of ``T_INIT`` for its start record.
+   * - A sweep ended in its anchor's cycle 8 showed ``ANCHORED`` without using a grid index
+     - ``ANCHORED`` is 0 in that cycle when the sweep ends in it.
+   * - A reset of one domain, asserted at any time against the other clock, reached registers
+       that it does not reset through their sources
+     - Each domain's shared logic takes the other pin's assertion through its synchronizer, so its
+       clear lands just after its own clock edge. The copies that the other domain takes across
+       the handshakes have no reset. ``make reset-cones`` checks the structure on the RTL.
+   * - The table macros' inputs were cleared by a reset asserted at any time against
+       ``clk_acq``
+     - The macro inputs and their request sources are on the acquisition side's shared reset,
+       whose assertion is synchronized to ``clk_acq``, so they all change at one edge.
+
+Other changes:
+
+- The specification and interface state when a line record is queued, that a late line record
+  can follow points of the next sweep, the drain's read-ahead of the next record, the status,
+  settings and window latencies, the order of a take and a sweep end, the lowest ``clk_fab``, and
+  that ``clk_acq`` must run faster than ``clk_fab``.
+- The spare stage moves a kept hook that global placement leaves without room for a cluster within
+  100 um a short way past its nearest free site, with the read register that it feeds.
+- The post-route, useful-skew and last-repair stages leave a cell that lies across a fence's edge
+  free for legalization (``flow/fences.tcl``). The last-repair stage sizes cells only, buffers
+  each memory output over 80% of its 64 fF limit at the macro edge, and brings a port register
+  whose clock is over 90% of the 0.5 ns port skew bound in by sizing its clock path and moving its
+  far-register buffer beside the leaf driver (:doc:`physical`, Routing).
+- The change order reads the resampler's result valid from its two flops, moves base loads behind
+  its buffer where a base net is at the fanout limit, and ties new registers' held resets to any
+  non-spare tie with room. Its repair on its own extraction sizes cells only.
+- The unit bench ``power_up_tb`` starts every flip-flop at 1 with both resets held from time 0
+  and checks the idle-slave rule at every edge.
+
+The change order, the metal change and their patches of release 1.1 are all used again, with the
+context of their patches following the new RTL. Release 1.1's versions build from commit
+``5fc34ec``.
+
+Builds
+------
+
+Run r28 built the base revision from synthesis in 3 h 11 min at eight threads. Its ``--record``
+sign-offs of the base and metal revisions failed ``electrical`` on two loaded read data pins of the
+coefficient table and ``clocks`` on one port register's clock, and its guard change order stopped
+in its repair on its own extraction. Run r29 ran the last-repair stage, the route and the GDS
+again on r28's database with the repairs of ``ab13db4``, ``06a057f`` and ``5a23700``
+(``runs/r29_record.rst``). The views in ``views/base`` and ``views/metal`` come from r29
+(``d9a85c0``, ``8504af4``), and the recorded figures in ``runs/signoff.csv`` from r28's
+``--record`` sign-offs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Revision
+     - Run and commit
+     - Sign-off
+   * - base
+     - r29, ``8504af4``
+     - ``SIGNOFF PASS saintes_acq: 31 passed; not applicable: frozen, levels, faults`` with the
+       release bars (``lock`` 2 of 2, ``rebuilt`` 6 of 6, ``record`` 16 of 16), the own checks and
+       the view checks (26 of 26) passing, in 39 min at six cores
+   * - metal
+     - r29, ``8504af4``
+     - the metal stage used 21 spares, one of them a fanout buffer, and 6 spare diodes, with 0
+       router violations; ``SIGNOFF PASS saintes_acq_metal: 32 passed; not applicable: levels,
+       faults`` with the release bars (``rebuilt`` 6 of 6, ``record`` 16 of 16, ``frozen`` 8 of 8
+       with the base layers and placement unchanged, goals 6 of 6 with 0 cells added, removed,
+       resized or moved), the own checks and the view checks (26 of 26) passing, in 43 min
+   * - guard
+     - r29, ``060f808``
+     - the change order made 241 of the 250 changes allowed (239 added, 1 resized, 1 moved), the
+       spares unchanged, setup +0.029 ns on its own extraction; its sign-offs had not ended at this
+       commit
+
+Figures of run r29's base revision (sign-off's, slow corner unless named): setup +0.058 ns, hold
++0.055 ns at the fast corner, shift-mode recovery +0.013 ns, port-register skew 0.310 ns, clock-pin
+slew 112.2 ps at typical, 140.2 mW on the workload at typical, static IR drop 0.187%, 4.96 m of
+wire, 97.98% of lines and 96.79% of branches covered.
+
+Open items
+----------
+
+- The guard revision is not signed off with the release bars (see Builds).
+- Thin margins on the base: setup +0.058 ns on the loop's correction, shift-mode recovery
+  +0.013 ns at the slow corner, hold +0.055 ns at the fast corner.
+- Synthesized logic is 148% of the 32,000-cell estimate (47,520 logic cells).
+- The guard's change takes 241 of the 250 cells allowed.
+- ``clk_acq`` must run faster than ``clk_fab``, and a transfer that ``rst_fab_n`` meets is answered
+  OKAY without being done (:doc:`interface`, Responses).
+- The strict antenna probe was not run on release 1.2's GDS, and the last-repair stage's diode list
+  still names release 1.0.1's gates.
+- Survivor 0 of the mutant set and survivor 94 of the control set stay, both in the event queue's
+  path for an item held back, which ``make queue-invariant`` shows no input reaches.
+- Release 1.2 has been built in one build folder on one host; no fresh-clone rebuild was made.
+
 Release 1.1
 ===========
 

@@ -70,3 +70,9 @@ r25_guard_record,guard RTL on r25 base,change order and sign-off,0.093,,,0.043,0
 r26_base_release,RTL 8a02782 with three delay cones,sign-off,0.104,0.110,,0.043,0,0,1262427,56.7,SIGNOFF PASS with the release bars: 31 passed (lock 2 of 2; rebuilt 6 of 6; record 16 of 16); one make -j2 signoff in a fresh clone of 5fc34ec with an empty build folder (1 h 57 min for all three revisions); digests equal to r25's at all 16 stages; own checks and 26 of 26 view checks pass
 r26_guard_release,guard RTL on r26 base,change order and sign-off,0.093,,,0.043,0,0,1266816,56.8,SIGNOFF PASS saintes_acq_eco with the release bars: 32 passed (rebuilt 6 of 6; record 17 of 17; frozen 7 of 7; goals 6 of 6); 236 added 2 resized 1 moved (239 of 250); spares unchanged; database and GDS digests equal to r25's; own checks and 26 of 26 view checks pass; same make run as r26_base_release
 r26_metal_release,metal RTL on r26 base,metal stage and sign-off,0.104,,,0.043,0,0,1262427,56.7,SIGNOFF PASS saintes_acq_metal with the release bars: 32 passed (rebuilt 6 of 6; record 16 of 16; frozen 8 of 8; goals 6 of 6 with 0 cells added removed resized or moved); 22 spares and 13 spare diodes; database and GDS digests equal to r25's; own checks and 26 of 26 view checks pass; same make run as r26_base_release
+r27_stopped,release 1.2 RTL 1e6774a,from synthesis to last repair,-0.107,,,,0,0,,,stopped in the last-repair stage with RSZ-0074 after the hrdata hook moved 500 um east left the read data paths at -1.817 ns after detailed routing
+r28_base_record,release 1.2 RTL f019b21,from synthesis to GDS and sign-off,0.058,0.303,,0.052,0,0,1297283,57.4,SIGNOFF FAIL with --record at 8909f00: electrical (coefficient table A_DOUT[55] 101.1 fF and A_DOUT[20] 74.1 fF against 64) and clocks (port-register skew 0.544 ns at u_input.sample_data[96]) and rebuilt (release 1.1 views); 3 h 11 min flow at eight threads; 47520 logic cells (148% of the estimate)
+r28_metal_record,metal RTL on r28 base,metal stage and sign-off,0.057,,,0.052,0,0,1297283,57.4,SIGNOFF FAIL with --record: the base's electrical and clocks failures and rebuilt
+r28_guard,guard RTL on r28 base,change order,-0.422,,,,0,0,,,stopped in the repair on its own extraction with RSZ-0074 on u_loop.c_q[0] (guard compare into u_loop.c_q[9] at -0.422 ns); the repair sizes cells only from 5a23700
+r29_base_release,r28 database with the last repair of 06a057f,last repair to GDS and sign-off,0.058,0.303,,0.055,0,0,1297479,57.4,SIGNOFF PASS with the release bars at 8504af4: 31 passed (lock 2 of 2; rebuilt 6 of 6; record 16 of 16); own checks and 26 of 26 view checks pass; 3 memory output buffers; 5 far-register clock buffers moved beside their drivers; port-register skew 0.310 ns; shift recovery +0.013 ns
+r29_metal_release,metal RTL on r29 base,metal stage and sign-off,0.058,,,0.055,0,0,1297479,57.4,SIGNOFF PASS saintes_acq_metal with the release bars at 8504af4: 32 passed (rebuilt 6 of 6; record 16 of 16; frozen 8 of 8; goals 6 of 6 with 0 cells added removed resized or moved); 21 spares and 6 spare diodes; own checks and 26 of 26 view checks pass

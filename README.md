@@ -8,54 +8,58 @@ lines, and streams grid points and axis records to the DMA engine as 128-bit bea
 configures it over AHB-Lite on the 100 MHz fabric clock. It is one flat block in IHP SG13G2 with
 eleven SRAM macros, built with its own Yosys and OpenROAD scripts.
 
-![Routed base revision of release 1.1 (run r25, equal by digest to the release run r26), with each unit's registers coloured, the SRAM macros named and the 48 spare clusters framed](runs/r25_layout.png)
+![Routed base revision of release 1.2 (run r29), with each unit's registers coloured, the SRAM macros named and the 41 spare clusters framed](runs/r29_layout.png)
 
-**Release 1.1 is signed off** (doc/release.rst). Run r26 (`runs/r26_release.rst`), one
-`make -j2 signoff` in a fresh clone of commit `5fc34ec` with an empty build folder, ended in
-`SIGNOFF PASS` with the release bars on all three revisions in 1 h 57 min. Every figure below
-comes from that run unless its row names another. Release 1.1 adds spare-cell clusters to the base
-revision, a revision field in `ID` that metal can change, and a third revision,
-`saintes_acq_metal`, that adds a loss-of-lock interrupt with metal and vias only (doc/metal.rst).
-The guard revision (doc/guard.rst) is rebuilt on the new base.
+**Release 1.2 is not yet signed off on all three revisions** (doc/release.rst). It repairs eight
+functional defects of release 1.1's RTL, and the base revision was laid out again from synthesis
+(runs r28 and r29, `runs/r29_record.rst`). At commit `8504af4` the base and metal revisions of run
+r29 end in `SIGNOFF PASS` with the release bars, in this build folder, not a fresh clone. The guard
+revision's change order on r29's base is open (see Sign-off state). Every figure below comes from
+run r29 unless its row names another. Release 1.1 (commit `5fc34ec`) stays the last release signed
+off on all three revisions; its change order and metal change are used again for release 1.2, with
+the context of their patches following the new RTL, so no script or patch of release 1.1 was left
+out of the build.
 
-| Revision | `ID` | Run r26 sign-off with the release bars |
+| Revision | `ID` | Run r29 sign-off |
 |---|---|---|
-| base `saintes_acq` | 0x5341_0001 | **SIGNOFF PASS**, 31 passed (lock 2 of 2, rebuilt 6 of 6, record 16 of 16); own checks pass, view checks 26 of 26 |
-| guard `saintes_acq_eco` | 0x5341_0002 | **SIGNOFF PASS**, 32 passed (frozen 7 of 7, goals 6 of 6, rebuilt 6 of 6, record 17 of 17); own checks pass, view checks 26 of 26 |
-| metal `saintes_acq_metal` | 0x5341_0003 | **SIGNOFF PASS**, 32 passed (frozen 8 of 8, goals 6 of 6 with 0 cells added, removed, resized or moved, rebuilt 6 of 6, record 16 of 16); own checks pass, view checks 26 of 26 |
+| base `saintes_acq` | 0x5341_0001 | **SIGNOFF PASS** with the release bars, 31 passed (lock 2 of 2, rebuilt 6 of 6, record 16 of 16); own checks pass, view checks 26 of 26 |
+| guard `saintes_acq_eco` | 0x5341_0002 | open: see Sign-off state |
+| metal `saintes_acq_metal` | 0x5341_0003 | **SIGNOFF PASS** with the release bars, 32 passed (frozen 8 of 8, goals 6 of 6 with 0 cells added, removed, resized or moved, rebuilt 6 of 6, record 16 of 16); own checks pass, view checks 26 of 26 |
 
-Every stage digest of run r26, and the guard's and metal revision's databases, equal run r25's
-(`runs/r25_record.rst`), from which the committed views and `runs/signoff.csv` were taken.
-Release 1.0.1 (commit `00bd949`) is the previous release.
+The recorded figures that the release bars compare with (`runs/signoff.csv`) are those of run
+r28's `--record` sign-offs of the base and metal revisions, whose databases r29 changed only in
+its last-repair stage; every figure of r29 lies within the bars' 2% of them.
 
-## Targets and results (release 1.1)
+## Targets and results (release 1.2)
 
 Timing is at the slow corner (1.08 V, 125 C) with 5% derates and 0.3 ns setup uncertainty, from
 `signoff`'s own extraction, unless the row says otherwise.
 
-| Target | Specification | Base revision | Guard revision | Metal revision |
-|---|---|---|---|---|
-| clk_acq period | 8.695 ns | met, worst setup +0.104 ns (`u_writer.record_tail_q[0]` to `u_writer.sweep_slots_ok_q`) | met, +0.093 ns (`u_resampler.valid_delay[7]` to `u_writer.dropped_points_q[4]`) | met, +0.104 ns (the base's path) |
-| clk_fab period | 10.0 ns | met, +0.110 ns (the flow's final stage, on its own extraction; sign-off reports the worst over both clocks) | met, +0.106 ns (the change order stage's extraction) | met (sign-off's worst over both clocks is the clk_acq path) |
-| Hold, every corner | 0 or better | met in both modes: +0.043 ns fast, +0.068 ns typical, +0.100 ns slow | met in both modes: +0.043 ns fast, +0.068 ns typical, +0.100 ns slow | met in both modes: +0.043 ns fast, +0.068 ns typical, +0.100 ns slow |
-| Shift mode | 8 ns bound on the resets, 40 ns shift clock | met: recovery +1.879 ns (`rst_acq_n` to `u_queue.tail_q[9]`), setup +2.179 ns | met: recovery +1.881 ns, setup +2.179 ns | met: recovery +1.880 ns, setup +2.179 ns |
-| Loop recurrence | one cycle | +0.307 ns; correction +0.316 ns (`make loop-slack`, platform Liberty, on run r25's equal database) | +0.259 ns; correction +0.313 ns | +0.305 ns; correction +0.316 ns |
-| Loop behaviour | matches the reference | loop closure test: 40,110 cycles, 0 mismatches | 0 mismatches with the guard off (threshold 0); 185,499 with it on at 1/64 sample, as it must (`make loop-closure-guard`) | the metal change touches only the register file, so the loop is the base's |
-| Correction latency | 12 cycles at most | 8 cycles (doc/spec.rst) | 8 cycles | 8 cycles |
-| Throughput | 57.5 M points/s or more | 57.504 M points/s | 57.504 M points/s | 57.504 M points/s |
-| Cells | 64,000 ceiling, estimate 32,000 | 44,068 logic cells without ABC buffers and ties (138% of the estimate), 51,921 synthesized, 61,498 placed without fill, 1,731 of them spares | 44,644 logic cells, 52,551 synthesized, 61,758 placed | 43,931 logic cells, 51,786 synthesized (the metal netlist), 61,498 placed, the base's cells |
-| Change order | 250 cells added, resized or moved (guard); none (metal) | (not applicable) | 236 added, 2 resized, 1 moved: 239 of 250, spares unchanged | 0 added, removed, resized or moved; 22 spares and 13 spare diodes connected, 54 nets rerouted |
-| Spare cells | clusters on a 300 um grid, 100 um in three zones (doc/physical.rst, Spare cells and the revision field) | 48 clusters, 1,731 cells, 25,926 um2 (2.10% of the other cells' area; utilization 56.15% without, 56.69% with them; `make cell-report` on run r25) | unchanged | 22 used |
-| Starting utilization, aspect | 52%, 1.6:1 | 52.2% after scan replacement; die 2,790.72 x 1,753.92 um (4,894,700 um2, goal 4,895,000 at most) | same outline | same outline |
-| Routing | signals Metal1 to Metal5, no antenna | Metal2 to Metal5, 4.81 m of wire, 0 router violations, 0 opens, 0 shorts, no antenna violation | 4.84 m, 0 violations, opens or shorts, no antenna violation | 4.81 m, 0 violations, opens or shorts, no antenna violation |
-| Port-register skew | 0.5 ns | clk_acq 0.270 ns, clk_fab 0.269 ns | clk_acq 0.270 ns, clk_fab 0.265 ns | clk_acq 0.270 ns, clk_fab 0.269 ns |
-| Clock-pin slew | 150 ps at typical | 68.2 ps | 68.2 ps | 68.2 ps |
-| Slew, capacitance | Liberty and SDC limits | met; memory pins at worst 0.560 ns against 0.595 and 34.4 fF against 64 | met; the same worst pins | met; the same worst pins |
-| Static IR drop | 3% per rail | 0.205% (VDD), 0.156% (VSS) at 143.6 mW | 0.205% at 143.8 mW | 0.205% at 143.6 mW |
-| DRC, LVS | clean | 0 DRC markers from the kit's main deck (590 rules), LVS pass; run r25 with `--record`: 0 markers with the kit's extra rules (862 rules) | the same | the same |
-| Coverage | 90% of lines and branches | 97.97% of lines, 96.41% of branches, no exclusions | 98.01% of lines, 96.30% of branches (own bench), no exclusions | 97.99% of lines, 96.25% of branches, no exclusions |
-| Mutants | caught or answered | control set 20 of 20 caught; 29 of 30 of the full set, survivor 0 unreachable and answered by the queue invariant (doc/verification.rst) | as the base | as the base |
-| Hand-off views | GDS, LEF, Liberty x3, netlists, SPEF x3, SDC per mode | LEF, Liberty and SDC of run r25 committed in `views/base`; r26 built the same files (`rebuilt` 6 of 6) | the same in `views/guard` | the same in `views/metal` |
+| Target | Specification | Base revision | Metal revision |
+|---|---|---|---|
+| clk_acq period | 8.695 ns | met, worst setup +0.058 ns (`u_loop.c_q[0]` to `u_loop.c_q[9]`) | met, +0.058 ns (the base's path) |
+| clk_fab period | 10.0 ns | met, +0.303 ns (the flow's final stage, on its own extraction; sign-off reports the worst over both clocks) | met (sign-off's worst over both clocks is the clk_acq path) |
+| Hold, every corner | 0 or better | met in both modes: +0.055 ns fast, +0.092 ns typical, +0.112 ns slow | met in both modes: +0.055 ns fast, +0.112 ns slow |
+| Shift mode | 8 ns bound on the resets, 40 ns shift clock | met: recovery +0.013 ns (`rst_acq_n` to `u_resampler.u_delay.ring[1028]`), setup +0.812 ns | met: recovery +0.013 ns, setup +0.812 ns |
+| Loop recurrence | one cycle | +0.197 ns; correction +0.058 ns (`make loop-slack`, platform Liberty) | the metal change touches only the register file |
+| Correction latency | 12 cycles at most | 8 cycles (doc/spec.rst) | 8 cycles |
+| Throughput | 57.5 M points/s or more | 57.504 M points/s | 57.504 M points/s |
+| Cells | 64,000 ceiling, estimate 32,000 | 47,520 logic cells without ABC buffers and ties (148% of the estimate), 55,975 synthesized, 65,115 placed without fill, 1,451 of them spares (`make cell-report`) | 47,244 logic cells, 55,677 synthesized (the metal netlist), the base's cells |
+| Change order | none (metal) | (not applicable) | 0 added, removed, resized or moved; 21 spares and 6 spare diodes connected |
+| Spare cells | clusters on a 300 um grid, 100 um in three zones | 41 clusters, 1,451 cells, 21,989 um2 (1.72% of the other cells' area; utilization 56.96% without, 57.42% with them) | 21 used |
+| Starting utilization, aspect | 52%, 1.6:1 | 53.0% after scan replacement; die 2,790.72 x 1,753.92 um | same outline |
+| Routing | signals Metal1 to Metal5, no antenna | Metal2 to Metal5, 4.96 m of wire, 0 router violations, 0 opens, 0 shorts, no antenna violation | 4.97 m, 0 violations, opens or shorts, no antenna violation |
+| Port-register skew | 0.5 ns | clk_acq 0.310 ns (`u_input.sample_data[76]`), clk_fab 0.178 ns | clk_acq 0.309 ns |
+| Clock-pin slew | 150 ps at typical | 112.2 ps (`u_input.sample_data[96]`) | 112.2 ps |
+| Slew, capacitance | Liberty and SDC limits | met; memory pins at worst 0.552 ns against 0.595 and 48.9 fF against 64 | met; the same worst pins |
+| Static IR drop | 3% per rail | 0.187% (VSS), 0.145% (VDD) at 140.2 mW | 0.187% at 140.2 mW |
+| DRC, LVS | clean | 0 markers from the kit's main deck (590 rules), LVS pass | the same |
+| Coverage | 90% of lines and branches | 97.98% of lines, 96.79% of branches, no exclusions | 98.00% of lines, 96.62% of branches, no exclusions |
+| Mutants | caught or answered | control set 19 of 20 caught, 29 of 30 of the full set (doc/verification.rst) | as the base |
+| Hand-off views | GDS, LEF, Liberty x3, netlists, SPEF x3, SDC per mode | LEF, Liberty and SDC of run r29 committed in `views/base` (`rebuilt` 6 of 6) | the same in `views/metal` |
+
+The guard revision's figures in `views/guard` and
+`runs/signoff.csv` are still release 1.1's (run r25).
 
 ## Sign-off state
 
@@ -65,24 +69,42 @@ Timing is at the slow corner (1.08 V, 125 C) with 5% derates and 0.3 ns setup un
 `signoff/saintes_acq.limits.toml` unchanged. `signoff/pending` is empty. The block is flat, so the
 hierarchy levels do not apply; the base configuration lists no fault of its own (the general ones
 are signoff's). `make signoff` fails unless all three revisions end in `SIGNOFF PASS`, each with
-the release bars. At this commit the three revisions' latest sign-offs are run r26's release-bar
-runs; the recorded figures in `runs/signoff.csv` and the views in `views/base`, `views/guard` and
-`views/metal` come from run r25, whose databases r26 rebuilt equal by digest.
+the release bars.
+
+Open: the guard revision. Its change order stopped on run r28's base in its repair on its own
+extraction (`RSZ-0074`, with the guard's compare into the loop's correction registers at
+-0.422 ns); the repair now sizes cells only. On r29's base its extraction read -0.377 ns before
+that repair, which sized four cells (one a base cell), and after routing again +0.029 ns, with
+239 cells added, 1 resized and 1 moved (241 of 250) and the spares unchanged. Its views are
+committed in `views/guard`; its `--record` and release sign-offs had not ended at this commit.
 
 The project's own checks (`make own-checks`, doc/verification.rst) check the scan chains, the
 four-state reset, TopMetal2, the clock report and the clock-path slew on each revision's database.
-In run r26 they all passed on the three revisions, and the view checks gave 26 of 26 on each. The
-event queue's invariant (`make queue-invariant`) and the digest comparison (`make digest-check`)
-run in CI.
+In run r29 they passed on the base and metal revisions, and the view checks gave 26 of 26 on each.
+The event queue's invariant (`make queue-invariant`) and the digest comparison (`make
+digest-check`) run in CI.
 
-Known weaknesses (also in doc/release.rst): hold at the fast corner is +0.043 ns on all three
-revisions and setup +0.093 ns on the guard; the sign-off's equivalence check compares outputs with
-`scan_en` at 0 only, so the scan outputs rest on the project's own scan shift check; survivor 0 of
-the mutants stays, since no input reaches it; the strict antenna probe (not part of sign-off) finds
-seven gates at cumulative ratios of 200.4 to 217.4 against 200 on the base GDS (run r25, equal to
-r26's by digest; `runs/r25_record.rst`), all under the 220 that the kit's note lets stand; the
-synthesized logic is 138% of the 32,000-cell estimate (44,068 cells); a release sign-off runs the
-kit's main DRC deck only, and density is not checked.
+Known weaknesses (also in doc/release.rst):
+- Thin margins on the base: setup +0.058 ns on the loop's correction, shift-mode recovery
+  +0.013 ns, fast-corner hold +0.055 ns.
+- The synthesized logic is 148% of the 32,000-cell estimate (47,520 cells).
+- `clk_acq` must run faster than `clk_fab`, and a transfer that `rst_fab_n` meets is answered
+  OKAY without being done (doc/interface.rst, Responses): no slave can answer ERROR during a reset
+  held from power-up and also be correct from any power-up state.
+- The power-up test starts every flip-flop at one value (1), under Verilator only, and the
+  delay lines' own assertion is not gated by reset, so that test turns assertions on after the
+  reset.
+- The top-level bench does not itself flag a transfer started before the third `clk_fab` edge
+  after `rst_fab_n` rises.
+- Survivor 0 of the mutant set and survivor 94 of the control set stay. Both lie in the event
+  queue's path for an item other than a point that finds the queue full, which no input reaches;
+  `make queue-invariant` asserts that invariant over the bench's runs (doc/verification.rst).
+- The sign-off's equivalence check compares outputs with `scan_en` at 0 only, so the scan outputs
+  rest on the project's own scan shift check.
+- The strict antenna probe (not part of sign-off) was not run on release 1.2's GDS, and the
+  last-repair stage's diode list still names release 1.0.1's gates (one of three found in r29).
+- A release sign-off runs the kit's main DRC deck only, and density is not checked.
+- Release 1.2 has been built in one build folder on one host; no fresh-clone rebuild was made.
 
 ## Layout of the repository
 
