@@ -4,8 +4,8 @@ Integration notes
 ``saintes_acq`` is a flat hard block of 2,790.72 x 1,753.92 um in IHP SG13G2.
 Its signal pins lie on the die edges on Metal2 and Metal3 as :doc:`interface`
 places them, its supplies are the TopMetal1 straps, and TopMetal2 above it is
-left to the chip. Release 1.1 delivers it in three revisions with the same
-outline, pins, clock tree, macros and power grid. The guard and metal
+left to the chip. It is delivered in three revisions with the same outline,
+pins, clock tree, macros and power grid. The guard and metal
 revisions are both made on the base revision's routed database, and neither
 contains the other's change.
 
@@ -31,12 +31,18 @@ contains the other's change.
      - the loss-of-lock interrupt of :doc:`metal`, made from the base's
        spare cells with metal and vias only
 
-The figures below come from run r26, the sign-off run of release 1.1, which
-built all three revisions with ``make -j2 signoff`` from a clean checkout of
-commit ``5fc34ec`` and passed sign-off with the release bars on each. Where
-run r26 gave no such output, the figure was measured on run r25's databases
-and views, whose stage digests equal run r26's (Run r26: release 1.1 from one
-clean checkout), and the text says so.
+The figures below come from run r29 of release 1.2. Run r28 built the base
+revision from synthesis with the RTL of commit ``f019b21`` and the flow of
+``8909f00``. Run r29 took its database up to the useful-skew stage, where
+the stage digests of the two runs are equal, and ran the last-repair stage,
+the route and the GDS again at commit ``06a057f``. The base revision's views,
+built on that database, are those committed at ``d9a85c0``, and its sign-off
+with the release bars passed. The metal revision was made on run r29's base.
+Where no sign-off output gives a figure, it was measured with OpenSTA or the
+project's own scripts on run r29's databases and views, and the text says so.
+The guard revision had not been built again for release 1.2 when these
+figures were taken, and the text names the run of every guard figure that it
+gives.
 
 Views
 -----
@@ -51,14 +57,16 @@ move these folders. A revision without a routed database is skipped, and
 of the database, the GDS and the scripts in ``flow/views/``, and they are
 written again only when that changes.
 
-Release 1.1 commits the abstract, the three timing models and the two SDC
-files of each revision under ``views/base``, ``views/guard`` and
-``views/metal`` (``make views-commit``), built from run r25's databases. The
+The abstract, the three timing models and the two SDC files of each revision
+are committed under ``views/base``, ``views/guard`` and ``views/metal``
+(``make views-commit``). Those of the base and metal revisions are built
+from run r29's databases and those of the guard revision from run r25's. The
 sign-off's ``rebuilt`` check compares them with the views just built by
 ``make views-base``, ``make views-guard`` and ``make views-metal``, and in
-run r26 all six files of each revision were equal. The three revisions'
-abstracts are equal byte for byte. The GDS, the netlists and the SPEF files
-are large and are rebuilt by ``make views`` rather than committed.
+run r29's sign-off of the base all six files were equal. The three
+revisions' committed abstracts are equal byte for byte. The GDS, the netlists
+and the SPEF files are large and are rebuilt by ``make views`` rather than
+committed.
 
 .. list-table::
    :header-rows: 1
@@ -100,7 +108,7 @@ with them and with the via resistances of sign-off (``rcx_rules`` and
 ``via_ohms`` in ``flow/config.tcl``), which gives the typical SPEF. Sign-off
 derives its slow and fast parasitics from that one extraction by scaling the
 capacitance unit by 1.12 and 0.88, with the resistance unchanged, and the
-views do the same. In run r26 the three files of each revision equal
+views do the same. In run r29 the base revision's three files equal
 sign-off's own in every line but the date.
 
 Each timing model is written by ``write_timing_model`` in an OpenROAD
@@ -121,7 +129,7 @@ sign-off supplies is dropped, and each port budget names the register whose
 clock pin it counts from (``-reference_pin``). That register is the one
 nearest the mean clock arrival over all three corners, so it can differ
 between revisions, and the SDC files of the three revisions differ in these
-names only. In run r26 they are:
+names only. In run r29 they are:
 
 .. list-table::
    :header-rows: 1
@@ -131,20 +139,18 @@ names only. In run r26 they are:
      - ``clk_acq``
      - ``clk_fab``
    * - base
-     - ``u_writer.dropped_points_q[2]_reg/CLK``
-     - ``u_pt.stage2_q[140]_reg/CLK``
-   * - guard
-     - ``u_writer.dropped_points_q[2]_reg/CLK``
-     - ``u_settings.held_q[27]_reg/CLK``
+     - ``u_resampler.g_lane[3].u_lane.previous_sum[17]_reg/CLK``
+     - ``u_tables.held_q[19]_reg/CLK``
    * - metal
-     - ``u_writer.line_pending_q_reg/CLK``
-     - ``u_settings.held_q[27]_reg/CLK``
+     - ``u_resampler.g_lane[3].u_lane.previous_sum[17]_reg/CLK``
+     - ``u_tables.held_q[18]_reg/CLK``
 
-Sign-off reads the mode's SDC in one session for each corner and so may pick
-another register at each corner (on the base in run r26,
-``u_input.sample_data[61]_reg`` for ``clk_acq`` and ``u_drain.beat_q[0]_reg``
-for ``clk_fab`` at the slow corner), which moves the budgets by the
-difference of the two arrivals.
+The guard revision's SDC files of release 1.2 are not yet built. Sign-off
+reads the mode's SDC in one session for each corner and so may pick another
+register at each corner (on the base in run r29,
+``u_resampler.g_lane[4].u_lane.current_carry[26]_reg`` for ``clk_acq`` and
+``u_tables.held_q[18]_reg`` for ``clk_fab`` at the slow corner), which moves
+the budgets by the difference of the two arrivals.
 
 Checks
 ~~~~~~
@@ -194,20 +200,21 @@ in the functional SDC, and the fast model is replaced by the slow one under
 the fast library's name, which is what a session with both corners loaded
 gives.
 
-In run r26, at the default four threads, the steps of ``make views`` took
-on each revision: abstract and netlists 6 s, parasitics 20 to 21 s, each SDC
-session 43 to 46 s and each model 13 to 15 s. ``make views-check`` passed all
-26 items on each revision. ``make views-check-broken`` is not part of
-sign-off and did not run in run r26. On run r25's base views it failed 6
-items in 43 s, one for each fault and one more for the GDS that could not be
+In run r29, at the default four threads and beside the other revisions'
+stages and sign-offs, the steps of ``make views`` took on the base and metal
+revisions: abstract and netlists 14 to 19 s, parasitics 38 to 51 s, each SDC
+session 101 to 119 s and each model 30 to 42 s. ``make views-check`` passed
+all 26 items on the base revision's views. ``make views-check-broken`` is not
+part of sign-off. On run r29's base views it failed 6 items in 98 s at two
+threads, one for each fault and one more for the GDS that could not be
 read::
 
    FAIL exists: .../broken/saintes_acq.gds not found
    FAIL gds: Unable to open file: .../broken//saintes_acq.gds (errno=2) in Layout.read
    FAIL lef/pins: 709 signal pins for 710 ports; missing: irq
-   FAIL sdc/func: ... Warning 366: saintes_acq_func.sdc line 55, port 'irq_out' not found.
-   FAIL spef/typ_1p20V_25C: ... Error: 1670 ... line 1278647, syntax error
-   FAIL clock_to_output/fast_against_slow: latest output 4.085 ns at fast, 4.085 ns at slow; ...
+   FAIL sdc/func: ... Warning 366: saintes_acq_func.sdc line 57, port 'irq_out' not found.
+   FAIL spef/typ_1p20V_25C: ... Error: 1670 ... line 1288639, syntax error
+   FAIL clock_to_output/fast_against_slow: latest output 3.771 ns at fast, 3.771 ns at slow; ...
 
 Supplies and TopMetal2
 ----------------------
