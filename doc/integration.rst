@@ -225,7 +225,8 @@ of the block, 100.8 um apart for each net. ``VSS`` has 28 straps from x =
 alternate every 50.4 um. The chip's grid joins them from TopMetal2 with
 TopVia2 wherever it crosses them. The block draws nothing on TopMetal2,
 which the project's own check ``check-topmetal2`` confirms (no shape on
-layer 134 in the GDS of any of the three revisions in run r26).
+layer 134 in the base revision's GDS of run r29). The guard and metal
+revisions' GDS of release 1.2 are not yet checked.
 
 The chip's TopMetal2 over the block must meet the kit's rule TM2.bR: two
 TopMetal2 lines that run side by side for more than 50 um, where one of them
@@ -234,11 +235,11 @@ power straps and rings as for its signals.
 
 The specification's limit of 3% static drop applies to each rail from the
 chip's supply to the cells, so it is shared between the chip and the block.
-Fed at its TopMetal1 pins, the block's own drop in run r26 is 0.205%
-(2.46 mV) on ``VDD`` and 0.156% (1.87 mV) on ``VSS`` at the sign-off workload
-of 143.6 mW, so the chip's grid may drop up to 2.79% of the supply at the
-block's straps. The guard and metal revisions' sign-offs give the same drops,
-at 143.8 mW and 143.6 mW.
+Fed at its TopMetal1 pins, the block's own drop in run r29 is 0.145%
+(1.74 mV) on ``VDD`` and 0.187% (2.24 mV) on ``VSS`` at the sign-off workload
+of 140.2 mW, so the chip's grid may drop up to 2.81% of the supply at the
+block's straps. The guard and metal revisions' drops of release 1.2 are not
+yet measured.
 
 Clocks
 ------
@@ -252,10 +253,10 @@ Each clock enters the block at its own edge (``clk_acq`` west, ``clk_fab``
 east) and drives its own tree. The table gives the late arrival at the
 register clock pins from the block's clock pin, with extracted wires and the
 functional SDC's derates, from the project's clock report of the base
-revision in run r26. The mean is the insertion delay, and the skew is the
-largest less the smallest arrival. The tree has 7,227 register clock pins on
-``clk_acq`` and 2,342 on ``clk_fab``, and 11 and 9 macro clock pins. The
-macros' clock pins are tapped 0.25 to 0.79 ns ahead of the registers (mean
+revision in run r29. The mean is the insertion delay, and the skew is the
+largest less the smallest arrival. The tree has 7,563 register clock pins on
+``clk_acq`` and 2,318 on ``clk_fab``, and 11 and 9 macro clock pins. The
+macros' clock pins are tapped 0.34 to 0.82 ns ahead of the registers (mean
 against mean).
 
 .. list-table::
@@ -268,34 +269,34 @@ against mean).
      - Macro clock pins, mean (ns)
    * - ``clk_acq``
      - slow
-     - 2.233 / 2.462 / 2.797
-     - 0.564
-     - 1.668
+     - 2.296 / 2.541 / 2.976
+     - 0.680
+     - 1.724
    * - ``clk_acq``
      - typical
-     - 1.479 / 1.639 / 1.852
-     - 0.372
-     - 1.120
+     - 1.508 / 1.692 / 2.026
+     - 0.518
+     - 1.160
    * - ``clk_acq``
      - fast
-     - 1.036 / 1.161 / 1.316
-     - 0.279
-     - 0.801
+     - 1.046 / 1.199 / 1.465
+     - 0.420
+     - 0.832
    * - ``clk_fab``
      - slow
-     - 1.980 / 2.172 / 2.457
-     - 0.477
-     - 1.581
+     - 1.985 / 2.076 / 2.494
+     - 0.509
+     - 1.321
    * - ``clk_fab``
      - typical
-     - 1.303 / 1.426 / 1.638
-     - 0.335
-     - 1.049
+     - 1.321 / 1.377 / 1.726
+     - 0.406
+     - 0.887
    * - ``clk_fab``
      - fast
-     - 0.911 / 0.996 / 1.181
-     - 0.270
-     - 0.744
+     - 0.918 / 0.974 / 1.276
+     - 0.359
+     - 0.636
 
 The chip's tree must allow for this insertion delay where its own registers
 exchange data with the block. The timing models carry it, so the chip's tree
