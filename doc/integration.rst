@@ -335,21 +335,24 @@ arrival at the block's registers. The chip must meet them at every corner.
 
 Minimum input and output delays are 0. Each port is driven by a
 ``sg13g2_buf_4`` and loaded with 20 fF in the block's constraints. Every
-input is registered at its edge and every output comes straight from a
-flip-flop, with the skid buffer behind ``drain_ready`` as the only logic at
-an input. The pass-through bus has exactly two ``clk_fab`` cycles of
-latency.
+input is registered at its edge, with the skid buffer behind ``drain_ready``
+as the only logic at an input. Every output is driven by a flip-flop through
+an output buffer. ``ahb_hreadyout`` also passes an inverter between the two,
+because its register resets high and is built from a flip-flop that resets
+low, and 30 bits of ``pt_out`` pass a delay cell (``sg13g2_dlygate4sd3``).
+The pass-through bus has exactly two ``clk_fab`` cycles of latency.
 
 The timing models give what the ports need at the block's clock pins. The
 table gives the worst setup and hold of each group of inputs and the range of
 clock-to-output at 20 fF with propagated clocks, from the earliest early
 arrival to the latest late arrival. All are counted from the clock edge at the
-block's clock pin. They were measured with OpenSTA on run r26's base models,
+block's clock pin. They were measured with OpenSTA on run r29's base models,
 each linked under a top that wires every port. ``ahb_haddr[31:12]``,
 ``ahb_hburst``, ``ahb_hprot``, ``ahb_hmastlock`` and ``ahb_htrans[0]`` reach
-no register and have no arc. The guard revision's models give the same
-figures within 0.03 ns and the metal revision's within 0.001 ns. No port
-path misses its budget in run r26's sign-off of any revision.
+no register and have no arc. The metal revision's models give the same
+figures within 0.001 ns but for the setup of the AHB-Lite inputs at the slow
+corner, 3.182 ns. The guard revision's models of release 1.2 are not yet
+built. No port path misses its budget in run r29's sign-off of the base.
 
 .. list-table::
    :header-rows: 1
@@ -359,29 +362,29 @@ path misses its budget in run r26's sign-off of any revision.
      - Hold, slow / fast (ns)
      - Clock to output, slow / fast (ns)
    * - ``adc_data``, ``adc_valid``, ``sweep_start``
-     - 0.836 / 0.259
-     - 1.809 / 0.787
+     - 0.856 / 0.282
+     - 1.676 / 0.748
      -
    * - AHB-Lite inputs, ``drain_ready``
-     - 3.464 / 1.232
-     - 0.901 / 0.488
+     - 3.156 / 1.038
+     - 1.071 / 0.527
      -
    * - ``pt_in``
-     - 0.173 / -0.042
-     - 0.675 / 0.347
+     - -0.088 / -0.140
+     - 0.878 / 0.423
      -
    * - ``ahb_hrdata``, ``ahb_hreadyout``, ``ahb_hresp``
      -
      -
-     - 2.447 to 2.768 / 1.092 to 1.213
+     - 2.480 to 3.299 / 1.083 to 1.360
    * - ``drain_data``, ``drain_kind``, ``drain_valid``, ``irq``
      -
      -
-     - 2.380 to 2.786 / 1.051 to 1.208
+     - 2.398 to 2.789 / 1.058 to 1.219
    * - ``pt_out``
      -
      -
-     - 2.117 to 2.758 / 0.939 to 1.134
+     - 2.295 to 2.950 / 1.011 to 1.285
 
 The resets are asynchronous inputs. Their paths to the synchronizers are
 bounded to 8.0 ns, and the models give their release a setup arc only.
