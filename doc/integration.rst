@@ -461,30 +461,31 @@ the block, with minimum delays of 0.
      - Clock
      - Ports
      - Side
-     - Length (run r26, base)
+     - Length (run r29, base)
    * - 0, 2, 4
      - ``clk_acq``
      - ``scan_in[0]``, ``scan_in[2]``, ``scan_in[4]`` and the same
        ``scan_out``
      - west
-     - 1,204 each
+     - 1,260 each
    * - 1, 3, 5
      - ``clk_acq``
      - ``scan_in[1]``, ``scan_in[3]``, ``scan_in[5]`` and the same
        ``scan_out``
      - west
-     - 1,205 each
+     - 1,261 each
    * - 6, 7
      - ``clk_fab``
      - ``scan_in[7:6]``, ``scan_out[7:6]``
      - east
-     - 1,171 each
+     - 1,159 each
 
 The chains include the base's spare flops (:doc:`physical`, "Spare cells and
 the revision field"). The order of each chain, from ``scan_in`` to
 ``scan_out``, is written by the flow to ``scan_chains.txt`` beside the routed
-database. In run r26 the project's scan shift check shifted every chain of
-each revision at its listed length. In the functional mode ``test_mode`` and
+database. In run r29 the project's scan shift check shifted every chain of
+the base revision at its listed length. The guard and metal revisions' chains
+of release 1.2 are not yet shifted. In the functional mode ``test_mode`` and
 ``scan_en`` must be held at 0, and the scan ports then carry the budgets of
 their side.
 
@@ -528,11 +529,11 @@ and pins equal the base revision's. Its netlists, SPEF, timing models and
 SDC files differ, and its new registers join existing clock leaves and scan
 chains, so chains grow by the registers that the guard adds. Its views and
 chain list come from the guard revision's own routed database in
-``build/eco_route``. In run r26 the guard revision's scan chains 2, 3 and 6
-are longer than the base's by 17, 1 and 12 registers (1,221, 1,206 and 1,183),
-and its clock report gives 7,245 ``clk_acq`` and 2,354 ``clk_fab`` register
-clock pins, 18 and 12 more than the base. Its mean arrivals are within 1 ps
-of the base's at every corner and its other clock figures within 6 ps.
+``build/eco_route``. Its chain lengths and clock report of release 1.2 are
+not yet measured. In run r26 of release 1.1 the guard made chains 2, 3 and 6
+longer by 17, 1 and 12 registers and added 18 ``clk_acq`` and 12 ``clk_fab``
+register clock pins, and its mean clock arrivals were within 1 ps of that
+base's at every corner and its other clock figures within 6 ps.
 
 Metal revision
 --------------
@@ -576,19 +577,16 @@ Bit 6 of both registers reads 0 in the base and guard revisions. With
 The revision is made on the base's routed database with metal and vias only,
 and no cell is added, removed, moved or resized, fill included. Its abstract,
 GDS outline, supply straps, pins and clock tree therefore equal the base
-revision's. In run r26 its abstract equals the base's byte for byte, and its
-clock report gives the base's register clock pin counts with every figure
-within 1 ps of the base's. Its netlists, SPEF and timing models differ, and
-its SDC files differ in the reference registers only. Its sign-off in run
-r26 compared it with the base's routed database and found every cell, fill
-included, in its place with its size, and the clock tree, ports, pins,
-outline and TopMetal1 grid unchanged.
+revision's. In run r29 its abstract equals the base's byte for byte. Its
+netlists, SPEF and timing models differ, and its SDC files differ in the
+reference registers only. Its clock report and its sign-off, which compares
+it with the base's routed database, are not yet done for release 1.2.
 
 The four registers of the change are spare ``sg13g2_sdfrbpq_1`` flops of the
 base, which sit on ungated ``clk_fab`` leaves and were stitched into the
 base's chains by its flow. The change moves their ``D`` and ``RESET_B`` pins
 off their ties and leaves their scan connections alone, so the metal
-revision's chain list is the base's. In run r26 they are
-``spare_23_flop_0`` to ``spare_23_flop_3`` in chain 6, and the metal
+revision's chain list is the base's. In run r29 they are
+``spare_25_flop_0`` to ``spare_25_flop_3`` in chain 6, and the metal
 revision's ``scan_chains.txt`` equals the base's line for line. Its views
 come from its own routed database in ``build/metal_route``.
