@@ -108,8 +108,8 @@ with them and with the via resistances of sign-off (``rcx_rules`` and
 ``via_ohms`` in ``flow/config.tcl``), which gives the typical SPEF. Sign-off
 derives its slow and fast parasitics from that one extraction by scaling the
 capacitance unit by 1.12 and 0.88, with the resistance unchanged, and the
-views do the same. In run r29 the base revision's three files equal
-sign-off's own in every line but the date.
+views do the same. In run r29 the three files of the base and metal
+revisions equal sign-off's own in every line but the date.
 
 Each timing model is written by ``write_timing_model`` in an OpenROAD
 session that loads only its own corner's Liberty (cells and macros) and
@@ -204,7 +204,7 @@ In run r29, at the default four threads and beside the other revisions'
 stages and sign-offs, the steps of ``make views`` took on the base and metal
 revisions: abstract and netlists 14 to 19 s, parasitics 38 to 51 s, each SDC
 session 101 to 119 s and each model 30 to 42 s. ``make views-check`` passed
-all 26 items on the base revision's views. ``make views-check-broken`` is not
+all 26 items on the base and metal revisions' views. ``make views-check-broken`` is not
 part of sign-off. On run r29's base views it failed 6 items in 98 s at two
 threads, one for each fault and one more for the GDS that could not be
 read::
@@ -225,8 +225,8 @@ of the block, 100.8 um apart for each net. ``VSS`` has 28 straps from x =
 alternate every 50.4 um. The chip's grid joins them from TopMetal2 with
 TopVia2 wherever it crosses them. The block draws nothing on TopMetal2,
 which the project's own check ``check-topmetal2`` confirms (no shape on
-layer 134 in the base revision's GDS of run r29). The guard and metal
-revisions' GDS of release 1.2 are not yet checked.
+layer 134 in the base and metal revisions' GDS of run r29). The guard
+revision's GDS of release 1.2 is not yet checked.
 
 The chip's TopMetal2 over the block must meet the kit's rule TM2.bR: two
 TopMetal2 lines that run side by side for more than 50 um, where one of them
@@ -577,10 +577,12 @@ Bit 6 of both registers reads 0 in the base and guard revisions. With
 The revision is made on the base's routed database with metal and vias only,
 and no cell is added, removed, moved or resized, fill included. Its abstract,
 GDS outline, supply straps, pins and clock tree therefore equal the base
-revision's. In run r29 its abstract equals the base's byte for byte. Its
-netlists, SPEF and timing models differ, and its SDC files differ in the
-reference registers only. Its clock report and its sign-off, which compares
-it with the base's routed database, are not yet done for release 1.2.
+revision's. In run r29 its abstract equals the base's byte for byte, and its
+clock report gives the base's register and macro clock pin counts with every
+figure within 2 ps of the base's. Its netlists, SPEF and timing models
+differ, and its SDC files differ in the reference registers only. Its
+sign-off, which compares it with the base's routed database, is not yet done
+for release 1.2.
 
 The four registers of the change are spare ``sg13g2_sdfrbpq_1`` flops of the
 base, which sit on ungated ``clk_fab`` leaves and were stitched into the
