@@ -5,9 +5,9 @@ Integration notes
 Its signal pins lie on the die edges on Metal2 and Metal3 as :doc:`interface`
 places them, its supplies are the TopMetal1 straps, and TopMetal2 above it is
 left to the chip. It is delivered in three revisions with the same outline,
-pins, clock tree, macros and power grid. The guard and metal
-revisions are both made on the base revision's routed database, and neither
-contains the other's change.
+pins, clock tree, macros and power grid. The guard and metal revisions are
+both made on the base revision's routed database, and neither contains the
+other's change.
 
 .. list-table::
    :header-rows: 1
@@ -204,10 +204,10 @@ In run r29, at the default four threads and beside the other revisions'
 stages and sign-offs, the steps of ``make views`` took on the base and metal
 revisions: abstract and netlists 14 to 19 s, parasitics 38 to 51 s, each SDC
 session 101 to 119 s and each model 30 to 42 s. ``make views-check`` passed
-all 26 items on the base and metal revisions' views. ``make views-check-broken`` is not
-part of sign-off. On run r29's base views it failed 6 items in 98 s at two
-threads, one for each fault and one more for the GDS that could not be
-read::
+all 26 items on the base and metal revisions' views. ``make
+views-check-broken`` is not part of sign-off. On run r29's base views it
+failed 6 items in 98 s at two threads, one for each fault and one more for
+the GDS that could not be read::
 
    FAIL exists: .../broken/saintes_acq.gds not found
    FAIL gds: Unable to open file: .../broken//saintes_acq.gds (errno=2) in Layout.read
