@@ -33,16 +33,16 @@ other's change.
 
 The figures below come from run r29 of release 1.2. Run r28 built the base
 revision from synthesis with the RTL of commit ``f019b21`` and the flow of
-``8909f00``. Run r29 took its database up to the useful-skew stage, where
-the stage digests of the two runs are equal, and ran the last-repair stage,
-the route and the GDS again at commit ``06a057f``. The base revision's views,
+``8909f00``. Run r29 took its database up to the useful-skew stage, where the
+stage digests of the two runs are equal, and ran the last-repair stage, the
+route and the GDS again at commit ``06a057f``. The base revision's views,
 built on that database, are those committed at ``d9a85c0``, and its sign-off
-with the release bars passed. The metal revision was made on run r29's base.
-Where no sign-off output gives a figure, it was measured with OpenSTA or the
-project's own scripts on run r29's databases and views, and the text says so.
-The guard revision had not been built again for release 1.2 when these
-figures were taken, and the text names the run of every guard figure that it
-gives.
+with the release bars passed. The metal revision was made on run r29's base
+and passed the same sign-off. Where no sign-off output gives a figure, it was
+measured with OpenSTA or the project's own scripts on run r29's databases and
+views, and the text says so. The guard revision had not been built again for
+release 1.2 when these figures were taken, and the text names the run of every
+guard figure that it gives.
 
 Views
 -----
@@ -59,14 +59,14 @@ written again only when that changes.
 
 The abstract, the three timing models and the two SDC files of each revision
 are committed under ``views/base``, ``views/guard`` and ``views/metal``
-(``make views-commit``). Those of the base and metal revisions are built
-from run r29's databases and those of the guard revision from run r25's. The
-sign-off's ``rebuilt`` check compares them with the views just built by
-``make views-base``, ``make views-guard`` and ``make views-metal``, and in
-run r29's sign-off of the base all six files were equal. The three
-revisions' committed abstracts are equal byte for byte. The GDS, the netlists
-and the SPEF files are large and are rebuilt by ``make views`` rather than
-committed.
+(``make views-commit``). Those of the base and metal revisions are built from
+run r29's databases and those of the guard revision from run r25's. The
+sign-off's ``rebuilt`` check compares them with the views just built by ``make
+views-base``, ``make views-guard`` and ``make views-metal``, and in run r29's
+sign-offs of the base and metal revisions all six files of each were equal.
+The three revisions' committed abstracts are equal byte for byte. The GDS, the
+netlists and the SPEF files are large and are rebuilt by ``make views`` rather
+than committed.
 
 .. list-table::
    :header-rows: 1
@@ -238,8 +238,9 @@ chip's supply to the cells, so it is shared between the chip and the block.
 Fed at its TopMetal1 pins, the block's own drop in run r29 is 0.145%
 (1.74 mV) on ``VDD`` and 0.187% (2.24 mV) on ``VSS`` at the sign-off workload
 of 140.2 mW, so the chip's grid may drop up to 2.81% of the supply at the
-block's straps. The guard and metal revisions' drops of release 1.2 are not
-yet measured.
+block's straps. The metal revision's sign-off gives the same drops at the
+same workload. The guard revision's drops of release 1.2 are not yet
+measured.
 
 Clocks
 ------
@@ -352,7 +353,8 @@ each linked under a top that wires every port. ``ahb_haddr[31:12]``,
 no register and have no arc. The metal revision's models give the same
 figures within 0.001 ns but for the setup of the AHB-Lite inputs at the slow
 corner, 3.182 ns. The guard revision's models of release 1.2 are not yet
-built. No port path misses its budget in run r29's sign-off of the base.
+built. No port path misses its budget in run r29's sign-offs of the base and
+metal revisions.
 
 .. list-table::
    :header-rows: 1
@@ -483,9 +485,9 @@ the block, with minimum delays of 0.
 The chains include the base's spare flops (:doc:`physical`, "Spare cells and
 the revision field"). The order of each chain, from ``scan_in`` to
 ``scan_out``, is written by the flow to ``scan_chains.txt`` beside the routed
-database. In run r29 the project's scan shift check shifted every chain of
-the base and metal revisions at its listed length. The guard revision's
-chains of release 1.2 are not yet shifted. In the functional mode ``test_mode`` and
+database. In run r29 the project's scan shift check shifted every chain of the
+base and metal revisions at its listed length. The guard revision's chains of
+release 1.2 are not yet shifted. In the functional mode ``test_mode`` and
 ``scan_en`` must be held at 0, and the scan ports then carry the budgets of
 their side.
 
@@ -581,8 +583,9 @@ revision's. In run r29 its abstract equals the base's byte for byte, and its
 clock report gives the base's register and macro clock pin counts with every
 figure within 2 ps of the base's. Its netlists, SPEF and timing models
 differ, and its SDC files differ in the reference registers only. Its
-sign-off, which compares it with the base's routed database, is not yet done
-for release 1.2.
+sign-off in run r29 compared it with the base's routed database and found
+every cell, fill included, in its place with its size, and the clock tree,
+ports, pins, outline and TopMetal1 grid unchanged.
 
 The four registers of the change are spare ``sg13g2_sdfrbpq_1`` flops of the
 base, which sit on ungated ``clk_fab`` leaves and were stitched into the
