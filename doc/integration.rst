@@ -40,9 +40,9 @@ built on that database, are those committed at ``d9a85c0``, and its sign-off
 with the release bars passed. The metal revision was made on run r29's base
 and passed the same sign-off. Where no sign-off output gives a figure, it was
 measured with OpenSTA or the project's own scripts on run r29's databases and
-views, and the text says so. The guard revision had not been built again for
-release 1.2 when these figures were taken, and the text names the run of every
-guard figure that it gives.
+views, and the text says so. The guard revision's change order was made on
+run r29's base too, but its sign-off had not ended when these figures were
+taken, and the text names the run of every guard figure that it gives.
 
 Views
 -----
@@ -141,13 +141,15 @@ names only. In run r29 they are:
    * - base
      - ``u_resampler.g_lane[3].u_lane.previous_sum[17]_reg/CLK``
      - ``u_tables.held_q[19]_reg/CLK``
+   * - guard
+     - ``u_resampler.g_lane[3].u_lane.previous_sum[17]_reg/CLK``
+     - ``u_tables.held_q[19]_reg/CLK``
    * - metal
      - ``u_resampler.g_lane[3].u_lane.previous_sum[17]_reg/CLK``
      - ``u_tables.held_q[18]_reg/CLK``
 
-The guard revision's SDC files of release 1.2 are not yet built. Sign-off
-reads the mode's SDC in one session for each corner and so may pick another
-register at each corner (on the base in run r29,
+Sign-off reads the mode's SDC in one session for each corner and so may pick
+another register at each corner (on the base in run r29,
 ``u_resampler.g_lane[4].u_lane.current_carry[26]_reg`` for ``clk_acq`` and
 ``u_tables.held_q[18]_reg`` for ``clk_fab`` at the slow corner), which moves
 the budgets by the difference of the two arrivals.
@@ -201,9 +203,9 @@ the fast library's name, which is what a session with both corners loaded
 gives.
 
 In run r29, at the default four threads and beside the other revisions'
-stages and sign-offs, the steps of ``make views`` took on the base and metal
-revisions: abstract and netlists 14 to 19 s, parasitics 38 to 51 s, each SDC
-session 101 to 119 s and each model 30 to 42 s. ``make views-check`` passed
+stages and sign-offs, the steps of ``make views`` took on each revision:
+abstract and netlists 14 to 19 s, parasitics 38 to 53 s, each SDC session 91
+to 125 s and each model 30 to 42 s. ``make views-check`` passed
 all 26 items on the base and metal revisions' views. ``make
 views-check-broken`` is not part of sign-off. On run r29's base views it
 failed 6 items in 98 s at two threads, one for each fault and one more for
@@ -352,9 +354,11 @@ each linked under a top that wires every port. ``ahb_haddr[31:12]``,
 ``ahb_hburst``, ``ahb_hprot``, ``ahb_hmastlock`` and ``ahb_htrans[0]`` reach
 no register and have no arc. The metal revision's models give the same
 figures within 0.001 ns but for the setup of the AHB-Lite inputs at the slow
-corner, 3.182 ns. The guard revision's models of release 1.2 are not yet
-built. No port path misses its budget in run r29's sign-offs of the base and
-metal revisions.
+corner, 3.182 ns. The guard revision's models give the same figures within
+0.004 ns but for the AHB-Lite ports, whose setup is 3.257 / 1.107 ns, whose
+hold is 1.048 ns at the slow corner and whose clock-to-output is 2.535 to
+3.335 / 1.099 to 1.361 ns. No port path misses its budget in run r29's
+sign-offs of the base and metal revisions.
 
 .. list-table::
    :header-rows: 1
@@ -531,11 +535,10 @@ and pins equal the base revision's. Its netlists, SPEF, timing models and
 SDC files differ, and its new registers join existing clock leaves and scan
 chains, so chains grow by the registers that the guard adds. Its views and
 chain list come from the guard revision's own routed database in
-``build/eco_route``. Its chain lengths and clock report of release 1.2 are
-not yet measured. In run r26 of release 1.1 the guard made chains 2, 3 and 6
-longer by 17, 1 and 12 registers and added 18 ``clk_acq`` and 12 ``clk_fab``
-register clock pins, and its mean clock arrivals were within 1 ps of that
-base's at every corner and its other clock figures within 6 ps.
+``build/eco_route``. In run r29 the guard revision's scan chains 1, 2 and 6
+are longer than the base's by 1, 17 and 12 registers (1,262, 1,277 and
+1,171), and its abstract equals the base's byte for byte. Its clock report of
+release 1.2 is not yet measured.
 
 Metal revision
 --------------
