@@ -206,7 +206,7 @@ In run r29, at the default four threads and beside the other revisions'
 stages and sign-offs, the steps of ``make views`` took on each revision:
 abstract and netlists 14 to 19 s, parasitics 38 to 53 s, each SDC session 91
 to 125 s and each model 30 to 42 s. ``make views-check`` passed
-all 26 items on the base and metal revisions' views. ``make
+all 26 items on each revision's views. ``make
 views-check-broken`` is not part of sign-off. On run r29's base views it
 failed 6 items in 98 s at two threads, one for each fault and one more for
 the GDS that could not be read::
@@ -531,9 +531,10 @@ and the invalid points count as dropped points.
 
 The change order keeps the clock tree, the macros, the ports and the power
 grid frozen, so the guard revision's abstract, GDS outline, supply straps
-and pins equal the base revision's. Its netlists, SPEF, timing models and
-SDC files differ, and its new registers join existing clock leaves and scan
-chains, so chains grow by the registers that the guard adds. Its views and
+and pins equal the base revision's. Its netlists, SPEF and timing models
+differ, and its SDC files can differ in the reference registers only (in run
+r29 they equal the base's). Its new registers join existing clock leaves and
+scan chains, so chains grow by the registers that the guard adds. Its views and
 chain list come from the guard revision's own routed database in
 ``build/eco_route``. In run r29 the guard revision's scan chains 1, 2 and 6
 are longer than the base's by 1, 17 and 12 registers (1,262, 1,277 and
