@@ -108,8 +108,8 @@ with them and with the via resistances of sign-off (``rcx_rules`` and
 ``via_ohms`` in ``flow/config.tcl``), which gives the typical SPEF. Sign-off
 derives its slow and fast parasitics from that one extraction by scaling the
 capacitance unit by 1.12 and 0.88, with the resistance unchanged, and the
-views do the same. In run r29 the three files of the base and metal
-revisions equal sign-off's own in every line but the date.
+views do the same. In run r29 the three files of each revision equal
+sign-off's own in every line but the date.
 
 Each timing model is written by ``write_timing_model`` in an OpenROAD
 session that loads only its own corner's Liberty (cells and macros) and
