@@ -227,8 +227,7 @@ of the block, 100.8 um apart for each net. ``VSS`` has 28 straps from x =
 alternate every 50.4 um. The chip's grid joins them from TopMetal2 with
 TopVia2 wherever it crosses them. The block draws nothing on TopMetal2,
 which the project's own check ``check-topmetal2`` confirms (no shape on
-layer 134 in the base and metal revisions' GDS of run r29). The guard
-revision's GDS of release 1.2 is not yet checked.
+layer 134 in the GDS of any of the three revisions in run r29).
 
 The chip's TopMetal2 over the block must meet the kit's rule TM2.bR: two
 TopMetal2 lines that run side by side for more than 50 um, where one of them
@@ -538,8 +537,10 @@ scan chains, so chains grow by the registers that the guard adds. Its views and
 chain list come from the guard revision's own routed database in
 ``build/eco_route``. In run r29 the guard revision's scan chains 1, 2 and 6
 are longer than the base's by 1, 17 and 12 registers (1,262, 1,277 and
-1,171), and its abstract equals the base's byte for byte. Its clock report of
-release 1.2 is not yet measured.
+1,171), and its abstract equals the base's byte for byte. Its clock report
+gives 7,581 ``clk_acq`` and 2,330 ``clk_fab`` register clock pins, 18 and 12
+more than the base. Its mean arrivals are within 1 ps of the base's at every
+corner and its other clock figures within 19 ps.
 
 Metal revision
 --------------
