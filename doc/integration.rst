@@ -488,9 +488,8 @@ the block, with minimum delays of 0.
 The chains include the base's spare flops (:doc:`physical`, "Spare cells and
 the revision field"). The order of each chain, from ``scan_in`` to
 ``scan_out``, is written by the flow to ``scan_chains.txt`` beside the routed
-database. In run r29 the project's scan shift check shifted every chain of the
-base and metal revisions at its listed length. The guard revision's chains of
-release 1.2 are not yet shifted. In the functional mode ``test_mode`` and
+database. In run r29 the project's scan shift check shifted every chain of
+each revision at its listed length. In the functional mode ``test_mode`` and
 ``scan_en`` must be held at 0, and the scan ports then carry the budgets of
 their side.
 
