@@ -4,10 +4,10 @@ Integration notes
 ``saintes_acq`` is a flat hard block of 2,790.72 x 1,753.92 um in IHP SG13G2.
 Its signal pins lie on the die edges on Metal2 and Metal3 as :doc:`interface`
 places them, its supplies are the TopMetal1 straps, and TopMetal2 above it is
-left to the chip. Release 1.1 delivers it in three revisions with the same
-outline, pins, clock tree, macros and power grid. The guard and metal
-revisions are both made on the base revision's routed database, and neither
-contains the other's change.
+left to the chip. It is delivered in three revisions with the same outline,
+pins, clock tree, macros and power grid. The guard and metal revisions are
+both made on the base revision's routed database, and neither contains the
+other's change.
 
 .. list-table::
    :header-rows: 1
@@ -31,12 +31,18 @@ contains the other's change.
      - the loss-of-lock interrupt of :doc:`metal`, made from the base's
        spare cells with metal and vias only
 
-The figures below come from run r26, the sign-off run of release 1.1, which
-built all three revisions with ``make -j2 signoff`` from a clean checkout of
-commit ``5fc34ec`` and passed sign-off with the release bars on each. Where
-run r26 gave no such output, the figure was measured on run r25's databases
-and views, whose stage digests equal run r26's (Run r26: release 1.1 from one
-clean checkout), and the text says so.
+The figures below come from run r29 of release 1.2. Run r28 built the base
+revision from synthesis with the RTL of commit ``f019b21`` and the flow of
+``8909f00``. Run r29 took its database up to the useful-skew stage, where the
+stage digests of the two runs are equal, and ran the last-repair stage, the
+route and the GDS again at commit ``06a057f``. The base revision's views,
+built on that database, are those committed at ``d9a85c0``, and its sign-off
+with the release bars passed. The metal revision was made on run r29's base
+and passed the same sign-off. Where no sign-off output gives a figure, it was
+measured with OpenSTA or the project's own scripts on run r29's databases and
+views, and the text says so. The guard revision's change order was made on
+run r29's base too, but its sign-off had not ended when these figures were
+taken, and the text names the run of every guard figure that it gives.
 
 Views
 -----
@@ -51,14 +57,16 @@ move these folders. A revision without a routed database is skipped, and
 of the database, the GDS and the scripts in ``flow/views/``, and they are
 written again only when that changes.
 
-Release 1.1 commits the abstract, the three timing models and the two SDC
-files of each revision under ``views/base``, ``views/guard`` and
-``views/metal`` (``make views-commit``), built from run r25's databases. The
-sign-off's ``rebuilt`` check compares them with the views just built by
-``make views-base``, ``make views-guard`` and ``make views-metal``, and in
-run r26 all six files of each revision were equal. The three revisions'
-abstracts are equal byte for byte. The GDS, the netlists and the SPEF files
-are large and are rebuilt by ``make views`` rather than committed.
+The abstract, the three timing models and the two SDC files of each revision
+are committed under ``views/base``, ``views/guard`` and ``views/metal``
+(``make views-commit``). Those of the base and metal revisions are built from
+run r29's databases and those of the guard revision from run r25's. The
+sign-off's ``rebuilt`` check compares them with the views just built by ``make
+views-base``, ``make views-guard`` and ``make views-metal``, and in run r29's
+sign-offs of the base and metal revisions all six files of each were equal.
+The three revisions' committed abstracts are equal byte for byte. The GDS, the
+netlists and the SPEF files are large and are rebuilt by ``make views`` rather
+than committed.
 
 .. list-table::
    :header-rows: 1
@@ -100,7 +108,7 @@ with them and with the via resistances of sign-off (``rcx_rules`` and
 ``via_ohms`` in ``flow/config.tcl``), which gives the typical SPEF. Sign-off
 derives its slow and fast parasitics from that one extraction by scaling the
 capacitance unit by 1.12 and 0.88, with the resistance unchanged, and the
-views do the same. In run r26 the three files of each revision equal
+views do the same. In run r29 the three files of each revision equal
 sign-off's own in every line but the date.
 
 Each timing model is written by ``write_timing_model`` in an OpenROAD
@@ -121,7 +129,7 @@ sign-off supplies is dropped, and each port budget names the register whose
 clock pin it counts from (``-reference_pin``). That register is the one
 nearest the mean clock arrival over all three corners, so it can differ
 between revisions, and the SDC files of the three revisions differ in these
-names only. In run r26 they are:
+names only. In run r29 they are:
 
 .. list-table::
    :header-rows: 1
@@ -131,20 +139,20 @@ names only. In run r26 they are:
      - ``clk_acq``
      - ``clk_fab``
    * - base
-     - ``u_writer.dropped_points_q[2]_reg/CLK``
-     - ``u_pt.stage2_q[140]_reg/CLK``
+     - ``u_resampler.g_lane[3].u_lane.previous_sum[17]_reg/CLK``
+     - ``u_tables.held_q[19]_reg/CLK``
    * - guard
-     - ``u_writer.dropped_points_q[2]_reg/CLK``
-     - ``u_settings.held_q[27]_reg/CLK``
+     - ``u_resampler.g_lane[3].u_lane.previous_sum[17]_reg/CLK``
+     - ``u_tables.held_q[19]_reg/CLK``
    * - metal
-     - ``u_writer.line_pending_q_reg/CLK``
-     - ``u_settings.held_q[27]_reg/CLK``
+     - ``u_resampler.g_lane[3].u_lane.previous_sum[17]_reg/CLK``
+     - ``u_tables.held_q[18]_reg/CLK``
 
 Sign-off reads the mode's SDC in one session for each corner and so may pick
-another register at each corner (on the base in run r26,
-``u_input.sample_data[61]_reg`` for ``clk_acq`` and ``u_drain.beat_q[0]_reg``
-for ``clk_fab`` at the slow corner), which moves the budgets by the
-difference of the two arrivals.
+another register at each corner (on the base in run r29,
+``u_resampler.g_lane[4].u_lane.current_carry[26]_reg`` for ``clk_acq`` and
+``u_tables.held_q[18]_reg`` for ``clk_fab`` at the slow corner), which moves
+the budgets by the difference of the two arrivals.
 
 Checks
 ~~~~~~
@@ -194,20 +202,21 @@ in the functional SDC, and the fast model is replaced by the slow one under
 the fast library's name, which is what a session with both corners loaded
 gives.
 
-In run r26, at the default four threads, the steps of ``make views`` took
-on each revision: abstract and netlists 6 s, parasitics 20 to 21 s, each SDC
-session 43 to 46 s and each model 13 to 15 s. ``make views-check`` passed all
-26 items on each revision. ``make views-check-broken`` is not part of
-sign-off and did not run in run r26. On run r25's base views it failed 6
-items in 43 s, one for each fault and one more for the GDS that could not be
-read::
+In run r29, at the default four threads and beside the other revisions'
+stages and sign-offs, the steps of ``make views`` took on each revision:
+abstract and netlists 14 to 19 s, parasitics 38 to 53 s, each SDC session 91
+to 125 s and each model 30 to 42 s. ``make views-check`` passed
+all 26 items on each revision's views. ``make
+views-check-broken`` is not part of sign-off. On run r29's base views it
+failed 6 items in 98 s at two threads, one for each fault and one more for
+the GDS that could not be read::
 
    FAIL exists: .../broken/saintes_acq.gds not found
    FAIL gds: Unable to open file: .../broken//saintes_acq.gds (errno=2) in Layout.read
    FAIL lef/pins: 709 signal pins for 710 ports; missing: irq
-   FAIL sdc/func: ... Warning 366: saintes_acq_func.sdc line 55, port 'irq_out' not found.
-   FAIL spef/typ_1p20V_25C: ... Error: 1670 ... line 1278647, syntax error
-   FAIL clock_to_output/fast_against_slow: latest output 4.085 ns at fast, 4.085 ns at slow; ...
+   FAIL sdc/func: ... Warning 366: saintes_acq_func.sdc line 57, port 'irq_out' not found.
+   FAIL spef/typ_1p20V_25C: ... Error: 1670 ... line 1288639, syntax error
+   FAIL clock_to_output/fast_against_slow: latest output 3.771 ns at fast, 3.771 ns at slow; ...
 
 Supplies and TopMetal2
 ----------------------
@@ -218,7 +227,7 @@ of the block, 100.8 um apart for each net. ``VSS`` has 28 straps from x =
 alternate every 50.4 um. The chip's grid joins them from TopMetal2 with
 TopVia2 wherever it crosses them. The block draws nothing on TopMetal2,
 which the project's own check ``check-topmetal2`` confirms (no shape on
-layer 134 in the GDS of any of the three revisions in run r26).
+layer 134 in the GDS of any of the three revisions in run r29).
 
 The chip's TopMetal2 over the block must meet the kit's rule TM2.bR: two
 TopMetal2 lines that run side by side for more than 50 um, where one of them
@@ -227,11 +236,12 @@ power straps and rings as for its signals.
 
 The specification's limit of 3% static drop applies to each rail from the
 chip's supply to the cells, so it is shared between the chip and the block.
-Fed at its TopMetal1 pins, the block's own drop in run r26 is 0.205%
-(2.46 mV) on ``VDD`` and 0.156% (1.87 mV) on ``VSS`` at the sign-off workload
-of 143.6 mW, so the chip's grid may drop up to 2.79% of the supply at the
-block's straps. The guard and metal revisions' sign-offs give the same drops,
-at 143.8 mW and 143.6 mW.
+Fed at its TopMetal1 pins, the block's own drop in run r29 is 0.145%
+(1.74 mV) on ``VDD`` and 0.187% (2.24 mV) on ``VSS`` at the sign-off workload
+of 140.2 mW, so the chip's grid may drop up to 2.81% of the supply at the
+block's straps. The metal revision's sign-off gives the same drops at the
+same workload. The guard revision's drops of release 1.2 are not yet
+measured.
 
 Clocks
 ------
@@ -245,10 +255,10 @@ Each clock enters the block at its own edge (``clk_acq`` west, ``clk_fab``
 east) and drives its own tree. The table gives the late arrival at the
 register clock pins from the block's clock pin, with extracted wires and the
 functional SDC's derates, from the project's clock report of the base
-revision in run r26. The mean is the insertion delay, and the skew is the
-largest less the smallest arrival. The tree has 7,227 register clock pins on
-``clk_acq`` and 2,342 on ``clk_fab``, and 11 and 9 macro clock pins. The
-macros' clock pins are tapped 0.25 to 0.79 ns ahead of the registers (mean
+revision in run r29. The mean is the insertion delay, and the skew is the
+largest less the smallest arrival. The tree has 7,563 register clock pins on
+``clk_acq`` and 2,318 on ``clk_fab``, and 11 and 9 macro clock pins. The
+macros' clock pins are tapped 0.34 to 0.82 ns ahead of the registers (mean
 against mean).
 
 .. list-table::
@@ -261,34 +271,34 @@ against mean).
      - Macro clock pins, mean (ns)
    * - ``clk_acq``
      - slow
-     - 2.233 / 2.462 / 2.797
-     - 0.564
-     - 1.668
+     - 2.296 / 2.541 / 2.976
+     - 0.680
+     - 1.724
    * - ``clk_acq``
      - typical
-     - 1.479 / 1.639 / 1.852
-     - 0.372
-     - 1.120
+     - 1.508 / 1.692 / 2.026
+     - 0.518
+     - 1.160
    * - ``clk_acq``
      - fast
-     - 1.036 / 1.161 / 1.316
-     - 0.279
-     - 0.801
+     - 1.046 / 1.199 / 1.465
+     - 0.420
+     - 0.832
    * - ``clk_fab``
      - slow
-     - 1.980 / 2.172 / 2.457
-     - 0.477
-     - 1.581
+     - 1.985 / 2.076 / 2.494
+     - 0.509
+     - 1.321
    * - ``clk_fab``
      - typical
-     - 1.303 / 1.426 / 1.638
-     - 0.335
-     - 1.049
+     - 1.321 / 1.377 / 1.726
+     - 0.406
+     - 0.887
    * - ``clk_fab``
      - fast
-     - 0.911 / 0.996 / 1.181
-     - 0.270
-     - 0.744
+     - 0.918 / 0.974 / 1.276
+     - 0.359
+     - 0.636
 
 The chip's tree must allow for this insertion delay where its own registers
 exchange data with the block. The timing models carry it, so the chip's tree
@@ -327,21 +337,27 @@ arrival at the block's registers. The chip must meet them at every corner.
 
 Minimum input and output delays are 0. Each port is driven by a
 ``sg13g2_buf_4`` and loaded with 20 fF in the block's constraints. Every
-input is registered at its edge and every output comes straight from a
-flip-flop, with the skid buffer behind ``drain_ready`` as the only logic at
-an input. The pass-through bus has exactly two ``clk_fab`` cycles of
-latency.
+input is registered at its edge, with the skid buffer behind ``drain_ready``
+as the only logic at an input. Every output is driven by a flip-flop through
+an output buffer. ``ahb_hreadyout`` also passes an inverter between the two,
+because its register resets high and is built from a flip-flop that resets
+low, and 30 bits of ``pt_out`` pass a delay cell (``sg13g2_dlygate4sd3``).
+The pass-through bus has exactly two ``clk_fab`` cycles of latency.
 
 The timing models give what the ports need at the block's clock pins. The
 table gives the worst setup and hold of each group of inputs and the range of
 clock-to-output at 20 fF with propagated clocks, from the earliest early
 arrival to the latest late arrival. All are counted from the clock edge at the
-block's clock pin. They were measured with OpenSTA on run r26's base models,
+block's clock pin. They were measured with OpenSTA on run r29's base models,
 each linked under a top that wires every port. ``ahb_haddr[31:12]``,
 ``ahb_hburst``, ``ahb_hprot``, ``ahb_hmastlock`` and ``ahb_htrans[0]`` reach
-no register and have no arc. The guard revision's models give the same
-figures within 0.03 ns and the metal revision's within 0.001 ns. No port
-path misses its budget in run r26's sign-off of any revision.
+no register and have no arc. The metal revision's models give the same
+figures within 0.001 ns but for the setup of the AHB-Lite inputs at the slow
+corner, 3.182 ns. The guard revision's models give the same figures within
+0.004 ns but for the AHB-Lite ports, whose setup is 3.257 / 1.107 ns, whose
+hold is 1.048 ns at the slow corner and whose clock-to-output is 2.535 to
+3.335 / 1.099 to 1.361 ns. No port path misses its budget in run r29's
+sign-offs of the base and metal revisions.
 
 .. list-table::
    :header-rows: 1
@@ -351,29 +367,29 @@ path misses its budget in run r26's sign-off of any revision.
      - Hold, slow / fast (ns)
      - Clock to output, slow / fast (ns)
    * - ``adc_data``, ``adc_valid``, ``sweep_start``
-     - 0.836 / 0.259
-     - 1.809 / 0.787
+     - 0.856 / 0.282
+     - 1.676 / 0.748
      -
    * - AHB-Lite inputs, ``drain_ready``
-     - 3.464 / 1.232
-     - 0.901 / 0.488
+     - 3.156 / 1.038
+     - 1.071 / 0.527
      -
    * - ``pt_in``
-     - 0.173 / -0.042
-     - 0.675 / 0.347
+     - -0.088 / -0.140
+     - 0.878 / 0.423
      -
    * - ``ahb_hrdata``, ``ahb_hreadyout``, ``ahb_hresp``
      -
      -
-     - 2.447 to 2.768 / 1.092 to 1.213
+     - 2.480 to 3.299 / 1.083 to 1.360
    * - ``drain_data``, ``drain_kind``, ``drain_valid``, ``irq``
      -
      -
-     - 2.380 to 2.786 / 1.051 to 1.208
+     - 2.398 to 2.789 / 1.058 to 1.219
    * - ``pt_out``
      -
      -
-     - 2.117 to 2.758 / 0.939 to 1.134
+     - 2.295 to 2.950 / 1.011 to 1.285
 
 The resets are asynchronous inputs. Their paths to the synchronizers are
 bounded to 8.0 ns, and the models give their release a setup arc only.
@@ -450,29 +466,29 @@ the block, with minimum delays of 0.
      - Clock
      - Ports
      - Side
-     - Length (run r26, base)
+     - Length (run r29, base)
    * - 0, 2, 4
      - ``clk_acq``
      - ``scan_in[0]``, ``scan_in[2]``, ``scan_in[4]`` and the same
        ``scan_out``
      - west
-     - 1,204 each
+     - 1,260 each
    * - 1, 3, 5
      - ``clk_acq``
      - ``scan_in[1]``, ``scan_in[3]``, ``scan_in[5]`` and the same
        ``scan_out``
      - west
-     - 1,205 each
+     - 1,261 each
    * - 6, 7
      - ``clk_fab``
      - ``scan_in[7:6]``, ``scan_out[7:6]``
      - east
-     - 1,171 each
+     - 1,159 each
 
 The chains include the base's spare flops (:doc:`physical`, "Spare cells and
 the revision field"). The order of each chain, from ``scan_in`` to
 ``scan_out``, is written by the flow to ``scan_chains.txt`` beside the routed
-database. In run r26 the project's scan shift check shifted every chain of
+database. In run r29 the project's scan shift check shifted every chain of
 each revision at its listed length. In the functional mode ``test_mode`` and
 ``scan_en`` must be held at 0, and the scan ports then carry the budgets of
 their side.
@@ -513,15 +529,17 @@ and the invalid points count as dropped points.
 
 The change order keeps the clock tree, the macros, the ports and the power
 grid frozen, so the guard revision's abstract, GDS outline, supply straps
-and pins equal the base revision's. Its netlists, SPEF, timing models and
-SDC files differ, and its new registers join existing clock leaves and scan
-chains, so chains grow by the registers that the guard adds. Its views and
+and pins equal the base revision's. Its netlists, SPEF and timing models
+differ, and its SDC files can differ in the reference registers only (in run
+r29 they equal the base's). Its new registers join existing clock leaves and
+scan chains, so chains grow by the registers that the guard adds. Its views and
 chain list come from the guard revision's own routed database in
-``build/eco_route``. In run r26 the guard revision's scan chains 2, 3 and 6
-are longer than the base's by 17, 1 and 12 registers (1,221, 1,206 and 1,183),
-and its clock report gives 7,245 ``clk_acq`` and 2,354 ``clk_fab`` register
-clock pins, 18 and 12 more than the base. Its mean arrivals are within 1 ps
-of the base's at every corner and its other clock figures within 6 ps.
+``build/eco_route``. In run r29 the guard revision's scan chains 1, 2 and 6
+are longer than the base's by 1, 17 and 12 registers (1,262, 1,277 and
+1,171), and its abstract equals the base's byte for byte. Its clock report
+gives 7,581 ``clk_acq`` and 2,330 ``clk_fab`` register clock pins, 18 and 12
+more than the base. Its mean arrivals are within 1 ps of the base's at every
+corner and its other clock figures within 19 ps.
 
 Metal revision
 --------------
@@ -565,19 +583,19 @@ Bit 6 of both registers reads 0 in the base and guard revisions. With
 The revision is made on the base's routed database with metal and vias only,
 and no cell is added, removed, moved or resized, fill included. Its abstract,
 GDS outline, supply straps, pins and clock tree therefore equal the base
-revision's. In run r26 its abstract equals the base's byte for byte, and its
-clock report gives the base's register clock pin counts with every figure
-within 1 ps of the base's. Its netlists, SPEF and timing models differ, and
-its SDC files differ in the reference registers only. Its sign-off in run
-r26 compared it with the base's routed database and found every cell, fill
-included, in its place with its size, and the clock tree, ports, pins,
-outline and TopMetal1 grid unchanged.
+revision's. In run r29 its abstract equals the base's byte for byte, and its
+clock report gives the base's register and macro clock pin counts with every
+figure within 2 ps of the base's. Its netlists, SPEF and timing models
+differ, and its SDC files differ in the reference registers only. Its
+sign-off in run r29 compared it with the base's routed database and found
+every cell, fill included, in its place with its size, and the clock tree,
+ports, pins, outline and TopMetal1 grid unchanged.
 
 The four registers of the change are spare ``sg13g2_sdfrbpq_1`` flops of the
 base, which sit on ungated ``clk_fab`` leaves and were stitched into the
 base's chains by its flow. The change moves their ``D`` and ``RESET_B`` pins
 off their ties and leaves their scan connections alone, so the metal
-revision's chain list is the base's. In run r26 they are
-``spare_23_flop_0`` to ``spare_23_flop_3`` in chain 6, and the metal
+revision's chain list is the base's. In run r29 they are
+``spare_25_flop_0`` to ``spare_25_flop_3`` in chain 6, and the metal
 revision's ``scan_chains.txt`` equals the base's line for line. Its views
 come from its own routed database in ``build/metal_route``.
