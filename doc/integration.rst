@@ -59,11 +59,10 @@ written again only when that changes.
 
 The abstract, the three timing models and the two SDC files of each revision
 are committed under ``views/base``, ``views/guard`` and ``views/metal``
-(``make views-commit``). Those of the base and metal revisions are built from
-run r29's databases and those of the guard revision from run r25's. The
-sign-off's ``rebuilt`` check compares them with the views just built by ``make
-views-base``, ``make views-guard`` and ``make views-metal``, and in run r29's
-sign-offs of the base and metal revisions all six files of each were equal.
+(``make views-commit``). Those of all three revisions are built from run r29's
+databases. The sign-off's ``rebuilt`` check compares them with the views just
+built by ``make views-base``, ``make views-guard`` and ``make views-metal``,
+and in run r29's release sign-offs all six files of each were equal.
 The three revisions' committed abstracts are equal byte for byte. The GDS, the
 netlists and the SPEF files are large and are rebuilt by ``make views`` rather
 than committed.

@@ -23,7 +23,7 @@ out of the build.
 | Revision | `ID` | Run r29 sign-off |
 |---|---|---|
 | base `saintes_acq` | 0x5341_0001 | **SIGNOFF PASS** with the release bars, 31 passed (lock 2 of 2, rebuilt 6 of 6, record 16 of 16); own checks pass, view checks 26 of 26 |
-| guard `saintes_acq_eco` | 0x5341_0002 | open: see Sign-off state |
+| guard `saintes_acq_eco` | 0x5341_0002 | open: first release sign-off failed `record` alone; see Sign-off state |
 | metal `saintes_acq_metal` | 0x5341_0003 | **SIGNOFF PASS** with the release bars, 32 passed (frozen 8 of 8, goals 6 of 6 with 0 cells added, removed, resized or moved, rebuilt 6 of 6, record 16 of 16); own checks pass, view checks 26 of 26 |
 
 The recorded figures that the release bars compare with (`runs/signoff.csv`) are those of run
@@ -35,28 +35,28 @@ its last-repair stage; every figure of r29 lies within the bars' 2% of them.
 Timing is at the slow corner (1.08 V, 125 C) with 5% derates and 0.3 ns setup uncertainty, from
 `signoff`'s own extraction, unless the row says otherwise.
 
-| Target | Specification | Base revision | Metal revision |
-|---|---|---|---|
-| clk_acq period | 8.695 ns | met, worst setup +0.058 ns (`u_loop.c_q[0]` to `u_loop.c_q[9]`) | met, +0.058 ns (the base's path) |
-| clk_fab period | 10.0 ns | met, +0.303 ns (the flow's final stage, on its own extraction; sign-off reports the worst over both clocks) | met (sign-off's worst over both clocks is the clk_acq path) |
-| Hold, every corner | 0 or better | met in both modes: +0.055 ns fast, +0.092 ns typical, +0.112 ns slow | met in both modes: +0.055 ns fast, +0.112 ns slow |
-| Shift mode | 8 ns bound on the resets, 40 ns shift clock | met: recovery +0.013 ns (`rst_acq_n` to `u_resampler.u_delay.ring[1028]`), setup +0.812 ns | met: recovery +0.013 ns, setup +0.812 ns |
-| Loop recurrence | one cycle | +0.197 ns; correction +0.058 ns (`make loop-slack`, platform Liberty) | the metal change touches only the register file |
-| Correction latency | 12 cycles at most | 8 cycles (doc/spec.rst) | 8 cycles |
-| Throughput | 57.5 M points/s or more | 57.504 M points/s | 57.504 M points/s |
-| Cells | 64,000 ceiling, estimate 32,000 | 47,520 logic cells without ABC buffers and ties (148% of the estimate), 55,975 synthesized, 65,115 placed without fill, 1,451 of them spares (`make cell-report`) | 47,244 logic cells, 55,677 synthesized (the metal netlist), the base's cells |
-| Change order | none (metal) | (not applicable) | 0 added, removed, resized or moved; 21 spares and 6 spare diodes connected |
-| Spare cells | clusters on a 300 um grid, 100 um in three zones | 41 clusters, 1,451 cells, 21,989 um2 (1.72% of the other cells' area; utilization 56.96% without, 57.42% with them) | 21 used |
-| Starting utilization, aspect | 52%, 1.6:1 | 53.0% after scan replacement; die 2,790.72 x 1,753.92 um | same outline |
-| Routing | signals Metal1 to Metal5, no antenna | Metal2 to Metal5, 4.96 m of wire, 0 router violations, 0 opens, 0 shorts, no antenna violation | 4.97 m, 0 violations, opens or shorts, no antenna violation |
-| Port-register skew | 0.5 ns | clk_acq 0.310 ns (`u_input.sample_data[76]`), clk_fab 0.178 ns | clk_acq 0.309 ns |
-| Clock-pin slew | 150 ps at typical | 112.2 ps (`u_input.sample_data[96]`) | 112.2 ps |
-| Slew, capacitance | Liberty and SDC limits | met; memory pins at worst 0.552 ns against 0.595 and 48.9 fF against 64 | met; the same worst pins |
-| Static IR drop | 3% per rail | 0.187% (VSS), 0.145% (VDD) at 140.2 mW | 0.187% at 140.2 mW |
-| DRC, LVS | clean | 0 markers from the kit's main deck (590 rules), LVS pass | the same |
-| Coverage | 90% of lines and branches | 97.98% of lines, 96.79% of branches, no exclusions | 98.00% of lines, 96.62% of branches, no exclusions |
-| Mutants | caught or answered | control set 19 of 20 caught, 29 of 30 of the full set (doc/verification.rst) | as the base |
-| Hand-off views | GDS, LEF, Liberty x3, netlists, SPEF x3, SDC per mode | LEF, Liberty and SDC of run r29 committed in `views/base` (`rebuilt` 6 of 6) | the same in `views/metal` |
+| Target | Specification | Base revision | Guard revision | Metal revision |
+|---|---|---|---|---|
+| clk_acq period | 8.695 ns | met, worst setup +0.058 ns (`u_loop.c_q[0]` to `u_loop.c_q[9]`) | met, +0.029 ns (`u_loop.u_guard.tripped_q` to `u_loop.c_q[9]`) | met, +0.058 ns (the base's path) |
+| clk_fab period | 10.0 ns | met, +0.303 ns (the flow's final stage, on its own extraction; sign-off reports the worst over both clocks) | met, +0.221 ns (the change order stage's extraction) | met (sign-off's worst over both clocks is the clk_acq path) |
+| Hold, every corner | 0 or better | met in both modes: +0.055 ns fast, +0.092 ns typical, +0.112 ns slow | met in both modes: +0.055 ns fast | met in both modes: +0.055 ns fast, +0.112 ns slow |
+| Shift mode | 8 ns bound on the resets, 40 ns shift clock | met: recovery +0.013 ns (`rst_acq_n` to `u_resampler.u_delay.ring[1028]`), setup +0.812 ns | met: recovery +0.013 ns | met: recovery +0.013 ns, setup +0.812 ns |
+| Loop recurrence | one cycle | +0.197 ns; correction +0.058 ns (`make loop-slack`, platform Liberty) | +0.141 ns; correction +0.029 ns | the metal change touches only the register file |
+| Correction latency | 12 cycles at most | 8 cycles (doc/spec.rst) | 8 cycles | 8 cycles |
+| Throughput | 57.5 M points/s or more | 57.504 M points/s | 57.504 M points/s | 57.504 M points/s |
+| Cells | 64,000 ceiling, estimate 32,000 | 47,520 logic cells without ABC buffers and ties (148% of the estimate), 55,975 synthesized, 65,115 placed without fill, 1,451 of them spares (`make cell-report`) | 47,709 logic cells, 56,176 synthesized | 47,244 logic cells, 55,677 synthesized (the metal netlist), the base's cells |
+| Change order | 250 cells added, resized or moved (guard); none (metal) | (not applicable) | 239 added, 1 resized, 1 moved: 241 of 250, spares unchanged | 0 added, removed, resized or moved; 21 spares and 6 spare diodes connected |
+| Spare cells | clusters on a 300 um grid, 100 um in three zones | 41 clusters, 1,451 cells, 21,989 um2 (1.72% of the other cells' area; utilization 56.96% without, 57.42% with them) | unchanged | 21 used |
+| Starting utilization, aspect | 52%, 1.6:1 | 53.0% after scan replacement; die 2,790.72 x 1,753.92 um | same outline | same outline |
+| Routing | signals Metal1 to Metal5, no antenna | Metal2 to Metal5, 4.96 m of wire, 0 router violations, 0 opens, 0 shorts, no antenna violation | 5.00 m, 0 violations, opens or shorts, no antenna violation | 4.97 m, 0 violations, opens or shorts, no antenna violation |
+| Port-register skew | 0.5 ns | clk_acq 0.310 ns (`u_input.sample_data[76]`), clk_fab 0.178 ns | clk_acq 0.309 ns | clk_acq 0.309 ns |
+| Clock-pin slew | 150 ps at typical | 112.2 ps (`u_input.sample_data[96]`) | 112.2 ps | 112.2 ps |
+| Slew, capacitance | Liberty and SDC limits | met; memory pins at worst 0.552 ns against 0.595 and 48.9 fF against 64 | met | met; the same worst pins |
+| Static IR drop | 3% per rail | 0.187% (VSS), 0.145% (VDD) at 140.2 mW | 0.187% at 140.4 mW | 0.187% at 140.2 mW |
+| DRC, LVS | clean | 0 markers from the kit's main deck (590 rules), LVS pass | the same | the same |
+| Coverage | 90% of lines and branches | 97.98% of lines, 96.79% of branches, no exclusions | 98.02% of lines, 96.67% of branches (own bench), no exclusions | 98.00% of lines, 96.62% of branches, no exclusions |
+| Mutants | caught or answered | control set 19 of 20 caught, 29 of 30 of the full set (doc/verification.rst) | as the base | as the base |
+| Hand-off views | GDS, LEF, Liberty x3, netlists, SPEF x3, SDC per mode | LEF, Liberty and SDC of run r29 committed in `views/base` (`rebuilt` 6 of 6) | the same in `views/guard` | the same in `views/metal` |
 
 The guard revision's figures in `views/guard` and
 `runs/signoff.csv` are still release 1.1's (run r25).
@@ -76,7 +76,10 @@ extraction (`RSZ-0074`, with the guard's compare into the loop's correction regi
 -0.422 ns); the repair now sizes cells only. On r29's base its extraction read -0.377 ns before
 that repair, which sized four cells (one a base cell), and after routing again +0.029 ns, with
 239 cells added, 1 resized and 1 moved (241 of 250) and the spares unchanged. Its views are
-committed in `views/guard`; its `--record` and release sign-offs had not ended at this commit.
+committed in `views/guard`. Its first release sign-off failed `record` alone (31 passed), against
+release 1.1's recorded figures; its `--record` sign-off then wrote r29's figures to
+`runs/signoff.csv` (30 passed, `rebuilt` failing against the views that were then committed), and
+its second release sign-off had not ended at this commit.
 
 The project's own checks (`make own-checks`, doc/verification.rst) check the scan chains, the
 four-state reset, TopMetal2, the clock report and the clock-path slew on each revision's database.
