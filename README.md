@@ -58,8 +58,8 @@ Timing is at the slow corner (1.08 V, 125 C) with 5% derates and 0.3 ns setup un
 | Mutants | caught or answered | control set 19 of 20 caught, 29 of 30 of the full set (doc/verification.rst) | as the base | as the base |
 | Hand-off views | GDS, LEF, Liberty x3, netlists, SPEF x3, SDC per mode | LEF, Liberty and SDC of run r29 committed in `views/base` (`rebuilt` 6 of 6) | the same in `views/guard` | the same in `views/metal` |
 
-The guard revision's figures in `views/guard` and
-`runs/signoff.csv` are still release 1.1's (run r25).
+The guard column comes from the guard revision's first release sign-off of r29, which failed
+only `record`.
 
 ## Sign-off state
 
