@@ -41,8 +41,7 @@ with the release bars passed. The metal revision was made on run r29's base
 and passed the same sign-off. Where no sign-off output gives a figure, it was
 measured with OpenSTA or the project's own scripts on run r29's databases and
 views, and the text says so. The guard revision's change order was made on
-run r29's base too, but its sign-off had not ended when these figures were
-taken, and the text names the run of every guard figure that it gives.
+run r29's base too. All three revisions passed sign-off with the release bars.
 
 Views
 -----
@@ -239,8 +238,8 @@ Fed at its TopMetal1 pins, the block's own drop in run r29 is 0.145%
 (1.74 mV) on ``VDD`` and 0.187% (2.24 mV) on ``VSS`` at the sign-off workload
 of 140.2 mW, so the chip's grid may drop up to 2.81% of the supply at the
 block's straps. The metal revision's sign-off gives the same drops at the
-same workload. The guard revision's drops of release 1.2 are not yet
-measured.
+same workload. The guard revision's sign-off gives the same drops at
+140.4 mW.
 
 Clocks
 ------
@@ -356,7 +355,7 @@ corner, 3.182 ns. The guard revision's models give the same figures within
 0.004 ns but for the AHB-Lite ports, whose setup is 3.257 / 1.107 ns, whose
 hold is 1.048 ns at the slow corner and whose clock-to-output is 2.535 to
 3.335 / 1.099 to 1.361 ns. No port path misses its budget in run r29's
-sign-offs of the base and metal revisions.
+sign-offs of any revision.
 
 .. list-table::
    :header-rows: 1

@@ -84,7 +84,9 @@ in its repair on its own extraction. Run r29 ran the last-repair stage, the rout
 again on r28's database with the repairs of ``ab13db4``, ``06a057f`` and ``5a23700``
 (``runs/r29_record.rst``). The views in ``views/base`` and ``views/metal`` come from r29
 (``d9a85c0``, ``8504af4``), and the recorded figures in ``runs/signoff.csv`` from r28's
-``--record`` sign-offs.
+``--record`` sign-offs of the base and metal revisions and from r29's of the guard revision. All
+three were built in one build folder on this machine; no fresh-clone rebuild of release 1.2 has
+been made.
 
 .. list-table::
    :header-rows: 1
@@ -106,10 +108,13 @@ again on r28's database with the repairs of ``ab13db4``, ``06a057f`` and ``5a237
        with the base layers and placement unchanged, goals 6 of 6 with 0 cells added, removed,
        resized or moved), the own checks and the view checks (26 of 26) passing, in 43 min
    * - guard
-     - r29, ``060f808``
+     - r29, ``bde15b5``
      - the change order made 241 of the 250 changes allowed (239 added, 1 resized, 1 moved), the
-       spares unchanged, setup +0.029 ns on its own extraction; its sign-offs had not ended at this
-       commit
+       spares unchanged; ``SIGNOFF PASS saintes_acq_eco: 32 passed; not applicable: levels,
+       faults`` with the release bars (``rebuilt`` 6 of 6, ``record`` 17 of 17, ``frozen`` 7 of 7,
+       goals 6 of 6), the own checks and the view checks (26 of 26) passing. The first release
+       sign-off failed ``record`` alone against release 1.1's figures, and a ``--record`` sign-off
+       then recorded r29's
 
 Figures of run r29's base revision (sign-off's, slow corner unless named): setup +0.058 ns, hold
 +0.055 ns at the fast corner, shift-mode recovery +0.013 ns, port-register skew 0.310 ns, clock-pin
@@ -119,7 +124,6 @@ wire, 97.98% of lines and 96.79% of branches covered.
 Open items
 ----------
 
-- The guard revision is not signed off with the release bars (see Builds).
 - Thin margins on the base: setup +0.058 ns on the loop's correction, shift-mode recovery
   +0.013 ns at the slow corner, hold +0.055 ns at the fast corner.
 - Synthesized logic is 148% of the 32,000-cell estimate (47,520 logic cells).

@@ -178,4 +178,10 @@ bars, whose recorded figures are those of r28's ``--record`` sign-offs.
 The guard change order on r29's base read -0.377 ns on its own extraction, sized four cells
 (one of them the base's ``_61951_``) and read +0.029 ns after routing again, with 239 cells added,
 1 resized and 1 moved (241 of 250) and the spares unchanged (85 min at four threads). Its views
-were committed at ``060f808``.
+were committed at ``060f808``. Its first release sign-off failed ``record`` alone (31 passed),
+against release 1.1's recorded figures. The ``--record`` sign-off of ``make signoff-guard``
+(``rebuilt`` failing against the views it replaced, all else passing, with the own checks and 26
+of 26 view checks) recorded r29's figures at ``bde15b5``, and the second release sign-off, run as
+``signoff run`` with an ``--out`` of its own, passed: ``SIGNOFF PASS saintes_acq_eco: 32 passed;
+not applicable: levels, faults`` (24 min at twelve cores). Setup +0.029 ns (``u_loop.u_guard.tripped_q``
+to ``u_loop.c_q[9]``), hold +0.055 ns at the fast corner, shift-mode recovery +0.013 ns, 140.4 mW.

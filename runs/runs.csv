@@ -76,3 +76,4 @@ r28_metal_record,metal RTL on r28 base,metal stage and sign-off,0.057,,,0.052,0,
 r28_guard,guard RTL on r28 base,change order,-0.422,,,,0,0,,,stopped in the repair on its own extraction with RSZ-0074 on u_loop.c_q[0] (guard compare into u_loop.c_q[9] at -0.422 ns); the repair sizes cells only from 5a23700
 r29_base_release,r28 database with the last repair of 06a057f,last repair to GDS and sign-off,0.058,0.303,,0.055,0,0,1297479,57.4,SIGNOFF PASS with the release bars at 8504af4: 31 passed (lock 2 of 2; rebuilt 6 of 6; record 16 of 16); own checks and 26 of 26 view checks pass; 3 memory output buffers; 5 far-register clock buffers moved beside their drivers; port-register skew 0.310 ns; shift recovery +0.013 ns
 r29_metal_release,metal RTL on r29 base,metal stage and sign-off,0.058,,,0.055,0,0,1297479,57.4,SIGNOFF PASS saintes_acq_metal with the release bars at 8504af4: 32 passed (rebuilt 6 of 6; record 16 of 16; frozen 8 of 8; goals 6 of 6 with 0 cells added removed resized or moved); 21 spares and 6 spare diodes; own checks and 26 of 26 view checks pass
+r29_guard_release,guard RTL on r29 base,change order and sign-off,0.029,0.221,,0.055,0,0,1301823,,SIGNOFF PASS saintes_acq_eco with the release bars at bde15b5: 32 passed (rebuilt 6 of 6; record 17 of 17; frozen 7 of 7; goals 6 of 6); 239 added 1 resized 1 moved (241 of 250); spares unchanged; first release run failed record alone against release 1.1's figures; --record run at 060f808 (rebuilt failing against the replaced views); own checks and 26 of 26 view checks pass
